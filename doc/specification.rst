@@ -450,6 +450,9 @@ Register port       ``reg_*``                                         cfg_clk   
 
 The backward signal of each stream (tready) gets the same budget as its
 data, since it crosses the same fabric.
+The scan inputs and outputs carry no data in functional mode, so there they
+only have to settle within the cycle and get 100 ps outside.
+In shift mode, at 5 ns, every port gets 420 ps.
 Every input goes straight to a flip-flop and every output comes straight
 from one, except for the path of 8.2.
 
@@ -517,8 +520,12 @@ Over about 0.09 mm2 that is 1.7 W/mm2, and about 3 W/mm2 inside a tile.
 The static IR-drop limit of 3% per rail is split into 0.75% for the tile's
 own grid, fed over its M6 pins, and 2.25% for the top, which carries every
 tile's current from the bumps.
-The top's grid is an M8 and M9 mesh, with stacked vias to the tiles' M6
-straps and the macros' M4 straps.
+The top's grid is an M8 and M9 mesh of 2 um straps on a 6 um pitch for
+each rail.
+M7 straps of 0.544 um under the M9 straps and M6 straps of 0.288 um carry
+it down to the tiles' M6 pins, the macros' M4 straps and the cells' rails,
+one layer at a time, since a stacked via would leave pads on M6 and M7
+wider than their 640 nm limit.
 It is fed from the chip's bumps on a 50 um pitch for each rail, taken as
 pad-sized source areas on the M9 straps.
 
