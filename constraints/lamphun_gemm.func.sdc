@@ -119,19 +119,21 @@ set_output_delay {*}$cfg_outside -max 1000 $register_outputs
 set_output_delay {*}$cfg_outside -min 0 $register_outputs
 
 # Scan: chains 0 to 54 shift on core_clk, chain 55 on cfg_clk. In this mode
-# the chain outputs carry no data and only have to settle within the cycle,
-# so they get 100 ps outside. The tile chains' last flops are up to 500 um
-# from the west edge.
-set core_scan_inputs {scan_en test_mode}
+# the chains carry no data, so their inputs and outputs only have to settle
+# within the cycle and get 100 ps outside. The tile chains' first and last
+# flops are up to 500 um from the west edge.
+set core_scan_inputs {}
 set core_scan_outputs {}
 for {set chain 0} {$chain < 55} {incr chain} {
     lappend core_scan_inputs scan_in\[$chain\]
     lappend core_scan_outputs scan_out\[$chain\]
 }
-set_input_delay {*}$core_outside -max 470 [get_ports $core_scan_inputs]
+set_input_delay {*}$core_outside -max 100 [get_ports $core_scan_inputs]
 set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_inputs]
 set_output_delay {*}$core_outside -max 100 [get_ports $core_scan_outputs]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_outputs]
+set_input_delay {*}$core_outside -max 470 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$cfg_outside -max 1000 [get_ports {scan_in[55]}]
 set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[55]}]
 set_output_delay {*}$cfg_outside -max 100 [get_ports {scan_out[55]}]

@@ -24,14 +24,14 @@ sdc = ["constraints/lamphun_gemm.shift.sdc"]
 # Port budgets
 # ------------------------------------------------------------------------------
 # The stream and register ports' budgets are the specification's. The scan
-# and test inputs take the operand stream's 470 ps in functional mode, the
-# scan outputs, which carry no data in that mode, 100 ps, and
+# enable and test mode take the operand stream's 470 ps in functional mode,
+# the scan inputs and outputs, which carry no data in that mode, 100 ps, and
 # every port keeps at least the result stream's 420 ps in shift mode, whose
 # period is 5 ns. Clocks and resets have a driver and load only.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.470]
+input_ns = [0.0, 0.100]
 output_ns = [0.0, 0.100]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5

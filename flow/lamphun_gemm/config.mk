@@ -97,14 +97,16 @@ export PLACE_SETUP_MARGIN = 10
 # the constraints read again against the built tree. Skew is bounded at
 # 20 ps, since the builder otherwise spends it on timing, and neighbouring
 # tiles' clock pins have 15 ps between them for the hop. Each tile then
-# gets a tap of its own, whose pin lands 60 ps ahead of the mean arrival
-# at the top's registers (tile_clock.tcl), for the tile chains' scan inputs.
+# gets a tap of its own, whose pin lands ahead of the mean arrival at the
+# top's registers by the tile's insertion delay (198 ps at SS in the tile's
+# sign-off), so that the tiles' registers are clocked with the top's
+# (tile_clock.tcl).
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(LAYOUT_TREE_ARGS)
 export PRE_CTS_TCL            = $(GEMM_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(GEMM_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MACRO_CLOCK_ADVANCE_PS = 60
-export TILE_CLOCK_LEAD_PS     = 60
+export TILE_CLOCK_LEAD_PS     = 190
 export HOLD_SLACK_MARGIN      = 15
 export SKIP_REPORT_METRICS    = 1
 

@@ -1,16 +1,16 @@
 # ==========================================================================
-# tile_clock.tcl : late clock taps for the tiles, evened out
+# tile_clock.tcl : clock taps for the tiles, evened out
 # ==========================================================================
 #
 # The tree builder balances each tile's clock pin against the top's
 # registers by the insertion delay of the tile's view, and hangs the tiles
 # in pairs on four leaf buffers, so that neighbours of different pairs
-# land up to 17 ps apart. The tile chains' scan inputs, which start 470 ps
-# into the cycle at the west edge and run up to 500 um to the tiles, then
-# miss by 30 to 55 ps at global route, while the chains' scan outputs keep
-# over 60 ps. Each tile therefore gets a short chain of buffers of its own
-# at its clock pin, and the last one is chosen so that every tile pin lands
-# tile_clock_lead_ps ahead of the mean arrival at the top's registers.
+# land up to 17 ps apart, over the 15 ps that the hop allows. Each tile
+# therefore gets a short chain of buffers of its own at its clock pin, and
+# the last one is chosen so that every tile pin lands TILE_CLOCK_LEAD_PS
+# ahead of the mean arrival at the top's registers. The lead is the tile's
+# own insertion delay, so that the tiles' registers are clocked with the
+# top's.
 
 set ::tile_clock_first  BUFx4_ASAP7_75t_L
 set ::tile_clock_fillers {HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L}
