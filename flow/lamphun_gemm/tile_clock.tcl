@@ -12,7 +12,6 @@
 # own insertion delay, so that the tiles' registers are clocked with the
 # top's.
 
-set ::tile_clock_first  BUFx4_ASAP7_75t_L
 set ::tile_clock_fillers {HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L}
 set ::tile_clock_cells {
     BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
@@ -102,19 +101,19 @@ proc tile_clock_attach {} {
     puts [format "tile_clock: aim %.1f ps (registers' mean %.1f, less %s)" $aim $mean $::env(TILE_CLOCK_LEAD_PS)]
     puts [format "  %-18s %6s %-22s %8s %8s" tile stages cell late early]
 
-    # A tile that the slowest last cell still leaves early gets a filler
-    # buffer ahead of it, up to the limit of stages. Where the first filler
-    # overshoots, the faster ones are tried in its place.
+    # A tile starts with one buffer. One that the slowest cell still leaves
+    # early gets a filler buffer ahead of it, up to the limit of stages.
+    # Where the first filler overshoots, the faster ones are tried in its
+    # place.
     set index 0
     foreach tile $tiles {
         set pin [get_pins "[$tile getName]/core_clk"]
-        tile_clock_stage $tile $index a $::tile_clock_first
-        set stages 1
+        set stages 0
         while {1} {
             set last [tile_clock_stage $tile $index [format %c [expr {97 + $stages}]] [lindex $::tile_clock_cells 0]]
             incr stages
             set best [tile_clock_choose $last $pin $aim]
-            if {$stages > 2 && [lindex $best 2] > $aim + $::tile_clock_tolerance} {
+            if {$stages > 1 && [lindex $best 2] > $aim + $::tile_clock_tolerance} {
                 foreach filler [lrange $::tile_clock_fillers 1 end] {
                     $filler_inst swapMaster [$db findMaster $filler]
                     set trial [tile_clock_choose $last $pin $aim]
