@@ -132,114 +132,167 @@ reason = "held in the core domain from the request until its acknowledge, and ca
 # changes.
 [power]
 sources.VDD = [
-    ["M9", 119.200, 119.000], ["M9", 119.200, 125.000], ["M9", 119.200, 131.000],
-    ["M9", 119.200, 19.000], ["M9", 119.200, 25.000], ["M9", 119.200, 31.000],
-    ["M9", 119.200, 69.000], ["M9", 119.200, 75.000], ["M9", 119.200, 81.000],
-    ["M9", 129.200, 119.000], ["M9", 129.200, 125.000], ["M9", 129.200, 131.000],
-    ["M9", 129.200, 19.000], ["M9", 129.200, 25.000], ["M9", 129.200, 31.000],
-    ["M9", 129.200, 69.000], ["M9", 129.200, 75.000], ["M9", 129.200, 81.000],
-    ["M9", 169.200, 119.000], ["M9", 169.200, 125.000], ["M9", 169.200, 131.000],
-    ["M9", 169.200, 19.000], ["M9", 169.200, 25.000], ["M9", 169.200, 31.000],
-    ["M9", 169.200, 69.000], ["M9", 169.200, 75.000], ["M9", 169.200, 81.000],
-    ["M9", 179.200, 119.000], ["M9", 179.200, 125.000], ["M9", 179.200, 131.000],
-    ["M9", 179.200, 19.000], ["M9", 179.200, 25.000], ["M9", 179.200, 31.000],
-    ["M9", 179.200, 69.000], ["M9", 179.200, 75.000], ["M9", 179.200, 81.000],
-    ["M9", 19.200, 119.000], ["M9", 19.200, 125.000], ["M9", 19.200, 131.000],
-    ["M9", 19.200, 19.000], ["M9", 19.200, 25.000], ["M9", 19.200, 31.000],
-    ["M9", 19.200, 69.000], ["M9", 19.200, 75.000], ["M9", 19.200, 81.000],
-    ["M9", 219.200, 119.000], ["M9", 219.200, 125.000], ["M9", 219.200, 131.000],
-    ["M9", 219.200, 19.000], ["M9", 219.200, 25.000], ["M9", 219.200, 31.000],
-    ["M9", 219.200, 69.000], ["M9", 219.200, 75.000], ["M9", 219.200, 81.000],
-    ["M9", 229.200, 119.000], ["M9", 229.200, 125.000], ["M9", 229.200, 131.000],
-    ["M9", 229.200, 19.000], ["M9", 229.200, 25.000], ["M9", 229.200, 31.000],
-    ["M9", 229.200, 69.000], ["M9", 229.200, 75.000], ["M9", 229.200, 81.000],
-    ["M9", 269.200, 119.000], ["M9", 269.200, 125.000], ["M9", 269.200, 131.000],
-    ["M9", 269.200, 19.000], ["M9", 269.200, 25.000], ["M9", 269.200, 31.000],
-    ["M9", 269.200, 69.000], ["M9", 269.200, 75.000], ["M9", 269.200, 81.000],
-    ["M9", 279.200, 119.000], ["M9", 279.200, 125.000], ["M9", 279.200, 131.000],
-    ["M9", 279.200, 19.000], ["M9", 279.200, 25.000], ["M9", 279.200, 31.000],
-    ["M9", 279.200, 69.000], ["M9", 279.200, 75.000], ["M9", 279.200, 81.000],
-    ["M9", 29.200, 119.000], ["M9", 29.200, 125.000], ["M9", 29.200, 131.000],
-    ["M9", 29.200, 19.000], ["M9", 29.200, 25.000], ["M9", 29.200, 31.000],
-    ["M9", 29.200, 69.000], ["M9", 29.200, 75.000], ["M9", 29.200, 81.000],
-    ["M9", 319.200, 119.000], ["M9", 319.200, 125.000], ["M9", 319.200, 131.000],
-    ["M9", 319.200, 19.000], ["M9", 319.200, 25.000], ["M9", 319.200, 31.000],
-    ["M9", 319.200, 69.000], ["M9", 319.200, 75.000], ["M9", 319.200, 81.000],
-    ["M9", 329.200, 119.000], ["M9", 329.200, 125.000], ["M9", 329.200, 131.000],
-    ["M9", 329.200, 19.000], ["M9", 329.200, 25.000], ["M9", 329.200, 31.000],
-    ["M9", 329.200, 69.000], ["M9", 329.200, 75.000], ["M9", 329.200, 81.000],
-    ["M9", 369.200, 119.000], ["M9", 369.200, 125.000], ["M9", 369.200, 131.000],
-    ["M9", 369.200, 19.000], ["M9", 369.200, 25.000], ["M9", 369.200, 31.000],
-    ["M9", 369.200, 69.000], ["M9", 369.200, 75.000], ["M9", 369.200, 81.000],
-    ["M9", 379.200, 119.000], ["M9", 379.200, 125.000], ["M9", 379.200, 131.000],
-    ["M9", 379.200, 19.000], ["M9", 379.200, 25.000], ["M9", 379.200, 31.000],
-    ["M9", 379.200, 69.000], ["M9", 379.200, 75.000], ["M9", 379.200, 81.000],
-    ["M9", 419.200, 119.000], ["M9", 419.200, 125.000], ["M9", 419.200, 131.000],
-    ["M9", 419.200, 19.000], ["M9", 419.200, 25.000], ["M9", 419.200, 31.000],
-    ["M9", 419.200, 69.000], ["M9", 419.200, 75.000], ["M9", 419.200, 81.000],
-    ["M9", 429.200, 119.000], ["M9", 429.200, 125.000], ["M9", 429.200, 131.000],
-    ["M9", 429.200, 19.000], ["M9", 429.200, 25.000], ["M9", 429.200, 31.000],
-    ["M9", 429.200, 69.000], ["M9", 429.200, 75.000], ["M9", 429.200, 81.000],
-    ["M9", 469.200, 119.000], ["M9", 469.200, 125.000], ["M9", 469.200, 131.000],
-    ["M9", 469.200, 19.000], ["M9", 469.200, 25.000], ["M9", 469.200, 31.000],
-    ["M9", 469.200, 69.000], ["M9", 469.200, 75.000], ["M9", 469.200, 81.000],
-    ["M9", 479.200, 119.000], ["M9", 479.200, 125.000], ["M9", 479.200, 131.000],
-    ["M9", 479.200, 19.000], ["M9", 479.200, 25.000], ["M9", 479.200, 31.000],
-    ["M9", 479.200, 69.000], ["M9", 479.200, 75.000], ["M9", 479.200, 81.000],
-    ["M9", 519.200, 119.000], ["M9", 519.200, 125.000], ["M9", 519.200, 131.000],
-    ["M9", 519.200, 19.000], ["M9", 519.200, 25.000], ["M9", 519.200, 31.000],
-    ["M9", 519.200, 69.000], ["M9", 519.200, 75.000], ["M9", 519.200, 81.000],
-    ["M9", 529.200, 119.000], ["M9", 529.200, 125.000], ["M9", 529.200, 131.000],
-    ["M9", 529.200, 19.000], ["M9", 529.200, 25.000], ["M9", 529.200, 31.000],
-    ["M9", 529.200, 69.000], ["M9", 529.200, 75.000], ["M9", 529.200, 81.000],
-    ["M9", 69.200, 119.000], ["M9", 69.200, 125.000], ["M9", 69.200, 131.000],
-    ["M9", 69.200, 19.000], ["M9", 69.200, 25.000], ["M9", 69.200, 31.000],
-    ["M9", 69.200, 69.000], ["M9", 69.200, 75.000], ["M9", 69.200, 81.000],
-    ["M9", 79.200, 119.000], ["M9", 79.200, 125.000], ["M9", 79.200, 131.000],
-    ["M9", 79.200, 19.000], ["M9", 79.200, 25.000], ["M9", 79.200, 31.000],
-    ["M9", 79.200, 69.000], ["M9", 79.200, 75.000], ["M9", 79.200, 81.000],
+    ["M9", 121.000, 119.000], ["M9", 121.000, 125.000], ["M9", 121.000, 131.000],
+    ["M9", 121.000, 19.000], ["M9", 121.000, 25.000], ["M9", 121.000, 31.000],
+    ["M9", 121.000, 69.000], ["M9", 121.000, 75.000], ["M9", 121.000, 81.000],
+    ["M9", 127.000, 119.000], ["M9", 127.000, 125.000], ["M9", 127.000, 131.000],
+    ["M9", 127.000, 19.000], ["M9", 127.000, 25.000], ["M9", 127.000, 31.000],
+    ["M9", 127.000, 69.000], ["M9", 127.000, 75.000], ["M9", 127.000, 81.000],
+    ["M9", 133.000, 119.000], ["M9", 133.000, 125.000], ["M9", 133.000, 131.000],
+    ["M9", 133.000, 19.000], ["M9", 133.000, 25.000], ["M9", 133.000, 31.000],
+    ["M9", 133.000, 69.000], ["M9", 133.000, 75.000], ["M9", 133.000, 81.000],
+    ["M9", 169.000, 119.000], ["M9", 169.000, 125.000], ["M9", 169.000, 131.000],
+    ["M9", 169.000, 19.000], ["M9", 169.000, 25.000], ["M9", 169.000, 31.000],
+    ["M9", 169.000, 69.000], ["M9", 169.000, 75.000], ["M9", 169.000, 81.000],
+    ["M9", 175.000, 119.000], ["M9", 175.000, 125.000], ["M9", 175.000, 131.000],
+    ["M9", 175.000, 19.000], ["M9", 175.000, 25.000], ["M9", 175.000, 31.000],
+    ["M9", 175.000, 69.000], ["M9", 175.000, 75.000], ["M9", 175.000, 81.000],
+    ["M9", 181.000, 119.000], ["M9", 181.000, 125.000], ["M9", 181.000, 131.000],
+    ["M9", 181.000, 19.000], ["M9", 181.000, 25.000], ["M9", 181.000, 31.000],
+    ["M9", 181.000, 69.000], ["M9", 181.000, 75.000], ["M9", 181.000, 81.000],
+    ["M9", 19.000, 119.000], ["M9", 19.000, 125.000], ["M9", 19.000, 131.000],
+    ["M9", 19.000, 19.000], ["M9", 19.000, 25.000], ["M9", 19.000, 31.000],
+    ["M9", 19.000, 69.000], ["M9", 19.000, 75.000], ["M9", 19.000, 81.000],
+    ["M9", 217.000, 119.000], ["M9", 217.000, 125.000], ["M9", 217.000, 131.000],
+    ["M9", 217.000, 19.000], ["M9", 217.000, 25.000], ["M9", 217.000, 31.000],
+    ["M9", 217.000, 69.000], ["M9", 217.000, 75.000], ["M9", 217.000, 81.000],
+    ["M9", 223.000, 119.000], ["M9", 223.000, 125.000], ["M9", 223.000, 131.000],
+    ["M9", 223.000, 19.000], ["M9", 223.000, 25.000], ["M9", 223.000, 31.000],
+    ["M9", 223.000, 69.000], ["M9", 223.000, 75.000], ["M9", 223.000, 81.000],
+    ["M9", 229.000, 119.000], ["M9", 229.000, 125.000], ["M9", 229.000, 131.000],
+    ["M9", 229.000, 19.000], ["M9", 229.000, 25.000], ["M9", 229.000, 31.000],
+    ["M9", 229.000, 69.000], ["M9", 229.000, 75.000], ["M9", 229.000, 81.000],
+    ["M9", 25.000, 119.000], ["M9", 25.000, 125.000], ["M9", 25.000, 131.000],
+    ["M9", 25.000, 19.000], ["M9", 25.000, 25.000], ["M9", 25.000, 31.000],
+    ["M9", 25.000, 69.000], ["M9", 25.000, 75.000], ["M9", 25.000, 81.000],
+    ["M9", 271.000, 119.000], ["M9", 271.000, 125.000], ["M9", 271.000, 131.000],
+    ["M9", 271.000, 19.000], ["M9", 271.000, 25.000], ["M9", 271.000, 31.000],
+    ["M9", 271.000, 69.000], ["M9", 271.000, 75.000], ["M9", 271.000, 81.000],
+    ["M9", 277.000, 119.000], ["M9", 277.000, 125.000], ["M9", 277.000, 131.000],
+    ["M9", 277.000, 19.000], ["M9", 277.000, 25.000], ["M9", 277.000, 31.000],
+    ["M9", 277.000, 69.000], ["M9", 277.000, 75.000], ["M9", 277.000, 81.000],
+    ["M9", 283.000, 119.000], ["M9", 283.000, 125.000], ["M9", 283.000, 131.000],
+    ["M9", 283.000, 19.000], ["M9", 283.000, 25.000], ["M9", 283.000, 31.000],
+    ["M9", 283.000, 69.000], ["M9", 283.000, 75.000], ["M9", 283.000, 81.000],
+    ["M9", 31.000, 119.000], ["M9", 31.000, 125.000], ["M9", 31.000, 131.000],
+    ["M9", 31.000, 19.000], ["M9", 31.000, 25.000], ["M9", 31.000, 31.000],
+    ["M9", 31.000, 69.000], ["M9", 31.000, 75.000], ["M9", 31.000, 81.000],
+    ["M9", 319.000, 119.000], ["M9", 319.000, 125.000], ["M9", 319.000, 131.000],
+    ["M9", 319.000, 19.000], ["M9", 319.000, 25.000], ["M9", 319.000, 31.000],
+    ["M9", 319.000, 69.000], ["M9", 319.000, 75.000], ["M9", 319.000, 81.000],
+    ["M9", 325.000, 119.000], ["M9", 325.000, 125.000], ["M9", 325.000, 131.000],
+    ["M9", 325.000, 19.000], ["M9", 325.000, 25.000], ["M9", 325.000, 31.000],
+    ["M9", 325.000, 69.000], ["M9", 325.000, 75.000], ["M9", 325.000, 81.000],
+    ["M9", 331.000, 119.000], ["M9", 331.000, 125.000], ["M9", 331.000, 131.000],
+    ["M9", 331.000, 19.000], ["M9", 331.000, 25.000], ["M9", 331.000, 31.000],
+    ["M9", 331.000, 69.000], ["M9", 331.000, 75.000], ["M9", 331.000, 81.000],
+    ["M9", 367.000, 119.000], ["M9", 367.000, 125.000], ["M9", 367.000, 131.000],
+    ["M9", 367.000, 19.000], ["M9", 367.000, 25.000], ["M9", 367.000, 31.000],
+    ["M9", 367.000, 69.000], ["M9", 367.000, 75.000], ["M9", 367.000, 81.000],
+    ["M9", 373.000, 119.000], ["M9", 373.000, 125.000], ["M9", 373.000, 131.000],
+    ["M9", 373.000, 19.000], ["M9", 373.000, 25.000], ["M9", 373.000, 31.000],
+    ["M9", 373.000, 69.000], ["M9", 373.000, 75.000], ["M9", 373.000, 81.000],
+    ["M9", 379.000, 119.000], ["M9", 379.000, 125.000], ["M9", 379.000, 131.000],
+    ["M9", 379.000, 19.000], ["M9", 379.000, 25.000], ["M9", 379.000, 31.000],
+    ["M9", 379.000, 69.000], ["M9", 379.000, 75.000], ["M9", 379.000, 81.000],
+    ["M9", 421.000, 119.000], ["M9", 421.000, 125.000], ["M9", 421.000, 131.000],
+    ["M9", 421.000, 19.000], ["M9", 421.000, 25.000], ["M9", 421.000, 31.000],
+    ["M9", 421.000, 69.000], ["M9", 421.000, 75.000], ["M9", 421.000, 81.000],
+    ["M9", 427.000, 119.000], ["M9", 427.000, 125.000], ["M9", 427.000, 131.000],
+    ["M9", 427.000, 19.000], ["M9", 427.000, 25.000], ["M9", 427.000, 31.000],
+    ["M9", 427.000, 69.000], ["M9", 427.000, 75.000], ["M9", 427.000, 81.000],
+    ["M9", 433.000, 119.000], ["M9", 433.000, 125.000], ["M9", 433.000, 131.000],
+    ["M9", 433.000, 19.000], ["M9", 433.000, 25.000], ["M9", 433.000, 31.000],
+    ["M9", 433.000, 69.000], ["M9", 433.000, 75.000], ["M9", 433.000, 81.000],
+    ["M9", 469.000, 119.000], ["M9", 469.000, 125.000], ["M9", 469.000, 131.000],
+    ["M9", 469.000, 19.000], ["M9", 469.000, 25.000], ["M9", 469.000, 31.000],
+    ["M9", 469.000, 69.000], ["M9", 469.000, 75.000], ["M9", 469.000, 81.000],
+    ["M9", 475.000, 119.000], ["M9", 475.000, 125.000], ["M9", 475.000, 131.000],
+    ["M9", 475.000, 19.000], ["M9", 475.000, 25.000], ["M9", 475.000, 31.000],
+    ["M9", 475.000, 69.000], ["M9", 475.000, 75.000], ["M9", 475.000, 81.000],
+    ["M9", 481.000, 119.000], ["M9", 481.000, 125.000], ["M9", 481.000, 131.000],
+    ["M9", 481.000, 19.000], ["M9", 481.000, 25.000], ["M9", 481.000, 31.000],
+    ["M9", 481.000, 69.000], ["M9", 481.000, 75.000], ["M9", 481.000, 81.000],
+    ["M9", 517.000, 119.000], ["M9", 517.000, 125.000], ["M9", 517.000, 131.000],
+    ["M9", 517.000, 19.000], ["M9", 517.000, 25.000], ["M9", 517.000, 31.000],
+    ["M9", 517.000, 69.000], ["M9", 517.000, 75.000], ["M9", 517.000, 81.000],
+    ["M9", 523.000, 119.000], ["M9", 523.000, 125.000], ["M9", 523.000, 131.000],
+    ["M9", 523.000, 19.000], ["M9", 523.000, 25.000], ["M9", 523.000, 31.000],
+    ["M9", 523.000, 69.000], ["M9", 523.000, 75.000], ["M9", 523.000, 81.000],
+    ["M9", 529.000, 119.000], ["M9", 529.000, 125.000], ["M9", 529.000, 131.000],
+    ["M9", 529.000, 19.000], ["M9", 529.000, 25.000], ["M9", 529.000, 31.000],
+    ["M9", 529.000, 69.000], ["M9", 529.000, 75.000], ["M9", 529.000, 81.000],
+    ["M9", 67.000, 119.000], ["M9", 67.000, 125.000], ["M9", 67.000, 131.000],
+    ["M9", 67.000, 19.000], ["M9", 67.000, 25.000], ["M9", 67.000, 31.000],
+    ["M9", 67.000, 69.000], ["M9", 67.000, 75.000], ["M9", 67.000, 81.000],
+    ["M9", 73.000, 119.000], ["M9", 73.000, 125.000], ["M9", 73.000, 131.000],
+    ["M9", 73.000, 19.000], ["M9", 73.000, 25.000], ["M9", 73.000, 31.000],
+    ["M9", 73.000, 69.000], ["M9", 73.000, 75.000], ["M9", 73.000, 81.000],
+    ["M9", 79.000, 119.000], ["M9", 79.000, 125.000], ["M9", 79.000, 131.000],
+    ["M9", 79.000, 19.000], ["M9", 79.000, 25.000], ["M9", 79.000, 31.000],
+    ["M9", 79.000, 69.000], ["M9", 79.000, 75.000], ["M9", 79.000, 81.000],
 ]
 sources.VSS = [
-    ["M9", 104.200, 100.000], ["M9", 104.200, 106.000], ["M9", 104.200, 44.000],
-    ["M9", 104.200, 50.000], ["M9", 104.200, 56.000], ["M9", 104.200, 94.000],
-    ["M9", 144.200, 100.000], ["M9", 144.200, 106.000], ["M9", 144.200, 44.000],
-    ["M9", 144.200, 50.000], ["M9", 144.200, 56.000], ["M9", 144.200, 94.000],
-    ["M9", 154.200, 100.000], ["M9", 154.200, 106.000], ["M9", 154.200, 44.000],
-    ["M9", 154.200, 50.000], ["M9", 154.200, 56.000], ["M9", 154.200, 94.000],
-    ["M9", 194.200, 100.000], ["M9", 194.200, 106.000], ["M9", 194.200, 44.000],
-    ["M9", 194.200, 50.000], ["M9", 194.200, 56.000], ["M9", 194.200, 94.000],
-    ["M9", 204.200, 100.000], ["M9", 204.200, 106.000], ["M9", 204.200, 44.000],
-    ["M9", 204.200, 50.000], ["M9", 204.200, 56.000], ["M9", 204.200, 94.000],
-    ["M9", 244.200, 100.000], ["M9", 244.200, 106.000], ["M9", 244.200, 44.000],
-    ["M9", 244.200, 50.000], ["M9", 244.200, 56.000], ["M9", 244.200, 94.000],
-    ["M9", 254.200, 100.000], ["M9", 254.200, 106.000], ["M9", 254.200, 44.000],
-    ["M9", 254.200, 50.000], ["M9", 254.200, 56.000], ["M9", 254.200, 94.000],
-    ["M9", 294.200, 100.000], ["M9", 294.200, 106.000], ["M9", 294.200, 44.000],
-    ["M9", 294.200, 50.000], ["M9", 294.200, 56.000], ["M9", 294.200, 94.000],
-    ["M9", 304.200, 100.000], ["M9", 304.200, 106.000], ["M9", 304.200, 44.000],
-    ["M9", 304.200, 50.000], ["M9", 304.200, 56.000], ["M9", 304.200, 94.000],
-    ["M9", 344.200, 100.000], ["M9", 344.200, 106.000], ["M9", 344.200, 44.000],
-    ["M9", 344.200, 50.000], ["M9", 344.200, 56.000], ["M9", 344.200, 94.000],
-    ["M9", 354.200, 100.000], ["M9", 354.200, 106.000], ["M9", 354.200, 44.000],
-    ["M9", 354.200, 50.000], ["M9", 354.200, 56.000], ["M9", 354.200, 94.000],
-    ["M9", 394.200, 100.000], ["M9", 394.200, 106.000], ["M9", 394.200, 44.000],
-    ["M9", 394.200, 50.000], ["M9", 394.200, 56.000], ["M9", 394.200, 94.000],
-    ["M9", 404.200, 100.000], ["M9", 404.200, 106.000], ["M9", 404.200, 44.000],
-    ["M9", 404.200, 50.000], ["M9", 404.200, 56.000], ["M9", 404.200, 94.000],
-    ["M9", 44.200, 100.000], ["M9", 44.200, 106.000], ["M9", 44.200, 44.000],
-    ["M9", 44.200, 50.000], ["M9", 44.200, 56.000], ["M9", 44.200, 94.000],
-    ["M9", 444.200, 100.000], ["M9", 444.200, 106.000], ["M9", 444.200, 44.000],
-    ["M9", 444.200, 50.000], ["M9", 444.200, 56.000], ["M9", 444.200, 94.000],
-    ["M9", 454.200, 100.000], ["M9", 454.200, 106.000], ["M9", 454.200, 44.000],
-    ["M9", 454.200, 50.000], ["M9", 454.200, 56.000], ["M9", 454.200, 94.000],
-    ["M9", 494.200, 100.000], ["M9", 494.200, 106.000], ["M9", 494.200, 44.000],
-    ["M9", 494.200, 50.000], ["M9", 494.200, 56.000], ["M9", 494.200, 94.000],
-    ["M9", 504.200, 100.000], ["M9", 504.200, 106.000], ["M9", 504.200, 44.000],
-    ["M9", 504.200, 50.000], ["M9", 504.200, 56.000], ["M9", 504.200, 94.000],
-    ["M9", 54.200, 100.000], ["M9", 54.200, 106.000], ["M9", 54.200, 44.000],
-    ["M9", 54.200, 50.000], ["M9", 54.200, 56.000], ["M9", 54.200, 94.000],
-    ["M9", 94.200, 100.000], ["M9", 94.200, 106.000], ["M9", 94.200, 44.000],
-    ["M9", 94.200, 50.000], ["M9", 94.200, 56.000], ["M9", 94.200, 94.000],
+    ["M9", 100.000, 100.000], ["M9", 100.000, 106.000], ["M9", 100.000, 44.000],
+    ["M9", 100.000, 50.000], ["M9", 100.000, 56.000], ["M9", 100.000, 94.000],
+    ["M9", 106.000, 100.000], ["M9", 106.000, 106.000], ["M9", 106.000, 44.000],
+    ["M9", 106.000, 50.000], ["M9", 106.000, 56.000], ["M9", 106.000, 94.000],
+    ["M9", 142.000, 100.000], ["M9", 142.000, 106.000], ["M9", 142.000, 44.000],
+    ["M9", 142.000, 50.000], ["M9", 142.000, 56.000], ["M9", 142.000, 94.000],
+    ["M9", 148.000, 100.000], ["M9", 148.000, 106.000], ["M9", 148.000, 44.000],
+    ["M9", 148.000, 50.000], ["M9", 148.000, 56.000], ["M9", 148.000, 94.000],
+    ["M9", 154.000, 100.000], ["M9", 154.000, 106.000], ["M9", 154.000, 44.000],
+    ["M9", 154.000, 50.000], ["M9", 154.000, 56.000], ["M9", 154.000, 94.000],
+    ["M9", 196.000, 100.000], ["M9", 196.000, 106.000], ["M9", 196.000, 44.000],
+    ["M9", 196.000, 50.000], ["M9", 196.000, 56.000], ["M9", 196.000, 94.000],
+    ["M9", 202.000, 100.000], ["M9", 202.000, 106.000], ["M9", 202.000, 44.000],
+    ["M9", 202.000, 50.000], ["M9", 202.000, 56.000], ["M9", 202.000, 94.000],
+    ["M9", 208.000, 100.000], ["M9", 208.000, 106.000], ["M9", 208.000, 44.000],
+    ["M9", 208.000, 50.000], ["M9", 208.000, 56.000], ["M9", 208.000, 94.000],
+    ["M9", 244.000, 100.000], ["M9", 244.000, 106.000], ["M9", 244.000, 44.000],
+    ["M9", 244.000, 50.000], ["M9", 244.000, 56.000], ["M9", 244.000, 94.000],
+    ["M9", 250.000, 100.000], ["M9", 250.000, 106.000], ["M9", 250.000, 44.000],
+    ["M9", 250.000, 50.000], ["M9", 250.000, 56.000], ["M9", 250.000, 94.000],
+    ["M9", 256.000, 100.000], ["M9", 256.000, 106.000], ["M9", 256.000, 44.000],
+    ["M9", 256.000, 50.000], ["M9", 256.000, 56.000], ["M9", 256.000, 94.000],
+    ["M9", 292.000, 100.000], ["M9", 292.000, 106.000], ["M9", 292.000, 44.000],
+    ["M9", 292.000, 50.000], ["M9", 292.000, 56.000], ["M9", 292.000, 94.000],
+    ["M9", 298.000, 100.000], ["M9", 298.000, 106.000], ["M9", 298.000, 44.000],
+    ["M9", 298.000, 50.000], ["M9", 298.000, 56.000], ["M9", 298.000, 94.000],
+    ["M9", 304.000, 100.000], ["M9", 304.000, 106.000], ["M9", 304.000, 44.000],
+    ["M9", 304.000, 50.000], ["M9", 304.000, 56.000], ["M9", 304.000, 94.000],
+    ["M9", 346.000, 100.000], ["M9", 346.000, 106.000], ["M9", 346.000, 44.000],
+    ["M9", 346.000, 50.000], ["M9", 346.000, 56.000], ["M9", 346.000, 94.000],
+    ["M9", 352.000, 100.000], ["M9", 352.000, 106.000], ["M9", 352.000, 44.000],
+    ["M9", 352.000, 50.000], ["M9", 352.000, 56.000], ["M9", 352.000, 94.000],
+    ["M9", 358.000, 100.000], ["M9", 358.000, 106.000], ["M9", 358.000, 44.000],
+    ["M9", 358.000, 50.000], ["M9", 358.000, 56.000], ["M9", 358.000, 94.000],
+    ["M9", 394.000, 100.000], ["M9", 394.000, 106.000], ["M9", 394.000, 44.000],
+    ["M9", 394.000, 50.000], ["M9", 394.000, 56.000], ["M9", 394.000, 94.000],
+    ["M9", 400.000, 100.000], ["M9", 400.000, 106.000], ["M9", 400.000, 44.000],
+    ["M9", 400.000, 50.000], ["M9", 400.000, 56.000], ["M9", 400.000, 94.000],
+    ["M9", 406.000, 100.000], ["M9", 406.000, 106.000], ["M9", 406.000, 44.000],
+    ["M9", 406.000, 50.000], ["M9", 406.000, 56.000], ["M9", 406.000, 94.000],
+    ["M9", 442.000, 100.000], ["M9", 442.000, 106.000], ["M9", 442.000, 44.000],
+    ["M9", 442.000, 50.000], ["M9", 442.000, 56.000], ["M9", 442.000, 94.000],
+    ["M9", 448.000, 100.000], ["M9", 448.000, 106.000], ["M9", 448.000, 44.000],
+    ["M9", 448.000, 50.000], ["M9", 448.000, 56.000], ["M9", 448.000, 94.000],
+    ["M9", 454.000, 100.000], ["M9", 454.000, 106.000], ["M9", 454.000, 44.000],
+    ["M9", 454.000, 50.000], ["M9", 454.000, 56.000], ["M9", 454.000, 94.000],
+    ["M9", 46.000, 100.000], ["M9", 46.000, 106.000], ["M9", 46.000, 44.000],
+    ["M9", 46.000, 50.000], ["M9", 46.000, 56.000], ["M9", 46.000, 94.000],
+    ["M9", 496.000, 100.000], ["M9", 496.000, 106.000], ["M9", 496.000, 44.000],
+    ["M9", 496.000, 50.000], ["M9", 496.000, 56.000], ["M9", 496.000, 94.000],
+    ["M9", 502.000, 100.000], ["M9", 502.000, 106.000], ["M9", 502.000, 44.000],
+    ["M9", 502.000, 50.000], ["M9", 502.000, 56.000], ["M9", 502.000, 94.000],
+    ["M9", 508.000, 100.000], ["M9", 508.000, 106.000], ["M9", 508.000, 44.000],
+    ["M9", 508.000, 50.000], ["M9", 508.000, 56.000], ["M9", 508.000, 94.000],
+    ["M9", 52.000, 100.000], ["M9", 52.000, 106.000], ["M9", 52.000, 44.000],
+    ["M9", 52.000, 50.000], ["M9", 52.000, 56.000], ["M9", 52.000, 94.000],
+    ["M9", 58.000, 100.000], ["M9", 58.000, 106.000], ["M9", 58.000, 44.000],
+    ["M9", 58.000, 50.000], ["M9", 58.000, 56.000], ["M9", 58.000, 94.000],
+    ["M9", 94.000, 100.000], ["M9", 94.000, 106.000], ["M9", 94.000, 44.000],
+    ["M9", 94.000, 50.000], ["M9", 94.000, 56.000], ["M9", 94.000, 94.000],
 ]
 
 # ------------------------------------------------------------------------------
