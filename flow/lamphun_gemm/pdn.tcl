@@ -54,8 +54,10 @@ define_pdn_grid -name sram -macro -voltage_domains CORE \
     -cells {fakeram_256x64 fakeram7_64x256 fakeram7_64x21} \
     -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6} -cut_pitch $cut_pitch
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $cut_pitch
 
 # --------------------------------------------------------------------------
 # Tiles: M6 pins to the core's M7 straps
