@@ -52,9 +52,12 @@ The 30 x 30 um area on its north edge above the channel between tiles 3 and
 4 is reserved for the die's thermal sensor and process monitor.
 It holds no cell and no signal wire on M1 to M7, and the block's M8 and
 M9 power mesh crosses it.
-The LEF abstract still obstructs every layer over the whole block, the
-keep-out included, so the chip's tools see no room there yet.
-An abstract with the keep-out opened on M1 to M7 is open work.
+The LEF abstract obstructs every layer over the whole block but leaves the
+keep-out open on M1 to M7, so the chip's router can reach the sensor there.
+The macro's footprint stays the rectangle of the die, because the kit's
+technology LEF defines no OVERLAP layer, so placing the sensor inside it
+needs the chip tool's allowance for an overlap with this block.
+`make views` checks the opening in the abstract that it writes.
 
 3 Power
 =======

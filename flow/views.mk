@@ -126,14 +126,18 @@ $(VIEWS_DIR)/lamphun_gemm.spef: $(VIEWS_TOP_SPEF)
 	$(views_copy)
 
 # ------------------------------------------------------------------------------
-# Top: LEF abstract, with the keep-out checked
+# Top: LEF abstract, with the keep-out opened and checked
 # ------------------------------------------------------------------------------
-$(VIEWS_DIR)/lamphun_gemm.lef: $(VIEWS_TOP_RESULTS)/6_final.odb $(PROJECT_ROOT)/flow/lamphun_gemm/write_top_lef.tcl
+$(VIEWS_DIR)/lamphun_gemm.lef: $(VIEWS_TOP_RESULTS)/6_final.odb $(PROJECT_ROOT)/flow/lamphun_gemm/write_top_lef.tcl \
+		$(PROJECT_ROOT)/scripts/check_lef_keepout.py $(VIEWS_TILE_VIEWS)/lamphun_tile.lef
 	@mkdir -p $(VIEWS_LOGS)
-	VIEW_ODB=$< VIEW_LEF=$@ \
+	VIEW_ODB=$< VIEW_LEF=$@.new \
 	$(LAYOUT_SCRIPT) $(PROJECT_ROOT)/flow/lamphun_gemm/write_top_lef.tcl > $(VIEWS_LOGS)/lamphun_gemm_lef.log 2>&1 \
 		|| { tail -5 $(VIEWS_LOGS)/lamphun_gemm_lef.log; exit 1; }
 	@grep '^keep-out' $(VIEWS_LOGS)/lamphun_gemm_lef.log
+	python3 $(PROJECT_ROOT)/scripts/check_lef_keepout.py $@.new lamphun_gemm \
+		$$(tclsh $(PROJECT_ROOT)/flow/lamphun_gemm/keepout_area.tcl $(VIEWS_TILE_VIEWS)/lamphun_tile.lef)
+	mv $@.new $@
 
 # ------------------------------------------------------------------------------
 # Top: Liberty, one session a corner
