@@ -53,6 +53,47 @@ foreach net [$block getNets] {
     }
 }
 
+# SLVT share of the standard cells that hold logic, at most 35%
+proc slvt_verdict {block} {
+    set cells 0
+    set slvt 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [physical_only $master] || [string match TAPCELL* [$master getName]]} {
+            continue
+        }
+        incr cells
+        if {[string match *_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    set share [expr {$cells > 0 ? 100.0 * $slvt / $cells : 100.0}]
+    verdict slvt_share [expr {$cells > 0 && $share <= 35.0}] \
+        [format "%d of %d cells SLVT, %.1f%% (at most 35%%)" $slvt $cells $share]
+}
+
+# Segments of routed signal wires by layer, read from the DEF's NETS
+# section, since the database's Tcl interface gives no shapes of a wire
+proc routed_layer_counts {path} {
+    set counts [dict create]
+    set in_nets 0
+    set handle [open $path]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*NETS\s+\d+} $line]} {
+            set in_nets 1
+            continue
+        }
+        if {[regexp {^\s*END\s+NETS} $line]} {
+            break
+        }
+        if {$in_nets && [regexp {(?:ROUTED|NEW)\s+(\S+)\s} $line -> layer]} {
+            dict incr counts $layer
+        }
+    }
+    close $handle
+    return $counts
+}
+
 proc overlaps {box x0 y0 x1 y1} {
     return [expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}]
 }
@@ -273,17 +314,17 @@ if {[$block getName] eq "lamphun_tile"} {
                 }
             }
         }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            foreach shape [$wire getShapes] {
-                if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 6} {
-                    incr high_wires
-                }
-            }
+    }
+    dict for {layer count} [routed_layer_counts $::env(CHECK_DEF)] {
+        set tech_layer [[$block getTech] findLayer $layer]
+        if {$tech_layer eq "NULL" || [$tech_layer getRoutingLevel] > 6} {
+            incr high_wires $count
         }
     }
     verdict routing_layers [expr {$max_layer eq "M6" && $high_pins == 0 && $high_wires == 0}] \
         "MAX_ROUTING_LAYER $max_layer, pin shapes above M6: $high_pins, wires above M6: $high_wires"
+
+    slvt_verdict $block
 
     # ----------------------------------------------------------------------
     # Scan: four chains of at most 700 flip-flops, every flip-flop on one
@@ -705,20 +746,16 @@ set density [expr {100.0 * [dict get $settings PLACE_DENSITY]}]
 verdict utilization [expr {$utilization <= $density}] [format "standard cells %.0f um2 in %.0f um2 of rows, %.1f%% (at most %.0f%%)" \
     [expr {$cell_area / $dbu / $dbu}] [expr {$row_area / $dbu / $dbu}] $utilization $density]
 
+slvt_verdict $block
+
 # --------------------------------------------------------------------------
 # Routing layers: signals up to M7, supplies up to M9, tiles below M7
 # --------------------------------------------------------------------------
 set max_layer [dict get $settings MAX_ROUTING_LAYER]
 set high 0
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getName] in {M8 M9 Pad}} {
-            incr high
-        }
+dict for {layer count} [routed_layer_counts $::env(CHECK_DEF)] {
+    if {$layer ni {M1 M2 M3 M4 M5 M6 M7}} {
+        incr high $count
     }
 }
 set tile_high {}
