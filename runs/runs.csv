@@ -34,3 +34,10 @@ g10,2026-12-23,lamphun_gemm,detailed route,,,,,0,,,commit 744828b with macro M5 
 g10,2026-12-23,lamphun_gemm,sign-off,,,,,0,,,ir grid routing only (-j 4); PASS; drop VDD 1.66% VSS 1.99% at u_exponent_memory.macro (limit 2.25); 122 mW
 g11,2026-12-23,lamphun_gemm,global route,,,,,,,,macro M5 stripes and M8 on a 5 um pitch; GRT-0116 congestion; not kept
 s03,2026-12-23,lamphun_gemm,sign-off,0.053,0.000,0.009,0,1168,6817,43617,commit d38441c at 4 threads; whole run with --record; 27 passed; failed ir (VSS 2.32%) and drc (5 grid via rules); skew 39.0 ps; see lamphun_gemm_first_signoff.rst
+g12,2026-12-23,lamphun_gemm,detailed route,,,,,0,,,grid of neighbouring-layer connections (M6 and M7 straps; M8/M9 2 um on 6 um); tile pins 190 ps ahead; scan inputs 100 ps in functional mode; 0 router violations
+g12,2026-12-23,lamphun_gemm,sign-off,0.059,,0.012,,,,,slack clocks electrical ir (-j 4); ir FAIL VDD 3.74% at the exponent macro (one M5 to M6 via); VSS 1.81%; skew 51.3 ps; see lamphun_gemm_second_signoff.rst
+g13,2026-12-23,lamphun_gemm,global route,,,,2383,,,,macro M6 stripes on a 4.32 um pitch; 2383 gcell edges over adjusted capacity; all with free tracks; M6 at 37%
+g13,2026-12-23,lamphun_gemm,detailed route,,,,,0,,,0 router violations
+g13,2026-12-23,lamphun_gemm,sign-off,0.110,,0.011,,,,,slack clocks electrical ir (-j 4); ir passes on both rails (VDD 1.42% VSS 1.68%) and fails on the stale pending row; skew 48.4 ps
+f02,2026-12-23,lamphun_gemm,flat timing,0.028,,0.010,,,,,flat on g13 with the tile's t04 extraction; PASS every mode and corner; skew 48.5 ps SS and 43.0 ps FF; tile step 13.0 ps; IR sum VDD 1.59% VSS 1.86%
+s04,2026-12-23,lamphun_gemm,sign-off,0.110,0.000,0.011,0,0,6815,44310,commit 0b532d7 at 4 threads; whole run with --record; SIGNOFF PASS (29 passed); skew 48.4 ps; IR VDD 1.42% VSS 1.68%; see lamphun_gemm_second_signoff.rst
