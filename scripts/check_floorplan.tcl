@@ -667,6 +667,104 @@ foreach {west east} $pairs {
 }
 verdict tile_pin_pairs [expr {[llength $unpaired] == 0}] "[expr {[llength $pairs] / 2 - [llength $unpaired]}] of [expr {[llength $pairs] / 2}] west/east pairs on one M4 track [lrange $unpaired 0 2]"
 
+# --------------------------------------------------------------------------
+# Hop nets: each tile-to-tile net crosses its channel on one layer, straight
+# --------------------------------------------------------------------------
+# Read from the DEF's NETS section. A hop net joins an east-edge pin of one
+# tile to the west-edge partner of the next (A, operation) or the reverse
+# (drain). Inside its channel it must run as one horizontal segment on the
+# pins' layer (M4, as tile_pin_pairs checks), with no via.
+proc hop_net_crossings {path channels pin_layer} {
+    set hop_pins {a_west_in a_east_out op_west_in op_east_out drain_west_out drain_east_in}
+    set found 0
+    set bad {}
+    set handle [open $path]
+    set in_nets 0
+    set statement ""
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*NETS\s+\d+} $line]} {
+            set in_nets 1
+            continue
+        }
+        if {!$in_nets} {
+            continue
+        }
+        if {[regexp {^\s*END\s+NETS} $line]} {
+            break
+        }
+        append statement " " $line
+        if {![regexp {;\s*$} $line]} {
+            continue
+        }
+        set text $statement
+        set statement ""
+        if {![regexp {^\s*-\s+(\S+)\s+(.*)$} $text -> name rest]} {
+            continue
+        }
+        set tiles {}
+        foreach {-> inst pin} [regexp -all -inline {\(\s*g_tile\\\[(\d+)\\\]\.u_tile\s+(\w+)\[\d+\]\s*\)} $rest] {
+            if {$pin in $hop_pins} {
+                lappend tiles $inst
+            }
+        }
+        regexp {^([^+;]*)} $rest -> terminals
+        set connections [regexp -all {\(\s*\S+\s+\S+\s*\)} $terminals]
+        if {[llength $tiles] != 2 || $connections != 2 || abs([lindex $tiles 0] - [lindex $tiles 1]) != 1} {
+            continue
+        }
+        incr found
+        set west [expr {min([lindex $tiles 0], [lindex $tiles 1])}]
+        lassign [lindex $channels $west] cx0 cy0 cx1 cy1
+        set pieces {}
+        set routed 0
+        foreach {-> layer body} [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)\s+([^+;]*?)(?=\s+NEW\s|\s*\+|\s*;)} $rest] {
+            set routed 1
+            regsub -all {RECT\s*\([^)]*\)} $body {} body
+            set last_x {}
+            set last_y {}
+            set previous {}
+            foreach token [regexp -all -inline {\([^)]*\)|[A-Za-z_]\S*} $body] {
+                if {[string index $token 0] ne "("} {
+                    # A via at the last point
+                    if {$previous ne {} && [lindex $previous 0] > $cx0 && [lindex $previous 0] < $cx1} {
+                        lappend pieces [list via $layer]
+                    }
+                    continue
+                }
+                lassign [string range $token 1 end-1] px py
+                if {$px eq "*"} {set px $last_x}
+                if {$py eq "*"} {set py $last_y}
+                if {$previous ne {}} {
+                    lassign $previous ax ay
+                    if {max($ax, $px) > $cx0 && min($ax, $px) < $cx1} {
+                        lappend pieces [list [expr {$ay == $py ? "straight" : "jog"}] $layer $ay]
+                    }
+                }
+                set previous [list $px $py]
+                set last_x $px
+                set last_y $py
+            }
+        }
+        set kinds [lsort -unique [lmap piece $pieces {lindex $piece 0}]]
+        set layers [lsort -unique [lmap piece $pieces {lindex $piece 1}]]
+        set tracks [lsort -unique [lmap piece $pieces {lindex $piece 2}]]
+        if {!$routed || $kinds ne "straight" || $layers ne $pin_layer || [llength $tracks] != 1} {
+            lappend bad $name
+        }
+    }
+    close $handle
+    return [list $found $bad]
+}
+
+if {$routed} {
+    lassign [hop_net_crossings $::env(CHECK_DEF) $channels M4] hop_found hop_bad
+    set hop_expected [expr {[llength $pairs] / 2 * ([llength $tiles] - 1)}]
+    verdict hop_nets [expr {$hop_found == $hop_expected && [llength $hop_bad] == 0}] \
+        "$hop_found of $hop_expected tile-to-tile nets found, [llength $hop_bad] with a jog, a via or a layer other than M4 in the channel [lrange $hop_bad 0 2]"
+} else {
+    puts [format "N/A   %-22s %s" hop_nets "placed layout: judged after routing"]
+}
+
 set north_bad {}
 foreach name $north_names {
     set shape [pin_shape $master $name]

@@ -42,7 +42,7 @@ measured figure and the run that made it.
 | Layers | tile M1-M6, top M1-M7, M8-M9 power | flow settings, floorplan check | CI, floorplan check |
 | Static IR drop | 3% per rail: 0.75% tile, 2.25% top | tile 0.17% VDD, 0.19% VSS; top 1.42% VDD, 1.68% VSS; sum 1.59% VDD, 1.86% VSS | t04, s04, f02 |
 | SLVT share | at most 35% at each level | tile 4.6%, top 5.4% of logic cells after routing | floorplan check on t04 and s04's layout |
-| Paired east/west pins | same layer and track | 130 of 130 | floorplan check |
+| Paired east/west pins, straight hop nets | same layer and track; one layer, no jog across the channel | 130 of 130 pairs; 910 of 910 hop nets straight on M4 | floorplan check on s04's layout |
 | Keep-out | 30 x 30 um, no cells, no signal wires on M1-M7 | none of either; open on M1-M7 in the LEF abstract | floorplan check on s04's layout, `make views` |
 | DRC and LVS | no class of error beyond a stock block's | tile: both pass; top: both pass, no marker beyond the stock classes | t04, s04 |
 | Placed cells | about 208,000 | 165,414 (top 44,310 and 8 x 15,138), below plan | s04, t04 |
