@@ -536,6 +536,9 @@ The clock enters on the west edge, runs along the feed strip as a balanced
 trunk, and drops to each tile's clock pin on the north edge and to each
 macro.
 Skew within core_clk is at most 100 ps across the top and all tiles.
+Each tile's clock pin therefore leads the mean arrival at the top's
+registers by about the tile's own insertion delay (190 ps against 198 ps at
+SS), so that the tiles' registers are clocked with the top's.
 Adjacent tiles' clock pins match within 15 ps for the hop, and each tile
 keeps hold margin at its own edge registers, so the hop holds with no cells
 in the channel.
