@@ -174,3 +174,16 @@ power at TT                        120.3 mW        120.5 mW
 The stock-class markers grew with the number of grid vias (V7.M8.AUX.2
 alone counts one a cut), and sign-off admits them as a stock block has
 them.
+
+6 Clean rebuild
+===============
+
+Run r01 ran ``make signoff`` on a fresh clone of commit 3c3d5e8, with an
+empty build folder (84 minutes, sign-off at ``-j 4``).
+All 12 steps passed: both levels' layouts, both whole sign-off runs (the
+tile SIGNOFF PASS with 27 checks, the top with 30, its figures equal to
+those recorded by s04), the floorplan and scan shift checks of both levels,
+the four-state reset check, flat timing, skew and the IR sum, each with the
+figures of f02.
+The hop-net rule of the floorplan check came in a later commit and was run
+on the layout of s04 only.

@@ -41,3 +41,4 @@ g13,2026-12-23,lamphun_gemm,detailed route,,,,,0,,,0 router violations
 g13,2026-12-23,lamphun_gemm,sign-off,0.110,,0.011,,,,,slack clocks electrical ir (-j 4); ir passes on both rails (VDD 1.42% VSS 1.68%) and fails on the stale pending row; skew 48.4 ps
 f02,2026-12-23,lamphun_gemm,flat timing,0.028,,0.010,,,,,flat on g13 with the tile's t04 extraction; PASS every mode and corner; skew 48.5 ps SS and 43.0 ps FF; tile step 13.0 ps; IR sum VDD 1.59% VSS 1.86%
 s04,2026-12-23,lamphun_gemm,sign-off,0.110,0.000,0.011,0,0,6815,44310,commit 0b532d7 at 4 threads; whole run with --record; SIGNOFF PASS (29 passed); skew 48.4 ps; IR VDD 1.42% VSS 1.68%; see lamphun_gemm_second_signoff.rst
+r01,2026-12-23,both,sign-off,0.110,0.000,0.011,0,0,6815,44310,make signoff on a fresh clone of 3c3d5e8; 12 of 12 steps pass; both levels SIGNOFF PASS; figures equal to s04 and f02; see lamphun_gemm_second_signoff.rst

@@ -21,6 +21,8 @@ The RTL is frozen at commit `744828b`: a later RTL change needs a reason
 from a report, a review or a failing test, recorded in `runs/`.
 The top's figures below come from commit `0b532d7` and the runs named beside
 them, whose records are in `runs/`.
+`make signoff` on a fresh clone of commit `3c3d5e8` rebuilt both levels and
+passed all 12 of its steps with the same figures (run r01).
 
 ## Targets and results
 
