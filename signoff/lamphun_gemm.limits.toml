@@ -59,6 +59,7 @@ load_ff = 5
 macro_mw.fakeram7_64x256 = 3.0
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeram7_64x21 = 0.5
+macro_mw.fakeram_256x128 = 4.0           # result memory at five columns: the two 256x64 whose capacity it replaces
 
 [[goal]]
 figure = "bench_compute_cycles"    # FIGURE compute_cycles of the workload run, K = 64
