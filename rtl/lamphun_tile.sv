@@ -1,9 +1,9 @@
 // ============================================================================
-// lamphun_tile.sv : 8 x 4 array of digit multiply-accumulate cells
+// lamphun_tile.sv : 8 x 5 array of digit multiply-accumulate cells
 // ============================================================================
 
 module lamphun_tile #(
-  parameter int COLUMNS_PER_TILE = 4
+  parameter int COLUMNS_PER_TILE = 5
 ) (
   input  logic                          core_clk,
   input  logic                          rst_n,

@@ -32,14 +32,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # Floorplan
 # ------------------------------------------------------------------------------
 # The core is sized from the synthesized cell area for 60% at the end of the
-# flow. First synthesis of the tile: 13,625 cells, 1,862 um2, 1,990 flops.
-#   scan swap, DFFHQNx1 0.2916 to SDFHx1 0.3645 um2:   1,990 x 0.0729 = 145 um2, 1.078
-#   clock tree, repair and port buffers (8 to 24%):                           1.15
-#   cell area at the end of the flow:    1,862 x 1.078 x 1.15         = 2,308 um2
-#   core for 60%:                        2,308 / 0.60                 = 3,847 um2
-# initialize_floorplan takes the synthesized area, so the utilization given
-# here is 60 / (1.078 x 1.15) = 48.4%. At 1:1.7 that core is about 47.6 x 80.9 um.
-export CORE_UTILIZATION  = 48.4
+# flow. At four columns a core sized for 48.4% of the synthesized area ended
+# at 57.0% after routing, so scan, the clock tree and repair grew the cells by
+# 57.0 / 48.4 = 1.178. Synthesis at five columns: 16,689 cells, 2,289 um2,
+# 2,454 flops.
+#   utilization given to the floorplan:  60 / 1.178          = 50.9%
+#   core:                                2,289 / 0.509       = 4,497 um2
+# At 1:1.7 that core is about 51.4 x 87.4 um.
+export CORE_UTILIZATION  = 50.9
 export CORE_ASPECT_RATIO = 1.7
 export CORE_MARGIN       = 1.0
 export FOOTPRINT_TCL     = $(TILE_FLOW_DIR)/pins.tcl

@@ -79,18 +79,31 @@ foreach {west_pin y} [spread $west_pins $side_tracks] east_pin $east_pins {
 # ------------------------------------------------------------------------------
 # North edge, M5
 # ------------------------------------------------------------------------------
-# Scan chain c enters and leaves above the quarter of the tile that it covers,
-# next to the B digits of column c. Clock and controls sit in the middle.
+# The B digits run from column 0 in the west to the last column in the east,
+# with clock and controls in the middle. Scan chain q enters and leaves above
+# the quarter of the tile that it covers.
+set b_bits 0
+set chains 0
+foreach bterm [$block getBTerms] {
+    if {[string match {b_north_in\[*} [$bterm getName]]} {
+        incr b_bits
+    }
+    if {[string match {scan_in\[*} [$bterm getName]]} {
+        incr chains
+    }
+}
+set columns [expr {$b_bits / 8}]
 set north_pins {}
-for {set column 0} {$column < 4} {incr column} {
-    if {$column == 2} {
+for {set bit 0} {$bit < 8 * $columns} {incr bit} {
+    if {$bit == 4 * $columns} {
         lappend north_pins rst_n array_en core_clk drain_shift scan_en test_mode
     }
-    lappend north_pins scan_in[$column]
-    for {set bit [expr {8 * $column}]} {$bit < 8 * $column + 8} {incr bit} {
-        lappend north_pins b_north_in[$bit]
-    }
-    lappend north_pins scan_out[$column]
+    lappend north_pins b_north_in[$bit]
+}
+
+for {set chain [expr {$chains - 1}]} {$chain >= 0} {incr chain -1} {
+    set index [expr {int(round(($chain + 0.5) * [llength $north_pins] / $chains))}]
+    set north_pins [linsert $north_pins $index scan_in[$chain] scan_out[$chain]]
 }
 
 # M5 tracks under the power straps are left out (pdn.tcl draws the straps).
