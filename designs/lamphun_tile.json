@@ -24,6 +24,7 @@
       "rtl/lamphun_sync.sv",
       "rtl/lamphun_reset_sync.sv",
       "rtl/lamphun_sram_256x64.sv",
+      "rtl/lamphun_sram_256x128.sv",
       "rtl/lamphun_sram_64x256.sv",
       "rtl/lamphun_sram_64x21.sv",
       "rtl/lamphun_operand_port.sv",
@@ -42,6 +43,7 @@
       "sim/INVx1_ASAP7_75t_R.sv",
       "sim/ICGx1_ASAP7_75t_R.sv",
       "sim/fakeram_256x64.sv",
+      "sim/fakeram_256x128.sv",
       "sim/fakeram7_64x256.sv",
       "sim/fakeram7_64x21.sv",
       "tb/lamphun_gemm_tb.sv"

@@ -28,15 +28,18 @@ module lamphun_gemm (
 
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [55:0]  scan_in,
-  output logic [55:0]  scan_out
+  input  logic [49:0]  scan_in,
+  output logic [49:0]  scan_out
 );
 
   localparam int TILES            = 8;
-  localparam int COLUMNS_PER_TILE = 4;
+  localparam int COLUMNS_PER_TILE = 5;
+  localparam int COLUMNS          = TILES * COLUMNS_PER_TILE;
   localparam int PLANES           = 7;
   localparam int SLICE_BITS       = 8 * COLUMNS_PER_TILE;
   localparam int PLANE_BITS       = TILES * SLICE_BITS;
+  localparam int ROW_BITS         = PLANES * PLANE_BITS;
+  localparam int B_MACROS         = 9;
 
   localparam logic [1:0] OP_IDLE = 2'b00;
 
@@ -60,13 +63,13 @@ module lamphun_gemm (
   logic [2*64-1:0]              a_write_data;
   logic                         b_write_enable;
   logic [5:0]                   b_write_address;
-  logic [PLANES*PLANE_BITS-1:0] b_write_data;
+  logic [B_MACROS*256-1:0]      b_write_data;
   logic                         block_ready;
   logic [6:0]                   block_k;
   logic [8*12-1:0]              row_exponent;
-  logic [32*12-1:0]             column_exponent;
+  logic [COLUMNS*12-1:0]        column_exponent;
   logic [7:0]                   row_special;
-  logic [31:0]                  column_special;
+  logic [COLUMNS-1:0]           column_special;
   logic                         block_taken;
   logic                         load_allowed;
   logic                         special_event;
@@ -105,7 +108,8 @@ module lamphun_gemm (
   // --------------------------------------------------------------------------
   logic [1:0]  a_read;
   logic [7:0]  a_read_address;
-  logic [6:0]  b_read;
+  logic [8:0]  b_read;
+  logic [6:0]  b_select;
   logic [5:0]  b_read_address;
   logic [1:0]  operation;
   logic        array_enable_request;
@@ -127,6 +131,7 @@ module lamphun_gemm (
     .a_read          (a_read),
     .a_address       (a_read_address),
     .b_read          (b_read),
+    .b_select        (b_select),
     .b_address       (b_read_address),
     .operation       (operation),
     .array_enable    (array_enable_request),
@@ -157,19 +162,23 @@ module lamphun_gemm (
   // --------------------------------------------------------------------------
   // B memories
   // --------------------------------------------------------------------------
-  logic [5:0]                   b_address;
-  logic [PLANES*PLANE_BITS-1:0] b_read_data;
+  // The nine macros hold the 2,240-bit row word of each k. The top 64 bits
+  // of the last macro are written as zero and never read.
+  logic [5:0]              b_address;
+  logic [B_MACROS*256-1:0] b_read_data;
+  logic                    b_spare_unused;
 
-  assign b_address = b_write_enable ? b_write_address : b_read_address;
+  assign b_address      = b_write_enable ? b_write_address : b_read_address;
+  assign b_spare_unused = ^b_read_data[B_MACROS*256-1:ROW_BITS];
 
-  for (genvar index = 0; index < PLANES; index++) begin : g_b_memory
+  for (genvar index = 0; index < B_MACROS; index++) begin : g_b_memory
     lamphun_sram_64x256 u_memory (
       .clock        (core_clk),
       .chip_enable  (b_write_enable || b_read[index]),
       .write_enable (b_write_enable),
       .address      (b_address),
-      .write_data   (b_write_data[index*PLANE_BITS +: PLANE_BITS]),
-      .read_data    (b_read_data[index*PLANE_BITS +: PLANE_BITS])
+      .write_data   (b_write_data[index*256 +: 256]),
+      .read_data    (b_read_data[index*256 +: 256])
     );
   end
 
@@ -249,8 +258,8 @@ module lamphun_gemm (
     .clock        (core_clk),
     .test_mode    (test_mode),
     .array_enable (array_enable),
-    .plane_read   (b_read),
-    .plane_data   (b_read_data),
+    .plane_select (b_select),
+    .row_word     (b_read_data[ROW_BITS-1:0]),
     .b_north      (b_north)
   );
 
@@ -291,8 +300,8 @@ module lamphun_gemm (
   logic         result_chip_enable;
   logic         result_write_enable;
   logic [7:0]   result_address;
-  logic [63:0]  result_write_data;
-  logic [63:0]  result_read_data;
+  logic [127:0] result_write_data;
+  logic [127:0] result_read_data;
   logic         exponent_chip_enable;
   logic         exponent_write_enable;
   logic [5:0]   exponent_address;
@@ -337,7 +346,7 @@ module lamphun_gemm (
     .beat_ready            (beat_ready)
   );
 
-  lamphun_sram_256x64 u_result_memory (
+  lamphun_sram_256x128 u_result_memory (
     .clock        (core_clk),
     .chip_enable  (result_chip_enable),
     .write_enable (result_write_enable),
@@ -455,10 +464,10 @@ module lamphun_gemm (
   // --------------------------------------------------------------------------
   // Top-level scan chains
   // --------------------------------------------------------------------------
-  // Chains 32 to 55 are stitched in the layout flow.
+  // Chains 32 to 49 are stitched in the layout flow.
   logic scan_unused;
 
-  assign scan_unused     = ^scan_in[55:32];
-  assign scan_out[55:32] = 24'd0;
+  assign scan_unused     = ^scan_in[49:32];
+  assign scan_out[49:32] = 18'd0;
 
 endmodule

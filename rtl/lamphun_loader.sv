@@ -15,13 +15,13 @@ module lamphun_loader (
   output logic [2*64-1:0]    a_write_data,
   output logic               b_write_enable,
   output logic [5:0]         b_write_address,
-  output logic [7*256-1:0]   b_write_data,
+  output logic [9*256-1:0]   b_write_data,
   output logic               block_ready,
   output logic [6:0]         block_k,
   output logic [8*12-1:0]    row_exponent,
-  output logic [32*12-1:0]   column_exponent,
+  output logic [40*12-1:0]   column_exponent,
   output logic [7:0]         row_special,
-  output logic [31:0]        column_special,
+  output logic [39:0]        column_special,
   input  logic               block_taken,
   input  logic               load_allowed,
   output logic               special_event,
@@ -31,8 +31,12 @@ module lamphun_loader (
 
   localparam int LANES          = 4;
   localparam int PLANES         = 7;
-  localparam int EXPONENT_BEATS = 10;
-  localparam int COLUMN_GROUPS  = 8;
+  localparam int EXPONENT_BEATS = 12;
+  localparam int COLUMN_GROUPS  = 10;
+  localparam int B_MACROS       = 9;
+  localparam int MACRO_CHUNKS   = 8;
+
+  localparam logic [3:0] LAST_GROUP = 4'(COLUMN_GROUPS - 1);
 
   typedef enum logic [2:0] {
     STATE_HEADER,
@@ -76,7 +80,7 @@ module lamphun_loader (
   logic [3:0] exponent_beat;
   logic [5:0] k_index;
   logic [5:0] k_final;
-  logic [2:0] beat_index;
+  logic [3:0] beat_index;
   logic [1:0] a_spacing;
   logic       block_complete;
 
@@ -120,7 +124,7 @@ module lamphun_loader (
 
   assign k_last = k_index == k_final;
   assign last_a = k_last & beat_index[0];
-  assign last_b = k_last & (beat_index == 3'd7);
+  assign last_b = k_last & (beat_index == LAST_GROUP);
 
   always_comb begin
     unique case (state)
@@ -140,7 +144,7 @@ module lamphun_loader (
       state         <= STATE_HEADER;
       exponent_beat <= 4'd0;
       k_index       <= 6'd0;
-      beat_index    <= 3'd0;
+      beat_index    <= 4'd0;
     end else if (abort) begin
       state <= beat_last ? STATE_HEADER : STATE_DISCARD;
     end else if (take) begin
@@ -153,7 +157,7 @@ module lamphun_loader (
         STATE_EXPONENT: begin
           exponent_beat <= exponent_beat + 4'd1;
           k_index       <= 6'd0;
-          beat_index    <= 3'd0;
+          beat_index    <= 4'd0;
           if (exponent_beat == 4'(EXPONENT_BEATS - 1)) begin
             state <= STATE_A;
           end
@@ -163,7 +167,7 @@ module lamphun_loader (
           if (last_a) begin
             state      <= STATE_B;
             k_index    <= 6'd0;
-            beat_index <= 3'd0;
+            beat_index <= 4'd0;
           end else begin
             beat_index[0] <= ~beat_index[0];
             if (beat_index[0]) begin
@@ -173,9 +177,11 @@ module lamphun_loader (
         end
 
         STATE_B: begin
-          beat_index <= beat_index + 3'd1;
-          if (beat_index == 3'd7) begin
-            k_index <= k_index + 6'd1;
+          if (beat_index == LAST_GROUP) begin
+            beat_index <= 4'd0;
+            k_index    <= k_index + 6'd1;
+          end else begin
+            beat_index <= beat_index + 4'd1;
           end
           if (last_b) begin
             state <= STATE_FINISH;
@@ -252,7 +258,7 @@ module lamphun_loader (
     assign row_exponent[12*row +: 12] = exponent_register[row / LANES][row % LANES];
   end
 
-  for (genvar column = 0; column < 32; column++) begin : column_output
+  for (genvar column = 0; column < 40; column++) begin : column_output
     assign column_exponent[12*column +: 12] = exponent_register[2 + column / LANES][column % LANES];
   end
 
@@ -265,7 +271,7 @@ module lamphun_loader (
 
   logic [TAG_STAGES-1:0] tag_valid;
   logic                  tag_b    [TAG_STAGES];
-  logic [2:0]            tag_beat [TAG_STAGES];
+  logic [3:0]            tag_beat [TAG_STAGES];
   logic [5:0]            tag_k    [TAG_STAGES];
   logic                  tag_last [TAG_STAGES];
 
@@ -361,7 +367,7 @@ module lamphun_loader (
 
   logic       stored;
   logic       stored_b;
-  logic [2:0] stored_beat;
+  logic [3:0] stored_beat;
   logic [5:0] stored_k;
   logic       a_first;
   logic       a_second;
@@ -387,13 +393,13 @@ module lamphun_loader (
   // One enable per group of four flags, so that every index is a constant
   logic        special_clear;
   logic [1:0]  row_group_load;
-  logic [7:0]  column_group_load;
+  logic [9:0]  column_group_load;
 
   assign special_clear = !rst_n || (take && state == STATE_HEADER);
   assign row_group_load = {a_second, a_first};
 
-  for (genvar group = 0; group < 8; group++) begin : column_group
-    assign column_group_load[group] = b_beat && stored_beat == 3'(group);
+  for (genvar group = 0; group < COLUMN_GROUPS; group++) begin : column_group
+    assign column_group_load[group] = b_beat && stored_beat == 4'(group);
   end
 
   for (genvar group = 0; group < 2; group++) begin : row_flags
@@ -406,7 +412,7 @@ module lamphun_loader (
     end
   end
 
-  for (genvar group = 0; group < 8; group++) begin : column_flags
+  for (genvar group = 0; group < COLUMN_GROUPS; group++) begin : column_flags
     always_ff @(posedge clock) begin
       if (special_clear) begin
         column_special[4*group +: 4] <= 4'd0;
@@ -541,37 +547,48 @@ module lamphun_loader (
   // --------------------------------------------------------------------------
   // B staging
   // --------------------------------------------------------------------------
+  // Row k forms one word of 2,240 bits, plane j at bits 320j+319:320j, and
+  // macro m holds bits 256m+255:256m. Plane j of column group g is then the
+  // 32-bit chunk 10j + g of that word, which lies whole in macro (10j + g) / 8.
 
   logic        b_row_done;
   logic        b_write_last;
 
-  for (genvar group = 0; group < COLUMN_GROUPS; group++) begin : b_group
-    logic        load;
-    logic        group_clock;
-    logic [31:0] stage [PLANES];
+  for (genvar macro = 0; macro < B_MACROS; macro++) begin : b_macro
+    for (genvar chunk = 0; chunk < MACRO_CHUNKS; chunk++) begin : b_chunk
+      localparam int INDEX = MACRO_CHUNKS * macro + chunk;
+      localparam int PLANE = INDEX / COLUMN_GROUPS;
+      localparam int GROUP = INDEX % COLUMN_GROUPS;
 
-    assign load = b_beat && stored_beat == 3'(group);
+      if (INDEX < PLANES * COLUMN_GROUPS) begin : g_used
+        logic        load;
+        logic        chunk_clock;
+        logic [31:0] stage;
 
-    lamphun_clock_gate gate (
-      .clock       (clock),
-      .enable      (load),
-      .test_enable (test_mode),
-      .gated_clock (group_clock)
-    );
+        assign load = b_beat && stored_beat == 4'(GROUP);
 
-    always_ff @(posedge group_clock) begin
-      stage <= plane_digits;
-    end
+        lamphun_clock_gate gate (
+          .clock       (clock),
+          .enable      (load),
+          .test_enable (test_mode),
+          .gated_clock (chunk_clock)
+        );
 
-    for (genvar plane = 0; plane < PLANES; plane++) begin : plane_output
-      assign b_write_data[256*plane + 32*group +: 32] = stage[plane];
+        always_ff @(posedge chunk_clock) begin
+          stage <= plane_digits[PLANE];
+        end
+
+        assign b_write_data[256*macro + 32*chunk +: 32] = stage;
+      end else begin : g_unused
+        assign b_write_data[256*macro + 32*chunk +: 32] = 32'd0;
+      end
     end
   end
 
-  // The seven planes of row k are written from the staging registers in the
-  // cycle after its last beat. The first beat of k + 1 replaces columns 0-3
-  // only at the end of that cycle.
-  assign b_row_done = b_beat & (stored_beat == 3'd7);
+  // The nine macros of row k are written together from the staging
+  // registers in the cycle after its last beat. The first beat of k + 1
+  // replaces columns 0-3 only at the end of that cycle.
+  assign b_row_done = b_beat & (stored_beat == LAST_GROUP);
 
   always_ff @(posedge clock) begin
     if (!rst_n || abort) begin

@@ -18,15 +18,15 @@ module lamphun_readout #(
   input  logic [63:0]       drain_word,
 
   input  logic [8*12-1:0]   row_exponent,
-  input  logic [32*12-1:0]  column_exponent,
+  input  logic [40*12-1:0]  column_exponent,
   input  logic [7:0]        row_special,
-  input  logic [31:0]       column_special,
+  input  logic [39:0]       column_special,
 
   output logic              result_chip_enable,
   output logic              result_write_enable,
   output logic [7:0]        result_address,
-  output logic [63:0]       result_write_data,
-  input  logic [63:0]       result_read_data,
+  output logic [127:0]      result_write_data,
+  input  logic [127:0]      result_read_data,
 
   output logic              exponent_chip_enable,
   output logic              exponent_write_enable,
@@ -43,48 +43,58 @@ module lamphun_readout #(
 );
 
   localparam int CREDIT_BITS = $clog2(BUFFER_DEPTH + 1);
+  localparam int COLUMNS     = 40;
+  localparam int EXPONENTS   = 8 + COLUMNS;
+
+  localparam logic [5:0] LAST_COLUMN = 6'(COLUMNS - 1);
 
   // --------------------------------------------------------------------------
   // Drain receiver
   // --------------------------------------------------------------------------
   // Outside the readout every drain shift belongs to a pass of bytes 6 to
-  // 13, and the 256 shifts of a block fill result words 0 to 255 in order.
+  // 13, and each pass brings columns 0 to 39 in order. The even column of a
+  // pair waits in its own register, and the pair is written as one word at
+  // 20p + c / 2, which is the shift count halved.
   logic        drain_capture;
   logic        drain_write;
-  logic [7:0]  drain_count;
+  logic [8:0]  drain_count;
   logic [7:0]  drain_address;
-  logic [63:0] drain_data;
+  logic [63:0] drain_even;
+  logic [63:0] drain_odd;
 
   assign drain_capture = drain_shift && !reading;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       drain_write <= 1'b0;
-      drain_count <= 8'd0;
+      drain_count <= 9'd0;
     end else begin
-      drain_write <= drain_capture;
+      drain_write <= drain_capture && drain_count[0];
       if (block_taken) begin
-        drain_count <= 8'd0;
+        drain_count <= 9'd0;
       end else if (drain_capture) begin
-        drain_count <= drain_count + 8'd1;
+        drain_count <= drain_count + 9'd1;
       end
     end
   end
 
   always_ff @(posedge clock) begin
-    if (drain_capture) begin
-      drain_data    <= drain_word;
-      drain_address <= drain_count;
+    if (drain_capture && !drain_count[0]) begin
+      drain_even <= drain_word;
+    end
+    if (drain_capture && drain_count[0]) begin
+      drain_odd     <= drain_word;
+      drain_address <= drain_count[8:1];
     end
   end
 
   // --------------------------------------------------------------------------
   // Exponent memory writes
   // --------------------------------------------------------------------------
-  // Words 0 to 7 hold the rows and words 8 to 39 the columns. The loader
+  // Words 0 to 7 hold the rows and words 8 to 47 the columns. The loader
   // keeps its working registers until load_allowed rises after the last
-  // product, long after these 40 writes, although block_ready has fallen.
-  logic [12:0] exponent_entry [40];
+  // product, long after these 48 writes, although block_ready has fallen.
+  logic [12:0] exponent_entry [EXPONENTS];
   logic        exponent_writing;
   logic [5:0]  exponent_write_count;
   logic        exponent_write;
@@ -95,7 +105,7 @@ module lamphun_readout #(
     assign exponent_entry[index] = {row_special[index], row_exponent[12*index +: 12]};
   end
 
-  for (genvar index = 0; index < 32; index++) begin : g_column_entry
+  for (genvar index = 0; index < COLUMNS; index++) begin : g_column_entry
     assign exponent_entry[8+index] = {column_special[index], column_exponent[12*index +: 12]};
   end
 
@@ -111,7 +121,7 @@ module lamphun_readout #(
         exponent_write_count <= 6'd0;
       end else if (exponent_writing) begin
         exponent_write_count <= exponent_write_count + 6'd1;
-        if (exponent_write_count == 6'd39) begin
+        if (exponent_write_count == 6'(EXPONENTS - 1)) begin
           exponent_writing <= 1'b0;
         end
       end
@@ -139,7 +149,7 @@ module lamphun_readout #(
 
   read_state_t            read_state;
   logic [2:0]             read_count;
-  logic [4:0]             column;
+  logic [5:0]             column;
   logic [CREDIT_BITS-1:0] credits;
   logic                   slot_start;
   logic                   issue_word;
@@ -152,12 +162,12 @@ module lamphun_readout #(
     if (!reset_n) begin
       read_state <= READ_IDLE;
       read_count <= 3'd0;
-      column     <= 5'd0;
+      column     <= 6'd0;
     end else begin
       case (read_state)
         READ_IDLE: begin
           read_count <= 3'd0;
-          column     <= 5'd0;
+          column     <= 6'd0;
           if (results_ready) begin
             read_state <= READ_ROWS;
           end
@@ -174,8 +184,8 @@ module lamphun_readout #(
           if (issue_word) begin
             read_count <= read_count + 3'd1;
             if (read_count == 3'd7) begin
-              column <= column + 5'd1;
-              if (column == 5'd31) begin
+              column <= column + 6'd1;
+              if (column == LAST_COLUMN) begin
                 read_state <= READ_IDLE;
               end
             end
@@ -207,6 +217,7 @@ module lamphun_readout #(
   logic       row_valid    [2];
   logic       column_valid [2];
   logic [2:0] read_index   [2];
+  logic       column_odd   [2];
   logic       column_last  [2];
 
   always_ff @(posedge clock) begin
@@ -233,12 +244,15 @@ module lamphun_readout #(
     end
   end
 
+  // Word p of column c is at 20p + c / 2, in the half that c[0] names.
   always_ff @(posedge clock) begin
-    result_read_address   <= {read_count, column};
-    exponent_read_address <= (read_state == READ_ROWS) ? {3'd0, read_count} : 6'd8 + {1'b0, column};
+    result_read_address   <= {read_count, 4'd0} + {2'd0, read_count, 2'd0} + {3'd0, column[5:1]};
+    exponent_read_address <= (read_state == READ_ROWS) ? {3'd0, read_count} : 6'd8 + column;
     read_index[0]         <= read_count;
-    column_last[0]        <= (column == 5'd31);
+    column_odd[0]         <= column[0];
+    column_last[0]        <= (column == LAST_COLUMN);
     read_index[1]         <= read_index[0];
+    column_odd[1]         <= column_odd[0];
     column_last[1]        <= column_last[0];
   end
 
@@ -250,7 +264,7 @@ module lamphun_readout #(
   assign result_chip_enable  = drain_write || result_read;
   assign result_write_enable = drain_write;
   assign result_address      = drain_write ? drain_address : result_read_address;
-  assign result_write_data   = drain_data;
+  assign result_write_data   = {drain_odd, drain_even};
 
   assign exponent_chip_enable  = exponent_write || exponent_read;
   assign exponent_write_enable = exponent_write;
@@ -260,7 +274,7 @@ module lamphun_readout #(
   // --------------------------------------------------------------------------
   // Column assembly
   // --------------------------------------------------------------------------
-  // Word p of column c holds byte 6 + p of rows 0 to 7.
+  // Assembly word p holds byte 6 + p of rows 0 to 7 of the column.
   logic [63:0] assembly [8];
   logic [31:0] byte6_high;
   logic [63:0] byte14;
@@ -284,7 +298,7 @@ module lamphun_readout #(
     );
 
     always_ff @(posedge assembly_clock) begin
-      word <= result_read_data;
+      word <= column_odd[1] ? result_read_data[127:64] : result_read_data[63:0];
     end
 
     assign assembly[index] = word;

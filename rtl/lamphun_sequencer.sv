@@ -16,7 +16,8 @@ module lamphun_sequencer (
 
   output logic [1:0]  a_read,
   output logic [7:0]  a_address,
-  output logic [6:0]  b_read,
+  output logic [8:0]  b_read,
+  output logic [6:0]  b_select,
   output logic [5:0]  b_address,
   output logic [1:0]  operation,
 
@@ -34,13 +35,13 @@ module lamphun_sequencer (
   localparam logic [1:0] OP_ACCUMULATE = 2'b10;
   localparam logic [1:0] OP_NEXT       = 2'b11;
 
-  localparam logic [5:0] EMISSION_SPACING = 6'd48;
+  localparam logic [5:0] EMISSION_SPACING = 6'd56;
 
   // An emission issued at edge X loads tile 7's emit registers at X + 19.
   // The drain request leaves this block at X + 18, so the strip register
-  // makes the first shift at X + 20 and the 32nd at X + 51.
+  // makes the first shift at X + 20 and the 40th at X + 59.
   localparam logic [4:0] WAVE_CYCLES     = 5'd18;
-  localparam logic [5:0] SHIFTS_PER_PASS = 6'd32;
+  localparam logic [5:0] SHIFTS_PER_PASS = 6'd40;
 
   // array_enable falls 20 edges after the third flush step, so the array
   // is clocked up to X + 21 and the byte 14 wave is complete in tile 7.
@@ -80,6 +81,7 @@ module lamphun_sequencer (
   logic       last_of_pair;
   logic       last_product;
   logic [2:0] b_plane;
+  logic [3:0] b_macro;
   logic       tail_done;
   logic       memories_owned;
 
@@ -92,6 +94,7 @@ module lamphun_sequencer (
   assign last_of_pair   = (k == last_k);
   assign last_product   = issue_product && last_of_pair && (plane == 3'd6) && (weight == 4'd12);
   assign b_plane        = 3'(weight - {1'b0, plane});
+  assign b_macro        = {1'b0, b_plane} + {3'd0, b_plane[2]};
   assign tail_done      = (phase == PHASE_TAIL) && (tail_count == TAIL_CYCLES - 5'd1);
   assign memories_owned = start_block || ((phase == PHASE_PRODUCTS) && !last_product);
 
@@ -188,15 +191,20 @@ module lamphun_sequencer (
   // --------------------------------------------------------------------------
   // Step register: operation code and memory reads
   // --------------------------------------------------------------------------
+  // Plane j of B lies in macros j and j + 1 for j < 4, and in macros j + 1
+  // and j + 2 above, so a product reads those two alone. b_select names the
+  // plane for the B feed.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       operation <= OP_IDLE;
       a_read    <= 2'b00;
-      b_read    <= 7'b0000000;
+      b_read    <= 9'd0;
+      b_select  <= 7'd0;
     end else begin
       operation <= OP_IDLE;
       a_read    <= 2'b00;
-      b_read    <= 7'b0000000;
+      b_read    <= 9'd0;
+      b_select  <= 7'd0;
       if (issue_product) begin
         if (start_pending) begin
           operation <= OP_START;
@@ -205,8 +213,10 @@ module lamphun_sequencer (
         end else begin
           operation <= OP_ACCUMULATE;
         end
-        a_read[plane[2]] <= 1'b1;
-        b_read[b_plane]  <= 1'b1;
+        a_read[plane[2]]    <= 1'b1;
+        b_read[b_macro]     <= 1'b1;
+        b_read[b_macro + 1] <= 1'b1;
+        b_select[b_plane]   <= 1'b1;
       end else if (issue_flush) begin
         operation <= OP_NEXT;
       end

@@ -12,6 +12,7 @@ rtl/lamphun_reset_sync.sv
 rtl/lamphun_result_buffer.sv
 rtl/lamphun_result_port.sv
 rtl/lamphun_sequencer.sv
+rtl/lamphun_sram_256x128.sv
 rtl/lamphun_sram_256x64.sv
 rtl/lamphun_sram_64x21.sv
 rtl/lamphun_sram_64x256.sv
@@ -23,5 +24,6 @@ sim/ICGx1_ASAP7_75t_R.sv
 sim/INVx1_ASAP7_75t_R.sv
 sim/fakeram7_64x21.sv
 sim/fakeram7_64x256.sv
+sim/fakeram_256x128.sv
 sim/fakeram_256x64.sv
 tb/lamphun_gemm_tb.sv
