@@ -10,17 +10,38 @@ from operator import mul
 # --------------------------------------------------------------------------
 
 ROWS = 8
-COLUMNS = 32
+TILES = 8
+COLUMNS_PER_TILE = 5
+COLUMNS = TILES * COLUMNS_PER_TILE
 LANES = 4
 DIGITS = 7
 MAX_K = 64
 FIRST_WEIGHT = 6
 LAST_WEIGHT = 12
 FLUSH_STEPS = 3
-EMISSION_SPACING = 48
 ACCUMULATOR_BITS = 32
-RESULT_BEATS = 64
 DEFAULT_NAN = 0x7FF8000000000000
+
+# Packet layout
+EXPONENT_BEATS = (ROWS + COLUMNS) // LANES
+A_BEATS_PER_K = ROWS // LANES
+B_BEATS_PER_K = COLUMNS // LANES
+FIRST_A_BEAT = 1 + EXPONENT_BEATS
+RESULT_BEATS = COLUMNS * ROWS // LANES
+
+# An emission reaches tile t 2t cycles after tile 0, so the emit registers
+# load over 2 x TILES cycles, and the drain then shifts once per column.
+DRAIN_LOAD_CYCLES = 2 * TILES
+EMISSION_SPACING = DRAIN_LOAD_CYCLES + COLUMNS
+
+# Memories
+A_PLANES_PER_MACRO = 4
+B_PLANE_BITS = 8 * COLUMNS
+B_ROW_BITS = DIGITS * B_PLANE_BITS
+B_MACRO_BITS = 256
+B_MACROS = -(-B_ROW_BITS // B_MACRO_BITS)
+RESULT_BYTES = 8
+RESULT_HALF_BITS = 64
 
 OP_IDLE = 0b00
 OP_START = 0b01
@@ -247,7 +268,7 @@ class BlockResult:
 
 
 def compute_block(block):
-    """Compute one block: C[8][32] bit patterns, the values V and the events."""
+    """Compute one block: C[8][40] bit patterns, the values V and the events."""
     k_count = block.k
     events = 0
 
@@ -300,12 +321,98 @@ def element_events(converted):
     return events
 
 
+# --------------------------------------------------------------------------
+# Sequencing
+# --------------------------------------------------------------------------
+
+@dataclass
+class Schedule:
+    next_cycles: list
+    flush_cycles: list
+    compute_cycles: int
+    idle_between_products: int
+    idle_before_flush: int
+
+
+def emission_schedule(k_count):
+    """Issue cycles of the NEXT and flush steps, counted from the first product.
+
+    Each emission follows the previous one by a whole drain pass at least,
+    and the gap is filled with idle steps.
+    """
+    next_cycles = [PAIR_COUNTS[FIRST_WEIGHT] * k_count]
+    idle_between = 0
+    for weight in WEIGHTS[1:-1]:
+        length = PAIR_COUNTS[weight] * k_count
+        idle_between += max(0, EMISSION_SPACING - length)
+        next_cycles.append(next_cycles[-1] + max(length, EMISSION_SPACING))
+
+    last_length = PAIR_COUNTS[LAST_WEIGHT] * k_count
+    flush_cycles = [next_cycles[-1] + max(last_length, EMISSION_SPACING)]
+    for _ in range(FLUSH_STEPS - 1):
+        flush_cycles.append(flush_cycles[-1] + EMISSION_SPACING)
+    compute = next_cycles[-1] + last_length
+    return Schedule(next_cycles, flush_cycles, compute, idle_between, flush_cycles[0] - compute)
+
+
 def compute_cycles(k_count):
     """Product cycles of a block, from its first product to its last."""
-    issue = PAIR_COUNTS[FIRST_WEIGHT] * k_count
-    for weight in WEIGHTS[1:-1]:
-        issue += max(PAIR_COUNTS[weight] * k_count, EMISSION_SPACING)
-    return issue + k_count
+    return emission_schedule(k_count).compute_cycles
+
+
+# --------------------------------------------------------------------------
+# Memories
+# --------------------------------------------------------------------------
+
+def byte_of(digit):
+    return digit & 0xFF
+
+
+def b_bit(plane, column):
+    """Position of the low bit of one B digit in the 2,240-bit row word."""
+    return plane * B_PLANE_BITS + 8 * column
+
+
+def memory_images(block):
+    """Words of the A, B, exponent and result memories after one block.
+
+    Keys are (macro, address) for A and B, and the address for the exponent
+    and result memories. Special and out-of-range elements leave zero digits.
+    """
+    a_converted = [[convert_element(block.a[r][k], block.row_exponents[r]) for k in range(block.k)]
+                   for r in range(ROWS)]
+    b_converted = [[convert_element(block.b[k][c], block.column_exponents[c]) for c in range(COLUMNS)]
+                   for k in range(block.k)]
+    images = {"A": {}, "B": {}, "exponent": {}, "result": {}}
+
+    for k in range(block.k):
+        for i in range(DIGITS):
+            word = sum(byte_of(a_converted[r][k][1][i]) << (8 * r) for r in range(ROWS))
+            address = MAX_K * (i % A_PLANES_PER_MACRO) + k
+            images["A"][(i // A_PLANES_PER_MACRO, address)] = word
+
+        row_word = 0
+        for j in range(DIGITS):
+            for c in range(COLUMNS):
+                row_word |= byte_of(b_converted[k][c][1][j]) << b_bit(j, c)
+        for macro in range(B_MACROS):
+            images["B"][(macro, k)] = (row_word >> (B_MACRO_BITS * macro)) & ((1 << B_MACRO_BITS) - 1)
+
+    for r in range(ROWS):
+        special = any(item[2] or item[3] for item in a_converted[r])
+        images["exponent"][r] = (block.row_exponents[r] & 0xFFF) | (special << 12)
+    for c in range(COLUMNS):
+        special = any(b_converted[k][c][2] or b_converted[k][c][3] for k in range(block.k))
+        images["exponent"][ROWS + c] = (block.column_exponents[c] & 0xFFF) | (special << 12)
+
+    values = compute_block(block).values
+    for p in range(RESULT_BYTES):
+        for c in range(COLUMNS):
+            column_word = sum(((values[r][c] >> (8 * p)) & 0xFF) << (8 * r) for r in range(ROWS))
+            address = p * COLUMNS // 2 + c // 2
+            images["result"].setdefault(address, 0)
+            images["result"][address] |= column_word << (RESULT_HALF_BITS * (c % 2))
+    return images
 
 
 # --------------------------------------------------------------------------
@@ -321,7 +428,18 @@ def unpack_lanes(data):
 
 
 def packet_length(k_count):
-    return 11 + 10 * k_count
+    return FIRST_A_BEAT + (A_BEATS_PER_K + B_BEATS_PER_K) * k_count
+
+
+MAX_PACKET_BEATS = packet_length(MAX_K)
+
+
+def unpack_exponents(words):
+    """Row and column exponents from the exponent beats of a packet."""
+    exponents = []
+    for word in words[1:FIRST_A_BEAT]:
+        exponents += [to_signed(lane, 12) for lane in unpack_lanes(word)]
+    return exponents[:ROWS], exponents[ROWS:]
 
 
 def operand_packet(block, exponent_upper=0):
@@ -339,8 +457,8 @@ def operand_packet(block, exponent_upper=0):
     for first in range(0, COLUMNS, LANES):
         words.append(pack_lanes([exponent_lane(e) for e in block.column_exponents[first:first + 4]]))
     for k in range(block.k):
-        words.append(pack_lanes([block.a[row][k] for row in range(0, 4)]))
-        words.append(pack_lanes([block.a[row][k] for row in range(4, 8)]))
+        for first in range(0, ROWS, LANES):
+            words.append(pack_lanes([block.a[row][k] for row in range(first, first + 4)]))
     for k in range(block.k):
         for first in range(0, COLUMNS, LANES):
             words.append(pack_lanes(block.b[k][first:first + 4]))
@@ -351,23 +469,18 @@ def decode_operand_packet(beats):
     """Block of a well-formed operand packet."""
     words = [data for _, data in beats]
     k_count = words[0] & 0x7F
-    row_exponents = []
-    for word in words[1:3]:
-        row_exponents += [to_signed(lane, 12) for lane in unpack_lanes(word)]
-    column_exponents = []
-    for word in words[3:11]:
-        column_exponents += [to_signed(lane, 12) for lane in unpack_lanes(word)]
+    row_exponents, column_exponents = unpack_exponents(words)
 
     a = [[0] * k_count for _ in range(ROWS)]
     b = [[0] * COLUMNS for _ in range(k_count)]
-    position = 11
+    position = FIRST_A_BEAT
     for k in range(k_count):
-        for half in range(2):
+        for beat in range(A_BEATS_PER_K):
             for lane, value in enumerate(unpack_lanes(words[position])):
-                a[4 * half + lane][k] = value
+                a[LANES * beat + lane][k] = value
             position += 1
     for k in range(k_count):
-        for beat in range(COLUMNS // LANES):
+        for beat in range(B_BEATS_PER_K):
             for lane, value in enumerate(unpack_lanes(words[position])):
                 b[k][LANES * beat + lane] = value
             position += 1
@@ -378,8 +491,8 @@ def result_packet(results):
     """Beats (tlast, tdata) of one result packet."""
     words = []
     for column in range(COLUMNS):
-        words.append(pack_lanes([results[row][column] for row in range(0, 4)]))
-        words.append(pack_lanes([results[row][column] for row in range(4, 8)]))
+        for first in range(0, ROWS, LANES):
+            words.append(pack_lanes([results[row][column] for row in range(first, first + 4)]))
     return [(int(index == RESULT_BEATS - 1), word) for index, word in enumerate(words)]
 
 
@@ -408,21 +521,17 @@ def partial_element_events(beats):
         return 0
     k_count = beats[0][1] & 0x7F
     words = [data for _, data in beats]
-    row_exponents = []
-    for word in words[1:3]:
-        row_exponents += [to_signed(lane, 12) for lane in unpack_lanes(word)]
-    column_exponents = []
-    for word in words[3:11]:
-        column_exponents += [to_signed(lane, 12) for lane in unpack_lanes(word)]
+    row_exponents, column_exponents = unpack_exponents(words)
 
     events = 0
-    for position in range(11, min(len(words), packet_length(k_count))):
-        offset = position - 11
+    for position in range(FIRST_A_BEAT, min(len(words), packet_length(k_count))):
+        offset = position - FIRST_A_BEAT
         lanes = unpack_lanes(words[position])
-        if offset < 2 * k_count:
-            exponents = row_exponents[4 * (offset % 2):4 * (offset % 2) + 4]
+        if offset < A_BEATS_PER_K * k_count:
+            beat = offset % A_BEATS_PER_K
+            exponents = row_exponents[LANES * beat:LANES * beat + 4]
         else:
-            beat = (offset - 2 * k_count) % (COLUMNS // LANES)
+            beat = (offset - A_BEATS_PER_K * k_count) % B_BEATS_PER_K
             exponents = column_exponents[LANES * beat:LANES * beat + 4]
         events |= element_events([convert_element(v, e) for v, e in zip(lanes, exponents)])
     return events

@@ -133,9 +133,76 @@ def check_normalized(value, exponent_sum, result_bits, events):
 
 
 def check_compute_cycles(function):
-    expected = {64: 1792, 8: 304}
+    expected = {64: 1792, 55: 1540, 8: 344, 1: 288}
     problems = [k for k, cycles in expected.items() if function(k) != cycles]
-    problems += [k for k in range(24, 65) if function(k) != 28 * k]
+    problems += [k for k in range(28, 65) if function(k) != 28 * k]
+    return problems
+
+
+def sequencer_steps(k_count, spacing):
+    """Step list of one block, one entry a cycle: 'product', 'idle' or 'flush'.
+
+    Each NEXT and each flush step waits in idle steps until the previous
+    emission is spacing cycles old.
+    """
+    steps = []
+    last_emission = None
+    for weight in model.WEIGHTS:
+        for index in range(len(model.kept_pairs(weight)) * k_count):
+            if index == 0 and weight != model.FIRST_WEIGHT:
+                while last_emission is not None and len(steps) - last_emission < spacing:
+                    steps.append("idle")
+                last_emission = len(steps)
+            steps.append("product")
+    for _ in range(3):
+        while len(steps) - last_emission < spacing:
+            steps.append("idle")
+        last_emission = len(steps)
+        steps.append("flush")
+    return steps
+
+
+def check_schedule(k_count, schedule):
+    """Differences between a schedule and the step-by-step sequencer at 16 + 40 cycles."""
+    steps = sequencer_steps(k_count, 16 + 40)
+    products = [index for index, step in enumerate(steps) if step == "product"]
+    weight_starts = []
+    position = 0
+    for weight in model.WEIGHTS:
+        weight_starts.append(products[position])
+        position += len(model.kept_pairs(weight)) * k_count
+    flushes = [index for index, step in enumerate(steps) if step == "flush"]
+    emissions = weight_starts[1:] + flushes
+
+    problems = []
+    if len(products) != 28 * k_count:
+        problems.append("product count")
+    if any(later - earlier < 56 for earlier, later in zip(emissions, emissions[1:])):
+        problems.append("emissions closer than a drain pass")
+    if schedule.next_cycles != weight_starts[1:]:
+        problems.append("NEXT cycles")
+    if schedule.flush_cycles != flushes:
+        problems.append("flush cycles")
+    if schedule.compute_cycles != products[-1] + 1:
+        problems.append("compute cycles")
+    if schedule.idle_between_products != steps[:products[-1]].count("idle"):
+        problems.append("idle steps between products")
+    if schedule.idle_before_flush != flushes[0] - products[-1] - 1:
+        problems.append("idle steps before the first flush")
+    return problems
+
+
+def check_result_packet(beats, results):
+    problems = []
+    if len(beats) != 80:
+        problems.append("length")
+    if [tlast for tlast, _ in beats] != [0] * 79 + [1]:
+        problems.append("tlast")
+    for column in range(40):
+        for half in range(2):
+            lanes = [(beats[2 * column + half][1] >> (64 * lane)) & ((1 << 64) - 1) for lane in range(4)]
+            if lanes != [results[4 * half + lane][column] for lane in range(4)]:
+                problems.append(f"beat {2 * column + half}")
     return problems
 
 
@@ -173,16 +240,87 @@ def check_stream(outcome, expected_blocks):
     return problems
 
 
+def lane_of(beats, position, lane):
+    return (beats[position][1] >> (64 * lane)) & ((1 << 64) - 1)
+
+
 def check_operand_packet(beats, block):
     problems = []
-    if len(beats) != 11 + 10 * block.k:
+    if len(beats) != 13 + 12 * block.k:
         problems.append("length")
     if [tlast for tlast, _ in beats] != [0] * (len(beats) - 1) + [1]:
         problems.append("tlast")
     if beats[0][1] != block.k:
         problems.append("header")
-    if not problems and model.decode_operand_packet(beats) != block:
+    if problems:
+        return problems
+
+    exponents = block.row_exponents + block.column_exponents
+    if any(lane_of(beats, 1 + index // 4, index % 4) & 0xFFF != exponents[index] & 0xFFF for index in range(48)):
+        problems.append("exponent beats")
+    for k in range(block.k):
+        if any(lane_of(beats, 13 + 2 * k + row // 4, row % 4) != block.a[row][k] for row in range(8)):
+            problems.append(f"A beats of k = {k}")
+        b_first = 13 + 2 * block.k + 10 * k
+        if any(lane_of(beats, b_first + column // 4, column % 4) != block.b[k][column] for column in range(40)):
+            problems.append(f"B beats of k = {k}")
+    if model.decode_operand_packet(beats) != block:
         problems.append("contents")
+    return problems
+
+
+def check_memory_images(block, images):
+    """Differences between the model's memory words and the five-column maps."""
+    problems = []
+    a_digits = [[model.convert_element(block.a[r][k], block.row_exponents[r])[1] for k in range(block.k)]
+                for r in range(8)]
+    b_digits = [[model.convert_element(block.b[k][c], block.column_exponents[c])[1] for c in range(40)]
+                for k in range(block.k)]
+
+    # A: planes 0 to 3 in macro 0, 4 to 6 in macro 1, at 64 x (i mod 4) + k
+    if len(images["A"]) != 7 * block.k:
+        problems.append("A word count")
+    for k in range(block.k):
+        for i in range(7):
+            word = images["A"].get((i // 4, 64 * (i % 4) + k), 0)
+            if any((word >> (8 * r)) & 0xFF != a_digits[r][k][i] & 0xFF for r in range(8)):
+                problems.append(f"A plane {i} at k = {k}")
+
+    # B: plane j, column c at bit 320j + 8c of the row word, 256 bits a macro
+    if sorted({macro for macro, _ in images["B"]}) != list(range(9)):
+        problems.append("B macro count")
+    for k in range(block.k):
+        if images["B"].get((8, k), 0) >> 192:
+            problems.append(f"unused bits of B macro 8 at k = {k}")
+        for j in range(7):
+            for c in range(40):
+                bit = 320 * j + 8 * c
+                word = images["B"].get((bit // 256, k), 0)
+                if (word >> (bit % 256)) & 0xFF != b_digits[k][c][j] & 0xFF:
+                    problems.append(f"B plane {j} column {c} at k = {k}")
+
+    # Exponents: rows at 0 to 7, columns at 8 to 47
+    if sorted(images["exponent"]) != list(range(48)):
+        problems.append("exponent addresses")
+    exponents = block.row_exponents + block.column_exponents
+    if any(images["exponent"].get(address, 0) & 0xFFF != exponents[address] & 0xFFF for address in range(48)):
+        problems.append("exponent words")
+    special = [any(flag for k in range(block.k)
+                   for flag in model.convert_element(block.a[r][k], block.row_exponents[r])[2:]) for r in range(8)]
+    special += [any(flag for k in range(block.k)
+                    for flag in model.convert_element(block.b[k][c], block.column_exponents[c])[2:]) for c in range(40)]
+    if any(images["exponent"].get(address, 0) >> 12 != special[address] for address in range(48)):
+        problems.append("special bits")
+
+    # Results: byte 6 + p of columns c and c + 1 (c even) at word 20p + c/2
+    values = model.compute_block(block).values
+    if sorted(images["result"]) != list(range(160)):
+        problems.append("result addresses")
+    for p in range(8):
+        for c in range(40):
+            half = (images["result"].get(20 * p + c // 2, 0) >> (64 * (c % 2))) & ((1 << 64) - 1)
+            if any((half >> (8 * r)) & 0xFF != (values[r][c] >> (8 * p)) & 0xFF for r in range(8)):
+                problems.append(f"result byte {6 + p} of column {c}")
     return problems
 
 
@@ -357,7 +495,7 @@ def test_boundary_check_rejects_subnormal_grid_result():
 
 
 # --------------------------------------------------------------------------
-# Compute cycles
+# Compute cycles and emission spacing
 # --------------------------------------------------------------------------
 
 def test_compute_cycles():
@@ -366,6 +504,27 @@ def test_compute_cycles():
 
 def test_compute_cycles_check_rejects_plain_product_count():
     assert check_compute_cycles(lambda k_count: 28 * k_count) != []
+
+
+def test_emission_schedule():
+    assert model.EMISSION_SPACING == 56
+    for k_count in range(1, 65):
+        schedule = model.emission_schedule(k_count)
+        assert check_schedule(k_count, schedule) == [], k_count
+        if k_count >= 56:
+            assert schedule.idle_between_products == 0 and schedule.idle_before_flush == 0, k_count
+    assert model.emission_schedule(55).idle_before_flush == 1
+    assert model.emission_schedule(55).idle_between_products == 0
+
+
+def test_schedule_check_rejects_four_column_spacing():
+    model.EMISSION_SPACING = 48
+    try:
+        schedules = {k_count: model.emission_schedule(k_count) for k_count in (8, 47, 55)}
+    finally:
+        model.EMISSION_SPACING = 56
+    for k_count, schedule in schedules.items():
+        assert check_schedule(k_count, schedule) != [], k_count
 
 
 # --------------------------------------------------------------------------
@@ -377,7 +536,8 @@ def test_operand_packet_round_trip():
     for k_count in (1, 5, 64):
         block = random_block(rng, k_count)
         assert check_operand_packet(model.operand_packet(block), block) == []
-    assert len(model.operand_packet(random_block(rng, 64))) == 651
+    assert len(model.operand_packet(random_block(rng, 64))) == 781
+    assert model.MAX_PACKET_BEATS == 781
 
 
 def test_operand_packet_check_rejects_lost_beat():
@@ -385,6 +545,80 @@ def test_operand_packet_check_rejects_lost_beat():
     beats = model.operand_packet(block)
     del beats[20]
     assert check_operand_packet(beats, block) != []
+
+
+def test_operand_packet_check_rejects_swapped_beats():
+    block = random_block(random.Random(53), 2)
+    beats = model.operand_packet(block)
+    first_b = 13 + 2 * block.k
+    swapped_b = list(beats)
+    swapped_b[first_b + 8], swapped_b[first_b + 9] = beats[first_b + 9], beats[first_b + 8]
+    assert check_operand_packet(swapped_b, block) != []
+    swapped_exponents = list(beats)
+    swapped_exponents[3], swapped_exponents[12] = beats[12], beats[3]
+    assert check_operand_packet(swapped_exponents, block) != []
+
+
+def test_result_packet_layout():
+    block = random_block(random.Random(54), 4)
+    results = model.compute_block(block).results
+    assert check_result_packet(model.result_packet(results), results) == []
+
+
+def test_result_packet_check_rejects_early_tlast_and_swapped_halves():
+    block = random_block(random.Random(55), 4)
+    results = model.compute_block(block).results
+    beats = model.result_packet(results)
+    early = [(int(index == 63), data) for index, (_, data) in enumerate(beats)]
+    assert check_result_packet(early, results) != []
+    swapped = list(beats)
+    swapped[70], swapped[71] = (0, beats[71][1]), (0, beats[70][1])
+    assert check_result_packet(swapped, results) != []
+
+
+# --------------------------------------------------------------------------
+# Memory maps
+# --------------------------------------------------------------------------
+
+def test_memory_maps():
+    rng = random.Random(56)
+    for k_count in (1, 64):
+        block = random_block(rng, k_count)
+        block.a[6][k_count - 1] = bits_of(math.nan)
+        block.b[0][33] = bits_of(math.inf)
+        assert check_memory_images(block, model.memory_images(block)) == [], k_count
+
+
+def test_b_planes_lie_in_two_neighbouring_macros():
+    for plane in range(7):
+        first = model.b_bit(plane, 0) // model.B_MACRO_BITS
+        last = (model.b_bit(plane, 39) + 7) // model.B_MACRO_BITS
+        assert last == first + 1, plane
+    assert model.B_MACROS == 9
+
+
+def test_memory_check_rejects_corrupted_maps():
+    block = random_block(random.Random(57), 3)
+    images = model.memory_images(block)
+
+    flipped = {name: dict(words) for name, words in images.items()}
+    flipped["B"][(4, 1)] ^= 1 << 77
+    assert check_memory_images(block, flipped) != []
+
+    special = {name: dict(words) for name, words in images.items()}
+    special["exponent"][30] ^= 1 << 12
+    assert check_memory_images(block, special) != []
+
+    four_column_results = {name: dict(words) for name, words in images.items()}
+    four_column_results["result"] = {32 * (address // 20) + address % 20: word
+                                     for address, word in images["result"].items()}
+    assert check_memory_images(block, four_column_results) != []
+
+    swapped_halves = {name: dict(words) for name, words in images.items()}
+    word = swapped_halves["result"][45]
+    assert word >> 64 != word & ((1 << 64) - 1)
+    swapped_halves["result"][45] = (word >> 64) | ((word & ((1 << 64) - 1)) << 64)
+    assert check_memory_images(block, swapped_halves) != []
 
 
 def malformed_stream(rng):

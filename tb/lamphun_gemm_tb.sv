@@ -10,10 +10,22 @@ module lamphun_gemm_tb;
   // Constants
   // ==========================================================================
 
+  localparam int SCAN_CHAINS       = 50;
+
+  localparam int ROWS              = 8;
+  localparam int COLUMNS           = 40;
+  localparam int COLUMN_BEATS      = 10;
+  localparam int FIRST_A_BEAT      = 13;
+  localparam int RESULT_BEATS      = 80;
+
+  // An emission reaches tile t 2t cycles after tile 0, so a drain pass
+  // loads for 16 cycles and then shifts once for each column.
+  localparam int DRAIN_PASS_CYCLES = 16 + COLUMNS;
+
   localparam int MAX_OP_BEATS      = 16384;
   localparam int MAX_RES_BEATS     = 16384;
   localparam int MAX_PACKETS       = 512;
-  localparam int MAX_PACKET_BEATS  = 651;
+  localparam int MAX_PACKET_BEATS  = 781;
   localparam int MAX_EVENT_LOG     = 4096;
   localparam int MAX_REPORTS       = 8;
   localparam int MAX_CASES         = 8;
@@ -58,29 +70,29 @@ module lamphun_gemm_tb;
   // Design under test
   // ==========================================================================
 
-  logic         core_clk;
-  logic         core_rst_n;
-  logic [255:0] s_axis_op_tdata;
-  logic         s_axis_op_tvalid;
-  logic         s_axis_op_tlast;
-  wire          s_axis_op_tready;
-  wire  [255:0] m_axis_res_tdata;
-  wire          m_axis_res_tvalid;
-  wire          m_axis_res_tlast;
-  logic         m_axis_res_tready;
-  logic         cfg_clk;
-  logic         cfg_rst_n;
-  logic         reg_req;
-  logic         reg_we;
-  logic [7:0]   reg_addr;
-  logic [31:0]  reg_wdata;
-  wire          reg_ack;
-  wire  [31:0]  reg_rdata;
-  wire          reg_err;
-  logic         scan_en;
-  logic         test_mode;
-  logic [55:0]  scan_in;
-  wire  [55:0]  scan_out;
+  logic                    core_clk;
+  logic                    core_rst_n;
+  logic [255:0]            s_axis_op_tdata;
+  logic                    s_axis_op_tvalid;
+  logic                    s_axis_op_tlast;
+  wire                     s_axis_op_tready;
+  wire  [255:0]            m_axis_res_tdata;
+  wire                     m_axis_res_tvalid;
+  wire                     m_axis_res_tlast;
+  logic                    m_axis_res_tready;
+  logic                    cfg_clk;
+  logic                    cfg_rst_n;
+  logic                    reg_req;
+  logic                    reg_we;
+  logic [7:0]              reg_addr;
+  logic [31:0]             reg_wdata;
+  wire                     reg_ack;
+  wire  [31:0]             reg_rdata;
+  wire                     reg_err;
+  logic                    scan_en;
+  logic                    test_mode;
+  logic [SCAN_CHAINS-1:0]  scan_in;
+  wire  [SCAN_CHAINS-1:0]  scan_out;
 
   lamphun_gemm dut (
     .core_clk          (core_clk),
@@ -206,8 +218,8 @@ module lamphun_gemm_tb;
   logic [255:0] held_data;
   logic         held_last;
   logic         previous_ready;
-  bit  ready_rise_covered [0:63];
-  bit  ready_fall_covered [0:63];
+  bit  ready_rise_covered [0:RESULT_BEATS-1];
+  bit  ready_fall_covered [0:RESULT_BEATS-1];
 
   // Blocks in flight, for STATUS.BUSY
   int  blocks_in_flight;
@@ -267,7 +279,7 @@ module lamphun_gemm_tb;
 
   // Crafted blocks
   int          craft_row_shift    [0:7];
-  int          craft_column_shift [0:31];
+  int          craft_column_shift [0:COLUMNS-1];
   int          craft_limit;
   int          craft_nan_row;
   int          craft_inf_column;
@@ -275,9 +287,9 @@ module lamphun_gemm_tb;
   int          craft_range_column;
   bit          craft_subnormals;
   int          craft_a      [0:7][0:63];
-  int          craft_b      [0:63][0:31];
+  int          craft_b      [0:63][0:COLUMNS-1];
   logic [63:0] craft_a_bits [0:7][0:63];
-  logic [63:0] craft_b_bits [0:63][0:31];
+  logic [63:0] craft_b_bits [0:63][0:COLUMNS-1];
 
   // ==========================================================================
   // Random numbers
@@ -374,13 +386,19 @@ module lamphun_gemm_tb;
     return {sign, 11'(exponent + 1023), fraction[51:0]};
   endfunction
 
+  function automatic int packet_beats(input int k);
+    return FIRST_A_BEAT + (2 + COLUMN_BEATS) * k;
+  endfunction
+
+  // Each weight after the first lasts its products or a whole drain pass,
+  // whichever is longer, and the count ends with the last product.
   function automatic int compute_cycles_for(input int k);
     int pair_count [0:6];
     int issue;
     pair_count = '{7, 6, 5, 4, 3, 2, 1};
     issue = pair_count[0] * k;
     for (int weight = 1; weight < 6; weight++) begin
-      issue += (pair_count[weight] * k > 48) ? pair_count[weight] * k : 48;
+      issue += (pair_count[weight] * k > DRAIN_PASS_CYCLES) ? pair_count[weight] * k : DRAIN_PASS_CYCLES;
     end
     return issue + k;
   endfunction
@@ -438,7 +456,7 @@ module lamphun_gemm_tb;
       packet_count++;
       header = op_beats[position][255:0];
       k = int'(header[6:0]);
-      length = 11 + 10 * k;
+      length = packet_beats(k);
       malformed = (k == 0) || (k > 64) || (header[255:7] != '0);
       finish = -1;
       if (!malformed) begin
@@ -466,7 +484,7 @@ module lamphun_gemm_tb;
       packet_end[packet] = finish;
       packet_k[packet] = k;
       packet_good[packet] = !malformed;
-      packet_result[packet] = malformed ? -1 : result_base + 64 * good;
+      packet_result[packet] = malformed ? -1 : result_base + RESULT_BEATS * good;
       for (int beat = position; beat <= finish; beat++) begin
         op_packet[beat] = packet;
         op_position[beat] = beat - position;
@@ -474,28 +492,28 @@ module lamphun_gemm_tb;
         op_event_possible[beat] = malformed ? 2'b11 : 2'b00;
       end
       if (!malformed) begin
-        int row_exponent [0:7];
-        int column_exponent [0:31];
+        int row_exponent [0:ROWS-1];
+        int column_exponent [0:COLUMNS-1];
         for (int lane = 0; lane < 4; lane++) begin
           row_exponent[lane]     = int'($signed(op_beats[position + 1][64*lane+:12]));
           row_exponent[4 + lane] = int'($signed(op_beats[position + 2][64*lane+:12]));
-          for (int beat = 0; beat < 8; beat++) begin
+          for (int beat = 0; beat < COLUMN_BEATS; beat++) begin
             column_exponent[4*beat + lane] = int'($signed(op_beats[position + 3 + beat][64*lane+:12]));
           end
         end
-        for (int offset = 0; offset < 10 * k; offset++) begin
+        for (int offset = 0; offset < (2 + COLUMN_BEATS) * k; offset++) begin
           logic [1:0] events;
           events = 2'b00;
           for (int lane = 0; lane < 4; lane++) begin
             int exponent;
             if (offset < 2 * k) exponent = row_exponent[4 * (offset % 2) + lane];
-            else exponent = column_exponent[4 * ((offset - 2 * k) % 8) + lane];
-            events |= element_events(op_beats[position + 11 + offset][64*lane+:64], exponent);
+            else exponent = column_exponent[4 * ((offset - 2 * k) % COLUMN_BEATS) + lane];
+            events |= element_events(op_beats[position + FIRST_A_BEAT + offset][64*lane+:64], exponent);
           end
-          op_event_sure[position + 11 + offset] = events;
-          op_event_possible[position + 11 + offset] = events;
+          op_event_sure[position + FIRST_A_BEAT + offset] = events;
+          op_event_possible[position + FIRST_A_BEAT + offset] = events;
         end
-        for (int beat = packet_result[packet]; beat < packet_result[packet] + 64; beat++) begin
+        for (int beat = packet_result[packet]; beat < packet_result[packet] + RESULT_BEATS; beat++) begin
           res_event_sure[beat] = result_events_sure(res_beats[beat][255:0]);
           res_event_possible[beat] = result_events_possible(res_beats[beat][255:0]);
         end
@@ -534,7 +552,7 @@ module lamphun_gemm_tb;
     $readmemh({stem, ".cnt.hex"}, count_words);
     op_beats_in_case = int'(count_words[0]);
     res_beats_in_case = int'(count_words[1]);
-    if (op_count + op_beats_in_case > MAX_OP_BEATS || res_count + res_beats_in_case > MAX_RES_BEATS || res_beats_in_case % 64 != 0) begin
+    if (op_count + op_beats_in_case > MAX_OP_BEATS || res_count + res_beats_in_case > MAX_RES_BEATS || res_beats_in_case % RESULT_BEATS != 0) begin
       bench_fail($sformatf("case %s does not fit the bench: %0d operand beats, %0d result beats",
                            name, op_beats_in_case, res_beats_in_case));
       return -1;
@@ -558,7 +576,7 @@ module lamphun_gemm_tb;
       if (length > case_max_length[id]) case_max_length[id] = length;
       if (packet_good[packet]) last_good = packet;
     end
-    if (good * 64 != res_beats_in_case) begin
+    if (good * RESULT_BEATS != res_beats_in_case) begin
       report_error($sformatf("case %s: the framing rules give %0d good packets, the result file holds %0d beats",
                              name, good, res_beats_in_case));
     end
@@ -567,7 +585,7 @@ module lamphun_gemm_tb;
                              name, case_cycles[id], compute_cycles_for(packet_k[last_good]), packet_k[last_good]));
     end
     for (int beat = res_count; beat < res_count + res_beats_in_case; beat++) begin
-      if (res_beats[beat][256] != ((beat - res_count) % 64 == 63)) begin
+      if (res_beats[beat][256] != ((beat - res_count) % RESULT_BEATS == RESULT_BEATS - 1)) begin
         report_error($sformatf("case %s: result beat %0d has tlast %0d", name, beat - res_count, res_beats[beat][256]));
         break;
       end
@@ -594,7 +612,7 @@ module lamphun_gemm_tb;
   // with E = 8 + shift, so every digit product is kept and C is exact.
   task automatic craft_defaults(input int shift_spread);
     for (int row = 0; row < 8; row++) craft_row_shift[row] = random_range(-shift_spread, shift_spread);
-    for (int column = 0; column < 32; column++) craft_column_shift[column] = random_range(-shift_spread, shift_spread);
+    for (int column = 0; column < COLUMNS; column++) craft_column_shift[column] = random_range(-shift_spread, shift_spread);
     craft_limit = 255;
     craft_nan_row = -1;
     craft_inf_column = -1;
@@ -631,18 +649,18 @@ module lamphun_gemm_tb;
     int           first;
     int           result_base;
     int           good;
-    bit           row_bad [0:7];
-    bit           column_bad [0:31];
+    bit           row_bad [0:ROWS-1];
+    bit           column_bad [0:COLUMNS-1];
     logic [255:0] beat;
     first = op_count;
     result_base = res_count;
-    if (op_count + 11 + 10 * k > MAX_OP_BEATS || res_count + 64 > MAX_RES_BEATS) begin
+    if (op_count + packet_beats(k) > MAX_OP_BEATS || res_count + RESULT_BEATS > MAX_RES_BEATS) begin
       bench_fail("crafted packet does not fit the bench's store");
       return -1;
     end
 
     for (int row = 0; row < 8; row++) row_bad[row] = 1'b0;
-    for (int column = 0; column < 32; column++) column_bad[column] = 1'b0;
+    for (int column = 0; column < COLUMNS; column++) column_bad[column] = 1'b0;
     // Flat loops with bounds that depend on K keep the simulator from unrolling them.
     for (int item = 0; item < 8 * k; item++) begin
       int row;
@@ -656,11 +674,11 @@ module lamphun_gemm_tb;
         craft_a_bits[row][index] = random_subnormal();
       end
     end
-    for (int item = 0; item < 32 * k; item++) begin
+    for (int item = 0; item < COLUMNS * k; item++) begin
       int column;
       int index;
-      column = item % 32;
-      index = item / 32;
+      column = item % COLUMNS;
+      index = item / COLUMNS;
       craft_b[index][column] = random_range(-craft_limit, craft_limit);
       craft_b_bits[index][column] = fp64_scaled(longint'(craft_b[index][column]), craft_column_shift[column]);
       if (craft_subnormals && random_range(0, 7) == 0) begin
@@ -691,7 +709,7 @@ module lamphun_gemm_tb;
       for (int lane = 0; lane < 4; lane++) beat[64*lane+:64] = exponent_lane(8 + craft_row_shift[4*half + lane]);
       op_beats[op_count++] = {1'b0, beat};
     end
-    for (int group = 0; group < 8; group++) begin
+    for (int group = 0; group < COLUMN_BEATS; group++) begin
       for (int lane = 0; lane < 4; lane++) beat[64*lane+:64] = exponent_lane(8 + craft_column_shift[4*group + lane]);
       op_beats[op_count++] = {1'b0, beat};
     end
@@ -702,14 +720,14 @@ module lamphun_gemm_tb;
       end
     end
     for (int index = 0; index < k; index++) begin
-      for (int group = 0; group < 8; group++) begin
+      for (int group = 0; group < COLUMN_BEATS; group++) begin
         for (int lane = 0; lane < 4; lane++) beat[64*lane+:64] = craft_b_bits[index][4*group + lane];
-        op_beats[op_count++] = {index == k - 1 && group == 7, beat};
+        op_beats[op_count++] = {index == k - 1 && group == COLUMN_BEATS - 1, beat};
       end
     end
 
     // Expected result packet
-    for (int item = 0; item < 256; item++) begin
+    for (int item = 0; item < ROWS * COLUMNS; item++) begin
       int     column;
       int     half;
       int     lane;
@@ -724,7 +742,7 @@ module lamphun_gemm_tb;
       if (row_bad[row] || column_bad[column]) beat[64*lane+:64] = DEFAULT_NAN;
       else beat[64*lane+:64] = fp64_scaled(sum, craft_row_shift[row] + craft_column_shift[column]);
       if (lane == 3) begin
-        res_beats[res_count] = {2 * column + half == 63, beat};
+        res_beats[res_count] = {2 * column + half == RESULT_BEATS - 1, beat};
         res_count++;
       end
     end
@@ -739,12 +757,12 @@ module lamphun_gemm_tb;
   function automatic void craft_events_exact(input int packet);
     int base;
     base = packet_result[packet];
-    for (int beat = 0; beat < 64; beat++) begin
+    for (int beat = 0; beat < RESULT_BEATS; beat++) begin
       res_event_sure[base + beat] = '0;
       res_event_possible[base + beat] = '0;
     end
-    // One flat loop over the 256 results keeps the simulator from unrolling it.
-    for (int item = 0; item < 256; item++) begin
+    // One flat loop over the 320 results keeps the simulator from unrolling it.
+    for (int item = 0; item < ROWS * COLUMNS; item++) begin
       int          beat;
       int          lane;
       int          row;
@@ -867,7 +885,7 @@ module lamphun_gemm_tb;
     if (!packet_good[packet]) log_event(EVENT_MALFORMED, index == packet_end[packet], when);
     if (index == packet_end[packet]) begin
       if (packet_good[packet]) begin
-        for (int beat = 0; beat < 64; beat++) begin
+        for (int beat = 0; beat < RESULT_BEATS; beat++) begin
           expected_queue.push_back(packet_result[packet] + beat);
           expected_packet_queue.push_back(packet);
         end
@@ -1031,8 +1049,8 @@ module lamphun_gemm_tb;
         end
         if (result_valid === 1'b1 && !result_held) result_presented(now);
         if (result_valid === 1'b1) begin
-          if (result_ready === 1'b1 && previous_ready !== 1'b1) ready_rise_covered[beat_in_packet % 64] = 1'b1;
-          if (result_ready !== 1'b1 && previous_ready === 1'b1) ready_fall_covered[beat_in_packet % 64] = 1'b1;
+          if (result_ready === 1'b1 && previous_ready !== 1'b1) ready_rise_covered[beat_in_packet % RESULT_BEATS] = 1'b1;
+          if (result_ready !== 1'b1 && previous_ready === 1'b1) ready_fall_covered[beat_in_packet % RESULT_BEATS] = 1'b1;
         end
         if (result_valid === 1'b1 && result_ready === 1'b1) result_transfer(result_data, result_last, now);
       end
@@ -1089,9 +1107,9 @@ module lamphun_gemm_tb;
     packet = op_packet[index];
     position = op_position[index];
     if (position < 3) region = 0;
-    else if (position < 11) region = 1;
-    else if (position < 11 + 2 * packet_k[packet]) region = 2;
-    else if (position < 13 + 2 * packet_k[packet]) region = 4;
+    else if (position < FIRST_A_BEAT) region = 1;
+    else if (position < FIRST_A_BEAT + 2 * packet_k[packet]) region = 2;
+    else if (position < FIRST_A_BEAT + 2 + 2 * packet_k[packet]) region = 4;
     else region = 3;
     operand_stalls[packet][region]++;
   endfunction
@@ -1122,7 +1140,7 @@ module lamphun_gemm_tb;
       return 1'b0;
     end
     if (sink_mode == SINK_READY) return 1'b1;
-    position = beat_in_packet % 64;
+    position = beat_in_packet % RESULT_BEATS;
     // Toggle mostly, but not always, where an edge is still missing, so that
     // the phase of the toggling drifts against the result stream.
     if (!ready_fall_covered[position] || !ready_rise_covered[position]) return random_range(0, 3) == 0 ? ready_now : !ready_now;
@@ -1608,7 +1626,7 @@ module lamphun_gemm_tb;
   function automatic int missing_ready_coverage(input bit show);
     int missing;
     missing = 0;
-    for (int position = 0; position < 64; position++) begin
+    for (int position = 0; position < RESULT_BEATS; position++) begin
       if (show && !ready_rise_covered[position]) $display("no tready rise at result beat %0d", position);
       if (show && !ready_fall_covered[position]) $display("no tready fall at result beat %0d", position);
       missing += !ready_rise_covered[position];
@@ -1744,9 +1762,10 @@ module lamphun_gemm_tb;
     if (missing > 0) report_error($sformatf("operand tvalid edges: %0d of %0d beat positions and directions not covered",
                                             missing, 2 * case_max_length[id]));
     missing = missing_ready_coverage(1'b1);
-    if (missing > 0) report_error($sformatf("result tready edges: %0d of 128 beat positions and directions not covered", missing));
-    $display("traffic coverage: tvalid edges at %0d beat positions, tready edges at 64 beat positions, %0d blocks added",
-             case_max_length[id], extra);
+    if (missing > 0) report_error($sformatf("result tready edges: %0d of %0d beat positions and directions not covered",
+                                            missing, 2 * RESULT_BEATS));
+    $display("traffic coverage: tvalid edges at %0d beat positions, tready edges at %0d beat positions, %0d blocks added",
+             case_max_length[id], RESULT_BEATS, extra);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1987,7 +2006,7 @@ module lamphun_gemm_tb;
     first_beat = operand_beats_accepted;
     wait_operand_beats(first_beat + 200, 4000);
     cfg_reset_pulse(CFG_RESET_CYCLES);
-    wait_operand_beats(first_beat + 651 + 100, 8000);
+    wait_operand_beats(first_beat + packet_beats(64) + 100, 8000);
     cfg_reset_pulse(CFG_RESET_CYCLES);
     wait_result_beats(result_packets_done, 30, 8000);
     cfg_reset_pulse(CFG_RESET_CYCLES);
@@ -2169,11 +2188,11 @@ module lamphun_gemm_tb;
       EVENT_RANGE:     craft_range_column = 17;
       EVENT_OVERFLOW:  begin
                          for (int row = 0; row < 8; row++) craft_row_shift[row] = 600;
-                         for (int column = 0; column < 32; column++) craft_column_shift[column] = 600;
+                         for (int column = 0; column < COLUMNS; column++) craft_column_shift[column] = 600;
                        end
       EVENT_UNDERFLOW: begin
                          for (int row = 0; row < 8; row++) craft_row_shift[row] = -600;
-                         for (int column = 0; column < 32; column++) craft_column_shift[column] = -600;
+                         for (int column = 0; column < COLUMNS; column++) craft_column_shift[column] = -600;
                        end
       default: ;
     endcase
@@ -2188,7 +2207,7 @@ module lamphun_gemm_tb;
     logic [31:0] value;
     logic [31:0] pattern;
     logic [7:0]  address;
-    watchdog_cycles = 80000;
+    watchdog_cycles = 100000;
     new_case("short", short_case);
 
     // Reset values
@@ -2283,7 +2302,7 @@ module lamphun_gemm_tb;
       longint accepted;
       event_block(EVENT_SPECIAL);
       accepted = operand_beats_accepted;
-      wait_operand_beats(accepted + 11 + 2 * 2, 2000);
+      wait_operand_beats(accepted + FIRST_A_BEAT + 2 * 2, 2000);
       wait_core(offset * 3);
       reg_write(ADDR_EVENTS, 32'h1F, 1'b0);
       reg_read(ADDR_EVENTS, value);
@@ -2433,7 +2452,7 @@ module lamphun_gemm_tb;
     held_data = '0;
     held_last = 1'b0;
     previous_ready = 1'b0;
-    for (int position = 0; position < 64; position++) begin
+    for (int position = 0; position < RESULT_BEATS; position++) begin
       ready_rise_covered[position] = 1'b0;
       ready_fall_covered[position] = 1'b0;
     end

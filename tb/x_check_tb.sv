@@ -6,6 +6,7 @@
 
 module x_check_tb;
 
+  localparam int  SCAN_CHAINS       = 50;
   localparam real CORE_PERIOD       = 0.937;
   localparam real CFG_PERIOD        = 2.5;
   localparam real CFG_PHASE         = 0.31;
@@ -21,14 +22,14 @@ module x_check_tb;
   logic         core_rst_n = 1'b0;
   logic         cfg_rst_n  = 1'b0;
 
-  wire          s_axis_op_tready;
-  wire  [255:0] m_axis_res_tdata;
-  wire          m_axis_res_tvalid;
-  wire          m_axis_res_tlast;
-  wire          reg_ack;
-  wire  [31:0]  reg_rdata;
-  wire          reg_err;
-  wire  [55:0]  scan_out;
+  wire                     s_axis_op_tready;
+  wire  [255:0]            m_axis_res_tdata;
+  wire                     m_axis_res_tvalid;
+  wire                     m_axis_res_tlast;
+  wire                     reg_ack;
+  wire  [31:0]             reg_rdata;
+  wire                     reg_err;
+  wire  [SCAN_CHAINS-1:0]  scan_out;
 
   // Design under test, every input but the clocks and resets held low
   lamphun_gemm dut (
@@ -53,7 +54,7 @@ module x_check_tb;
     .reg_err           (reg_err),
     .scan_en           (1'b0),
     .test_mode         (1'b0),
-    .scan_in           (56'd0),
+    .scan_in           ({SCAN_CHAINS{1'b0}}),
     .scan_out          (scan_out)
   );
 

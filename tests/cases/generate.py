@@ -119,7 +119,7 @@ def case_workload(rng):
 
 
 def case_kvals(rng):
-    blocks = [normal_block(rng, k_count) for k_count in (1, 8, 15, 16, 47, 48, 64)]
+    blocks = [normal_block(rng, k_count) for k_count in (1, 8, 15, 16, 47, 48, 55, 56, 57, 64)]
     return stream_of(blocks)
 
 
@@ -144,84 +144,108 @@ def stream_of(blocks):
 # Clearing every memory bit
 # --------------------------------------------------------------------------
 
-# Exponents of block 1 have 11 of 12 bits set, those of block 2 at most one.
-DENSE_EXPONENTS = (-1, -2, -3, -5, -9, -17, -33, -65, -129, -257, -513)
-SPARSE_EXPONENTS = (0, 1, 2, 4, 8, 16, 32, 64, 128, 256)
+# Block 1 exponents have 11 or 12 of 12 bits set, and block 2 takes their
+# complements. Column exponents stop at -129 so that no result of block 1
+# underflows and none of block 2 overflows.
+ROW_EXPONENTS_SET = (-1, -2, -3, -5, -9, -17, -33, -65, -129, -257, -513)
+COLUMN_EXPONENTS_SET = ROW_EXPONENTS_SET[:9]
+
+SPARSE_DIGITS = (0, 0, 0, 1, 2, 3, 4, 8, 16, 32, 64)
+SPARSE_TOP_DIGITS = (0, 0, 1, 2, 4, 8, 16)
+
+# Block 2 uses k = 0 to 55 in pairs whose products cancel. At k = 56 + r
+# only digit 3 of row r is set in A, so that V of row r in each column with
+# c mod 8 = r is the value that B gives that column there.
+PAIR_SLICES = 56
+MARKER_BITS = [8 * plane + bit for plane in range(3) for bit in range(7)] + [24 + bit for bit in range(5)]
 
 
-def digit_element(rng, exponent, low_digits, top_digits):
-    digits = [rng.choice(low_digits) for _ in range(6)] + [rng.choice(top_digits)]
-    return from_scaled(model.join_digits(digits), exponent)
+def sparse_digits(rng):
+    return [rng.choice(SPARSE_DIGITS) for _ in range(6)] + [rng.choice(SPARSE_TOP_DIGITS)]
 
 
-def clearbits_block(rng, exponents, low_digits, top_digits):
-    row_exponents = [rng.choice(exponents) for _ in range(ROWS)]
-    column_exponents = [rng.choice(exponents) for _ in range(COLUMNS)]
-    a = [[digit_element(rng, row_exponents[r], low_digits, top_digits) for _ in range(64)]
+def clearing_digits(rng, digits, density):
+    """Digits whose bytes hold a random share of the bits that digits leaves clear."""
+    result = []
+    for plane, digit in enumerate(digits):
+        mask = sum(1 << bit for bit in range(8) if rng.random() < density)
+        byte = ~digit & mask & 0xFF
+        # The top digit stays within +-31, so that |N| < 2^53 and every element is exact.
+        if plane == model.DIGITS - 1 and (byte >> 5) not in (0, 7):
+            byte &= 0x1F
+        if plane == model.DIGITS - 1 and byte == 0xE0:
+            byte = 0
+        result.append(model.to_signed(byte, 8))
+    return result
+
+
+def digit_block(digits_a, digits_b, row_exponents, column_exponents):
+    a = [[from_scaled(model.join_digits(digits), row_exponents[r]) for digits in digits_a[r]]
          for r in range(ROWS)]
-    b = [[digit_element(rng, column_exponents[c], low_digits, top_digits) for c in range(COLUMNS)]
-         for _ in range(64)]
-    return model.Block(64, row_exponents, column_exponents, a, b)
+    b = [[from_scaled(model.join_digits(digits), column_exponents[c]) for c, digits in enumerate(row)]
+         for row in digits_b]
+    return model.Block(len(digits_b), list(row_exponents), list(column_exponents), a, b)
 
 
 def case_clearbits(rng):
-    # The top digit stays within +-31 so that |N| < 2^53 and every element is exact.
-    dense_low = [-1] * 6 + [-128, 127]
-    dense_top = [-1] * 6 + [-31, 31]
-    first = clearbits_block(rng, DENSE_EXPONENTS, dense_low, dense_top)
+    k_count = model.MAX_K
+
+    # Block 2 digits in the cancelling pairs: A negated, B repeated
+    second_a = [[[0] * model.DIGITS for _ in range(k_count)] for _ in range(ROWS)]
+    second_b = [[[0] * model.DIGITS for _ in range(COLUMNS)] for _ in range(k_count)]
+    for k in range(0, PAIR_SLICES, 2):
+        for row in range(ROWS):
+            digits = sparse_digits(rng)
+            second_a[row][k] = digits
+            second_a[row][k + 1] = [-digit for digit in digits]
+        for column in range(COLUMNS):
+            digits = sparse_digits(rng)
+            second_b[k][column] = digits
+            second_b[k + 1][column] = list(digits)
+    for row in range(ROWS):
+        second_a[row][PAIR_SLICES + row][3] = 1
+
+    # Block 1 sets only bits that block 2 clears.
+    row_exponents = [rng.choice(ROW_EXPONENTS_SET) for _ in range(ROWS)]
+    column_exponents = [rng.choice(COLUMN_EXPONENTS_SET) for _ in range(COLUMNS)]
+    first_a = [[clearing_digits(rng, digits, 0.9) for digits in row] for row in second_a]
+    first_b = [[clearing_digits(rng, digits, 0.5 if k - PAIR_SLICES == column % ROWS else 0.9)
+                for column, digits in enumerate(row)]
+               for k, row in enumerate(second_b)]
+    first = digit_block(first_a, first_b, row_exponents, column_exponents)
 
     # One NaN in row 5 and column 29 sets the special bit of the exponent memory.
     first.a[5][40] = QUIET_NAN
     first.b[12][29] = QUIET_NAN
 
-    sparse_low = [0] * 5 + [1, -1, 2]
-    sparse_top = [0] * 3 + [1, -1, 2]
-    second = clearbits_block(rng, SPARSE_EXPONENTS, sparse_low, sparse_top)
+    # Block 2 marker values, on bits that block 1 leaves clear in V and in B
+    values = model.compute_block(first).values
+    for column in range(COLUMNS):
+        row = column % ROWS
+        k = PAIR_SLICES + row
+        free = [bit for bit in MARKER_BITS
+                if not (values[row][column] >> bit) & 1
+                and not ((first_b[k][column][3 + bit // 8] & 0xFF) >> (bit % 8)) & 1]
+        chosen = [bit for bit in free if rng.random() < 0.7] or [rng.choice(free)]
+        for bit in chosen:
+            second_b[k][column][3 + bit // 8] |= 1 << (bit % 8)
+    second = digit_block(second_a, second_b, [~e for e in row_exponents], [~e for e in column_exponents])
 
-    print_cleared_bits(first, second)
+    check_cleared_bits(first, second)
     return stream_of([first, second])
 
 
-def memory_images(block):
-    """Words of the A, B, exponent and result memories after one block."""
-    a_digits = [[model.convert_element(block.a[r][k], block.row_exponents[r]) for k in range(block.k)]
-                for r in range(ROWS)]
-    b_digits = [[model.convert_element(block.b[k][c], block.column_exponents[c]) for c in range(COLUMNS)]
-                for k in range(block.k)]
-    images = {"A": {}, "B": {}, "exponent": {}, "result": {}}
-
-    for k in range(block.k):
-        for i in range(model.DIGITS):
-            word = sum((a_digits[r][k][1][i] & 0xFF) << (8 * r) for r in range(ROWS))
-            images["A"][(i // 4, 64 * (i % 4) + k)] = word
-        for j in range(model.DIGITS):
-            word = sum((b_digits[k][c][1][j] & 0xFF) << (8 * c) for c in range(COLUMNS))
-            images["B"][(j, k)] = word
-
-    for r in range(ROWS):
-        special = any(item[2] or item[3] for item in a_digits[r])
-        images["exponent"][r] = (block.row_exponents[r] & 0xFFF) | (special << 12)
-    for c in range(COLUMNS):
-        special = any(b_digits[k][c][2] or b_digits[k][c][3] for k in range(block.k))
-        images["exponent"][8 + c] = (block.column_exponents[c] & 0xFFF) | (special << 12)
-
-    values = model.compute_block(block).values
-    for p in range(8):
-        for c in range(COLUMNS):
-            word = sum(((values[r][c] >> (8 * p)) & 0xFF) << (8 * r) for r in range(ROWS))
-            images["result"][32 * p + c] = word
-    return images
-
-
-def print_cleared_bits(first, second):
-    first_images = memory_images(first)
-    second_images = memory_images(second)
+def check_cleared_bits(first, second):
+    first_images = model.memory_images(first)
+    second_images = model.memory_images(second)
     for memory, words in first_images.items():
         set_bits = sum(bin(word).count("1") for word in words.values())
-        cleared = sum(bin(word & ~second_images[memory][address]).count("1")
-                      for address, word in words.items())
+        left = sum(bin(word & second_images[memory][address]).count("1") for address, word in words.items())
         print(f"  clearbits {memory:9s} words {len(words):4d}  bits set by block 1 {set_bits:6d}"
-              f"  cleared by block 2 {cleared:6d}")
+              f"  cleared by block 2 {set_bits - left:6d}")
+        assert left == 0, memory
+    marked = sum(value != 0 for row in model.compute_block(second).values for value in row)
+    assert marked == COLUMNS, marked
 
 
 # --------------------------------------------------------------------------
@@ -327,7 +351,7 @@ def full_scale_block(rng):
     row_exponents = [10, -10, 100, -100, 0, 7, -300, 300]
     column_exponents = [rng.randint(-200, 200) for _ in range(COLUMNS)]
     a = [[below_limit(row_exponents[r], negative=r >= 4) for _ in range(64)] for r in range(ROWS)]
-    b = [[below_limit(column_exponents[c], negative=(c % 2 == 1) != (c >= 16 and k % 2 == 1))
+    b = [[below_limit(column_exponents[c], negative=(c % 2 == 1) != (c >= COLUMNS // 2 and k % 2 == 1))
           for c in range(COLUMNS)] for k in range(64)]
     return model.Block(64, row_exponents, column_exponents, a, b)
 
