@@ -9,14 +9,16 @@ Lamphun-GEMM plan review
 The plan was reviewed before design work, from the requirements and the plan
 alone, by working concrete cases through it.
 A second reading of the plan added DR-10 to DR-12.
+The revision to five columns per tile was reviewed in the same way, from the
+requirements and the revised plan alone, and gave DR-13 to DR-17.
 Each row below gives the failing case, its severity, the fix that the
 specification now carries, and the testbench run (``+test=NAME``) or flow run
 that covers it.
 Rows whose cover is a layout or sign-off run are open until that run exists,
 and the README lists them.
 
-1 Findings
-==========
+1 Findings on the plan
+======================
 
 The findings are listed in the table below.
 
@@ -63,8 +65,46 @@ DR-11  medium    A core reset after beat 300 of a 651-beat packet     The first 
                  engine runs past the old ``tlast`` or waits          discarded through ``tlast`` without a result and
                  forever.                                             sets ``EVENTS.MALFORMED``. Interface 2.2.
 DR-12  medium    The order of rounding and underflow was open. With   V is rounded to 53 significant bits at an unbounded    ``specials`` (this case, directed),
-                 K = 2, rows {2^-511, 2^-537}, column {2^-511,        exponent, and a rounded magnitude below 2^-1022       model checks
+                 K = 2, rows {2^-511, 2^-537}, column {2^-511,        exponent, and a rounded magnitude below 2^-1022        model checks
                  -2^-538} and E = -508, V = 2^54 - 2 gives a normal   gives zero with the sign of V. The case gives +0 and
                  number if rounded on the subnormal grid and zero     ``EVENTS.UNDERFLOW``. Interface 3.
                  otherwise.
+=====  ========  ===================================================  =====================================================  =====================================
+
+2 Findings on the five-column revision
+======================================
+
+The findings on the revision to five columns per tile are listed in the
+table below.
+
+=====  ========  ===================================================  =====================================================  =====================================
+ID     Severity  Failing case                                         Fix                                                    Covered by
+=====  ========  ===================================================  =====================================================  =====================================
+DR-13  high      Two passages of the plan still placed the macro      The macro clocks run about 60 ps ahead of the          Sign-off ``slack`` of the top (hold
+                 clocks about 60 ps after their driving registers.    registers that drive them, as built. The setup cost    at FF at every macro input), and the
+                 The first beat of row k + 1 then changes the B       falls on the register-to-macro paths, and the B feed   hold-buffer count in the top's
+                 staging about 20 ps after the edge that writes row   gains the time. Specification 9.4.                     placement report
+                 k, inside a hold window of 115 ps at FF. Buffering
+                 all 2,691 macro inputs would take about nine cells
+                 each, some 24,000 cells in the top.
+DR-14  medium    A full 7:1 select above each tile from the raw       The select is split at the keep-out, with a 4:1 over   Congestion map of the top's global
+                 macro outputs sends 1,120 wires under the keep-out,  planes 0 to 3 west of it for the bits of tiles 4 to    route under the keep-out (picture in
+                 because planes 0 to 3 lie west of it and 4 to 6      7, a 3:1 over planes 4 to 6 east of it for the bits    ``doc/``), and the B feed's worst
+                 east. That is about 70% of the tracks there before   of tiles 0 to 3, and a 2:1 in each tile's slice. 320   setup path at SS
+                 the clock trunk and the power vias.                  wires cross. Specification 5.1.
+DR-15  medium    With both 16.72 um memory columns facing east, the   The columns stand back to back with their pins         Floorplan check (macro orientation
+                 west column's pin edge lies against the east         facing outward. The A macros are in the east column,   and pin sides), and detailed routing
+                 column's M1 to M4 obstruction, and its 278 pins      pins toward tile 0, and the result and exponent        of the top with no violation at the
+                 have no access.                                      macros in the west column, pins toward the readout     macros
+                                                                      and normalizer. Specification 9.2.
+DR-16  medium    Each A bit drives 40 loads in a tile, on the         If placement shows the multiply stage short, the A     Tile placement at SS within 5% of the
+                 multiply stage that was already the tile's worst.    west-edge register of each row is duplicated first,    period, and the floorplan and scan
+                 With the carry-save product as well, a tile would    one copy for columns 0 to 2 and one for 3 and 4. A     check (chain lengths)
+                 hold about 3,090 flip-flops, 773 a chain on four     tile's chain count follows its flip-flop count at no
+                 chains, over the limit of 700.                       more than 700 a chain. Specification 7.3.
+DR-17  medium    The requirements name one 256 x 64 for the results   One fakeram_256x128 holds two columns a word at word   ``workload`` (K = 64 over all 40
+                 and let only the block width and the B macros        20p + c/2, assembled by one 64-bit register from       columns), ``clearbits``
+                 follow the column count. Bytes 6 to 13 of 320        consecutive drain cycles. The count stays at 13, and
+                 results need 320 words, and a second 256 x 64        its power is taken as that of the two 256 x 64 whose
+                 would bring the count to 14.                         capacity it replaces. Specification 1.1 and 5.2.
 =====  ========  ===================================================  =====================================================  =====================================

@@ -6,8 +6,8 @@
 Lamphun-GEMM interface specification
 =====================================
 
-Lamphun-GEMM (``lamphun_gemm``) multiplies an 8 x K block of A by a K x 32
-block of B in FP64 and returns the 8 x 32 block of C, for K from 1 to 64.
+Lamphun-GEMM (``lamphun_gemm``) multiplies an 8 x K block of A by a K x 40
+block of B in FP64 and returns the 8 x 40 block of C, for K from 1 to 64.
 Operands arrive as one packet on a 256-bit AXI4-Stream slave, results leave
 as one packet on a 256-bit AXI4-Stream master, and a request/acknowledge
 register port on its own clock gives status, event flags and counters.
@@ -46,10 +46,11 @@ Port                        Dir    Width  Clock     Function
 ``reg_err``                 out    1      cfg_clk   request refused, valid with ``reg_ack``
 ``scan_en``                 in     1      both      scan shift enable
 ``test_mode``               in     1      both      test mode: clock gates open, resets from ports
-``scan_in``                 in     56     both      scan chain inputs
-``scan_out``                out    56     both      scan chain outputs
+``scan_in``                 in     50     both      scan chain inputs
+``scan_out``                out    50     both      scan chain outputs
 ==========================  =====  =====  ========  ==========================================
 
+The scan chains are listed in the specification, section 7.3.
 In functional operation ``scan_en`` and ``test_mode`` must be 0.
 Every input except the clocks and resets is sampled by a flip-flop, and every
 output comes from a flip-flop.
@@ -77,22 +78,22 @@ until the beat transfers.
 ------------------
 
 An operand packet describes one block.
-It has 11 + 10 K beats, in the order given in the table below.
+It has 13 + 12 K beats, in the order given in the table below.
 
 ==============  ============  ==================================================================
 Beats           Count         Content
 ==============  ============  ==================================================================
 header          1             lane 0 bits 6:0 hold K (1 to 64); every other bit is 0
 row exponents   2             beat 0 lanes 0 to 3: E of rows 0 to 3; beat 1: rows 4 to 7
-col exponents   8             beat m lanes 0 to 3: E of columns 4m to 4m+3
+col exponents   10            beat m lanes 0 to 3: E of columns 4m to 4m+3, m = 0 to 9
 A               2 K           for each k: rows 0 to 3 of A[.][k], then rows 4 to 7
-B               8 K           for each k: beat m holds B[k][4m] to B[k][4m+3], m = 0 to 7
+B               10 K          for each k: beat m holds B[k][4m] to B[k][4m+3], m = 0 to 9
 ==============  ============  ==================================================================
 
 An exponent lane holds E as a signed 12-bit integer in bits 11:0.
 Bits 63:12 of an exponent lane are ignored.
 ``tlast`` is 1 on the last B beat and 0 on every other beat.
-At K = 64 a packet has 651 beats.
+At K = 64 a packet has 781 beats.
 
 2.2 Framing and malformed packets
 ---------------------------------
@@ -118,11 +119,11 @@ A block that is already loaded or computing is not affected.
 2.3 Result packet
 -----------------
 
-Each well-formed operand packet gives one result packet of 64 beats, in the
+Each well-formed operand packet gives one result packet of 80 beats, in the
 order of the operand packets.
 Beat ``2c`` holds C[0][c] to C[3][c] in lanes 0 to 3, and beat ``2c+1``
-holds C[4][c] to C[7][c], for columns c = 0 to 31.
-``tlast`` is 1 on beat 63 only.
+holds C[4][c] to C[7][c], for columns c = 0 to 39.
+``tlast`` is 1 on the last beat, beat 79, and 0 on every other beat.
 ``m_axis_res_tready`` acts on the output register in the same cycle, so a
 beat is never lost or repeated, whatever the pattern of ``tready``.
 

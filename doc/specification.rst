@@ -6,22 +6,22 @@
 Lamphun-GEMM specification
 ==============================
 
-Lamphun-GEMM computes one 8 x 32 block of C = A x B in FP64, with K from 1
+Lamphun-GEMM computes one 8 x 40 block of C = A x B in FP64, with K from 1
 to 64, on ASAP7 at 1.067 GHz.
 Each FP64 operand is scaled by a power of two given for its row of A or its
 column of B, rounded to a 56-bit fixed-point integer and split into seven
 balanced signed 8-bit digits.
-An array of 256 digit multiply-accumulate cells multiplies digit planes in
+An array of 320 digit multiply-accumulate cells multiplies digit planes in
 INT8 and accumulates in INT32.
 Of the 49 digit pairs the 28 of highest weight are kept, and their sum is
 converted back to FP64 with round to nearest even.
-An 8 x 32 block at K = 64 takes 1,792 compute cycles.
+A block at K = 64 takes 1,792 compute cycles.
 
 The block is hardened in two levels.
-``lamphun_tile`` holds 8 x 4 multiply-accumulate cells and is placed eight
+``lamphun_tile`` holds 8 x 5 multiply-accumulate cells and is placed eight
 times.
 ``lamphun_gemm`` is the top, with the stream ports, converter, sequencer,
-B feed, result path, normalizer, register port and 11 SRAM macros.
+B feed, result path, normalizer, register port and 13 SRAM macros.
 The ports, packets and registers are specified in the interface
 specification, and the reference model in ``model/`` implements sections 2
 and 4 bit for bit.
@@ -35,8 +35,8 @@ The main parameters are listed in the table below.
 Parameter                   Value     Note
 ==========================  ========  ==============================================
 rows per block              8         one tile row each
-columns per block           32        8 tiles x ``COLUMNS_PER_TILE``
-``COLUMNS_PER_TILE``        4         accepted range 3 to 5, see 1.1
+columns per block           40        8 tiles x ``COLUMNS_PER_TILE``
+``COLUMNS_PER_TILE``        5         accepted range 3 to 5, see 1.1
 K                           1 to 64   depth of the B memories
 digits per operand          7         balanced, signed 8-bit
 kept digit pairs            28        weights 6 to 12
@@ -47,11 +47,48 @@ cfg_clk period              2.5 ns    400 MHz
 1.1 Columns per tile
 --------------------
 
-A B plane word holds 8 x 8 x ``COLUMNS_PER_TILE`` bits.
-At 4 it fills the 64 x 256 macro exactly, at 3 the macro is used at 192 bits,
-and at 5 a plane needs 320 bits, which no kit macro provides.
-The value is 4.
-The trial synthesis figures that confirm it are in ``runs/``.
+``COLUMNS_PER_TILE`` sets the width of the block and of a B plane word,
+which holds 8 x 8 x ``COLUMNS_PER_TILE`` bits, and with it the B macros.
+The compute cycles do not depend on it.
+The requirements plan 4 columns a tile and accept 3 to 5 after trial
+synthesis, for a block of about 208,000 placed cells.
+
+The layout at four columns gave 165,414 placed cells, 20% below that size.
+The table below gives the tile's trial synthesis at each column count and
+the placed figures that follow from it.
+The placed tile at 3 and 5 columns is the placed tile at 4 scaled by the
+synthesized counts.
+The top is taken at its four-column size for 3 columns, and about 10%
+larger for 5, since its B staging, B feed and exponent registers grow with
+the width.
+
+================  ===================  ==================  ==================
+Columns per tile  Tile, synthesized    Tile, placed        Top, placed
+================  ===================  ==================  ==================
+3                 9,404                about 11,200        at most 44,310
+4                 12,724               15,138              44,310
+5                 15,398               about 18,300        about 48,700
+================  ===================  ==================  ==================
+
+Five columns come nearest to the requirements' size, about 6% below it, and
+the accepted range allows no wider tile.
+Three columns would leave the block below 134,000 cells.
+``COLUMNS_PER_TILE`` is therefore 5.
+No logic is added to reach 208,000 cells, because that figure is an
+estimate and a cell that serves no function only costs area and power.
+The planned size of the block, in placed cells, is about 195,000 by trial
+synthesis.
+
+A plane word of 320 bits is wider than any kit macro, so the seven plane
+words of a row are packed into nine 64 x 256 macros (section 5.1).
+The requirements let the B macros follow the column count.
+They also name one 256 x 64 macro for the results, which is sized for 32
+columns.
+Bytes 6 to 13 of 320 results need 320 words of 64 bits, more than that macro
+holds, so the results go into one fakeram_256x128, two columns a word
+(section 5.2).
+A second 256 x 64 would serve as well, but would bring the count of macros
+to 14 rather than 13.
 
 2 Number format
 ===============
@@ -143,26 +180,26 @@ Every result that uses a special row or column is the default NaN
 3 Units
 =======
 
-The units are listed in the table below, with the cell estimates of the
-plan.
-The counts of the first synthesis are in ``runs/``.
+The units are listed in the table below.
+The sizes of the two levels are given in section 1.1, and the counts of the
+top's units at first synthesis are in ``runs/``.
 
-======================  =====  =====================================================  ============
-Unit                    Level  Function                                               Cells (est.)
-======================  =====  =====================================================  ============
-Operand port            top    AXI4-Stream slave, registered inputs and tready,       600
+======================  =====  =====================================================
+Unit                    Level  Function
+======================  =====  =====================================================
+Operand port            top    AXI4-Stream slave, registered inputs and tready,
                                two-entry skid buffer
-Loader                  top    framing, header, exponent registers, A and B staging   3,700
-Converter               top    4 lanes: unpack, scale, RNE to 56 bits, digits         6,000
-Sequencer               top    pair schedule, addresses, operation codes, array       800
+Loader                  top    framing, header, exponent registers, A and B staging
+Converter               top    4 lanes: unpack, scale, RNE to 56 bits, digits
+Sequencer               top    pair schedule, addresses, operation codes, array
                                enable, drain and readout control
-B feed                  top    per-tile 7:1 select, slice register, 2t delay          3,500
-Readout                 top    drain receiver, result and exponent memories' control  200
-Normalizer              top    4 lanes: 72-bit to FP64, RNE, exponent, specials       9,000
-Result port             top    AXI4-Stream master, registered outputs                 600
-Register port           top    request/acknowledge on cfg_clk, crossings              700
-Tile                    tile   32 cells, A path, B registers, drain                   24,000
-======================  =====  =====================================================  ============
+B feed                  top    split plane select, slice register, 2t delay
+Readout                 top    drain receiver, result and exponent memories' control
+Normalizer              top    4 lanes: 72-bit to FP64, RNE, exponent, specials
+Result port             top    AXI4-Stream master, registered outputs
+Register port           top    request/acknowledge on cfg_clk, crossings
+Tile                    tile   40 cells, A path, B registers, drain
+======================  =====  =====================================================
 
 The four normalizer lanes are kept, because the requirements name them,
 although the readout feeds them only 8 results in 8 cycles.
@@ -175,8 +212,8 @@ A block passes through four phases: load, compute, flush and readout.
 4.1 Load
 --------
 
-The operand packet carries a header beat, 10 exponent beats, A in k-major
-order (2 beats per k) and B in row-major order (8 beats per k), as the
+The operand packet carries a header beat, the exponent beats, A in k-major
+order (2 beats per k) and B in row-major order (10 beats per k), as the
 interface specification gives.
 The converter turns each beat's four lanes into digits in three cycles.
 The A staging register gathers the seven plane words of one k, and macro 0
@@ -185,16 +222,18 @@ That needs four write cycles per k, so the port takes A at half rate.
 A 224-bit holding register takes the rows 0 to 3 beat of k + 1 while the
 last words of k are still being written from the staging register, because
 otherwise that beat would overwrite them.
-B staging keeps one 256-bit word beside each B macro, and all seven are
-written at address k after the eighth beat of row k.
-At K = 64 the load takes about 780 cycles.
+B staging keeps one 256-bit word beside each of the nine B macros.
+Each B beat adds 32 bits to each of the seven plane words of row k, and
+every such group lies inside one macro's word (section 5.1).
+All nine words are written at address k after the tenth beat of row k.
+At K = 64 the load takes about 910 cycles.
 
 4.2 Compute
 -----------
 
 For each kept pair in weight order, and for each k, the sequencer reads A
-plane i at word k and B plane j at word k, and sends the A word with its
-operation code into tile 0.
+plane i at word k and B plane j at word k of the two B macros that hold
+it, and sends the A word with its operation code into tile 0.
 Within a weight the pairs run by increasing i.
 The operation codes are listed in the table below.
 
@@ -209,7 +248,7 @@ Code    Name        Action of the accumulator
 
 The first product of a block is START, the first product of each later
 weight is NEXT, and all others are ACCUMULATE.
-The exponent memory receives the block's 40 exponents and special flags
+The exponent memory receives the block's 48 exponents and special flags
 from the working registers during this phase.
 
 4.3 Emissions, idle steps and the array enable
@@ -217,23 +256,24 @@ from the working registers during this phase.
 
 Each NEXT and each flush step starts a drain pass.
 The operation code reaches tile t 2t cycles after tile 0, so the emit
-registers load over 16 cycles and the drain then shifts 32 times.
-One pass takes 48 cycles, and the next emission is issued at least 48
-cycles after the previous one.
+registers load over 16 cycles and the drain then shifts 40 times.
+One pass takes 16 + 40 = 56 cycles, and the next emission is issued at
+least 56 cycles after the previous one.
 The sequencer waits by issuing idle steps with the array running, so every
 emission wave always reaches tile 7.
 
 With E_7 = 7K the issue cycle of the first NEXT, the later ones follow
-E_(w+1) = max(E_w + P_w K, E_w + 48), where P_w is the pair count of weight
+E_(w+1) = max(E_w + P_w K, E_w + 56), where P_w is the pair count of weight
 w.
 The last product issues at E_12 + K - 1, so the compute phase lasts
 E_12 + K cycles.
-At K = 64 every weight lasts at least 64 cycles, so no idle step falls
-between products and the compute phase lasts exactly 28 x 64 = 1,792
-cycles.
-Below K = 48 idle steps are inserted; at K = 8 the phase lasts 304 cycles.
+The shortest weight that ends in a NEXT is weight 11, with 2 pairs.
+For K >= 28 no idle step therefore falls between products, and the compute
+phase lasts exactly 28 x K cycles, which is 1,792 at K = 64.
+Below K = 28 idle steps are also inserted between weights, and at K = 8 the
+phase lasts 344 cycles.
 
-``array_en`` is the one stall of all 256 accumulate loops.
+``array_en`` is the one stall of all 320 accumulate loops.
 It freezes every array register (tile operands, products, accumulators,
 operation codes, A path, B slice and delay registers) in the same cycle.
 The sequencer lowers it only when no emission wave is in flight, at least
@@ -244,17 +284,20 @@ Its change never splits a wave, and no SRAM read is pending across it.
 4.4 Flush, readout and overlap
 ------------------------------
 
-Three flush steps emit bytes 12, 13 and 14, each at least 48 cycles after
-the previous emission.
+Three flush steps emit bytes 12, 13 and 14, spaced like every other
+emission.
+The first flush step follows the last product directly for K >= 56.
+Below K = 56 idle steps precede it, because weight 12 lasts only K cycles,
+and idle steps always fill the 55 cycles between two flush steps.
 The passes of bytes 6 to 13 write the result memory, and byte 14 stays in
 the emit registers.
 
-For each column c the readout reads the 8 result-memory words of column c,
-takes byte 14 of its 8 rows from the drain with one shift, and reads the
-row and column exponents.
+For each column c the readout reads the 8 result-memory words that hold
+column c, takes byte 14 of its 8 rows from the drain with one shift, and
+reads the row and column exponents.
 The normalizer converts the 8 results in 2 cycles, and the result port
 sends them as 2 beats.
-The readout takes 8 cycles per column and 256 cycles per block.
+The readout takes 8 cycles per column and 320 cycles per block.
 
 The load of block n + 1 overlaps the readout of block n.
 The loader takes the next header once block n's last product has been
@@ -268,29 +311,73 @@ block n + 1's first drain pass can then overwrite the result memory safely.
 5 Memories
 ==========
 
-All eleven macros are the kit's fakeram views, listed in the table below.
+All 13 macros are the kit's fakeram views, listed in the table below with
+the power that the budgets assume for each.
 Their timing is a typical-only model, so every figure that rests on it is an
 estimate.
 
-===========  ===============  =====  ===========================================================
-Memory       Macro            Count  Organization
-===========  ===============  =====  ===========================================================
-A planes     fakeram_256x64   2      word = digit i of rows 0 to 7 at one k; planes 0 to 3 in
-                                     the first, 4 to 6 in the second, at 64 x (i mod 4) + k
-B planes     fakeram7_64x256  7      macro j holds plane j; word k = digit j of columns 0 to 31
-Exponents    fakeram7_64x21   1      words 0 to 7 rows, 8 to 39 columns; bits 11:0 E, bit 12
-                                     special
-Results      fakeram_256x64   1      word 32p + c = byte (6 + p) of rows 0 to 7 of column c
-===========  ===============  =====  ===========================================================
+===========  ===============  =====  ======  ==================================================
+Memory       Macro            Count  Power   Organization
+===========  ===============  =====  ======  ==================================================
+A planes     fakeram_256x64   2      2 mW    word 64 x (i mod 4) + k holds digit i of rows 0 to
+                                             7 at one k, planes 0 to 3 in the first macro and
+                                             4 to 6 in the second
+B planes     fakeram7_64x256  9      3 mW    word k holds 256 bits of the row word of row k
+                                             (5.1)
+Exponents    fakeram7_64x21   1      0.5 mW  48 words, rows at 0 to 7 and columns at 8 to 47,
+                                             with E in bits 11:0 and the special flag in bit 12
+Results      fakeram_256x128  1      4.0 mW  two columns a word (5.2)
+===========  ===============  =====  ======  ==================================================
 
+The macros draw 9 x 3 + 2 x 2 + 4.0 + 0.5 = 35.5 mW in all.
+The requirements give no figure for the result macro, so it is taken at the
+figure of the two 256 x 64 macros whose capacity it replaces.
 The macros have no write mask, so every write is a whole word assembled in
 a staging register.
-The result memory is exactly full with 8 stored bytes per result.
+
+5.1 B memory and feed
+---------------------
+
+Row k of B gives seven plane words of 320 bits, with column c of plane j at
+bits 8c + 7 to 8c.
+Together they form a 2,240-bit row word, with plane j at bits 320j + 319 to
+320j.
+Nine 64 x 256 macros hold the row word at address k, macro m taking bits
+256m + 255 to 256m, and the top 64 bits of macro 8 are unused.
+Each plane therefore lies in exactly two neighbouring macros, and a compute
+cycle enables only those two.
+Planes 0 to 3 lie in macros 0 to 4, west of the keep-out (section 9.2), and
+planes 4 to 6 in macros 5 to 8, east of it.
+
+Each bit of the feed selects one of seven sources, one for each plane, and
+tile t takes bits 40t + 39 to 40t of the selected word.
+The select is split at the keep-out, so that only selected bits pass under
+it.
+For every bit a 4:1 over planes 0 to 3 stands west of the keep-out, a 3:1
+over planes 4 to 6 stands east of it, and a 2:1 in the tile's slice chooses
+between the two.
+The 4:1 outputs for tiles 4 to 7 and the 3:1 outputs for tiles 0 to 3 cross
+the keep-out, 160 bits each way and 320 wires in all.
+
+5.2 Result memory
+-----------------
+
+For an even column c and p from 0 to 7, word 20p + c/2 holds byte 6 + p of
+rows 0 to 7 of column c in bits 63 to 0 and of column c + 1 in bits 127 to
+64, with row r in bits 8r + 7 to 8r of each half.
+The 8 stored bytes of 40 columns take 160 of the 256 words.
+Each pass of bytes 6 to 13 delivers columns 0 to 39 in consecutive cycles,
+so one 64-bit register holds the even column and the word is written whole
+with the odd one.
+Byte 14 never enters the memory and is taken from the drain at readout.
+
+5.3 Simulation models
+---------------------
 
 The kit's simulation views are not usable as they stand.
-fakeram_256x64 and fakeram7_64x21 OR the write data into the old word, and
-fakeram7_64x256 ships an empty stub.
-The project therefore has its own models of the three macros in ``sim/``.
+fakeram_256x64, fakeram_256x128 and fakeram7_64x21 OR the write data into
+the old word, and fakeram7_64x256 ships an empty stub.
+The project therefore has its own models of the four macros in ``sim/``.
 A write replaces the word, a read in a write cycle returns the old word, and
 the output is unknown after a cycle with the enable low.
 The same models serve RTL and netlist simulation.
@@ -301,7 +388,8 @@ The same models serve RTL and netlist simulation.
 6.1 Cell
 --------
 
-A tile holds 8 rows x 4 columns of cells.
+A tile holds 8 rows x 5 columns of cells, and tile t holds columns 5t to
+5t + 4 of the block.
 Each cell has an 8 x 8 signed multiplier, a 16-bit product register, a
 32-bit accumulator and an 8-bit emit register.
 
@@ -309,7 +397,7 @@ Each cell has an 8 x 8 signed multiplier, a 16-bit product register, a
 ---------
 
 The emit registers of one column form one 64-bit drain stage, with row r
-in bits 8r + 7 to 8r, so the drain has 4 stages a tile and 32 in all.
+in bits 8r + 7 to 8r, so the drain has 5 stages a tile and 40 in all.
 It runs east to west, and ``drain_west_out`` of tile 0 is column 0.
 The drain has its own shift enable, independent of ``array_en``.
 
@@ -333,8 +421,8 @@ R + 4 + 2t             accumulator                  --
 =====================  ===========================  =================================
 
 The A digits of each row are registered at the west edge, used by the row's
-cells, and registered again at the east edge, so A advances one tile every
-two cycles.
+five cells, and registered again at the east edge, so A advances one tile
+every two cycles.
 The B digits of each column are registered at the north edge, once for rows
 0 to 3 and once for rows 4 to 7, so that each register drives 4 cells.
 
@@ -352,7 +440,7 @@ West   ``a_west_in``, ``op_west_in``                   64, 2       in
 West   ``drain_west_out``                              64          out
 East   ``a_east_out``, ``op_east_out``                 64, 2       out
 East   ``drain_east_in``                               64          in
-North  ``b_north_in``                                  32          in
+North  ``b_north_in``                                  40          in
 North  ``array_en``, ``drain_shift``, ``rst_n``        1 each      in
 North  ``core_clk``                                    1           clock
 North  ``scan_en``, ``test_mode``                      1 each      in
@@ -419,7 +507,12 @@ The array's gates follow ``array_en``, the drain's follow its shift and load
 enables, and the converter and normalizer lanes are gated when idle.
 
 Full scan uses the kit's scan flip-flops, with at most 700 flip-flops a
-chain.
+chain, and the number of chains at each level follows its flip-flop count.
+A tile holds about 2,450 flip-flops and has 4 chains.
+The top's scan ports ``scan_in[N-1:0]`` and ``scan_out[N-1:0]`` carry the
+32 tile chains and then the top's own chains, so N is 32 plus the number of
+the top's own chains.
+The top has 17 core_clk chains and one cfg_clk chain, so N is 50.
 The chains are listed in the table below.
 
 ==============  =======  ===============================================
@@ -427,8 +520,8 @@ Scan ports      Chains   Content
 ==============  =======  ===============================================
 0 to 31         32       chain c of tile t at 4t + c, through its north
                          edge
-32 to 54        23       the top's core_clk flip-flops
-55              1        the top's cfg_clk flip-flops
+32 to 48        17       the top's core_clk flip-flops
+49              1        the top's cfg_clk flip-flops
 ==============  =======  ===============================================
 
 8 Ports and budgets
