@@ -34,7 +34,7 @@ set_timing_derate -late -net_delay 1.05
 
 # The fakeram views exist at the typical corner only, so their own delays
 # take 10% either way.
-set fakeram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256 */fakeram7_64x21}]
+set fakeram_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeram7_64x256 */fakeram7_64x21}]
 set_timing_derate -early -cell_delay 0.90 $fakeram_cells
 set_timing_derate -late -cell_delay 1.10 $fakeram_cells
 
@@ -118,13 +118,14 @@ set_input_delay {*}$cfg_outside -min 0 $register_inputs
 set_output_delay {*}$cfg_outside -max 1000 $register_outputs
 set_output_delay {*}$cfg_outside -min 0 $register_outputs
 
-# Scan: chains 0 to 54 shift on core_clk, chain 55 on cfg_clk. In this mode
+# Scan: the last chain shifts on cfg_clk and all others on core_clk. In this mode
 # the chains carry no data, so their inputs and outputs only have to settle
 # within the cycle and get 100 ps outside. The tile chains' first and last
 # flops are up to 500 um from the west edge.
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 55} {incr chain} {
+set cfg_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+for {set chain 0} {$chain < $cfg_chain} {incr chain} {
     lappend core_scan_inputs scan_in\[$chain\]
     lappend core_scan_outputs scan_out\[$chain\]
 }
@@ -134,7 +135,7 @@ set_output_delay {*}$core_outside -max 100 [get_ports $core_scan_outputs]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_outputs]
 set_input_delay {*}$core_outside -max 470 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$cfg_outside -max 1000 [get_ports {scan_in[55]}]
-set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[55]}]
-set_output_delay {*}$cfg_outside -max 100 [get_ports {scan_out[55]}]
-set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[55]}]
+set_input_delay {*}$cfg_outside -max 1000 [get_ports scan_in\[$cfg_chain\]]
+set_input_delay {*}$cfg_outside -min 0 [get_ports scan_in\[$cfg_chain\]]
+set_output_delay {*}$cfg_outside -max 100 [get_ports scan_out\[$cfg_chain\]]
+set_output_delay {*}$cfg_outside -min 0 [get_ports scan_out\[$cfg_chain\]]

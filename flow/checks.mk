@@ -20,7 +20,7 @@ FLAT_THREADS ?= 3
 # Libraries
 # ------------------------------------------------------------------------------
 FLAT_NLDM   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-FLAT_MACROS := fakeram_256x64 fakeram7_64x256 fakeram7_64x21
+FLAT_MACROS := fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeram7_64x21
 FLAT_SEQ    := $(foreach corner,SS FF,$(foreach vt,LVT RVT SLVT,$(FLAT_BUILD)/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 
 flat_libs = $(foreach vt,LVT RVT SLVT,\

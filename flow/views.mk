@@ -63,7 +63,7 @@ $(VIEWS_TOP_LAYOUT):
 # Libraries of the top's views
 # ------------------------------------------------------------------------------
 VIEWS_NLDM      := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-VIEWS_SRAM_LIBS := $(addprefix $(VIEWS_NLDM)/,fakeram_256x64.lib fakeram7_64x256.lib fakeram7_64x21.lib)
+VIEWS_SRAM_LIBS := $(addprefix $(VIEWS_NLDM)/,fakeram_256x64.lib fakeram_256x128.lib fakeram7_64x256.lib fakeram7_64x21.lib)
 VIEWS_TOP_SDC   := $(PROJECT_ROOT)/constraints/lamphun_gemm.func.sdc
 VIEWS_LOGS      := $(VIEWS_DIR)/logs
 

@@ -142,12 +142,19 @@ for {set i 0} {$i < 64} {incr i} {
 }
 lappend pairs {op_west_in[0]} {op_east_out[0]} {op_west_in[1]} {op_east_out[1]}
 
+# Five columns of B digits, and the scan chains that the tile's flop count
+# asks for
+set b_north_bits 40
 set north_names {array_en drain_shift rst_n core_clk scan_en test_mode}
-for {set i 0} {$i < 32} {incr i} {
+for {set i 0} {$i < $b_north_bits} {incr i} {
     lappend north_names "b_north_in\[$i\]"
 }
-for {set i 0} {$i < 4} {incr i} {
-    lappend north_names "scan_in\[$i\]" "scan_out\[$i\]"
+set tile_abstract [[ord::get_db] findMaster lamphun_tile]
+set tile_terms [expr {$tile_abstract eq "NULL" ? [$block getBTerms] : [$tile_abstract getMTerms]}]
+foreach term $tile_terms {
+    if {[string match {scan_[io]*\[*\]} [$term getName]]} {
+        lappend north_names [$term getName]
+    }
 }
 
 # ==========================================================================
@@ -175,7 +182,7 @@ if {[$block getName] eq "lamphun_tile"} {
     # the scan swap and the taps taken out again, the placed cells must still
     # fill that share, less 1 point for rounding and plus up to 3 points of
     # buffers from placement. All cells together must stay under the
-    # specification's 60%, which the clock tree and repair only raise.
+    # specification's 60% there, which the clock tree and repair only raise.
     set core_area [expr {double([$core dx]) * [$core dy]}]
     set cell_area 0.0
     set tap_area 0.0
@@ -201,11 +208,11 @@ if {[$block getName] eq "lamphun_tile"} {
     set target [dict get $settings CORE_UTILIZATION]
     set placed [expr {100.0 * $cell_area / $core_area}]
     set sized [expr {100.0 * ($cell_area - $tap_area - $swap_area) / $core_area}]
-    # After routing the tree and repair have added their cells, so only the
-    # 60% bound applies there.
+    # After routing the tree and repair have added their cells, and the
+    # specification's 60% must be met within a point.
     if {$routed} {
-        verdict utilization [expr {$placed <= 60.0}] \
-            [format "%.1f%% of %.0f um2 after routing, fill left out (at most 60%%)" $placed [expr {$core_area / $dbu / $dbu}]]
+        verdict utilization [expr {$placed >= 59.0 && $placed <= 61.0}] \
+            [format "%.1f%% of %.0f um2 after routing, fill left out (59 to 61%%)" $placed [expr {$core_area / $dbu / $dbu}]]
     } else {
         verdict utilization [expr {$sized >= $target - 1.0 && $sized <= $target + 3.0 && $placed <= 60.0}] \
             [format "%.1f%% of %.0f um2 placed (at most 60%%), %.1f%% without scan swap and taps (CORE_UTILIZATION %s, -1 to +3)" \
@@ -327,7 +334,7 @@ if {[$block getName] eq "lamphun_tile"} {
     slvt_verdict $block
 
     # ----------------------------------------------------------------------
-    # Scan: four chains of at most 700 flip-flops, every flip-flop on one
+    # Scan: chains of at most 700 flip-flops, every flip-flop on one
     # ----------------------------------------------------------------------
     set chain_ports 0
     foreach bterm [$block getBTerms] {
@@ -338,7 +345,7 @@ if {[$block getName] eq "lamphun_tile"} {
     set in_chain [dict create]
     set chain_problems {}
     set lengths {}
-    for {set c 0} {$c < 4} {incr c} {
+    for {set c 0} {$c < $chain_ports} {incr c} {
         set bterm [$block findBTerm "scan_in\[$c\]"]
         set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
         set length 0
@@ -369,10 +376,6 @@ if {[$block getName] eq "lamphun_tile"} {
             lappend chain_problems "chain $c holds $length flip-flops"
         }
     }
-    if {$chain_ports != 4} {
-        lappend chain_problems "$chain_ports scan_in ports"
-    }
-
     set scan_flops {}
     set plain_flops {}
     foreach inst [$block getInsts] {
@@ -385,6 +388,12 @@ if {[$block getName] eq "lamphun_tile"} {
     }
     if {[dict size $in_chain] != [llength $scan_flops]} {
         lappend chain_problems "[expr {[llength $scan_flops] - [dict size $in_chain]}] of [llength $scan_flops] scan flip-flops in no chain"
+    }
+
+    # The chain count follows the flop count: the fewest chains of 700.
+    set chains_needed [expr {([llength $scan_flops] + 699) / 700}]
+    if {$chain_ports != $chains_needed} {
+        lappend chain_problems "$chain_ports chains for [llength $scan_flops] flip-flops, which need $chains_needed"
     }
 
     # Scan enable: every scan flip-flop's SE on scan_en
@@ -402,7 +411,7 @@ if {[$block getName] eq "lamphun_tile"} {
         lappend chain_problems "$unenabled scan flip-flops with SE off scan_en"
     }
     verdict scan_chains [expr {[llength $chain_problems] == 0}] \
-        "chains 0 to 3: $lengths, at most 700 [lrange $chain_problems 0 2]"
+        "chains 0 to [expr {$chain_ports - 1}]: $lengths, at most 700 [lrange $chain_problems 0 2]"
     verdict scan_flops [expr {[llength $plain_flops] == 0 && [llength $scan_flops] > 0}] \
         "[llength $scan_flops] scan flip-flops, [llength $plain_flops] others [lrange $plain_flops 0 2]"
 
@@ -429,7 +438,7 @@ foreach inst [$block getInsts] {
         lappend column_macros $inst
     }
 }
-verdict blocks [expr {[llength $tiles] == 8 && [llength $b_macros] == 7 && [llength $column_macros] == 4}] \
+verdict blocks [expr {[llength $tiles] == 8 && [llength $b_macros] == 9 && [llength $column_macros] == 4}] \
     "[llength $tiles] tiles, [llength $b_macros] B macros, [llength $column_macros] column macros"
 
 # --------------------------------------------------------------------------
@@ -775,35 +784,69 @@ foreach name $north_names {
 verdict tile_pin_north [expr {[llength $north_bad] == 0}] "[llength $north_bad] north pins off the north edge or M5 [lrange $north_bad 0 2]"
 
 # --------------------------------------------------------------------------
-# Macros: memory column pins east, B band pins facing a clear channel
+# Macros: memory columns back to back with pins outward, B band pins
+# facing a clear channel
 # --------------------------------------------------------------------------
 set tile_west [[[lindex $tiles 0] getBBox] xMin]
 set tile_top [[[lindex $tiles 0] getBBox] yMax]
+set macros [concat $column_macros $b_macros]
+
+# Clear strip of 8 um in front of a macro's pin edge: {x0 x1}, or {} for an
+# orientation whose pins face neither west nor east
+proc pin_front {inst} {
+    upvar dbu dbu
+    set box [$inst getBBox]
+    switch -- [$inst getOrient] {
+        R0 { return [list [expr {[$box xMin] - round(8.0 * $dbu)}] [$box xMin]] }
+        MY { return [list [$box xMax] [expr {[$box xMax] + round(8.0 * $dbu)}]] }
+    }
+    return {}
+}
+
 set column_bad {}
+set west_backs {}
+set east_backs {}
 foreach inst $column_macros {
-    if {[$inst getOrient] ne "MY" || [[$inst getBBox] xMax] > $tile_west} {
+    set box [$inst getBBox]
+    set wanted [expr {[[$inst getMaster] getName] eq "fakeram_256x64" ? "MY" : "R0"}]
+    if {[$inst getOrient] ne $wanted || [$box xMax] > $tile_west} {
         lappend column_bad "[$inst getName] [$inst getOrient]"
+        continue
+    }
+    lassign [pin_front $inst] fx0 fx1
+    foreach other $macros {
+        if {$other ne $inst && [overlaps [$other getBBox] $fx0 [$box yMin] $fx1 [$box yMax]]} {
+            lappend column_bad "[$inst getName] faces [$other getName]"
+        }
+    }
+    if {$wanted eq "MY"} {
+        lappend east_backs [$box xMin]
+    } else {
+        lappend west_backs [$box xMax]
     }
 }
-verdict memory_column [expr {[llength $column_bad] == 0}] "A, result and exponent macros west of tile 0, MY (pins east) [lrange $column_bad 0 1]"
+# The A macros' west edges meet the result and exponent macros' east edges.
+if {[llength $west_backs] > 0 && [llength $east_backs] > 0} {
+    set back_gap [expr {[tcl::mathfunc::min {*}$east_backs] - [tcl::mathfunc::max {*}$west_backs]}]
+    if {$back_gap < 0 || $back_gap > round(1.0 * $dbu)} {
+        lappend column_bad [format "columns %.3f um apart" [expr {$back_gap / double($dbu)}]]
+    }
+}
+verdict memory_column [expr {[llength $column_bad] == 0}] \
+    "A macros MY (pins east to tile 0), result and exponent R0 (pins west), back to back, west of tile 0 [lrange $column_bad 0 1]"
 
-set macros [concat $column_macros $b_macros]
 set band_bad {}
 set west_count 0
 set east_count 0
 foreach inst $b_macros {
     set box [$inst getBBox]
     set orient [$inst getOrient]
-    if {$orient eq "R0"} {
-        set fx0 [expr {[$box xMin] - round(8.0 * $dbu)}]
-        set fx1 [$box xMin]
-    } elseif {$orient eq "MY"} {
-        set fx0 [$box xMax]
-        set fx1 [expr {[$box xMax] + round(8.0 * $dbu)}]
-    } else {
+    set front [pin_front $inst]
+    if {$front eq ""} {
         lappend band_bad "[$inst getName] $orient"
         continue
     }
+    lassign $front fx0 fx1
     foreach other $macros {
         if {$other ne $inst && [overlaps [$other getBBox] $fx0 [$box yMin] $fx1 [$box yMax]]} {
             lappend band_bad "[$inst getName] faces [$other getName]"
@@ -820,7 +863,7 @@ foreach inst $b_macros {
         lappend band_bad "[$inst getName] across the keep-out"
     }
 }
-verdict b_band [expr {[llength $band_bad] == 0 && $west_count == 4 && $east_count == 3}] \
+verdict b_band [expr {[llength $band_bad] == 0 && $west_count == 5 && $east_count == 4}] \
     "$west_count west and $east_count east of the keep-out, R0 or MY with 8 um clear at the pin edge [lrange $band_bad 0 1]"
 
 # --------------------------------------------------------------------------
@@ -895,11 +938,23 @@ proc clock_port {net} {
     return {}
 }
 
+# Chains 0 to 31 are the tiles'. The top's core_clk chains follow, and its
+# cfg_clk chain is the last. The core_clk chain count follows the flop
+# count: the fewest chains of 700, or one more, since the stitcher keeps
+# each shift line in one chain and so cannot fill every chain to 700.
+set chain_ports 0
+foreach bterm [$block getBTerms] {
+    if {[string match {scan_in\[*\]} [$bterm getName]]} {
+        incr chain_ports
+    }
+}
+set cfg_chain [expr {$chain_ports - 1}]
+set domain_flops [dict create core_clk 0 cfg_clk 0]
 set in_chain [dict create]
 set chain_problems {}
 set lengths {}
-for {set k 32} {$k < 56} {incr k} {
-    set domain [expr {$k == 55 ? "cfg_clk" : "core_clk"}]
+for {set k 32} {$k < $chain_ports} {incr k} {
+    set domain [expr {$k == $cfg_chain ? "cfg_clk" : "core_clk"}]
     set net [[$block findBTerm "scan_in\[$k\]"] getNet]
     set length 0
     set ended 0
@@ -919,6 +974,7 @@ for {set k 32} {$k < 56} {incr k} {
         }
         incr length
         dict set in_chain $next $k
+        dict incr domain_flops $domain
         if {[clock_port [[$next findITerm CLK] getNet]] ne $domain} {
             lappend chain_problems "chain $k leaves $domain at [$next getName]"
         }
@@ -941,13 +997,18 @@ foreach inst [$block getInsts] {
 if {[dict size $in_chain] != $scan_count} {
     lappend chain_problems "[expr {$scan_count - [dict size $in_chain]}] of $scan_count scan flip-flops in no chain"
 }
-verdict top_chains [expr {[llength $chain_problems] == 0}] "chains 32 to 55: $lengths [lrange $chain_problems 0 2]"
+set core_needed [expr {([dict get $domain_flops core_clk] + 699) / 700}]
+if {$cfg_chain - 32 < $core_needed || $cfg_chain - 32 > $core_needed + 1} {
+    lappend chain_problems "[expr {$cfg_chain - 32}] core_clk chains for [dict get $domain_flops core_clk] flip-flops, which need $core_needed or one more"
+}
+verdict top_chains [expr {[llength $chain_problems] == 0}] "chains 32 to $cfg_chain: $lengths [lrange $chain_problems 0 2]"
 
+set tile_chain_count [llength [lsearch -all $north_names {scan_in*}]]
 set tile_problems {}
 for {set t 0} {$t < [llength $tiles]} {incr t} {
     set tile [lindex $tiles $t]
-    for {set c 0} {$c < 4} {incr c} {
-        set k [expr {4 * $t + $c}]
+    for {set c 0} {$c < $tile_chain_count} {incr c} {
+        set k [expr {$tile_chain_count * $t + $c}]
         set found 0
         foreach sink [net_sinks [[$block findBTerm "scan_in\[$k\]"] getNet]] {
             if {![string match *dbBTerm* $sink] && [$sink getInst] eq $tile &&

@@ -74,6 +74,10 @@ name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
 [[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
@@ -95,7 +99,7 @@ lib = { slow = "$tile_views/lamphun_tile_slow.lib", typical = "$tile_views/lamph
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the RTL ties the top's scan outputs 32 to 55 low; the layout flow swaps every top flop for its scan twin and stitches chains 32 to 55"
+reason = "the RTL ties the top's own scan outputs (chains 32 and up) low; the layout flow swaps every top flop for its scan twin and stitches those chains"
 
 # ------------------------------------------------------------------------------
 # Crossings

@@ -27,7 +27,7 @@ TILE_FAST_LIB  ?= $(TILE_VIEWS)/lamphun_tile_fast.lib
 
 SRAM_LEF_DIR = $(PLATFORM_DIR)/lef
 SRAM_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
-SRAM_MACROS  = fakeram_256x64 fakeram7_64x256 fakeram7_64x21
+SRAM_MACROS  = fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeram7_64x21
 
 TILE_GDS       ?= $(PROJECT_ROOT)/build/lamphun_tile/results/asap7/lamphun_tile/base/6_final.gds
 

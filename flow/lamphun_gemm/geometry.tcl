@@ -6,23 +6,21 @@
 # same numbers. The caller sets tile_width and tile_height in um. Every
 # coordinate below is in um, origin at the south-west corner of the die.
 #
-# Derivation for the planned tile of about 53 x 90 um:
+# Derivation for the tile of about 53.4 x 89.4 um at five columns:
 #
 #   x:  west logic    0      to  45     stream ports, converter, normalizer
-#       memory        45     to  61.7   A, result and exponent macros (MY)
-#       pin channel   61.7   to  70     A register beside tile 0, drain receiver
-#       tile row      70     to  ~550   8 tiles at a pitch of tile width + 8
+#       west memory   45     to  61.7   result and exponent macros (R0, pins west)
+#       east memory   62.2   to  78.9   two A macros (MY, pins east)
+#       pin channel   78.9   to  87     A register beside tile 0, drain receiver
+#       tile row      87     to  ~572   8 tiles at a pitch of tile width + 8
 #       east margin   8                 ties for tile 7's unused drain input
-#   y:  tile row      0      to  90
-#       feed strip    90     to  108    B slice and delay registers, strip
+#   y:  tile row      0      to  89.4
+#       feed strip    89.4   to  106    B slice and delay registers, strip
 #                                       registers, clock trunk
-#       B band        108    to  154.8  seven 64x256 macros, 46.8 um tall
-#       keep-out      125.5  to  155.5  30 x 30 um over the channel 3/4
+#       B band        106    to  152.9  nine 64x256 macros, 46.8 um tall,
+#                                       five west and four east of the keep-out
+#       keep-out      123.4  to  153.4  30 x 30 um over the channel 3/4
 #
-# Tiles and macros sit on a 0.432 um grid in x (8 sites, 9 M5 tracks) and a
-# 2.16 um grid in y (8 rows, 45 M4 tracks), so that every macro pin lands on
-# a routing track of the top and every row stays whole.
-
 set grid_x 0.432
 set grid_y 2.16
 
@@ -39,6 +37,8 @@ proc snap_down {value grid} {
 # --------------------------------------------------------------------------
 set a_width      16.72
 set a_height     42.0
+set result_width 16.72
+set result_height 84.0
 set b_width      33.25
 set b_height     46.8
 set exp_width    5.51
@@ -51,10 +51,16 @@ set tile_count        8
 set channel_planned   8.0
 set channel_limit     10.0
 
+# The two memory columns stand back to back with their pin edges outward,
+# since each macro has its pins on one long edge and an M1 to M4
+# obstruction over the rest: the west column's pins face the west logic,
+# the east column's face tile 0.
 set west_width        45.0
 set memory_x          [snap_up $west_width $grid_x]
+set memory_back_gap   $grid_x
+set memory_east_x     [snap_up [expr {$memory_x + $result_width + $memory_back_gap}] $grid_x]
 set memory_channel    8.0
-set tile_origin_x     [snap_up [expr {$memory_x + $a_width + $memory_channel}] $grid_x]
+set tile_origin_x     [snap_up [expr {$memory_east_x + $a_width + $memory_channel}] $grid_x]
 set tile_pitch        [snap_up [expr {$tile_width + $channel_planned}] $grid_x]
 set channel_width     [expr {$tile_pitch - $tile_width}]
 if {$channel_width > $channel_limit} {
@@ -119,28 +125,27 @@ proc place_b_group {first count x_start x_end} {
     return $result
 }
 
-set b_west_count      4
-set b_east_count      3
+# Planes 0 to 3 lie in macros 0 to 4 and planes 4 to 6 in macros 5 to 8.
+# The west group also spans the memory columns, which end below the band.
+set b_west_count      5
+set b_east_count      4
 set b_places [concat \
-    [place_b_group 0 $b_west_count $tile_origin_x [expr {$keepout_x0 - $keepout_gap}]] \
+    [place_b_group 0 $b_west_count $memory_x [expr {$keepout_x0 - $keepout_gap}]] \
     [place_b_group $b_west_count $b_east_count [expr {$keepout_x1 + $keepout_gap}] $tile_row_end]]
 
 # --------------------------------------------------------------------------
-# Memory column: A0, A1, result, exponent from the south, pins east (MY)
+# Memory columns: result and exponent in the west, A0 and A1 in the east
 # --------------------------------------------------------------------------
-# The macros stand 2.16 um apart for routing from the west logic to the
-# pin channel; a short tile leaves no room for that, and they then abut on
-# the row grid.
-foreach memory_gap {2.16 0.0} {
-    set a0_y     0.0
-    set a1_y     [snap_up [expr {$a0_y + $a_height + $memory_gap}] $grid_y]
-    set result_y [snap_up [expr {$a1_y + $a_height + $memory_gap}] $grid_y]
-    set exp_y    [snap_up [expr {$result_y + $a_height + $memory_gap}] $grid_y]
-    if {$exp_y + $exp_height <= $die_height} {
-        break
+# The macros of a column stand 2.16 um apart, and both columns start on the
+# south edge.
+set memory_gap        2.16
+set a0_y              0.0
+set a1_y              [snap_up [expr {$a0_y + $a_height + $memory_gap}] $grid_y]
+set result_y          0.0
+set exp_y             [snap_up [expr {$result_y + $result_height + $memory_gap}] $grid_y]
+set exp_x             $memory_x
+foreach {name top} [list A1 [expr {$a1_y + $a_height}] exponent [expr {$exp_y + $exp_height}]] {
+    if {$top > $b_band_y - $memory_gap} {
+        error "memory column: $name macro reaches $top um, B band starts at $b_band_y um"
     }
-}
-set exp_x             [snap_up [expr {$memory_x + $a_width - $exp_width}] $grid_x]
-if {$exp_y + $exp_height > $die_height} {
-    error "memory column needs [expr {$exp_y + $exp_height}] um, die is $die_height um"
 }

@@ -35,40 +35,26 @@ proc place_fixed {inst x y orientation} {
 # Find the blocks by master
 # --------------------------------------------------------------------------
 set tiles {}
-set macros_256x64 {}
+set operand_macros {}
+set result_macros {}
 set b_macros {}
 set exp_macros {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     switch -glob -- $master {
         lamphun_tile     { lappend tiles $inst }
-        fakeram_256x64   { lappend macros_256x64 $inst }
+        fakeram_256x64   { lappend operand_macros $inst }
+        fakeram_256x128  { lappend result_macros $inst }
         fakeram7_64x256  { lappend b_macros $inst }
         fakeram7_64x21   { lappend exp_macros $inst }
     }
 }
-if {[llength $tiles] != 8 || [llength $macros_256x64] != 3 || [llength $b_macros] != 7 || [llength $exp_macros] != 1} {
-    error "expected 8 tiles and 3 + 7 + 1 macros, found [llength $tiles], [llength $macros_256x64], [llength $b_macros], [llength $exp_macros]"
+if {[llength $tiles] != 8 || [llength $operand_macros] != 2 || [llength $result_macros] != 1
+        || [llength $b_macros] != 9 || [llength $exp_macros] != 1} {
+    error "expected 8 tiles and 2 + 1 + 9 + 1 macros, found [llength $tiles], [llength $operand_macros],\
+        [llength $result_macros], [llength $b_macros], [llength $exp_macros]"
 }
 
-# The result macro is told apart by name, because all three 256 x 64
-# macros share a master.
-set result_pattern {result|readout}
-if {[info exists ::env(GEMM_RESULT_MACRO_PATTERN)]} {
-    set result_pattern $::env(GEMM_RESULT_MACRO_PATTERN)
-}
-set result_macro {}
-set operand_macros {}
-foreach inst $macros_256x64 {
-    if {[regexp -nocase -- $result_pattern [$inst getName]]} {
-        lappend result_macro $inst
-    } else {
-        lappend operand_macros $inst
-    }
-}
-if {[llength $result_macro] != 1} {
-    error "no single result macro matches '$result_pattern'"
-}
 set operand_macros [lsort -command {apply {{a b} {
     expr {[name_index [$a getName]] - [name_index [$b getName]]}
 }}} $operand_macros]
@@ -133,12 +119,12 @@ for {set t 0} {$t < $tile_count} {incr t} {
 }
 
 # --------------------------------------------------------------------------
-# Memory column, pins east
+# Memory columns, back to back
 # --------------------------------------------------------------------------
-place_fixed [lindex $operand_macros 0] $memory_x $a0_y MY
-place_fixed [lindex $operand_macros 1] $memory_x $a1_y MY
-place_fixed $result_macro $memory_x $result_y MY
-place_fixed [lindex $exp_macros 0] $exp_x $exp_y MY
+place_fixed [lindex $result_macros 0] $memory_x $result_y R0
+place_fixed [lindex $exp_macros 0] $exp_x $exp_y R0
+place_fixed [lindex $operand_macros 0] $memory_east_x $a0_y MY
+place_fixed [lindex $operand_macros 1] $memory_east_x $a1_y MY
 
 # --------------------------------------------------------------------------
 # B band

@@ -35,11 +35,18 @@ proc interleave {first second} {
     return $bits
 }
 
+set chain_ports 0
+foreach bterm [$block getBTerms] {
+    if {[string match {scan_in\[*\]} [$bterm getName]]} {
+        incr chain_ports
+    }
+}
+
 set groups [list \
     [concat [bus_bits s_axis_op_tdata 256] s_axis_op_tvalid s_axis_op_tlast s_axis_op_tready] \
     [concat [bus_bits m_axis_res_tdata 256] m_axis_res_tvalid m_axis_res_tlast m_axis_res_tready] \
     [list core_rst_n core_clk] \
-    [concat scan_en test_mode [interleave [bus_bits scan_in 56] [bus_bits scan_out 56]]] \
+    [concat scan_en test_mode [interleave [bus_bits scan_in $chain_ports] [bus_bits scan_out $chain_ports]]] \
     [list cfg_clk cfg_rst_n] \
     [concat reg_req reg_we [bus_bits reg_addr 8] [bus_bits reg_wdata 32] reg_ack reg_err [bus_bits reg_rdata 32]]]
 

@@ -29,7 +29,7 @@ TILE_FAST_LIB ?= $(TILE_VIEWS)/lamphun_tile_fast.lib
 
 # The tile is a hard block here: its RTL stays out of the top's synthesis.
 GEMM_RTL := $(filter-out %/lamphun_tile.sv %/lamphun_tile_cell.sv,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
-SRAM_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x64.lib fakeram7_64x256.lib fakeram7_64x21.lib)
+SRAM_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x64.lib fakeram_256x128.lib fakeram7_64x256.lib fakeram7_64x21.lib)
 
 GEMM_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/lamphun_gemm/,geometry.tcl die_area.tcl \
 	floorplan_pre.tcl pins.tcl macro_place.tcl tapcell.tcl pdn.tcl scan_swap.tcl)
@@ -59,7 +59,7 @@ $(GEMM_BUILD)/%: TOOL_THREADS = $(GEMM_THREADS)
 
 GEMM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeram7_64x256.lef fakeram7_64x21.lef) \
+	$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeram_256x128.lef fakeram7_64x256.lef fakeram7_64x21.lef) \
 	$(TILE_LEF)
 
 # Stamp: checksums of the prerequisites, kept when they are unchanged
@@ -71,7 +71,7 @@ endef
 
 .DELETE_ON_ERROR:
 .PHONY: gemm-synth gemm-floorplan gemm-place-global gemm-place gemm-cts gemm-grt \
-	gemm-route gemm-final gemm-gds gemm-picture gemm-check gemm-bumps gemm-early \
+	gemm-route gemm-final gemm-gds gemm-picture gemm-congestion-picture gemm-check gemm-bumps gemm-early \
 	gemm-timing gemm-clean
 
 # ------------------------------------------------------------------------------
@@ -194,6 +194,14 @@ gemm-picture: $(GEMM_PICTURE_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_LEFS='$(GEMM_LEFS)' \
 	PICTURE_PNG=$(GEMM_REPORTS)/lamphun_gemm.png PICTURE_GRID_PNG=$(GEMM_REPORTS)/lamphun_gemm_grid.png \
 	openroad -no_init -no_splash -gui $(PROJECT_ROOT)/flow/lamphun_gemm/picture.tcl > $(GEMM_REPORTS)/picture.log 2>&1
+
+# The global router's congestion report over the blocks' outlines
+GEMM_CONGESTION_PNG ?= $(GEMM_REPORTS)/lamphun_gemm_congestion.png
+
+gemm-congestion-picture: $(GEMM_RESULTS)/5_1_grt.def
+	klayout -zz -r $(PROJECT_ROOT)/scripts/congestion_picture.py -rd def=$< \
+		-rd lefs='$(filter-out %asap7_tech_1x_201209.lef %_1x_220121a.lef,$(GEMM_LEFS))' \
+		-rd report=$(GEMM_REPORTS)/congestion.rpt -rd png=$(GEMM_CONGESTION_PNG)
 
 gemm-check: $(GEMM_RESULTS)/3_place.def
 	CHECK_DEF=$< CHECK_LEFS='$(GEMM_LEFS)' CHECK_CONFIG=$(GEMM_CONFIG) \

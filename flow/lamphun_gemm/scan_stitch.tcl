@@ -2,18 +2,24 @@
 # scan_stitch.tcl : lamphun_gemm top scan chains, stitched by location
 # ==========================================================================
 #
-# Chains 32 to 54 take the top's core_clk flip-flops and chain 55 its
-# cfg_clk flip-flops; chains 0 to 31 belong to the tiles and are wired in
-# the RTL. Each chain runs from scan_in[k] to scan_out[k] on the west edge.
+# Chains 0 to 31 belong to the tiles and are wired in the RTL. The top's
+# core_clk flip-flops take the chains from 32 up, and its cfg_clk
+# flip-flops the last chain. Each chain runs from scan_in[k] to scan_out[k] on the west edge.
 # Registers that form a short shift line (one flip-flop feeding only the
 # next one's D, as in a synchronizer) stay together and in order, so that
 # no chain ends on a synchronizer's first stage.
 
 set block [ord::get_db_block]
 
+set chain_ports 0
+foreach bterm [$block getBTerms] {
+    if {[string match {scan_in\[*\]} [$bterm getName]]} {
+        incr chain_ports
+    }
+}
 set core_chain_first 32
-set core_chain_count 23
-set cfg_chain        55
+set core_chain_count [expr {$chain_ports - $core_chain_first - 1}]
+set cfg_chain        [expr {$chain_ports - 1}]
 set chain_limit      700
 set column_width     10.0
 
