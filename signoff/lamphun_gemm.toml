@@ -131,8 +131,8 @@ reason = "held in the core domain from the request until its acknowledge, and ca
 # ------------------------------------------------------------------------------
 # Each rail's bumps stand on a 50 um pitch and are taken as 16 um pads on the
 # M9 straps (integration notes, section 3). The points below come from
-# flow/lamphun_gemm/bumps.tcl on the placed layout of the 49.6 x 82.9 um tile
-# (die 533.5 x 146.9 um), and move with the die when the tile's outline
+# flow/lamphun_gemm/bumps.tcl on the placed layout of the 53.4 x 89.4 um tile
+# (die 581.9 x 153.4 um), and move with the die when the tile's outline
 # changes.
 [power]
 sources.VDD = [
@@ -226,6 +226,12 @@ sources.VDD = [
     ["M9", 529.000, 119.000], ["M9", 529.000, 125.000], ["M9", 529.000, 131.000],
     ["M9", 529.000, 19.000], ["M9", 529.000, 25.000], ["M9", 529.000, 31.000],
     ["M9", 529.000, 69.000], ["M9", 529.000, 75.000], ["M9", 529.000, 81.000],
+    ["M9", 571.000, 119.000], ["M9", 571.000, 125.000], ["M9", 571.000, 131.000],
+    ["M9", 571.000, 19.000], ["M9", 571.000, 25.000], ["M9", 571.000, 31.000],
+    ["M9", 571.000, 69.000], ["M9", 571.000, 75.000], ["M9", 571.000, 81.000],
+    ["M9", 577.000, 119.000], ["M9", 577.000, 125.000], ["M9", 577.000, 131.000],
+    ["M9", 577.000, 19.000], ["M9", 577.000, 25.000], ["M9", 577.000, 31.000],
+    ["M9", 577.000, 69.000], ["M9", 577.000, 75.000], ["M9", 577.000, 81.000],
     ["M9", 67.000, 119.000], ["M9", 67.000, 125.000], ["M9", 67.000, 131.000],
     ["M9", 67.000, 19.000], ["M9", 67.000, 25.000], ["M9", 67.000, 31.000],
     ["M9", 67.000, 69.000], ["M9", 67.000, 75.000], ["M9", 67.000, 81.000],
@@ -237,65 +243,93 @@ sources.VDD = [
     ["M9", 79.000, 69.000], ["M9", 79.000, 75.000], ["M9", 79.000, 81.000],
 ]
 sources.VSS = [
-    ["M9", 100.000, 100.000], ["M9", 100.000, 106.000], ["M9", 100.000, 44.000],
-    ["M9", 100.000, 50.000], ["M9", 100.000, 56.000], ["M9", 100.000, 94.000],
-    ["M9", 106.000, 100.000], ["M9", 106.000, 106.000], ["M9", 106.000, 44.000],
-    ["M9", 106.000, 50.000], ["M9", 106.000, 56.000], ["M9", 106.000, 94.000],
-    ["M9", 142.000, 100.000], ["M9", 142.000, 106.000], ["M9", 142.000, 44.000],
+    ["M9", 100.000, 100.000], ["M9", 100.000, 106.000], ["M9", 100.000, 144.000],
+    ["M9", 100.000, 150.000], ["M9", 100.000, 44.000], ["M9", 100.000, 50.000],
+    ["M9", 100.000, 56.000], ["M9", 100.000, 94.000], ["M9", 106.000, 100.000],
+    ["M9", 106.000, 106.000], ["M9", 106.000, 144.000], ["M9", 106.000, 150.000],
+    ["M9", 106.000, 44.000], ["M9", 106.000, 50.000], ["M9", 106.000, 56.000],
+    ["M9", 106.000, 94.000], ["M9", 142.000, 100.000], ["M9", 142.000, 106.000],
+    ["M9", 142.000, 144.000], ["M9", 142.000, 150.000], ["M9", 142.000, 44.000],
     ["M9", 142.000, 50.000], ["M9", 142.000, 56.000], ["M9", 142.000, 94.000],
-    ["M9", 148.000, 100.000], ["M9", 148.000, 106.000], ["M9", 148.000, 44.000],
-    ["M9", 148.000, 50.000], ["M9", 148.000, 56.000], ["M9", 148.000, 94.000],
-    ["M9", 154.000, 100.000], ["M9", 154.000, 106.000], ["M9", 154.000, 44.000],
-    ["M9", 154.000, 50.000], ["M9", 154.000, 56.000], ["M9", 154.000, 94.000],
-    ["M9", 196.000, 100.000], ["M9", 196.000, 106.000], ["M9", 196.000, 44.000],
+    ["M9", 148.000, 100.000], ["M9", 148.000, 106.000], ["M9", 148.000, 144.000],
+    ["M9", 148.000, 150.000], ["M9", 148.000, 44.000], ["M9", 148.000, 50.000],
+    ["M9", 148.000, 56.000], ["M9", 148.000, 94.000], ["M9", 154.000, 100.000],
+    ["M9", 154.000, 106.000], ["M9", 154.000, 144.000], ["M9", 154.000, 150.000],
+    ["M9", 154.000, 44.000], ["M9", 154.000, 50.000], ["M9", 154.000, 56.000],
+    ["M9", 154.000, 94.000], ["M9", 196.000, 100.000], ["M9", 196.000, 106.000],
+    ["M9", 196.000, 144.000], ["M9", 196.000, 150.000], ["M9", 196.000, 44.000],
     ["M9", 196.000, 50.000], ["M9", 196.000, 56.000], ["M9", 196.000, 94.000],
-    ["M9", 202.000, 100.000], ["M9", 202.000, 106.000], ["M9", 202.000, 44.000],
-    ["M9", 202.000, 50.000], ["M9", 202.000, 56.000], ["M9", 202.000, 94.000],
-    ["M9", 208.000, 100.000], ["M9", 208.000, 106.000], ["M9", 208.000, 44.000],
-    ["M9", 208.000, 50.000], ["M9", 208.000, 56.000], ["M9", 208.000, 94.000],
-    ["M9", 244.000, 100.000], ["M9", 244.000, 106.000], ["M9", 244.000, 44.000],
+    ["M9", 202.000, 100.000], ["M9", 202.000, 106.000], ["M9", 202.000, 144.000],
+    ["M9", 202.000, 150.000], ["M9", 202.000, 44.000], ["M9", 202.000, 50.000],
+    ["M9", 202.000, 56.000], ["M9", 202.000, 94.000], ["M9", 208.000, 100.000],
+    ["M9", 208.000, 106.000], ["M9", 208.000, 144.000], ["M9", 208.000, 150.000],
+    ["M9", 208.000, 44.000], ["M9", 208.000, 50.000], ["M9", 208.000, 56.000],
+    ["M9", 208.000, 94.000], ["M9", 244.000, 100.000], ["M9", 244.000, 106.000],
+    ["M9", 244.000, 144.000], ["M9", 244.000, 150.000], ["M9", 244.000, 44.000],
     ["M9", 244.000, 50.000], ["M9", 244.000, 56.000], ["M9", 244.000, 94.000],
-    ["M9", 250.000, 100.000], ["M9", 250.000, 106.000], ["M9", 250.000, 44.000],
-    ["M9", 250.000, 50.000], ["M9", 250.000, 56.000], ["M9", 250.000, 94.000],
-    ["M9", 256.000, 100.000], ["M9", 256.000, 106.000], ["M9", 256.000, 44.000],
-    ["M9", 256.000, 50.000], ["M9", 256.000, 56.000], ["M9", 256.000, 94.000],
-    ["M9", 292.000, 100.000], ["M9", 292.000, 106.000], ["M9", 292.000, 44.000],
+    ["M9", 250.000, 100.000], ["M9", 250.000, 106.000], ["M9", 250.000, 144.000],
+    ["M9", 250.000, 150.000], ["M9", 250.000, 44.000], ["M9", 250.000, 50.000],
+    ["M9", 250.000, 56.000], ["M9", 250.000, 94.000], ["M9", 256.000, 100.000],
+    ["M9", 256.000, 106.000], ["M9", 256.000, 144.000], ["M9", 256.000, 150.000],
+    ["M9", 256.000, 44.000], ["M9", 256.000, 50.000], ["M9", 256.000, 56.000],
+    ["M9", 256.000, 94.000], ["M9", 292.000, 100.000], ["M9", 292.000, 106.000],
+    ["M9", 292.000, 144.000], ["M9", 292.000, 150.000], ["M9", 292.000, 44.000],
     ["M9", 292.000, 50.000], ["M9", 292.000, 56.000], ["M9", 292.000, 94.000],
-    ["M9", 298.000, 100.000], ["M9", 298.000, 106.000], ["M9", 298.000, 44.000],
-    ["M9", 298.000, 50.000], ["M9", 298.000, 56.000], ["M9", 298.000, 94.000],
-    ["M9", 304.000, 100.000], ["M9", 304.000, 106.000], ["M9", 304.000, 44.000],
-    ["M9", 304.000, 50.000], ["M9", 304.000, 56.000], ["M9", 304.000, 94.000],
-    ["M9", 346.000, 100.000], ["M9", 346.000, 106.000], ["M9", 346.000, 44.000],
+    ["M9", 298.000, 100.000], ["M9", 298.000, 106.000], ["M9", 298.000, 144.000],
+    ["M9", 298.000, 150.000], ["M9", 298.000, 44.000], ["M9", 298.000, 50.000],
+    ["M9", 298.000, 56.000], ["M9", 298.000, 94.000], ["M9", 304.000, 100.000],
+    ["M9", 304.000, 106.000], ["M9", 304.000, 144.000], ["M9", 304.000, 150.000],
+    ["M9", 304.000, 44.000], ["M9", 304.000, 50.000], ["M9", 304.000, 56.000],
+    ["M9", 304.000, 94.000], ["M9", 346.000, 100.000], ["M9", 346.000, 106.000],
+    ["M9", 346.000, 144.000], ["M9", 346.000, 150.000], ["M9", 346.000, 44.000],
     ["M9", 346.000, 50.000], ["M9", 346.000, 56.000], ["M9", 346.000, 94.000],
-    ["M9", 352.000, 100.000], ["M9", 352.000, 106.000], ["M9", 352.000, 44.000],
-    ["M9", 352.000, 50.000], ["M9", 352.000, 56.000], ["M9", 352.000, 94.000],
-    ["M9", 358.000, 100.000], ["M9", 358.000, 106.000], ["M9", 358.000, 44.000],
-    ["M9", 358.000, 50.000], ["M9", 358.000, 56.000], ["M9", 358.000, 94.000],
-    ["M9", 394.000, 100.000], ["M9", 394.000, 106.000], ["M9", 394.000, 44.000],
+    ["M9", 352.000, 100.000], ["M9", 352.000, 106.000], ["M9", 352.000, 144.000],
+    ["M9", 352.000, 150.000], ["M9", 352.000, 44.000], ["M9", 352.000, 50.000],
+    ["M9", 352.000, 56.000], ["M9", 352.000, 94.000], ["M9", 358.000, 100.000],
+    ["M9", 358.000, 106.000], ["M9", 358.000, 144.000], ["M9", 358.000, 150.000],
+    ["M9", 358.000, 44.000], ["M9", 358.000, 50.000], ["M9", 358.000, 56.000],
+    ["M9", 358.000, 94.000], ["M9", 394.000, 100.000], ["M9", 394.000, 106.000],
+    ["M9", 394.000, 144.000], ["M9", 394.000, 150.000], ["M9", 394.000, 44.000],
     ["M9", 394.000, 50.000], ["M9", 394.000, 56.000], ["M9", 394.000, 94.000],
-    ["M9", 400.000, 100.000], ["M9", 400.000, 106.000], ["M9", 400.000, 44.000],
-    ["M9", 400.000, 50.000], ["M9", 400.000, 56.000], ["M9", 400.000, 94.000],
-    ["M9", 406.000, 100.000], ["M9", 406.000, 106.000], ["M9", 406.000, 44.000],
-    ["M9", 406.000, 50.000], ["M9", 406.000, 56.000], ["M9", 406.000, 94.000],
-    ["M9", 442.000, 100.000], ["M9", 442.000, 106.000], ["M9", 442.000, 44.000],
+    ["M9", 400.000, 100.000], ["M9", 400.000, 106.000], ["M9", 400.000, 144.000],
+    ["M9", 400.000, 150.000], ["M9", 400.000, 44.000], ["M9", 400.000, 50.000],
+    ["M9", 400.000, 56.000], ["M9", 400.000, 94.000], ["M9", 406.000, 100.000],
+    ["M9", 406.000, 106.000], ["M9", 406.000, 144.000], ["M9", 406.000, 150.000],
+    ["M9", 406.000, 44.000], ["M9", 406.000, 50.000], ["M9", 406.000, 56.000],
+    ["M9", 406.000, 94.000], ["M9", 442.000, 100.000], ["M9", 442.000, 106.000],
+    ["M9", 442.000, 144.000], ["M9", 442.000, 150.000], ["M9", 442.000, 44.000],
     ["M9", 442.000, 50.000], ["M9", 442.000, 56.000], ["M9", 442.000, 94.000],
-    ["M9", 448.000, 100.000], ["M9", 448.000, 106.000], ["M9", 448.000, 44.000],
-    ["M9", 448.000, 50.000], ["M9", 448.000, 56.000], ["M9", 448.000, 94.000],
-    ["M9", 454.000, 100.000], ["M9", 454.000, 106.000], ["M9", 454.000, 44.000],
-    ["M9", 454.000, 50.000], ["M9", 454.000, 56.000], ["M9", 454.000, 94.000],
-    ["M9", 46.000, 100.000], ["M9", 46.000, 106.000], ["M9", 46.000, 44.000],
+    ["M9", 448.000, 100.000], ["M9", 448.000, 106.000], ["M9", 448.000, 144.000],
+    ["M9", 448.000, 150.000], ["M9", 448.000, 44.000], ["M9", 448.000, 50.000],
+    ["M9", 448.000, 56.000], ["M9", 448.000, 94.000], ["M9", 454.000, 100.000],
+    ["M9", 454.000, 106.000], ["M9", 454.000, 144.000], ["M9", 454.000, 150.000],
+    ["M9", 454.000, 44.000], ["M9", 454.000, 50.000], ["M9", 454.000, 56.000],
+    ["M9", 454.000, 94.000], ["M9", 46.000, 100.000], ["M9", 46.000, 106.000],
+    ["M9", 46.000, 144.000], ["M9", 46.000, 150.000], ["M9", 46.000, 44.000],
     ["M9", 46.000, 50.000], ["M9", 46.000, 56.000], ["M9", 46.000, 94.000],
-    ["M9", 496.000, 100.000], ["M9", 496.000, 106.000], ["M9", 496.000, 44.000],
-    ["M9", 496.000, 50.000], ["M9", 496.000, 56.000], ["M9", 496.000, 94.000],
-    ["M9", 502.000, 100.000], ["M9", 502.000, 106.000], ["M9", 502.000, 44.000],
-    ["M9", 502.000, 50.000], ["M9", 502.000, 56.000], ["M9", 502.000, 94.000],
-    ["M9", 508.000, 100.000], ["M9", 508.000, 106.000], ["M9", 508.000, 44.000],
+    ["M9", 496.000, 100.000], ["M9", 496.000, 106.000], ["M9", 496.000, 144.000],
+    ["M9", 496.000, 150.000], ["M9", 496.000, 44.000], ["M9", 496.000, 50.000],
+    ["M9", 496.000, 56.000], ["M9", 496.000, 94.000], ["M9", 502.000, 100.000],
+    ["M9", 502.000, 106.000], ["M9", 502.000, 144.000], ["M9", 502.000, 150.000],
+    ["M9", 502.000, 44.000], ["M9", 502.000, 50.000], ["M9", 502.000, 56.000],
+    ["M9", 502.000, 94.000], ["M9", 508.000, 100.000], ["M9", 508.000, 106.000],
+    ["M9", 508.000, 144.000], ["M9", 508.000, 150.000], ["M9", 508.000, 44.000],
     ["M9", 508.000, 50.000], ["M9", 508.000, 56.000], ["M9", 508.000, 94.000],
-    ["M9", 52.000, 100.000], ["M9", 52.000, 106.000], ["M9", 52.000, 44.000],
-    ["M9", 52.000, 50.000], ["M9", 52.000, 56.000], ["M9", 52.000, 94.000],
-    ["M9", 58.000, 100.000], ["M9", 58.000, 106.000], ["M9", 58.000, 44.000],
-    ["M9", 58.000, 50.000], ["M9", 58.000, 56.000], ["M9", 58.000, 94.000],
-    ["M9", 94.000, 100.000], ["M9", 94.000, 106.000], ["M9", 94.000, 44.000],
+    ["M9", 52.000, 100.000], ["M9", 52.000, 106.000], ["M9", 52.000, 144.000],
+    ["M9", 52.000, 150.000], ["M9", 52.000, 44.000], ["M9", 52.000, 50.000],
+    ["M9", 52.000, 56.000], ["M9", 52.000, 94.000], ["M9", 544.000, 100.000],
+    ["M9", 544.000, 106.000], ["M9", 544.000, 144.000], ["M9", 544.000, 150.000],
+    ["M9", 544.000, 44.000], ["M9", 544.000, 50.000], ["M9", 544.000, 56.000],
+    ["M9", 544.000, 94.000], ["M9", 550.000, 100.000], ["M9", 550.000, 106.000],
+    ["M9", 550.000, 144.000], ["M9", 550.000, 150.000], ["M9", 550.000, 44.000],
+    ["M9", 550.000, 50.000], ["M9", 550.000, 56.000], ["M9", 550.000, 94.000],
+    ["M9", 556.000, 100.000], ["M9", 556.000, 106.000], ["M9", 556.000, 144.000],
+    ["M9", 556.000, 150.000], ["M9", 556.000, 44.000], ["M9", 556.000, 50.000],
+    ["M9", 556.000, 56.000], ["M9", 556.000, 94.000], ["M9", 58.000, 100.000],
+    ["M9", 58.000, 106.000], ["M9", 58.000, 144.000], ["M9", 58.000, 150.000],
+    ["M9", 58.000, 44.000], ["M9", 58.000, 50.000], ["M9", 58.000, 56.000],
+    ["M9", 58.000, 94.000], ["M9", 94.000, 100.000], ["M9", 94.000, 106.000],
+    ["M9", 94.000, 144.000], ["M9", 94.000, 150.000], ["M9", 94.000, 44.000],
     ["M9", 94.000, 50.000], ["M9", 94.000, 56.000], ["M9", 94.000, 94.000],
 ]
 
