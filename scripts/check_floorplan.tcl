@@ -955,7 +955,8 @@ set chain_problems {}
 set lengths {}
 for {set k 32} {$k < $chain_ports} {incr k} {
     set domain [expr {$k == $cfg_chain ? "cfg_clk" : "core_clk"}]
-    set net [[$block findBTerm "scan_in\[$k\]"] getNet]
+    set bterm [$block findBTerm "scan_in\[$k\]"]
+    set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
     set length 0
     set ended 0
     while {$net ne "NULL" && $length <= 2000} {
@@ -974,7 +975,6 @@ for {set k 32} {$k < $chain_ports} {incr k} {
         }
         incr length
         dict set in_chain $next $k
-        dict incr domain_flops $domain
         if {[clock_port [[$next findITerm CLK] getNet]] ne $domain} {
             lappend chain_problems "chain $k leaves $domain at [$next getName]"
         }
@@ -992,6 +992,7 @@ set scan_count 0
 foreach inst [$block getInsts] {
     if {[is_scan $inst]} {
         incr scan_count
+        dict incr domain_flops [clock_port [[$inst findITerm CLK] getNet]]
     }
 }
 if {[dict size $in_chain] != $scan_count} {
