@@ -108,6 +108,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export MACRO_CLOCK_ADVANCE_PS = 60
 export TILE_CLOCK_LEAD_PS     = 190
 export HOLD_SLACK_MARGIN      = 15
+# Hold repair may spend setup down to this margin. At 0 it strung six hold
+# buffers onto m_axis_res_tready's path to the result port's registers, and
+# sign-off's extraction then read that path 7.6 ps short of the clock.
+export SETUP_SLACK_MARGIN     = 15
 export SKIP_REPORT_METRICS    = 1
 
 # ------------------------------------------------------------------------------

@@ -1,6 +1,13 @@
 # ==========================================================================
-# grt_post.tcl : lamphun_gemm slew repair of the test ports' nets
+# grt_post.tcl : lamphun_gemm tile clock taps and test-port slew repair
 # ==========================================================================
+
+source [file join [file dirname [info script]] tile_clock.tcl]
+
+# --------------------------------------------------------------------------
+# Tile clock taps on the global routes
+# --------------------------------------------------------------------------
+tile_clock_retune
 
 # --------------------------------------------------------------------------
 # Test ports' nets
@@ -14,6 +21,14 @@ unset_case_analysis $test_ports
 estimate_parasitics -global_routing
 repair_design
 set_case_analysis 0 $test_ports
+
+# --------------------------------------------------------------------------
+# Timing repair once more
+# --------------------------------------------------------------------------
+# The taps moved the tiles' clock pins after the flow's own repair, so the
+# paths into and out of the tiles are repaired again on the same routes.
+estimate_parasitics -global_routing
+repair_timing_helper
 
 global_route -start_incremental
 detailed_placement

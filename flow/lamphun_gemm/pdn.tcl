@@ -49,18 +49,23 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch
 # Each macro draws 3 to 6 mW at sign-off, and the core grid's 10.8 um M5
 # pitch gave a macro one or two stripes (the 5.5 um wide 64x21 none, so the
 # layout tool added one). Each macro therefore gets a stripe pair every
-# 2.16 um. Over a macro M6 is the only free horizontal layer, and the B
-# feed crosses the west macros on it, so the M6 stripes stand 8.64 um
-# apart: at 4.32 um, global route had 3,263 over-full edge tracks there,
-# and 196 at 8.64.
-define_pdn_grid -name sram -macro -voltage_domains CORE \
-    -cells {fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeram7_64x21} \
-    -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.072 -pitch 2.16 -offset 0.6
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 4.032 -pitch 8.64 -offset 0.6
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6} -cut_pitch $cut_pitch
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $cut_pitch
+# 2.16 um, and M6 stripes every 4.32 um. Over a B macro M6 is the only free
+# horizontal layer, and the B feed crosses the west macros on it, so there
+# the M6 stripes stand 8.64 um apart: at 4.32 um, global route had 3,263
+# over-full edge tracks over those macros, and 196 at 8.64. The memory
+# columns keep 4.32 um, since at 8.64 the exponent macro, 11.2 um tall, was
+# left with one M6 pair and dropped 2.87% on VDD.
+foreach {grid cells m6_spacing m6_pitch} {
+    sram      {fakeram_256x64 fakeram_256x128 fakeram7_64x21} 1.872 4.32
+    sram_band {fakeram7_64x256}                               4.032 8.64
+} {
+    define_pdn_grid -name $grid -macro -voltage_domains CORE -cells $cells -halo {1.0 1.0 1.0 1.0}
+    add_pdn_stripe -grid $grid -layer M5 -width 0.216 -spacing 0.072 -pitch 2.16 -offset 0.6
+    add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing $m6_spacing -pitch $m6_pitch -offset 0.6
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6} -cut_pitch $cut_pitch
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch $cut_pitch
+}
 
 # --------------------------------------------------------------------------
 # Tiles: M6 pins to the core's M7 straps

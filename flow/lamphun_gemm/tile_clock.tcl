@@ -24,6 +24,7 @@ set ::tile_clock_cells {
 set ::tile_clock_offset    1.0
 set ::tile_clock_tolerance 3.0
 set ::tile_clock_stages    5
+set ::tile_clock_estimate  -placement
 
 proc tile_clock_arrival {pin} {
     set value [get_property $pin arrival_max_rise]
@@ -72,7 +73,7 @@ proc tile_clock_choose {inst pin aim} {
     set best {}
     foreach cell $::tile_clock_cells {
         $inst swapMaster [$db findMaster $cell]
-        estimate_parasitics -placement
+        estimate_parasitics $::tile_clock_estimate
         set arrival [tile_clock_arrival $pin]
         set miss [expr {abs($arrival - $aim)}]
         if {$best eq "" || $miss < [lindex $best 0]} {
@@ -140,4 +141,40 @@ proc tile_clock_attach {} {
             [tile_clock_arrival $pin] [get_property $pin arrival_min_rise]]
         incr index
     }
+}
+
+# After global route the taps are chosen again on the routed estimate: on
+# placement estimates the tiles' pins landed within 3 ps of the aim, and
+# after routing 20 ps apart, tile 4 16 ps ahead of tile 3, because the
+# branches to tiles 0 to 3 run longer through the crowded west half.
+proc tile_clock_retune {} {
+    set block [ord::get_db_block]
+    set ::tile_clock_estimate -global_routing
+    estimate_parasitics -global_routing
+    set mean [tile_clock_register_mean]
+    set aim [expr {$mean - $::env(TILE_CLOCK_LEAD_PS)}]
+    puts [format "tile_clock: aim on global routes %.1f ps (registers' mean %.1f)" $aim $mean]
+
+    set tiles {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "lamphun_tile"} {
+            lappend tiles $inst
+        }
+    }
+    foreach tile [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $tiles] {
+        set pin [get_pins "[$tile getName]/core_clk"]
+        set last {}
+        foreach iterm [[[$tile findITerm core_clk] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set last [$iterm getInst]
+            }
+        }
+        if {$last eq "" || ![string match tile_clock_* [$last getName]]} {
+            error "tile_clock: [$tile getName] has no tap of its own"
+        }
+        set before [tile_clock_arrival $pin]
+        lassign [tile_clock_choose $last $pin $aim] miss cell arrival
+        puts [format "  %-18s %-22s %8.1f to %8.1f" [$tile getName] $cell $before $arrival]
+    }
+    set ::tile_clock_estimate -placement
 }

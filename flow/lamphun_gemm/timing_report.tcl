@@ -80,6 +80,51 @@ tee -file $report -append {report_checks -path_delay max -group_path_count 40 -s
 tee -file $report -append {report_checks -path_delay max -group_path_count 5 -sort_by_slack -endpoint_path_count 1 -fields {fanout cap slew} -digits 1}
 
 # --------------------------------------------------------------------------
+# Hold buffers ahead of the SRAM macros' inputs
+# --------------------------------------------------------------------------
+# Counted back from each macro input through the chain of hold buffers that
+# repair inserted (instances named hold*), which tells how much of the
+# macros' hold window the early macro clock branch leaves to buffers.
+set macro_inputs 0
+set buffered_inputs 0
+set hold_buffers [dict create]
+foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        incr macro_inputs
+        set net [$iterm getNet]
+        set found 0
+        for {set depth 0} {$depth < 32} {incr depth} {
+            set driver {}
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set driver [$candidate getInst]
+                }
+            }
+            if {$driver eq "" || ![string match hold* [$driver getName]]} {
+                break
+            }
+            dict set hold_buffers [$driver getName] 1
+            set found 1
+            set net [[$driver findITerm A] getNet]
+            if {$net eq "NULL"} {
+                break
+            }
+        }
+        incr buffered_inputs $found
+    }
+}
+set handle [open $report a]
+puts $handle [format "SRAM macro inputs %d, %d behind hold buffers, %d hold buffers on them" \
+    $macro_inputs $buffered_inputs [dict size $hold_buffers]]
+close $handle
+
+# --------------------------------------------------------------------------
 # Clock arrivals, once the tree is built
 # --------------------------------------------------------------------------
 # Registers of the top against the tiles' clock pins, early and late, and
