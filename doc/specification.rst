@@ -565,11 +565,14 @@ and the enable multiplexer, so the output registers sit at the west edge.
 --------
 
 The tile is a tall rectangle of about 1:1.7 at 60% utilization.
-Its outline is set from the trial cell area, with the growth from scan, the
-clock tree and repair allowed for.
-The die is 49.571 x 82.871 um and the core 47.52 x 80.73 um (1:1.70).
-The core is sized for 48.4% of the synthesized cells, and scan flops, taps,
-the clock tree and hold repair bring it to 57.0% after routing.
+Its outline is set from the synthesized cell area, with the growth from
+scan, the clock tree and repair allowed for.
+At four columns a core sized for 48.4% of the synthesized area ended at
+57.0% after routing, a growth of 1.178, so at five columns the core is
+sized for 60 / 1.178 = 50.9% of the 2,289 um2 that synthesis gives.
+The die is 53.437 x 89.443 um and the core 51.41 x 87.21 um (1:1.70).
+Scan flops, taps, the clock tree and hold repair bring the core to 60.2%
+after routing.
 The tile routes on M1 to M6.
 Its west and east pins are on M4, its north pins on M5, and its power pins
 are M6 straps.
@@ -579,25 +582,34 @@ are M6 straps.
 
 The top follows the data flow from west to east and from the north band
 down into the tiles.
-The die is 533.52 x 146.88 um, and every coordinate below follows from the
+The die is 581.904 x 153.36 um, and every coordinate below follows from the
 tile's outline.
 The regions are listed in the table below, as lower-left and upper-right
 corners in um.
 
-============  ======================================  ==================================================================
-Region        Place (x, y)                            Contents
-============  ======================================  ==================================================================
-West logic    0 to 45.4, full height                  stream ports, converter, exponent registers, normalizer, register
-                                                      port
-Memory        45.4 to 66.3, full height               two A macros at y 0 and 43.2, the result macro above them and the
-                                                      exponent macro at the top, pins east (mirrored)
-Tile row      70.4 + 57.888 t, 0 to 82.9              tiles 0 to 7, west to east, plain channels of 8.317 um
-Feed strip    70.4 to 533.5, 82.9 to 99.4             B slice and delay registers, array_en and drain_shift registers
-B band        85.1 to 484.3, 99.4 to 146.2            seven B macros, four west and three east of the keep-out, pairs
-                                                      facing a shared staging channel
-Keep-out      282.8 to 312.8, 116.9 to 146.9          30 x 30 um above the channel between tiles 3 and 4
-============  ======================================  ==================================================================
+=============  ======================================  ==================================================================
+Region         Place (x, y)                            Contents
+=============  ======================================  ==================================================================
+West logic     0 to 45.4, full height                  stream ports, converter, exponent registers, normalizer, register
+                                                       port
+West memory    45.4 to 62.1, 0 to 97.6                 result macro at y 0 and exponent macro at y 86.4, pins west toward
+                                                       the readout and normalizer
+East memory    62.6 to 79.4, 0 to 87.4                 two A macros at y 0 and 45.4, pins east toward tile 0 (mirrored)
+Tile row       87.7 + 61.776 t, 0 to 89.4              tiles 0 to 7, west to east, plain channels of 8.339 um
+Feed strip     87.7 to 573.6, 89.4 to 105.8            B selects, slice and delay registers, array_en and drain_shift
+                                                       registers
+B band         57.9 to 555.5, 105.8 to 152.6           nine B macros, five west and four east of the keep-out, pairs
+                                                       facing a shared staging channel
+Keep-out       315.6 to 345.6, 123.4 to 153.4          30 x 30 um above the channel between tiles 3 and 4
+=============  ======================================  ==================================================================
 
+The two memory columns stand back to back, because each macro has its pins
+on one long edge and an obstruction on M1 to M4 over the rest.
+The west group of B macros starts over the memory columns, which end below
+the band.
+Each tile's B select is built beside the B macros that hold its sources,
+one partial for each staging channel, and the west and east parts are
+joined in the tile's slice, so 320 wires cross under the keep-out.
 The keep-out is reserved for the thermal sensor and process monitor.
 It is a hard placement blockage with routing obstructions on M1 to M7, and
 the M8 and M9 power mesh crosses it.
@@ -606,10 +618,10 @@ The top routes on M1 to M7.
 9.3 Power grid
 --------------
 
-The estimate at the typical corner is about 150 mW: eight tiles of 12 to
-15 mW, 15 to 20 mW of top logic and 27.5 mW of macros (3 mW per 64 x 256,
-2 mW per 256 x 64, 0.5 mW for the 64 x 21).
-Over about 0.09 mm2 that is 1.7 W/mm2, and about 3 W/mm2 inside a tile.
+The estimate at the typical corner is about 165 mW: eight tiles of 12 to
+15 mW, 15 to 20 mW of top logic and 35.5 mW of macros (3 mW per 64 x 256,
+2 mW per 256 x 64, 4.0 mW for the 256 x 128 and 0.5 mW for the 64 x 21).
+Over about 0.09 mm2 that is 1.8 W/mm2, and about 3 W/mm2 inside a tile.
 The static IR-drop limit of 3% per rail is split into 0.75% for the tile's
 own grid, fed over its M6 pins, and 2.25% for the top, which carries every
 tile's current from the bumps.
@@ -619,6 +631,10 @@ M7 straps of 0.544 um under the M9 straps and M6 straps of 0.288 um carry
 it down to the tiles' M6 pins, the macros' M4 straps and the cells' rails,
 one layer at a time, since a stacked via would leave pads on M6 and M7
 wider than their 640 nm limit.
+Each macro has M5 stripes every 2.16 um and M6 stripes of its own.
+Over a B macro M6 is the only free horizontal layer, and the B feed crosses
+the west macros on it, so the B macros' M6 stripes stand 8.64 um apart and
+those of the memory columns 4.32 um.
 It is fed from the chip's bumps on a 50 um pitch for each rail, taken as
 pad-sized source areas on the M9 straps.
 
@@ -630,8 +646,11 @@ trunk, and drops to each tile's clock pin on the north edge and to each
 macro.
 Skew within core_clk is at most 100 ps across the top and all tiles.
 Each tile's clock pin therefore leads the mean arrival at the top's
-registers by about the tile's own insertion delay (190 ps against 198 ps at
-SS), so that the tiles' registers are clocked with the top's.
+registers by 190 ps, about the tile's own insertion delay (210 ps at SS),
+so that the tiles' registers are clocked with the top's.
+Each tile has a tap buffer of its own at its clock pin, chosen after the
+tree is built and chosen again on the global routes, because the branches
+to the western tiles run longer through the crowded west half.
 Adjacent tiles' clock pins match within 15 ps for the hop, and each tile
 keeps hold margin at its own edge registers, so the hop holds with no cells
 in the channel.
@@ -658,15 +677,18 @@ The paths that set the clock are listed in the table below.
 Path                                                    Estimate at SS
 ======================================================  =============
 Accumulate: product register, 3:1 select, 32-bit add    350 ps
-Multiply: operand register with fanout 4, 8 x 8 signed  850 ps
-B feed: macro access 218 ps + 10%, wire, 7:1 AND-OR     700 ps
+Multiply: A register with fanout 5, 8 x 8 signed        850 ps
+B feed: macro access 218 ps + 10%, wire, split AND-OR   700 ps
 Hop: east-edge register, channel, west-edge register    80 ps
 Operand input: pin to first register                    439 ps left
 ======================================================  =============
 
 The synthesis mapping and the threshold-voltage mix are chosen from trial
 runs, with SLVT held under 35% of the cells at each level.
-The trial figures are in ``runs/``.
+At five columns each A west-edge register drives five cells, and the tile
+met the period after routing without the duplicated A register or the
+carry-save product that the plan holds in reserve.
+The trial and layout figures are in ``runs/``.
 
 11 Names for sign-off
 =====================
