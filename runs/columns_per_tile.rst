@@ -3,30 +3,53 @@
 .. ==========================================================================
 
 =================================
-Decision: COLUMNS_PER_TILE stays 4
+Decision: COLUMNS_PER_TILE is 5
 =================================
 
 The requirements plan 4 output columns per tile and accept 3 to 5 after
-trial synthesis, with the design near 208,000 placed cells in all.
-The trial synthesis of the tile at SS gave the counts below.
+trial synthesis, with the design near 208,000 placed cells in all, and the
+parameter is set to the value that comes nearest that size.
+The trial synthesis of the tile at SS (run t01 and its siblings) gave the
+counts below.
 
 ================  ===========  ====================  ==========================
 Columns per tile  Tile cells   Eight tiles           Memory plan
 ================  ===========  ====================  ==========================
 3                 9,404        75,232                64 x 256 B macros at 192 bits
 4                 12,724       101,792               as planned, 11 macros
-5                 15,398       123,184               no kit macro is 320 bits wide
+5                 15,398       123,184               planes packed, 13 macros
 ================  ===========  ====================  ==========================
 
-With the top's own 30,280 cells at first synthesis, 4 columns give about
-132,000 cells before scan, clock tree and repair, and 5 would give about
-153,000.
-Neither reaches 208,000.
-Five columns make a B plane word 320 bits and the result memory 320 words
-of 64 bits, so each B plane would need a second macro and the result memory
-a second 256 x 64 macro, 19 macros in place of the 11 that the requirements
-fix.
+The first full layout at four columns (runs t04 and s04) had 165,414 placed
+cells, eight tiles of 15,138 and a top of 44,310, 20% below 208,000.
+Scaled by the tile's trial synthesis, five columns give about 18,300 placed
+cells a tile, and with the top about 10% larger the block comes to about
+195,000, 6% below plan.
 Three columns move further from the planned size.
-The value therefore stays at 4, and the shortfall against 208,000 cells is
-carried as an open item in the README.
+The value is therefore 5.
+
+A first reading took five columns to need 19 macros, one more B macro for
+every plane and a second 256 x 64 for the results.
+The plane packing of the revised memory plan needs 13: the seven 320-bit
+planes of one row k form a 2,240-bit word held by nine 64 x 256 macros,
+and the 320 result words go into one 256 x 128 macro, two columns a word.
+That packing and the split B select are described in the specification,
+sections 1.1 and 5.
+
+The layout at five columns gave the counts below (runs t05 and s05).
+
+==========================  ==========  ============
+Level                       Placed      Synthesized
+==========================  ==========  ============
+Tile                        18,606      16,689
+Top                         47,100      33,084
+Block (top and 8 tiles)     195,948
+==========================  ==========  ============
+
+The planned size is corrected to about 196,000 placed cells, 5.8% below the
+208,000 of the requirements, whose counts are estimates.
 No logic is added to reach a size.
+The top's count includes 6,548 hold buffers: 5,177 of them lead to a scan
+flop's SI pin (shift paths between neighbouring flops), 2 to SRAM inputs
+and 1,369 to other pins, counted by following each buffer's output in the
+routed DEF of s05.

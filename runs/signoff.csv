@@ -1,28 +1,28 @@
 name,figure,value
 lamphun_gemm,bench_compute_cycles,1792
-lamphun_gemm,cell_area_um2,6815.23
-lamphun_gemm,core_area_um2,78363.4
-lamphun_gemm,die_area_um2,78363.4
-lamphun_gemm,excepted_endpoints,1224
+lamphun_gemm,cell_area_um2,7358.12
+lamphun_gemm,core_area_um2,89240.8
+lamphun_gemm,die_area_um2,89240.8
+lamphun_gemm,excepted_endpoints,1264
 lamphun_gemm,exceptions,20
-lamphun_gemm,hold_slack_ns,0.011156
+lamphun_gemm,hold_slack_ns,0.011809
 lamphun_gemm,max_delays_ns,0.937
 lamphun_gemm,period_ns,0.937
-lamphun_gemm,power_mw,120.542
-lamphun_gemm,setup_slack_ns,0.110189
-lamphun_gemm,synth_cells,30044
-lamphun_gemm,timed_endpoints,50272
-lamphun_gemm,wire_length_um,561264
+lamphun_gemm,power_mw,145.541
+lamphun_gemm,setup_slack_ns,0.077404
+lamphun_gemm,synth_cells,34232
+lamphun_gemm,timed_endpoints,56168
+lamphun_gemm,wire_length_um,657241
 lamphun_tile,bench_compute_cycles,1792
-lamphun_tile,cell_area_um2,2165.79
-lamphun_tile,core_area_um2,3836.29
-lamphun_tile,die_area_um2,4108
+lamphun_tile,cell_area_um2,2669.47
+lamphun_tile,core_area_um2,4483.29
+lamphun_tile,die_area_um2,4779.57
 lamphun_tile,excepted_endpoints,0
 lamphun_tile,exceptions,4
-lamphun_tile,hold_slack_ns,0.017858
+lamphun_tile,hold_slack_ns,0.0159
 lamphun_tile,period_ns,0.937
-lamphun_tile,power_mw,5.84393
-lamphun_tile,setup_slack_ns,0.027514
-lamphun_tile,synth_cells,13625
-lamphun_tile,timed_endpoints,8232
-lamphun_tile,wire_length_um,50713.5
+lamphun_tile,power_mw,7.00006
+lamphun_tile,setup_slack_ns,0.021486
+lamphun_tile,synth_cells,16689
+lamphun_tile,timed_endpoints,10088
+lamphun_tile,wire_length_um,63185.2
