@@ -167,6 +167,77 @@ them.
 The sign-off's equivalence proof did not settle them, so they stay listed
 as survivors.
 
+3.1 Five columns
+----------------
+
+Run s05 judged the RTL at five columns per tile.
+Its coverage was 100 % of 821 lines and of 333 branches, and its mutants
+check caught 28 of 30 mutants in the draw over all modules and 19 of 20 in
+the control draw.
+The same three changes survived under new numbers, as the table below
+shows.
+
+======  =======  ==========================================  ====================================
+Number  Draw     Place                                       Change
+======  =======  ==========================================  ====================================
+10      all      ``lamphun_feed_strip.sv:15``, tile 7        ``tile_reset_n`` stuck at 1
+28      all      ``lamphun_tile.sv:58``, tile 0              ``!rst_n`` inverted in
+                                                             ``array_en | !rst_n``
+99      control  ``lamphun_tile.sv:58``, tile 3              as 28
+======  =======  ==========================================  ====================================
+
+The output ports were printed as at four columns, at every rising edge of
+``core_clk`` and of ``cfg_clk``, by a monitor bound into a scratch build of
+the bench.
+All eleven runs used seed 1 and were made twice, with every register
+starting at 0 and again at 1, the two starts of the sign-off's bench runs.
+Two kinds of build were compared.
+The sign-off's mutated netlist ran with each mutant chosen in turn and
+with none chosen.
+Scratch copies of the RTL carried each change by hand and were set
+against the unmutated RTL.
+In them tile 7 took a constant 1 as its reset for mutant 10, and the enable
+of tile 0 or tile 3 became ``array_en | rst_n`` for mutants 28 and 99.
+Two mutants that the sign-off caught were run on the netlist as controls.
+The results over the 22 runs of each mutant are listed below.
+
+==========  ==========================  ==========================  ===================
+Mutant      Netlist prints              RTL prints                  Bench
+==========  ==========================  ==========================  ===================
+10          identical in 22 of 22       identical in 22 of 22       passes 22 of 22
+28          identical in 22 of 22       identical in 22 of 22       passes 22 of 22
+99          identical in 22 of 22       identical in 22 of 22       passes 22 of 22
+2           differ in 4 of 22           not built                   fails 2 of 22
+90          differ in 22 of 22          not built                   fails 22 of 22
+==========  ==========================  ==========================  ===================
+
+Mutant 2 holds a term of the register port's launch at 1, and the sign-off
+caught it in the registers run.
+Its prints differ in the registers and specials runs from both starts.
+In the specials run a ``reg_rdata`` word reads ``0x0b`` instead of
+``0x1b``, which the bench lets pass, so the comparison is the finer of
+the two checks.
+Mutant 90 changes the array enable of tile 4, and every run fails on wrong
+results in that tile's columns.
+
+A probe that counts edges in each tile showed that the three changes act
+inside the design.
+In the workload run from 0, the array clock of tile 0 under mutant 28, or
+of tile 3 under mutant 99, was enabled on 11,745 core edges against 7,744,
+and tile 7 under mutant 10 was held in reset on no edge against 44.
+The probe builds printed the same outputs as the builds without it.
+
+The unmutated netlist and RTL print the same outputs from 0.
+From 1 they differ only at the second core edge and the first
+``cfg_clk`` edge, inside the power-up reset, where ``m_axis_res_tvalid``
+and ``m_axis_res_tlast`` fall one edge earlier in the netlist.
+Each mutant is compared with the unmutated build of its own kind, so this
+does not affect the result.
+The comparison was run in Verilator alone, with seed 1, and the layout's
+netlist was not simulated.
+The sign-off proved none of the three equivalent, so they stay listed as
+survivors, and the design is not changed for them.
+
 4 Runs
 ======
 

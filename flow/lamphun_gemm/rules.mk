@@ -144,7 +144,7 @@ gemm-cts: $(GEMM_RESULTS)/4_1_cts.def
 # Global route, with repair on the routes
 # ------------------------------------------------------------------------------
 $(GEMM_STAMPS)/grt.sha: $(GEMM_RESULTS)/4_1_cts.def $(GEMM_CONFIG) \
-		$(PROJECT_ROOT)/flow/lamphun_gemm/grt_post.tcl $(GEMM_LAYOUT_GRT_TCL) FORCE
+		$(addprefix $(PROJECT_ROOT)/flow/lamphun_gemm/,grt_post.tcl tile_clock.tcl) $(GEMM_LAYOUT_GRT_TCL) FORCE
 	$(gemm_stamp)
 
 $(GEMM_RESULTS)/5_1_grt.def: $(GEMM_STAMPS)/grt.sha

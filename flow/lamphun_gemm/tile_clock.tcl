@@ -146,7 +146,9 @@ proc tile_clock_attach {} {
 # After global route the taps are chosen again on the routed estimate: on
 # placement estimates the tiles' pins landed within 3 ps of the aim, and
 # after routing 20 ps apart, tile 4 16 ps ahead of tile 3, because the
-# branches to tiles 0 to 3 run longer through the crowded west half.
+# branches to tiles 0 to 3 run longer through the crowded west half. Tile 4
+# then stayed 9 ps early with the slowest tap cell, and 15.3 ps ahead of
+# tile 3 at FF after extraction, so such a tap gets one more stage.
 proc tile_clock_retune {} {
     set block [ord::get_db_block]
     set ::tile_clock_estimate -global_routing
@@ -174,7 +176,18 @@ proc tile_clock_retune {} {
         }
         set before [tile_clock_arrival $pin]
         lassign [tile_clock_choose $last $pin $aim] miss cell arrival
-        puts [format "  %-18s %-22s %8.1f to %8.1f" [$tile getName] $cell $before $arrival]
+
+        # A tap that the slowest cell still leaves early gets one more
+        # stage, and the old tap becomes a filler ahead of it.
+        if {$arrival < $aim - $::tile_clock_tolerance} {
+            set index [lindex [split [$last getName] _] 2]
+            set stage [format %c [expr {[scan [lindex [split [$last getName] _] 3] %c] + 1}]]
+            $last swapMaster [[ord::get_db] findMaster [lindex $::tile_clock_fillers 0]]
+            set last [tile_clock_stage $tile $index $stage [lindex $::tile_clock_cells 0]]
+            lassign [tile_clock_choose $last $pin $aim] miss cell arrival
+            set cell "$cell, one more stage"
+        }
+        puts [format "  %-18s %-34s %8.1f to %8.1f" [$tile getName] $cell $before $arrival]
     }
     set ::tile_clock_estimate -placement
 }
