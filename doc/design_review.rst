@@ -26,8 +26,8 @@ The findings are listed in the table below.
 ID     Severity  Failing case                                         Fix                                                    Covered by
 =====  ========  ===================================================  =====================================================  =====================================
 DR-1   high      K = 8: the byte-11 pass is still in the array when   Waits are idle steps with the array running.           ``kvals`` (K = 1, 8, 15, 16, 47, 48,
-                 flush 1 is due. Freezing ``array_en`` then stops     ``array_en`` falls only with no wave in flight, at     64 back to back), ``stall``
-                 the wave at tile 4 and stale words reach the         least 16 cycles after the block's last operation
+                 flush 1 is due. Freezing ``array_en`` then stops     ``array_en`` falls only with no wave in flight, at     55, 56, 57, 64 back to back),
+                 the wave at tile 4 and stale words reach the         least 16 cycles after the block's last operation       ``stall``
                  result memory.                                       code. Specification 4.3.
 DR-2   high      The kit's 256x64 and 64x21 simulation views OR a     Each SRAM wrapper's macro has the project's own        ``clearbits``
                  write into the old word, and the 64x256 view is an   model: a write replaces the word, a read in a write
@@ -91,7 +91,8 @@ DR-14  medium    A full 7:1 select above each tile from the raw       The select
                  macro outputs sends 1,120 wires under the keep-out,  planes 0 to 3 west of it for the bits of tiles 4 to    route under the keep-out (picture in
                  because planes 0 to 3 lie west of it and 4 to 6      7, a 3:1 over planes 4 to 6 east of it for the bits    ``doc/``), and the B feed's worst
                  east. That is about 70% of the tracks there before   of tiles 0 to 3, and a 2:1 in each tile's slice. 320   setup path at SS
-                 the clock trunk and the power vias.                  wires cross. Specification 5.1.
+                 the clock trunk and the power vias.                  wires cross. The 4:1 and 3:1 are built from one
+                                                                      partial for each staging channel. Specification 5.1.
 DR-15  medium    With both 16.72 um memory columns facing east, the   The columns stand back to back with their pins         Floorplan check (macro orientation
                  west column's pin edge lies against the east         facing outward. The A macros are in the east column,   and pin sides), and detailed routing
                  column's M1 to M4 obstruction, and its 278 pins      pins toward tile 0, and the result and exponent        of the top with no violation at the

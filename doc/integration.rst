@@ -69,8 +69,8 @@ A chip that feeds the block less densely must repeat the block's static
 analysis with its own bump map.
 The 3% static drop limit per rail is shared as 0.75% for the tile's grid and
 2.25% for the top's grid from the bumps to the tiles' pins.
-The typical power estimate is about 150 mW, of which 27.5 mW is in the
-macros.
+The typical power estimate is about 165 mW, of which 35.5 mW is in the
+SRAM macros.
 
 4 Clocks and resets
 ===================
@@ -87,7 +87,7 @@ specification, section 5.
 
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 200 MHz.
-The block has 56 scan chains of at most 700 flip-flops each, listed in the
+The block has 50 scan chains of at most 700 flip-flops each, listed in the
 specification, section 7.3.
 Chains 0 to 31 run through the tiles and enter and leave at the tiles'
 north edges.
