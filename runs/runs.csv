@@ -42,3 +42,19 @@ g13,2026-12-23,lamphun_gemm,sign-off,0.110,,0.011,,,,,slack clocks electrical ir
 f02,2026-12-23,lamphun_gemm,flat timing,0.028,,0.010,,,,,flat on g13 with the tile's t04 extraction; PASS every mode and corner; skew 48.5 ps SS and 43.0 ps FF; tile step 13.0 ps; IR sum VDD 1.59% VSS 1.86%
 s04,2026-12-23,lamphun_gemm,sign-off,0.110,0.000,0.011,0,0,6815,44310,commit 0b532d7 at 4 threads; whole run with --record; SIGNOFF PASS (29 passed); skew 48.4 ps; IR VDD 1.42% VSS 1.68%; see lamphun_gemm_second_signoff.rst
 r01,2026-12-23,both,sign-off,0.110,0.000,0.011,0,0,6815,44310,make signoff on a fresh clone of 3c3d5e8; 12 of 12 steps pass; both levels SIGNOFF PASS; figures equal to s04 and f02; see lamphun_gemm_second_signoff.rst
+t05,2026-12-23,lamphun_tile,synthesis,,,,,,2289,16689,five columns per tile; 2454 flops; see five_columns.rst
+t05,2026-12-23,lamphun_tile,detailed placement,0.042,0.000,,,,2550,17009,CORE_UTILIZATION 50.9; 56.9% placed; 4 chains of 612 to 614
+t05,2026-12-23,lamphun_tile,sign-off,0.021,0.000,0.016,0,0,2669,18606,commit 45bc8df at 4 threads; whole run with --record; SIGNOFF PASS (26 passed); 60.2% after routing; skew 6.2 ps; IR 0.21% VDD
+g14,2026-12-23,lamphun_gemm,detailed placement,-0.002,-0.002,,,,,,five columns; two memory columns; 9 B macros; see five_columns.rst
+g14,2026-12-23,lamphun_gemm,global route,0.047,0.000,0.015,5440,,,,53 edges short of tracks; M6 over B macros 1 and 2; 4:1 selects fed from two staging channels
+exp1,2026-12-23,lamphun_gemm,global route,,,,7839,,,,B macro M6 stripes every 8.64 um; 2 edges short of tracks; 2.8% of the die above 100%
+exp2,2026-12-23,lamphun_gemm,global route,,,,3263,,,,select built per staging channel; 0 short; 1.4% above 100%
+exp3,2026-12-23,lamphun_gemm,global route,0.068,0.000,0.015,196,,,,both changes; 0 short; 0.2% above 100%
+g15,2026-12-23,lamphun_gemm,sign-off,0.032,,0.012,,0,,,per-channel select and B macro M6 at 8.64 um; slack clocks electrical ir (-j 8; 8 threads in the flow); ir FAIL VDD 2.87% at the exponent macro
+g16,2026-12-23,lamphun_gemm,sign-off,-0.008,-0.017,0.013,,0,,,memory columns M6 at 4.32 um; slack clocks electrical ir (-j 8; 8 threads in the flow); IR 1.47%/1.41%; setup FAIL on m_axis_res_tready (six hold buffers)
+g17,2026-12-23,lamphun_gemm,sign-off,0.081,,0.011,,0,,,SETUP_SLACK_MARGIN 15 (8 threads in the flow); all four checks pass; IR 1.47%/1.44%; tile pins up to 15.9 ps apart at SS
+g18,2026-12-23,lamphun_gemm,global route,,,,3275,,,,taps chosen again on global routes; 0 edges short of tracks; 1.3% of the die above 100%; 4 threads from synthesis
+s05,2026-12-23,lamphun_gemm,sign-off,0.077,0.000,0.012,0,0,7358,47100,layout g18 of commit 9fe5612 at 4 threads; whole run with --record; SIGNOFF PASS (29 passed); skew 41.0 ps; IR 1.47%/1.43%; 145.5 mW
+f03,2026-12-23,lamphun_gemm,flat timing,0.022,,0.012,,,,,flat on s05 with t05; timing PASS in both modes; skew spread 83.2 ps SS and 40.0 ps FF; tile step 15.3 ps at FF FAIL; IR sum 1.68%/1.61%
+g19,2026-12-23,lamphun_gemm,global route,,,,3275,,,,taps of tiles 4 and 6 get one more stage; every tile pin within 4 ps of the aim; flow extraction tile step 4.9 ps SS 5.9 ps FF
+s06,2026-12-23,lamphun_gemm,sign-off,0.078,0.000,0.012,0,0,7358,47102,layout g19 of commit 3ac453b at 4 threads; whole run with --record; SIGNOFF PASS (29 passed); skew 43.4 ps; IR 1.47%/1.43%; 145.6 mW; see five_columns.rst
