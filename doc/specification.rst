@@ -76,8 +76,9 @@ Three columns would leave the block below 134,000 cells.
 ``COLUMNS_PER_TILE`` is therefore 5.
 No logic is added to reach 208,000 cells, because that figure is an
 estimate and a cell that serves no function only costs area and power.
-The planned size of the block, in placed cells, is about 195,000 by trial
-synthesis.
+The planned size of the block, in placed cells, is corrected to about
+196,000, the figure of the five-column layout (195,950: a top of 47,102 and
+eight tiles of 18,606).
 
 A plane word of 320 bits is wider than any kit macro, so the seven plane
 words of a row are packed into nine 64 x 256 macros (section 5.1).

@@ -36,14 +36,14 @@ and the 320 result words go into one 256 x 128 macro, two columns a word.
 That packing and the split B select are described in the specification,
 sections 1.1 and 5.
 
-The layout at five columns gave the counts below (runs t05 and s05).
+The layout at five columns gave the counts below (runs t05 and s06).
 
 ==========================  ==========  ============
 Level                       Placed      Synthesized
 ==========================  ==========  ============
 Tile                        18,606      16,689
-Top                         47,100      33,084
-Block (top and 8 tiles)     195,948
+Top                         47,102      34,232
+Block (top and 8 tiles)     195,950
 ==========================  ==========  ============
 
 The planned size is corrected to about 196,000 placed cells, 5.8% below the
@@ -52,4 +52,4 @@ No logic is added to reach a size.
 The top's count includes 6,548 hold buffers: 5,177 of them lead to a scan
 flop's SI pin (shift paths between neighbouring flops), 2 to SRAM inputs
 and 1,369 to other pins, counted by following each buffer's output in the
-routed DEF of s05.
+routed DEF of s05's layout.

@@ -2,9 +2,9 @@
 .. five_columns.rst : layouts and sign-off at five columns per tile
 .. ==========================================================================
 
-==========================================================
+=============================================================
 Runs t05, g14 to g19, s05, s06 and f04: five columns per tile
-==========================================================
+=============================================================
 
 The block went from four to five columns per tile (``runs/columns_per_tile.rst``).
 The RTL, the model, the cases and the bench were changed first, and all
@@ -121,3 +121,43 @@ macro 1 (``doc/lamphun_gemm_congestion.png``).
 Repair at a setup margin of 15 ps buffered the B feed's longest nets there,
 which exp3 had not.
 Detailed routing is clean in both.
+
+4 Whole runs s06 and f04
+========================
+
+Run s06 (``signoff run signoff/lamphun_gemm.toml -j 8 --record``, 24
+minutes) signed off layout g19 with SIGNOFF PASS on 29 checks.
+The project's own checks then ran on the same layout, with the tile's
+extraction of t05, and the figures are listed below beside those of s05.
+
+============================  ==================  ==================
+Figure                        s05 and f03 (g18)   s06 and f04 (g19)
+============================  ==================  ==================
+Setup at SS, sign-off         +77.4 ps            +78.5 ps
+Hold at FF, sign-off          +11.8 ps            +11.7 ps
+Top clock skew                41.0 ps             43.4 ps
+Insertion delay SS / FF       512.3 / 334.2 ps    512.0 / 333.7 ps
+IR drop VDD / VSS             1.47% / 1.43%       1.47% / 1.43%
+DRC stock-class markers       149,969             150,116
+Placed cells                  47,100              47,102
+Power (workload, TT)          145.5 mW            145.6 mW
+Flat setup SS / hold FF       +21.5 / +11.8 ps    +21.5 / +11.7 ps
+Skew over all registers SS    83.2 ps             81.7 ps
+Skew over all registers FF    40.0 ps             38.7 ps
+Largest tile step SS / FF     10.2 / 15.3 ps      5.3 / 7.3 ps
+IR sum VDD / VSS              1.68% / 1.61%       1.68% / 1.61%
+============================  ==================  ==================
+
+The scan shift simulation passed through all 50 chains of the top (on g18
+and again on g19) and the 4 chains of the tile, and the four-state check
+(on g18's synthesis netlist and the RTL) found every control output known
+after reset.
+The floorplan check passed every rule on g18's and on g19's routed layout,
+including the hop nets (910 of 910 straight on M4) and the chain counts.
+Each new rule of the check was seen to fail once on an edited copy of a
+routed DEF: the tile's utilization at 65.4% with larger buffers, 3 chains
+for 2,454 flops, an A macro turned to R0, a B macro turned to R180, and a
+top with 16 core_clk chains for 11,600 flops.
+
+`make signoff` on a fresh clone was not run to its end at five columns,
+and `make views` was not run.

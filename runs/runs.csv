@@ -58,3 +58,4 @@ s05,2026-12-23,lamphun_gemm,sign-off,0.077,0.000,0.012,0,0,7358,47100,layout g18
 f03,2026-12-23,lamphun_gemm,flat timing,0.022,,0.012,,,,,flat on s05 with t05; timing PASS in both modes; skew spread 83.2 ps SS and 40.0 ps FF; tile step 15.3 ps at FF FAIL; IR sum 1.68%/1.61%
 g19,2026-12-23,lamphun_gemm,global route,,,,3275,,,,taps of tiles 4 and 6 get one more stage; every tile pin within 4 ps of the aim; flow extraction tile step 4.9 ps SS 5.9 ps FF
 s06,2026-12-23,lamphun_gemm,sign-off,0.078,0.000,0.012,0,0,7358,47102,layout g19 of commit 3ac453b at 4 threads; whole run with --record; SIGNOFF PASS (29 passed); skew 43.4 ps; IR 1.47%/1.43%; 145.6 mW; see five_columns.rst
+f04,2026-12-23,lamphun_gemm,flat timing,0.022,,0.012,,,,,flat on s06 with t05; timing PASS in both modes at SS and FF; skew spread 81.7 ps SS and 38.7 ps FF; tile step 5.3 ps SS 7.3 ps FF PASS; IR sum 1.68%/1.61%; scan shift through 50 chains and floorplan check pass on g19

@@ -2,27 +2,26 @@
 
 Lamphun-GEMM is an FP64 matrix-multiply engine that emulates double
 precision with scaled INT8 digit products.
-One block computes an 8 x 32 tile of C = A x B with K up to 64 in 1,792
+One block computes an 8 x 40 tile of C = A x B with K up to 64 in 1,792
 compute cycles, bit-exact to the reference model, on ASAP7 at 1.067 GHz.
-It is hardened in two levels: `lamphun_tile`, an 8 x 4 array of digit
+It is hardened in two levels: `lamphun_tile`, an 8 x 5 array of digit
 multiply-accumulate cells placed eight times, and the top `lamphun_gemm`
 with the AXI4-Stream operand and result ports, converter, sequencer, B feed,
-normalizer, register port and 11 SRAM macros.
+normalizer, register port and 13 SRAM macros.
 
-![Routed top: west logic and memory column at the west end, eight tiles on the south edge, B macros in the north band with the keep-out between tiles 3 and 4](doc/lamphun_gemm_routed.png)
+![Routed top: west logic and the two memory columns at the west end, eight tiles on the south edge, nine B macros in the north band with the keep-out between tiles 3 and 4](doc/lamphun_gemm_routed.png)
 
-**Status: SIGNOFF PASS at both levels.**
-The tile gives SIGNOFF PASS on its routed layout (t04), and the routed top
-gives SIGNOFF PASS on all 29 of its checks in run s04, with DRC and LVS.
-The project's own checks across the levels pass: flat timing in both modes
-at SS and FF, skew over all registers of 48.5 ps at SS, and an IR-drop sum
-of 1.86% (`runs/lamphun_gemm_second_signoff.rst`, f02).
-The RTL is frozen at commit `744828b`: a later RTL change needs a reason
-from a report, a review or a failing test, recorded in `runs/`.
-The top's figures below come from commit `0b532d7` and the runs named beside
-them, whose records are in `runs/`.
-`make signoff` on a fresh clone of commit `3c3d5e8` rebuilt both levels and
-passed all 12 of its steps with the same figures (run r01).
+**Status: SIGNOFF PASS at both levels, at five columns per tile.**
+The tile gives SIGNOFF PASS on its routed layout (t05), and the routed top
+gives SIGNOFF PASS on all 29 of its checks (s06).
+Every figure below comes from the five-column layouts: the tile's from
+commit `45bc8df` (t05), the top's from commit `3ac453b` (s06), and the
+flat checks across the levels from both (f04).
+The four-column figures are kept in `runs/` only.
+The RTL is frozen again at commit `4fccdf3`: a later RTL change needs a
+reason from a report, a review or a failing test, recorded in `runs/`.
+`make signoff` has not yet been run on a fresh clone at five columns
+(see What is open).
 
 ## Targets and results
 
@@ -31,38 +30,49 @@ measured figure and the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, core_clk | 1.067 GHz (0.937 ns) at SS 0.63 V 100 C | tile: setup +27.5 ps, hold +17.9 ps; top: setup +110.2 ps, hold +11.2 ps; flat across the levels: setup +27.5 ps at SS, hold +9.7 ps at FF | t04, s04, f02 |
-| Compute cycles, 8 x 32 block at K = 64 | 1,792 | 1,792 | bench `test=workload` |
-| Bit-exact to the model | every result | 11 of 11 bench runs on the RTL and both netlists | sign-off bench and gatesim, s04 |
-| Setup / hold uncertainty | 28 ps / 8 ps | in both levels' SDC, sign-off `sdc` passes | t04, s04 |
-| Skew within core_clk | 100 ps, top and all tiles | tile 8.3 ps; top registers 48.4 ps; top and tiles together 48.5 ps at SS and 43.0 ps at FF; adjacent tile pins within 11.6 ps at SS and 13.0 ps at FF (plan: 15 ps) | t04, s04, f02 |
-| Operand stream delay | 470 ps | sign-off `sdc` and `slack` pass | s04 |
-| Result stream delay | 420 ps | sign-off `sdc` and `slack` pass | s04 |
-| Register port | 1.0 ns on cfg_clk | sign-off `sdc` and `slack` pass | s04 |
-| Tile utilization and aspect | 60%, about 1:1.7 | 57.0% after routing, core 1:1.70 | t04, floorplan check |
-| Channels between tiles | at most 10 um | 8.317 um, no cells | floorplan check on the routed top |
+| Clock, core_clk | 1.067 GHz (0.937 ns) at SS 0.63 V 100 C | tile: setup +21.5 ps, hold +15.9 ps; top: setup +78.5 ps, hold +11.7 ps; flat across the levels: setup +21.5 ps at SS, hold +11.7 ps at FF, both modes | t05, s06, f04 |
+| Compute cycles, 8 x 40 block at K = 64 | 1,792 | 1,792 | bench `test=workload`, s06 |
+| Bit-exact to the model | every result | 11 of 11 bench runs on the RTL and both netlists | sign-off bench and gatesim, s06 |
+| Setup / hold uncertainty | 28 ps / 8 ps | in both levels' SDC, sign-off `sdc` passes | t05, s06 |
+| Skew within core_clk | 100 ps, top and all tiles | tile 6.2 ps; top registers 43.4 ps; top and tiles together 81.7 ps at SS and 38.7 ps at FF; adjacent tiles within 5.3 ps at SS and 7.3 ps at FF (plan: 15 ps) | t05, s06, f04 |
+| Operand stream delay | 470 ps | sign-off `sdc` and `slack` pass | s06 |
+| Result stream delay | 420 ps | sign-off `sdc` and `slack` pass | s06 |
+| Register port | 1.0 ns on cfg_clk | sign-off `sdc` and `slack` pass | s06 |
+| Tile utilization and aspect | 60%, about 1:1.7 | 60.2% after routing (59 to 61%), core 1:1.70 | t05, floorplan check |
+| Channels between tiles | at most 10 um | 8.339 um, no cells | floorplan check on s06's layout |
 | Layers | tile M1-M6, top M1-M7, M8-M9 power | flow settings, floorplan check | CI, floorplan check |
-| Static IR drop | 3% per rail: 0.75% tile, 2.25% top | tile 0.17% VDD, 0.19% VSS; top 1.42% VDD, 1.68% VSS; sum 1.59% VDD, 1.86% VSS | t04, s04, f02 |
-| SLVT share | at most 35% at each level | tile 4.6%, top 5.4% of logic cells after routing | floorplan check on t04 and s04's layout |
-| Paired east/west pins, straight hop nets | same layer and track; one layer, no jog across the channel | 130 of 130 pairs; 910 of 910 hop nets straight on M4 | floorplan check on s04's layout |
-| Keep-out | 30 x 30 um, no cells, no signal wires on M1-M7 | none of either; open on M1-M7 in the LEF abstract | floorplan check on s04's layout, `make views` |
-| DRC and LVS | no class of error beyond a stock block's | tile: both pass; top: both pass, no marker beyond the stock classes | t04, s04 |
-| Placed cells | about 208,000 | 165,414 (top 44,310 and 8 x 15,138), below plan | s04, t04 |
-| Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, s04 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants, CI |
+| Static IR drop | 3% per rail: 0.75% tile, 2.25% top | tile 0.21% VDD, 0.18% VSS; top 1.47% VDD, 1.43% VSS; sum 1.68% VDD, 1.61% VSS | t05, s06, `make ir-sum` |
+| SLVT share | at most 35% at each level | tile 5.7%, top 5.8% of logic cells after routing | floorplan check on t05's and s06's layouts |
+| Paired east/west pins, straight hop nets | same layer and track; one layer, no jog across the channel | 130 of 130 pairs; 910 of 910 hop nets straight on M4 | floorplan check on s06's layout |
+| Keep-out | 30 x 30 um, no cells, no signal wires on M1-M7 | none of either, no congestion under it at global route | floorplan check, `doc/lamphun_gemm_congestion.png` |
+| DRC and LVS | no class of error beyond a stock block's | tile: both pass; top: both pass, no marker beyond the stock classes | t05, s06 |
+| Placed cells | about 208,000 (estimate), corrected to about 196,000 | 195,950 (top 47,102 and 8 x 18,606), 5.8% below the estimate (`runs/columns_per_tile.rst`) | s06, t05 |
+| Power (workload, TT) | about 165 mW estimated | 145.6 mW at the top with the tiles and macros | s06 |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, s06 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off mutants, s06 |
 
 ## What is open
 
-- The design has about 165,000 placed cells against the planned 208,000:
-  each tile has 15,138 against the estimate of 24,000.
-  Five columns per tile would need 19 SRAM macros instead of the 11 that the
-  requirements fix, so `COLUMNS_PER_TILE` stays 4 and no logic is added to
-  reach a size (`runs/columns_per_tile.rst`).
+- `make signoff` on a fresh clone has not run at five columns: a run on
+  commit `160d6c7` was stopped in its first step, for lack of time. An
+  earlier run on a clone of `9e770ac` passed its tile layout, floorplan and
+  scan steps and was stopped in its top layout step when the tile taps
+  changed; the result of its tile sign-off step was not kept.
+- The top's global route has 3,275 over-full edge tracks (against the
+  router's adjusted capacity), none short of tracks, over B macro 1 and the
+  feed strip below it; detailed routing is clean (`runs/five_columns.rst`).
+- The top holds 6,548 hold buffers, 5,177 of them on scan shift paths
+  (counted on the layout of s05).
+- Three mutants survive, each shown to change no output in all eleven runs
+  (`runs/bench_coverage.rst`, section 3.1). The same comparison found that
+  the specials run lets a wrong `reg_rdata` value (0x0b for 0x1b) pass under
+  a caught mutant: the bench's register reads in that run are weaker than
+  its result checks.
+- The hand-off views (`make views`) and the top LEF's keep-out check have
+  not been rebuilt at five columns.
 - The top's LEF abstract opens the keep-out on M1 to M7, but its footprint
   stays rectangular, since the kit's technology LEF has no OVERLAP layer
   (integration notes, section 2).
-- Three mutants survive, each shown to change no output
-  (`runs/bench_coverage.rst`).
 
 ## Building and testing
 
