@@ -7,6 +7,7 @@ PROJECT_ROOT   ?= $(abspath $(dir $(VIEWS_MAKEFILE))/..)
 FLOW_HOME      ?= /opt/orfs/flow
 VIEWS_DIR      ?= $(PROJECT_ROOT)/build/views
 VIEWS_THREADS  ?= 2
+VIEWS_JOBS     ?= 6
 
 .PHONY: views
 
@@ -16,114 +17,148 @@ ifndef VIEWS_COLLECT
 # layout rules. A built layout is then only an input there, and a changed
 # source never starts a layout run from this target.
 views:
-	@$(MAKE) --no-print-directory -f $(VIEWS_MAKEFILE) VIEWS_COLLECT=1 TOOL_THREADS=$(VIEWS_THREADS) views
+	@$(MAKE) --no-print-directory -j $(VIEWS_JOBS) -f $(VIEWS_MAKEFILE) VIEWS_COLLECT=1 TOOL_THREADS=$(VIEWS_THREADS) views
 
 else
 
 include $(PROJECT_ROOT)/tools/tools.mk
+include $(PROJECT_ROOT)/flow/checks.mk
 
 .DELETE_ON_ERROR:
 
-# The Liberty sessions run one at a time, to hold the thread budget under
-# make -j.
-.NOTPARALLEL:
-
 # ------------------------------------------------------------------------------
-# Built layouts and their views
+# Built layouts, their sign-off runs and the tile's views
 # ------------------------------------------------------------------------------
+# The netlists and the parasitics of the hand-off set are those that each
+# level's sign-off run exported and extracted. The kit has one RC corner, so
+# its extraction is the same file at SS, TT and FF, and one SPEF a level is
+# delivered; the copy fails if the three differ. The GDS
+# and the tile's abstract and Liberty views are those of the flow, which
+# the top's sign-off read.
 VIEWS_TILE_RESULTS ?= $(PROJECT_ROOT)/build/lamphun_tile/results/asap7/lamphun_tile/base
 VIEWS_TILE_VIEWS   ?= $(PROJECT_ROOT)/build/lamphun_tile/views
 VIEWS_TOP_RESULTS  ?= $(or $(GEMM_BUILD),$(PROJECT_ROOT)/build/lamphun_gemm)/results/asap7/lamphun_gemm/base
+VIEWS_TILE_SIGNOFF ?= $(PROJECT_ROOT)/build/signoff/lamphun_tile
+VIEWS_TOP_SIGNOFF  ?= $(PROJECT_ROOT)/build/signoff/lamphun_gemm
 VIEWS_CORNERS      := slow typ fast
+VIEWS_GRADES       := SS TT FF
+VIEWS_MODES        := func shift
+VIEWS_LEVELS       := lamphun_tile lamphun_gemm
 
-VIEWS_TILE_LAYOUT := $(addprefix $(VIEWS_TILE_RESULTS)/,6_final.gds 6_final.v)
+views_grade  = $(if $(filter slow,$(1)),SS,$(if $(filter typ,$(1)),TT,FF))
+views_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typ,fast))
+
 VIEWS_TILE_INPUTS := $(VIEWS_TILE_VIEWS)/lamphun_tile.lef \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TILE_VIEWS)/lamphun_tile_$(corner).lib)
-VIEWS_TOP_LAYOUT  := $(addprefix $(VIEWS_TOP_RESULTS)/,6_final.gds 6_final.odb 6_final.v)
-
-# The flow extracts one SPEF a level, at one RC corner. The top's Liberty
-# falls back on global-route estimates when its SPEF is absent.
-VIEWS_TILE_SPEF := $(wildcard $(VIEWS_TILE_RESULTS)/6_final.spef)
-VIEWS_TOP_SPEF  := $(wildcard $(VIEWS_TOP_RESULTS)/6_final.spef)
 
 # Missing inputs
-# These rules only report: the layouts are built by their own targets.
-views_missing = @echo "views: $@ is missing; run make $(1) first" >&2; exit 1
+# These rules only report: the layouts and sign-off runs are made by their
+# own targets.
+views_missing = @echo "views: $@ is missing; run $(1) first" >&2; exit 1
 
-$(VIEWS_TILE_LAYOUT):
-	$(call views_missing,tile-final tile-gds)
-
+$(VIEWS_TILE_RESULTS)/6_final.gds:
+	$(call views_missing,make tile-gds)
 $(VIEWS_TILE_INPUTS):
-	$(call views_missing,tile-views)
-
-$(VIEWS_TOP_LAYOUT):
-	$(call views_missing,gemm-final gemm-gds)
+	$(call views_missing,make tile-views)
+$(VIEWS_TOP_RESULTS)/6_final.gds $(VIEWS_TOP_RESULTS)/6_final.odb:
+	$(call views_missing,make gemm-gds)
+$(VIEWS_TILE_SIGNOFF)/%:
+	$(call views_missing,signoff run signoff/lamphun_tile.toml (make signoff))
+$(VIEWS_TOP_SIGNOFF)/%:
+	$(call views_missing,signoff run signoff/lamphun_gemm.toml (make signoff))
 
 # ------------------------------------------------------------------------------
-# Libraries of the top's views
+# Libraries of the timing sessions
 # ------------------------------------------------------------------------------
-VIEWS_NLDM      := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-VIEWS_SRAM_LIBS := $(addprefix $(VIEWS_NLDM)/,fakeram_256x64.lib fakeram_256x128.lib fakeram7_64x256.lib fakeram7_64x21.lib)
-VIEWS_TOP_SDC   := $(PROJECT_ROOT)/constraints/lamphun_gemm.func.sdc
-VIEWS_LOGS      := $(VIEWS_DIR)/logs
+# The cell libraries are those of flat timing (checks.mk), one corner a
+# session; the SRAM views are typical only and serve every corner.
+VIEWS_NLDM       := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+VIEWS_SRAM_LIBS  := $(addprefix $(VIEWS_NLDM)/,fakeram_256x64.lib fakeram_256x128.lib fakeram7_64x256.lib fakeram7_64x21.lib)
+VIEWS_LEF_DIR    := $(FLOW_HOME)/platforms/asap7/lef
+VIEWS_TECH_LEF   := $(VIEWS_LEF_DIR)/asap7_tech_1x_201209.lef
+VIEWS_CELL_LEFS  := $(foreach vt,L R SL,$(VIEWS_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(addprefix $(VIEWS_LEF_DIR)/,fakeram_256x64.lef fakeram_256x128.lef fakeram7_64x256.lef fakeram7_64x21.lef)
+VIEWS_STA        ?= $(FLAT_STA)
+VIEWS_CHECKS     := $(VIEWS_DIR)/checks
+VIEWS_LOGS       := $(VIEWS_DIR)/logs
+views_libs       = $(call flat_libs,$(1))
+views_seq        = $(foreach vt,LVT RVT SLVT,$(FLAT_BUILD)/liberty/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 
 # ------------------------------------------------------------------------------
 # Hand-off set
 # ------------------------------------------------------------------------------
-VIEWS_SDC_FILES := $(notdir $(wildcard $(PROJECT_ROOT)/constraints/*.sdc))
-
 VIEWS_FILES := \
-	lamphun_tile.gds lamphun_tile.lef lamphun_tile.v \
-	$(foreach corner,$(VIEWS_CORNERS),lamphun_tile_$(corner).lib) \
-	$(if $(VIEWS_TILE_SPEF),lamphun_tile.spef) \
-	lamphun_gemm.gds lamphun_gemm.lef lamphun_gemm.v \
-	$(foreach corner,$(VIEWS_CORNERS),lamphun_gemm_$(corner).lib) \
-	$(if $(VIEWS_TOP_SPEF),lamphun_gemm.spef) \
-	$(VIEWS_SDC_FILES)
+	$(foreach level,$(VIEWS_LEVELS), \
+	  $(level).gds $(level).lef $(level).v \
+	  $(foreach corner,$(VIEWS_CORNERS),$(level)_$(corner).lib) \
+	  $(level).spef \
+	  $(foreach mode,$(VIEWS_MODES),$(foreach grade,$(VIEWS_GRADES),$(level).$(mode).$(grade).sdc)))
+
+# Read-back of each view by a tool that uses it
+#   sdc_LEVEL.MODE.GRADE   the stand-alone SDC against the project's, same slacks
+#                          (reads the level's netlist, SPEF and SDC)
+#   timing_GRADE           the top on the tile's abstract and Liberty view in the
+#                          layout tool (reads the tile's LEF and Liberty, the top's
+#                          netlist, SPEF and SDC)
+#   boundary_MODE_GRADE    the same in the timer, for the comparison with flat timing
+#   model_GRADE            the top's abstract and Liberty view in a chip shell
+#   gds_LEVEL              the GDS in the layout viewer
+VIEWS_READBACK := \
+	$(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(foreach grade,$(VIEWS_GRADES),sdc_$(level).$(mode).$(grade)))) \
+	$(foreach grade,$(VIEWS_GRADES),timing_$(grade) model_$(grade)) \
+	$(foreach mode,$(VIEWS_MODES),$(foreach grade,SS FF,boundary_$(mode)_$(grade))) \
+	$(foreach level,$(VIEWS_LEVELS),gds_$(level))
+VIEWS_STAMPS := $(foreach check,$(VIEWS_READBACK),$(VIEWS_CHECKS)/$(check)/status)
 
 define views_copy
 	@mkdir -p $(@D)
 	cp $< $@
 endef
 
+define views_one_spef
+	@mkdir -p $(@D)
+	@for spef in $(wordlist 2,3,$^); do cmp -s $< $$spef || { echo "views: $$spef differs from $<"; exit 1; }; done
+	cp $< $@
+endef
+
+# A read-back session writes its exit status; the verdict reads them all.
+views_status = $(VIEWS_CHECKS)/$(1)/status
+
 views: $(VIEWS_DIR)/SHA256SUMS
 	@cd $(VIEWS_DIR) && ls -l $(VIEWS_FILES) | awk '{printf "  %12d  %s\n", $$5, $$9}'
-	@echo "views: one SPEF a level from the flow's single extraction, none a corner"
-	@$(if $(VIEWS_TILE_SPEF),,rm -f $(VIEWS_DIR)/lamphun_tile.spef; echo "views: no SPEF of the tile")
-	@$(if $(VIEWS_TOP_SPEF),,rm -f $(VIEWS_DIR)/lamphun_gemm.spef; echo "views: no SPEF of the top")
+	@echo "views: $(words $(VIEWS_FILES)) files, checksums in $(VIEWS_DIR)/SHA256SUMS"
 
-$(VIEWS_DIR)/SHA256SUMS: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
+# The checksums are written only once every view has been read back.
+$(VIEWS_DIR)/SHA256SUMS: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) $(VIEWS_STAMPS)
+	@failed=0; \
+	for check in $(VIEWS_READBACK); do \
+	  status=$$(cat $(VIEWS_CHECKS)/$$check/status 2>/dev/null); \
+	  line=$$(grep -h '^\(resolve-compare\|views\|model\|gds-view\)' $(VIEWS_CHECKS)/$$check/out.log 2>/dev/null | tail -n 1); \
+	  if [ "$$status" = 0 ]; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	  printf '%-4s %-28s %s\n' $$verdict $$check "$$line"; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "views: a view failed its read-back, see $(VIEWS_CHECKS)"; rm -f $@; exit 1; fi
 	cd $(VIEWS_DIR) && sha256sum $(VIEWS_FILES) > $(@F)
 
 # ------------------------------------------------------------------------------
-# Tile: copies of its layout and of the views its own flow writes
+# Copies: GDS, abstracts, Liberty of the tile, netlists and parasitics
 # ------------------------------------------------------------------------------
 $(VIEWS_DIR)/lamphun_tile.gds: $(VIEWS_TILE_RESULTS)/6_final.gds
 	$(views_copy)
-
-$(VIEWS_DIR)/lamphun_tile.v: $(VIEWS_TILE_RESULTS)/6_final.v
-	$(views_copy)
-
-$(VIEWS_DIR)/lamphun_tile.spef: $(VIEWS_TILE_SPEF)
-	$(views_copy)
-
 $(VIEWS_DIR)/lamphun_tile.lef: $(VIEWS_TILE_VIEWS)/lamphun_tile.lef
 	$(views_copy)
-
 $(VIEWS_DIR)/lamphun_tile_%.lib: $(VIEWS_TILE_VIEWS)/lamphun_tile_%.lib
 	$(views_copy)
-
-# ------------------------------------------------------------------------------
-# Top: copies of its layout
-# ------------------------------------------------------------------------------
+$(VIEWS_DIR)/lamphun_tile.v: $(VIEWS_TILE_SIGNOFF)/layout/final.v
+	$(views_copy)
+$(VIEWS_DIR)/lamphun_tile.spef: $(foreach grade,$(VIEWS_GRADES),$(VIEWS_TILE_SIGNOFF)/parasitics/$(grade).spef)
+	$(views_one_spef)
 $(VIEWS_DIR)/lamphun_gemm.gds: $(VIEWS_TOP_RESULTS)/6_final.gds
 	$(views_copy)
-
-$(VIEWS_DIR)/lamphun_gemm.v: $(VIEWS_TOP_RESULTS)/6_final.v
+$(VIEWS_DIR)/lamphun_gemm.v: $(VIEWS_TOP_SIGNOFF)/layout/final.v
 	$(views_copy)
-
-$(VIEWS_DIR)/lamphun_gemm.spef: $(VIEWS_TOP_SPEF)
-	$(views_copy)
+$(VIEWS_DIR)/lamphun_gemm.spef: $(foreach grade,$(VIEWS_GRADES),$(VIEWS_TOP_SIGNOFF)/parasitics/$(grade).spef)
+	$(views_one_spef)
 
 # ------------------------------------------------------------------------------
 # Top: LEF abstract, with the keep-out opened and checked
@@ -140,23 +175,120 @@ $(VIEWS_DIR)/lamphun_gemm.lef: $(VIEWS_TOP_RESULTS)/6_final.odb $(PROJECT_ROOT)/
 	mv $@.new $@
 
 # ------------------------------------------------------------------------------
-# Top: Liberty, one session a corner
+# Top: Liberty, one session a corner, on that corner's sign-off parasitics
 # ------------------------------------------------------------------------------
-$(VIEWS_DIR)/lamphun_gemm_%.lib: $(VIEWS_TOP_RESULTS)/6_final.odb $(VIEWS_TOP_SPEF) \
-		$(VIEWS_TILE_VIEWS)/lamphun_tile_%.lib $(VIEWS_TOP_SDC) $(PROJECT_ROOT)/flow/lamphun_gemm/write_top_view.tcl
+define views_top_lib
+$(VIEWS_DIR)/lamphun_gemm_$(1).lib: $(VIEWS_TOP_RESULTS)/6_final.odb $(VIEWS_DIR)/lamphun_gemm.spef \
+		$(VIEWS_DIR)/lamphun_tile_$(1).lib $(PROJECT_ROOT)/constraints/lamphun_gemm.func.sdc \
+		$(PROJECT_ROOT)/flow/lamphun_gemm/write_top_view.tcl
 	@mkdir -p $(VIEWS_LOGS)
-	VIEW_CORNER=$* VIEW_LIB_DIR=$(VIEWS_NLDM) \
-	VIEW_BLOCK_LIBS='$(VIEWS_SRAM_LIBS) $(VIEWS_TILE_VIEWS)/lamphun_tile_$*.lib' \
-	VIEW_ODB=$< VIEW_SPEF=$(VIEWS_TOP_SPEF) VIEW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
-	VIEW_SDC=$(VIEWS_TOP_SDC) VIEW_WORK_DIR=$(VIEWS_LOGS) VIEW_LIB=$@ \
-	$(LAYOUT_SCRIPT) $(PROJECT_ROOT)/flow/lamphun_gemm/write_top_view.tcl > $(VIEWS_LOGS)/lamphun_gemm_$*.log 2>&1 \
-		|| { tail -5 $(VIEWS_LOGS)/lamphun_gemm_$*.log; exit 1; }
-	@echo "$(@F): `grep -h '^parasitics' $(VIEWS_LOGS)/lamphun_gemm_$*.log`"
+	VIEW_CORNER=$(1) VIEW_LIB_DIR=$(VIEWS_NLDM) \
+	VIEW_BLOCK_LIBS='$(VIEWS_SRAM_LIBS) $(VIEWS_DIR)/lamphun_tile_$(1).lib' \
+	VIEW_ODB=$$< VIEW_SPEF=$(VIEWS_DIR)/lamphun_gemm.spef VIEW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	VIEW_SDC=$(PROJECT_ROOT)/constraints/lamphun_gemm.func.sdc VIEW_WORK_DIR=$(VIEWS_LOGS) VIEW_LIB=$$@ \
+	$(LAYOUT_SCRIPT) $(PROJECT_ROOT)/flow/lamphun_gemm/write_top_view.tcl > $(VIEWS_LOGS)/lamphun_gemm_$(1).log 2>&1 \
+		|| { tail -5 $(VIEWS_LOGS)/lamphun_gemm_$(1).log; exit 1; }
+	@grep -q '^parasitics: extracted' $(VIEWS_LOGS)/lamphun_gemm_$(1).log \
+		|| { echo "$$(@F): written without the extracted parasitics"; rm -f $$@; exit 1; }
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_top_lib,$(corner),$(call views_grade,$(corner)))))
 
 # ------------------------------------------------------------------------------
-# Constraints by mode
+# Stand-alone SDC: each budget resolved on the level's layout, a mode and a
+# corner a file, then read back against the project's SDC
 # ------------------------------------------------------------------------------
-$(VIEWS_DIR)/%.sdc: $(PROJECT_ROOT)/constraints/%.sdc
-	$(views_copy)
+# $(call views_sdc,LEVEL,MODE,GRADE,BLOCK_LIBS)
+define views_sdc
+$(VIEWS_DIR)/$(1).$(2).$(3).sdc: $(PROJECT_ROOT)/constraints/$(1).$(2).sdc $(VIEWS_DIR)/$(1).v $(VIEWS_DIR)/$(1).spef \
+		$(4) $(call views_seq,$(3)) $(PROJECT_ROOT)/scripts/resolve_sdc.tcl
+	@mkdir -p $(VIEWS_CHECKS)/sdc_$(1).$(2).$(3)
+	env -u FLOW_TEST_PORTS_FREE RESOLVE_STEP=write RESOLVE_LIBS='$(call views_libs,$(3))' RESOLVE_BLOCK_LIBS='$(4)' \
+	  RESOLVE_NETLIST=$(VIEWS_DIR)/$(1).v RESOLVE_TOP=$(1) RESOLVE_SPEF=$(VIEWS_DIR)/$(1).spef \
+	  RESOLVE_SDC=$$< RESOLVE_OUT=$$@.new RESOLVE_SLACKS=$(VIEWS_CHECKS)/sdc_$(1).$(2).$(3)/source.slacks \
+	  RESOLVE_CORNER=$(3) RESOLVE_LAYOUT='$(1) as delivered ($(1).v, $(1).spef)' \
+	  $(VIEWS_STA) -no_splash -exit $(PROJECT_ROOT)/scripts/resolve_sdc.tcl \
+	  > $(VIEWS_CHECKS)/sdc_$(1).$(2).$(3)/write.log 2>&1 \
+	  || { tail -5 $(VIEWS_CHECKS)/sdc_$(1).$(2).$(3)/write.log; exit 1; }
+	mv $$@.new $$@
 
+$(VIEWS_CHECKS)/sdc_$(1).$(2).$(3)/status: $(VIEWS_DIR)/$(1).$(2).$(3).sdc
+	@echo "read-back: $(1).$(2).$(3).sdc against constraints/$(1).$(2).sdc"
+	@env -u FLOW_TEST_PORTS_FREE RESOLVE_STEP=compare RESOLVE_LIBS='$(call views_libs,$(3))' RESOLVE_BLOCK_LIBS='$(4)' \
+	  RESOLVE_NETLIST=$(VIEWS_DIR)/$(1).v RESOLVE_TOP=$(1) RESOLVE_SPEF=$(VIEWS_DIR)/$(1).spef \
+	  RESOLVE_SDC=$$< RESOLVE_SLACKS=$$(@D)/standalone.slacks RESOLVE_REFERENCE=$$(@D)/source.slacks \
+	  $(VIEWS_STA) -no_splash -exit $(PROJECT_ROOT)/scripts/resolve_sdc.tcl > $$(@D)/out.log 2>&1; echo $$$$? > $$@
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach grade,$(VIEWS_GRADES), \
+  $(eval $(call views_sdc,lamphun_tile,$(mode),$(grade),)) \
+  $(eval $(call views_sdc,lamphun_gemm,$(mode),$(grade),$(VIEWS_SRAM_LIBS) $(VIEWS_DIR)/lamphun_tile_$(call views_corner,$(grade)).lib))))
+
+# ------------------------------------------------------------------------------
+# The top on its tile's views
+# ------------------------------------------------------------------------------
+# $(call views_timing,CHECK,TOOL,MODE,GRADE)
+define views_timing
+$(VIEWS_CHECKS)/$(1)/status: $(VIEWS_DIR)/lamphun_tile.lef $(VIEWS_DIR)/lamphun_tile_$(call views_corner,$(4)).lib \
+		$(VIEWS_DIR)/lamphun_gemm.v $(VIEWS_DIR)/lamphun_gemm.spef $(VIEWS_DIR)/lamphun_gemm.$(3).$(4).sdc \
+		$(call views_seq,$(4)) $(PROJECT_ROOT)/scripts/views_timing.tcl
+	@mkdir -p $$(@D)
+	@echo "read-back: $(1), the top on the tile's views, $(3) $(4)"
+	@env -u FLOW_TEST_PORTS_FREE VT_TECH_LEF=$(VIEWS_TECH_LEF) VT_LEFS='$(VIEWS_CELL_LEFS)' \
+	  VT_TILE_LEF=$(VIEWS_DIR)/lamphun_tile.lef VT_LIBS='$(call views_libs,$(4))' \
+	  VT_TILE_LIB=$(VIEWS_DIR)/lamphun_tile_$(call views_corner,$(4)).lib \
+	  VT_NETLIST=$(VIEWS_DIR)/lamphun_gemm.v VT_SPEF=$(VIEWS_DIR)/lamphun_gemm.spef \
+	  VT_SDC=$(VIEWS_DIR)/lamphun_gemm.$(3).$(4).sdc VT_OUT=$$(@D) VT_LABEL='$(3) $(4)' VT_TILE_COUNT=8 \
+	  $(2) $(PROJECT_ROOT)/scripts/views_timing.tcl > $$(@D)/out.log 2>&1; echo $$$$? > $$@
+endef
+$(foreach grade,$(VIEWS_GRADES),$(eval $(call views_timing,timing_$(grade),$(LAYOUT_SCRIPT),func,$(grade))))
+$(foreach mode,$(VIEWS_MODES),$(foreach grade,SS FF, \
+  $(eval $(call views_timing,boundary_$(mode)_$(grade),$(VIEWS_STA) -no_splash -exit,$(mode),$(grade)))))
+
+# ------------------------------------------------------------------------------
+# The top's abstract and Liberty view in a chip shell
+# ------------------------------------------------------------------------------
+define views_model
+$(VIEWS_CHECKS)/model_$(2)/status: $(VIEWS_DIR)/lamphun_gemm.lef $(VIEWS_DIR)/lamphun_gemm_$(1).lib \
+		$(VIEWS_DIR)/lamphun_gemm.v $(VIEWS_DIR)/lamphun_gemm.func.$(2).sdc $(call views_seq,$(2)) \
+		$(PROJECT_ROOT)/scripts/views_top_model.tcl
+	@mkdir -p $$(@D)
+	@echo "read-back: the top's abstract and lamphun_gemm_$(1).lib in a chip shell"
+	@env -u FLOW_TEST_PORTS_FREE TM_TECH_LEF=$(VIEWS_TECH_LEF) TM_TOP_LEF=$(VIEWS_DIR)/lamphun_gemm.lef \
+	  TM_LIBS='$(call views_libs,$(2))' TM_TOP_LIB=$(VIEWS_DIR)/lamphun_gemm_$(1).lib \
+	  TM_NETLIST=$(VIEWS_DIR)/lamphun_gemm.v TM_SDC=$(VIEWS_DIR)/lamphun_gemm.func.$(2).sdc \
+	  TM_OUT=$$(@D) TM_LABEL='func $(2)' \
+	  $(LAYOUT_SCRIPT) $(PROJECT_ROOT)/scripts/views_top_model.tcl > $$(@D)/out.log 2>&1; echo $$$$? > $$@
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(corner),$(call views_grade,$(corner)))))
+
+# ------------------------------------------------------------------------------
+# GDS in the layout viewer
+# ------------------------------------------------------------------------------
+VIEWS_VIEWER ?= klayout
+
+$(VIEWS_CHECKS)/gds_lamphun_tile/status: $(VIEWS_DIR)/lamphun_tile.gds $(VIEWS_DIR)/lamphun_tile.lef \
+		$(PROJECT_ROOT)/scripts/check_gds_view.py
+	@mkdir -p $(@D)
+	@echo "read-back: lamphun_tile.gds in the layout viewer"
+	@$(VIEWS_VIEWER) -b -r $(PROJECT_ROOT)/scripts/check_gds_view.py -rd gds=$< -rd top=lamphun_tile \
+	  -rd lef=$(VIEWS_DIR)/lamphun_tile.lef > $(@D)/out.log 2>&1; echo $$? > $@
+
+$(VIEWS_CHECKS)/gds_lamphun_gemm/status: $(VIEWS_DIR)/lamphun_gemm.gds $(VIEWS_DIR)/lamphun_gemm.lef \
+		$(PROJECT_ROOT)/scripts/check_gds_view.py
+	@mkdir -p $(@D)
+	@echo "read-back: lamphun_gemm.gds in the layout viewer"
+	@$(VIEWS_VIEWER) -b -r $(PROJECT_ROOT)/scripts/check_gds_view.py -rd gds=$< -rd top=lamphun_gemm \
+	  -rd lef=$(VIEWS_DIR)/lamphun_gemm.lef -rd child=lamphun_tile -rd count=8 > $(@D)/out.log 2>&1; echo $$? > $@
+
+endif
+
+ifndef VIEWS_COLLECT
+# ------------------------------------------------------------------------------
+# The tile's views against flat timing at the tiles' ports
+# ------------------------------------------------------------------------------
+# Needs make flat-timing and make views on the same layouts. The limits are
+# the specification's clock uncertainty for setup and hold.
+.PHONY: views-boundary
+views-boundary:
+	python3 $(PROJECT_ROOT)/scripts/views_boundary.py $(or $(FLAT_BUILD),$(PROJECT_ROOT)/build/flat)/timing \
+		$(VIEWS_DIR)/checks 28 8
 endif

@@ -178,6 +178,10 @@ for {set index 0} {$index + 1 < [llength $tiles]} {incr index} {
 }
 dict set groups "top>tile" [list -from $top_starts -through $tile_inputs]
 dict set groups "tile>top" [list -through $tile_outputs -to $top_ends]
+# The same between registers only: a port's budget counts from the mean
+# clock arrival, which differs between flat timing and the top alone.
+dict set groups "reg>tile" [list -from [lrange $top_starts [llength [all_inputs]] end] -through $tile_inputs]
+dict set groups "tile>reg" [list -through $tile_outputs -to [lrange $top_ends [llength [all_outputs]] end]]
 
 # ------------------------------------------------------------------------------
 # Report
