@@ -25,6 +25,8 @@ help:
 	@echo "make gemm-place       the top through detailed placement"
 	@echo "make early-all        sign-off --early at both levels"
 	@echo "make signoff          every level to GDS, its whole sign-off and the project's own checks"
+	@echo "make views            the hand-off views, each read back, with checksums (after make signoff)"
+	@echo "make views-boundary   the top on the tile's views against flat timing"
 
 # ------------------------------------------------------------------------------
 # Model and cases

@@ -8,88 +8,339 @@ Lamphun-GEMM integration notes
 
 ``lamphun_gemm`` is delivered as a hardened block with its tile
 ``lamphun_tile`` placed inside it eight times.
-The chip instantiates only ``lamphun_gemm``.
+The chip instantiates only ``lamphun_gemm``; the tile's views are delivered
+so that the top's timing can be repeated on them.
+
+Every figure below names the run that made it.
+The runs are recorded in ``runs/`` (``runs.csv`` and a record for each):
+t05 is the tile's whole sign-off, s06 the top's, f04 and f05 flat timing of
+both levels on those layouts, and v01 the hand-off views of those layouts
+(``runs/release_1.0.rst``).
 
 1 Views
 =======
 
-``make views`` collects the hand-off set of both levels into ``build/views/``
-from the routed layouts, with checksums in ``SHA256SUMS``.
-It rebuilds no layout, and stops with the make target to run when an input
-is missing.
-The files are listed in the table below.
+``make views``, after ``make signoff``, collects the hand-off set of both
+levels into ``build/views/`` from the signed-off layouts, reads every view
+back with a tool that uses it, and writes ``SHA256SUMS`` only when every
+read-back has passed.
+It rebuilds no layout, and stops with the target to run when an input is
+missing.
 
-==========================================  =====================================
-File                                        View
-==========================================  =====================================
-lamphun_gemm.gds, lamphun_tile.gds          GDS (the top's with the tile merged)
-lamphun_gemm.lef, lamphun_tile.lef          LEF abstract
-lamphun_gemm_{slow,typ,fast}.lib            Liberty at SS, TT and FF
-lamphun_tile_{slow,typ,fast}.lib            Liberty of the tile
-lamphun_gemm.v, lamphun_tile.v              final Verilog netlist
-lamphun_gemm.spef, lamphun_tile.spef        extracted parasitics
-lamphun_{gemm,tile}.{func,shift}.sdc        constraints by mode
-==========================================  =====================================
+==========================================  ===============================================
+File                                        View and how it is made
+==========================================  ===============================================
+lamphun_gemm.gds                            top GDS with the tile merged, from the flow
+lamphun_tile.gds                            tile GDS, from the flow
+lamphun_gemm.lef                            top abstract: every layer obstructed, the
+                                            keep-out open on M1 to M7 (section 4)
+lamphun_tile.lef                            tile abstract, written by the layout tool
+lamphun_gemm_{slow,typ,fast}.lib            top timing model at SS, TT and FF
+lamphun_tile_{slow,typ,fast}.lib            tile timing model at SS, TT and FF; the top's
+                                            layout and sign-off use these
+lamphun_gemm.v, lamphun_tile.v              final netlists, as sign-off exported them
+lamphun_gemm.spef, lamphun_tile.spef        parasitics of sign-off's extraction
+lamphun_{gemm,tile}.MODE.CORNER.sdc         stand-alone constraints, one file a mode
+                                            (func, shift) and corner (SS, TT, FF),
+                                            section 2
+==========================================  ===============================================
 
-Each Liberty corner is written in a session of its own, with the cell
-libraries and the tile's view of that corner and the typical-only SRAM
-views, from the functional SDC without its set_driving_cell lines, on the
-extracted SPEF.
+Each timing model is written in a session of its own, with the cell
+libraries of that corner only, so that no arc of another corner reaches it.
+The tile's model is written from its SPEF, the top's from sign-off's SPEF
+with the tile's model of the same corner and the SRAMs' typical views.
+Both are written from the functional SDC without its ``set_driving_cell``
+lines, which the model would otherwise count into every arc.
 The test ports are left free, so ``scan_en`` and ``test_mode`` also have
-arcs.
-The timing model leaves out the clock-crossing bounds (set_max_delay
+arcs; a chip that holds them at 0 turns those arcs off by its own case
+analysis.
+A timing model leaves out the clock-crossing bounds (``set_max_delay``
 between the clocks), which the chip must apply again from the block's SDC.
-Each level is extracted once, so one SPEF is delivered per level, not per
-corner.
-The SDC files source the sign-off helper ``/opt/signoff/sdc.tcl`` for their
-port budgets.
 
-2 Placement and pins
-====================
+The kit has one RC corner, so sign-off's extraction is the same file at SS,
+TT and FF, and one SPEF is delivered a level; ``make views`` fails if the
+three differ.
 
-All signal ports of the top are on its west edge.
-The 30 x 30 um area on its north edge above the channel between tiles 3 and
-4 is reserved for the die's thermal sensor and process monitor.
-It holds no cell and no signal wire on M1 to M7, and the block's M8 and
-M9 power mesh crosses it.
-The LEF abstract obstructs every layer over the whole block but leaves the
-keep-out open on M1 to M7, so the chip's router can reach the sensor there.
-The macro's footprint stays the rectangle of the die, because the kit's
-technology LEF defines no OVERLAP layer, so placing the sensor inside it
-needs the chip tool's allowance for an overlap with this block.
-`make views` checks the opening in the abstract that it writes.
+Each view is read back as follows; a view that is missing, fails to link or
+gives no number fails ``make views``.
 
-3 Power
-=======
+============================================  ==============================================
+Read-back                                     Views read
+============================================  ==============================================
+Stand-alone SDC against the project's SDC,    each level's netlist, SPEF and the 12 SDC
+same netlist and SPEF, the timer              files; every port's worst setup and hold
+                                              slack equal within 0.01 ps
+Top on the tile's abstract and models, the    tile LEF and Liberty (pins must agree),
+layout tool, SS, TT and FF                    top netlist, SPEF and functional SDC; no
+                                              loaded net without parasitics
+The same in the timer, func and shift at      as above, for the comparison of section 3
+SS and FF
+Top abstract and model in a chip shell, the   top LEF and Liberty at each corner: pins of
+layout tool, SS, TT and FF                    the abstract, the model and the netlist agree,
+                                              the model times through the shell's ports
+GDS in the layout viewer                      both GDS: one top cell, outline as the LEF,
+                                              the tile placed eight times and not empty
+============================================  ==============================================
 
-The top's grid is an M8 and M9 mesh.
-The block's IR-drop figures assume each rail's bumps on a 50 um pitch, taken
-as pad-sized source areas on the M9 straps.
-A chip that feeds the block less densely must repeat the block's static
-analysis with its own bump map.
-The 3% static drop limit per rail is shared as 0.75% for the tile's grid and
-2.25% for the top's grid from the bumps to the tiles' pins.
-The typical power estimate is about 165 mW, of which 35.5 mW is in the
-SRAM macros.
+The figures of run v01 (on the layouts of t05 and s06) were: all 12
+stand-alone SDC files gave the project SDC's slacks within 0.001 ps at every
+port; the top on the tile's views had setup +75.0 ps and hold +35.1 ps at
+SS, +191.3 and +23.7 ps at TT, and +248.2 and +11.7 ps at FF in the layout
+tool, with no net left without parasitics; the top's model in the chip
+shell timed 353 inputs with a setup check at each corner.
 
-4 Clocks and resets
-===================
+2 Stand-alone constraints
+=========================
+
+The project's SDC counts each port budget from the clock's mean arrival at
+the level's registers: the sign-off command's SDC helper picks the register
+nearest that mean, and the budget is given relative to that register's
+clock pin (``-reference_pin``).
+The hand-off SDC must stand alone, so ``make views`` writes a copy for each
+mode and corner in which each such delay is a number, counted from the
+clock's edge at its port:
+
+- an input delay adds the reference register's clock arrival, the late
+  arrival for ``-max`` and the early one for ``-min``;
+- an output delay subtracts it, the late arrival for ``-max`` and the early
+  one for ``-min``.
+
+That is how the timer counts a reference pin's arrival, and the read-back of
+section 1 shows it: the slacks are equal at every port, both levels, both
+modes, all three corners (v01).
+The numbers follow the layout: they hold for these layouts only, and a new
+layout gives new numbers.
+The arrivals used are listed in the table below; the specification's
+budgets (section 8) are the outside delays before the arrival is added.
+
+=================  ======  =====================================  ===================
+Level and clock    Corner  Reference register                     Early / late (ps)
+=================  ======  =====================================  ===================
+top, core_clk      SS      u_readout.g_lane[0].u_lane.result[54]  475.0 / 548.5
+top, core_clk      TT      u_result_port.m_axis_res_tdata[141]    372.2 / 425.5
+top, core_clk      FF      u_loader.b_macro[3].b_chunk[0].        311.4 / 355.7
+                           g_used.stage[14]
+top, cfg_clk       SS      u_register_port.scratch[31]            65.7 / 76.9
+top, cfg_clk       TT      u_register_port.cycles[7]              50.9 / 59.6
+top, cfg_clk       FF      u_register_port.captured_cycles[12]    43.3 / 50.1
+tile, core_clk     SS      row[7].column[1].mac.accumulator[0]    191.7 / 228.0
+tile, core_clk     TT      row[2].column[1].mac.accumulator[11]   137.3 / 162.4
+tile, core_clk     FF      row[6].column[1].mac.accumulator[3]    106.4 / 125.3
+=================  ======  =====================================  ===================
+
+For example, the operand stream's 470 ps at SS becomes
+``set_input_delay -clock core_clk -max 1018.548`` and ``-min 474.962``, and
+the result stream's 420 ps becomes ``set_output_delay -max -128.548`` and
+``-min -474.962``.
+Each file's header names the layout and corner it was resolved on.
+The functional files keep the project's condition on
+``FLOW_TEST_PORTS_FREE``; with that variable unset, as in a chip's
+session, they hold ``scan_en`` and ``test_mode`` at 0.
+
+3 Boundary timing of the tile's views
+=====================================
+
+The top was timed on the tile's Liberty models (v01) and, on the same
+layouts and extraction, flat with both netlists (f05); ``make
+views-boundary`` compares the two.
+The table gives the worst slack across the tiles' boundary; a positive
+difference means the models report more slack than flat timing.
+"Top into tile" and "tile into top" include the top's ports; "register" rows
+count paths between registers only, since a port's budget counts from the
+mean clock arrival, which differs between a flat session and the top alone.
+
+The functional mode is shown; shift mode gave the same differences.
+
+===================  =====  ========  ========  ========  ========  ========  ========
+Group                Check  Flat SS   Views SS  Diff SS   Flat FF   Views FF  Diff FF
+===================  =====  ========  ========  ========  ========  ========  ========
+Top into tile        setup  100.8     126.2     +25.4     364.1     373.9     +9.8
+Top into tile        hold   67.8      69.4      +1.6      24.3      23.9      -0.4
+Tile into top        setup  139.8     111.6     -28.2     422.1     411.0     -11.1
+Tile into top        hold   157.9     146.8     -11.1     50.8      51.5      +0.7
+Register into tile   setup  306.4     303.9     -2.5      600.7     600.8     +0.1
+Register into tile   hold   67.8      69.4      +1.6      24.3      23.9      -0.4
+Tile into register   setup  406.2     402.1     -4.1      676.0     675.4     -0.6
+Tile into register   hold   157.9     146.8     -11.1     50.8      51.5      +0.7
+Tile to tile         setup  482.4     478.1     -4.3      699.0     696.2     -2.8
+Tile to tile         hold   157.5     146.8     -10.7     59.9      55.3      -4.6
+===================  =====  ========  ========  ========  ========  ========  ========
+
+Slacks in ps. No difference exceeds the clock uncertainty of its check
+(28 ps for setup, 8 ps for hold), so the models are not optimistic beyond
+it.
+The largest optimism, +25.4 ps of setup at SS, is in the "top into tile"
+row: its worst path runs from the scan input port ``scan_in[31]`` into tile
+7's scan input in functional mode, where the port's 100 ps budget counts
+from a different mean arrival in the two sessions.
+Between registers the models are at most 0.1 ps optimistic for setup and
+1.6 ps for hold.
+Tile-to-tile hold reads up to 10.7 ps worse on the models than flat, which
+is on the safe side.
+
+5 Clocks
+========
 
 ``core_clk`` must come from the chip's 1.067 GHz memory command clock, with
 no crossing to the memory interface.
-``cfg_clk`` runs at 400 MHz and may have any phase.
-Both clocks must run while either reset is asserted.
-The resets are asynchronous inputs with the minimum lengths of the interface
-specification, section 5.
+``cfg_clk`` runs at 400 MHz and may have any phase; the two are
+asynchronous.
+Both clocks enter on the west edge.
 
-5 Test
-======
+=====================================  ===========  ===========  ===========
+Figure (s06, t05, f04)                 SS           TT           FF
+=====================================  ===========  ===========  ===========
+core_clk insertion delay, mean at      512.0 ps     399.0 ps     333.7 ps
+the top's port registers
+cfg_clk insertion delay, mean at the   71.3 ps      55.2 ps      46.7 ps
+register port's registers
+tile's own insertion delay from its    209.8 ps                  115.8 ps
+clock pin (t05)
+skew over all core_clk registers,      81.7 ps                   38.7 ps
+top and tiles (f04)
+largest step between adjacent tiles'   5.3 ps                    7.3 ps
+clock pins (f04)
+=====================================  ===========  ===========  ===========
+
+The top's own registers have 43.4 ps of skew (s06), the tile's 6.2 ps (t05).
+Each tile's clock pin has a tap buffer of its own, chosen after the tree is
+built and again on the global routes, so that the pin leads the mean
+arrival at the top's registers by about the tile's own insertion delay
+(190 ps aimed, specification section 9.4); the tiles' registers are then
+clocked with the top's.
+The macros' clock pins hang on a branch about 60 ps earlier than the
+registers that drive them, which gives their inputs hold margin
+(specification, section 9.4).
+The chip's clock tree must treat the block's ``core_clk`` and ``cfg_clk``
+pins as sinks with the insertion delays above.
+
+6 Port budgets
+==============
+
+The specification's budgets (section 8) are the delays outside the block,
+counted from the mean clock arrival at the block's registers:
+
+==================  ==================================  ========  ===========================
+Interface           Ports                               Clock     Outside, in and out
+==================  ==================================  ========  ===========================
+Operand stream      ``s_axis_op_*``                     core_clk  470 ps
+Result stream       ``m_axis_res_*``                    core_clk  420 ps
+Register port       ``reg_*``                           cfg_clk   1.0 ns
+Scan, func mode     ``scan_in``, ``scan_out``           core_clk  100 ps (the last chain on
+                                                                  cfg_clk: 1.0 ns in)
+Test ports          ``scan_en``, ``test_mode``          core_clk  470 ps
+Shift mode          every port                          both      1.0 ns for scan, the above
+                                                                  for the others, at 200 MHz
+==================  ==================================  ========  ===========================
+
+Resets are asynchronous: each is bounded to one core_clk period into its
+synchronizer and has no hold check.
+The minimum outside delay of every port is 0.
+Sign-off met every budget at every corner (s06); the stand-alone SDC of
+section 2 holds the same budgets as numbers.
+
+7 Power
+=======
+
+Power is sign-off's, at the typical corner, in functional mode, with the
+activity of the workload run (8 x 40 block at K = 64, 11.0 us), s06:
+
+=====================================  =========
+Part                                   Power
+=====================================  =========
+Eight tiles, 7.0 mW each (t05)         56.0 mW
+13 SRAM macros                         74.9 mW
+Top's own logic                        14.7 mW
+Total                                  145.6 mW
+=====================================  =========
+
+The top's own logic is 3.9 mW of clock, 7.0 mW of sequential and 3.8 mW of
+combinational power; leakage is 1.7 mW of the total.
+The SRAMs' 74.9 mW is the 39.4 mW of their typical Liberty views and the
+35.5 mW that the specification states for them (3 mW per 64 x 256, 2 mW per
+256 x 64, 4.0 mW for the 256 x 128, 0.5 mW for the 64 x 21), added by
+sign-off.
+The activity comes from a simulation without cell delays, so glitch power is
+left out.
+Shift-mode power was not analysed.
+
+The top's grid is an M8 and M9 mesh of 2 um straps on a 6 um pitch for
+each rail, carried down to the tiles' M6 pins and the macros' straps.
+The static IR drop limit of 3% per rail is split into 0.75% for the tile's
+grid and 2.25% for the top's grid from the bumps to the tiles' pins.
+The analysis assumes each rail's bumps on a 50 um pitch, taken as 16 um pad
+areas on the M9 straps (315 VDD and 264 VSS source points).
+On that assumption the drop is 0.21% VDD and 0.18% VSS in the tile (t05),
+1.47% VDD and 1.43% VSS in the top (s06), and 1.68% VDD and 1.61% VSS
+summed (``make ir-sum``).
+A chip that feeds the block less densely must repeat the block's static
+analysis with its own bump map.
+
+8 Resets
+========
+
+Each domain has its own active-low reset port, sampled by a two-stage
+synchronizer in its own domain; all registers reset synchronously.
+Both clocks must run while either reset is asserted.
+
+==============  ======================  ==========================================
+Reset           Minimum length          Effect
+==============  ======================  ==========================================
+``core_rst_n``  32 core_clk cycles      the core domain; enters reset at the third
+                                        core_clk edge after the fall
+``cfg_rst_n``   16 cfg_clk cycles       the register port; enters reset at the
+                                        third cfg_clk edge after the fall
+==============  ======================  ==========================================
+
+The interface specification, section 5, gives what each reset does alone and
+together.
+
+9 Scan and test mode
+====================
 
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 200 MHz.
-The block has 50 scan chains of at most 700 flip-flops each, listed in the
-specification, section 7.3.
-Chains 0 to 31 run through the tiles and enter and leave at the tiles'
-north edges.
-The scan chains invert data, because the kit's scan flip-flop has only an
-inverted output, so a pattern must be compared against the chain's parity.
+``test_mode`` forces every clock gate open and gives each domain's reset
+straight from its port, so a domain enters reset at the first clock edge
+after its port falls.
+The streams and the register port are not used in test mode.
+
+The block has 50 scan chains of at most 700 flip-flops each, on ports
+``scan_in[49:0]`` and ``scan_out[49:0]`` (specification, section 7.3):
+
+==============  =======  ===============================================
+Scan ports      Chains   Content
+==============  =======  ===============================================
+0 to 31         32       chain c of tile t at 4t + c, through the tile's
+                         north edge
+32 to 48        17       the top's core_clk flip-flops
+49              1        the top's cfg_clk flip-flops
+==============  =======  ===============================================
+
+Chains 0 to 48 shift on ``core_clk``, chain 49 on ``cfg_clk``.
+The kit's scan flip-flop has only an inverted output, so a chain inverts
+data: a pattern must be compared against the chain's parity.
+Every chain shifts end to end in the project's scan simulation on the
+routed layout (``make gemm-scan-sim``).
+No test patterns are delivered.
+
+10 Estimates
+============
+
+The kit's SRAM macros have timing views at the typical corner only.
+Sign-off therefore derates their own delays by 10% either way at SS and FF,
+and everything that rests on them is an estimate: the macros' setup and
+hold at SS and FF, their power, and the IR drop that their current causes.
+The macros' cells in the delivered GDS hold no shape, since the kit gives
+no layout for them: the chip's own SRAM layouts must replace them before
+the chip's DRC and LVS.
+
+11 Known limits
+===============
+
+- The top's LEF footprint stays the rectangle of the die, because the kit's
+  technology LEF defines no OVERLAP layer; placing the sensor inside the
+  keep-out needs the chip tool's allowance for an overlap with this block.
+- The SDC's numbers hold for the delivered layouts only (section 2).
+- One SPEF a level: the kit has one RC corner (section 1).
+- The macros' GDS cells are empty (section 10).

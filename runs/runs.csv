@@ -59,3 +59,8 @@ f03,2026-12-23,lamphun_gemm,flat timing,0.022,,0.012,,,,,flat on s05 with t05; t
 g19,2026-12-23,lamphun_gemm,global route,,,,3275,,,,taps of tiles 4 and 6 get one more stage; every tile pin within 4 ps of the aim; flow extraction tile step 4.9 ps SS 5.9 ps FF
 s06,2026-12-23,lamphun_gemm,sign-off,0.078,0.000,0.012,0,0,7358,47102,layout g19 of commit 3ac453b at 4 threads; whole run with --record; SIGNOFF PASS (29 passed); skew 43.4 ps; IR 1.47%/1.43%; 145.6 mW; see five_columns.rst
 f04,2026-12-23,lamphun_gemm,flat timing,0.022,,0.012,,,,,flat on s06 with t05; timing PASS in both modes at SS and FF; skew spread 81.7 ps SS and 38.7 ps FF; tile step 5.3 ps SS 7.3 ps FF PASS; IR sum 1.68%/1.61%; scan shift through 50 chains and floorplan check pass on g19
+r02,2026-12-23,both,make signoff,0.022,,0.012,,,,,fresh clone of 2db1a1b; 12 of 12 steps passed in 85 min; figures equal to t05 s06 f04; see release_1.0.rst
+t06,2026-12-23,lamphun_tile,sign-off,0.021,0.000,0.016,,0,,18606,layout of t05; --release; SIGNOFF PASS (27 passed); see release_1.0.rst
+s07,2026-12-23,lamphun_gemm,sign-off,0.078,0.000,0.012,,0,7358,47102,layout of s06; --release -j 8; SIGNOFF PASS (30 passed); see release_1.0.rst
+f05,2026-12-23,lamphun_gemm,flat timing,0.022,,0.012,,,,,flat on s06 with t05 and the register-only boundary groups; PASS in both modes at SS and FF; see release_1.0.rst
+v01,2026-12-23,both,views,,,,,,,,make views on t05 and s06; 26 views; 34 read-backs passed; stand-alone SDC slacks within 0.001 ps; tile models at most +25.4 ps setup and +1.6 ps hold optimistic against f05; see release_1.0.rst

@@ -9,6 +9,13 @@ set -u
 cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
+
+# SIGNOFF_FLAGS adds flags to both sign-off runs (--release for a release),
+# SIGNOFF_JOBS sets their cores, CHECK_JOBS the sessions of the flat checks
+# run side by side.
+signoff_flags=${SIGNOFF_FLAGS:-}
+signoff_jobs=${SIGNOFF_JOBS:-4}
+check_jobs=${CHECK_JOBS:-1}
 passed=0
 failed=0
 failed_steps=""
@@ -38,7 +45,7 @@ step() {
 # Tile
 # ------------------------------------------------------------------------------
 step tile-layout       make tile-gds tile-views
-step tile-signoff      signoff run signoff/lamphun_tile.toml -j 4
+step tile-signoff      signoff run signoff/lamphun_tile.toml -j $signoff_jobs $signoff_flags
 step tile-floorplan    make tile-floorplan-check TILE_FLOORPLAN_DEF=$tile_final.def
 step tile-scan         make tile-scan-sim SCAN_TILE_ODB=$PWD/$tile_final.odb
 
@@ -46,7 +53,7 @@ step tile-scan         make tile-scan-sim SCAN_TILE_ODB=$PWD/$tile_final.odb
 # Top
 # ------------------------------------------------------------------------------
 step gemm-layout       make gemm-gds
-step gemm-signoff      signoff run signoff/lamphun_gemm.toml -j 4
+step gemm-signoff      signoff run signoff/lamphun_gemm.toml -j $signoff_jobs $signoff_flags
 step gemm-floorplan    make gemm-check-final
 step gemm-scan         make gemm-scan-sim SCAN_GEMM_ODB=$PWD/$gemm_final.odb
 
@@ -54,8 +61,8 @@ step gemm-scan         make gemm-scan-sim SCAN_GEMM_ODB=$PWD/$gemm_final.odb
 # Across the levels
 # ------------------------------------------------------------------------------
 step x-check           make x-check
-step flat-timing       make flat-timing
-step skew              make skew-check
+step flat-timing       make -j $check_jobs flat-timing
+step skew              make -j $check_jobs skew-check
 step ir-sum            make ir-sum
 
 echo

@@ -11,17 +11,21 @@ normalizer, register port and 13 SRAM macros.
 
 ![Routed top: west logic and the two memory columns at the west end, eight tiles on the south edge, nine B macros in the north band with the keep-out between tiles 3 and 4](doc/lamphun_gemm_routed.png)
 
-**Status: SIGNOFF PASS at both levels, at five columns per tile.**
-The tile gives SIGNOFF PASS on its routed layout (t05), and the routed top
-gives SIGNOFF PASS on all 29 of its checks (s06).
+**Release 1.0.** Both levels give SIGNOFF PASS under sign-off's release
+bars, with nothing open in `signoff/pending` (t06, s07), and the hand-off
+views are built and each read back (`make views`, v01).
+The release is the commit whose message begins "Release 1.0"; its fresh-clone
+run is recorded in `runs/release_1.0.rst`.
+Chip integration starts from the integration notes, `doc/integration.rst`.
+
 Every figure below comes from the five-column layouts: the tile's from
-commit `45bc8df` (t05), the top's from commit `3ac453b` (s06), and the
-flat checks across the levels from both (f04).
-The four-column figures are kept in `runs/` only.
-The RTL is frozen again at commit `4fccdf3`: a later RTL change needs a
-reason from a report, a review or a failing test, recorded in `runs/`.
-`make signoff` has not yet been run on a fresh clone at five columns
-(see What is open).
+commit `45bc8df` (t05), the top's from commit `3ac453b` (s06), the flat
+checks across the levels from both (f04, f05), and the views from both
+(v01).
+A fresh clone of commit `2db1a1b` rebuilt both layouts and passed all 12
+steps of `make signoff` with the same figures (r02).
+The RTL is frozen at commit `4fccdf3`: a later RTL change needs a reason
+from a report, a review or a failing test, recorded in `runs/`.
 
 ## Targets and results
 
@@ -48,16 +52,16 @@ measured figure and the run that made it.
 | DRC and LVS | no class of error beyond a stock block's | tile: both pass; top: both pass, no marker beyond the stock classes | t05, s06 |
 | Placed cells | about 208,000 (estimate), corrected to about 196,000 | 195,950 (top 47,102 and 8 x 18,606), 5.8% below the estimate (`runs/columns_per_tile.rst`) | s06, t05 |
 | Power (workload, TT) | about 165 mW estimated | 145.6 mW at the top with the tiles and macros | s06 |
+| Hand-over | tile and top GDS, tile abstract, netlists | GDS of both levels (tile merged in the top), LEF of both, Liberty at SS, TT and FF of both, netlists, SPEF, stand-alone SDC by mode and corner: 26 files, each read back | v01 |
+| Tile models at the top | (integration) | against flat timing at the tiles' ports: at most +25.4 ps setup (a port's budget) and +1.6 ps hold optimistic, within the 28 / 8 ps uncertainty | v01, f05 |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, s06 |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off mutants, s06 |
 
 ## What is open
 
-- `make signoff` on a fresh clone has not run at five columns: a run on
-  commit `160d6c7` was stopped in its first step, for lack of time. An
-  earlier run on a clone of `9e770ac` passed its tile layout, floorplan and
-  scan steps and was stopped in its top layout step when the tile taps
-  changed; the result of its tile sign-off step was not kept.
+Nothing is open in sign-off (`signoff/pending` is empty). The project's own
+records list these limits and weaknesses:
+
 - The top's global route has 3,275 over-full edge tracks (against the
   router's adjusted capacity), none short of tracks, over B macro 1 and the
   feed strip below it; detailed routing is clean (`runs/five_columns.rst`).
@@ -68,11 +72,13 @@ measured figure and the run that made it.
   the specials run lets a wrong `reg_rdata` value (0x0b for 0x1b) pass under
   a caught mutant: the bench's register reads in that run are weaker than
   its result checks.
-- The hand-off views (`make views`) and the top LEF's keep-out check have
-  not been rebuilt at five columns.
 - The top's LEF abstract opens the keep-out on M1 to M7, but its footprint
-  stays rectangular, since the kit's technology LEF has no OVERLAP layer
-  (integration notes, section 2).
+  stays rectangular, since the kit's technology LEF has no OVERLAP layer.
+- The SRAM macros' cells in the GDS are empty, since the kit has no layout
+  for them, and their timing views are typical only, so their timing,
+  power and IR drop are estimates (integration notes, sections 10 and 11).
+- The stand-alone SDC's port delays hold for the delivered layouts only;
+  a new layout gives new numbers (integration notes, section 2).
 
 ## Building and testing
 
@@ -91,8 +97,12 @@ the tile through global placement with its flow, floorplan and scan checks
 and an equivalence check, synthesizes the top, and runs early sign-off on
 both levels.
 `make signoff` builds both levels to GDS from a clean checkout and runs the
-whole sign-off of each and the project's own checks, and `make views`
-collects the hand-off views.
+whole sign-off of each and the project's own checks; `make signoff
+SIGNOFF_FLAGS=--release` applies sign-off's release bars.
+`make views`, after it, collects the hand-off views into `build/views/`,
+reads each back and writes their checksums, and `make views-boundary`
+compares the top timed on the tile's views with flat timing
+(integration notes, sections 1 to 3).
 `make help` lists the other targets.
 
 ## Layout of the repository
