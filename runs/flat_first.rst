@@ -46,14 +46,14 @@ The spread of core_clk arrivals over every register of the top and the
 tiles, and the largest step between adjacent tiles' clock pins, are listed
 below.
 
-=================  ======  ===================  ======================
+=================  ======  ====================  ======================
 Layout             Corner  Spread (at most 100)  Tile step (at most 15)
-=================  ======  ===================  ======================
-s01                SS      196.9 ps             19.0 ps
-s01                FF      97.3 ps              12.9 ps
-flow, 02:23        SS      184.9 ps             9.6 ps
-flow, 02:23        FF      88.6 ps              9.0 ps
-=================  ======  ===================  ======================
+=================  ======  ====================  ======================
+s01                SS      196.9 ps              19.0 ps
+s01                FF      97.3 ps               12.9 ps
+flow, 02:23        SS      184.9 ps              9.6 ps
+flow, 02:23        FF      88.6 ps               9.0 ps
+=================  ======  ====================  ======================
 
 At SS the tiles' registers arrive at about 636 to 650 ps against the top's
 mean of 498 ps.

@@ -54,18 +54,18 @@ levels       the tile's passing run predates a change of            The tile's b
 
 The main figures of the run are listed below.
 
-=================================  ==============
-Figure                             s01
-=================================  ==============
-setup slack, worst mode and corner +29.2 ps
-hold slack, worst mode and corner  +5.2 ps
-synthesized cells                  30,237
-cell area                          7,938 um2
-die                                533.5 x 146.9 um (78,363 um2)
-power at TT, workload              121.5 mW
-gate-level runs                    22 of 22 pass
-equivalence, rtl                   pass
-=================================  ==============
+==================================  =============================
+Figure                              s01
+==================================  =============================
+setup slack, worst mode and corner  +29.2 ps
+hold slack, worst mode and corner   +5.2 ps
+synthesized cells                   30,237
+cell area                           7,938 um2
+die                                 533.5 x 146.9 um (78,363 um2)
+power at TT, workload               121.5 mW
+gate-level runs                     22 of 22 pass
+equivalence, rtl                    pass
+==================================  =============================
 
 4 Second run
 ============

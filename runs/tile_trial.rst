@@ -40,14 +40,14 @@ The placed figure is OpenSTA's at SS after placement and repair.
 The multiply stage is the worst at placement, as the plan expected
 (design review DR-8), and it meets the period.
 
-========================================================  ======  ========
-Path                                                      Stages  Slack
-========================================================  ======  ========
-``b_low_rows[27]`` to ``row[0].column[3].mac.product[14]``  23      +46.2 ps
+================================================================  ======  ========
+Path                                                              Stages  Slack
+================================================================  ======  ========
+``b_low_rows[27]`` to ``row[0].column[3].mac.product[14]``        23      +46.2 ps
 ``op_accumulate[0]`` to ``row[5].column[1].mac.accumulator[25]``  22      +54.2 ps
-edge inputs to edge registers                             --      +94 ps
-edge registers to edge outputs                            --      +169 ps
-========================================================  ======  ========
+edge inputs to edge registers                                     --      +94 ps
+edge registers to edge outputs                                    --      +169 ps
+================================================================  ======  ========
 
 The accumulate path arrives at 812 ps, against the plan's 350 ps, because
 one operation-code register drives the select of all 32 cells.
