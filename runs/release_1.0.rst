@@ -2,11 +2,11 @@
 .. release_1.0.rst : runs behind release 1.0
 .. ==========================================================================
 
-==============================================================
+====================================================================
 Runs r02, t06, s07, f05, v01 and r03: hand-off views and release 1.0
-==============================================================
+====================================================================
 
-Release 1.0 hands over the five-column layouts signed off as t05 (tile) and
+Release 1.0 is commit ``3fb51af``. It hands over the five-column layouts signed off as t05 (tile) and
 s06 (top), with the views that ``make views`` builds from them.
 No RTL, constraint or layout script changed after those runs: the commits
 since add the views' scripts, the sign-off steps' options, the integration
@@ -127,10 +127,27 @@ register groups were added to both scripts for f05 and v01.
 5 Release run, r03
 ==================
 
-The release commit is cloned fresh with the shared documents beside it, and
-``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8 CHECK_JOBS=4`` and then
-``make views`` are run in it.
-Its result is added to this record by the commit that follows the release.
+The release commit ``3fb51af`` was cloned fresh with the shared documents
+beside it, and ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8
+CHECK_JOBS=4`` and then ``make views`` were run in the clone.
+
+- ``make signoff``: 12 of 12 steps passed in 47 min (tile layout 49 s, tile
+  sign-off 449 s, top layout 149 s, top sign-off 1,587 s, flat timing
+  359 s, skew 185 s). Both sign-off runs ended SIGNOFF PASS under the
+  release bars, with 27 checks at the tile and 30 at the top, and nothing
+  open.
+- Its figures equal the README's: tile setup +21.5 ps and hold +15.9 ps,
+  top setup +78.5 ps and hold +11.7 ps, 16,689 and 34,232 synthesized
+  cells, 7.0 and 145.6 mW; flat setup +21.5 ps at SS and hold +11.7 ps at
+  FF in both modes; skew 81.7 ps at SS and 38.7 ps at FF with tile steps of
+  5.3 and 7.3 ps; IR sum 1.68% VDD and 1.61% VSS.
+- ``make views``: 26 views, all 34 read-backs passed, in 5.7 min, with the
+  same figures as v01; ``make views-boundary`` gave the table of section 4
+  again.
+- The checksums equal v01's for 22 of the 26 files. The other four are
+  the two GDS and the two SPEF, which carry the time they were written:
+  the GDS compare equal shape for shape in the layout viewer, and the SPEF
+  are equal but for the ``*DATE`` line.
 
 6 Not run
 =========

@@ -64,3 +64,4 @@ t06,2026-12-23,lamphun_tile,sign-off,0.021,0.000,0.016,,0,,18606,layout of t05; 
 s07,2026-12-23,lamphun_gemm,sign-off,0.078,0.000,0.012,,0,7358,47102,layout of s06; --release -j 8; SIGNOFF PASS (30 passed); see release_1.0.rst
 f05,2026-12-23,lamphun_gemm,flat timing,0.022,,0.012,,,,,flat on s06 with t05 and the register-only boundary groups; PASS in both modes at SS and FF; see release_1.0.rst
 v01,2026-12-23,both,views,,,,,,,,make views on t05 and s06; 26 views; 34 read-backs passed; stand-alone SDC slacks within 0.001 ps; tile models at most +25.4 ps setup and +1.6 ps hold optimistic against f05; see release_1.0.rst
+r03,2026-12-23,both,make signoff and make views,0.022,,0.012,,,,,fresh clone of release 1.0 (3fb51af); --release at both levels; 12 of 12 steps in 47 min; figures equal to the README; views 34 of 34 read-backs in 5.7 min; see release_1.0.rst

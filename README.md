@@ -14,8 +14,9 @@ normalizer, register port and 13 SRAM macros.
 **Release 1.0.** Both levels give SIGNOFF PASS under sign-off's release
 bars, with nothing open in `signoff/pending` (t06, s07), and the hand-off
 views are built and each read back (`make views`, v01).
-The release is the commit whose message begins "Release 1.0"; its fresh-clone
-run is recorded in `runs/release_1.0.rst`.
+Release 1.0 is commit `3fb51af`. A fresh clone of it passed all 12 steps of
+`make signoff` under the release bars and all 34 read-backs of `make views`,
+with the figures below (r03, `runs/release_1.0.rst`).
 Chip integration starts from the integration notes, `doc/integration.rst`.
 
 Every figure below comes from the five-column layouts: the tile's from
