@@ -64,3 +64,7 @@ macro_mw.fakeram_256x128 = 4.0           # result memory at five columns: the tw
 [[goal]]
 figure = "bench_compute_cycles"    # FIGURE compute_cycles of the workload run, K = 64
 max = 1792
+
+[[goal]]
+figure = "die_area_um2"            # eight tiles in a row with their channels, memory columns and B band (581.9 x 153.4 um)
+max = 89500

@@ -21,3 +21,7 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 5.0                    # scan shift at 200 MHz
 uncertainty_ns = [0.008, 0.028]
+
+[[goal]]
+figure = "die_area_um2"            # outline at 60% utilization, 1:1.7, frozen with the RTL (53.437 x 89.443 um)
+max = 4800
