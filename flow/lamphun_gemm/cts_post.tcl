@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] tile_clock.tcl]
 source [file join [file dirname [info script]] macro_clock.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # --------------------------------------------------------------------------
 # Early branch for the macros, late taps for the tiles
@@ -26,6 +27,12 @@ set ::clock_tree_built 1
 unset -nocomplain ::env(FLOW_TEST_PORTS_FREE)
 read_sdc $::env(GEMM_SDC_FILE)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Scan chains along the tree
+# --------------------------------------------------------------------------
+scan_restitch
 estimate_parasitics -placement
 
 # --------------------------------------------------------------------------

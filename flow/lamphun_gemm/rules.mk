@@ -107,7 +107,7 @@ gemm-floorplan: $(GEMM_RESULTS)/2_floorplan.def
 # Global placement, with the scan chains stitched after a first pass
 # ------------------------------------------------------------------------------
 $(GEMM_STAMPS)/place_global.sha: $(GEMM_RESULTS)/2_floorplan.def $(GEMM_CONFIG) \
-		$(addprefix $(PROJECT_ROOT)/flow/lamphun_gemm/,scan_stitch.tcl place_report.tcl) FORCE
+		$(addprefix $(PROJECT_ROOT)/flow/lamphun_gemm/,scan_stitch.tcl scan_chains.tcl place_report.tcl) FORCE
 	$(gemm_stamp)
 
 $(GEMM_RESULTS)/3_3_place_gp.def: $(GEMM_STAMPS)/place_global.sha
@@ -132,7 +132,8 @@ gemm-place: $(GEMM_RESULTS)/3_place.def
 # Clock tree, with the macros on their early branch
 # ------------------------------------------------------------------------------
 $(GEMM_STAMPS)/cts.sha: $(GEMM_RESULTS)/3_place.def $(GEMM_CONFIG) \
-		$(addprefix $(PROJECT_ROOT)/flow/lamphun_gemm/,cts_pre.tcl cts_post.tcl tile_clock.tcl macro_clock.tcl) FORCE
+		$(addprefix $(PROJECT_ROOT)/flow/lamphun_gemm/,cts_pre.tcl cts_post.tcl tile_clock.tcl macro_clock.tcl \
+		scan_order.tcl scan_chains.tcl) $(PROJECT_ROOT)/flow/scan_tree.tcl FORCE
 	$(gemm_stamp)
 
 $(GEMM_RESULTS)/4_1_cts.def: $(GEMM_STAMPS)/cts.sha
