@@ -32,14 +32,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # Floorplan
 # ------------------------------------------------------------------------------
 # The core is sized from the synthesized cell area for 60% at the end of the
-# flow. At four columns a core sized for 48.4% of the synthesized area ended
-# at 57.0% after routing, so scan, the clock tree and repair grew the cells by
-# 57.0 / 48.4 = 1.178. Synthesis at five columns: 16,689 cells, 2,289 um2,
-# 2,454 flops.
-#   utilization given to the floorplan:  60 / 1.178          = 50.9%
-#   core:                                2,289 / 0.509       = 4,497 um2
-# At 1:1.7 that core is about 51.4 x 87.4 um.
-export CORE_UTILIZATION  = 50.9
+# flow. Synthesis at five columns: 16,689 cells, 2,289 um2, 2,454 flops.
+# With the scan chains stitched again along the clock tree, the cells grew
+# from synthesis to routing by 58.7 / 50.9 = 1.153 (scan, the clock tree and
+# repair), against 1.178 with the chains stitched by location alone.
+#   utilization given to the floorplan:  60 / 1.153          = 52.0%
+#   core:                                2,289 / 0.520       = 4,402 um2
+# At 1:1.7 that core is about 50.9 x 86.5 um.
+export CORE_UTILIZATION  = 52.0
 export CORE_ASPECT_RATIO = 1.7
 export CORE_MARGIN       = 1.0
 export FOOTPRINT_TCL     = $(TILE_FLOW_DIR)/pins.tcl

@@ -10,6 +10,11 @@ read_sdc $::env(TILE_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Scan chains along the tree
+source [file join [file dirname [info script]] scan_order.tcl]
+scan_restitch
+estimate_parasitics -placement
+
 # Repair
 repair_timing_helper
 detailed_placement
