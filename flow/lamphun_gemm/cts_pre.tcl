@@ -15,3 +15,17 @@ set_wire_rc -clock -layers {M2 M3}
 # --------------------------------------------------------------------------
 source [file join [file dirname [info script]] macro_clock.tcl]
 macro_clock_detach
+
+# --------------------------------------------------------------------------
+# West logic region off
+# --------------------------------------------------------------------------
+# The region serves the placement only. The tree builder keeps its buffers
+# out of any region, so with it in place the west logic's clock came from
+# buffers outside it, up to 130 ps late.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}

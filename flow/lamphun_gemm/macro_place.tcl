@@ -152,3 +152,8 @@ foreach name {M1 M2 M3 M4 M5 M6 M7} {
     odb::dbObstruction_create $block $layer \
         [um_down $keepout_x0] [um_down $keepout_y0] [um_up $keepout_x1] [um_up $keepout_y1]
 }
+
+# --------------------------------------------------------------------------
+# West logic west of the memory columns
+# --------------------------------------------------------------------------
+source [file join [file dirname [info script]] regions.tcl]
