@@ -32,7 +32,7 @@ GEMM_RTL := $(filter-out %/lamphun_tile.sv %/lamphun_tile_cell.sv,$(wildcard $(P
 SRAM_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x64.lib fakeram_256x128.lib fakeram7_64x256.lib fakeram7_64x21.lib)
 
 GEMM_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/lamphun_gemm/,geometry.tcl die_area.tcl \
-	floorplan_pre.tcl pins.tcl macro_place.tcl tapcell.tcl pdn.tcl scan_swap.tcl)
+	floorplan_pre.tcl pins.tcl macro_place.tcl regions.tcl tapcell.tcl pdn.tcl scan_swap.tcl)
 
 # The platform overwrites DONT_USE_CELLS in config.mk, so it goes on the
 # command line. Flops without a scan twin stay out of repair as well. The
@@ -71,7 +71,7 @@ endef
 
 .DELETE_ON_ERROR:
 .PHONY: gemm-synth gemm-floorplan gemm-place-global gemm-place gemm-cts gemm-grt \
-	gemm-route gemm-final gemm-gds gemm-picture gemm-congestion-picture gemm-check gemm-bumps gemm-early \
+	gemm-route gemm-final gemm-gds gemm-picture gemm-congestion-picture gemm-density-picture gemm-check gemm-bumps gemm-early \
 	gemm-timing gemm-clean
 
 # ------------------------------------------------------------------------------
@@ -203,6 +203,14 @@ gemm-congestion-picture: $(GEMM_RESULTS)/5_1_grt.def
 	klayout -zz -r $(PROJECT_ROOT)/scripts/congestion_picture.py -rd def=$< \
 		-rd lefs='$(filter-out %asap7_tech_1x_201209.lef %_1x_220121a.lef,$(GEMM_LEFS))' \
 		-rd report=$(GEMM_REPORTS)/congestion.rpt -rd png=$(GEMM_CONGESTION_PNG)
+
+# Standard-cell density of the placed top, in 5 um bins
+GEMM_DENSITY_PNG ?= $(GEMM_REPORTS)/lamphun_gemm_density.png
+
+gemm-density-picture: $(GEMM_RESULTS)/3_place.def
+	mkdir -p $(GEMM_REPORTS)
+	klayout -zz -r $(PROJECT_ROOT)/scripts/density_picture.py -rd def=$< \
+		-rd lefs='$(GEMM_LEFS)' -rd png=$(GEMM_DENSITY_PNG)
 
 gemm-check: $(GEMM_RESULTS)/3_place.def
 	CHECK_DEF=$< CHECK_LEFS='$(GEMM_LEFS)' CHECK_CONFIG=$(GEMM_CONFIG) \
