@@ -14,15 +14,15 @@ lamphun_gemm,synth_cells,34232
 lamphun_gemm,timed_endpoints,56168
 lamphun_gemm,wire_length_um,659115
 lamphun_tile,bench_compute_cycles,1792
-lamphun_tile,cell_area_um2,2669.47
-lamphun_tile,core_area_um2,4483.29
-lamphun_tile,die_area_um2,4779.57
+lamphun_tile,cell_area_um2,2597.18
+lamphun_tile,core_area_um2,4390.33
+lamphun_tile,die_area_um2,4681.45
 lamphun_tile,excepted_endpoints,0
 lamphun_tile,exceptions,4
-lamphun_tile,hold_slack_ns,0.0159
+lamphun_tile,hold_slack_ns,0.017794
 lamphun_tile,period_ns,0.937
-lamphun_tile,power_mw,7.00006
-lamphun_tile,setup_slack_ns,0.021486
+lamphun_tile,power_mw,6.92259
+lamphun_tile,setup_slack_ns,0.021855
 lamphun_tile,synth_cells,16689
 lamphun_tile,timed_endpoints,10088
-lamphun_tile,wire_length_um,63185.2
+lamphun_tile,wire_length_um,64294.3

@@ -131,9 +131,9 @@ reason = "held in the core domain from the request until its acknowledge, and ca
 # ------------------------------------------------------------------------------
 # Each rail's bumps stand on a 50 um pitch and are taken as 16 um pads on the
 # M9 straps (integration notes, section 3). The points below come from
-# flow/lamphun_gemm/bumps.tcl on the placed layout of the 53.4 x 89.4 um tile
-# (die 581.9 x 153.4 um), and move with the die when the tile's outline
-# changes.
+# flow/lamphun_gemm/bumps.tcl (make gemm-bumps) on the placed layout of the
+# 52.9 x 88.5 um tile (die 575.0 x 153.4 um), and move with the die when the
+# tile's outline changes.
 [power]
 sources.VDD = [
     ["M9", 121.000, 119.000], ["M9", 121.000, 125.000], ["M9", 121.000, 131.000],
@@ -226,12 +226,6 @@ sources.VDD = [
     ["M9", 529.000, 119.000], ["M9", 529.000, 125.000], ["M9", 529.000, 131.000],
     ["M9", 529.000, 19.000], ["M9", 529.000, 25.000], ["M9", 529.000, 31.000],
     ["M9", 529.000, 69.000], ["M9", 529.000, 75.000], ["M9", 529.000, 81.000],
-    ["M9", 571.000, 119.000], ["M9", 571.000, 125.000], ["M9", 571.000, 131.000],
-    ["M9", 571.000, 19.000], ["M9", 571.000, 25.000], ["M9", 571.000, 31.000],
-    ["M9", 571.000, 69.000], ["M9", 571.000, 75.000], ["M9", 571.000, 81.000],
-    ["M9", 577.000, 119.000], ["M9", 577.000, 125.000], ["M9", 577.000, 131.000],
-    ["M9", 577.000, 19.000], ["M9", 577.000, 25.000], ["M9", 577.000, 31.000],
-    ["M9", 577.000, 69.000], ["M9", 577.000, 75.000], ["M9", 577.000, 81.000],
     ["M9", 67.000, 119.000], ["M9", 67.000, 125.000], ["M9", 67.000, 131.000],
     ["M9", 67.000, 19.000], ["M9", 67.000, 25.000], ["M9", 67.000, 31.000],
     ["M9", 67.000, 69.000], ["M9", 67.000, 75.000], ["M9", 67.000, 81.000],
