@@ -234,10 +234,21 @@ proc stitch {block chain index} {
         set previous [$output getNet]
     }
 
-    # The RTL ties the top's scan outputs low: free the port from its tie
-    # and drive it from the last flip-flop.
+    # Once the ports are buffered, a chain stitched again feeds the port's
+    # own buffer.
     set bterm [$block findBTerm "scan_out\[$index\]"]
     set old [$bterm getNet]
+    if {$old ne "NULL"} {
+        set driver [driver_iterm $old]
+        if {$driver ne "" && [llength [sink_iterms $old]] == 0 &&
+                [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            [[$driver getInst] findITerm A] connect $previous
+            return
+        }
+    }
+
+    # The RTL ties the top's scan outputs low: free the port from its tie
+    # and drive it from the last flip-flop.
     if {$old ne "NULL"} {
         $bterm disconnect
         if {[llength [sink_iterms $old]] == 0 && [llength [$old getBTerms]] == 0} {
