@@ -1,5 +1,5 @@
 # ==============================================================================
-# checks.mk : flat timing, clock skew and IR-drop sum
+# checks.mk : flat timing, clock skew, IR-drop sum and hold census
 # ==============================================================================
 
 PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -14,7 +14,7 @@ FLAT_BUILD   ?= $(PROJECT_ROOT)/build/flat
 FLAT_STA     ?= sta
 FLAT_THREADS ?= 3
 
-.PHONY: flat-timing skew-check ir-sum
+.PHONY: flat-timing skew-check ir-sum hold-census
 
 # ------------------------------------------------------------------------------
 # Libraries
@@ -208,3 +208,30 @@ ir-sum:
 
 .PHONY: flat_ready
 FORCE:
+
+# ------------------------------------------------------------------------------
+# Hold buffers by endpoint class and by the check that asks for them
+# ------------------------------------------------------------------------------
+# Each session loads one mode and one corner on a level's sign-off
+# extraction. make -j 4 hold-census runs four side by side.
+CENSUS_BUILD    ?= $(PROJECT_ROOT)/build/census
+CENSUS_SESSIONS := func_FF func_SS shift_FF shift_SS
+census_level     = $(firstword $(subst /, ,$(1)))
+census_mode      = $(firstword $(subst _, ,$(lastword $(subst /, ,$(1)))))
+census_corner    = $(lastword $(subst _, ,$(1)))
+census_view      = $(PROJECT_ROOT)/build/lamphun_tile/views/lamphun_tile_$(if $(filter FF,$(1)),fast,slow).lib
+
+$(CENSUS_BUILD)/%.done: $(FLAT_SEQ) $(PROJECT_ROOT)/scripts/hold_census.tcl
+	mkdir -p $(@D)
+	CENSUS_ODB=$(PROJECT_ROOT)/build/signoff/lamphun_$(call census_level,$*)/layout/final.odb \
+	CENSUS_SPEF=$(PROJECT_ROOT)/build/signoff/lamphun_$(call census_level,$*)/parasitics/$(call census_corner,$*).spef \
+	CENSUS_SDC=$(PROJECT_ROOT)/constraints/lamphun_$(call census_level,$*).$(call census_mode,$*).sdc \
+	CENSUS_LIBS='$(call flat_libs,$(call census_corner,$*)) $(if $(filter gemm,$(call census_level,$*)),$(call census_view,$(call census_corner,$*)))' \
+	CENSUS_MODE=$(call census_mode,$*) CENSUS_CORNER=$(call census_corner,$*) CENSUS_OUT=$(@D) \
+	openroad -no_init -no_splash -threads 1 -exit $(PROJECT_ROOT)/scripts/hold_census.tcl > $(@:.done=.log) 2>&1
+
+hold-census: $(foreach level,tile gemm,$(foreach session,$(CENSUS_SESSIONS),$(CENSUS_BUILD)/$(level)/$(session).done))
+	$(PYTHON) $(PROJECT_ROOT)/scripts/hold_census.py --dir $(CENSUS_BUILD)/tile --level tile \
+		$(if $(CENSUS_TILE_BUFFERS),--expect-buffers $(CENSUS_TILE_BUFFERS)) --out $(CENSUS_BUILD)/tile/census.txt
+	$(PYTHON) $(PROJECT_ROOT)/scripts/hold_census.py --dir $(CENSUS_BUILD)/gemm --level top \
+		$(if $(CENSUS_GEMM_BUFFERS),--expect-buffers $(CENSUS_GEMM_BUFFERS)) --out $(CENSUS_BUILD)/gemm/census.txt
