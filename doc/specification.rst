@@ -514,6 +514,9 @@ The top's scan ports ``scan_in[N-1:0]`` and ``scan_out[N-1:0]`` carry the
 32 tile chains and then the top's own chains, so N is 32 plus the number of
 the top's own chains.
 The top has 17 core_clk chains and one cfg_clk chain, so N is 50.
+The order of the flip-flops in a chain is free, and the chains are
+stitched along the clock tree once it is built, so that neighbours in a
+chain share a leaf buffer and the shift paths need few hold buffers.
 The chains are listed in the table below.
 
 ==============  =======  ===============================================
@@ -568,12 +571,11 @@ and the enable multiplexer, so the output registers sit at the west edge.
 The tile is a tall rectangle of about 1:1.7 at 60% utilization.
 Its outline is set from the synthesized cell area, with the growth from
 scan, the clock tree and repair allowed for.
-At four columns a core sized for 48.4% of the synthesized area ended at
-57.0% after routing, a growth of 1.178, so at five columns the core is
-sized for 60 / 1.178 = 50.9% of the 2,289 um2 that synthesis gives.
-The die is 53.437 x 89.443 um and the core 51.41 x 87.21 um (1:1.70).
-Scan flops, taps, the clock tree and hold repair bring the core to 60.2%
-after routing.
+With the scan chains stitched along the clock tree, scan, taps, the clock
+tree and repair grow the 2,289 um2 that synthesis gives by 1.153 to
+routing, so the core is sized for 60 / 1.153 = 52.0% of it.
+The die is 52.890 x 88.513 um and the core 50.81 x 86.40 um (1:1.70), at
+59.8% after routing.
 The tile routes on M1 to M6.
 Its west and east pins are on M4, its north pins on M5, and its power pins
 are M6 straps.
@@ -583,7 +585,7 @@ are M6 straps.
 
 The top follows the data flow from west to east and from the north band
 down into the tiles.
-The die is 581.904 x 153.36 um, and every coordinate below follows from the
+The die is 574.992 x 153.36 um, and every coordinate below follows from the
 tile's outline.
 The regions are listed in the table below, as lower-left and upper-right
 corners in um.
@@ -596,16 +598,20 @@ West logic     0 to 45.4, full height                  stream ports, converter, 
 West memory    45.4 to 62.1, 0 to 97.6                 result macro at y 0 and exponent macro at y 86.4, pins west toward
                                                        the readout and normalizer
 East memory    62.6 to 79.4, 0 to 87.4                 two A macros at y 0 and 45.4, pins east toward tile 0 (mirrored)
-Tile row       87.7 + 61.776 t, 0 to 89.4              tiles 0 to 7, west to east, plain channels of 8.339 um
-Feed strip     87.7 to 573.6, 89.4 to 105.8            B selects, slice and delay registers, array_en and drain_shift
+Tile row       87.7 + 60.912 t, 0 to 88.5              tiles 0 to 7, west to east, plain channels of 8.022 um
+Feed strip     87.7 to 567.0, 88.5 to 105.8            B selects, slice and delay registers, array_en and drain_shift
                                                        registers
-B band         57.9 to 555.5, 105.8 to 152.6           nine B macros, five west and four east of the keep-out, pairs
+B band         57.0 to 549.9, 105.8 to 152.6           nine B macros, five west and four east of the keep-out, pairs
                                                        facing a shared staging channel
-Keep-out       315.6 to 345.6, 123.4 to 153.4          30 x 30 um above the channel between tiles 3 and 4
+Keep-out       312.3 to 342.3, 123.4 to 153.4          30 x 30 um above the channel between tiles 3 and 4
 =============  ======================================  ==================================================================
 
 The two memory columns stand back to back, because each macro has its pins
 on one long edge and an obstruction on M1 to M4 over the rest.
+The west logic is held west of the memory columns while it is placed.
+Left free, the converter and the A staging follow the B staging into the
+feed strip, and their nets back to the operand port and the A macros then
+cross the band over the west B macros together with the B feed.
 The west group of B macros starts over the memory columns, which end below
 the band.
 Each tile's B select is built beside the B macros that hold its sources,

@@ -65,3 +65,18 @@ s07,2026-12-23,lamphun_gemm,sign-off,0.078,0.000,0.012,,0,7358,47102,layout of s
 f05,2026-12-23,lamphun_gemm,flat timing,0.022,,0.012,,,,,flat on s06 with t05 and the register-only boundary groups; PASS in both modes at SS and FF; see release_1.0.rst
 v01,2026-12-23,both,views,,,,,,,,make views on t05 and s06; 26 views; 34 read-backs passed; stand-alone SDC slacks within 0.001 ps; tile models at most +25.4 ps setup and +1.6 ps hold optimistic against f05; see release_1.0.rst
 r03,2026-12-23,both,make signoff and make views,0.022,,0.012,,,,,fresh clone of release 1.0 (3fb51af); --release at both levels; 12 of 12 steps in 47 min; figures equal to the README; views 34 of 34 read-backs in 5.7 min; see release_1.0.rst
+a01,2026-12-23,both,hold census,,,,,,,,release 1.0 sign-off extractions; top 6548 hold buffers (4900 on scan SI; 4870 flop QN to SI alone); tile 1450 (962 on SI); see area_recovery.rst
+a02,2026-12-23,lamphun_gemm,congestion trace,,,,3275,,,,release 1.0 global route; 97% of over-full tracks at x 85 to 145 um over B macro 1 and the feed strip; B feed 47% and loader 30% of crossings; see area_recovery.rst
+a03,2026-12-23,lamphun_gemm,global route,,,,3820,,,41975,chains stitched again along the clock tree on the release 1.0 tile; 1685 hold buffers (65 on SI); 10 edges short of tracks; see area_recovery.rst
+a04,2026-12-23,lamphun_tile,final,,,,,,2632,,chains along the tree with the release 1.0 outline; 610 hold buffers; 58.7% utilization after routing fails 59 to 61%; see area_recovery.rst
+a05,2026-12-23,lamphun_tile,final,0.018,0.000,0.019,,,2597,17673,CORE_UTILIZATION 52.0: die 52.890 x 88.513 um; 59.8% after routing; 563 hold buffers; see area_recovery.rst
+a06,2026-12-23,lamphun_gemm,global route,,,,19927,,,43457,a03 on the smaller tile; loader drifts east with the narrower die; 545 edges short; failed; see area_recovery.rst
+a07,2026-12-23,lamphun_gemm,global route,,,,121501,,,,region over the loader's registers alone; readout pushed out; 15194 edges short; failed; see area_recovery.rst
+a08,2026-12-23,lamphun_gemm,global route,,,,29513,,,,region over the loader and its gates' fan-in cones; failed; see area_recovery.rst
+a09,2026-12-23,lamphun_gemm,global route,,,,17513,,,43854,a06 with the tile chains' wires on M4 to M7; not kept; see area_recovery.rst
+a10,2026-12-23,lamphun_gemm,global route,,,,1073,,,46065,region over the whole west logic kept through the tree; clock buffers kept out of it; 5233 hold buffers; see area_recovery.rst
+a11,2026-12-23,lamphun_gemm,global route,,,,61,,7271,41795,region removed before the tree; port buffers kept for the second stitch; 4 threads; 0 edges short; 1022 hold buffers; see area_recovery.rst
+t07,2026-12-23,lamphun_tile,sign-off,0.022,0.000,0.018,,0,2597,17673,--record -j 8; SIGNOFF PASS (27 passed); power 6.92 mW; see release_1.1.rst
+t08,2026-12-23,lamphun_tile,sign-off,0.022,0.000,0.018,,0,2597,17673,layout of t07; --release -j 4; SIGNOFF PASS (28 passed); see release_1.1.rst
+s08,2026-12-23,lamphun_gemm,sign-off,0.092,0.000,0.005,61,0,7058,41795,layout of a11; --record -j 12; SIGNOFF PASS (29 passed); power 144.6 mW; see release_1.1.rst
+a12,2026-12-23,both,hold census,,,,,,,,t07 and s08 extractions; top 1022 hold buffers (38 flop QN to SI alone); tile 563 (107); see area_recovery.rst

@@ -11,20 +11,19 @@ normalizer, register port and 13 SRAM macros.
 
 ![Routed top: west logic and the two memory columns at the west end, eight tiles on the south edge, nine B macros in the north band with the keep-out between tiles 3 and 4](doc/lamphun_gemm_routed.png)
 
-**Release 1.0.** Both levels give SIGNOFF PASS under sign-off's release
-bars, with nothing open in `signoff/pending` (t06, s07), and the hand-off
-views are built and each read back (`make views`, v01).
-Release 1.0 is commit `3fb51af`. A fresh clone of it passed all 12 steps of
-`make signoff` under the release bars and all 34 read-backs of `make views`,
-with the figures below (r03, `runs/release_1.0.rst`).
+**Release 1.1.** Release 1.1 takes back the area that closure spent in
+release 1.0: the scan chains are stitched again along the clock tree at
+both levels, the tile's outline shrinks with its cells, and the top's west
+logic is held west of the memory columns while it is placed
+(`runs/area_recovery.rst`). Both levels give SIGNOFF PASS on the new
+layouts (t07, t08, s08), and the project's own checks pass on them.
+Release 1.0 is commit `3fb51af` and stays buildable from it
+(`runs/release_1.0.rst`).
 Chip integration starts from the integration notes, `doc/integration.rst`.
 
-Every figure below comes from the five-column layouts: the tile's from
-commit `45bc8df` (t05), the top's from commit `3ac453b` (s06), the flat
-checks across the levels from both (f04, f05), and the views from both
-(v01).
-A fresh clone of commit `2db1a1b` rebuilt both layouts and passed all 12
-steps of `make signoff` with the same figures (r02).
+Every figure below comes from the release 1.1 layouts: the tile's (t07,
+t08), the top's (s08), the flat checks across the levels (f06) and the
+global route and hold census (a11, a12).
 The RTL is frozen at commit `4fccdf3`: a later RTL change needs a reason
 from a report, a review or a failing test, recorded in `runs/`.
 
@@ -35,39 +34,43 @@ measured figure and the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, core_clk | 1.067 GHz (0.937 ns) at SS 0.63 V 100 C | tile: setup +21.5 ps, hold +15.9 ps; top: setup +78.5 ps, hold +11.7 ps; flat across the levels: setup +21.5 ps at SS, hold +11.7 ps at FF, both modes | t05, s06, f04 |
-| Compute cycles, 8 x 40 block at K = 64 | 1,792 | 1,792 | bench `test=workload`, s06 |
-| Bit-exact to the model | every result | 11 of 11 bench runs on the RTL and both netlists | sign-off bench and gatesim, s06 |
-| Setup / hold uncertainty | 28 ps / 8 ps | in both levels' SDC, sign-off `sdc` passes | t05, s06 |
-| Skew within core_clk | 100 ps, top and all tiles | tile 6.2 ps; top registers 43.4 ps; top and tiles together 81.7 ps at SS and 38.7 ps at FF; adjacent tiles within 5.3 ps at SS and 7.3 ps at FF (plan: 15 ps) | t05, s06, f04 |
-| Operand stream delay | 470 ps | sign-off `sdc` and `slack` pass | s06 |
-| Result stream delay | 420 ps | sign-off `sdc` and `slack` pass | s06 |
-| Register port | 1.0 ns on cfg_clk | sign-off `sdc` and `slack` pass | s06 |
-| Tile utilization and aspect | 60%, about 1:1.7 | 60.2% after routing (59 to 61%), core 1:1.70 | t05, floorplan check |
-| Channels between tiles | at most 10 um | 8.339 um, no cells | floorplan check on s06's layout |
+| Clock, core_clk | 1.067 GHz (0.937 ns) at SS 0.63 V 100 C | tile: setup +21.9 ps, hold +17.8 ps; top: setup +92.3 ps, hold +4.9 ps; flat across the levels: setup +28.7 ps at SS, hold +9.4 ps at FF, both modes | t07, s08, f06 |
+| Compute cycles, 8 x 40 block at K = 64 | 1,792 | 1,792 | bench `test=workload`, s08 |
+| Bit-exact to the model | every result | 11 of 11 bench runs on the RTL and both netlists | sign-off bench and gatesim, s08 |
+| Setup / hold uncertainty | 28 ps / 8 ps | in both levels' SDC, sign-off `sdc` passes | t07, s08 |
+| Skew within core_clk | 100 ps, top and all tiles | tile 6.5 ps; top registers 32.4 ps; top and tiles together 76.1 ps at SS and 36.2 ps at FF; adjacent tiles within 3.1 ps at SS and 8.9 ps at FF (plan: 15 ps) | t07, s08, f06 |
+| Operand stream delay | 470 ps | sign-off `sdc` and `slack` pass | s08 |
+| Result stream delay | 420 ps | sign-off `sdc` and `slack` pass | s08 |
+| Register port | 1.0 ns on cfg_clk | sign-off `sdc` and `slack` pass | s08 |
+| Tile utilization and aspect | 60%, about 1:1.7 | 59.8% after routing (59 to 61%), die 52.890 x 88.513 um, core 1:1.70 | t07, floorplan check |
+| Outline goals | tile at most 4,800 um2, top at most 89,500 um2 | tile 4,681.5 um2, top 88,180.8 um2 (574.992 x 153.36 um) | sign-off `goals`, t07, s08 |
+| Channels between tiles | at most 10 um | 8.022 um, no cells | floorplan check on s08's layout |
 | Layers | tile M1-M6, top M1-M7, M8-M9 power | flow settings, floorplan check | CI, floorplan check |
-| Static IR drop | 3% per rail: 0.75% tile, 2.25% top | tile 0.21% VDD, 0.18% VSS; top 1.47% VDD, 1.43% VSS; sum 1.68% VDD, 1.61% VSS | t05, s06, `make ir-sum` |
-| SLVT share | at most 35% at each level | tile 5.7%, top 5.8% of logic cells after routing | floorplan check on t05's and s06's layouts |
-| Paired east/west pins, straight hop nets | same layer and track; one layer, no jog across the channel | 130 of 130 pairs; 910 of 910 hop nets straight on M4 | floorplan check on s06's layout |
+| Static IR drop | 3% per rail: 0.75% tile, 2.25% top | tile 0.18% VDD, 0.20% VSS; top 1.53% VDD, 1.43% VSS; sum 1.72% VDD, 1.63% VSS | t07, s08, `make ir-sum` |
+| SLVT share | at most 35% at each level | tile 6.9%, top 7.4% of logic cells after routing | floorplan check on t07's and s08's layouts |
+| Paired east/west pins, straight hop nets | same layer and track; one layer, no jog across the channel | 130 of 130 pairs; 910 of 910 hop nets straight on M4 | floorplan check on s08's layout |
 | Keep-out | 30 x 30 um, no cells, no signal wires on M1-M7 | none of either, no congestion under it at global route | floorplan check, `doc/lamphun_gemm_congestion.png` |
-| DRC and LVS | no class of error beyond a stock block's | tile: both pass; top: both pass, no marker beyond the stock classes | t05, s06 |
-| Placed cells | about 208,000 (estimate), corrected to about 196,000 | 195,950 (top 47,102 and 8 x 18,606), 5.8% below the estimate (`runs/columns_per_tile.rst`) | s06, t05 |
-| Power (workload, TT) | about 165 mW estimated | 145.6 mW at the top with the tiles and macros | s06 |
-| Hand-over | tile and top GDS, tile abstract, netlists | GDS of both levels (tile merged in the top), LEF of both, Liberty at SS, TT and FF of both, netlists, SPEF, stand-alone SDC by mode and corner: 26 files, each read back | v01 |
-| Tile models at the top | (integration) | against flat timing at the tiles' ports: at most +25.4 ps setup (a port's budget) and +1.6 ps hold optimistic, within the 28 / 8 ps uncertainty | v01, f05 |
-| Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, s06 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off mutants, s06 |
+| DRC and LVS | no class of error beyond a stock block's | tile: both pass; top: both pass, no marker beyond the stock classes | t07, s08 |
+| Placed cells | about 208,000 (estimate), corrected to about 196,000 | 183,179 (top 41,795 and 8 x 17,673), against 195,950 in release 1.0 | s08, t07 |
+| Hold buffers | (release 1.1: top under 1,000 on shift paths) | top 1,022 in all, 38 from a flop into the next SI (release 1.0: 6,548 and 4,870); tile 563, 107 (1,450 and 947) | a12 |
+| Top global route | (release 1.1: under 500 over-full edge tracks) | 61 over-full edge tracks, none short of tracks (release 1.0: 3,275) | a11 |
+| Power (workload, TT) | about 165 mW estimated; release 1.1 at most release 1.0's 145.6 mW | 144.6 mW at the top with the tiles and macros | s08, t07 |
+| Hand-over | tile and top GDS, tile abstract, netlists | built and read back by `make views` (`runs/release_1.1.rst`) | r04 |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, s08 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off mutants, s08 |
 
 ## What is open
 
 Nothing is open in sign-off (`signoff/pending` is empty). The project's own
 records list these limits and weaknesses:
 
-- The top's global route has 3,275 over-full edge tracks (against the
-  router's adjusted capacity), none short of tracks, over B macro 1 and the
-  feed strip below it; detailed routing is clean (`runs/five_columns.rst`).
-- The top holds 6,548 hold buffers, 5,177 of them on scan shift paths
-  (counted on the layout of s05).
+- The top's hold slack at FF is +4.9 ps, on the operand port's inputs
+  (`s_axis_op_tdata` into `input_data`), against +11.7 ps in release 1.0.
+- 482 of the top's 1,022 hold buffers and 289 of each tile's 563 sit on
+  paths from input ports, which the port budgets' zero minimum delay asks
+  for (`runs/area_recovery.rst`, section 4).
+- Global route leaves 61 over-full edge tracks (none short of tracks),
+  and detailed routing is clean.
 - Three mutants survive, each shown to change no output in all eleven runs
   (`runs/bench_coverage.rst`, section 3.1). The same comparison found that
   the specials run lets a wrong `reg_rdata` value (0x0b for 0x1b) pass under
