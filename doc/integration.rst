@@ -13,9 +13,9 @@ so that the top's timing can be repeated on them.
 
 Every figure below names the run that made it.
 The runs are recorded in ``runs/`` (``runs.csv`` and a record for each):
-t05 is the tile's whole sign-off, s06 the top's, f04 and f05 flat timing of
-both levels on those layouts, and v01 the hand-off views of those layouts
-(``runs/release_1.0.rst``).
+t07 is the tile's whole sign-off, s08 the top's, f06 flat timing of both
+levels on those layouts, and v02 the hand-off views of those layouts
+(``runs/release_1.1.rst``).
 
 1 Views
 =======
@@ -188,21 +188,21 @@ asynchronous.
 Both clocks enter on the west edge.
 
 =====================================  ===========  ===========  ===========
-Figure (s06, t05, f04)                 SS           TT           FF
+Figure (s08, t07, f06)                 SS           TT           FF
 =====================================  ===========  ===========  ===========
-core_clk insertion delay, mean at      512.0 ps     399.0 ps     333.7 ps
+core_clk insertion delay, mean at      481.0 ps     377.2 ps     316.8 ps
 the top's port registers
-cfg_clk insertion delay, mean at the   71.3 ps      55.2 ps      46.7 ps
+cfg_clk insertion delay, mean at the   67.1 ps      50.8 ps      41.6 ps
 register port's registers
-tile's own insertion delay from its    209.8 ps                  115.8 ps
-clock pin (t05)
-skew over all core_clk registers,      81.7 ps                   38.7 ps
-top and tiles (f04)
-largest step between adjacent tiles'   5.3 ps                    7.3 ps
-clock pins (f04)
+tile's own insertion delay from its    210.7 ps     151.0 ps     116.9 ps
+clock pin (t07)
+skew over all core_clk registers,      76.1 ps                   36.2 ps
+top and tiles (f06)
+largest step between adjacent tiles'   3.1 ps                    8.9 ps
+clock pins (f06)
 =====================================  ===========  ===========  ===========
 
-The top's own registers have 43.4 ps of skew (s06), the tile's 6.2 ps (t05).
+The top's own registers have 32.4 ps of skew (s08), the tile's 6.5 ps (t07).
 Each tile's clock pin has a tap buffer of its own, chosen after the tree is
 built and again on the global routes, so that the pin leads the mean
 arrival at the top's registers by about the tile's own insertion delay
@@ -236,27 +236,27 @@ Shift mode          every port                          both      1.0 ns for sca
 Resets are asynchronous: each is bounded to one core_clk period into its
 synchronizer and has no hold check.
 The minimum outside delay of every port is 0.
-Sign-off met every budget at every corner (s06); the stand-alone SDC of
+Sign-off met every budget at every corner (s08); the stand-alone SDC of
 section 2 holds the same budgets as numbers.
 
 7 Power
 =======
 
 Power is sign-off's, at the typical corner, in functional mode, with the
-activity of the workload run (8 x 40 block at K = 64, 11.0 us), s06:
+activity of the workload run (8 x 40 block at K = 64, 11.0 us), s08:
 
 =====================================  =========
 Part                                   Power
 =====================================  =========
-Eight tiles, 7.0 mW each (t05)         56.0 mW
-13 SRAM macros                         74.9 mW
-Top's own logic                        14.7 mW
-Total                                  145.6 mW
+Eight tiles, 6.9 mW each (t07)         55.4 mW
+13 SRAM macros                         74.8 mW
+Top's own logic                        14.4 mW
+Total                                  144.6 mW
 =====================================  =========
 
-The top's own logic is 3.9 mW of clock, 7.0 mW of sequential and 3.8 mW of
+The top's own logic is 3.9 mW of clock, 7.0 mW of sequential and 3.5 mW of
 combinational power; leakage is 1.7 mW of the total.
-The SRAMs' 74.9 mW is the 39.4 mW of their typical Liberty views and the
+The SRAMs' 74.8 mW is the 39.3 mW of their typical Liberty views and the
 35.5 mW that the specification states for them (3 mW per 64 x 256, 2 mW per
 256 x 64, 4.0 mW for the 256 x 128, 0.5 mW for the 64 x 21), added by
 sign-off.
@@ -269,9 +269,9 @@ each rail, carried down to the tiles' M6 pins and the macros' straps.
 The static IR drop limit of 3% per rail is split into 0.75% for the tile's
 grid and 2.25% for the top's grid from the bumps to the tiles' pins.
 The analysis assumes each rail's bumps on a 50 um pitch, taken as 16 um pad
-areas on the M9 straps (315 VDD and 264 VSS source points).
-On that assumption the drop is 0.21% VDD and 0.18% VSS in the tile (t05),
-1.47% VDD and 1.43% VSS in the top (s06), and 1.68% VDD and 1.61% VSS
+areas on the M9 straps (297 VDD and 264 VSS source points).
+On that assumption the drop is 0.18% VDD and 0.20% VSS in the tile (t07),
+1.53% VDD and 1.43% VSS in the top (s08), and 1.72% VDD and 1.63% VSS
 summed (``make ir-sum``).
 A chip that feeds the block less densely must repeat the block's static
 analysis with its own bump map.
