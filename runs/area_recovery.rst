@@ -290,6 +290,12 @@ lie on logic paths between registers; at the tile 383 start at the ports.
 They serve hold checks that fail without them (a12) and were left as they
 are.
 
+The pictures of release 1.1's top are ``doc/lamphun_gemm_placed.png``
+(standard-cell density of the placed top in 5 um bins, from
+``make gemm-density-picture``), ``doc/lamphun_gemm_routed.png`` and
+``doc/lamphun_gemm_congestion.png`` (the router's over-full edges), and the
+tile's is ``doc/lamphun_tile_routed.png``.
+
 5 What failed or was not checked
 ================================
 
