@@ -82,12 +82,15 @@ GDS in the layout viewer                      both GDS: one top cell, outline as
                                               the tile placed eight times and not empty
 ============================================  ==============================================
 
-The figures of run v01 (on the layouts of t05 and s06) were: all 12
+The figures of run v02 (on the layouts of t07 and s08) were: all 12
 stand-alone SDC files gave the project SDC's slacks within 0.001 ps at every
-port; the top on the tile's views had setup +75.0 ps and hold +35.1 ps at
-SS, +191.3 and +23.7 ps at TT, and +248.2 and +11.7 ps at FF in the layout
-tool, with no net left without parasitics; the top's model in the chip
-shell timed 353 inputs with a setup check at each corner.
+port (628 ports a file at the tile, 1,398 at the top); the top on the
+tile's views had setup +92.3 ps and hold +32.6 ps at SS, +211.9 and
++15.9 ps at TT, and +266.7 and +5.2 ps at FF in the layout tool, with no
+net left without parasitics and 314 signal pins of each tile agreeing
+between abstract and model; the top's model in the chip shell timed 353
+inputs with a setup check at each corner, with 700 signal pins agreeing
+between abstract, model and netlist.
 
 2 Stand-alone constraints
 =========================
@@ -107,7 +110,7 @@ clock's edge at its port:
 
 That is how the timer counts a reference pin's arrival, and the read-back of
 section 1 shows it: the slacks are equal at every port, both levels, both
-modes, all three corners (v01).
+modes, all three corners (v02).
 The numbers follow the layout: they hold for these layouts only, and a new
 layout gives new numbers.
 The arrivals used are listed in the table below; the specification's
@@ -116,22 +119,25 @@ budgets (section 8) are the outside delays before the arrival is added.
 =================  ======  =====================================  ===================
 Level and clock    Corner  Reference register                     Early / late (ps)
 =================  ======  =====================================  ===================
-top, core_clk      SS      u_readout.g_lane[0].u_lane.result[54]  475.0 / 548.5
-top, core_clk      TT      u_result_port.m_axis_res_tdata[141]    372.2 / 425.5
-top, core_clk      FF      u_loader.b_macro[3].b_chunk[0].        311.4 / 355.7
-                           g_used.stage[14]
-top, cfg_clk       SS      u_register_port.scratch[31]            65.7 / 76.9
-top, cfg_clk       TT      u_register_port.cycles[7]              50.9 / 59.6
-top, cfg_clk       FF      u_register_port.captured_cycles[12]    43.3 / 50.1
-tile, core_clk     SS      row[7].column[1].mac.accumulator[0]    191.7 / 228.0
-tile, core_clk     TT      row[2].column[1].mac.accumulator[11]   137.3 / 162.4
-tile, core_clk     FF      row[6].column[1].mac.accumulator[3]    106.4 / 125.3
+top, core_clk      SS      u_loader.b_macro[0].b_chunk[6].        447.0 / 514.6
+                           g_used.stage[8]
+top, core_clk      TT      u_loader.b_macro[1].b_chunk[6].        350.8 / 403.2
+                           g_used.stage[15]
+top, core_clk      FF      u_loader.b_macro[0].b_chunk[5].        296.0 / 337.4
+                           g_used.stage[2]
+top, cfg_clk       SS      u_register_port.cycles[13]             61.7 / 72.5
+top, cfg_clk       TT      u_register_port.blocks[29]             46.9 / 54.7
+top, cfg_clk       FF      u_register_port.cycles[26]             38.5 / 44.7
+tile, core_clk     SS      row[6].column[0].mac.product[5]        192.2 / 229.1
+tile, core_clk     TT      row[2].column[0].mac.accumulator[21]   138.0 / 163.9
+tile, core_clk     FF      a_east[48]                             107.4 / 126.4
 =================  ======  =====================================  ===================
 
+The table is v02's, read from the files' headers.
 For example, the operand stream's 470 ps at SS becomes
-``set_input_delay -clock core_clk -max 1018.548`` and ``-min 474.962``, and
-the result stream's 420 ps becomes ``set_output_delay -max -128.548`` and
-``-min -474.962``.
+``set_input_delay -clock core_clk -max 984.559`` and ``-min 447.027``, and
+the result stream's 420 ps becomes ``set_output_delay -max -94.559`` and
+``-min -447.027``.
 Each file's header names the layout and corner it was resolved on.
 The functional files keep the project's condition on
 ``FLOW_TEST_PORTS_FREE``; with that variable unset, as in a chip's
@@ -140,9 +146,9 @@ session, they hold ``scan_en`` and ``test_mode`` at 0.
 3 Boundary timing of the tile's views
 =====================================
 
-The top was timed on the tile's Liberty models (v01) and, on the same
-layouts and extraction, flat with both netlists (f05); ``make
-views-boundary`` compares the two.
+The top was timed on the tile's Liberty models (v02) and, on the same
+layouts and extraction, flat with both netlists (the flat timing step of
+r04, whose figures equal f06's); ``make views-boundary`` compares the two.
 The table gives the worst slack across the tiles' boundary; a positive
 difference means the models report more slack than flat timing.
 "Top into tile" and "tile into top" include the top's ports; "register" rows
@@ -154,29 +160,56 @@ The functional mode is shown; shift mode gave the same differences.
 ===================  =====  ========  ========  ========  ========  ========  ========
 Group                Check  Flat SS   Views SS  Diff SS   Flat FF   Views FF  Diff FF
 ===================  =====  ========  ========  ========  ========  ========  ========
-Top into tile        setup  100.8     126.2     +25.4     364.1     373.9     +9.8
-Top into tile        hold   67.8      69.4      +1.6      24.3      23.9      -0.4
-Tile into top        setup  139.8     111.6     -28.2     422.1     411.0     -11.1
-Tile into top        hold   157.9     146.8     -11.1     50.8      51.5      +0.7
-Register into tile   setup  306.4     303.9     -2.5      600.7     600.8     +0.1
-Register into tile   hold   67.8      69.4      +1.6      24.3      23.9      -0.4
-Tile into register   setup  406.2     402.1     -4.1      676.0     675.4     -0.6
-Tile into register   hold   157.9     146.8     -11.1     50.8      51.5      +0.7
-Tile to tile         setup  482.4     478.1     -4.3      699.0     696.2     -2.8
-Tile to tile         hold   157.5     146.8     -10.7     59.9      55.3      -4.6
+Top into tile        setup  110.1     149.0     +38.9     399.3     406.1     +6.8
+Top into tile        hold   93.3      71.4      -21.9     32.6      30.8      -1.8
+Tile into top        setup  223.2     180.6     -42.6     454.0     445.5     -8.5
+Tile into top        hold   171.1     149.1     -22.0     58.4      57.7      -0.7
+Register into tile   setup  375.2     375.4     +0.2      630.4     629.1     -1.3
+Register into tile   hold   93.3      89.2      -4.1      32.6      32.4      -0.2
+Tile into register   setup  422.9     418.8     -4.1      683.4     681.9     -1.5
+Tile into register   hold   171.1     149.1     -22.0     58.4      57.7      -0.7
+Tile to tile         setup  478.4     477.1     -1.3      698.5     696.7     -1.8
+Tile to tile         hold   159.3     149.1     -10.2     57.2      57.7      +0.5
 ===================  =====  ========  ========  ========  ========  ========  ========
 
-Slacks in ps. No difference exceeds the clock uncertainty of its check
-(28 ps for setup, 8 ps for hold), so the models are not optimistic beyond
-it.
-The largest optimism, +25.4 ps of setup at SS, is in the "top into tile"
-row: its worst path runs from the scan input port ``scan_in[31]`` into tile
-7's scan input in functional mode, where the port's 100 ps budget counts
-from a different mean arrival in the two sessions.
-Between registers the models are at most 0.1 ps optimistic for setup and
-1.6 ps for hold.
-Tile-to-tile hold reads up to 10.7 ps worse on the models than flat, which
+Slacks in ps. One difference exceeds the clock uncertainty of its check
+(28 ps for setup, 8 ps for hold), and ``make views-boundary`` marks it:
++38.9 ps of setup at SS in the "top into tile" row, in both modes.
+Its worst path runs from the scan input port ``scan_in[12]`` into tile 3's
+scan input in functional mode, under the port's 100 ps budget.
+The input delay starts at the reference register's late clock arrival,
+which is 553.9 ps in the flat session, where the mean is taken over the
+tiles' registers too, and 514.6 ps in the top alone (section 2).
+That 39.3 ps is the whole difference: the rest of the path, through the
+top's buffers and the tile's model, is within 0.4 ps of flat timing.
+The models are therefore not optimistic there; the two sessions count the
+port's budget from different registers.
+Between registers the models are at most 0.2 ps optimistic for setup and
+0.5 ps for hold.
+Tile-to-tile hold reads up to 10.2 ps worse on the models than flat, which
 is on the safe side.
+
+4 Outline, pins and keep-out
+============================
+
+The top is 574.992 x 153.36 um (88,180.8 um2) and the tile 52.890 x
+88.513 um (4,681.5 um2), as the abstracts give them; sign-off's ``goals``
+check read both outlines on the release layouts (t07, s08).
+All signal ports of the top are on its west edge, on M4.
+The block is fed through its M8 and M9 straps; the abstract's power pins
+also list the ends of lower-layer rails and stripes where they meet the
+die's edge (M1, M2, M5 and M6).
+It routes signals on M1 to M7 (specification, sections 9.2 and 9.3).
+
+The 30 x 30 um area at x 312.3 to 342.3 um and y 123.4 to 153.4 um, on the
+north edge above the channel between tiles 3 and 4, is reserved for the
+die's thermal sensor and process monitor.
+It is a hard placement blockage and holds no cell and no shape on M1 to
+M7 (floorplan check on the routed layout of s08, and again in r04), and
+the block's M8 and M9 power mesh crosses it.
+The LEF abstract obstructs every layer over the whole block but leaves the
+keep-out open on M1 to M7, so the chip's router can reach the sensor there;
+``make views`` checks the opening in the abstract that it writes.
 
 5 Clocks
 ========

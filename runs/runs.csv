@@ -80,3 +80,6 @@ t07,2026-12-23,lamphun_tile,sign-off,0.022,0.000,0.018,,0,2597,17673,--record -j
 t08,2026-12-23,lamphun_tile,sign-off,0.022,0.000,0.018,,0,2597,17673,layout of t07; --release -j 4; SIGNOFF PASS (28 passed); see release_1.1.rst
 s08,2026-12-23,lamphun_gemm,sign-off,0.092,0.000,0.005,61,0,7058,41795,layout of a11; --record -j 12; SIGNOFF PASS (29 passed); power 144.6 mW; see release_1.1.rst
 a12,2026-12-23,both,hold census,,,,,,,,t07 and s08 extractions; top 1022 hold buffers (38 flop QN to SI alone); tile 563 (107); see area_recovery.rst
+r04,2026-12-24,both,make signoff,0.022,,0.005,61,0,7058,41795,fresh clone of release 1.1 (9c43331) on a replaced machine; --release at both levels; 12 of 12 steps in 53 min; figures equal to t07 s08 f06; see release_1.1.rst
+v02,2026-12-24,both,views,,,,,,,,make views and make views-boundary in r04's clone; 26 views; 34 read-backs passed; stand-alone SDC slacks within 0.001 ps; top on the tile's views setup +92.3 ps SS hold +5.2 ps FF; one boundary difference marked (+38.9 ps setup SS from scan_in[12]; port reference arrival); see release_1.1.rst
+v03,2026-12-24,both,views,,,,,,,,make views at accfafe on a copy of r04's build; 34 read-backs passed; files equal to v02 but for the stand-alone SDC header's file name; see release_1.1.rst

@@ -17,6 +17,10 @@ both levels, the tile's outline shrinks with its cells, and the top's west
 logic is held west of the memory columns while it is placed
 (`runs/area_recovery.rst`). Both levels give SIGNOFF PASS on the new
 layouts (t07, t08, s08), and the project's own checks pass on them.
+Release 1.1 is commit `9c43331`: a fresh clone of it passed
+`make signoff SIGNOFF_FLAGS=--release`, 12 of 12 steps, with the figures
+below, and `make views`, 34 of 34 read-backs (runs r04 and v02,
+`runs/release_1.1.rst`).
 Release 1.0 is commit `3fb51af` and stays buildable from it
 (`runs/release_1.0.rst`).
 Chip integration starts from the integration notes, `doc/integration.rst`.
@@ -55,7 +59,7 @@ measured figure and the run that made it.
 | Hold buffers | (release 1.1: top under 1,000 on shift paths) | top 1,022 in all, 38 from a flop into the next SI (release 1.0: 6,548 and 4,870); tile 563, 107 (1,450 and 947) | a12 |
 | Top global route | (release 1.1: under 500 over-full edge tracks) | 61 over-full edge tracks, none short of tracks (release 1.0: 3,275) | a11 |
 | Power (workload, TT) | about 165 mW estimated; release 1.1 at most release 1.0's 145.6 mW | 144.6 mW at the top with the tiles and macros | s08, t07 |
-| Hand-over | tile and top GDS, tile abstract, netlists | built and read back by `make views` (`runs/release_1.1.rst`) | r04 |
+| Hand-over | tile and top GDS, tile abstract, netlists | 26 views built and 34 of 34 read-backs passed by `make views`; stand-alone SDC slacks within 0.001 ps of the project SDC's; top on the tile's views setup +92.3 ps at SS, hold +5.2 ps at FF (`runs/release_1.1.rst`) | r04, v02 |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, s08 |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off mutants, s08 |
 
@@ -69,6 +73,12 @@ records list these limits and weaknesses:
 - 482 of the top's 1,022 hold buffers and 289 of each tile's 563 sit on
   paths from input ports, which the port budgets' zero minimum delay asks
   for (`runs/area_recovery.rst`, section 4).
+- The comparison of the tile's views with flat timing marks one
+  difference beyond the clock uncertainty: +38.9 ps of setup at SS from
+  the port `scan_in[12]` into tile 3. It is the port budget's reference
+  arrival, which a flat session takes over the tiles' registers too; the
+  tile's model is within 0.4 ps of flat on that path
+  (`doc/integration.rst`, section 3).
 - Global route leaves 61 over-full edge tracks (none short of tracks),
   and detailed routing is clean.
 - Three mutants survive, each shown to change no output in all eleven runs
