@@ -127,8 +127,7 @@ register groups were added to both scripts for f05 and v01.
 5 Release run, r03
 ==================
 
-The release commit ``3fb51af`` was cloned fresh with the shared documents
-beside it, and ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8
+The release commit ``3fb51af`` was cloned fresh, and ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8
 CHECK_JOBS=4`` and then ``make views`` were run in the clone.
 
 - ``make signoff``: 12 of 12 steps passed in 47 min (tile layout 49 s, tile

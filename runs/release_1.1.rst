@@ -143,8 +143,8 @@ Between registers the models are at most 0.2 ps optimistic for setup and
 5 Release run, r04
 ==================
 
-The release commit ``9c43331`` was cloned fresh with the shared documents
-beside it, into an empty build folder on a replaced build machine, and
+The release commit ``9c43331`` was cloned fresh into an empty build folder
+on a replaced build machine, and
 ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8 CHECK_JOBS=4`` and
 then ``make views`` and ``make views-boundary`` were run in the clone.
 
