@@ -10,7 +10,8 @@ Lamphun-GEMM (``lamphun_gemm``) multiplies an 8 x K block of A by a K x 40
 block of B in FP64 and returns the 8 x 40 block of C, for K from 1 to 64.
 Operands arrive as one packet on a 256-bit AXI4-Stream slave, results leave
 as one packet on a 256-bit AXI4-Stream master, and a request/acknowledge
-register port on its own clock gives status, event flags and counters.
+register port on its own clock gives status, event flags and counters, and
+raises an interrupt output for the event flags that software enables.
 The arithmetic is defined in the specification, section 2, and by the
 reference model in ``model/``.
 Every rule in this document is observable at the ports and is checked by
@@ -44,6 +45,7 @@ Port                        Dir    Width  Clock     Function
 ``reg_ack``                 out    1      cfg_clk   request completed
 ``reg_rdata``               out    32     cfg_clk   read data, valid with ``reg_ack``
 ``reg_err``                 out    1      cfg_clk   request refused, valid with ``reg_ack``
+``reg_irq``                 out    1      cfg_clk   interrupt, 1 while an enabled event bit is set (4.4)
 ``scan_en``                 in     1      both      scan shift enable
 ``test_mode``               in     1      both      test mode: clock gates open, resets from ports
 ``scan_in``                 in     50     both      scan chain inputs
@@ -198,16 +200,21 @@ Address  Name                Access  Reset value     Content
 0x0C     ``BLOCKS``          RO      0x00000000      result packets completed, modulo 2^32
 0x10     ``COMPUTE_CYCLES``  RO      0x00000000      product cycles of the last completed block
 0x14     ``SCRATCH``         RW      0x00000000      free for software
+0x18     ``IRQ_ENABLE``      RW      0x00000000      bits 5:0 enable the ``EVENTS`` bits of the same
+                                                     number onto ``reg_irq``
 =======  ==================  ======  ==============  ===============================================
 
 A read of an unmapped or unaligned address, a write to it, and a write to a
 read-only register complete with ``reg_err`` = 1, read data 0 and no effect.
+The mapped addresses are the seven in the table, so 0x19 (unaligned) and
+0x1C to 0xFC (unmapped) answer with ``reg_err`` = 1.
+Bits 31:6 of ``IRQ_ENABLE`` read as 0 and ignore writes.
 
 4.2 Event bits
 --------------
 
 The bits of ``EVENTS`` are listed below.
-Bits 31:5 read as 0.
+Bits 31:6 read as 0.
 
 ===  ==============  ====================================================
 Bit  Name            Set when
@@ -217,6 +224,8 @@ Bit  Name            Set when
 2    ``MALFORMED``   a packet was discarded (2.2)
 3    ``OVERFLOW``    a result was rounded to infinity
 4    ``UNDERFLOW``   a non-zero V gave a zero result
+5    ``DONE``        a result packet completed: set at the ``cfg_clk``
+                     edge at which ``BLOCKS`` counts up
 ===  ==============  ====================================================
 
 Writing 1 to a bit clears it, and writing 0 leaves it.
@@ -226,6 +235,9 @@ An event is visible in ``EVENTS`` at most 40 ``core_clk`` cycles plus 8
 ``cfg_clk`` cycles after the beat or result that caused it.
 Events of a block's results are counted when the result beat is presented,
 and events of operands when the beat is accepted.
+``DONE`` is set at every completion, whether or not it is already 1.
+If a write clears ``DONE`` at the edge at which ``BLOCKS`` counts up,
+``DONE`` is 1 afterwards, as for the other bits.
 
 4.3 Status and counters
 -----------------------
@@ -238,6 +250,37 @@ a synchronizer, so it follows ``core_rst_n`` within 40 ``cfg_clk`` cycles.
 ``core_clk`` cycles from the block's first product to its last product,
 both included.
 It reads 1,792 for every block with K = 64.
+
+4.4 Interrupt
+-------------
+
+``reg_irq`` comes from a flip-flop on ``cfg_clk``.
+At each rising edge of ``cfg_clk`` outside reset it takes the OR of
+``EVENTS`` AND ``IRQ_ENABLE`` as the two registers stood before that edge,
+so it follows them one edge later.
+A write takes effect at the edge at which its ``reg_ack`` rises.
+The edges at which ``reg_irq`` changes are listed in the table below, for
+a change of the registers at edge n.
+
+=============================================================  =================
+Change at edge n                                               ``reg_irq``
+=============================================================  =================
+an enabled ``EVENTS`` bit is set (an event, or ``DONE``)       1 from edge n + 1
+a write to ``IRQ_ENABLE`` enables a bit that is set            1 from edge n + 1
+a write to ``EVENTS`` clears the last set bit that is enabled  0 from edge n + 1
+a write to ``IRQ_ENABLE`` disables the last set bit            0 from edge n + 1
+the register domain enters reset (5.2, 5.3)                    0 from edge n
+=============================================================  =================
+
+With ``IRQ_ENABLE`` at 0, ``reg_irq`` stays 0.
+After the register domain's reset, ``reg_irq`` stays 0 until a bit of
+``EVENTS`` is both set and enabled.
+A core reset alone leaves ``EVENTS`` and ``IRQ_ENABLE`` as they are, so
+``reg_irq`` keeps its level.
+``reg_irq`` is timed on ``cfg_clk``, so a controller on another clock
+samples it through a synchronizer of its own.
+In test mode the flip-flop is on the ``cfg_clk`` scan chain, so the port
+toggles with the shift and carries nothing.
 
 5 Resets
 ========
@@ -268,9 +311,9 @@ A result packet that was partly sent stays short, without its ``tlast``.
 The first beat accepted after the reset is a header (2.2), so the source
 restarts with a new packet.
 The register port keeps working.
-``EVENTS``, ``BLOCKS``, ``COMPUTE_CYCLES`` and ``SCRATCH`` keep their values,
-and ``STATUS`` reads ``CORE_READY`` = 0 and ``BUSY`` = 0 until the reset
-ends.
+``EVENTS``, ``BLOCKS``, ``COMPUTE_CYCLES``, ``SCRATCH`` and ``IRQ_ENABLE``
+keep their values, and ``reg_irq`` keeps its level.
+``STATUS`` reads ``CORE_READY`` = 0 and ``BUSY`` = 0 until the reset ends.
 
 5.2 Register port reset alone
 -----------------------------
@@ -285,6 +328,9 @@ A request acknowledged before entry completes normally.
 A request held at 1 through the end of the reset is answered once the reset
 ends.
 The registers return to their reset values.
+``reg_irq`` falls to 0 at the edge at which the domain enters reset, if it
+was 1, and not earlier, because the kit's scan flip-flops have no
+asynchronous clear.
 The core goes on without a pause.
 Whether an event or a block completion that falls while the register domain
 is in reset, or within 16 ``cfg_clk`` cycles after it ends, is recorded is
@@ -311,16 +357,45 @@ state it has after power-up and reset.
 
 The table below gives the outcome wherever two requests meet on one resource.
 
-=====================================================  ======================================================
-Case                                                   Outcome
-=====================================================  ======================================================
-a write clears an ``EVENTS`` bit as the core sets it   the bit is 1 afterwards
-a register is read while the core is in reset          the register port answers; values as in 5.1
-a packet arrives while a block is computing            two beats may enter the input buffer, and the rest
-                                                       wait until the last product is issued
-a packet arrives while a block is being read out       it is loaded; its compute waits for the readout
-``cfg_rst_n`` asserts while a block is in flight       the block completes and its result is sent
-``core_rst_n`` asserts while a block is in flight      the block is abandoned (5.1)
-``core_rst_n`` asserts during a register request       the request completes as in 5.1
-two events of one kind before ``EVENTS`` is read       the bit is set once
-=====================================================  ======================================================
+==========================================================  ====================================================
+Case                                                        Outcome
+==========================================================  ====================================================
+a write clears an ``EVENTS`` bit as the core sets it        the bit is 1 afterwards
+a register is read while the core is in reset               the register port answers; values as in 5.1
+a packet arrives while a block is computing                 two beats may enter the input buffer, and the rest
+                                                            wait until the last product is issued
+a packet arrives while a block is being read out            it is loaded; its compute waits for the readout
+``cfg_rst_n`` asserts while a block is in flight            the block completes and its result is sent
+``core_rst_n`` asserts while a block is in flight           the block is abandoned (5.1)
+``core_rst_n`` asserts during a register request            the request completes as in 5.1
+two events of one kind before ``EVENTS`` is read            the bit is set once
+a write clears ``DONE`` as ``BLOCKS`` counts up             ``DONE`` is 1 afterwards, and ``reg_irq`` stays 1 if
+                                                            ``DONE`` is enabled
+``IRQ_ENABLE`` is written while ``EVENTS`` bits are set     ``reg_irq`` is 1 from the next edge if a set bit is
+                                                            enabled, and 0 from the next edge if none is
+``cfg_rst_n`` asserts with ``reg_irq`` at 1                 ``reg_irq`` falls at the edge at which the register
+                                                            domain enters reset (5.2)
+``core_rst_n`` asserts with ``reg_irq`` at 1                ``reg_irq`` stays 1, and ``EVENTS`` and
+                                                            ``IRQ_ENABLE`` keep their values
+both resets assert with ``reg_irq`` at 1                    ``reg_irq`` falls at the edge at which the register
+                                                            domain enters reset, whichever reset came first
+a request in the first cycle after the register reset ends  it is answered as any other, with reset values
+a request in the first cycle after the core reset ends      it is answered as any other, and
+                                                            ``STATUS.CORE_READY`` reads 1 within 40 ``cfg_clk``
+                                                            cycles of the rise of ``core_rst_n``
+==========================================================  ====================================================
+
+7 Changes from release 1.1
+==========================
+
+Release 1.2 adds the interrupt.
+With ``IRQ_ENABLE`` at its reset value, the block answers as release 1.1
+did, except for the items in the table below.
+
+===========================  =========================================  ==============================
+Item                         Release 1.1                                Release 1.2
+===========================  =========================================  ==============================
+``EVENTS`` bit 5             reads 0, writes ignored                    ``DONE`` (4.2)
+address 0x18                 unmapped: ``reg_err`` = 1, read data 0     ``IRQ_ENABLE`` (4.1)
+``reg_irq``                  no port                                    interrupt output (4.4)
+===========================  =========================================  ==============================
