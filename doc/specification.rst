@@ -706,3 +706,89 @@ The modes are ``func`` and ``shift``, and the clocks ``core_clk`` and
 ``cfg_clk``.
 The workload run prints ``FIGURE compute_cycles N``, the product cycles of
 one block at K = 64, read from ``COMPUTE_CYCLES``.
+The interrupt ECO of section 12 is signed off as ``lamphun_gemm_eco``, with
+the limits of ``lamphun_gemm``.
+
+12 Event interrupt (release 1.2)
+================================
+
+12.1 Change and reason
+----------------------
+
+The controller above the block serves 1,024 engines over their register
+ports.
+In release 1.1 it finds the engine that finished, or that saw an event, only
+by reading every engine's ``STATUS`` and ``EVENTS``, at one request time an
+engine.
+Release 1.2 adds a completion event, an enable register and an interrupt
+output, so that one wire an engine tells the controller where to look.
+The behaviour at the ports is given in the interface specification, sections
+4.1, 4.2, 4.4, 5 and 7, and summarized in the table below.
+
+======================  ==========================  ==========================================
+Item                    Release 1.1                 Release 1.2
+======================  ==========================  ==========================================
+``EVENTS`` bit 5        reads 0                     ``DONE``, set when ``BLOCKS`` counts up,
+                                                    cleared by writing 1
+``IRQ_ENABLE`` (0x18)   unmapped, ``reg_err`` = 1   RW, bits 5:0, reset value 0
+``reg_irq``             no port                     OR of ``EVENTS`` AND ``IRQ_ENABLE``, from a
+                                                    flip-flop on cfg_clk
+======================  ==========================  ==========================================
+
+``DONE`` is set from the status handshake that already carries the block
+completion to the register port, so no crossing is added.
+The change adds eight flip-flops (``EVENTS`` bit 5, six enable bits and
+``reg_irq``) and the decode and read select that reach them, all in the
+register port on cfg_clk.
+The tile does not change.
+
+12.2 Implementation as an ECO
+-----------------------------
+
+The change is made as a functional ECO on release 1.1's routed top, so that
+release 1.1's clock tree, placement and routing stay as they were signed off.
+The RTL, testbench, test cases, constraints and flow scripts of release 1.1
+stay as they are, and make rebuilds release 1.1's database from them.
+The RTL, bench and constraint changes are patches in ``eco/``, which make
+applies to a copy of the sources under ``build/eco/src``.
+The ECO script (``flow/lamphun_gemm_eco/eco.tcl``) works on release 1.1's
+routed database in the steps below, once the database's DEF has been found
+equal to release 1.1's by its checksum.
+
+1. The patched RTL is synthesized with the release's synthesis script.
+   The fan-in cones of the new registers, of ``reg_rdata[5:0]`` and of
+   ``reg_err`` are copied into the database, ending at registers and
+   instantiated cells, whose names are the same in both syntheses.
+   The gates of the old cones that then drive nothing are removed.
+2. The new cells start at the mean place of the cells they connect to and
+   are legalized with every start cell held in place.
+   The fillers are lifted for this step and put back under their own names,
+   except those that a new cell overlaps.
+3. The new flip-flops are the kit's scan flip-flops, clocked from the cfg_clk
+   leaf buffer of chain 49's old last flip-flop, and join the end of chain
+   49 in order of name.
+4. Setup and hold are repaired in both modes on global-route parasitics,
+   with the start cells and untouched nets held, so that only new buffers
+   and sizes of new cells are used.
+5. The pin ``reg_irq`` is placed on the west edge on M4, on the first free
+   slot at the register outputs' pitch next to them, and is driven through a
+   port buffer of the kind that the other register outputs have.
+6. The touched nets are routed incrementally and in detail, the gaps are
+   filled, and both modes are timed at SS and FF on the flow's extraction
+   before the GDS is written.
+
+The ECO is signed off with its own configuration, which takes the top's
+limits unchanged and freezes every item of release 1.1's routed layout
+that sign-off can freeze.
+What the ECO changes is listed by name under the configuration's exceptions.
+Its own targets are at most 300 cells added, no start cell moved, and only
+the listed gates removed.
+
+12.3 Scan
+---------
+
+The eight new flip-flops lengthen chain 49, the top's cfg_clk chain, from
+228 to 236 flip-flops, within the 700 of section 7.3.
+The ECO writes the file of the top's chains for the scan shift simulation
+again from the changed database.
+In test mode ``reg_irq`` toggles with the shift and carries nothing.

@@ -53,6 +53,7 @@ EVENT_RANGE = 1 << 1
 EVENT_MALFORMED = 1 << 2
 EVENT_OVERFLOW = 1 << 3
 EVENT_UNDERFLOW = 1 << 4
+EVENT_DONE = 1 << 5
 
 EVENT_NAMES = {
     EVENT_SPECIAL: "SPECIAL",
@@ -60,6 +61,7 @@ EVENT_NAMES = {
     EVENT_MALFORMED: "MALFORMED",
     EVENT_OVERFLOW: "OVERFLOW",
     EVENT_UNDERFLOW: "UNDERFLOW",
+    EVENT_DONE: "DONE",
 }
 
 FRACTION_BITS = 52
@@ -70,6 +72,23 @@ EXPONENT_BIAS = 1023
 
 def event_names(events):
     return [name for bit, name in EVENT_NAMES.items() if events & bit]
+
+
+# --------------------------------------------------------------------------
+# Register view (release 1.2)
+# --------------------------------------------------------------------------
+
+IRQ_ENABLE_MASK = 0x3F
+
+
+def register_events(outcome):
+    """EVENTS after a stream from reset, with DONE set by any completed block."""
+    return outcome.events | (EVENT_DONE if outcome.blocks else 0)
+
+
+def irq_level(events, irq_enable):
+    """reg_irq one cfg_clk edge after EVENTS and IRQ_ENABLE hold these values."""
+    return int(events & irq_enable & IRQ_ENABLE_MASK != 0)
 
 
 def to_signed(value, bits):

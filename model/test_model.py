@@ -656,6 +656,41 @@ def test_stream_check_rejects_swallowed_packet():
 
 
 # --------------------------------------------------------------------------
+# Register view: DONE and the interrupt level
+# --------------------------------------------------------------------------
+
+def check_irq_levels(level):
+    """Problems of an interrupt level function against cases from the interface."""
+    cases = [
+        (0x00, 0x3F, 0),
+        (model.EVENT_DONE, 0x00, 0),
+        (model.EVENT_DONE, model.EVENT_DONE, 1),
+        (model.EVENT_SPECIAL | model.EVENT_DONE, model.EVENT_RANGE, 0),
+        (model.EVENT_SPECIAL | model.EVENT_DONE, model.EVENT_SPECIAL, 1),
+        (0x3F, 0x3F, 1),
+        (model.EVENT_UNDERFLOW, 0x3F & ~model.EVENT_UNDERFLOW, 0),
+    ]
+    return [(events, enable) for events, enable, expected in cases if level(events, enable) != expected]
+
+
+def test_register_events_set_done_per_stream():
+    stream, expected, _ = malformed_stream(random.Random(61))
+    outcome = model.run_stream(stream)
+    assert model.register_events(outcome) == model.EVENT_MALFORMED | model.EVENT_DONE
+    assert model.register_events(model.run_stream([(0, 0), (1, 1)])) == model.EVENT_MALFORMED
+    assert "DONE" in model.event_names(model.register_events(outcome))
+
+
+def test_irq_level():
+    assert check_irq_levels(model.irq_level) == []
+
+
+def test_irq_check_rejects_level_without_enable():
+    assert check_irq_levels(lambda events, enable: int(events != 0)) != []
+    assert check_irq_levels(lambda events, enable: int(events & enable & 0x1F != 0)) != []
+
+
+# --------------------------------------------------------------------------
 # Plain run
 # --------------------------------------------------------------------------
 
