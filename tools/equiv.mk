@@ -25,7 +25,7 @@ EQUIV_TILE_BUILD   = $(PROJECT_ROOT)/build/lamphun_tile
 EQUIV_TILE_RESULTS = $(EQUIV_TILE_BUILD)/results/asap7/lamphun_tile/base
 EQUIV_GEMM_BUILD   = $(or $(GEMM_BUILD),$(PROJECT_ROOT)/build/lamphun_gemm)
 
-.PHONY: tile-equiv gemm-equiv
+.PHONY: tile-equiv gemm-equiv eco-equiv
 
 # ------------------------------------------------------------------------------
 # Steps shared by both levels
@@ -111,3 +111,23 @@ gemm-equiv: $(EQUIV_GEMM_BUILD)/synth.v
 	EQUIV_LIBS='$(GEMM_EQUIV_LIBS)' EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(GEMM_EQUIV_WALL_S) \
 	$(EQUIV_LAYOUT_SCRIPT) $(TOOLS_DIR)/equiv_job.tcl > $(GEMM_EQUIV_DIR)/job.log 2>&1
 	$(call equiv_run,$(GEMM_EQUIV_DIR))
+
+# ------------------------------------------------------------------------------
+# Interrupt ECO: patched RTL against the ECO's routed netlist
+# ------------------------------------------------------------------------------
+# As for the top, with the layout's scan chains: scan_en is held at 0 and
+# scan_out comes off both sides, because the RTL ties the top's chains low.
+ECO_EQUIV_DIR     = $(ECO_BUILD)/equiv
+ECO_EQUIV_WALL_S ?= 900
+
+eco-equiv: $(EQUIV_GEMM_BUILD)/results/asap7/lamphun_gemm/eco/6_final.def
+	rm -rf $(ECO_EQUIV_DIR)
+	$(call equiv_stages,$(ECO_EQUIV_DIR),lamphun_gemm,$(ECO_SDC),$(ECO_RTL),SYNTH_MACRO_LIBS='$(SRAM_LIBS) $(TILE_SLOW_LIB)',$(ECO_SYNTH)/synth.v)
+	$(call equiv_reference,$(ECO_EQUIV_DIR),lamphun_gemm,--remove-port scan_out $(addprefix --lib ,$(SRAM_LIBS) $(TILE_SLOW_LIB)),$(ECO_RTL))
+	@echo "equiv: netlist of the ECO's 6_final.odb and job file, log in $(ECO_EQUIV_DIR)/job.log"
+	@EQUIV_DIR="$$(readlink -f $(ECO_EQUIV_DIR))" EQUIV_TOP=lamphun_gemm \
+	EQUIV_ODB=$(ECO_RESULTS)/6_final.odb EQUIV_CUT_PORTS=scan_out EQUIV_CONSTANTS='scan_en 0' \
+	EQUIV_CLOCKS='core_clk cfg_clk' EQUIV_GOLDEN_X=dont_care EQUIV_CONTROL_RULE=off \
+	EQUIV_LIBS='$(GEMM_EQUIV_LIBS)' EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(ECO_EQUIV_WALL_S) \
+	$(EQUIV_LAYOUT_SCRIPT) $(TOOLS_DIR)/equiv_job.tcl > $(ECO_EQUIV_DIR)/job.log 2>&1
+	$(call equiv_run,$(ECO_EQUIV_DIR))
