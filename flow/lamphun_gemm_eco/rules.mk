@@ -20,7 +20,7 @@ $(ECO_BUILD)/%: TOOL_THREADS = $(GEMM_THREADS)
 ECO_COPIED_FILES := $(foreach folder,$(ECO_COPIED),$(shell find $(PROJECT_ROOT)/$(folder) -type f 2>/dev/null | sort))
 
 .PHONY: eco-sources eco-sim eco-synth eco-layout eco-timing eco-gds eco-check-final eco-scan-sim \
-	eco-x-check eco-flat-timing eco-skew-check eco-ir-sum
+	eco-x-check eco-flat-timing eco-skew-check eco-ir-sum eco-picture eco-port-timing
 
 # Stamp: checksums of the prerequisites, kept when they are unchanged
 define eco_stamp
@@ -150,13 +150,40 @@ eco-check-final: $(ECO_RESULTS)/6_final.def
 eco-scan-sim: $(ECO_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory gemm-scan-sim SIM_WORK=$(ECO_BUILD)/sim SCAN_GEMM_ODB=$(ECO_RESULTS)/6_final.odb
 
-# The four-state check runs the patched RTL and the ECO layout's netlist
-eco-x-check: $(ECO_RESULTS)/6_final.def
+# The four-state check runs the patched RTL and its synthesized netlist, as
+# for the release. The layout's netlist holds the scan chains, whose outputs
+# come from flops without a reset and stay unknown in functional mode, and
+# equivalence ties it to the synthesized netlist.
+eco-x-check: $(ECO_SYNTH)/synth.v
 	$(MAKE) --no-print-directory x-check SIM_WORK=$(ECO_BUILD)/sim X_CHECK_RTL=$(ECO_SRC)/rtl \
-		X_CHECK_NETLIST=$(ECO_RESULTS)/6_final.v X_CHECK_TB=$(ECO_SRC)/tb/x_check_tb.sv
+		X_CHECK_NETLIST=$(ECO_SYNTH)/synth.v X_CHECK_TB=$(ECO_SRC)/tb/x_check_tb.sv
 
 eco-flat-timing eco-skew-check:
 	$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) $(ECO_CHECKS)
 
 eco-ir-sum:
 	$(MAKE) --no-print-directory ir-sum IR_TOP_REPORT=$(ECO_SIGNOFF)/report.json
+
+# Picture of the ECO's region, new cells marked
+ECO_PICTURE_PNG ?= $(ECO_REPORTS)/eco_region.png
+
+eco-picture: $(ECO_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_LEFS='$(GEMM_LEFS)' PICTURE_PNG=$(ECO_PICTURE_PNG) \
+	openroad -no_init -no_splash -gui $(ECO_FLOW_DIR)/picture.tcl > $(ECO_REPORTS)/picture.log 2>&1
+
+# Slack at the register port and along chain 49, release 1.1 against the
+# ECO, each on its flow extraction and its own constraints
+eco-port-timing: $(ECO_RESULTS)/6_final.def
+	@for corner in slow fast; do \
+	  libs='$(GEMM_SLOW_LIBS)'; [ $$corner = fast ] && libs='$(GEMM_FAST_LIBS)'; \
+	  for mode in func shift; do \
+	    for layout in release eco; do \
+	      if [ $$layout = eco ]; then results=$(ECO_RESULTS); sdc=$(ECO_SRC)/constraints; \
+	      else results=$(GEMM_RESULTS); sdc=$(PROJECT_ROOT)/constraints; fi; \
+	      env -u FLOW_TEST_PORTS_FREE TIMING_ODB=$$results/6_final.odb TIMING_SPEF=$$results/6_final.spef \
+	        TIMING_LIBS="$$libs" TIMING_SDC=$$sdc/lamphun_gemm.$$mode.sdc TIMING_CHAINS=$(ECO_RESULTS)/scan_chains.txt \
+	        TIMING_LABEL="$$layout $$mode $$corner" \
+	        $(LAYOUT_SCRIPT) $(ECO_FLOW_DIR)/port_timing.tcl 2>&1 | grep -E "^$$layout " || exit 1; \
+	    done; \
+	  done; \
+	done
