@@ -37,9 +37,14 @@ include $(PROJECT_ROOT)/flow/checks.mk
 # the top's sign-off read.
 VIEWS_TILE_RESULTS ?= $(PROJECT_ROOT)/build/lamphun_tile/results/asap7/lamphun_tile/base
 VIEWS_TILE_VIEWS   ?= $(PROJECT_ROOT)/build/lamphun_tile/views
-VIEWS_TOP_RESULTS  ?= $(or $(GEMM_BUILD),$(PROJECT_ROOT)/build/lamphun_gemm)/results/asap7/lamphun_gemm/base
 VIEWS_TILE_SIGNOFF ?= $(PROJECT_ROOT)/build/signoff/lamphun_tile
-VIEWS_TOP_SIGNOFF  ?= $(PROJECT_ROOT)/build/signoff/lamphun_gemm
+VIEWS_SDC_lamphun_tile ?= $(PROJECT_ROOT)/constraints
+
+# The top's views come from the interrupt ECO's layout, its sign-off run
+# and its patched constraints.
+VIEWS_TOP_RESULTS  ?= $(or $(GEMM_BUILD),$(PROJECT_ROOT)/build/lamphun_gemm)/results/asap7/lamphun_gemm/eco
+VIEWS_TOP_SIGNOFF  ?= $(PROJECT_ROOT)/build/signoff/lamphun_gemm_eco
+VIEWS_SDC_lamphun_gemm ?= $(PROJECT_ROOT)/build/eco/src/constraints
 VIEWS_CORNERS      := slow typ fast
 VIEWS_GRADES       := SS TT FF
 VIEWS_MODES        := func shift
@@ -179,13 +184,13 @@ $(VIEWS_DIR)/lamphun_gemm.lef: $(VIEWS_TOP_RESULTS)/6_final.odb $(PROJECT_ROOT)/
 # ------------------------------------------------------------------------------
 define views_top_lib
 $(VIEWS_DIR)/lamphun_gemm_$(1).lib: $(VIEWS_TOP_RESULTS)/6_final.odb $(VIEWS_DIR)/lamphun_gemm.spef \
-		$(VIEWS_DIR)/lamphun_tile_$(1).lib $(PROJECT_ROOT)/constraints/lamphun_gemm.func.sdc \
+		$(VIEWS_DIR)/lamphun_tile_$(1).lib $(VIEWS_SDC_lamphun_gemm)/lamphun_gemm.func.sdc \
 		$(PROJECT_ROOT)/flow/lamphun_gemm/write_top_view.tcl
 	@mkdir -p $(VIEWS_LOGS)
 	VIEW_CORNER=$(1) VIEW_LIB_DIR=$(VIEWS_NLDM) \
 	VIEW_BLOCK_LIBS='$(VIEWS_SRAM_LIBS) $(VIEWS_DIR)/lamphun_tile_$(1).lib' \
 	VIEW_ODB=$$< VIEW_SPEF=$(VIEWS_DIR)/lamphun_gemm.spef VIEW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
-	VIEW_SDC=$(PROJECT_ROOT)/constraints/lamphun_gemm.func.sdc VIEW_WORK_DIR=$(VIEWS_LOGS) VIEW_LIB=$$@ \
+	VIEW_SDC=$(VIEWS_SDC_lamphun_gemm)/lamphun_gemm.func.sdc VIEW_WORK_DIR=$(VIEWS_LOGS) VIEW_LIB=$$@ \
 	$(LAYOUT_SCRIPT) $(PROJECT_ROOT)/flow/lamphun_gemm/write_top_view.tcl > $(VIEWS_LOGS)/lamphun_gemm_$(1).log 2>&1 \
 		|| { tail -5 $(VIEWS_LOGS)/lamphun_gemm_$(1).log; exit 1; }
 	@grep -q '^parasitics: extracted' $(VIEWS_LOGS)/lamphun_gemm_$(1).log \
@@ -199,7 +204,7 @@ $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_top_lib,$(corner),$(call v
 # ------------------------------------------------------------------------------
 # $(call views_sdc,LEVEL,MODE,GRADE,BLOCK_LIBS)
 define views_sdc
-$(VIEWS_DIR)/$(1).$(2).$(3).sdc: $(PROJECT_ROOT)/constraints/$(1).$(2).sdc $(VIEWS_DIR)/$(1).v $(VIEWS_DIR)/$(1).spef \
+$(VIEWS_DIR)/$(1).$(2).$(3).sdc: $(VIEWS_SDC_$(1))/$(1).$(2).sdc $(VIEWS_DIR)/$(1).v $(VIEWS_DIR)/$(1).spef \
 		$(4) $(call views_seq,$(3)) $(PROJECT_ROOT)/scripts/resolve_sdc.tcl
 	@mkdir -p $(VIEWS_CHECKS)/sdc_$(1).$(2).$(3)
 	env -u FLOW_TEST_PORTS_FREE RESOLVE_STEP=write RESOLVE_LIBS='$(call views_libs,$(3))' RESOLVE_BLOCK_LIBS='$(4)' \
@@ -212,7 +217,7 @@ $(VIEWS_DIR)/$(1).$(2).$(3).sdc: $(PROJECT_ROOT)/constraints/$(1).$(2).sdc $(VIE
 	mv $$@.new $$@
 
 $(VIEWS_CHECKS)/sdc_$(1).$(2).$(3)/status: $(VIEWS_DIR)/$(1).$(2).$(3).sdc
-	@echo "read-back: $(1).$(2).$(3).sdc against constraints/$(1).$(2).sdc"
+	@echo "read-back: $(1).$(2).$(3).sdc against $(VIEWS_SDC_$(1))/$(1).$(2).sdc"
 	@env -u FLOW_TEST_PORTS_FREE RESOLVE_STEP=compare RESOLVE_LIBS='$(call views_libs,$(3))' RESOLVE_BLOCK_LIBS='$(4)' \
 	  RESOLVE_NETLIST=$(VIEWS_DIR)/$(1).v RESOLVE_TOP=$(1) RESOLVE_SPEF=$(VIEWS_DIR)/$(1).spef \
 	  RESOLVE_SDC=$$< RESOLVE_SLACKS=$$(@D)/standalone.slacks RESOLVE_REFERENCE=$$(@D)/source.slacks \
@@ -285,10 +290,13 @@ ifndef VIEWS_COLLECT
 # ------------------------------------------------------------------------------
 # The tile's views against flat timing at the tiles' ports
 # ------------------------------------------------------------------------------
-# Needs make flat-timing and make views on the same layouts. The limits are
-# the specification's clock uncertainty for setup and hold.
+# Needs the flat timing of the ECO layout (make eco-flat-timing) and make
+# views. The limits are the specification's clock uncertainty for setup and
+# hold.
+VIEWS_FLAT_TIMING ?= $(PROJECT_ROOT)/build/eco/flat/timing
+
 .PHONY: views-boundary
 views-boundary:
-	python3 $(PROJECT_ROOT)/scripts/views_boundary.py $(or $(FLAT_BUILD),$(PROJECT_ROOT)/build/flat)/timing \
+	python3 $(PROJECT_ROOT)/scripts/views_boundary.py $(VIEWS_FLAT_TIMING) \
 		$(VIEWS_DIR)/checks 28 8
 endif
