@@ -11,6 +11,7 @@ alone, by working concrete cases through it.
 A second reading of the plan added DR-10 to DR-12.
 The revision to five columns per tile was reviewed in the same way, from the
 requirements and the revised plan alone, and gave DR-13 to DR-17.
+The interrupt of release 1.2 gave DR-18 to DR-21.
 Each row below gives the failing case, its severity, the fix that the
 specification now carries, and the testbench run (``+test=NAME``) or flow run
 that covers it.
@@ -108,4 +109,36 @@ DR-17  medium    The requirements name one 256 x 64 for the results   One fakera
                  follow the column count. Bytes 6 to 13 of 320        consecutive drain cycles. The count stays at 13, and
                  results need 320 words, and a second 256 x 64        its power is taken as that of the two 256 x 64 whose
                  would bring the count to 14.                         capacity it replaces. Specification 1.1 and 5.2.
+=====  ========  ===================================================  =====================================================  =====================================
+
+3 Findings on the interrupt ECO
+===============================
+
+Section 12 of the specification, the event interrupt of release 1.2 made as
+an ECO on release 1.1's routed top, was reviewed in the same way, from the
+requirements and that section alone.
+The findings are listed in the table below.
+
+=====  ========  ===================================================  =====================================================  =====================================
+ID     Severity  Failing case                                         Fix                                                    Covered by
+=====  ========  ===================================================  =====================================================  =====================================
+DR-18  high      The new cones of reg_rdata[5:0] and reg_err replace  Only the fillers that the new cells overlap stay       ECO sign-off ``frozen``, and
+                 release 1.1 gates, and taking out every filler and   removed, the others are put back under their own       ``goals`` on cells_added,
+                 filling again renames the fillers. Sign-off's        names, and only the gaps are filled. Each removed      cells_removed and cells_moved
+                 frozen placement and logic then fail on each of      gate and filler is named under the ECO
+                 them, and no start cell moved cannot be shown.       configuration's exceptions. Specification 12.2.
+DR-19  medium    A keep list of outline, places and pins alone        Every item that sign-off can freeze is kept, and the   ECO sign-off ``frozen`` with every
+                 either fails on what the ECO must change or leaves   port, pin, new sinks, new and removed instances and    item kept, ``make eco-skew-check``
+                 the core_clk tree, the tiles' clock pins and the     the rewired chain end are listed by name.
+                 core logic unguarded against the incremental route   Specification 12.2.
+                 and repair.
+DR-20  medium    The steps placed and routed the change but timed     The new flops hang on the leaf of the chain's old      ECO sign-off ``slack`` in func and
+                 nothing. A new flop on a later leaf leaves the new   last flop. Setup and hold are repaired in both modes   shift at SS and FF, ``make eco-
+                 scan hop short of hold at FF, and eight more sinks   with new buffers and sizes, and both modes are timed   timing``, ``make eco-scan-sim``
+                 slow the chosen leaf.                                at SS and FF before the GDS. Specification 12.2.       through chain 49
+DR-21  low       reg_irq was said to be 0 while the register domain   reg_irq falls at the edge at which the register        ``interrupt`` (reset cases, alone and
+                 is in reset, but the kit's scan flops have no        domain enters reset, the third rising cfg_clk edge     with the core reset)
+                 asynchronous clear, so it stays 1 until the          after cfg_rst_n falls or the first in test mode.
+                 synchronized reset reaches it, up to three cfg_clk   Interface specification 4.4 and 5.2.
+                 edges after cfg_rst_n falls.
 =====  ========  ===================================================  =====================================================  =====================================

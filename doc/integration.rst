@@ -357,7 +357,36 @@ Every chain shifts end to end in the project's scan simulation on the
 routed layout (``make gemm-scan-sim``).
 No test patterns are delivered.
 
-10 Estimates
+10 Interrupt
+============
+
+``reg_irq`` (release 1.2) is 1 while a bit of ``EVENTS`` is both set and
+enabled in ``IRQ_ENABLE`` (interface specification, section 4.4).
+Its connection is given in the table below.
+
+==================  ==================================================================
+Item                ``reg_irq``
+==================  ==================================================================
+Pin                 west edge, M4, 0.240 x 0.024 um at y = 140.448 um, the first free
+                    slot at the register outputs' pitch beside ``reg_rdata[31]``
+Driver              a flip-flop on cfg_clk through one port buffer, as every other
+                    register output
+Budget              the ``reg_`` budget: 1.0 ns outside, minimum 0, on cfg_clk
+Reset               0 from the cfg_clk edge at which the register domain enters reset,
+                    unknown from power-up until then
+Test mode           toggles with the scan shift of chain 49 and carries nothing
+==================  ==================================================================
+
+``reg_irq`` is a level that changes only at cfg_clk edges and stays 1 until
+software clears the event or its enable, so a controller on cfg_clk can
+sample it directly.
+A controller on another clock takes it through a two-stage synchronizer of
+its own clock, and no handshake is needed, because the level holds until a
+register write ends it.
+The controller must ignore the pin while ``test_mode`` is 1 and until the
+register domain's first reset after power-up has taken effect.
+
+11 Estimates
 ============
 
 The kit's SRAM macros have timing views at the typical corner only.
@@ -368,7 +397,7 @@ The macros' cells in the delivered GDS hold no shape, since the kit gives
 no layout for them: the chip's own SRAM layouts must replace them before
 the chip's DRC and LVS.
 
-11 Known limits
+12 Known limits
 ===============
 
 - The top's LEF footprint stays the rectangle of the die, because the kit's
@@ -376,4 +405,4 @@ the chip's DRC and LVS.
   keep-out needs the chip tool's allowance for an overlap with this block.
 - The SDC's numbers hold for the delivered layouts only (section 2).
 - One SPEF a level: the kit has one RC corner (section 1).
-- The macros' GDS cells are empty (section 10).
+- The macros' GDS cells are empty (section 11).

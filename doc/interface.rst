@@ -231,10 +231,17 @@ Bit  Name            Set when
 Writing 1 to a bit clears it, and writing 0 leaves it.
 If the core sets a bit in the same cycle as a write clears it, the bit is set
 afterwards, so no event is lost.
-An event is visible in ``EVENTS`` at most 40 ``core_clk`` cycles plus 8
-``cfg_clk`` cycles after the beat or result that caused it.
 Events of a block's results are counted when the result beat is presented,
-and events of operands when the beat is accepted.
+and events of operands when the loader takes the beat.
+The loader takes a beat in the cycle in which it is accepted, except while a
+block computes: the up to two beats that are accepted then wait in the input
+buffer (section 6) and are taken after the block's last product, which comes
+before its first result beat.
+An event is visible in ``EVENTS`` at most 40 ``core_clk`` cycles plus 8
+``cfg_clk`` cycles after the result beat that caused it, or after its
+operand beat was taken.
+For an operand beat accepted while a block computes, the bound therefore
+counts from that block's first result beat.
 ``DONE`` is set at every completion, whether or not it is already 1.
 If a write clears ``DONE`` at the edge at which ``BLOCKS`` counts up,
 ``DONE`` is 1 afterwards, as for the other bits.
@@ -399,3 +406,9 @@ Item                         Release 1.1                                Release 
 address 0x18                 unmapped: ``reg_err`` = 1, read data 0     ``IRQ_ENABLE`` (4.1)
 ``reg_irq``                  no port                                    interrupt output (4.4)
 ===========================  =========================================  ==============================
+
+Section 4.2 states the delay of an operand beat's events from the beat's
+acceptance in release 1.1, which holds only for a beat that the loader
+takes at once.
+Both releases raise the events of a beat that waits in the input buffer
+when the loader takes it, as section 4.2 now states.
