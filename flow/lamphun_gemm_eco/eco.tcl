@@ -450,7 +450,7 @@ foreach sdc [list $::env(ECO_SHIFT_SDC) $::env(ECO_SDC)] {
     read_sdc $sdc
     set_propagated_clock [all_clocks]
     repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-        -skip_cell_moves -skip_placing_again -skip_last_gasp -skip_gate_cloning -skip_pin_swap -skip_remap
+        -skip_last_gasp -skip_gate_cloning -skip_pin_swap {*}$::env(ECO_LAYOUT_REPAIR_ARGS)
 }
 lock_start_cells
 detailed_placement
