@@ -184,6 +184,8 @@ The next request may be presented in the cycle after that edge.
 ``reg_ack`` rises at least one cycle after the port first samples
 ``reg_req`` at 1, and at most 8 cycles later.
 ``reg_rdata`` is 0 whenever ``reg_ack`` is 0.
+A read returns the register as it stood just before the rising edge at which
+``reg_ack`` rises, and a write takes effect at that edge.
 
 4.1 Register map
 ----------------
