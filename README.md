@@ -106,13 +106,21 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's own checks, regenerates the test cases and compares
-them, runs sign-off's lock, design, bench, mutant and coverage checks, takes
+them, runs sign-off's lock, design, bench, mutant and coverage checks on
+the release sources and on the ECO's patched copy, takes
 the tile through global placement with its flow, floorplan and scan checks
 and an equivalence check, synthesizes the top, and runs early sign-off on
 both levels.
 `make signoff` builds both levels to GDS from a clean checkout and runs the
 whole sign-off of each and the project's own checks; `make signoff
 SIGNOFF_FLAGS=--release` applies sign-off's release bars.
+Release 1.2's top is the interrupt ECO on release 1.1's routed top: make
+rebuilds release 1.1's layouts from their unchanged sources, applies the
+patches in `eco/` to a copy of the sources under `build/eco/src`, and runs
+the ECO script on the routed top (`make eco-gds`), whose sign-off
+configuration is `signoff/lamphun_gemm_eco.toml`.
+`make signoff` signs off the tile and the ECO's top and runs the project's
+checks on the ECO layout.
 `make views`, after it, collects the hand-off views into `build/views/`,
 reads each back and writes their checksums, and `make views-boundary`
 compares the top timed on the tile's views with flat timing
@@ -128,7 +136,8 @@ compares the top timed on the tile's views with flat timing
 | `model/`, `tests/cases/` | the bit-exact reference model, and the cases it generates |
 | `tb/` | the top-level testbench and the four-state reset check |
 | `constraints/` | SDC files by level and mode |
-| `flow/` | floorplan, pin, power-grid, scan, clock and placement scripts of each level |
+| `flow/` | floorplan, pin, power-grid, scan, clock and placement scripts of each level, and the ECO script of release 1.2 |
+| `eco/` | release 1.2's RTL, bench and constraint changes as patches on release 1.1's sources |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
 | `scripts/` | CI and sign-off steps, the floorplan check and the scan shift script |
