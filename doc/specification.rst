@@ -741,6 +741,10 @@ The change adds eight flip-flops (``EVENTS`` bit 5, six enable bits and
 ``reg_irq``) and the decode and read select that reach them, all in the
 register port on cfg_clk.
 The tile does not change.
+The reference model gives ``EVENTS`` after a stream with ``DONE`` set by
+any completed block (``register_events``) and the level of ``reg_irq`` for
+given ``EVENTS`` and ``IRQ_ENABLE`` (``irq_level``); the data events of a
+stream are those of release 1.1.
 
 12.2 Implementation as an ECO
 -----------------------------

@@ -80,6 +80,15 @@ The 8 violations that the router reported after the change are those of
 release 1.1's route (M6 spacing between the VSS straps and a tile's
 edge), and sign-off's DRC passes on both layouts.
 
+The stage's own checks were each seen to fail on a bad input: the start
+checksum on a DEF cut short (``6_final.def: FAILED``, exit 1), the register
+patterns on a pattern that named ``events[5]`` with a glob bracket
+(``register pattern ... matches nothing``), the start-cell check on a run
+in which the legalizer moved 25 start cells under a lock status that it did
+not honour (``start cells were moved or resized``; the cells are now held
+as FIRM), and the slack condition of ``make eco-timing`` on a line with a
+negative setup slack (exit 1).
+
 3 Frozen check
 ==============
 
@@ -158,7 +167,65 @@ The patched bench expects it.
 The picture shows the register port's corner of the west logic, with the
 74 new cells marked and the fill left out.
 
-6 Not checked
+6 Bench
+=======
+
+The ECO's bench is release 1.1's with ``eco/bench.patch``, written from the
+interface specification.
+A monitor checks ``reg_irq`` at every cfg_clk edge of every run, and every
+register read is compared in all 32 bits against the value, or the set of
+values, that the specification allows.
+The new run ``interrupt`` holds three parts: the registers and the event
+bits enabled one at a time, a sweep of a clearing write across a completion
+until the two meet on one edge (it failed if they never met; they met in 2
+of 40 trials each way at seed 1), and each reset alone and both together
+with ``reg_irq`` at 1, at the minimum lengths, from random states, with a
+request in the first cycle after each reset.
+All twelve runs passed at seeds 1 and 7 in the project's simulator
+(12.7 s and 12.2 s in all), and all twelve passed in the simulator that
+sign-off uses (11.0 s).
+
+Its first version failed the reset part at both seeds: a malformed header
+accepted while a K = 64 block computed raised ``MALFORMED`` about 1.7 us
+later, against the 40 core_clk plus 8 cfg_clk cycles (about 58 ns) that the
+interface specification then allowed from the beat's acceptance.
+The header had waited in the input buffer, and the loader checks the
+framing only when it takes the beat, after the block's last product.
+Release 1.1's design behaves the same and its bench never sent that
+traffic.
+The design was left as it is and the specification was corrected to count
+the delay from the loader's taking of the beat, bounded by the block's
+first result beat; the bench checks that bound and a directed case of it
+(``reg_irq`` rose 679 cfg_clk cycles after the header's acceptance, before
+the first result beat at 733).
+
+Faults planted in a scratch copy of the patched RTL gave the results in
+the table below, each at seed 1.
+
+===================================================  ===============================================
+Fault                                                Result
+===================================================  ===============================================
+``reg_irq`` not reset                                four-state check: unknown samples
+``reg_irq`` kept through the register reset          ``interrupt`` fails at the reset entry
+``reg_irq`` cleared one edge late, or early          ``interrupt`` fails at the reset entry
+``reg_irq`` one edge late, or early                  ``interrupt`` fails at its first check
+``DONE`` never set                                   ``workload`` and ``interrupt`` fail
+``IRQ_ENABLE`` bits 31:6 stored                      ``registers`` and ``interrupt`` fail
+a refused write (0x19) changes ``IRQ_ENABLE``        ``interrupt`` fails
+a clearing write beats ``DONE`` when they meet       the meeting part fails; ``registers`` passes
+a core reset clears ``EVENTS``                       ``core_reset`` and ``interrupt`` fail
+``reg_irq`` ignores ``IRQ_ENABLE``                   ``workload`` fails on the monitor
+``DONE`` set one or two cfg_clk edges after          not caught
+``BLOCKS``
+``DONE`` set three or four edges after ``BLOCKS``    ``interrupt`` fails
+the launch term held at 1 (release mutant 2)         ``specials`` fails on ``EVENTS`` 0x0b for 0x1b
+===================================================  ===============================================
+
+Sign-off's mutants on the patched RTL caught 28 of 30 and 19 of 20 in
+control, with release 1.1's three survivors, and coverage reached 100% of
+lines and branches (s09); the draw put no mutant into the new logic.
+
+7 Not checked
 =============
 
 - The four-state check runs the patched RTL and its synthesized netlist, as
@@ -168,3 +235,10 @@ The picture shows the register port's corner of the west logic, with the
   flops without a reset; that run was not analysed further.
 - ``reg_irq`` in scan shift is checked only by the scan shift simulation
   through chain 49, not by the bench.
+- The bench checks ``DONE`` against ``BLOCKS`` only to within one edge,
+  because it was written before the interface specification stated that a
+  read samples the registers just before the edge at which ``reg_ack``
+  rises.
+- Operand beats accepted after a block's last product but before its first
+  result beat are held to the first result beat, a looser bound than the
+  specification's.

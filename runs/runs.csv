@@ -83,3 +83,7 @@ a12,2026-12-23,both,hold census,,,,,,,,t07 and s08 extractions; top 1022 hold bu
 r04,2026-12-24,both,make signoff,0.022,,0.005,61,0,7058,41795,fresh clone of release 1.1 (9c43331) on a replaced machine; --release at both levels; 12 of 12 steps in 53 min; figures equal to t07 s08 f06; see release_1.1.rst
 v02,2026-12-24,both,views,,,,,,,,make views and make views-boundary in r04's clone; 26 views; 34 read-backs passed; stand-alone SDC slacks within 0.001 ps; top on the tile's views setup +92.3 ps SS hold +5.2 ps FF; one boundary difference marked (+38.9 ps setup SS from scan_in[12]; port reference arrival); see release_1.1.rst
 v03,2026-12-24,both,views,,,,,,,,make views at accfafe on a copy of r04's build; 34 read-backs passed; files equal to v02 but for the stand-alone SDC header's file name; see release_1.1.rst
+e01,2026-12-24,lamphun_gemm,eco layout,0.092,,0.009,,,7065,41848,fresh clone of 9c43331 then the ECO commits; release 1.1 tile and top DEF equal to r04 byte for byte; make eco-gds in 62 s; 74 cells added 21 gates and 87 fillers removed 0 moved; flow timing func SS setup +92.0 ps FF hold +8.6 ps; see eco_irq.rst
+e02,2026-12-24,lamphun_gemm,eco checks,,,,,,,,e01's layout; eqcheck equivalent; 50 of 50 chains shift (chain 49 236 flops); four-state on patched RTL and synthesis; floorplan check all rules; flat func SS +28.7 FF hold +9.4; register-port timing against release 1.1; see eco_irq.rst
+e03,2026-12-24,lamphun_gemm,eco sign-off trial,0.092,,0.005,,0,7065,41848,ECO layout with the release bench; every layout logic and timing check passed; power and IR failed on DONE unknown to the release bench; see eco_irq.rst
+s09,2026-12-24,lamphun_gemm,sign-off,0.092,,0.005,,0,7065,41848,ECO top --record at 8a373af; 28 passed and levels failed without a tile run; after the tile's sign-off (27 passed) --record --only power ir levels gave 144.6 mW; see release_1.2.rst

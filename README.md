@@ -11,25 +11,33 @@ normalizer, register port and 13 SRAM macros.
 
 ![Routed top: west logic and the two memory columns at the west end, eight tiles on the south edge, nine B macros in the north band with the keep-out between tiles 3 and 4](doc/lamphun_gemm_routed.png)
 
-**Release 1.1.** Release 1.1 takes back the area that closure spent in
-release 1.0: the scan chains are stitched again along the clock tree at
-both levels, the tile's outline shrinks with its cells, and the top's west
-logic is held west of the memory columns while it is placed
-(`runs/area_recovery.rst`). Both levels give SIGNOFF PASS on the new
-layouts (t07, t08, s08), and the project's own checks pass on them.
-Release 1.1 is commit `9c43331`: a fresh clone of it passed
-`make signoff SIGNOFF_FLAGS=--release`, 12 of 12 steps, with the figures
-below, and `make views`, 34 of 34 read-backs (runs r04 and v02,
-`runs/release_1.1.rst`).
-Release 1.0 is commit `3fb51af` and stays buildable from it
-(`runs/release_1.0.rst`).
+It has an interrupt output, `reg_irq`, for the event flags that software
+enables, and a completion flag among them.
+
+**Release 1.2.** Release 1.2 adds the completion event `DONE` (`EVENTS`
+bit 5), the register `IRQ_ENABLE` at 0x18 and the output `reg_irq`
+(specification, section 12; interface specification, sections 4 and 7).
+It is made as a functional ECO on release 1.1's routed top: release 1.1's
+RTL, bench, test cases, constraints and flow scripts are unchanged, the
+changes are patches in `eco/`, and a scripted stage adds 74 cells to the
+routed top, removes 21 gates and 87 fillers, and moves no start cell
+(`runs/eco_irq.rst`).
+The tile is release 1.1's: its rebuilt layout has release 1.1's stage
+checksums (run e01).
+Release 1.2 is commit `6502f72`: a fresh clone of it ran
+`make signoff SIGNOFF_FLAGS=--release` and `make views` (runs r05 and v04,
+`runs/release_1.2.rst`).
+Release 1.1 is commit `9c43331` and release 1.0 commit `3fb51af`; both stay
+buildable from their commits (`runs/release_1.1.rst`,
+`runs/release_1.0.rst`).
 Chip integration starts from the integration notes, `doc/integration.rst`.
 
-Every figure below comes from the release 1.1 layouts: the tile's (t07,
-t08), the top's (s08), the flat checks across the levels (f06) and the
-global route and hold census (a11, a12).
-The RTL is frozen at commit `4fccdf3`: a later RTL change needs a reason
-from a report, a review or a failing test, recorded in `runs/`.
+Every figure below comes from the release 1.2 layouts: the tile's (t07,
+t08, unchanged), the ECO top's (s09), the ECO's own runs (e01 to e03), the
+fresh-clone release run (r05) and, where the ECO changed nothing, release
+1.1's global route and hold census (a11, a12).
+The RTL of release 1.1 is frozen at commit `4fccdf3`, and release 1.2's
+change to it is `eco/rtl.patch`.
 
 ## Targets and results
 
@@ -38,30 +46,35 @@ measured figure and the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, core_clk | 1.067 GHz (0.937 ns) at SS 0.63 V 100 C | tile: setup +21.9 ps, hold +17.8 ps; top: setup +92.3 ps, hold +4.9 ps; flat across the levels: setup +28.7 ps at SS, hold +9.4 ps at FF, both modes | t07, s08, f06 |
-| Compute cycles, 8 x 40 block at K = 64 | 1,792 | 1,792 | bench `test=workload`, s08 |
-| Bit-exact to the model | every result | 11 of 11 bench runs on the RTL and both netlists | sign-off bench and gatesim, s08 |
-| Setup / hold uncertainty | 28 ps / 8 ps | in both levels' SDC, sign-off `sdc` passes | t07, s08 |
-| Skew within core_clk | 100 ps, top and all tiles | tile 6.5 ps; top registers 32.4 ps; top and tiles together 76.1 ps at SS and 36.2 ps at FF; adjacent tiles within 3.1 ps at SS and 8.9 ps at FF (plan: 15 ps) | t07, s08, f06 |
-| Operand stream delay | 470 ps | sign-off `sdc` and `slack` pass | s08 |
-| Result stream delay | 420 ps | sign-off `sdc` and `slack` pass | s08 |
-| Register port | 1.0 ns on cfg_clk | sign-off `sdc` and `slack` pass | s08 |
+| Clock, core_clk | 1.067 GHz (0.937 ns) at SS 0.63 V 100 C | tile: setup +21.9 ps, hold +17.8 ps; top: setup +92.3 ps, hold +4.9 ps; flat across the levels: setup +28.7 ps at SS, hold +9.4 ps at FF, both modes | t07, s09, r05 |
+| Compute cycles, 8 x 40 block at K = 64 | 1,792 | 1,792 | bench `test=workload`, s09 |
+| Bit-exact to the model | every result | 12 of 12 bench runs on the patched RTL and both netlists | sign-off bench and gatesim, s09 |
+| Setup / hold uncertainty | 28 ps / 8 ps | in both levels' SDC, sign-off `sdc` passes | t07, s09 |
+| Skew within core_clk | 100 ps, top and all tiles | tile 6.5 ps; top registers 32.4 ps; top and tiles together 76.1 ps at SS and 36.2 ps at FF; adjacent tiles within 3.1 ps at SS and 8.9 ps at FF (plan: 15 ps) | t07, s09, r05 |
+| Operand stream delay | 470 ps | sign-off `sdc` and `slack` pass | s09 |
+| Result stream delay | 420 ps | sign-off `sdc` and `slack` pass | s09 |
+| Register port | 1.0 ns on cfg_clk, `reg_irq` among the outputs | sign-off `sdc` and `slack` pass; register outputs +1,150.6 ps setup at SS, +77.8 ps hold at FF | s09, e02 |
 | Tile utilization and aspect | 60%, about 1:1.7 | 59.8% after routing (59 to 61%), die 52.890 x 88.513 um, core 1:1.70 | t07, floorplan check |
-| Outline goals | tile at most 4,800 um2, top at most 89,500 um2 | tile 4,681.5 um2, top 88,180.8 um2 (574.992 x 153.36 um) | sign-off `goals`, t07, s08 |
-| Channels between tiles | at most 10 um | 8.022 um, no cells | floorplan check on s08's layout |
+| Outline goals | tile at most 4,800 um2, top at most 89,500 um2 | tile 4,681.5 um2, top 88,180.8 um2 (574.992 x 153.36 um) | sign-off `goals`, t07, s09 |
+| Channels between tiles | at most 10 um | 8.022 um, no cells | floorplan check on the ECO layout, e02 |
 | Layers | tile M1-M6, top M1-M7, M8-M9 power | flow settings, floorplan check | CI, floorplan check |
-| Static IR drop | 3% per rail: 0.75% tile, 2.25% top | tile 0.18% VDD, 0.20% VSS; top 1.53% VDD, 1.43% VSS; sum 1.72% VDD, 1.63% VSS | t07, s08, `make ir-sum` |
-| SLVT share | at most 35% at each level | tile 6.9%, top 7.4% of logic cells after routing | floorplan check on t07's and s08's layouts |
-| Paired east/west pins, straight hop nets | same layer and track; one layer, no jog across the channel | 130 of 130 pairs; 910 of 910 hop nets straight on M4 | floorplan check on s08's layout |
-| Keep-out | 30 x 30 um, no cells, no signal wires on M1-M7 | none of either, no congestion under it at global route | floorplan check, `doc/lamphun_gemm_congestion.png` |
-| DRC and LVS | no class of error beyond a stock block's | tile: both pass; top: both pass, no marker beyond the stock classes | t07, s08 |
-| Placed cells | about 208,000 (estimate), corrected to about 196,000 | 183,179 (top 41,795 and 8 x 17,673), against 195,950 in release 1.0 | s08, t07 |
+| Static IR drop | 3% per rail: 0.75% tile, 2.25% top | tile 0.18% VDD, 0.20% VSS; top 1.53% VDD, 1.42% VSS; sum 1.72% VDD, 1.63% VSS | t07, s09, r05 |
+| SLVT share | at most 35% at each level | tile 6.9%, top 7.4% of logic cells after routing | floorplan check on t07's layout and the ECO layout, e02 |
+| Paired east/west pins, straight hop nets | same layer and track; one layer, no jog across the channel | 130 of 130 pairs; 910 of 910 hop nets straight on M4 | floorplan check on the ECO layout, e02 |
+| Keep-out | 30 x 30 um, no cells, no signal wires on M1-M7 | none of either, no congestion under it at global route | floorplan check on the ECO layout, a11 |
+| DRC and LVS | no class of error beyond a stock block's | tile: both pass; top: both pass, no marker beyond the stock classes | t07, s09 |
+| Placed cells | about 208,000 (estimate), corrected to about 196,000 | 183,232 (top 41,848 and 8 x 17,673); release 1.1 183,179, release 1.0 195,950 | s09, t07 |
 | Hold buffers | (release 1.1: top under 1,000 on shift paths) | top 1,022 in all, 38 from a flop into the next SI (release 1.0: 6,548 and 4,870); tile 563, 107 (1,450 and 947) | a12 |
 | Top global route | (release 1.1: under 500 over-full edge tracks) | 61 over-full edge tracks, none short of tracks (release 1.0: 3,275) | a11 |
-| Power (workload, TT) | about 165 mW estimated; release 1.1 at most release 1.0's 145.6 mW | 144.6 mW at the top with the tiles and macros | s08, t07 |
+| Power (workload, TT) | about 165 mW estimated; release 1.1 at most release 1.0's 145.6 mW | 144.6 mW at the top with the tiles and macros | s09, t07 |
 | Hand-over | tile and top GDS, tile abstract, netlists | 26 views built and 34 of 34 read-backs passed by `make views`; stand-alone SDC slacks within 0.001 ps of the project SDC's; top on the tile's views setup +92.3 ps at SS, hold +5.2 ps at FF (`runs/release_1.1.rst`) | r04, v02 |
-| Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, s08 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off mutants, s08 |
+| Coverage | 90% of lines and branches | 100% and 100% on the patched RTL | sign-off coverage, s09 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 on the patched RTL | sign-off mutants, s09 |
+| ECO: cells | at most 300 added, no start cell moved, only listed cells removed | 74 added, 0 moved, 0 resized, 21 gates and 87 fillers removed, each listed | sign-off `frozen` and `goals`, s09 |
+| ECO: frozen layout | every item that sign-off can freeze | 13 of 13 items pass with the listed exceptions; M8, V8 and M9 unchanged | sign-off `frozen`, s09 |
+| ECO: `reg_irq` pin | west edge, M4 | M4 at y = 140.448 um on the west edge, beside the register outputs | floorplan check, e02 |
+| ECO: equivalence | the ECO's netlist equal to the patched RTL | eqcheck on the routed netlist: equivalent; sign-off `equiv` and `rtl` pass | e02, s09 |
+| ECO: scan | chains of at most 700, shift through every chain | chain 49 from 228 to 236 flops; 50 of 50 chains shift on the ECO layout | e02 |
 
 ## What is open
 
@@ -82,10 +95,30 @@ records list these limits and weaknesses:
 - Global route leaves 61 over-full edge tracks (none short of tracks),
   and detailed routing is clean.
 - Three mutants survive, each shown to change no output in all eleven runs
-  (`runs/bench_coverage.rst`, section 3.1). The same comparison found that
-  the specials run lets a wrong `reg_rdata` value (0x0b for 0x1b) pass under
-  a caught mutant: the bench's register reads in that run are weaker than
-  its result checks.
+  of release 1.1 (`runs/bench_coverage.rst`, section 3.1); the same three
+  survive on the patched RTL and its twelve runs. Release 1.1's bench lets a
+  wrong `reg_rdata` value (0x0b for 0x1b) pass in the specials run; the
+  ECO's bench compares every register read in all 32 bits and catches it.
+- The ECO's bench found that the interface specification stated the delay
+  of an operand beat's events from the beat's acceptance, which the design
+  has not met, since release 1.0, for a beat that waits in the input buffer
+  behind a computing block (a malformed header raised its event 1.7 us
+  after acceptance). The design is unchanged and the specification now
+  counts from the loader's taking of the beat (interface specification,
+  section 4.2), which the bench checks (`runs/eco_irq.rst`, section 6).
+- Release 1.1's bench, as sign-off runs it, checks the event bits more
+  weakly than in the project's simulator, because the simulator that
+  sign-off uses keeps only the newest entry when a function changes one
+  queue of an array of queues through a variable index. The ECO's bench
+  names each queue and checks the same in both.
+- The ECO's bench checks `DONE` against `BLOCKS` only to within one edge,
+  although the interface specification now states the edge that a read
+  samples. The sign-off mutant draw put no mutant into the new register
+  logic; planted faults in it were caught, except `DONE` set one or two
+  edges after `BLOCKS` (`runs/eco_irq.rst`, section 6).
+- The four-state check runs the patched RTL and its synthesized netlist,
+  not the ECO layout's netlist, whose scan outputs stay unknown in
+  functional mode.
 - The top's LEF abstract opens the keep-out on M1 to M7, but its footprint
   stays rectangular, since the kit's technology LEF has no OVERLAP layer.
 - The SRAM macros' cells in the GDS are empty, since the kit has no layout
