@@ -13,9 +13,12 @@ so that the top's timing can be repeated on them.
 
 Every figure below names the run that made it.
 The runs are recorded in ``runs/`` (``runs.csv`` and a record for each):
-t07 is the tile's whole sign-off, s08 the top's, f06 flat timing of both
-levels on those layouts, and v02 the hand-off views of those layouts
-(``runs/release_1.1.rst``).
+t07 is the tile's whole sign-off and s09 the sign-off of release 1.2's
+top, the interrupt ECO on release 1.1's routed top; r05 is the fresh-clone
+release run, with flat timing, skew and the IR sum on those layouts, and v04
+the hand-off views of those layouts (``runs/release_1.2.rst``).
+Figures of release 1.1's top (s08, f06, v02) are in
+``runs/release_1.1.rst``.
 
 1 Views
 =======
@@ -30,7 +33,8 @@ missing.
 ==========================================  ===============================================
 File                                        View and how it is made
 ==========================================  ===============================================
-lamphun_gemm.gds                            top GDS with the tile merged, from the flow
+lamphun_gemm.gds                            top GDS with the tile merged, from the ECO's
+                                            layout
 lamphun_tile.gds                            tile GDS, from the flow
 lamphun_gemm.lef                            top abstract: every layer obstructed, the
                                             keep-out open on M1 to M7 (section 4)
@@ -82,15 +86,15 @@ GDS in the layout viewer                      both GDS: one top cell, outline as
                                               the tile placed eight times and not empty
 ============================================  ==============================================
 
-The figures of run v02 (on the layouts of t07 and s08) were: all 12
+The figures of run v04 (on the layouts of t07 and s09) were: all 12
 stand-alone SDC files gave the project SDC's slacks within 0.001 ps at every
-port (628 ports a file at the tile, 1,398 at the top); the top on the
-tile's views had setup +92.3 ps and hold +32.6 ps at SS, +211.9 and
-+15.9 ps at TT, and +266.7 and +5.2 ps at FF in the layout tool, with no
-net left without parasitics and 314 signal pins of each tile agreeing
-between abstract and model; the top's model in the chip shell timed 353
-inputs with a setup check at each corner, with 700 signal pins agreeing
-between abstract, model and netlist.
+port (628 slacks a file at the tile, 1,400 at the top); the top on the
+tile's views had setup +92.3 ps and hold +32.6 ps at SS, +212.0 and
++16.0 ps at TT, and +266.4 and +4.9 ps at FF in the layout tool, with no
+net left without parasitics; the top's model in the chip shell timed 353
+inputs with a setup check at each corner.
+The top's views hold the port ``reg_irq`` of release 1.2; the tile's views
+are release 1.1's.
 
 2 Stand-alone constraints
 =========================
@@ -110,7 +114,7 @@ clock's edge at its port:
 
 That is how the timer counts a reference pin's arrival, and the read-back of
 section 1 shows it: the slacks are equal at every port, both levels, both
-modes, all three corners (v02).
+modes, all three corners (v04).
 The numbers follow the layout: they hold for these layouts only, and a new
 layout gives new numbers.
 The arrivals used are listed in the table below; the specification's
@@ -121,19 +125,19 @@ Level and clock    Corner  Reference register                     Early / late (
 =================  ======  =====================================  ===================
 top, core_clk      SS      u_loader.b_macro[0].b_chunk[6].        447.0 / 514.6
                            g_used.stage[8]
-top, core_clk      TT      u_loader.b_macro[1].b_chunk[6].        350.8 / 403.2
+top, core_clk      TT      u_loader.b_macro[0].b_chunk[3].        350.9 / 403.1
+                           g_used.stage[23]
+top, core_clk      FF      u_loader.b_macro[2].b_chunk[7].        295.6 / 337.7
                            g_used.stage[15]
-top, core_clk      FF      u_loader.b_macro[0].b_chunk[5].        296.0 / 337.4
-                           g_used.stage[2]
-top, cfg_clk       SS      u_register_port.cycles[13]             61.7 / 72.5
-top, cfg_clk       TT      u_register_port.blocks[29]             46.9 / 54.7
-top, cfg_clk       FF      u_register_port.cycles[26]             38.5 / 44.7
+top, cfg_clk       SS      u_register_port.acknowledge_previous   62.0 / 72.8
+top, cfg_clk       TT      u_register_port.cycles[5]              47.1 / 54.9
+top, cfg_clk       FF      u_register_port.cycles[30]             38.7 / 44.9
 tile, core_clk     SS      row[6].column[0].mac.product[5]        192.2 / 229.1
 tile, core_clk     TT      row[2].column[0].mac.accumulator[21]   138.0 / 163.9
 tile, core_clk     FF      a_east[48]                             107.4 / 126.4
 =================  ======  =====================================  ===================
 
-The table is v02's, read from the files' headers.
+The table is v04's, read from the files' headers.
 For example, the operand stream's 470 ps at SS becomes
 ``set_input_delay -clock core_clk -max 984.559`` and ``-min 447.027``, and
 the result stream's 420 ps becomes ``set_output_delay -max -94.559`` and
@@ -146,9 +150,9 @@ session, they hold ``scan_en`` and ``test_mode`` at 0.
 3 Boundary timing of the tile's views
 =====================================
 
-The top was timed on the tile's Liberty models (v02) and, on the same
+The top was timed on the tile's Liberty models (v04) and, on the same
 layouts and extraction, flat with both netlists (the flat timing step of
-r04, whose figures equal f06's); ``make views-boundary`` compares the two.
+r05); ``make views-boundary`` compares the two.
 The table gives the worst slack across the tiles' boundary; a positive
 difference means the models report more slack than flat timing.
 "Top into tile" and "tile into top" include the top's ports; "register" rows
@@ -160,9 +164,9 @@ The functional mode is shown; shift mode gave the same differences.
 ===================  =====  ========  ========  ========  ========  ========  ========
 Group                Check  Flat SS   Views SS  Diff SS   Flat FF   Views FF  Diff FF
 ===================  =====  ========  ========  ========  ========  ========  ========
-Top into tile        setup  110.1     149.0     +38.9     399.3     406.1     +6.8
-Top into tile        hold   93.3      71.4      -21.9     32.6      30.8      -1.8
-Tile into top        setup  223.2     180.6     -42.6     454.0     445.5     -8.5
+Top into tile        setup  110.1     149.0     +38.9     399.3     405.7     +6.4
+Top into tile        hold   93.3      71.4      -21.9     32.6      30.4      -2.2
+Tile into top        setup  223.2     180.6     -42.6     454.0     445.8     -8.2
 Tile into top        hold   171.1     149.1     -22.0     58.4      57.7      -0.7
 Register into tile   setup  375.2     375.4     +0.2      630.4     629.1     -1.3
 Register into tile   hold   93.3      89.2      -4.1      32.6      32.4      -0.2
@@ -194,7 +198,7 @@ is on the safe side.
 
 The top is 574.992 x 153.36 um (88,180.8 um2) and the tile 52.890 x
 88.513 um (4,681.5 um2), as the abstracts give them; sign-off's ``goals``
-check read both outlines on the release layouts (t07, s08).
+check read both outlines on the release layouts (t07, s09).
 All signal ports of the top are on its west edge, on M4.
 The block is fed through its M8 and M9 straps; the abstract's power pins
 also list the ends of lower-layer rails and stripes where they meet the
@@ -205,7 +209,7 @@ The 30 x 30 um area at x 312.3 to 342.3 um and y 123.4 to 153.4 um, on the
 north edge above the channel between tiles 3 and 4, is reserved for the
 die's thermal sensor and process monitor.
 It is a hard placement blockage and holds no cell and no shape on M1 to
-M7 (floorplan check on the routed layout of s08, and again in r04), and
+M7 (floorplan check on the ECO's routed layout in e02, and again in r05), and
 the block's M8 and M9 power mesh crosses it.
 The LEF abstract obstructs every layer over the whole block but leaves the
 keep-out open on M1 to M7, so the chip's router can reach the sensor there;
@@ -221,21 +225,21 @@ asynchronous.
 Both clocks enter on the west edge.
 
 =====================================  ===========  ===========  ===========
-Figure (s08, t07, f06)                 SS           TT           FF
+Figure (s09, t07, r05)                 SS           TT           FF
 =====================================  ===========  ===========  ===========
 core_clk insertion delay, mean at      481.0 ps     377.2 ps     316.8 ps
 the top's port registers
-cfg_clk insertion delay, mean at the   67.1 ps      50.8 ps      41.6 ps
+cfg_clk insertion delay, mean at the   67.4 ps      51.0 ps      41.8 ps
 register port's registers
 tile's own insertion delay from its    210.7 ps     151.0 ps     116.9 ps
 clock pin (t07)
 skew over all core_clk registers,      76.1 ps                   36.2 ps
-top and tiles (f06)
+top and tiles (r05)
 largest step between adjacent tiles'   3.1 ps                    8.9 ps
-clock pins (f06)
+clock pins (r05)
 =====================================  ===========  ===========  ===========
 
-The top's own registers have 32.4 ps of skew (s08), the tile's 6.5 ps (t07).
+The top's own registers have 32.4 ps of skew (s09), the tile's 6.5 ps (t07).
 Each tile's clock pin has a tap buffer of its own, chosen after the tree is
 built and again on the global routes, so that the pin leads the mean
 arrival at the top's registers by about the tile's own insertion delay
@@ -269,14 +273,14 @@ Shift mode          every port                          both      1.0 ns for sca
 Resets are asynchronous: each is bounded to one core_clk period into its
 synchronizer and has no hold check.
 The minimum outside delay of every port is 0.
-Sign-off met every budget at every corner (s08); the stand-alone SDC of
+Sign-off met every budget at every corner (s09); the stand-alone SDC of
 section 2 holds the same budgets as numbers.
 
 7 Power
 =======
 
 Power is sign-off's, at the typical corner, in functional mode, with the
-activity of the workload run (8 x 40 block at K = 64, 11.0 us), s08:
+activity of the workload run (8 x 40 block at K = 64, 11.0 us), s09:
 
 =====================================  =========
 Part                                   Power
@@ -304,8 +308,8 @@ grid and 2.25% for the top's grid from the bumps to the tiles' pins.
 The analysis assumes each rail's bumps on a 50 um pitch, taken as 16 um pad
 areas on the M9 straps (297 VDD and 264 VSS source points).
 On that assumption the drop is 0.18% VDD and 0.20% VSS in the tile (t07),
-1.53% VDD and 1.43% VSS in the top (s08), and 1.72% VDD and 1.63% VSS
-summed (``make ir-sum``).
+1.53% VDD and 1.43% VSS in the top (r05), and 1.72% VDD and 1.63% VSS
+summed (``make ir-sum`` in r05).
 A chip that feeds the block less densely must repeat the block's static
 analysis with its own bump map.
 

@@ -87,3 +87,5 @@ e01,2026-12-24,lamphun_gemm,eco layout,0.092,,0.009,,,7065,41848,fresh clone of 
 e02,2026-12-24,lamphun_gemm,eco checks,,,,,,,,e01's layout; eqcheck equivalent; 50 of 50 chains shift (chain 49 236 flops); four-state on patched RTL and synthesis; floorplan check all rules; flat func SS +28.7 FF hold +9.4; register-port timing against release 1.1; see eco_irq.rst
 e03,2026-12-24,lamphun_gemm,eco sign-off trial,0.092,,0.005,,0,7065,41848,ECO layout with the release bench; every layout logic and timing check passed; power and IR failed on DONE unknown to the release bench; see eco_irq.rst
 s09,2026-12-24,lamphun_gemm,sign-off,0.092,,0.005,,0,7065,41848,ECO top --record at 8a373af; 28 passed and levels failed without a tile run; after the tile's sign-off (27 passed) --record --only power ir levels gave 144.6 mW; see release_1.2.rst
+r05,2026-12-24,both,make signoff,0.092,,0.005,,0,7065,41848,fresh clone of release 1.2 (6502f72) beside the locked documents; --release at both levels; 13 of 13 steps in 54 min; tile SIGNOFF PASS 28; ECO top SIGNOFF PASS 31; flat func SS +28.7 FF hold +9.4; skew 76.1/36.2 ps; IR sum 1.72%/1.63%; see release_1.2.rst
+v04,2026-12-24,both,views,,,,,,,,make views and make views-boundary in r05's clone; 26 views; 24 read-backs passed; top views from the ECO with reg_irq; tile views equal v03's in content; boundary mark +38.9 ps setup SS as in v02; see release_1.2.rst

@@ -24,9 +24,10 @@ routed top, removes 21 gates and 87 fillers, and moves no start cell
 (`runs/eco_irq.rst`).
 The tile is release 1.1's: its rebuilt layout has release 1.1's stage
 checksums (run e01).
-Release 1.2 is commit `6502f72`: a fresh clone of it ran
-`make signoff SIGNOFF_FLAGS=--release` and `make views` (runs r05 and v04,
-`runs/release_1.2.rst`).
+Release 1.2 is commit `6502f72`: a fresh clone of it passed
+`make signoff SIGNOFF_FLAGS=--release`, 13 of 13 steps, with SIGNOFF PASS
+for the tile and the ECO top, and `make views`, 24 of 24 read-backs (runs
+r05 and v04, `runs/release_1.2.rst`).
 Release 1.1 is commit `9c43331` and release 1.0 commit `3fb51af`; both stay
 buildable from their commits (`runs/release_1.1.rst`,
 `runs/release_1.0.rst`).
@@ -58,7 +59,7 @@ measured figure and the run that made it.
 | Outline goals | tile at most 4,800 um2, top at most 89,500 um2 | tile 4,681.5 um2, top 88,180.8 um2 (574.992 x 153.36 um) | sign-off `goals`, t07, s09 |
 | Channels between tiles | at most 10 um | 8.022 um, no cells | floorplan check on the ECO layout, e02 |
 | Layers | tile M1-M6, top M1-M7, M8-M9 power | flow settings, floorplan check | CI, floorplan check |
-| Static IR drop | 3% per rail: 0.75% tile, 2.25% top | tile 0.18% VDD, 0.20% VSS; top 1.53% VDD, 1.42% VSS; sum 1.72% VDD, 1.63% VSS | t07, s09, r05 |
+| Static IR drop | 3% per rail: 0.75% tile, 2.25% top | tile 0.18% VDD, 0.20% VSS; top 1.53% VDD, 1.43% VSS; sum 1.72% VDD, 1.63% VSS | t07, r05 |
 | SLVT share | at most 35% at each level | tile 6.9%, top 7.4% of logic cells after routing | floorplan check on t07's layout and the ECO layout, e02 |
 | Paired east/west pins, straight hop nets | same layer and track; one layer, no jog across the channel | 130 of 130 pairs; 910 of 910 hop nets straight on M4 | floorplan check on the ECO layout, e02 |
 | Keep-out | 30 x 30 um, no cells, no signal wires on M1-M7 | none of either, no congestion under it at global route | floorplan check on the ECO layout, a11 |
@@ -67,7 +68,7 @@ measured figure and the run that made it.
 | Hold buffers | (release 1.1: top under 1,000 on shift paths) | top 1,022 in all, 38 from a flop into the next SI (release 1.0: 6,548 and 4,870); tile 563, 107 (1,450 and 947) | a12 |
 | Top global route | (release 1.1: under 500 over-full edge tracks) | 61 over-full edge tracks, none short of tracks (release 1.0: 3,275) | a11 |
 | Power (workload, TT) | about 165 mW estimated; release 1.1 at most release 1.0's 145.6 mW | 144.6 mW at the top with the tiles and macros | s09, t07 |
-| Hand-over | tile and top GDS, tile abstract, netlists | 26 views built and 34 of 34 read-backs passed by `make views`; stand-alone SDC slacks within 0.001 ps of the project SDC's; top on the tile's views setup +92.3 ps at SS, hold +5.2 ps at FF (`runs/release_1.1.rst`) | r04, v02 |
+| Hand-over | tile and top GDS, tile abstract, netlists | 26 views built and 24 of 24 read-backs passed by `make views`, the top's from the ECO with `reg_irq`; stand-alone SDC slacks within 0.001 ps of the project SDC's; top on the tile's views setup +92.3 ps at SS, hold +4.9 ps at FF; tile views equal release 1.1's in content (`runs/release_1.2.rst`) | r05, v04 |
 | Coverage | 90% of lines and branches | 100% and 100% on the patched RTL | sign-off coverage, s09 |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 on the patched RTL | sign-off mutants, s09 |
 | ECO: cells | at most 300 added, no start cell moved, only listed cells removed | 74 added, 0 moved, 0 resized, 21 gates and 87 fillers removed, each listed | sign-off `frozen` and `goals`, s09 |
