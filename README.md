@@ -8,11 +8,10 @@ It is hardened in two levels: `lamphun_tile`, an 8 x 5 array of digit
 multiply-accumulate cells placed eight times, and the top `lamphun_gemm`
 with the AXI4-Stream operand and result ports, converter, sequencer, B feed,
 normalizer, register port and 13 SRAM macros.
+An interrupt output, `reg_irq`, signals the event flags that software
+enables, a completion flag among them.
 
 ![Routed top: west logic and the two memory columns at the west end, eight tiles on the south edge, nine B macros in the north band with the keep-out between tiles 3 and 4](doc/lamphun_gemm_routed.png)
-
-It has an interrupt output, `reg_irq`, for the event flags that software
-enables, and a completion flag among them.
 
 **Release 1.2.** Release 1.2 adds the completion event `DONE` (`EVENTS`
 bit 5), the register `IRQ_ENABLE` at 0x18 and the output `reg_irq`
@@ -65,7 +64,7 @@ measured figure and the run that made it.
 | Keep-out | 30 x 30 um, no cells, no signal wires on M1-M7 | none of either, no congestion under it at global route | floorplan check on the ECO layout, a11 |
 | DRC and LVS | no class of error beyond a stock block's | tile: both pass; top: both pass, no marker beyond the stock classes | t07, s09 |
 | Placed cells | about 208,000 (estimate), corrected to about 196,000 | 183,232 (top 41,848 and 8 x 17,673); release 1.1 183,179, release 1.0 195,950 | s09, t07 |
-| Hold buffers | (release 1.1: top under 1,000 on shift paths) | top 1,022 in all, 38 from a flop into the next SI (release 1.0: 6,548 and 4,870); tile 563, 107 (1,450 and 947) | a12 |
+| Hold buffers | (release 1.1: top under 1,000 on shift paths) | top 1,022 in all, 38 from a flop into the next SI (release 1.0: 6,548 and 4,870), and none added by the ECO; tile 563, 107 (1,450 and 947) | a12, e01 |
 | Top global route | (release 1.1: under 500 over-full edge tracks) | 61 over-full edge tracks, none short of tracks (release 1.0: 3,275) | a11 |
 | Power (workload, TT) | about 165 mW estimated; release 1.1 at most release 1.0's 145.6 mW | 144.6 mW at the top with the tiles and macros | s09, t07 |
 | Hand-over | tile and top GDS, tile abstract, netlists | 26 views built and 24 of 24 read-backs passed by `make views`, the top's from the ECO with `reg_irq`; stand-alone SDC slacks within 0.001 ps of the project SDC's; top on the tile's views setup +92.3 ps at SS, hold +4.9 ps at FF; tile views equal release 1.1's in content (`runs/release_1.2.rst`) | r05, v04 |
@@ -100,13 +99,14 @@ records list these limits and weaknesses:
   survive on the patched RTL and its twelve runs. Release 1.1's bench lets a
   wrong `reg_rdata` value (0x0b for 0x1b) pass in the specials run; the
   ECO's bench compares every register read in all 32 bits and catches it.
-- The ECO's bench found that the interface specification stated the delay
-  of an operand beat's events from the beat's acceptance, which the design
-  has not met, since release 1.0, for a beat that waits in the input buffer
-  behind a computing block (a malformed header raised its event 1.7 us
-  after acceptance). The design is unchanged and the specification now
-  counts from the loader's taking of the beat (interface specification,
-  section 4.2), which the bench checks (`runs/eco_irq.rst`, section 6).
+- The ECO's bench found that the interface specification counted the delay
+  of an operand beat's events from the beat's acceptance. A beat that waits
+  in the input buffer behind a computing block raises its events later,
+  in every release since 1.0 (a malformed header raised its event 1.7 us
+  after acceptance). The design is unchanged, and the specification now
+  counts from the loader's taking of the beat, bounded by the computing
+  block's first result beat (interface specification, section 4.2), which
+  the bench checks (`runs/eco_irq.rst`, section 6).
 - Release 1.1's bench, as sign-off runs it, checks the event bits more
   weakly than in the project's simulator, because the simulator that
   sign-off uses keeps only the newest entry when a function changes one
