@@ -11,7 +11,6 @@ include $(PROJECT_ROOT)/flow/lamphun_tile/check.mk
 include $(PROJECT_ROOT)/flow/lamphun_tile/ci.mk
 include $(PROJECT_ROOT)/flow/lamphun_gemm/rules.mk
 include $(PROJECT_ROOT)/flow/views.mk
-include $(PROJECT_ROOT)/flow/lamphun_gemm_eco/rules.mk
 include $(PROJECT_ROOT)/flow/checks.mk
 
 .PHONY: help ci signoff model cases-check sim function early-all gemm-check-final

@@ -103,7 +103,7 @@ set_input_delay {*}$core_outside -min 0 [get_ports m_axis_res_tready]
 
 # Register port
 set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set register_outputs [get_ports {reg_ack reg_rdata[*] reg_err}]
+set register_outputs [get_ports {reg_ack reg_rdata[*] reg_err reg_irq}]
 set_input_delay {*}$cfg_outside -max 1000 $register_inputs
 set_input_delay {*}$cfg_outside -min 0 $register_inputs
 set_output_delay {*}$cfg_outside -max 1000 $register_outputs

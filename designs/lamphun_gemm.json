@@ -75,7 +75,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=interrupt"
     ]
   },
   "spec": "doc/specification.rst",

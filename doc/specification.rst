@@ -706,11 +706,9 @@ The modes are ``func`` and ``shift``, and the clocks ``core_clk`` and
 ``cfg_clk``.
 The workload run prints ``FIGURE compute_cycles N``, the product cycles of
 one block at K = 64, read from ``COMPUTE_CYCLES``.
-The interrupt ECO of section 12 is signed off as ``lamphun_gemm_eco``, with
-the limits of ``lamphun_gemm``.
 
-12 Event interrupt (release 1.2)
-================================
+12 Event interrupt
+==================
 
 12.1 Change and reason
 ----------------------
@@ -746,53 +744,23 @@ any completed block (``register_events``) and the level of ``reg_irq`` for
 given ``EVENTS`` and ``IRQ_ENABLE`` (``irq_level``); the data events of a
 stream are those of release 1.1.
 
-12.2 Implementation as an ECO
------------------------------
+12.2 Implementation
+-------------------
 
-The change is made as a functional ECO on release 1.1's routed top, so that
-release 1.1's clock tree, placement and routing stay as they were signed off.
-The RTL, testbench, test cases, constraints and flow scripts of release 1.1
-stay as they are, and make rebuilds release 1.1's database from them.
-The RTL, bench and constraint changes are patches in ``eco/``, which make
-applies to a copy of the sources under ``build/eco/src``.
-The ECO script (``flow/lamphun_gemm_eco/eco.tcl``) works on release 1.1's
-routed database in the steps below, once the database's DEF has been found
-equal to release 1.1's by its checksum.
-
-1. The patched RTL is synthesized with the release's synthesis script.
-   The fan-in cones of the new registers, of ``reg_rdata[5:0]`` and of
-   ``reg_err`` are copied into the database, ending at registers and
-   instantiated cells, whose names are the same in both syntheses.
-   The gates of the old cones that then drive nothing are removed.
-2. The new cells start at the mean place of the cells they connect to and
-   are legalized with every start cell held in place.
-   The fillers are lifted for this step and put back under their own names,
-   except those that a new cell overlaps.
-3. The new flip-flops are the kit's scan flip-flops, clocked from the cfg_clk
-   leaf buffer of chain 49's old last flip-flop, and join the end of chain
-   49 in order of name.
-4. Setup and hold are repaired in both modes on global-route parasitics,
-   with the start cells and untouched nets held, so that only new buffers
-   and sizes of new cells are used.
-5. The pin ``reg_irq`` is placed on the west edge on M4, on the first free
-   slot at the register outputs' pitch next to them, and is driven through a
-   port buffer of the kind that the other register outputs have.
-6. The touched nets are routed incrementally and in detail, the gaps are
-   filled, and both modes are timed at SS and FF on the flow's extraction
-   before the GDS is written.
-
-The ECO is signed off with its own configuration, which takes the top's
-limits unchanged and freezes every item of release 1.1's routed layout
-that sign-off can freeze.
-What the ECO changes is listed by name under the configuration's exceptions.
-Its own targets are at most 300 cells added, no start cell moved, and only
-the listed gates removed.
-
-12.3 Scan
----------
-
-The eight new flip-flops lengthen chain 49, the top's cfg_clk chain, from
-228 to 236 flip-flops, within the 700 of section 7.3.
-The ECO writes the file of the top's chains for the scan shift simulation
-again from the changed database.
+The interrupt is part of the RTL, the constraints and the layout of the
+top: ``reg_irq`` is among the register outputs in both modes' constraints,
+and the top's pin script places it on M4 on the west edge, on the register
+outputs' pitch next to ``reg_rdata[31]``.
+Its flip-flops are scan flip-flops like every other register of the top and
+are stitched into the top's cfg_clk chains by location, within the 700 of
+section 7.3.
 In test mode ``reg_irq`` toggles with the shift and carries nothing.
+
+Release 1.2 made the change as a functional ECO on release 1.1's routed top,
+with the changes kept as patches to release 1.1's sources and a scripted
+stage that added 74 cells to the routed database
+(``runs/eco_irq.rst``).
+Release 1.3 takes those patches into the sources and lays the top out again
+from them; the RTL freeze moved to that change, with the released ECO as its
+reason.
+

@@ -40,11 +40,9 @@ VIEWS_TILE_VIEWS   ?= $(PROJECT_ROOT)/build/lamphun_tile/views
 VIEWS_TILE_SIGNOFF ?= $(PROJECT_ROOT)/build/signoff/lamphun_tile
 VIEWS_SDC_lamphun_tile ?= $(PROJECT_ROOT)/constraints
 
-# The top's views come from the interrupt ECO's layout, its sign-off run
-# and its patched constraints.
-VIEWS_TOP_RESULTS  ?= $(or $(GEMM_BUILD),$(PROJECT_ROOT)/build/lamphun_gemm)/results/asap7/lamphun_gemm/eco
-VIEWS_TOP_SIGNOFF  ?= $(PROJECT_ROOT)/build/signoff/lamphun_gemm_eco
-VIEWS_SDC_lamphun_gemm ?= $(PROJECT_ROOT)/build/eco/src/constraints
+VIEWS_TOP_RESULTS  ?= $(or $(GEMM_BUILD),$(PROJECT_ROOT)/build/lamphun_gemm)/results/asap7/lamphun_gemm/base
+VIEWS_TOP_SIGNOFF  ?= $(PROJECT_ROOT)/build/signoff/lamphun_gemm
+VIEWS_SDC_lamphun_gemm ?= $(PROJECT_ROOT)/constraints
 VIEWS_CORNERS      := slow typ fast
 VIEWS_GRADES       := SS TT FF
 VIEWS_MODES        := func shift
@@ -290,10 +288,9 @@ ifndef VIEWS_COLLECT
 # ------------------------------------------------------------------------------
 # The tile's views against flat timing at the tiles' ports
 # ------------------------------------------------------------------------------
-# Needs the flat timing of the ECO layout (make eco-flat-timing) and make
-# views. The limits are the specification's clock uncertainty for setup and
-# hold.
-VIEWS_FLAT_TIMING ?= $(PROJECT_ROOT)/build/eco/flat/timing
+# Needs make flat-timing and make views on the same layouts. The limits are
+# the specification's clock uncertainty for setup and hold.
+VIEWS_FLAT_TIMING ?= $(or $(FLAT_BUILD),$(PROJECT_ROOT)/build/flat)/timing
 
 .PHONY: views-boundary
 views-boundary:

@@ -25,6 +25,7 @@ module lamphun_gemm (
   output logic         reg_ack,
   output logic [31:0]  reg_rdata,
   output logic         reg_err,
+  output logic         reg_irq,
 
   input  logic         scan_en,
   input  logic         test_mode,
@@ -453,6 +454,7 @@ module lamphun_gemm (
     .reg_ack        (reg_ack),
     .reg_rdata      (reg_rdata),
     .reg_err        (reg_err),
+    .reg_irq        (reg_irq),
     .core_clk       (core_clk),
     .core_reset_n   (core_reset_n),
     .event_pulse    ({underflow_event, overflow_event, malformed_event, range_event, special_event}),

@@ -23,6 +23,7 @@ log_dir=build/signoff_steps
 mkdir -p "$log_dir"
 
 tile_final=build/lamphun_tile/results/asap7/lamphun_tile/base/6_final
+gemm_final=build/lamphun_gemm/results/asap7/lamphun_gemm/base/6_final
 
 step() {
     local name=$1
@@ -49,23 +50,20 @@ step tile-floorplan    make tile-floorplan-check TILE_FLOORPLAN_DEF=$tile_final.
 step tile-scan         make tile-scan-sim SCAN_TILE_ODB=$PWD/$tile_final.odb
 
 # ------------------------------------------------------------------------------
-# Top: release 1.1's routed layout, then the interrupt ECO on it
+# Top
 # ------------------------------------------------------------------------------
-# Release 1.1's top is rebuilt from its unchanged sources as the ECO's start.
-# The ECO's layout, sign-off and checks are those of the delivered top.
 step gemm-layout       make gemm-gds
-step eco-layout        make eco-gds
-step eco-signoff       signoff run signoff/lamphun_gemm_eco.toml -j $signoff_jobs $signoff_flags
-step eco-floorplan     make eco-check-final
-step eco-scan          make eco-scan-sim
+step gemm-signoff      signoff run signoff/lamphun_gemm.toml -j $signoff_jobs $signoff_flags
+step gemm-floorplan    make gemm-check-final
+step gemm-scan         make gemm-scan-sim SCAN_GEMM_ODB=$PWD/$gemm_final.odb
 
 # ------------------------------------------------------------------------------
-# Across the levels, on the ECO layout
+# Across the levels
 # ------------------------------------------------------------------------------
-step x-check           make eco-x-check
-step flat-timing       make -j $check_jobs eco-flat-timing
-step skew              make -j $check_jobs eco-skew-check
-step ir-sum            make eco-ir-sum
+step x-check           make x-check
+step flat-timing       make -j $check_jobs flat-timing
+step skew              make -j $check_jobs skew-check
+step ir-sum            make ir-sum
 
 echo
 echo "failed steps:${failed_steps:- none}"

@@ -29,9 +29,13 @@ module lamphun_gemm_tb;
   localparam int MAX_EVENT_LOG     = 4096;
   localparam int MAX_REPORTS       = 8;
   localparam int MAX_CASES         = 8;
+  localparam int HISTORY_EDGES     = 4096;
+  localparam int MAX_BUFFERED_LOG  = 64;
 
   localparam int CORE_RESET_CYCLES = 32;
   localparam int CFG_RESET_CYCLES  = 16;
+
+  localparam int INPUT_BUFFER_BEATS = 2;
 
   localparam logic [7:0] ADDR_ID             = 8'h00;
   localparam logic [7:0] ADDR_STATUS         = 8'h04;
@@ -39,6 +43,7 @@ module lamphun_gemm_tb;
   localparam logic [7:0] ADDR_BLOCKS         = 8'h0C;
   localparam logic [7:0] ADDR_COMPUTE_CYCLES = 8'h10;
   localparam logic [7:0] ADDR_SCRATCH        = 8'h14;
+  localparam logic [7:0] ADDR_IRQ_ENABLE     = 8'h18;
 
   localparam logic [31:0] ID_VALUE           = 32'h4C474D01;
   localparam logic [63:0] DEFAULT_NAN        = 64'h7FF8000000000000;
@@ -48,13 +53,19 @@ module lamphun_gemm_tb;
   localparam int EVENT_MALFORMED = 2;
   localparam int EVENT_OVERFLOW  = 3;
   localparam int EVENT_UNDERFLOW = 4;
+  localparam int EVENT_DONE      = 5;
+  localparam int EVENT_BITS      = 6;
+
+  localparam logic [31:0] DONE_BIT   = 32'h1 << EVENT_DONE;
+  localparam logic [31:0] EVENT_MASK = 32'h3F;
 
   localparam int SOURCE_FULL   = 0;
   localparam int SOURCE_RANDOM = 1;
   localparam int SINK_READY    = 0;
   localparam int SINK_RANDOM   = 1;
 
-  localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
+  localparam longint NEVER      = 64'sh3FFF_FFFF_FFFF_FFFF;
+  localparam real    NEVER_TIME = 1.0e18;
 
   localparam int LOAD_RESET_POSITIONS [0:2] = '{5, 60, 400};
   localparam int WAVE_RESET_DELAY     = 46;
@@ -89,6 +100,7 @@ module lamphun_gemm_tb;
   wire                     reg_ack;
   wire  [31:0]             reg_rdata;
   wire                     reg_err;
+  wire                     reg_irq;
   logic                    scan_en;
   logic                    test_mode;
   logic [SCAN_CHAINS-1:0]  scan_in;
@@ -114,6 +126,7 @@ module lamphun_gemm_tb;
     .reg_ack           (reg_ack),
     .reg_rdata         (reg_rdata),
     .reg_err           (reg_err),
+    .reg_irq           (reg_irq),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (scan_in),
@@ -153,9 +166,11 @@ module lamphun_gemm_tb;
   int     core_reset_lag;
   int     cfg_reset_lag;
 
-  // Errors
+  // Errors, and the part of a run of several that is going
   int     error_count;
   string  first_error;
+  string  part_name;
+  string  failed_parts;
 
   // Operand and result store
   logic [256:0] op_beats  [0:MAX_OP_BEATS-1];
@@ -177,6 +192,7 @@ module lamphun_gemm_tb;
   int packet_k      [0:MAX_PACKETS-1];
   bit packet_good   [0:MAX_PACKETS-1];
   int packet_result [0:MAX_PACKETS-1];
+  int packet_fault  [0:MAX_PACKETS-1];
 
   // Case table
   int     case_count;
@@ -240,20 +256,53 @@ module lamphun_gemm_tb;
   bit     reg_skip_edge;
   bit     previous_ack;
   bit     reg_pending;
-  bit     reg_last_before_reset;
   longint reg_last_edge;
+  bit     reg_write_done;
 
-  // Register model
+  // Register model. An event bit is known to be 1 from EVENT_KNOWN_ONE on,
+  // and known to have been 0 at EVENT_KNOWN_ZERO, as the port showed it.
   logic [31:0] scratch_model;
-  real    event_sure_time [0:4][$];
-  real    event_possible_last [0:4];
-  real    event_clear_start [0:4];
-  real    event_clear_done  [0:4];
+  logic [5:0]  irq_enable_model;
+  real    event_sure_time     [0:EVENT_BITS-1][$];
+  real    event_possible_time [0:EVENT_BITS-1][$];
+  real    event_clear_start   [0:EVENT_BITS-1];
+  real    event_clear_done    [0:EVENT_BITS-1];
+  real    event_known_one     [0:EVENT_BITS-1];
+  real    event_known_zero    [0:EVENT_BITS-1];
   real    completion_time [$];
   bit     completion_sure [$];
   int     completion_cycles [$];
   real    blocks_clear_start;
   real    blocks_clear_done;
+
+  // Operand events of beats that waited in the input buffer behind a
+  // computing block, by event bit. The loader took such a beat after its
+  // acceptance and by the block's first result beat, which stays NEVER_TIME
+  // until it is presented.
+  real    buffered_start  [0:EVENT_BITS-1][0:MAX_BUFFERED_LOG-1];
+  real    buffered_until  [0:EVENT_BITS-1][0:MAX_BUFFERED_LOG-1];
+  bit     buffered_sure   [0:EVENT_BITS-1][0:MAX_BUFFERED_LOG-1];
+  longint buffered_block  [0:EVENT_BITS-1][0:MAX_BUFFERED_LOG-1];
+  int     buffered_count  [0:EVENT_BITS-1];
+
+  // Blocks are numbered in the order of their last operand beats, which is
+  // also the order of their results. The computing block holds the loader
+  // from its last operand beat to its first result beat, or to a third beat
+  // accepted behind it.
+  longint blocks_loaded;
+  longint blocks_presented;
+  longint computing_block;
+  int     beats_behind_block;
+
+  // Interrupt monitor, by cfg_clk edge modulo HISTORY_EDGES
+  logic        irq_history  [0:HISTORY_EDGES-1];
+  real         edge_time    [0:HISTORY_EDGES-1];
+  logic [5:0]  enable_after [0:HISTORY_EDGES-1];
+  bit          irq_latched;
+  int          reads_checked;
+  int          reads_free;
+  longint      irq_rise_count;
+  longint      irq_fall_count;
 
   // Register agent commands
   bit          reg_command_write;
@@ -291,6 +340,11 @@ module lamphun_gemm_tb;
   logic [63:0] craft_a_bits [0:7][0:63];
   logic [63:0] craft_b_bits [0:63][0:COLUMNS-1];
 
+  // Operand digits of one packet, for its zero results
+  int          digits_packet = -1;
+  logic [55:0] digits_a [0:ROWS-1][0:63];
+  logic [55:0] digits_b [0:63][0:COLUMNS-1];
+
   // ==========================================================================
   // Random numbers
   // ==========================================================================
@@ -315,8 +369,14 @@ module lamphun_gemm_tb;
     return 40.0 * core_period_ns + 8.0 * cfg_period_ns + core_period_ns + cfg_period_ns;
   endfunction
 
+  // DONE is an event and is set at the edge at which BLOCKS counts up, so
+  // BLOCKS and COMPUTE_CYCLES keep to the event latency too.
   function automatic real block_latency_ns();
-    return 2.0 * event_latency_ns();
+    return event_latency_ns();
+  endfunction
+
+  function automatic real ready_latency_ns();
+    return 40.0 * cfg_period_ns;
   endfunction
 
   function automatic real status_latency_ns();
@@ -349,6 +409,7 @@ module lamphun_gemm_tb;
   endfunction
 
   function automatic void report_error(input string message);
+    if (part_name != "") message = {part_name, ": ", message};
     error_count++;
     if (error_count == 1) first_error = message;
     $display("ERROR %0.3f ns, core cycle %0d, cfg cycle %0d: %s", $realtime, core_cycle, cfg_cycle, message);
@@ -356,9 +417,12 @@ module lamphun_gemm_tb;
   endfunction
 
   task automatic finish_run();
+    if (error_count > 0 && failed_parts != "") bench_fail($sformatf("%0d errors in parts%s, first: %s", error_count, failed_parts, first_error));
     if (error_count > 0) bench_fail($sformatf("%0d errors, first: %s", error_count, first_error));
     $display("test %s: %0d result beats checked, %0d result packets, %0d operand beats, %0d core cycles",
              test_name, results_transferred, result_packets_done, operand_beats_accepted, core_cycle);
+    $display("test %s: %0d register reads compared in all 32 bits, %0d of them with bits the specification leaves free; reg_irq rose %0d times",
+             test_name, reads_checked, reads_free, irq_rise_count);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -421,13 +485,100 @@ module lamphun_gemm_tb;
     return events;
   endfunction
 
-  function automatic logic [4:0] result_events_possible(input logic [255:0] data);
-    logic [4:0] events;
-    events = result_events_sure(data);
-    for (int lane = 0; lane < 4; lane++) begin
-      if (data[64*lane+:64] == 64'h0) events[EVENT_UNDERFLOW] = 1'b1;
+  // ==========================================================================
+  // Digits and V of a zero result
+  // ==========================================================================
+
+  // N = RNE(x * 2^(54 - E)), with zeros and subnormals at 0 (design
+  // specification, section 2.1)
+  function automatic logic signed [63:0] scaled_operand(input logic [63:0] value, input int exponent);
+    logic [63:0] magnitude;
+    logic [63:0] quotient;
+    logic [63:0] remainder;
+    logic [63:0] half;
+    int          shift;
+    if (value[62:52] == 11'h0) return 64'sh0;
+    magnitude = {11'h0, 1'b1, value[51:0]};
+    shift = int'(value[62:52]) - 1023 + 2 - exponent;
+    if (shift >= 0) begin
+      quotient = (shift > 63) ? 64'h0 : magnitude << shift;
+    end else if (shift < -60) begin
+      quotient = 64'h0;
+    end else begin
+      remainder = magnitude & ((64'h1 << -shift) - 64'h1);
+      half = 64'h1 << (-shift - 1);
+      quotient = magnitude >> -shift;
+      if (remainder > half || (remainder == half && quotient[0])) quotient = quotient + 64'h1;
     end
-    return events;
+    return value[63] ? -$signed(quotient) : $signed(quotient);
+  endfunction
+
+  // Seven balanced digits, digit i in bits 8i+7 to 8i
+  function automatic logic [55:0] operand_digits(input logic [63:0] value, input int exponent);
+    logic signed [63:0] rest;
+    logic signed [63:0] digit;
+    logic [55:0]        digits;
+    rest = scaled_operand(value, exponent);
+    for (int index = 0; index < 7; index++) begin
+      digit = ((rest + 64'sd128) & 64'sd255) - 64'sd128;
+      digits[8*index+:8] = digit[7:0];
+      rest = (rest - digit) >>> 8;
+    end
+    return digits;
+  endfunction
+
+  function automatic void load_digits(input int packet);
+    int position;
+    int k;
+    int row_exponent [0:ROWS-1];
+    int column_exponent [0:COLUMNS-1];
+    position = packet_start[packet];
+    k = packet_k[packet];
+    for (int lane = 0; lane < 4; lane++) begin
+      row_exponent[lane]     = int'($signed(op_beats[position + 1][64*lane+:12]));
+      row_exponent[4 + lane] = int'($signed(op_beats[position + 2][64*lane+:12]));
+      for (int beat = 0; beat < COLUMN_BEATS; beat++) begin
+        column_exponent[4*beat + lane] = int'($signed(op_beats[position + 3 + beat][64*lane+:12]));
+      end
+    end
+    for (int item = 0; item < ROWS * k; item++) begin
+      int row;
+      int index;
+      row = item % ROWS;
+      index = item / ROWS;
+      digits_a[row][index] = operand_digits(op_beats[position + FIRST_A_BEAT + 2 * index + row / 4][64*(row%4)+:64],
+                                            row_exponent[row]);
+    end
+    for (int item = 0; item < COLUMNS * k; item++) begin
+      int column;
+      int index;
+      column = item % COLUMNS;
+      index = item / COLUMNS;
+      digits_b[index][column] = operand_digits(op_beats[position + FIRST_A_BEAT + 2 * k + COLUMN_BEATS * index + column / 4][64*(column%4)+:64],
+                                               column_exponent[column]);
+    end
+    digits_packet = packet;
+  endfunction
+
+  // A +0 result underflowed exactly when V, the sum of the kept digit pairs,
+  // is not 0 (design specification, sections 2.2 to 2.4). The result file
+  // alone cannot tell an underflow from V = 0, so V is formed here.
+  function automatic bit zero_result_underflows(input int packet, input int row, input int column);
+    logic signed [127:0] value;
+    longint              sum;
+    if (digits_packet != packet) load_digits(packet);
+    value = '0;
+    for (int weight = 12; weight >= 6; weight--) begin
+      sum = 0;
+      for (int a_digit = weight - 6; a_digit <= 6; a_digit++) begin
+        for (int index = 0; index < packet_k[packet]; index++) begin
+          sum += longint'($signed(digits_a[row][index][8*a_digit+:8])) *
+                 longint'($signed(digits_b[index][column][8*(weight-a_digit)+:8]));
+        end
+      end
+      value = (value <<< 8) + sum;
+    end
+    return value != 0;
   endfunction
 
   // ==========================================================================
@@ -485,13 +636,23 @@ module lamphun_gemm_tb;
       packet_k[packet] = k;
       packet_good[packet] = !malformed;
       packet_result[packet] = malformed ? -1 : result_base + RESULT_BEATS * good;
+
+      // The faulting beat: the header, an early tlast, or the last B beat
+      // without its tlast
+      if (k == 0 || k > 64 || header[255:7] != '0) packet_fault[packet] = position;
+      else if (!malformed) packet_fault[packet] = finish + 1;
+      else if (finish < position + length - 1) packet_fault[packet] = finish;
+      else packet_fault[packet] = position + length - 1;
+
       for (int beat = position; beat <= finish; beat++) begin
         op_packet[beat] = packet;
         op_position[beat] = beat - position;
         op_event_sure[beat] = 2'b00;
-        op_event_possible[beat] = malformed ? 2'b11 : 2'b00;
+        op_event_possible[beat] = 2'b00;
       end
-      if (!malformed) begin
+
+      // A and B events up to the faulting beat (interface specification, section 2.2)
+      if (packet_fault[packet] > position + FIRST_A_BEAT) begin
         int row_exponent [0:ROWS-1];
         int column_exponent [0:COLUMNS-1];
         for (int lane = 0; lane < 4; lane++) begin
@@ -501,7 +662,7 @@ module lamphun_gemm_tb;
             column_exponent[4*beat + lane] = int'($signed(op_beats[position + 3 + beat][64*lane+:12]));
           end
         end
-        for (int offset = 0; offset < (2 + COLUMN_BEATS) * k; offset++) begin
+        for (int offset = 0; offset < (2 + COLUMN_BEATS) * k && position + FIRST_A_BEAT + offset < packet_fault[packet]; offset++) begin
           logic [1:0] events;
           events = 2'b00;
           for (int lane = 0; lane < 4; lane++) begin
@@ -513,9 +674,19 @@ module lamphun_gemm_tb;
           op_event_sure[position + FIRST_A_BEAT + offset] = events;
           op_event_possible[position + FIRST_A_BEAT + offset] = events;
         end
+      end
+
+      if (!malformed) begin
         for (int beat = packet_result[packet]; beat < packet_result[packet] + RESULT_BEATS; beat++) begin
           res_event_sure[beat] = result_events_sure(res_beats[beat][255:0]);
-          res_event_possible[beat] = result_events_possible(res_beats[beat][255:0]);
+          for (int lane = 0; lane < 4; lane++) begin
+            int offset;
+            offset = beat - packet_result[packet];
+            if (res_beats[beat][64*lane+:64] == 64'h0 && zero_result_underflows(packet, 4 * (offset % 2) + lane, offset / 2)) begin
+              res_event_sure[beat][EVENT_UNDERFLOW] = 1'b1;
+            end
+          end
+          res_event_possible[beat] = res_event_sure[beat];
         end
         good++;
       end
@@ -543,6 +714,7 @@ module lamphun_gemm_tb;
     int    res_beats_in_case;
     int    good;
     int    last_good;
+    logic [31:0] expected_events;
     stem = {case_folder, "/", name};
     id = case_count;
     if (!file_exists({stem, ".cnt.hex"}) || !file_exists({stem, ".op.hex"}) || !file_exists({stem, ".res.hex"})) begin
@@ -580,6 +752,25 @@ module lamphun_gemm_tb;
       report_error($sformatf("case %s: the framing rules give %0d good packets, the result file holds %0d beats",
                              name, good, res_beats_in_case));
     end
+
+    // The count files hold release 1.1's EVENTS, without DONE. The bench's
+    // own events of the case must give the same bits, and DONE is added
+    // wherever a block completes.
+    expected_events = '0;
+    for (int packet = case_first_packet[id]; packet < packet_count; packet++) begin
+      if (!packet_good[packet]) expected_events[EVENT_MALFORMED] = 1'b1;
+      for (int beat = packet_start[packet]; beat <= packet_end[packet]; beat++) expected_events[1:0] |= op_event_sure[beat];
+      if (packet_good[packet]) begin
+        for (int beat = packet_result[packet]; beat < packet_result[packet] + RESULT_BEATS; beat++) begin
+          expected_events[4:0] |= res_event_sure[beat];
+        end
+      end
+    end
+    if (case_events[id] !== expected_events) begin
+      report_error($sformatf("case %s: EVENTS %h in the count file, %h from the operands and results",
+                             name, case_events[id], expected_events));
+    end
+    if (good > 0) case_events[id] |= DONE_BIT;
     if (last_good >= 0 && compute_cycles_for(packet_k[last_good]) != int'(case_cycles[id])) begin
       report_error($sformatf("case %s: COMPUTE_CYCLES %0d in the count file, %0d from the sequencing rule at K = %0d",
                              name, case_cycles[id], compute_cycles_for(packet_k[last_good]), packet_k[last_good]));
@@ -850,12 +1041,74 @@ module lamphun_gemm_tb;
   // Event, block and status bookkeeping
   // ==========================================================================
 
+  // The sign-off's simulator loses the earlier entries of a queue in an
+  // array of queues when a function changes it through a variable index, so
+  // every change names its element.
+  localparam int LIST_PUSH      = 0;
+  localparam int LIST_POP_FRONT = 1;
+  localparam int LIST_POP_BACK  = 2;
+  localparam int LIST_DELETE    = 3;
+
+`define LAMPHUN_EDIT_LIST(LIST, INDEX) \
+    case (operation) \
+      LIST_PUSH:      LIST[INDEX].push_back(when); \
+      LIST_POP_FRONT: void'(LIST[INDEX].pop_front()); \
+      LIST_POP_BACK:  void'(LIST[INDEX].pop_back()); \
+      default:        LIST[INDEX].delete(); \
+    endcase
+
+  function automatic void edit_event_list(input bit sure, input int which, input int operation, input real when);
+    case (which)
+      0: if (sure) `LAMPHUN_EDIT_LIST(event_sure_time, 0) else `LAMPHUN_EDIT_LIST(event_possible_time, 0)
+      1: if (sure) `LAMPHUN_EDIT_LIST(event_sure_time, 1) else `LAMPHUN_EDIT_LIST(event_possible_time, 1)
+      2: if (sure) `LAMPHUN_EDIT_LIST(event_sure_time, 2) else `LAMPHUN_EDIT_LIST(event_possible_time, 2)
+      3: if (sure) `LAMPHUN_EDIT_LIST(event_sure_time, 3) else `LAMPHUN_EDIT_LIST(event_possible_time, 3)
+      4: if (sure) `LAMPHUN_EDIT_LIST(event_sure_time, 4) else `LAMPHUN_EDIT_LIST(event_possible_time, 4)
+      default: if (sure) `LAMPHUN_EDIT_LIST(event_sure_time, 5) else `LAMPHUN_EDIT_LIST(event_possible_time, 5)
+    endcase
+  endfunction
+
+`undef LAMPHUN_EDIT_LIST
+
   function automatic void log_event(input int which, input bit sure, input real when);
-    event_possible_last[which] = when;
+    edit_event_list(1'b0, which, LIST_PUSH, when);
+    if (event_possible_time[which].size() > MAX_EVENT_LOG) edit_event_list(1'b0, which, LIST_POP_FRONT, 0.0);
     if (sure) begin
-      event_sure_time[which].push_back(when);
-      if (event_sure_time[which].size() > MAX_EVENT_LOG) void'(event_sure_time[which].pop_front());
+      edit_event_list(1'b1, which, LIST_PUSH, when);
+      if (event_sure_time[which].size() > MAX_EVENT_LOG) edit_event_list(1'b1, which, LIST_POP_FRONT, 0.0);
     end
+  endfunction
+
+  // A beat accepted while a block computes waits in the input buffer until
+  // the block's last product, so its event is possible from its acceptance
+  // and sure only from the block's first result beat (interface
+  // specification, section 4.2).
+  function automatic void log_operand_event(input int which, input bit sure, input real when, input bit buffered);
+    int entry;
+    if (!buffered) begin
+      log_event(which, sure, when);
+      return;
+    end
+    log_event(which, 1'b0, when);
+    entry = buffered_count[which] % MAX_BUFFERED_LOG;
+    buffered_start[which][entry]  = when;
+    buffered_until[which][entry]  = NEVER_TIME;
+    buffered_sure[which][entry]   = sure;
+    buffered_block[which][entry]  = computing_block;
+    buffered_count[which]++;
+  endfunction
+
+  // The first result beat of block BLOCK bounds the taking of the beats that waited for it.
+  function automatic void first_result_presented(input longint block, input real when);
+    for (int which = 0; which < EVENT_BITS; which++) begin
+      for (int count = buffered_count[which] - 1; count >= 0 && count >= buffered_count[which] - MAX_BUFFERED_LOG; count--) begin
+        int entry;
+        entry = count % MAX_BUFFERED_LOG;
+        if (buffered_until[which][entry] != NEVER_TIME) break;
+        if (buffered_block[which][entry] == block) buffered_until[which][entry] = when;
+      end
+    end
+    if (computing_block == block) computing_block = -1;
   endfunction
 
   function automatic void block_started(input real when);
@@ -870,8 +1123,19 @@ module lamphun_gemm_tb;
 
   function automatic void operand_accepted(input int index, input real when);
     int packet;
+    bit buffered;
     packet = op_packet[index];
     operand_beats_accepted++;
+
+    // Only two beats fit behind a computing block, so a third one shows that
+    // its products are done.
+    buffered = 1'b0;
+    if (computing_block >= 0) begin
+      if (beats_behind_block < INPUT_BUFFER_BEATS) buffered = 1'b1;
+      else computing_block = -1;
+      beats_behind_block++;
+    end
+
     if (op_position[index] == 0) packet_first_edge[packet] = core_cycle;
     if (op_position[index] == 2) packet_third_edge[packet] = core_cycle;
     if (index == packet_end[packet]) packet_last_edge[packet] = core_cycle;
@@ -880,15 +1144,20 @@ module lamphun_gemm_tb;
       else discarding = 1'b1;
     end
     for (int which = 0; which < 2; which++) begin
-      if (op_event_possible[index][which]) log_event(which, op_event_sure[index][which], when);
+      if (op_event_possible[index][which]) log_operand_event(which, op_event_sure[index][which], when, buffered);
     end
-    if (!packet_good[packet]) log_event(EVENT_MALFORMED, index == packet_end[packet], when);
+    if (!packet_good[packet] && index >= packet_fault[packet]) begin
+      log_operand_event(EVENT_MALFORMED, index == packet_end[packet], when, buffered);
+    end
     if (index == packet_end[packet]) begin
       if (packet_good[packet]) begin
         for (int beat = 0; beat < RESULT_BEATS; beat++) begin
           expected_queue.push_back(packet_result[packet] + beat);
           expected_packet_queue.push_back(packet);
         end
+        blocks_loaded++;
+        computing_block = blocks_loaded;
+        beats_behind_block = 0;
       end else begin
         discarding = 1'b0;
         discard_end_time = when;
@@ -898,8 +1167,14 @@ module lamphun_gemm_tb;
 
   function automatic void result_presented(input real when);
     int index;
+    int packet;
     if (expected_queue.size() == 0) return;
     index = expected_queue[0];
+    packet = expected_packet_queue[0];
+    if (index == packet_result[packet]) begin
+      blocks_presented++;
+      first_result_presented(blocks_presented, when);
+    end
     for (int which = EVENT_OVERFLOW; which <= EVENT_UNDERFLOW; which++) begin
       if (res_event_possible[index][which]) log_event(which, res_event_sure[index][which], when);
     end
@@ -935,6 +1210,7 @@ module lamphun_gemm_tb;
       result_packets_done++;
       completion_time.push_back(when);
       completion_sure.push_back(1'b1);
+      log_event(EVENT_DONE, 1'b1, when);
       completion_cycles.push_back(compute_cycles_for(packet_k[packet]));
       block_finished(when);
     end
@@ -951,11 +1227,25 @@ module lamphun_gemm_tb;
     idle_since = when;
     discarding = 1'b0;
     discard_end_time = when;
-    for (int which = 0; which < 5; which++) begin
+    for (int which = 0; which < EVENT_BITS; which++) begin
       while (event_sure_time[which].size() > 0 && event_sure_time[which][$] > when - event_latency_ns() - core_period_ns * 4.0) begin
-        void'(event_sure_time[which].pop_back());
+        edit_event_list(1'b1, which, LIST_POP_BACK, 0.0);
       end
     end
+
+    // Beats still in the input buffer are lost, and those taken just before
+    // may not have crossed.
+    for (int which = 0; which < EVENT_BITS; which++) begin
+      for (int count = buffered_count[which] - 1; count >= 0 && count >= buffered_count[which] - MAX_BUFFERED_LOG; count--) begin
+        int entry;
+        entry = count % MAX_BUFFERED_LOG;
+        if (buffered_until[which][entry] == NEVER_TIME) buffered_until[which][entry] = when;
+        else if (buffered_until[which][entry] <= when - event_latency_ns() - core_period_ns * 4.0) break;
+        buffered_sure[which][entry] = 1'b0;
+      end
+    end
+    computing_block = -1;
+    blocks_presented = blocks_loaded;
     for (int index = 0; index < completion_time.size(); index++) begin
       if (completion_time[index] > when - block_latency_ns()) completion_sure[index] = 1'b0;
     end
@@ -1152,7 +1442,7 @@ module lamphun_gemm_tb;
   endfunction
 
   // ==========================================================================
-  // Register clock domain: port rules and register model
+  // Register clock domain: port rules, register model and interrupt
   // ==========================================================================
 
   always @(posedge cfg_clk) begin : cfg_domain
@@ -1160,6 +1450,14 @@ module lamphun_gemm_tb;
     cfg_edge();
   end
 
+  function automatic int slot(input longint edge_index);
+    return int'(((edge_index % HISTORY_EDGES) + HISTORY_EDGES) % HISTORY_EDGES);
+  endfunction
+
+  // Each output is sampled at the edge after the one that set it, so the
+  // checks at edge E see reg_irq as it stood after edge E - 1, which follows
+  // the registers as they stood after edge E - 2 (interface specification,
+  // section 4.4).
   function automatic void cfg_edge();
     longint edge_index;
     real    now;
@@ -1168,6 +1466,8 @@ module lamphun_gemm_tb;
     longint first_sample;
     edge_index = cfg_cycle;
     now = $realtime;
+    edge_time[slot(edge_index)] = now;
+    irq_history[slot(edge_index)] = reg_irq;
     in_reset = edge_index >= cfg_fall_edge + 1 + cfg_reset_lag && edge_index <= cfg_rise_edge + cfg_reset_lag;
 
     // The port sees cfg_rst_n through its synchronizer and takes the reset at
@@ -1175,23 +1475,26 @@ module lamphun_gemm_tb;
     // still counts as given before the reset, even for a request withdrawn
     // when the reset fell.
     entering = edge_index >= cfg_fall_edge + 1 && edge_index <= cfg_fall_edge + cfg_reset_lag;
+    reg_write_done = 1'b0;
     if (edge_index >= 3) begin
-      if ($isunknown({reg_ack, reg_err, reg_rdata})) begin
-        report_error($sformatf("unknown register port output: reg_ack %b, reg_err %b, reg_rdata %h", reg_ack, reg_err, reg_rdata));
+      if ($isunknown({reg_ack, reg_err, reg_rdata, reg_irq})) begin
+        report_error($sformatf("unknown register port output: reg_ack %b, reg_err %b, reg_rdata %h, reg_irq %b",
+                               reg_ack, reg_err, reg_rdata, reg_irq));
       end
       if ($isunknown(scan_out)) report_error("unknown scan_out");
       if (in_reset && reg_ack !== 1'b0) report_error("reg_ack is 1 while the register port is in reset");
       if (reg_ack !== 1'b1 && reg_rdata !== 32'h0) report_error($sformatf("reg_rdata is %h while reg_ack is 0", reg_rdata));
+      if (reg_ack === 1'b1 && reg_err === 1'b1 && reg_rdata !== 32'h0) report_error($sformatf("reg_rdata is %h with reg_err = 1", reg_rdata));
       if (reg_ack === 1'b1 && previous_ack) report_error("reg_ack is 1 for two cycles");
       if (reg_ack === 1'b1 && !reg_req && !entering) report_error("reg_ack without a request");
       if (reg_ack === 1'b1 && reg_req && reg_pending) begin
         if (edge_index < reg_request_edge + 2) report_error("reg_ack in the cycle after the request was first sampled");
         reg_last_rdata = reg_rdata;
         reg_last_err = reg_err;
-        reg_last_before_reset = entering;
         reg_last_edge = edge_index;
         reg_pending = 1'b0;
-        register_completed(now);
+        if (reg_we) reg_write_done = 1'b1;
+        else check_read(reg_addr, reg_rdata, reg_err, read_first_state(edge_index), edge_index);
         reg_completions++;
       end
       if (reg_pending && reg_req) begin
@@ -1203,25 +1506,200 @@ module lamphun_gemm_tb;
           reg_aborts++;
         end
       end
+      check_irq(edge_index, in_reset);
+      if (reg_write_done) apply_write(edge_index);
     end
+    enable_after[slot(edge_index - 1)] = irq_enable_model;
     previous_ack = reg_ack === 1'b1;
-    if (edge_index == cfg_fall_edge + cfg_reset_lag) cfg_reset_entered();
+    if (edge_index == cfg_fall_edge + cfg_reset_lag) cfg_reset_entered(now);
   endfunction
 
-  function automatic void register_completed(input real when);
-    if (reg_we && !reg_err && reg_addr == ADDR_SCRATCH) scratch_model = reg_wdata;
-    if (reg_we && !reg_err && reg_addr == ADDR_EVENTS) begin
-      for (int which = 0; which < 5; which++) begin
-        if (reg_wdata[which]) begin
-          event_clear_start[which] = reg_request_time;
-          event_clear_done[which] = when;
+  // The last register state that a read can show is the one after the edge
+  // at which reg_ack rises, and the first is the one before the port first
+  // samples the request, or after the reset for a request held through one.
+  function automatic longint read_first_state(input longint ack_edge);
+    longint entry;
+    entry = cfg_fall_edge + cfg_reset_lag;
+    if (cfg_fall_edge >= 0 && entry >= reg_request_edge - 1 && entry < ack_edge) return cfg_rise_edge + cfg_reset_lag;
+    return reg_request_edge - 1;
+  endfunction
+
+  // A write takes effect at the edge at which its reg_ack rises.
+  function automatic void apply_write(input longint ack_edge);
+    real when;
+    when = edge_time[slot(ack_edge - 1)];
+    if (reg_err === 1'b1) return;
+    case (reg_addr)
+      ADDR_SCRATCH: scratch_model = reg_wdata;
+      ADDR_EVENTS: begin
+        for (int which = 0; which < EVENT_BITS; which++) begin
+          if (reg_wdata[which]) begin
+            event_clear_start[which] = when;
+            event_clear_done[which] = when;
+            event_known_one[which] = 1.0e18;
+            if (irq_enable_model[which]) irq_latched = 1'b0;
+          end
         end
+      end
+      ADDR_IRQ_ENABLE: begin
+        if ((irq_enable_model & ~reg_wdata[5:0]) != 6'h0) irq_latched = 1'b0;
+        irq_enable_model = reg_wdata[5:0];
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void cfg_reset_entered(input real when);
+    scratch_model = 32'h0;
+    irq_enable_model = 6'h0;
+    irq_latched = 1'b0;
+    for (int which = 0; which < EVENT_BITS; which++) begin
+      event_clear_start[which] = when;
+      event_clear_done[which] = 1.0e18;
+      event_known_one[which] = 1.0e18;
+    end
+    blocks_clear_start = when;
+    blocks_clear_done = 1.0e18;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Event bits
+  // --------------------------------------------------------------------------
+
+  // Bounds on one EVENTS bit in the register state just after an edge at
+  // WHEN. The bit must be 1 once a sure event after its last clear has had
+  // the event latency to arrive. It must be 0 if every event before WHEN
+  // could only have arrived before the last clear, because an event that
+  // meets the clear keeps the bit.
+  function automatic void event_bounds(input int which, input real when, output bit must_one, output bit must_zero);
+    int oldest;
+    oldest = buffered_count[which] - MAX_BUFFERED_LOG;
+    must_one = event_known_one[which] <= when;
+    for (int index = event_sure_time[which].size() - 1; index >= 0 && !must_one; index--) begin
+      if (event_sure_time[which][index] <= event_clear_done[which]) break;
+      if (event_sure_time[which][index] + event_latency_ns() <= when) must_one = 1'b1;
+    end
+    for (int count = buffered_count[which] - 1; count >= 0 && count >= oldest && !must_one; count--) begin
+      int entry;
+      entry = count % MAX_BUFFERED_LOG;
+      if (buffered_start[which][entry] <= event_clear_done[which]) break;
+      if (buffered_sure[which][entry] && buffered_until[which][entry] + event_latency_ns() <= when) must_one = 1'b1;
+    end
+    must_zero = 1'b0;
+    if (event_clear_start[which] <= when) begin
+      must_zero = 1'b1;
+      for (int index = event_possible_time[which].size() - 1; index >= 0; index--) begin
+        if (event_possible_time[which][index] < when) begin
+          must_zero = event_possible_time[which][index] + event_latency_ns() < event_clear_start[which];
+          break;
+        end
+      end
+
+      // A buffered beat accepted before WHEN may have been taken up to its
+      // block's first result beat.
+      for (int count = buffered_count[which] - 1; count >= 0 && count >= oldest; count--) begin
+        int entry;
+        entry = count % MAX_BUFFERED_LOG;
+        if (buffered_start[which][entry] < when) begin
+          if (buffered_until[which][entry] + event_latency_ns() >= event_clear_start[which]) must_zero = 1'b0;
+          break;
+        end
+      end
+      if (event_known_zero[which] >= when) must_zero = 1'b1;
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Interrupt
+  // --------------------------------------------------------------------------
+
+  // reg_irq is exact wherever the enabled bits are known, and free only while
+  // an enabled event may still be crossing. Once it is seen at 1 it stays 1
+  // until a write clears or disables an enabled bit or the domain resets.
+  function automatic void check_irq(input longint edge_index, input bit in_reset);
+    longint     state_edge;
+    real        state_time;
+    logic [5:0] enable;
+    bit         must_one;
+    bit         may_one;
+    int         candidates;
+    int         candidate;
+    logic       irq;
+    irq = reg_irq;
+    if (irq !== irq_history[slot(edge_index - 1)]) begin
+      if (irq === 1'b1) irq_rise_count++;
+      else irq_fall_count++;
+    end
+    if (in_reset) begin
+      if (irq !== 1'b0) report_error("reg_irq is 1 after the register domain entered reset");
+      return;
+    end
+
+    state_edge = edge_index - 2;
+    state_time = edge_time[slot(state_edge)];
+    enable = enable_after[slot(state_edge)];
+    must_one = irq_latched;
+    may_one = 1'b0;
+    candidates = 0;
+    candidate = 0;
+    for (int which = 0; which < EVENT_BITS; which++) begin
+      bit one;
+      bit zero;
+      if (enable[which]) begin
+        event_bounds(which, state_time, one, zero);
+        must_one |= one;
+        if (!zero) begin
+          may_one = 1'b1;
+          candidates++;
+          candidate = which;
+        end
+      end
+    end
+    if (must_one && !may_one) begin
+      report_error($sformatf("reg_irq %b: the register state after cfg edge %0d has an enabled EVENTS bit both set and clear (IRQ_ENABLE %h)",
+                             irq, state_edge, enable));
+      return;
+    end
+    if (must_one && irq !== 1'b1) begin
+      report_error($sformatf("reg_irq is 0, but an enabled EVENTS bit was set after cfg edge %0d (IRQ_ENABLE %h)", state_edge, enable));
+      return;
+    end
+    if (!may_one && irq !== 1'b0) begin
+      report_error($sformatf("reg_irq is 1, but no enabled EVENTS bit was set after cfg edge %0d (IRQ_ENABLE %h)", state_edge, enable));
+      return;
+    end
+
+    // What reg_irq shows about the bits
+    if (irq === 1'b1) begin
+      irq_latched = 1'b1;
+      if (candidates == 1 && event_known_one[candidate] > state_time) event_known_one[candidate] = state_time;
+    end else begin
+      for (int which = 0; which < EVENT_BITS; which++) begin
+        if (enable[which] && event_known_zero[which] < state_time) event_known_zero[which] = state_time;
       end
     end
   endfunction
 
-  function automatic void cfg_reset_entered();
-    scratch_model = 32'h0;
+  // A read that shows every enabled bit clear at the start of its span means
+  // that reg_irq was 0 one edge later.
+  function automatic void recheck_irq(input longint first_state, input string register_name);
+    logic [5:0] enable;
+    bit         may_one;
+    bit         one;
+    bit         zero;
+    if (irq_history[slot(first_state + 2)] !== 1'b1) return;
+    enable = enable_after[slot(first_state)];
+    may_one = 1'b0;
+    for (int which = 0; which < EVENT_BITS; which++) begin
+      if (enable[which]) begin
+        event_bounds(which, edge_time[slot(first_state)], one, zero);
+        if (!zero) may_one = 1'b1;
+      end
+    end
+    if (!may_one) begin
+      report_error($sformatf("reg_irq was 1 at cfg edge %0d, but %s read then shows no enabled EVENTS bit set (IRQ_ENABLE %h)",
+                             first_state + 1, register_name, enable));
+    end
   endfunction
 
   // ==========================================================================
@@ -1280,7 +1758,8 @@ module lamphun_gemm_tb;
   endtask
 
   // Every transfer goes through one agent process, so that the transfer and
-  // its checks are built once rather than at each call.
+  // its checks are built once rather than at each call. Reads are checked
+  // at the edge that answers them.
   always begin : register_agent
     logic [31:0] read_data;
     bit          error_flag;
@@ -1288,8 +1767,6 @@ module lamphun_gemm_tb;
     real         end_time;
     wait (reg_commands_issued != reg_commands_done);
     reg_transfer(reg_command_write, reg_command_address, reg_command_data, read_data, error_flag, start_time, end_time);
-    // A read answered as a register port reset takes hold shows the old contents.
-    if (!reg_command_write && !reg_last_before_reset) check_read(reg_command_address, read_data, error_flag, start_time, end_time);
     reg_result_data = read_data;
     reg_result_error = error_flag;
     reg_commands_done++;
@@ -1325,15 +1802,31 @@ module lamphun_gemm_tb;
   endtask
 
   function automatic bit address_mapped(input logic [7:0] address);
-    return address[1:0] == 2'b00 && address <= ADDR_SCRATCH;
+    return address[1:0] == 2'b00 && address <= ADDR_IRQ_ENABLE;
   endfunction
 
-  // Checks a read against what the register must hold over the read's span.
-  function automatic void check_read(input logic [7:0] address, input logic [31:0] value, input bit error_flag,
-                                     input real start_time, input real end_time);
+  function automatic bit address_writable(input logic [7:0] address);
+    return address == ADDR_EVENTS || address == ADDR_SCRATCH || address == ADDR_IRQ_ENABLE;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Read checks
+  // --------------------------------------------------------------------------
+
+  // Every read is compared in all 32 bits, against the one value that the
+  // register holds over the read's span or against the values that the
+  // interface specification leaves free there.
+  function automatic void check_read(input logic [7:0] address, input logic [31:0] value, input logic error_flag,
+                                     input longint first_state, input longint ack_edge);
+    real low_time;
+    real high_time;
+    low_time = edge_time[slot(first_state)];
+    high_time = edge_time[slot(ack_edge - 1)];
+    reads_checked++;
     if (!address_mapped(address)) begin
-      if (error_flag !== 1'b1) report_error($sformatf("read of unmapped address 0x%02h: reg_err 0", address));
-      if (value !== 32'h0) report_error($sformatf("read of unmapped address 0x%02h returned %h", address, value));
+      if (error_flag !== 1'b1 || value !== 32'h0) begin
+        report_error($sformatf("read of unmapped address 0x%02h: reg_err %b and data %h, expected 1 and 0", address, error_flag, value));
+      end
       return;
     end
     if (error_flag !== 1'b0) begin
@@ -1341,92 +1834,135 @@ module lamphun_gemm_tb;
       return;
     end
     case (address)
-      ADDR_ID:             if (value !== ID_VALUE) report_error($sformatf("ID reads %h", value));
-      ADDR_STATUS:         check_status(value, start_time, end_time);
-      ADDR_EVENTS:         check_events(value, start_time, end_time);
-      ADDR_BLOCKS:         check_blocks(value, start_time, end_time);
-      ADDR_COMPUTE_CYCLES: check_compute_cycles(value, start_time, end_time);
+      ADDR_ID:             if (value !== ID_VALUE) report_error($sformatf("ID reads %h, expected %h", value, ID_VALUE));
+      ADDR_STATUS:         check_status(value, low_time, high_time);
+      ADDR_EVENTS:         check_events(value, low_time, high_time, first_state);
+      ADDR_BLOCKS:         check_blocks(value, low_time, high_time, first_state);
+      ADDR_COMPUTE_CYCLES: check_compute_cycles(value, low_time, high_time);
       ADDR_SCRATCH:        if (value !== scratch_model) report_error($sformatf("SCRATCH reads %h, expected %h", value, scratch_model));
-      default: ;
+      default: begin
+        if (value !== {26'h0, irq_enable_model}) report_error($sformatf("IRQ_ENABLE reads %h, expected %h", value, {26'h0, irq_enable_model}));
+      end
     endcase
   endfunction
 
-  function automatic bit cfg_settled(input real start_time);
-    return cfg_rise_time > cfg_fall_time && cfg_rise_time + status_latency_ns() < start_time;
+  function automatic bit cfg_settled(input real when);
+    return cfg_rise_time > cfg_fall_time && cfg_rise_time + status_latency_ns() < when;
   endfunction
 
-  function automatic void check_status(input logic [31:0] value, input real start_time, input real end_time);
-    bit ready_must_one;
-    bit ready_must_zero;
-    bit busy_must_one;
-    bit busy_must_zero;
-    if (value[31:2] != 0) report_error($sformatf("STATUS reads %h: bits 31:2 are not 0", value));
-    ready_must_one = core_rise_time > core_fall_time && core_rise_time + status_latency_ns() < start_time && cfg_settled(start_time);
-    ready_must_zero = core_fall_time > core_rise_time && core_fall_time + status_latency_ns() < start_time;
-    busy_must_one = ready_must_one && blocks_in_flight > 0 && busy_since + status_latency_ns() < start_time;
+  function automatic void check_status(input logic [31:0] value, input real low_time, input real high_time);
+    bit          ready_must_one;
+    bit          ready_must_zero;
+    bit          busy_must_one;
+    bit          busy_must_zero;
+    logic [31:0] expected;
+    logic [31:0] free;
+    ready_must_one = core_rise_time > core_fall_time && core_rise_time + ready_latency_ns() <= low_time && cfg_settled(low_time);
+    ready_must_zero = core_fall_time > core_rise_time && core_fall_time + ready_latency_ns() <= low_time;
+    busy_must_one = ready_must_one && blocks_in_flight > 0 && busy_since + status_latency_ns() < low_time;
     busy_must_zero = ready_must_zero || (ready_must_one && blocks_in_flight == 0 && !discarding &&
-                     idle_since + status_latency_ns() < start_time && discard_end_time + status_latency_ns() < start_time);
-    if (ready_must_one && value[0] !== 1'b1) report_error("STATUS.CORE_READY is 0 with the core domain out of reset");
-    if (ready_must_zero && value[0] !== 1'b0) report_error("STATUS.CORE_READY is 1 with the core domain in reset");
-    if (busy_must_one && value[1] !== 1'b1) report_error($sformatf("STATUS.BUSY is 0 with %0d blocks in flight", blocks_in_flight));
-    if (busy_must_zero && value[1] !== 1'b0) report_error("STATUS.BUSY is 1 with no block in flight");
-  endfunction
-
-  function automatic void check_events(input logic [31:0] value, input real start_time, input real end_time);
-    if (value[31:5] != 0) report_error($sformatf("EVENTS reads %h: bits 31:5 are not 0", value));
-    for (int which = 0; which < 5; which++) begin
-      bit must_one;
-      bit must_zero;
-      must_one = 1'b0;
-      for (int index = event_sure_time[which].size() - 1; index >= 0; index--) begin
-        if (event_sure_time[which][index] + event_latency_ns() < start_time) begin
-          must_one = event_sure_time[which][index] > event_clear_done[which];
-          break;
-        end
-      end
-      must_zero = event_possible_last[which] < event_clear_start[which] - event_latency_ns() &&
-                  event_clear_done[which] <= start_time;
-      if (must_one && value[which] !== 1'b1) report_error($sformatf("EVENTS bit %0d is 0 after its event", which));
-      if (must_zero && value[which] !== 1'b0) report_error($sformatf("EVENTS bit %0d is 1 with no event since it was cleared", which));
+                     idle_since + status_latency_ns() < low_time && discard_end_time + status_latency_ns() < low_time);
+    expected = {30'h0, busy_must_one, ready_must_one};
+    free = {30'h0, !busy_must_one && !busy_must_zero, !ready_must_one && !ready_must_zero};
+    if (free != 32'h0) reads_free++;
+    if (((value ^ expected) & ~free) != 32'h0) begin
+      report_error($sformatf("STATUS reads %h, expected %h with bits %b free (%0d blocks in flight)", value, expected, free[1:0], blocks_in_flight));
     end
   endfunction
 
-  function automatic void check_blocks(input logic [31:0] value, input real start_time, input real end_time);
+  function automatic void check_events(input logic [31:0] value, input real low_time, input real high_time, input longint first_state);
+    logic [31:0] expected;
+    logic [31:0] free;
+    expected = '0;
+    free = '0;
+    for (int which = 0; which < EVENT_BITS; which++) begin
+      bit one;
+      bit zero;
+      bit unused;
+      event_bounds(which, low_time, one, unused);
+      event_bounds(which, high_time, unused, zero);
+      if (one && zero) begin
+        report_error($sformatf("EVENTS reads %h: bit %0d must be both set and clear over the read", value, which));
+        return;
+      end
+      if (one) expected[which] = 1'b1;
+      else if (!zero) free[which] = 1'b1;
+    end
+    if (free != 32'h0) reads_free++;
+    if (((value ^ expected) & ~free) != 32'h0) begin
+      report_error($sformatf("EVENTS reads %h, expected %h with bits %b free", value, expected, free[5:0]));
+      return;
+    end
+
+    // What the read shows for later reads and for reg_irq
+    for (int which = 0; which < EVENT_BITS; which++) begin
+      if (value[which] && event_known_one[which] > high_time) event_known_one[which] = high_time;
+      if (!value[which] && event_known_zero[which] < low_time) event_known_zero[which] = low_time;
+    end
+    recheck_irq(first_state, "an EVENTS");
+  endfunction
+
+  function automatic void check_blocks(input logic [31:0] value, input real low_time, input real high_time, input longint first_state);
     int low;
     int high;
+    int counted [$];
+    bit mapped;
     low = 0;
     high = 0;
+    mapped = 1'b1;
+    counted.delete();
     for (int index = 0; index < completion_time.size(); index++) begin
       if (completion_sure[index] && completion_time[index] > blocks_clear_done &&
-          completion_time[index] + block_latency_ns() < start_time) low++;
-      if (completion_time[index] > blocks_clear_start - block_latency_ns() && completion_time[index] <= end_time) high++;
+          completion_time[index] + block_latency_ns() <= low_time) low++;
+      if (completion_time[index] > blocks_clear_start - block_latency_ns() && completion_time[index] < high_time) high++;
+      if (completion_time[index] > blocks_clear_start - block_latency_ns()) begin
+        counted.push_back(index);
+        if (!completion_sure[index] || completion_time[index] <= blocks_clear_done) mapped = 1'b0;
+      end
     end
-    if (int'(value) < low || int'(value) > high) begin
+    if (low != high) reads_free++;
+    if (longint'(value) < low || longint'(value) > high) begin
       report_error($sformatf("BLOCKS reads %0d, expected %0d to %0d", value, low, high));
+      return;
+    end
+
+    // DONE is set at the edge at which BLOCKS counts up, so a count that
+    // includes a completion after DONE's last clear shows DONE set, and a
+    // count whose completions all came before that clear shows it clear.
+    if (mapped && longint'(value) <= counted.size()) begin
+      if (value > 0 && completion_time[counted[value - 1]] > event_clear_done[EVENT_DONE] &&
+          event_known_one[EVENT_DONE] > high_time) begin
+        event_known_one[EVENT_DONE] = high_time;
+      end
+      if (longint'(value) < counted.size() && event_clear_start[EVENT_DONE] <= low_time &&
+          (value == 0 || completion_time[counted[value - 1]] + event_latency_ns() < event_clear_start[EVENT_DONE]) &&
+          event_known_zero[EVENT_DONE] < low_time) begin
+        event_known_zero[EVENT_DONE] = low_time;
+        recheck_irq(first_state, "a BLOCKS");
+      end
     end
   endfunction
 
-  function automatic void check_compute_cycles(input logic [31:0] value, input real start_time, input real end_time);
-    int  latest;
-    bit  allowed;
-    latest = -1;
-    allowed = value == 0;
+  function automatic void check_compute_cycles(input logic [31:0] value, input real low_time, input real high_time);
+    int allowed [$];
+    int visible;
+    allowed.delete();
+    visible = -1;
     for (int index = 0; index < completion_time.size(); index++) begin
-      if (completion_time[index] > blocks_clear_start - block_latency_ns() && completion_time[index] <= end_time) begin
-        latest = index;
-        if (int'(value) == completion_cycles[index]) allowed = 1'b1;
+      if (completion_sure[index] && completion_time[index] > blocks_clear_done &&
+          completion_time[index] + block_latency_ns() <= low_time) visible = index;
+    end
+    if (visible < 0) allowed.push_back(0);
+    else allowed.push_back(completion_cycles[visible]);
+    for (int index = visible + 1; index < completion_time.size(); index++) begin
+      if (completion_time[index] > blocks_clear_start - block_latency_ns() && completion_time[index] < high_time) begin
+        allowed.push_back(completion_cycles[index]);
       end
     end
-    if (latest < 0) begin
-      if (value !== 32'h0) report_error($sformatf("COMPUTE_CYCLES reads %0d with no block completed", value));
-    end else if (completion_sure[latest] && completion_time[latest] > blocks_clear_done &&
-                 completion_time[latest] + block_latency_ns() < start_time) begin
-      if (int'(value) != completion_cycles[latest]) begin
-        report_error($sformatf("COMPUTE_CYCLES reads %0d, expected %0d", value, completion_cycles[latest]));
-      end
-    end else if (!allowed) begin
-      report_error($sformatf("COMPUTE_CYCLES reads %0d, the count of no recent block", value));
-    end
+    if (allowed.size() > 1) reads_free++;
+    foreach (allowed[index]) if (value === 32'(allowed[index])) return;
+    report_error($sformatf("COMPUTE_CYCLES reads %0d, expected %0d%s", value, allowed[0],
+                           allowed.size() > 1 ? " or the count of a block that just completed" : ""));
   endfunction
 
   // ==========================================================================
@@ -1488,12 +2024,6 @@ module lamphun_gemm_tb;
     cfg_rise_edge = NEVER;
     cfg_fall_time = $realtime;
     cfg_rst_n = 1'b0;
-    for (int which = 0; which < 5; which++) begin
-      event_clear_start[which] = $realtime;
-      event_clear_done[which] = 1.0e18;
-    end
-    blocks_clear_start = $realtime;
-    blocks_clear_done = 1.0e18;
     if (reg_drop_on_reset && reg_req && reg_pending) begin
       reg_req = 1'b0;
       reg_pending = 1'b0;
@@ -1508,7 +2038,7 @@ module lamphun_gemm_tb;
     cfg_rise_time = $realtime;
     cfg_rst_n = 1'b1;
     // Events and completions up to 16 cycles after the reset ends may be dropped.
-    for (int which = 0; which < 5; which++) event_clear_done[which] = $realtime + 19.0 * cfg_period_ns;
+    for (int which = 0; which < EVENT_BITS; which++) event_clear_done[which] = $realtime + 19.0 * cfg_period_ns;
     blocks_clear_done = $realtime + 19.0 * cfg_period_ns;
   endtask
 
@@ -1597,6 +2127,28 @@ module lamphun_gemm_tb;
     logic [31:0] value;
     reg_read(address, value);
     if (value !== expected) report_error($sformatf("register 0x%02h reads %h, expected %h", address, value, expected));
+  endtask
+
+  // EVENTS once every event has crossed, as the register model gives it
+  task automatic expect_events_settled();
+    logic [31:0] expected;
+    logic [31:0] value;
+    bit          one;
+    bit          zero;
+    bit          known;
+    expected = '0;
+    known = 1'b1;
+    for (int which = 0; which < EVENT_BITS; which++) begin
+      event_bounds(which, $realtime, one, zero);
+      expected[which] = one;
+      if (!one && !zero) known = 1'b0;
+    end
+    if (known) begin
+      expect_register(ADDR_EVENTS, expected);
+    end else begin
+      $display("EVENTS has a bit left free by a register port reset, so only the model checks its read");
+      reg_read(ADDR_EVENTS, value);
+    end
   endtask
 
   // Registers once every effect has crossed, against the whole run of one case.
@@ -1802,7 +2354,7 @@ module lamphun_gemm_tb;
     settle();
     expect_register(ADDR_BLOCKS, 32'(case_good[id] + 6));
     expect_register(ADDR_COMPUTE_CYCLES, 32'(compute_cycles_for(8)));
-    expect_register(ADDR_EVENTS, 32'h0);
+    expect_register(ADDR_EVENTS, DONE_BIT);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1847,7 +2399,7 @@ module lamphun_gemm_tb;
     send_packet(case_packet(workload, 0));
     wait_results(8000);
     settle();
-    expect_register(ADDR_EVENTS, 32'h4);
+    expect_register(ADDR_EVENTS, 32'h4 | DONE_BIT);
     expect_register(ADDR_BLOCKS, 32'h1);
 
     // Mid-load: in the exponents, in the A beats and in the B beats
@@ -1902,13 +2454,13 @@ module lamphun_gemm_tb;
     reg_read(ADDR_STATUS, value);
     if (value !== 32'h0) report_error($sformatf("STATUS reads %h in a long core reset, expected 0", value));
     expect_register(ADDR_SCRATCH, 32'h5CA1AB1E);
-    expect_register(ADDR_EVENTS, 32'h4);
+    expect_register(ADDR_EVENTS, 32'h4 | DONE_BIT);
     core_reset_release();
     wait_results(8000);
 
     settle();
     expect_register(ADDR_SCRATCH, 32'h5CA1AB1E);
-    expect_register(ADDR_EVENTS, 32'h4);
+    expect_register(ADDR_EVENTS, 32'h4 | DONE_BIT);
     expect_register(ADDR_BLOCKS, 32'(result_packets_done));
     expect_register(ADDR_COMPUTE_CYCLES, 32'(completion_cycles[$]));
     expect_register(ADDR_STATUS, 32'h1);
@@ -1955,7 +2507,7 @@ module lamphun_gemm_tb;
       wait_core(8);
       reg_write(ADDR_SCRATCH, 32'hC0DE0000 | step, 1'b0);
       settle();
-      expect_register(ADDR_EVENTS, 32'h4);
+      expect_register(ADDR_EVENTS, step % 6 == 0 ? 32'h4 | DONE_BIT : 32'h4);
 
       reg_drop_on_reset = step % 2 == 1;
       fork
@@ -2018,7 +2570,7 @@ module lamphun_gemm_tb;
     settle();
     reg_read(ADDR_BLOCKS, value);
     reg_read(ADDR_COMPUTE_CYCLES, value);
-    expect_register(ADDR_EVENTS, 32'h0);
+    expect_events_settled();
     expect_register(ADDR_STATUS, 32'h1);
   endtask
 
@@ -2174,7 +2726,7 @@ module lamphun_gemm_tb;
     settle();
     expect_register(ADDR_BLOCKS, 32'h1);
     expect_register(ADDR_COMPUTE_CYCLES, 32'd1792);
-    expect_register(ADDR_EVENTS, 32'h0);
+    expect_register(ADDR_EVENTS, DONE_BIT);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2217,6 +2769,8 @@ module lamphun_gemm_tb;
     expect_register(ADDR_BLOCKS, 32'h0);
     expect_register(ADDR_COMPUTE_CYCLES, 32'h0);
     expect_register(ADDR_SCRATCH, 32'h0);
+    expect_register(ADDR_IRQ_ENABLE, 32'h0);
+    if (reg_irq !== 1'b0) report_error($sformatf("reg_irq is %b after reset", reg_irq));
 
     // SCRATCH, with back-to-back requests
     for (int index = 0; index < 40; index++) begin
@@ -2234,14 +2788,33 @@ module lamphun_gemm_tb;
     end
     reg_write(ADDR_SCRATCH, 32'h3C3C3C3C, 1'b0);
 
-    // Each event bit alone, then RW1C on it
-    for (int which = 0; which < 5; which++) begin
+    // IRQ_ENABLE keeps bits 5:0 alone
+    for (int index = 0; index < 40; index++) begin
+      case (index)
+        0: pattern = 32'hFFFFFFFF;
+        1: pattern = 32'h00000000;
+        2: pattern = 32'hA5A5A5A5;
+        3: pattern = 32'h5A5A5A5A;
+        default: pattern = (index < 36) ? 32'h1 << (index - 4) : random_word();
+      endcase
+      reg_chain = index % 2;
+      reg_write(ADDR_IRQ_ENABLE, pattern, 1'b0);
+      reg_chain = index % 3 == 0;
+      expect_register(ADDR_IRQ_ENABLE, pattern & EVENT_MASK);
+    end
+    reg_write(ADDR_IRQ_ENABLE, 32'hFFFFFFC0, 1'b0);
+    expect_register(ADDR_IRQ_ENABLE, 32'h0);
+
+    // Each event bit alone, DONE with every block, then RW1C on the bit
+    for (int which = 0; which < EVENT_BITS; which++) begin
+      logic [31:0] set_bits;
+      set_bits = (32'h1 << which) | (which == EVENT_MALFORMED ? 32'h0 : DONE_BIT);
       event_block(which);
       wait_results(4000);
       settle();
-      expect_register(ADDR_EVENTS, 32'h1 << which);
+      expect_register(ADDR_EVENTS, set_bits);
       reg_write(ADDR_EVENTS, 32'h0, 1'b0);
-      expect_register(ADDR_EVENTS, 32'h1 << which);
+      expect_register(ADDR_EVENTS, set_bits);
       reg_write(ADDR_EVENTS, ~(32'h1 << which), 1'b0);
       expect_register(ADDR_EVENTS, 32'h1 << which);
       reg_write(ADDR_EVENTS, 32'h1 << which, 1'b0);
@@ -2252,13 +2825,13 @@ module lamphun_gemm_tb;
     for (int which = 0; which < 5; which++) event_block(which);
     wait_results(8000);
     settle();
-    expect_register(ADDR_EVENTS, 32'h1F);
-    reg_write(ADDR_EVENTS, 32'hFFFFFFE0, 1'b0);
-    expect_register(ADDR_EVENTS, 32'h1F);
-    pattern = 32'h1F;
-    for (int which = 4; which >= 0; which--) begin
-      reg_write(ADDR_EVENTS, 32'h1 << ((which * 3) % 5), 1'b0);
-      pattern &= ~(32'h1 << ((which * 3) % 5));
+    expect_register(ADDR_EVENTS, EVENT_MASK);
+    reg_write(ADDR_EVENTS, ~EVENT_MASK, 1'b0);
+    expect_register(ADDR_EVENTS, EVENT_MASK);
+    pattern = EVENT_MASK;
+    for (int which = EVENT_BITS - 1; which >= 0; which--) begin
+      reg_write(ADDR_EVENTS, 32'h1 << ((which * 5) % EVENT_BITS), 1'b0);
+      pattern &= ~(32'h1 << ((which * 5) % EVENT_BITS));
       expect_register(ADDR_EVENTS, pattern);
     end
 
@@ -2266,11 +2839,11 @@ module lamphun_gemm_tb;
     for (int which = 0; which < 5; which++) event_block(which);
     wait_results(8000);
     settle();
-    for (int index = 6; index < 64; index++) begin
+    for (int index = 7; index < 64; index++) begin
       reg_read(8'(4 * index), value);
       reg_write(8'(4 * index), 32'hFFFFFFFF, 1'b1);
     end
-    for (int index = 0; index < 24; index++) begin
+    for (int index = 0; index < 28; index++) begin
       if (index % 4 != 0) begin
         reg_read(8'(index), value);
         reg_write(8'(index), 32'hFFFFFFFF, 1'b1);
@@ -2279,8 +2852,9 @@ module lamphun_gemm_tb;
     for (int index = 0; index < 16; index++) begin
       address = 8'(random_range(0, 255));
       reg_read(address, value);
-      reg_write(address, 32'hFFFFFFFF, !address_mapped(address) || (address != ADDR_SCRATCH && address != ADDR_EVENTS));
+      reg_write(address, 32'hFFFFFFFF, !address_mapped(address) || !address_writable(address));
       if (address == ADDR_SCRATCH) reg_write(ADDR_SCRATCH, 32'h3C3C3C3C, 1'b0);
+      if (address == ADDR_IRQ_ENABLE) reg_write(ADDR_IRQ_ENABLE, 32'h0, 1'b0);
       if (address == ADDR_EVENTS) for (int which = 0; which < 5; which++) event_block(which);
       wait_results(8000);
     end
@@ -2291,11 +2865,12 @@ module lamphun_gemm_tb;
     settle();
     expect_register(ADDR_ID, ID_VALUE);
     expect_register(ADDR_SCRATCH, 32'h3C3C3C3C);
-    expect_register(ADDR_EVENTS, 32'h1F);
+    expect_register(ADDR_EVENTS, EVENT_MASK);
+    expect_register(ADDR_IRQ_ENABLE, 32'h0);
     expect_register(ADDR_BLOCKS, 32'(result_packets_done));
     expect_register(ADDR_COMPUTE_CYCLES, 32'(compute_cycles_for(2)));
     expect_register(ADDR_STATUS, 32'h1);
-    reg_write(ADDR_EVENTS, 32'h1F, 1'b0);
+    reg_write(ADDR_EVENTS, EVENT_MASK, 1'b0);
 
     // A clear that meets an event: the event is never lost
     for (int offset = 0; offset < 24; offset++) begin
@@ -2304,12 +2879,12 @@ module lamphun_gemm_tb;
       accepted = operand_beats_accepted;
       wait_operand_beats(accepted + FIRST_A_BEAT + 2 * 2, 2000);
       wait_core(offset * 3);
-      reg_write(ADDR_EVENTS, 32'h1F, 1'b0);
+      reg_write(ADDR_EVENTS, EVENT_MASK, 1'b0);
       reg_read(ADDR_EVENTS, value);
       wait_results(4000);
       settle();
       reg_read(ADDR_EVENTS, value);
-      reg_write(ADDR_EVENTS, 32'h1F, 1'b0);
+      reg_write(ADDR_EVENTS, EVENT_MASK, 1'b0);
     end
     start_poller();
     for (int index = 0; index < 6; index++) event_block(EVENT_SPECIAL);
@@ -2371,6 +2946,665 @@ module lamphun_gemm_tb;
   endtask
 
   // ==========================================================================
+  // Interrupt checks
+  // ==========================================================================
+
+  // reg_irq as it stood just after cfg edge EDGE_INDEX
+  function automatic logic irq_after(input longint edge_index);
+    if (edge_index + 1 >= cfg_cycle || edge_index + HISTORY_EDGES < cfg_cycle) begin
+      bench_fail($sformatf("reg_irq after cfg edge %0d is not in the bench's history", edge_index));
+    end
+    return irq_history[slot(edge_index + 1)];
+  endfunction
+
+  // Returns once the edge after EDGE_INDEX has been sampled.
+  task automatic wait_cfg_edge(input longint edge_index);
+    while (cfg_cycle <= edge_index + 1) begin
+      @(posedge cfg_clk);
+      #(TEST_SKEW_NS);
+    end
+  endtask
+
+  // A write, then reg_irq around the edge at which it takes effect: OLD_LEVEL
+  // after that edge and NEW_LEVEL for four edges from the next one
+  task automatic irq_write(input logic [7:0] address, input logic [31:0] data, input bit expect_error,
+                           input logic old_level, input logic new_level, input string what);
+    longint effect;
+    reg_write(address, data, expect_error);
+    effect = reg_last_edge - 1;
+    wait_cfg_edge(effect + 4);
+    if (irq_after(effect) !== old_level) begin
+      report_error($sformatf("%s: reg_irq is %b after cfg edge %0d, at which the write took effect, expected %b",
+                             what, irq_after(effect), effect, old_level));
+    end
+    for (longint edge_index = effect + 1; edge_index <= effect + 4; edge_index++) begin
+      if (irq_after(edge_index) !== new_level) begin
+        report_error($sformatf("%s: reg_irq is %b after cfg edge %0d, expected %b from edge %0d, one edge after the write took effect",
+                               what, irq_after(edge_index), edge_index, new_level, effect + 1));
+        break;
+      end
+    end
+  endtask
+
+  // Reads ADDRESS back to back until reg_irq reaches LEVEL.
+  task automatic poll_irq(input logic level, input logic [7:0] address, input int limit_reads, input bit required, input string what);
+    logic [31:0] value;
+    int          reads;
+    reads = 0;
+    while (reg_irq !== level && reads < limit_reads) begin
+      reg_read(address, value);
+      reads++;
+    end
+    if (required && reg_irq !== level) report_error($sformatf("%s: reg_irq still %b after %0d reads", what, reg_irq, reads));
+  endtask
+
+  // Brings reg_irq to 1 through DONE, with a block if DONE is clear.
+  task automatic raise_irq(input int packet);
+    reg_write(ADDR_IRQ_ENABLE, DONE_BIT, 1'b0);
+    wait_cfg(3);
+    if (reg_irq !== 1'b1) begin
+      send_packet(packet);
+      poll_irq(1'b1, ADDR_BLOCKS, 3000, 1'b1, "DONE enabled for a reset");
+    end
+  endtask
+
+  // reg_irq after a register port reset asserted with reg_irq at 1: it keeps
+  // its level until the edge at which the domain enters reset and is 0 from
+  // there (interface specification, sections 5.2 and 5.3).
+  task automatic check_irq_reset_fall(input string what);
+    longint fall_edge;
+    longint entry;
+    fall_edge = cfg_fall_edge;
+    entry = cfg_fall_edge + cfg_reset_lag;
+    wait_cfg_edge(entry + 8);
+    if (irq_after(fall_edge) !== 1'b1) begin
+      report_error($sformatf("%s: reg_irq is %b as cfg_rst_n falls, the run needs it at 1", what, irq_after(fall_edge)));
+      return;
+    end
+    for (longint edge_index = fall_edge + 1; edge_index < entry; edge_index++) begin
+      if (irq_after(edge_index) !== 1'b1) begin
+        report_error($sformatf("%s: reg_irq fell after cfg edge %0d, before the domain enters reset at edge %0d (cfg_rst_n low after edge %0d)",
+                               what, edge_index, entry, fall_edge));
+        return;
+      end
+    end
+    for (longint edge_index = entry; edge_index <= entry + 8; edge_index++) begin
+      if (irq_after(edge_index) !== 1'b0) begin
+        report_error($sformatf("%s: reg_irq is 1 after cfg edge %0d, the domain entered reset at edge %0d (cfg_rst_n low after edge %0d)",
+                               what, edge_index, entry, fall_edge));
+        return;
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // interrupt: IRQ_ENABLE, DONE and reg_irq for each event bit
+  // --------------------------------------------------------------------------
+  task automatic irq_bit_alone(input int which);
+    logic [31:0] bit_mask;
+    logic [31:0] block_bits;
+    logic [31:0] others;
+    string       name;
+    bit_mask = 32'h1 << which;
+    block_bits = bit_mask | (which == EVENT_MALFORMED ? 32'h0 : DONE_BIT);
+    others = EVENT_MASK & ~block_bits;
+    name = $sformatf("EVENTS bit %0d", which);
+
+    // Set while disabled, with every bit that the block leaves clear enabled
+    irq_write(ADDR_IRQ_ENABLE, others, 1'b0, 1'b0, 1'b0, {name, ", other bits enabled"});
+    event_block(which);
+    wait_results(4000);
+    settle();
+    expect_register(ADDR_EVENTS, block_bits);
+    if (reg_irq !== 1'b0) report_error($sformatf("%s: reg_irq is 1 with the bit disabled", name));
+
+    // Enabled while set, with bits 31:6 written as 1
+    irq_write(ADDR_IRQ_ENABLE, ~EVENT_MASK | bit_mask, 1'b0, 1'b0, 1'b1, {name, " enabled while set"});
+    expect_register(ADDR_IRQ_ENABLE, bit_mask);
+
+    // Zero written to it, then cleared
+    irq_write(ADDR_EVENTS, ~bit_mask, 1'b0, 1'b1, 1'b1, {name, " written with 0"});
+    expect_register(ADDR_EVENTS, bit_mask);
+    irq_write(ADDR_EVENTS, bit_mask, 1'b0, 1'b1, 1'b0, {name, " cleared"});
+    expect_register(ADDR_EVENTS, 32'h0);
+
+    // Set by the core while enabled
+    event_block(which);
+    if (which == EVENT_DONE) poll_irq(1'b1, ADDR_BLOCKS, 3000, 1'b1, {name, " set by a completion"});
+    else poll_irq(1'b1, ADDR_EVENTS, 3000, 1'b1, {name, " set by the core"});
+    wait_results(4000);
+    settle();
+    expect_register(ADDR_EVENTS, block_bits);
+
+    // Disabled, clear bits enabled, enabled again
+    irq_write(ADDR_IRQ_ENABLE, 32'h0, 1'b0, 1'b1, 1'b0, {name, " disabled while set"});
+    if (others != 0) irq_write(ADDR_IRQ_ENABLE, others, 1'b0, 1'b0, 1'b0, {name, ": only clear bits enabled"});
+    irq_write(ADDR_IRQ_ENABLE, others | bit_mask, 1'b0, 1'b0, 1'b1, {name, " enabled again"});
+    irq_write(ADDR_EVENTS, EVENT_MASK, 1'b0, 1'b1, 1'b0, {name, " cleared with every bit"});
+    irq_write(ADDR_IRQ_ENABLE, 32'h0, 1'b0, 1'b0, 1'b0, {name, ": all disabled"});
+  endtask
+
+  task automatic test_interrupt();
+    int          packet;
+    logic [31:0] value;
+    logic [31:0] pattern;
+    bit          error_flag;
+    logic [7:0]  bad_addresses [0:7];
+    int          blocks_before;
+    watchdog_cycles = core_cycle + 150000;
+    blocks_before = result_packets_done;
+    bad_addresses = '{8'h19, 8'h1C, 8'h1A, 8'h1B, 8'h1D, 8'h20, 8'h7C, 8'hFC};
+
+    // Reset values, reg_irq among them
+    expect_register(ADDR_ID, ID_VALUE);
+    expect_register(ADDR_STATUS, 32'h1);
+    expect_register(ADDR_EVENTS, 32'h0);
+    expect_register(ADDR_BLOCKS, 32'h0);
+    expect_register(ADDR_COMPUTE_CYCLES, 32'h0);
+    expect_register(ADDR_SCRATCH, 32'h0);
+    expect_register(ADDR_IRQ_ENABLE, 32'h0);
+    if (irq_rise_count != 0 || reg_irq !== 1'b0) report_error($sformatf("reg_irq is %b after reset, %0d rises", reg_irq, irq_rise_count));
+
+    // IRQ_ENABLE reads and writes, with no event set
+    for (int index = 0; index < 12; index++) begin
+      case (index)
+        0: pattern = 32'hFFFFFFFF;
+        1: pattern = 32'hFFFFFFC0;
+        2: pattern = 32'h0000003F;
+        3: pattern = 32'h00000040;
+        default: pattern = random_word();
+      endcase
+      irq_write(ADDR_IRQ_ENABLE, pattern, 1'b0, 1'b0, 1'b0, "IRQ_ENABLE written with no event set");
+      expect_register(ADDR_IRQ_ENABLE, pattern & EVENT_MASK);
+    end
+    reg_write(ADDR_IRQ_ENABLE, 32'h0, 1'b0);
+
+    // Access errors beside IRQ_ENABLE, with reg_irq at 1
+    reg_write(ADDR_SCRATCH, 32'h600DCAFE, 1'b0);
+    event_block(EVENT_SPECIAL);
+    wait_results(4000);
+    settle();
+    irq_write(ADDR_IRQ_ENABLE, 32'h1 << EVENT_SPECIAL, 1'b0, 1'b0, 1'b1, "SPECIAL enabled");
+    foreach (bad_addresses[index]) begin
+      reg_access(1'b0, bad_addresses[index], 32'h0, value, error_flag);
+      if (error_flag !== 1'b1 || value !== 32'h0) begin
+        report_error($sformatf("read of 0x%02h: reg_err %b, data %h, expected 1 and 0", bad_addresses[index], error_flag, value));
+      end
+      irq_write(bad_addresses[index], 32'h0, 1'b1, 1'b1, 1'b1, $sformatf("write of 0 to 0x%02h", bad_addresses[index]));
+      irq_write(bad_addresses[index], 32'hFFFFFFFF, 1'b1, 1'b1, 1'b1, $sformatf("write of FFFFFFFF to 0x%02h", bad_addresses[index]));
+    end
+    expect_register(ADDR_ID, ID_VALUE);
+    expect_register(ADDR_STATUS, 32'h1);
+    expect_register(ADDR_EVENTS, (32'h1 << EVENT_SPECIAL) | DONE_BIT);
+    expect_register(ADDR_BLOCKS, 32'(result_packets_done - blocks_before));
+    expect_register(ADDR_COMPUTE_CYCLES, 32'(compute_cycles_for(2)));
+    expect_register(ADDR_SCRATCH, 32'h600DCAFE);
+    expect_register(ADDR_IRQ_ENABLE, 32'h1 << EVENT_SPECIAL);
+    irq_write(ADDR_IRQ_ENABLE, 32'h0, 1'b0, 1'b1, 1'b0, "SPECIAL disabled");
+    reg_write(ADDR_EVENTS, EVENT_MASK, 1'b0);
+
+    // DONE at every completion, cleared in between
+    new_defaults(20);
+    new_block(2, packet);
+    for (int round = 0; round < 4; round++) begin
+      send_packet(packet);
+      if (round == 3) send_packet(packet);
+      wait_results(4000);
+      settle();
+      expect_register(ADDR_EVENTS, DONE_BIT);
+      expect_register(ADDR_BLOCKS, 32'(result_packets_done - blocks_before));
+      reg_write(ADDR_EVENTS, ~DONE_BIT, 1'b0);
+      expect_register(ADDR_EVENTS, DONE_BIT);
+      reg_write(ADDR_EVENTS, DONE_BIT, 1'b0);
+      expect_register(ADDR_EVENTS, 32'h0);
+    end
+
+    // Each bit alone on reg_irq
+    for (int which = 0; which < EVENT_BITS; which++) irq_bit_alone(which);
+
+    // Two enabled bits set, one cleared or disabled
+    irq_write(ADDR_IRQ_ENABLE, (32'h1 << EVENT_SPECIAL) | DONE_BIT, 1'b0, 1'b0, 1'b0, "SPECIAL and DONE enabled");
+    event_block(EVENT_SPECIAL);
+    poll_irq(1'b1, ADDR_EVENTS, 3000, 1'b1, "SPECIAL and DONE set by the core");
+    wait_results(4000);
+    settle();
+    expect_register(ADDR_EVENTS, (32'h1 << EVENT_SPECIAL) | DONE_BIT);
+    irq_write(ADDR_EVENTS, 32'h1 << EVENT_SPECIAL, 1'b0, 1'b1, 1'b1, "SPECIAL cleared with DONE set");
+    irq_write(ADDR_EVENTS, DONE_BIT, 1'b0, 1'b1, 1'b0, "DONE cleared, the last enabled bit set");
+    event_block(EVENT_SPECIAL);
+    wait_results(4000);
+    settle();
+    irq_write(ADDR_IRQ_ENABLE, DONE_BIT, 1'b0, 1'b1, 1'b1, "SPECIAL disabled with DONE enabled and set");
+    irq_write(ADDR_IRQ_ENABLE, (32'h1 << EVENT_SPECIAL) | DONE_BIT, 1'b0, 1'b1, 1'b1, "SPECIAL enabled again, already set");
+    irq_write(ADDR_EVENTS, DONE_BIT, 1'b0, 1'b1, 1'b1, "DONE cleared with SPECIAL set");
+    irq_write(ADDR_IRQ_ENABLE, DONE_BIT, 1'b0, 1'b1, 1'b0, "SPECIAL disabled, DONE clear");
+    irq_write(ADDR_EVENTS, EVENT_MASK, 1'b0, 1'b0, 1'b0, "every bit cleared");
+    irq_write(ADDR_IRQ_ENABLE, 32'h0, 1'b0, 1'b0, 1'b0, "every bit disabled");
+    expect_register(ADDR_EVENTS, 32'h0);
+
+    // Operand event behind a computing block
+    irq_behind_block();
+    $display("interrupt: reg_irq rose %0d times and fell %0d times", irq_rise_count, irq_fall_count);
+  endtask
+
+  // A malformed header accepted while a K = 64 block computes. Its event is
+  // due one event latency after the block's first result beat, not after
+  // the header's acceptance.
+  task automatic irq_behind_block();
+    int          packet;
+    int          bad;
+    int          done_before;
+    int          buffered_before;
+    longint      accepted_before;
+    longint      header_edge;
+    longint      result_edge;
+    longint      rise_edge;
+    logic [31:0] value;
+    new_defaults(20);
+    new_block(64, packet);
+    new_bad_header(bad);
+    irq_write(ADDR_IRQ_ENABLE, 32'h1 << EVENT_MALFORMED, 1'b0, 1'b0, 1'b0, "MALFORMED enabled");
+    done_before = result_packets_done;
+    buffered_before = buffered_count[EVENT_MALFORMED];
+    accepted_before = operand_beats_accepted;
+    send_packet(packet);
+    send_packet(bad);
+    wait_operand_beats(accepted_before + packet_beats(64) + 1, 4000);
+    header_edge = cfg_cycle;
+
+    wait_result_beats(done_before, 1, 8000);
+    result_edge = cfg_cycle;
+    if (buffered_count[EVENT_MALFORMED] == buffered_before) begin
+      report_error("the malformed header was not accepted while the K = 64 block computed, so its bound went unchecked");
+    end
+    wait_core(41);
+    wait_cfg(9);
+    if (reg_irq !== 1'b1) report_error("reg_irq is 0 one event latency after the first result beat of the block that held the malformed header");
+    reg_read(ADDR_EVENTS, value);
+    if (!value[EVENT_MALFORMED]) report_error($sformatf("EVENTS reads %h one event latency after the first result beat of the block that held the malformed header", value));
+    wait_results(8000);
+    settle();
+
+    rise_edge = -1;
+    for (longint edge_index = header_edge; edge_index < cfg_cycle - 1 && rise_edge < 0; edge_index++) begin
+      if (irq_after(edge_index) === 1'b1) rise_edge = edge_index;
+    end
+    $display("interrupt: a malformed header accepted while a K = 64 block computed raised reg_irq %0d cfg cycles later, and the block's first result beat came after %0d",
+             rise_edge - header_edge, result_edge - header_edge);
+    expect_register(ADDR_EVENTS, (32'h1 << EVENT_MALFORMED) | DONE_BIT);
+    irq_write(ADDR_EVENTS, EVENT_MASK, 1'b0, 1'b1, 1'b0, "MALFORMED cleared");
+    irq_write(ADDR_IRQ_ENABLE, 32'h0, 1'b0, 1'b0, 1'b0, "MALFORMED disabled");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // irq_meeting: a clear of DONE at the edge at which BLOCKS counts up
+  // --------------------------------------------------------------------------
+
+  // The clearing write starts at a sweep of delays after a result beat near
+  // the end of a K = 1 block, with DONE set or clear before it. Its reg_ack
+  // rises at edge A, and the completion sets DONE at edge N, where reg_irq
+  // shows it at N + 1. With DONE set before, reg_irq stays 1 exactly when
+  // N = A. With DONE clear, it rises at A + 1 exactly when N = A.
+  localparam int MEETING_OFFSETS = 20;
+  localparam int MEETING_LEAD    = 4;
+
+  task automatic test_irq_meeting();
+    int          packet;
+    logic [31:0] value;
+    int          hits [0:1];
+    int          trials [0:1];
+    int          earliest;
+    int          latest;
+    int          blocks_before;
+    watchdog_cycles = core_cycle + 200000;
+    blocks_before = result_packets_done;
+    hits = '{0, 0};
+    trials = '{0, 0};
+    earliest = 1 << 30;
+    latest = -(1 << 30);
+    new_defaults(20);
+    new_block(1, packet);
+    irq_write(ADDR_IRQ_ENABLE, DONE_BIT, 1'b0, 1'b0, 1'b0, "DONE enabled");
+
+    for (int trial = 0; trial < 4 * MEETING_OFFSETS; trial++) begin
+      bit     preset;
+      int     offset;
+      int     done_before;
+      longint trigger;
+      longint effect;
+      longint rise;
+      longint fall;
+      longint done_edge;
+      longint last_edge;
+      logic   final_irq;
+      preset = trial % 2;
+      offset = (trial / 2) % MEETING_OFFSETS;
+
+      // DONE set or clear to start with
+      reg_read(ADDR_EVENTS, value);
+      if (preset && !value[EVENT_DONE]) begin
+        send_packet(packet);
+        wait_results(4000);
+        settle();
+      end
+      if (!preset && value[EVENT_DONE]) irq_write(ADDR_EVENTS, DONE_BIT, 1'b0, 1'b1, 1'b0, "DONE cleared");
+
+      // The block, and the clear of DONE near its completion
+      done_before = result_packets_done;
+      send_packet(packet);
+      wait_result_beats(done_before, RESULT_BEATS - MEETING_LEAD, 4000);
+      trigger = cfg_cycle;
+      wait_cfg(offset);
+      reg_write(ADDR_EVENTS, DONE_BIT, 1'b0);
+      effect = reg_last_edge - 1;
+      wait_results(4000);
+      settle();
+
+      // First rise and fall of reg_irq from the trigger on
+      rise = -1;
+      fall = -1;
+      last_edge = cfg_cycle - 2;
+      for (longint edge_index = trigger; edge_index <= last_edge; edge_index++) begin
+        if (rise < 0 && irq_after(edge_index) === 1'b1 && irq_after(edge_index - 1) === 1'b0) rise = edge_index;
+        if (fall < 0 && irq_after(edge_index) === 1'b0 && irq_after(edge_index - 1) === 1'b1) fall = edge_index;
+      end
+      final_irq = irq_after(last_edge);
+      done_edge = -1;
+
+      if (preset) begin
+        if (irq_after(trigger - 1) !== 1'b1) report_error($sformatf("meeting trial %0d: reg_irq is 0 with DONE set", trial));
+        if (fall < 0) begin
+          done_edge = effect;
+        end else if (fall != effect + 1) begin
+          report_error($sformatf("meeting trial %0d: reg_irq fell after cfg edge %0d, the clear of DONE took effect at edge %0d",
+                                 trial, fall, effect));
+        end else if (rise > fall) begin
+          done_edge = rise - 1;
+        end
+      end else begin
+        if (irq_after(trigger - 1) !== 1'b0) report_error($sformatf("meeting trial %0d: reg_irq is 1 with DONE clear", trial));
+        if (rise < 0) begin
+          report_error($sformatf("meeting trial %0d: DONE never set, BLOCKS counted up (clear took effect at cfg edge %0d)", trial, effect));
+        end else begin
+          done_edge = rise - 1;
+          if (done_edge < effect && fall != effect + 1) begin
+            report_error($sformatf("meeting trial %0d: DONE set at cfg edge %0d and cleared at edge %0d, but reg_irq fell after edge %0d",
+                                   trial, done_edge, effect, fall));
+          end
+          if (done_edge >= effect && fall >= 0) begin
+            report_error($sformatf("meeting trial %0d: DONE set at cfg edge %0d, not before its clear at edge %0d, but reg_irq fell after edge %0d",
+                                   trial, done_edge, effect, fall));
+          end
+        end
+      end
+      if (done_edge == effect) hits[preset]++;
+      trials[preset]++;
+      if (done_edge >= 0 && int'(done_edge - trigger) < earliest) earliest = int'(done_edge - trigger);
+      if (done_edge >= 0 && int'(done_edge - trigger) > latest) latest = int'(done_edge - trigger);
+
+      expect_register(ADDR_EVENTS, final_irq === 1'b1 ? DONE_BIT : 32'h0);
+      expect_register(ADDR_BLOCKS, 32'(result_packets_done - blocks_before));
+    end
+
+    $display("irq_meeting: DONE set %0d to %0d cfg edges after the trigger; clear met it in %0d of %0d trials with DONE set, %0d of %0d with DONE clear",
+             earliest, latest, hits[1], trials[1], hits[0], trials[0]);
+    if (hits[1] == 0) report_error("no clear of DONE met a completion at the same edge with DONE set before");
+    if (hits[0] == 0) report_error("no clear of DONE met a completion at the same edge with DONE clear before");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // irq_resets: reg_irq through each reset and both, from random states
+  // --------------------------------------------------------------------------
+
+  // A register request in the first cycles after a register port reset:
+  // held from the rise of cfg_rst_n (DELAY -1), or first sampled DELAY + 2
+  // edges after it, which is the first cycle after the domain leaves reset
+  // for DELAY = lag - 1.
+  task automatic access_after_cfg_reset(input int delay, input int round);
+    logic [31:0] value;
+    logic [7:0]  address;
+    bit          error_flag;
+    address = 8'(4 * (round % 7));
+    if (delay < 0) reg_skip_edge = 1'b1;
+    else wait_cfg(delay);
+    if (round % 2) begin
+      reg_access(1'b1, ADDR_IRQ_ENABLE, 32'hFFFFFFE0 | round, value, error_flag);
+      if (error_flag) report_error("IRQ_ENABLE write in the first cycles after a register port reset: reg_err 1");
+      expect_register(ADDR_IRQ_ENABLE, 32'h20 | round);
+    end else begin
+      reg_read(address, value);
+      case (address)
+        ADDR_ID:         if (value !== ID_VALUE) report_error($sformatf("ID reads %h after a register port reset", value));
+        ADDR_SCRATCH,
+        ADDR_IRQ_ENABLE,
+        ADDR_BLOCKS,
+        ADDR_COMPUTE_CYCLES: if (value !== 32'h0) report_error($sformatf("register 0x%02h reads %h in the first cycles after a register port reset", address, value));
+        default: ;
+      endcase
+    end
+    reg_write(ADDR_IRQ_ENABLE, 32'h0, 1'b0);
+  endtask
+
+  // Random traffic, events and enables, then reg_irq at 1
+  task automatic random_irq_state(input int bad, input int blocks [0:3]);
+    int count;
+    source_mode = random_range(0, 1);
+    sink_mode = random_range(0, 1);
+    count = random_range(1, 4);
+    for (int index = 0; index < count; index++) begin
+      if (random_range(0, 3) == 0) send_packet(bad);
+      else send_packet(blocks[random_range(0, 3)]);
+    end
+    if (random_range(0, 1)) reg_write(ADDR_EVENTS, random_word(), 1'b0);
+    reg_write(ADDR_IRQ_ENABLE, random_word(), 1'b0);
+    wait_core(random_range(0, 400));
+    if (random_range(0, 1)) reg_write(ADDR_EVENTS, random_word() & ~DONE_BIT, 1'b0);
+    poll_irq(1'b1, ADDR_EVENTS, 150, 1'b0, "random enables");
+    if (reg_irq !== 1'b1) begin
+      // Nothing enabled came: every bit enabled, and DONE will.
+      reg_write(ADDR_IRQ_ENABLE, EVENT_MASK, 1'b0);
+      send_packet(blocks[0]);
+      poll_irq(1'b1, ADDR_EVENTS, 3000, 1'b1, "every bit enabled");
+    end
+  endtask
+
+  task automatic test_irq_resets();
+    int          workload;
+    int          short_case;
+    int          bad;
+    int          packet;
+    int          blocks [0:3];
+    logic [31:0] value;
+    logic [31:0] events_value;
+    int          ready_reads;
+    longint      rises_before;
+    longint      falls_before;
+    rises_before = irq_rise_count;
+    falls_before = irq_fall_count;
+    watchdog_cycles = core_cycle + 250000;
+    new_case("workload", workload);
+    new_case("short", short_case);
+    new_bad_header(bad);
+    new_defaults(20);
+    new_block(1, packet);
+    for (int index = 0; index < 4; index++) begin
+      new_defaults(20);
+      if (index == 1) craft_nan_row = 5;
+      if (index == 2) craft_range_column = 9;
+      new_block(1 + 3 * index, blocks[index]);
+    end
+
+    // Register port reset alone, at its minimum length and several phases
+    for (int round = 0; round < 4; round++) begin
+      raise_irq(packet);
+      wait_cfg(round);
+      cfg_reset_pulse(CFG_RESET_CYCLES);
+      check_irq_reset_fall("register port reset alone");
+      settle();
+      if (reg_irq !== 1'b0) report_error("reg_irq is 1 after a register port reset");
+      expect_register(ADDR_IRQ_ENABLE, 32'h0);
+      expect_register(ADDR_EVENTS, 32'h0);
+      expect_register(ADDR_BLOCKS, 32'h0);
+    end
+
+    // A request in each of the first cycles after the register port reset
+    for (int round = 0; round < 2 * (cfg_reset_lag + 2); round++) begin
+      raise_irq(packet);
+      cfg_reset_pulse(CFG_RESET_CYCLES);
+      access_after_cfg_reset(round / 2 - 1, round);
+      check_irq_reset_fall("register port reset before a request");
+    end
+
+    // Core reset alone with reg_irq at 1: level, EVENTS and IRQ_ENABLE kept
+    for (int round = 0; round < 4; round++) begin
+      longint first_edge;
+      raise_irq(packet);
+      reg_read(ADDR_EVENTS, events_value);
+      send_packet(case_packet(workload, round));
+      wait_operand_beats(operand_beats_accepted + 100 + 200 * round, 4000);
+      first_edge = cfg_cycle;
+      core_reset_assert();
+      wait_core(4);
+      source_restart(case_packet(short_case, round % 3));
+      wait_core(round == 3 ? 195 : CORE_RESET_CYCLES - 5);
+      if (round == 3) begin
+        expect_register(ADDR_STATUS, 32'h0);
+        expect_register(ADDR_IRQ_ENABLE, DONE_BIT);
+      end
+      core_reset_release();
+
+      // Requests in the first cycle after the core domain leaves reset
+      wait_core(3);
+      reg_read(8'(4 * (round % 7)), value);
+      ready_reads = 0;
+      do begin
+        reg_read(ADDR_STATUS, value);
+        ready_reads++;
+      end while (value[0] !== 1'b1 && ready_reads < 40);
+      $display("core reset %0d: CORE_READY read 1 at read %0d after the reset", round, ready_reads);
+      expect_register(ADDR_IRQ_ENABLE, DONE_BIT);
+      wait_results(8000);
+      settle();
+      for (longint edge_index = first_edge; edge_index < cfg_cycle - 1; edge_index++) begin
+        if (irq_after(edge_index) !== 1'b1) begin
+          report_error($sformatf("reg_irq fell after cfg edge %0d in a core reset alone", edge_index));
+          break;
+        end
+      end
+      expect_register(ADDR_EVENTS, events_value | DONE_BIT);
+      reg_write(ADDR_EVENTS, EVENT_MASK, 1'b0);
+    end
+
+    // Both resets in each order, with reg_irq at 1
+    for (int order = 0; order < 4; order++) begin
+      raise_irq(packet);
+      both_resets(order);
+      check_irq_reset_fall($sformatf("both resets, order %0d", order));
+      settle();
+      expect_register(ADDR_IRQ_ENABLE, 32'h0);
+      expect_register(ADDR_EVENTS, 32'h0);
+    end
+
+    // Test mode: each domain takes its reset at the first edge.
+    raise_irq(packet);
+    @(posedge core_clk);
+    #(DRIVE_SKEW_NS);
+    test_mode = 1'b1;
+    core_reset_lag = 1;
+    cfg_reset_lag = 1;
+    core_reset_pulse(CORE_RESET_CYCLES);
+    settle();
+    if (reg_irq !== 1'b1) report_error("reg_irq fell in a core reset in test mode");
+    cfg_reset_pulse(CFG_RESET_CYCLES);
+    check_irq_reset_fall("register port reset in test mode");
+    @(posedge core_clk);
+    #(DRIVE_SKEW_NS);
+    test_mode = 1'b0;
+    core_reset_lag = 3;
+    cfg_reset_lag = 3;
+    both_resets(0);
+    settle();
+    expect_register(ADDR_IRQ_ENABLE, 32'h0);
+    expect_register(ADDR_EVENTS, 32'h0);
+    send_packet(packet);
+    wait_results(4000);
+    settle();
+    expect_register(ADDR_EVENTS, DONE_BIT);
+    if (reg_irq !== 1'b0) report_error("reg_irq is 1 with IRQ_ENABLE at 0");
+
+    // From random states: traffic, events, enables, and a reset of each kind
+    for (int round = 0; round < 16; round++) begin
+      int kind;
+      random_irq_state(bad, blocks);
+      wait_cfg(random_range(0, 12));
+      kind = random_range(0, 4);
+      if (kind == 0) begin
+        cfg_reset_pulse(CFG_RESET_CYCLES);
+      end else begin
+        fork
+          both_resets(kind - 1);
+          begin
+            wait (core_rst_n === 1'b0);
+            wait_core(4);
+            source_restart(case_packet(short_case, round % 3));
+          end
+        join
+      end
+      check_irq_reset_fall($sformatf("random state %0d, reset kind %0d", round, kind));
+      wait_results(20000);
+      source_mode = SOURCE_FULL;
+      sink_mode = SINK_READY;
+      settle();
+      expect_register(ADDR_IRQ_ENABLE, 32'h0);
+      expect_register(ADDR_SCRATCH, 32'h0);
+      expect_events_settled();
+      reg_write(ADDR_EVENTS, EVENT_MASK, 1'b0);
+    end
+    $display("irq_resets: reg_irq rose %0d times and fell %0d times", irq_rise_count - rises_before, irq_fall_count - falls_before);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // interrupt run: the three interrupt parts in turn, each from power-up
+  // --------------------------------------------------------------------------
+
+  // Both domains back to their power-up state, with the streams idle
+  task automatic restart_for_part();
+    source_queue.delete();
+    source_drop = 1'b1;
+    source_mode = SOURCE_FULL;
+    source_pause = 1'b0;
+    source_wait_ready = 1'b0;
+    sink_mode = SINK_READY;
+    sink_stall_left = 0;
+    both_resets(0);
+    settle();
+  endtask
+
+  task automatic test_interrupt_parts();
+    string names [0:2];
+    names = '{"interrupt", "irq_meeting", "irq_resets"};
+    foreach (names[part]) begin
+      int errors_before;
+      if (part > 0) restart_for_part();
+      part_name = names[part];
+      errors_before = error_count;
+      $display("part %s: from core cycle %0d, cfg cycle %0d", part_name, core_cycle, cfg_cycle);
+      case (part)
+        0:       test_interrupt();
+        1:       test_irq_meeting();
+        default: test_irq_resets();
+      endcase
+      if (error_count == errors_before) begin
+        $display("part %s: pass", part_name);
+      end else begin
+        $display("part %s: %0d errors", part_name, error_count - errors_before);
+        failed_parts = {failed_parts, " ", part_name};
+      end
+      part_name = "";
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2415,6 +3649,8 @@ module lamphun_gemm_tb;
     cfg_reset_lag = 3;
     error_count = 0;
     first_error = "";
+    part_name = "";
+    failed_parts = "";
     op_count = 0;
     res_count = 0;
     packet_count = 0;
@@ -2473,17 +3709,33 @@ module lamphun_gemm_tb;
     reg_chain = 1'b0;
     reg_skip_edge = 1'b0;
     previous_ack = 1'b0;
-    reg_last_before_reset = 1'b0;
+    reg_write_done = 1'b0;
     reg_last_edge = 0;
     reg_pending = 1'b0;
 
     scratch_model = 32'h0;
-    for (int which = 0; which < 5; which++) begin
-      event_sure_time[which].delete();
-      event_possible_last[which] = -1.0e18;
+    irq_enable_model = 6'h0;
+    for (int which = 0; which < EVENT_BITS; which++) begin
+      edit_event_list(1'b1, which, LIST_DELETE, 0.0);
+      edit_event_list(1'b0, which, LIST_DELETE, 0.0);
       event_clear_start[which] = 0.0;
       event_clear_done[which] = 1.0e18;
+      event_known_one[which] = 1.0e18;
+      event_known_zero[which] = -1.0e18;
     end
+    for (int which = 0; which < EVENT_BITS; which++) begin
+      buffered_count[which] = 0;
+      for (int entry = 0; entry < MAX_BUFFERED_LOG; entry++) begin
+        buffered_start[which][entry] = 0.0;
+        buffered_until[which][entry] = 0.0;
+        buffered_sure[which][entry] = 1'b0;
+        buffered_block[which][entry] = -1;
+      end
+    end
+    blocks_loaded = 0;
+    blocks_presented = 0;
+    computing_block = -1;
+    beats_behind_block = 0;
     completion_time.delete();
     completion_sure.delete();
     completion_cycles.delete();
@@ -2491,6 +3743,17 @@ module lamphun_gemm_tb;
     blocks_clear_done = 1.0e18;
     poller_run = 1'b0;
     poller_active = 1'b0;
+
+    for (int index = 0; index < HISTORY_EDGES; index++) begin
+      irq_history[index] = 1'bx;
+      edge_time[index] = 0.0;
+      enable_after[index] = 6'h0;
+    end
+    irq_latched = 1'b0;
+    reads_checked = 0;
+    reads_free = 0;
+    irq_rise_count = 0;
+    irq_fall_count = 0;
   endtask
 
   initial begin : main
@@ -2503,18 +3766,21 @@ module lamphun_gemm_tb;
     join_none
     power_on_reset();
     case (test_name)
-      "workload":   test_workload();
-      "kvals":      test_kvals();
-      "traffic":    test_traffic();
-      "stall":      test_stall();
-      "clearbits":  begin watchdog_cycles = 20000; test_case("clearbits", SOURCE_FULL, SINK_READY, 1'b0, 1); end
-      "specials":   begin watchdog_cycles = 20000; test_case("specials", SOURCE_FULL, SINK_READY, 1'b1, 1); end
-      "malformed":  begin watchdog_cycles = 30000; test_case("malformed", SOURCE_FULL, SINK_READY, 1'b1, 1); end
-      "core_reset": test_core_reset();
-      "cfg_reset":  test_cfg_reset();
-      "resets":     test_resets();
-      "registers":  test_registers();
-      default:      bench_fail($sformatf("unknown test %s", test_name));
+      "workload":    test_workload();
+      "kvals":       test_kvals();
+      "traffic":     test_traffic();
+      "stall":       test_stall();
+      "clearbits":   begin watchdog_cycles = 20000; test_case("clearbits", SOURCE_FULL, SINK_READY, 1'b0, 1); end
+      "specials":    begin watchdog_cycles = 20000; test_case("specials", SOURCE_FULL, SINK_READY, 1'b1, 1); end
+      "malformed":   begin watchdog_cycles = 30000; test_case("malformed", SOURCE_FULL, SINK_READY, 1'b1, 1); end
+      "core_reset":  test_core_reset();
+      "cfg_reset":   test_cfg_reset();
+      "resets":      test_resets();
+      "registers":   test_registers();
+      "interrupt":   test_interrupt_parts();
+      "irq_meeting": test_irq_meeting();
+      "irq_resets":  test_irq_resets();
+      default:       bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end

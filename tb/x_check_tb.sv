@@ -29,6 +29,7 @@ module x_check_tb;
   wire                     reg_ack;
   wire  [31:0]             reg_rdata;
   wire                     reg_err;
+  wire                     reg_irq;
   wire  [SCAN_CHAINS-1:0]  scan_out;
 
   // Design under test, every input but the clocks and resets held low
@@ -52,6 +53,7 @@ module x_check_tb;
     .reg_ack           (reg_ack),
     .reg_rdata         (reg_rdata),
     .reg_err           (reg_err),
+    .reg_irq           (reg_irq),
     .scan_en           (1'b0),
     .test_mode         (1'b0),
     .scan_in           ({SCAN_CHAINS{1'b0}}),
@@ -117,6 +119,7 @@ module x_check_tb;
     if (cfg_checking && cfg_cycle < CFG_CHECK_CYCLES) begin
       check("cfg_clk", cfg_cycle, "reg_ack", reg_ack);
       check("cfg_clk", cfg_cycle, "reg_err", reg_err);
+      check("cfg_clk", cfg_cycle, "reg_irq", reg_irq);
       if (reg_ack === 1'b1) check("cfg_clk", cfg_cycle, "reg_rdata", reg_rdata);
       cfg_cycle++;
     end

@@ -6,7 +6,8 @@
 # north. The operand stream faces the A macros and the converter, the
 # result stream the result macro, and core_clk enters at the height of the
 # feed strip, where its trunk runs east. The scan group follows the clock
-# because chains 0 to 31 run along the strip to the tiles' north pins.
+# because chains 0 to 31 run along the strip to the tiles' north pins. The
+# interrupt output reg_irq follows the register port's read data.
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -48,7 +49,7 @@ set groups [list \
     [list core_rst_n core_clk] \
     [concat scan_en test_mode [interleave [bus_bits scan_in $chain_ports] [bus_bits scan_out $chain_ports]]] \
     [list cfg_clk cfg_rst_n] \
-    [concat reg_req reg_we [bus_bits reg_addr 8] [bus_bits reg_wdata 32] reg_ack reg_err [bus_bits reg_rdata 32]]]
+    [concat reg_req reg_we [bus_bits reg_addr 8] [bus_bits reg_wdata 32] reg_ack reg_err [bus_bits reg_rdata 32] reg_irq]]
 
 # --------------------------------------------------------------------------
 # Pin pitch in whole M4 tracks

@@ -36,8 +36,10 @@ Every figure below comes from the release 1.2 layouts: the tile's (t07,
 t08, unchanged), the ECO top's (s09), the ECO's own runs (e01 to e03), the
 fresh-clone release run (r05) and, where the ECO changed nothing, release
 1.1's global route and hold census (a11, a12).
-The RTL of release 1.1 is frozen at commit `4fccdf3`, and release 1.2's
-change to it is `eco/rtl.patch`.
+The RTL is frozen at the commit that takes release 1.2's ECO patches into
+the sources ("Roll-in of release 1.2's interrupt ECO"), with the released
+ECO as its reason (`runs/eco_irq.rst`); release 1.1's RTL was frozen at
+commit `4fccdf3`.
 
 ## Targets and results
 
@@ -141,20 +143,19 @@ The test command, which CI runs, is:
 
 It runs the model's own checks, regenerates the test cases and compares
 them, runs sign-off's lock, design, bench, mutant and coverage checks on
-the release sources and on the ECO's patched copy, takes
+the sources, takes
 the tile through global placement with its flow, floorplan and scan checks
 and an equivalence check, synthesizes the top, and runs early sign-off on
 both levels.
 `make signoff` builds both levels to GDS from a clean checkout and runs the
 whole sign-off of each and the project's own checks; `make signoff
 SIGNOFF_FLAGS=--release` applies sign-off's release bars.
-Release 1.2's top is the interrupt ECO on release 1.1's routed top: make
-rebuilds release 1.1's layouts from their unchanged sources, applies the
-patches in `eco/` to a copy of the sources under `build/eco/src`, and runs
-the ECO script on the routed top (`make eco-gds`), whose sign-off
-configuration is `signoff/lamphun_gemm_eco.toml`.
-`make signoff` signs off the tile and the ECO's top and runs the project's
-checks on the ECO layout.
+Release 1.2's interrupt ECO is part of the sources: its RTL, bench and
+constraint patches are applied in `rtl/`, `tb/` and `constraints/`, and the
+top is laid out from them by its own flow.
+Release 1.2 stays buildable from its commit, `6502f72`, with `make signoff`
+there; the bench that sign-off's lock now holds is release 1.2's patched
+bench, so such a rebuild fails sign-off's lock comparison on `tb/` alone.
 `make views`, after it, collects the hand-off views into `build/views/`,
 reads each back and writes their checksums, and `make views-boundary`
 compares the top timed on the tile's views with flat timing
@@ -170,8 +171,7 @@ compares the top timed on the tile's views with flat timing
 | `model/`, `tests/cases/` | the bit-exact reference model, and the cases it generates |
 | `tb/` | the top-level testbench and the four-state reset check |
 | `constraints/` | SDC files by level and mode |
-| `flow/` | floorplan, pin, power-grid, scan, clock and placement scripts of each level, and the ECO script of release 1.2 |
-| `eco/` | release 1.2's RTL, bench and constraint changes as patches on release 1.1's sources |
+| `flow/` | floorplan, pin, power-grid, scan, clock and placement scripts of each level |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
 | `scripts/` | CI and sign-off steps, the floorplan check and the scan shift script |
