@@ -25,7 +25,7 @@ EQUIV_TILE_BUILD   = $(PROJECT_ROOT)/build/lamphun_tile
 EQUIV_TILE_RESULTS = $(EQUIV_TILE_BUILD)/results/asap7/lamphun_tile/base
 EQUIV_GEMM_BUILD   = $(or $(GEMM_BUILD),$(PROJECT_ROOT)/build/lamphun_gemm)
 
-.PHONY: tile-equiv gemm-equiv eco-equiv
+.PHONY: tile-equiv gemm-equiv tile-equiv-final gemm-equiv-final
 
 # ------------------------------------------------------------------------------
 # Steps shared by both levels
@@ -113,21 +113,36 @@ gemm-equiv: $(EQUIV_GEMM_BUILD)/synth.v
 	$(call equiv_run,$(GEMM_EQUIV_DIR))
 
 # ------------------------------------------------------------------------------
-# Interrupt ECO: patched RTL against the ECO's routed netlist
+# Routed netlists, spare cells in, against the RTL
 # ------------------------------------------------------------------------------
-# As for the top, with the layout's scan chains: scan_en is held at 0 and
-# scan_out comes off both sides, because the RTL ties the top's chains low.
-ECO_EQUIV_DIR     = $(ECO_BUILD)/equiv
-ECO_EQUIV_WALL_S ?= 900
+# The netlist of each level's 6_final.odb, with its scan chains and spare
+# cells: scan_en is held at 0 and scan_out comes off both sides, because the
+# RTL ties the chains low. The spare cells drive nothing.
+TILE_EQUIV_FINAL_DIR     = $(EQUIV_TILE_BUILD)/equiv_final
+TILE_EQUIV_FINAL_WALL_S ?= 600
+GEMM_EQUIV_FINAL_DIR     = $(EQUIV_GEMM_BUILD)/equiv_final
+GEMM_EQUIV_FINAL_WALL_S ?= 900
 
-eco-equiv: $(EQUIV_GEMM_BUILD)/results/asap7/lamphun_gemm/eco/6_final.def
-	rm -rf $(ECO_EQUIV_DIR)
-	$(call equiv_stages,$(ECO_EQUIV_DIR),lamphun_gemm,$(ECO_SDC),$(ECO_RTL),SYNTH_MACRO_LIBS='$(SRAM_LIBS) $(TILE_SLOW_LIB)',$(ECO_SYNTH)/synth.v)
-	$(call equiv_reference,$(ECO_EQUIV_DIR),lamphun_gemm,--remove-port scan_out $(addprefix --lib ,$(SRAM_LIBS) $(TILE_SLOW_LIB)),$(ECO_RTL))
-	@echo "equiv: netlist of the ECO's 6_final.odb and job file, log in $(ECO_EQUIV_DIR)/job.log"
-	@EQUIV_DIR="$$(readlink -f $(ECO_EQUIV_DIR))" EQUIV_TOP=lamphun_gemm \
-	EQUIV_ODB=$(ECO_RESULTS)/6_final.odb EQUIV_CUT_PORTS=scan_out EQUIV_CONSTANTS='scan_en 0' \
+tile-equiv-final: $(EQUIV_TILE_RESULTS)/6_final.def
+	rm -rf $(TILE_EQUIV_FINAL_DIR)
+	$(call equiv_stages,$(TILE_EQUIV_FINAL_DIR),lamphun_tile,$(TILE_SDC),$(TILE_RTL),SYNTH_KEEP_MODULES='$(TILE_KEEP_MODULES)',$(TILE_BUILD)/synth.v)
+	$(call equiv_reference,$(TILE_EQUIV_FINAL_DIR),lamphun_tile,--remove-port scan_out,$(TILE_RTL))
+	@echo "equiv: netlist of the tile's 6_final.odb and job file, log in $(TILE_EQUIV_FINAL_DIR)/job.log"
+	@EQUIV_DIR="$$(readlink -f $(TILE_EQUIV_FINAL_DIR))" EQUIV_TOP=lamphun_tile \
+	EQUIV_ODB=$(EQUIV_TILE_RESULTS)/6_final.odb EQUIV_CUT_PORTS=scan_out \
+	EQUIV_CLOCKS=core_clk EQUIV_CONSTANTS='scan_en 0' \
+	EQUIV_LIBS='$(EQUIV_CELL_LIBS)' EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(TILE_EQUIV_FINAL_WALL_S) \
+	$(EQUIV_LAYOUT_SCRIPT) $(TOOLS_DIR)/equiv_job.tcl > $(TILE_EQUIV_FINAL_DIR)/job.log 2>&1
+	$(call equiv_run,$(TILE_EQUIV_FINAL_DIR))
+
+gemm-equiv-final: $(EQUIV_GEMM_BUILD)/results/asap7/lamphun_gemm/base/6_final.def
+	rm -rf $(GEMM_EQUIV_FINAL_DIR)
+	$(call equiv_stages,$(GEMM_EQUIV_FINAL_DIR),lamphun_gemm,$(GEMM_SDC),$(GEMM_RTL),SYNTH_MACRO_LIBS='$(SRAM_LIBS) $(TILE_SLOW_LIB)',$(GEMM_BUILD)/synth.v)
+	$(call equiv_reference,$(GEMM_EQUIV_FINAL_DIR),lamphun_gemm,--remove-port scan_out $(addprefix --lib ,$(SRAM_LIBS) $(TILE_SLOW_LIB)),$(GEMM_RTL))
+	@echo "equiv: netlist of the top's 6_final.odb and job file, log in $(GEMM_EQUIV_FINAL_DIR)/job.log"
+	@EQUIV_DIR="$$(readlink -f $(GEMM_EQUIV_FINAL_DIR))" EQUIV_TOP=lamphun_gemm \
+	EQUIV_ODB=$(GEMM_RESULTS)/6_final.odb EQUIV_CUT_PORTS=scan_out EQUIV_CONSTANTS='scan_en 0' \
 	EQUIV_CLOCKS='core_clk cfg_clk' EQUIV_GOLDEN_X=dont_care EQUIV_CONTROL_RULE=off \
-	EQUIV_LIBS='$(GEMM_EQUIV_LIBS)' EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(ECO_EQUIV_WALL_S) \
-	$(EQUIV_LAYOUT_SCRIPT) $(TOOLS_DIR)/equiv_job.tcl > $(ECO_EQUIV_DIR)/job.log 2>&1
-	$(call equiv_run,$(ECO_EQUIV_DIR))
+	EQUIV_LIBS='$(GEMM_EQUIV_LIBS)' EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(GEMM_EQUIV_FINAL_WALL_S) \
+	$(EQUIV_LAYOUT_SCRIPT) $(TOOLS_DIR)/equiv_job.tcl > $(GEMM_EQUIV_FINAL_DIR)/job.log 2>&1
+	$(call equiv_run,$(GEMM_EQUIV_FINAL_DIR))

@@ -99,7 +99,3 @@ x-check-netlist: $(X_CHECK_NETLIST) $(X_CHECK_BLOCK)
 	$(SIM_RVT_NAMES) $(X_CHECK_BLOCK) > $(X_CHECK_WORK)/lamphun_tile.v
 	$(call sim_run,$(X_CHECK_WORK)/netlist.log,$(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) \
 		$(X_CHECK_WORK)/lamphun_gemm.v $(X_CHECK_WORK)/lamphun_tile.v $(X_CHECK_TB) --top x_check_tb -nospecify)
-
-# The interrupt ECO's bench, in its patched copy of the sources
-ECO_SIMULATE = cd $(ECO_SRC) && sh -c '$(POPPY) sim -f tests/bench_files.f --top lamphun_gemm_tb \
-	--threads $(TOOL_THREADS) --seed "$$1" +test="$$0" +seed="$$1"'

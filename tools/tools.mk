@@ -26,7 +26,3 @@ GEMM_LAYOUT_TREE_ARGS = -max_skew 20
 # Hook ahead of global route: the layout tool's repair also buffers against
 # crosstalk, which no limit of the top asks for.
 GEMM_LAYOUT_GRT_TCL = $(TOOLS_DIR)/layout_grt.tcl
-
-# Repair options of the layout tool that OpenROAD lacks: the ECO's repair
-# moves no cell, places nothing again and rebuilds no cone of logic.
-ECO_LAYOUT_REPAIR_ARGS = -skip_cell_moves -skip_placing_again -skip_remap
