@@ -2,6 +2,9 @@
 # scan_tree.tcl : scan flops in the order of a clock tree walk
 # ==========================================================================
 
+# Spare flops are in no chain.
+source [file join [file dirname [info script]] spare_plan.tcl]
+
 proc tree_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -20,7 +23,7 @@ proc tree_children {net} {
     foreach iterm [tree_sinks $net] {
         set inst [$iterm getInst]
         if {[string match SDF* [[$inst getMaster] getName]]} {
-            if {[[$iterm getMTerm] getName] eq "CLK"} {
+            if {[[$iterm getMTerm] getName] eq "CLK" && ![spare::is_spare $inst]} {
                 lappend flops $inst
             }
             continue

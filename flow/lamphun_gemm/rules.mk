@@ -71,7 +71,7 @@ endef
 
 .DELETE_ON_ERROR:
 .PHONY: gemm-synth gemm-floorplan gemm-place-global gemm-place gemm-cts gemm-grt \
-	gemm-route gemm-final gemm-gds gemm-picture gemm-congestion-picture gemm-density-picture gemm-check gemm-bumps gemm-early \
+	gemm-route gemm-final gemm-gds gemm-spare-list gemm-picture gemm-congestion-picture gemm-density-picture gemm-check gemm-bumps gemm-early \
 	gemm-timing gemm-clean
 
 # ------------------------------------------------------------------------------
@@ -110,8 +110,27 @@ $(GEMM_STAMPS)/place_global.sha: $(GEMM_RESULTS)/2_floorplan.def $(GEMM_CONFIG) 
 		$(addprefix $(PROJECT_ROOT)/flow/lamphun_gemm/,scan_stitch.tcl scan_chains.tcl place_report.tcl) FORCE
 	$(gemm_stamp)
 
-$(GEMM_RESULTS)/3_3_place_gp.def: $(GEMM_STAMPS)/place_global.sha
+$(GEMM_RESULTS)/3_3_place_gp_logic.def: $(GEMM_STAMPS)/place_global.sha
 	$(GEMM_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	mv $(GEMM_RESULTS)/3_3_place_gp.odb $(GEMM_RESULTS)/3_3_place_gp_logic.odb
+	mv $(GEMM_RESULTS)/3_3_place_gp.def $@
+
+# ------------------------------------------------------------------------------
+# Spare cells: groups on their grid points, fixed before legalization
+# ------------------------------------------------------------------------------
+# flow/spares.tcl writes 3_3_place_gp.odb, which legalization reads, and a
+# report of the groups. The west logic's groups join its region's group.
+GEMM_SPARE_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/,spares.tcl spare_plan.tcl)
+
+$(GEMM_STAMPS)/spares.sha: $(GEMM_RESULTS)/3_3_place_gp_logic.def $(GEMM_SPARE_SCRIPTS) FORCE
+	$(gemm_stamp)
+
+$(GEMM_RESULTS)/3_3_place_gp.def: $(GEMM_STAMPS)/spares.sha
+	mkdir -p $(GEMM_REPORTS)
+	SPARE_ODB_IN=$(GEMM_RESULTS)/3_3_place_gp_logic.odb SPARE_ODB_OUT=$(GEMM_RESULTS)/3_3_place_gp.odb \
+	SPARE_DEF_OUT=$@ SPARE_REPORT=$(GEMM_REPORTS)/spares.rpt \
+	$(LAYOUT_SCRIPT) $(PROJECT_ROOT)/flow/spares.tcl > $(GEMM_REPORTS)/spares.log 2>&1 \
+		|| { tail -5 $(GEMM_REPORTS)/spares.log; exit 1; }
 
 gemm-place-global: $(GEMM_RESULTS)/3_3_place_gp.def
 
@@ -133,7 +152,7 @@ gemm-place: $(GEMM_RESULTS)/3_place.def
 # ------------------------------------------------------------------------------
 $(GEMM_STAMPS)/cts.sha: $(GEMM_RESULTS)/3_place.def $(GEMM_CONFIG) \
 		$(addprefix $(PROJECT_ROOT)/flow/lamphun_gemm/,cts_pre.tcl cts_post.tcl tile_clock.tcl macro_clock.tcl \
-		scan_order.tcl scan_chains.tcl) $(PROJECT_ROOT)/flow/scan_tree.tcl FORCE
+		scan_order.tcl scan_chains.tcl) $(PROJECT_ROOT)/flow/scan_tree.tcl $(PROJECT_ROOT)/flow/spare_plan.tcl FORCE
 	$(gemm_stamp)
 
 $(GEMM_RESULTS)/4_1_cts.def: $(GEMM_STAMPS)/cts.sha
@@ -183,7 +202,14 @@ gemm-final: $(GEMM_RESULTS)/6_final.def
 $(GEMM_RESULTS)/6_final.gds: $(GEMM_RESULTS)/6_final.def
 	$(GEMM_ORFS) do-gds
 
-gemm-gds: $(GEMM_RESULTS)/6_final.gds
+# List of the spare cells for a metal-only fix: name, cell, place, clock
+$(GEMM_RESULTS)/spares.csv: $(GEMM_RESULTS)/6_final.def $(GEMM_SPARE_SCRIPTS) $(PROJECT_ROOT)/flow/spare_list.tcl
+	SPARE_ODB=$(GEMM_RESULTS)/6_final.odb SPARE_LIST=$@ \
+	$(LAYOUT_SCRIPT) $(PROJECT_ROOT)/flow/spare_list.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+gemm-spare-list: $(GEMM_RESULTS)/spares.csv
+
+gemm-gds: $(GEMM_RESULTS)/6_final.gds $(GEMM_RESULTS)/spares.csv
 
 # ------------------------------------------------------------------------------
 # Picture, floorplan check and early sign-off

@@ -51,8 +51,11 @@ proc clock_root {net} {
     return {}
 }
 
+# Spare flops are in no chain.
+source [file join [file dirname [info script]] .. spare_plan.tcl]
+
 proc is_scan_flop {inst} {
-    return [string match SDF* [[$inst getMaster] getName]]
+    return [expr {[string match SDF* [[$inst getMaster] getName]] && ![spare::is_spare $inst]}]
 }
 
 # Next flip-flop of a shift line: QN feeds only its D, directly or through

@@ -47,7 +47,7 @@ proc remove_dead_buffers {block} {
     while {$found} {
         set found 0
         foreach inst [$block getInsts] {
-            if {[string match clk* [$inst getName]] ||
+            if {[string match clk* [$inst getName]] || [spare::is_spare $inst] ||
                 ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
                 continue
             }

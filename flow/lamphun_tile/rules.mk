@@ -49,7 +49,7 @@ define tile_stamp
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: tile-synth tile-floorplan tile-place-global tile-place tile-cts tile-grt tile-route tile-final tile-gds \
+.PHONY: tile-synth tile-floorplan tile-place-global tile-place tile-cts tile-grt tile-route tile-final tile-gds tile-spare-list \
 	tile-views tile-report tile-report-route tile-early tile-clean
 
 # ------------------------------------------------------------------------------
@@ -90,9 +90,27 @@ $(TILE_STAMPS)/place_global.sha: $(TILE_RESULTS)/2_floorplan.def $(TILE_CONFIG) 
 		$(PROJECT_ROOT)/flow/lamphun_tile/scan_stitch.tcl FORCE
 	$(call tile_stamp,$(TILE_DONT_USE))
 
-$(TILE_RESULTS)/3_3_place_gp.def: $(TILE_STAMPS)/place_global.sha
+$(TILE_RESULTS)/3_3_place_gp_logic.def: $(TILE_STAMPS)/place_global.sha
 	$(TILE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	$(call TILE_WRITE_DEF,$(TILE_RESULTS)/3_3_place_gp.odb,$@)
+	mv $(TILE_RESULTS)/3_3_place_gp.odb $(TILE_RESULTS)/3_3_place_gp_logic.odb
+	$(call TILE_WRITE_DEF,$(TILE_RESULTS)/3_3_place_gp_logic.odb,$@)
+
+# ------------------------------------------------------------------------------
+# Spare cells: groups on their grid points, fixed before legalization
+# ------------------------------------------------------------------------------
+# flow/spares.tcl writes 3_3_place_gp.odb, which legalization reads, and a
+# report of the groups.
+TILE_SPARE_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/,spares.tcl spare_plan.tcl)
+
+$(TILE_STAMPS)/spares.sha: $(TILE_RESULTS)/3_3_place_gp_logic.def $(TILE_SPARE_SCRIPTS) FORCE
+	$(call tile_stamp,$(TILE_DONT_USE))
+
+$(TILE_RESULTS)/3_3_place_gp.def: $(TILE_STAMPS)/spares.sha
+	mkdir -p $(TILE_REPORTS)
+	SPARE_ODB_IN=$(TILE_RESULTS)/3_3_place_gp_logic.odb SPARE_ODB_OUT=$(TILE_RESULTS)/3_3_place_gp.odb \
+	SPARE_DEF_OUT=$@ SPARE_REPORT=$(TILE_REPORTS)/spares.rpt \
+	$(LAYOUT_SCRIPT) $(PROJECT_ROOT)/flow/spares.tcl > $(TILE_REPORTS)/spares.log 2>&1 \
+		|| { tail -5 $(TILE_REPORTS)/spares.log; exit 1; }
 
 tile-place-global: $(TILE_RESULTS)/3_3_place_gp.def
 
@@ -113,7 +131,7 @@ tile-place: $(TILE_RESULTS)/3_place.def
 # ------------------------------------------------------------------------------
 $(TILE_STAMPS)/cts.sha: $(TILE_RESULTS)/3_place.def $(TILE_CONFIG) $(TILE_SDC) \
 		$(addprefix $(PROJECT_ROOT)/flow/lamphun_tile/,cts_pre.tcl cts_post.tcl scan_order.tcl) \
-		$(PROJECT_ROOT)/flow/scan_tree.tcl FORCE
+		$(PROJECT_ROOT)/flow/scan_tree.tcl $(PROJECT_ROOT)/flow/spare_plan.tcl FORCE
 	$(call tile_stamp,$(TILE_DONT_USE))
 
 $(TILE_RESULTS)/4_cts.def: $(TILE_STAMPS)/cts.sha
@@ -161,6 +179,13 @@ $(TILE_RESULTS)/6_final.def: $(TILE_STAMPS)/final.sha
 
 tile-final: $(TILE_RESULTS)/6_final.def
 
+# List of the spare cells for a metal-only fix: name, cell, place, clock
+$(TILE_RESULTS)/spares.csv: $(TILE_RESULTS)/6_final.def $(TILE_SPARE_SCRIPTS) $(PROJECT_ROOT)/flow/spare_list.tcl
+	SPARE_ODB=$(TILE_RESULTS)/6_final.odb SPARE_LIST=$@ \
+	$(LAYOUT_SCRIPT) $(PROJECT_ROOT)/flow/spare_list.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+tile-spare-list: $(TILE_RESULTS)/spares.csv
+
 # ------------------------------------------------------------------------------
 # GDS
 # ------------------------------------------------------------------------------
@@ -171,7 +196,7 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.def $(PROJECT_ROOT)/flow/la
 	$(TILE_ORFS) do-gds
 	klayout -zz -rd gds=$@ -r $(PROJECT_ROOT)/flow/lamphun_tile/gds_pins.py > $(TILE_BUILD)/logs/gds_pins.log 2>&1
 
-tile-gds: $(TILE_RESULTS)/6_final.gds
+tile-gds: $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/spares.csv
 
 # ------------------------------------------------------------------------------
 # Abstract for the top: LEF and one Liberty view a corner

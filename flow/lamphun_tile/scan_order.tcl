@@ -18,7 +18,7 @@ proc scan_restitch {} {
 
     set flops {}
     foreach inst [$block getInsts] {
-        if {[$inst findITerm SI] ne "NULL"} {
+        if {[$inst findITerm SI] ne "NULL" && ![spare::is_spare $inst]} {
             lappend flops $inst
         }
     }
@@ -83,7 +83,7 @@ proc scan_restitch {} {
     while {$found} {
         set found 0
         foreach inst [$block getInsts] {
-            if {[string match clk* [$inst getName]] ||
+            if {[string match clk* [$inst getName]] || [spare::is_spare $inst] ||
                 ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
                 continue
             }
