@@ -350,12 +350,19 @@ def chains_of(modules, module_name, chain_file, blocks, block_chains, notes):
         notes.append(f"{module_name}: no chain file entry for chains {' '.join(traced)}, "
                      "so their lengths are those found in the netlist")
 
-    # Every scan flop sits on exactly one chain
+    # Every functional scan flop sits on exactly one chain. The spare flops
+    # are on none, with SI and SE tied low.
     scan_flops = {name for name, pins in module.instances.items() if "SI" in pins}
-    missing = sorted(scan_flops - set(members))
+    spares = {name for name in scan_flops if name.startswith("spare_")}
+    missing = sorted(scan_flops - spares - set(members))
     if missing:
-        raise ValueError(f"{module_name}: {len(missing)} of {len(scan_flops)} scan flops on no chain, "
+        raise ValueError(f"{module_name}: {len(missing)} of {len(scan_flops - spares)} scan flops on no chain, "
                          f"first {missing[0]}")
+    chained_spares = sorted(spares & set(members))
+    if chained_spares:
+        raise ValueError(f"{module_name}: spare flop {chained_spares[0]} is on a chain")
+    if spares:
+        notes.append(f"{module_name}: {len(spares)} spare flops on no chain")
     if len(members) != len(set(members)):
         raise ValueError(f"{module_name}: a scan flop is listed on two chains")
     return chains
