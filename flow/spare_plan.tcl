@@ -37,8 +37,10 @@ namespace eval spare {
     # Grid-point tolerance and the reach of a group, in um
     variable point_tolerance_um 0.5
     variable reach_um 25.0
-    # Functional flops whose clocks choose a group's clock
+    # Functional flops whose clocks choose a group's clock, and the
+    # distance beyond which a group takes the ungated root
     variable neighbours 10
+    variable far_um 10.0
 }
 
 proc spare::master_name {cell} {
@@ -291,6 +293,62 @@ proc spare::top_grid {block} {
         }
         incr index
     }
+
+    # The rest of the band: the gap west of the first B macro, the gaps at
+    # the pairs' backs, the keep-out's sides and the rows below it, and the
+    # gap east of the last macro. Repair puts buffers there, so each gap that
+    # has rows is split into columns at most 24 um wide, with groups evenly
+    # spaced up each column, at most 24 um apart.
+    set pitch [expr {24 * $dbu}]
+    set taken [lmap box $bands {list [lindex $box 0] [lindex $box 2]}]
+    set taken [lsort -integer -index 0 [concat $taken $spans]]
+    set gaps {}
+    set x $column_x0
+    foreach span $taken {
+        if {[lindex $span 0] > $x} {
+            lappend gaps [list $x [lindex $span 0]]
+        }
+        set x [expr {max($x, [lindex $span 1])}]
+    }
+    if {[$die xMax] > $x} {
+        lappend gaps [list $x [$die xMax]]
+    }
+    set index 0
+    foreach gap $gaps {
+        lassign $gap g0 g1
+        set r0 ""
+        set r1 ""
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box yMin] < $band_y0 || [$box xMax] <= $g0 || [$box xMin] >= $g1} {
+                continue
+            }
+            set a [expr {max($g0, [$box xMin])}]
+            set b [expr {min($g1, [$box xMax])}]
+            set r0 [expr {$r0 eq "" ? $a : min($r0, $a)}]
+            set r1 [expr {$r1 eq "" ? $b : max($r1, $b)}]
+        }
+        if {$r0 eq ""} {
+            continue
+        }
+        set columns [expr {int(ceil(double($r1 - $r0) / $pitch))}]
+        for {set column 0} {$column < $columns} {incr column} {
+            set x [expr {round($r0 + ($r1 - $r0) * (2 * $column + 1) / (2.0 * $columns))}]
+            set top $band_y1
+            foreach wall $walls {
+                lassign $wall w0 wy0 w1 wy1
+                if {$x >= $w0 && $x < $w1 && $wy0 > $band_y0 && $wy0 < $top} {
+                    set top $wy0
+                }
+            }
+            set count [expr {int(ceil(double($top - $band_y0) / $pitch))}]
+            for {set part 0} {$part < $count} {incr part} {
+                set y [expr {round($band_y0 + ($top - $band_y0) * (2 * $part + 1) / (2.0 * $count))}]
+                lappend points [list spare_g${index}${part} $x $y nearest]
+            }
+            incr index
+        }
+    }
     return $points
 }
 
@@ -325,12 +383,13 @@ proc spare::clock_port {net} {
     return ""
 }
 
-# Functional flops with their centres: {inst x y}
+# Functional flops with their centres, {inst x y}; clock gates aside
 proc spare::functional_flops {block} {
     set flops {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || ![$master isSequential] || [spare::is_spare $inst]} {
+        if {[$master isBlock] || ![$master isSequential] || [spare::is_spare $inst]
+                || [$inst findITerm GCLK] ne "NULL"} {
             continue
         }
         set clock [$inst findITerm CLK]
@@ -371,43 +430,122 @@ proc spare::clock_source {net} {
     return ""
 }
 
-# Clock of the spare flops of a group at (x, y). Rule "nearest": the clock
-# source (gate or port) of most of the ten functional flops nearest to the
-# point, ties going to the nearer flop. Rule PORT: the nearest functional
-# flop clocked from that port. Returns {flop source}: the functional flop
-# whose clock net the spares join, and that net's source.
-proc spare::clock_choice {flops x y rule} {
+# Clock of the spare flops of a group at (x, y), as {net source}: the net
+# they join before the tree is built, and its clock gate or port. Rule
+# PORT: the nearest functional flop clocked from that port. Rule "nearest":
+# of the clock sources of the ten functional flops nearest to the point,
+# the one whose flops' bounding box lies nearest to it, ties going to the
+# source of more of the ten. Where that box is further than 10 um from the
+# point, the port of the nearest flop's clock: a far spare on a gated net
+# stretches that gate's whole subtree, and the ungated root reaches every
+# corner of the level.
+proc spare::source_net {block source} {
+    set bterm [$block findBTerm $source]
+    if {$bterm ne "NULL"} {
+        return [$bterm getNet]
+    }
+    set gate [$block findInst $source]
+    if {$gate eq "NULL" || [$gate findITerm GCLK] eq "NULL"} {
+        error "spare_plan.tcl: clock source $source is neither a port nor a clock gate"
+    }
+    return [[$gate findITerm GCLK] getNet]
+}
+
+# Bounding box of the functional flops of each clock source
+proc spare::source_boxes {flops} {
+    set boxes [dict create]
+    foreach entry $flops {
+        lassign $entry inst fx fy
+        set source [spare::clock_source [[$inst findITerm CLK] getNet]]
+        if {[dict exists $boxes $source]} {
+            lassign [dict get $boxes $source] x0 y0 x1 y1
+            dict set boxes $source [list [expr {min($x0, $fx)}] [expr {min($y0, $fy)}] \
+                [expr {max($x1, $fx)}] [expr {max($y1, $fy)}]]
+        } else {
+            dict set boxes $source [list $fx $fy $fx $fy]
+        }
+    }
+    return $boxes
+}
+
+# Distance from (x, y) to the box of a source's flops, or -1 if it has none
+proc spare::source_distance {boxes source x y} {
+    if {![dict exists $boxes $source]} {
+        return -1
+    }
+    lassign [dict get $boxes $source] x0 y0 x1 y1
+    return [expr {max(0, $x0 - $x) + max(0, $x - $x1) + max(0, $y0 - $y) + max(0, $y - $y1)}]
+}
+
+# A source fits a group at (x, y) if its functional flops come within 10 um
+# of the point, where two gates' flops sharing a staging channel both fit.
+# Where no source of the ten nearest flops comes that near, the port of the
+# nearest flop's clock fits. Under a port rule the source must be on that
+# port.
+proc spare::clock_fits {flops boxes x y rule source source_port} {
+    variable neighbours
+    variable far_um
+    set far [expr {$far_um * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    if {$rule ne "nearest"} {
+        return [expr {$source_port eq $rule}]
+    }
+    set distance [spare::source_distance $boxes $source $x $y]
+    if {$distance >= 0 && $distance <= $far} {
+        return 1
+    }
     set ranked [lsort -integer -index 1 [lmap entry $flops {
         lassign $entry inst fx fy
         list $inst [expr {abs($fx - $x) + abs($fy - $y)}]
     }]]
+    foreach entry [lrange $ranked 0 [expr {$neighbours - 1}]] {
+        set near [spare::clock_source [[[lindex $entry 0] findITerm CLK] getNet]]
+        set near_distance [spare::source_distance $boxes $near $x $y]
+        if {$near_distance >= 0 && $near_distance <= $far} {
+            return 0
+        }
+    }
+    return [expr {$source eq [spare::clock_port [[[lindex $ranked 0 0] findITerm CLK] getNet]]}]
+}
+
+proc spare::clock_choice {flops boxes x y rule} {
+    variable neighbours
+    variable far_um
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set ranked [lsort -integer -index 1 [lmap entry $flops {
+        lassign $entry inst fx fy
+        list $inst [expr {abs($fx - $x) + abs($fy - $y)}]
+    }]]
+    if {[llength $ranked] == 0} {
+        error "spare_plan.tcl: no functional flop"
+    }
     if {$rule ne "nearest"} {
         foreach entry $ranked {
-            set inst [lindex $entry 0]
-            if {[spare::clock_port [[$inst findITerm CLK] getNet]] eq $rule} {
-                return [list $inst [spare::clock_source [[$inst findITerm CLK] getNet]]]
+            set net [[[lindex $entry 0] findITerm CLK] getNet]
+            if {[spare::clock_port $net] eq $rule} {
+                set source [spare::clock_source $net]
+                return [list [spare::source_net $block $source] $source]
             }
         }
         error "spare_plan.tcl: no functional flop clocked from $rule"
     }
+
     set votes [dict create]
-    set first [dict create]
-    foreach entry [lrange $ranked 0 [expr {$spare::neighbours - 1}]] {
-        set inst [lindex $entry 0]
-        set source [spare::clock_source [[$inst findITerm CLK] getNet]]
-        dict incr votes $source
-        if {![dict exists $first $source]} {
-            dict set first $source $inst
-        }
+    foreach entry [lrange $ranked 0 [expr {$neighbours - 1}]] {
+        dict incr votes [spare::clock_source [[[lindex $entry 0] findITerm CLK] getNet]]
     }
     set best ""
+    set best_distance 0
     dict for {source count} $votes {
-        if {$best eq "" || $count > [dict get $votes $best]} {
+        set distance [spare::source_distance $boxes $source $x $y]
+        if {$best eq "" || $distance < $best_distance ||
+            ($distance == $best_distance && $count > [dict get $votes $best])} {
             set best $source
+            set best_distance $distance
         }
     }
-    if {$best eq ""} {
-        error "spare_plan.tcl: no functional flop near the point"
+    if {$best_distance > $far_um * $dbu} {
+        set best [spare::clock_port [[[lindex $ranked 0 0] findITerm CLK] getNet]]
     }
-    return [list [dict get $first $best] $best]
+    return [list [spare::source_net $block $best] $best]
 }

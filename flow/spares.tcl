@@ -197,6 +197,7 @@ proc group_places {px py} {
 # Groups
 # ------------------------------------------------------------------------------
 set flops [spare::functional_flops $block]
+set boxes [spare::source_boxes $flops]
 set regions {}
 foreach group [$block getGroups] {
     set region [$group getRegion]
@@ -242,8 +243,7 @@ foreach point [spare::grid $block] {
         }
     }
     set tied 0
-    lassign [spare::clock_choice $flops $px $py $rule] nearest source
-    set clock_net [[$nearest findITerm CLK] getNet]
+    lassign [spare::clock_choice $flops $boxes $px $py $rule] clock_net source
     foreach {key cell row} $spare::cells {
         set master [$db findMaster [spare::master_name $cell]]
         set inst [odb::dbInst_create $block $master ${name}_$key]
