@@ -1,5 +1,5 @@
 # ==============================================================================
-# checks.mk : flat timing, clock skew, IR-drop sum and hold census
+# checks.mk : flat timing, skew, IR sum, hold census, spare checks
 # ==============================================================================
 
 PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -235,3 +235,57 @@ hold-census: $(foreach level,tile gemm,$(foreach session,$(CENSUS_SESSIONS),$(CE
 		$(if $(CENSUS_TILE_BUFFERS),--expect-buffers $(CENSUS_TILE_BUFFERS)) --out $(CENSUS_BUILD)/tile/census.txt
 	$(PYTHON) $(PROJECT_ROOT)/scripts/hold_census.py --dir $(CENSUS_BUILD)/gemm --level top \
 		$(if $(CENSUS_GEMM_BUFFERS),--expect-buffers $(CENSUS_GEMM_BUFFERS)) --out $(CENSUS_BUILD)/gemm/census.txt
+
+# ------------------------------------------------------------------------------
+# Spare-cell groups at both levels
+# ------------------------------------------------------------------------------
+# The pictures read a layout that is already built: its DEF is no
+# prerequisite, so a picture never starts a layout run.
+SPARE_TILE_DEF  ?= $(PROJECT_ROOT)/build/lamphun_tile/results/asap7/lamphun_tile/base/6_final.def
+SPARE_TILE_LEFS ?= $(TILE_FLOORPLAN_LEFS)
+SPARE_TILE_PNG  ?= $(PROJECT_ROOT)/build/lamphun_tile/reports/asap7/lamphun_tile/base/lamphun_tile_spares.png
+SPARE_GEMM_DEF  ?= $(GEMM_RESULTS)/6_final.def
+SPARE_GEMM_LEFS ?= $(GEMM_LEFS)
+SPARE_GEMM_PNG  ?= $(GEMM_REPORTS)/lamphun_gemm_spares.png
+
+.PHONY: tile-spare-picture gemm-spare-picture
+
+# $(call spare_picture,TARGET,DEF,LEFS,PNG,WIDTH)
+define spare_picture
+	@test -f $(2) || { echo "$(1): no layout at $(2)"; exit 1; }
+	mkdir -p $(dir $(4))
+	klayout -zz -r $(PROJECT_ROOT)/scripts/spare_picture.py -rd def=$(2) -rd lefs='$(3)' \
+		-rd plan=$(PROJECT_ROOT)/flow/spare_plan.tcl -rd png=$(4) -rd width=$(5)
+endef
+
+tile-spare-picture:
+	$(call spare_picture,$@,$(SPARE_TILE_DEF),$(SPARE_TILE_LEFS),$(SPARE_TILE_PNG),1200)
+
+gemm-spare-picture:
+	$(call spare_picture,$@,$(SPARE_GEMM_DEF),$(SPARE_GEMM_LEFS),$(SPARE_GEMM_PNG),2400)
+
+# ------------------------------------------------------------------------------
+# Spare rules of the floorplan check, each seen to fail on a faulty layout
+# ------------------------------------------------------------------------------
+# SPARE_FAULT_LEVEL is tile or gemm, SPARE_FAULT_DEF a layout of that level
+# with its spare groups, from global placement on. The faulty DEFs and the
+# check's logs go to SPARE_FAULT_BUILD.
+SPARE_FAULT_LEVEL    ?= tile
+SPARE_FAULT_DEF      ?= $(PROJECT_ROOT)/build/lamphun_$(SPARE_FAULT_LEVEL)/results/asap7/lamphun_$(SPARE_FAULT_LEVEL)/base/3_3_place_gp.def
+SPARE_FAULT_BUILD    ?= $(PROJECT_ROOT)/build/spare_faults/$(SPARE_FAULT_LEVEL)
+SPARE_FAULT_TILE_LEF ?= $(PROJECT_ROOT)/build/lamphun_tile/views/lamphun_tile.lef
+SPARE_FAULT_LEFS      = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(if $(filter gemm,$(SPARE_FAULT_LEVEL)),$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef \
+	fakeram_256x128.lef fakeram7_64x256.lef fakeram7_64x21.lef) $(SPARE_FAULT_TILE_LEF))
+
+.PHONY: spare-faults
+
+# The DEF is no prerequisite, so that the target never starts a layout run.
+spare-faults:
+	@test -n "$(filter tile gemm,$(SPARE_FAULT_LEVEL))" || { echo "SPARE_FAULT_LEVEL is tile or gemm"; exit 1; }
+	@test -f $(SPARE_FAULT_DEF) || { echo "no layout $(SPARE_FAULT_DEF)"; exit 1; }
+	mkdir -p $(SPARE_FAULT_BUILD)
+	SPARE_FAULT_DEF=$(SPARE_FAULT_DEF) SPARE_FAULT_OUT=$(SPARE_FAULT_BUILD) \
+	CHECK_LEFS='$(SPARE_FAULT_LEFS)' CHECK_CONFIG=$(PROJECT_ROOT)/flow/lamphun_$(SPARE_FAULT_LEVEL)/config.mk \
+	openroad -no_init -no_splash -threads 1 -exit $(PROJECT_ROOT)/scripts/spare_faults.tcl

@@ -125,6 +125,375 @@ proc net_sinks {net} {
     return $sinks
 }
 
+# ==========================================================================
+# Spare cells
+# ==========================================================================
+source [file join [file dirname [info script]] .. flow spare_plan.tcl]
+
+# Instances and ports that drive a net
+proc net_drivers {net} {
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] in {INPUT INOUT}} {
+            lappend drivers $bterm
+        }
+    }
+    return $drivers
+}
+
+# A spare input is tied if one tie-low cell of its own group alone drives it
+proc tied_in_group {net group} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set drivers [net_drivers $net]
+    if {[llength $drivers] != 1 || [string match *dbBTerm* [lindex $drivers 0]]} {
+        return 0
+    }
+    set tie [lindex $drivers 0]
+    return [expr {[[$tie getMaster] getName] eq [spare::master_name TIELOx1] &&
+        [spare::is_spare $tie] && [spare::group_of $tie] eq $group}]
+}
+
+# Rules of the spare groups on either level. in_chain holds the flops that
+# the chain walk from the scan_in ports has found.
+proc spare_rules {block in_chain} {
+    global dbu
+    set rules {spare_groups spare_grid_point spare_ties spare_outputs spare_scan spare_clocks spare_reach}
+
+    # Grid points of the level
+    if {[catch {spare::grid $block} grid]} {
+        foreach rule $rules {
+            verdict $rule 0 "no grid points: $grid"
+        }
+        return
+    }
+    set grid_names [lmap point $grid {lindex $point 0}]
+
+    # Cells by group and key
+    set masters [dict create]
+    set flop_keys {}
+    foreach {key cell row} $spare::cells {
+        dict set masters $key [spare::master_name $cell]
+        if {[string match SDF* $cell]} {
+            lappend flop_keys $key
+        }
+    }
+    set groups [dict create]
+    set strays {}
+    set wrong_masters {}
+    foreach inst [$block getInsts] {
+        if {![spare::is_spare $inst]} {
+            continue
+        }
+        set group [spare::group_of $inst]
+        set key [string range [$inst getName] [string length $group]+1 end]
+        if {$group ni $grid_names || ![dict exists $masters $key] || [dict exists $groups $group $key]} {
+            lappend strays [$inst getName]
+            continue
+        }
+        if {[[$inst getMaster] getName] ne [dict get $masters $key]} {
+            lappend wrong_masters "[$inst getName] [[$inst getMaster] getName]"
+        }
+        dict set groups $group $key $inst
+    }
+    set missing_groups {}
+    set missing_cells {}
+    set complete 0
+    foreach name $grid_names {
+        if {![dict exists $groups $name]} {
+            lappend missing_groups $name
+            continue
+        }
+        set gaps [llength $missing_cells]
+        dict for {key master} $masters {
+            if {![dict exists $groups $name $key]} {
+                lappend missing_cells ${name}_$key
+            }
+        }
+        if {[llength $missing_cells] == $gaps} {
+            incr complete
+        }
+    }
+    # Every rule of a group fails while a group is missing.
+    set absent {}
+    if {[llength $missing_groups] > 0} {
+        lappend absent "groups missing: [lrange $missing_groups 0 3]"
+    }
+
+    # ----------------------------------------------------------------------
+    # spare_groups
+    # ----------------------------------------------------------------------
+    verdict spare_groups [expr {[llength $grid] > 0 && [llength $missing_groups] == 0 &&
+        [llength $missing_cells] == 0 && [llength $wrong_masters] == 0 && [llength $strays] == 0}] \
+        "$complete of [llength $grid] grid points with a group of [dict size $masters] cells;\
+        missing groups [llength $missing_groups], missing cells [llength $missing_cells],\
+        wrong masters [llength $wrong_masters], spare instances outside a group [llength $strays]\
+        [lrange [concat $missing_groups $missing_cells $wrong_masters $strays] 0 3]"
+
+    # ----------------------------------------------------------------------
+    # spare_grid_point: centre of the group's box on its point
+    # ----------------------------------------------------------------------
+    set centres {}
+    set problems $absent
+    set worst -1.0
+    set worst_group ""
+    foreach point $grid {
+        lassign $point name px py
+        if {![dict exists $groups $name]} {
+            continue
+        }
+        set x0 inf
+        set y0 inf
+        set x1 -inf
+        set y1 -inf
+        dict for {key inst} [dict get $groups $name] {
+            set box [$inst getBBox]
+            set x0 [expr {min($x0, [$box xMin])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y1 [expr {max($y1, [$box yMax])}]
+        }
+        set cx [expr {($x0 + $x1) / 2.0}]
+        set cy [expr {($y0 + $y1) / 2.0}]
+        lappend centres $name $cx $cy
+        set distance [expr {hypot($cx - $px, $cy - $py) / $dbu}]
+        if {[dict size [dict get $groups $name]] != [dict size $masters]} {
+            lappend problems "$name incomplete"
+        }
+        if {$distance > $spare::point_tolerance_um} {
+            lappend problems [format "%s %.3f um off" $name $distance]
+        }
+        if {$distance > $worst} {
+            set worst $distance
+            set worst_group $name
+        }
+    }
+    verdict spare_grid_point [expr {[llength $problems] == 0 && $worst >= 0.0}] \
+        [format "worst %s (at most %.1f um) %s" [expr {$worst_group eq "" ? "not measured" : \
+            [format "%s %.3f um from its grid point" $worst_group $worst]}] $spare::point_tolerance_um [lrange $problems 0 3]]
+
+    # ----------------------------------------------------------------------
+    # spare_ties: inputs on their group's tie-low cells
+    # ----------------------------------------------------------------------
+    set problems $absent
+    set tied 0
+    set tie_nets 0
+    set most 0
+    dict for {group cells} $groups {
+        dict for {key inst} $cells {
+            set sequential [[$inst getMaster] isSequential]
+            foreach iterm [$inst getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {![$iterm isInputSignal] || ($sequential && $pin eq "CLK")} {
+                    continue
+                }
+                if {[tied_in_group [$iterm getNet] $group]} {
+                    incr tied
+                } else {
+                    lappend problems "[$inst getName]/$pin untied"
+                }
+            }
+            if {[[$inst getMaster] getName] ne [spare::master_name TIELOx1]} {
+                continue
+            }
+            set net [[$inst findITerm L] getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            incr tie_nets
+            set pins 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                incr pins
+                set sink [$iterm getInst]
+                if {![spare::is_spare $sink] || [spare::group_of $sink] ne $group} {
+                    lappend problems "[$net getName] reaches [$sink getName]"
+                }
+            }
+            if {[llength [$net getBTerms]] > 0} {
+                lappend problems "[$net getName] reaches a port"
+            }
+            if {$pins > $spare::tie_limit} {
+                lappend problems "[$net getName] drives $pins pins"
+            }
+            set most [expr {max($most, $pins)}]
+        }
+    }
+    verdict spare_ties [expr {[llength $problems] == 0 && $tied > 0}] \
+        "$tied inputs on $tie_nets tie nets of their own groups, at most $most pins a tie (limit $spare::tie_limit) [lrange $problems 0 3]"
+
+    # ----------------------------------------------------------------------
+    # spare_outputs: open
+    # ----------------------------------------------------------------------
+    set problems $absent
+    set outputs 0
+    set driving 0
+    dict for {group cells} $groups {
+        dict for {key inst} $cells {
+            set tie [expr {[[$inst getMaster] getName] eq [spare::master_name TIELOx1]}]
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || ($tie && [[$iterm getMTerm] getName] eq "L")} {
+                    continue
+                }
+                incr outputs
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                    lappend problems "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+                    incr driving
+                }
+            }
+        }
+    }
+    verdict spare_outputs [expr {[llength $problems] == 0 && $outputs > 0}] \
+        "$outputs spare outputs, $driving reaching a pin or port [lrange $problems 0 3]"
+
+    # ----------------------------------------------------------------------
+    # spare_scan: no spare flop in a chain
+    # ----------------------------------------------------------------------
+    set problems $absent
+    set flops 0
+    dict for {group cells} $groups {
+        foreach key $flop_keys {
+            if {![dict exists $cells $key]} {
+                lappend problems "${group}_$key missing"
+                continue
+            }
+            set inst [dict get $cells $key]
+            incr flops
+            if {[dict exists $in_chain $inst]} {
+                lappend problems "[$inst getName] in chain [dict get $in_chain $inst]"
+            }
+            foreach pin {SI SE} {
+                if {![tied_in_group [[$inst findITerm $pin] getNet] $group]} {
+                    lappend problems "[$inst getName]/$pin off its tie"
+                }
+            }
+            set net [[$inst findITerm QN] getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                lappend problems "[$inst getName]/QN drives [$net getName]"
+            }
+        }
+    }
+    verdict spare_scan [expr {[llength $problems] == 0 && $flops > 0}] \
+        "$flops spare flip-flops, SI and SE on their tie, QN open, in no chain [lrange $problems 0 3]"
+
+    # ----------------------------------------------------------------------
+    # spare_clocks: a source whose flops lie around the grid point
+    # ----------------------------------------------------------------------
+    set problems $absent
+    set by_source [dict create]
+    set functional [spare::functional_flops $block]
+    set boxes [spare::source_boxes $functional]
+    foreach point $grid {
+        lassign $point name px py rule
+        if {![dict exists $groups $name]} {
+            continue
+        }
+        foreach key $flop_keys {
+            if {![dict exists $groups $name $key]} {
+                lappend problems "${name}_$key missing"
+                continue
+            }
+            set inst [dict get $groups $name $key]
+            set net [[$inst findITerm CLK] getNet]
+            if {$net eq "NULL"} {
+                lappend problems "[$inst getName] unclocked"
+                continue
+            }
+            set found [spare::clock_source $net]
+            dict incr by_source [expr {$found eq "" ? "(none)" : $found}]
+            if {![spare::clock_fits $functional $boxes $px $py $rule $found [spare::clock_port $net]]} {
+                lappend problems "[$inst getName] on [expr {$found eq "" ? "no source" : $found}][expr {$rule eq "nearest" ? ", not a source of the flops around it" : ", not from $rule"}]"
+            }
+        }
+    }
+    set clocked [tcl::mathop::+ 0 {*}[dict values $by_source]]
+    verdict spare_clocks [expr {[llength $problems] == 0 && $clocked > 0}] \
+        "$clocked spare flip-flops on the clock sources of the flops around their grid points, [dict size $by_source] sources [lrange $problems 0 2]"
+    foreach {source count} [lsort -stride 2 -index 0 $by_source] {
+        puts [format "      %-22s %3d %s" "" $count $source]
+    }
+
+    # ----------------------------------------------------------------------
+    # spare_reach: every logic cell near a group
+    # ----------------------------------------------------------------------
+    set reach [expr {$spare::reach_um * $dbu}]
+    set logic 0
+    set beyond 0
+    set worst -1.0
+    set worst_cell ""
+    set worst_group ""
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [physical_only $master] || [string match TAPCELL* [$master getName]] ||
+            [spare::is_tie_master $master] || [spare::is_spare $inst]} {
+            continue
+        }
+        incr logic
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set nearest inf
+        set nearest_group ""
+        foreach {name cx cy} $centres {
+            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set nearest_group $name
+            }
+        }
+        if {$nearest > $reach} {
+            incr beyond
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_cell $inst
+            set worst_group $nearest_group
+        }
+    }
+    if {$worst_cell eq "" || [llength $centres] == 0} {
+        verdict spare_reach 0 "$logic logic cells, [expr {[llength $centres] / 3}] groups: nothing to measure"
+    } else {
+        set box [$worst_cell getBBox]
+        verdict spare_reach [expr {$beyond == 0}] [format \
+            "%d logic cells, %d beyond %.0f um of a group; worst %s at %.2f %.2f um, %.2f um from %s" \
+            $logic $beyond $spare::reach_um [$worst_cell getName] [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [um [expr {([$box yMin] + [$box yMax]) / 2}]] [um $worst] $worst_group]
+    }
+
+    # ----------------------------------------------------------------------
+    # spare_cells: counts for the documents
+    # ----------------------------------------------------------------------
+    set placed 0
+    set spares 0
+    set spare_area 0.0
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [physical_only $master]} {
+            continue
+        }
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        set cell_area [expr {$cell_area + $area}]
+        if {[spare::is_spare $inst]} {
+            incr spares
+            set spare_area [expr {$spare_area + $area}]
+        } else {
+            incr placed
+        }
+    }
+    verdict spare_cells 1 [format "%d placed cells without the spares (fill and decap left out), %d spare cells in %d groups, %.2f um2 (%.2f%% of the cell area)" \
+        $placed $spares [dict size $groups] $spare_area [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}]]
+}
+
 # Flow settings: NAME = VALUE lines of config.mk
 set settings [dict create]
 set handle [open $::env(CHECK_CONFIG)]
@@ -376,18 +745,28 @@ if {[$block getName] eq "lamphun_tile"} {
             lappend chain_problems "chain $c holds $length flip-flops"
         }
     }
+    # Spare flops are scan cells that no chain takes; the spare rules judge them.
     set scan_flops {}
+    set spare_flops {}
     set plain_flops {}
     foreach inst [$block getInsts] {
         set master_name [[$inst getMaster] getName]
-        if {[is_scan $inst]} {
+        if {[is_scan $inst] && [spare::is_spare $inst]} {
+            lappend spare_flops $inst
+        } elseif {[is_scan $inst]} {
             lappend scan_flops $inst
         } elseif {[regexp {^(DFF|DHL|DLL)} $master_name]} {
             lappend plain_flops "[$inst getName] $master_name"
         }
     }
-    if {[dict size $in_chain] != [llength $scan_flops]} {
-        lappend chain_problems "[expr {[llength $scan_flops] - [dict size $in_chain]}] of [llength $scan_flops] scan flip-flops in no chain"
+    set unchained 0
+    foreach inst $scan_flops {
+        if {![dict exists $in_chain $inst]} {
+            incr unchained
+        }
+    }
+    if {$unchained != 0} {
+        lappend chain_problems "$unchained of [llength $scan_flops] scan flip-flops in no chain"
     }
 
     # The chain count follows the flop count: the fewest chains of 700.
@@ -406,15 +785,21 @@ if {[$block getName] eq "lamphun_tile"} {
             }
         }
     }
-    set unenabled [expr {[llength $scan_flops] - [dict size $enabled]}]
+    set unenabled 0
+    foreach inst $scan_flops {
+        if {![dict exists $enabled $inst]} {
+            incr unenabled
+        }
+    }
     if {$unenabled != 0} {
         lappend chain_problems "$unenabled scan flip-flops with SE off scan_en"
     }
     verdict scan_chains [expr {[llength $chain_problems] == 0}] \
-        "chains 0 to [expr {$chain_ports - 1}]: $lengths, at most 700 [lrange $chain_problems 0 2]"
+        "chains 0 to [expr {$chain_ports - 1}]: $lengths, at most 700; outside them: [llength $spare_flops] spare flip-flops, kept out as spares [lrange $chain_problems 0 2]"
     verdict scan_flops [expr {[llength $plain_flops] == 0 && [llength $scan_flops] > 0}] \
-        "[llength $scan_flops] scan flip-flops, [llength $plain_flops] others [lrange $plain_flops 0 2]"
+        "[llength $scan_flops] scan flip-flops and [llength $spare_flops] spare ones, [llength $plain_flops] others [lrange $plain_flops 0 2]"
 
+    spare_rules $block $in_chain
     finish
 }
 
@@ -988,21 +1373,33 @@ for {set k 32} {$k < $chain_ports} {incr k} {
         lappend chain_problems "chain $k holds $length flip-flops"
     }
 }
+# Spare flops are scan cells that no chain takes; the spare rules judge them.
 set scan_count 0
+set spare_count 0
+set unchained 0
 foreach inst [$block getInsts] {
-    if {[is_scan $inst]} {
-        incr scan_count
-        dict incr domain_flops [clock_port [[$inst findITerm CLK] getNet]]
+    if {![is_scan $inst]} {
+        continue
+    }
+    if {[spare::is_spare $inst]} {
+        incr spare_count
+        continue
+    }
+    incr scan_count
+    dict incr domain_flops [clock_port [[$inst findITerm CLK] getNet]]
+    if {![dict exists $in_chain $inst]} {
+        incr unchained
     }
 }
-if {[dict size $in_chain] != $scan_count} {
-    lappend chain_problems "[expr {$scan_count - [dict size $in_chain]}] of $scan_count scan flip-flops in no chain"
+if {$unchained != 0} {
+    lappend chain_problems "$unchained of $scan_count scan flip-flops in no chain"
 }
 set core_needed [expr {([dict get $domain_flops core_clk] + 699) / 700}]
 if {$cfg_chain - 32 < $core_needed || $cfg_chain - 32 > $core_needed + 1} {
     lappend chain_problems "[expr {$cfg_chain - 32}] core_clk chains for [dict get $domain_flops core_clk] flip-flops, which need $core_needed or one more"
 }
-verdict top_chains [expr {[llength $chain_problems] == 0}] "chains 32 to $cfg_chain: $lengths [lrange $chain_problems 0 2]"
+verdict top_chains [expr {[llength $chain_problems] == 0}] \
+    "chains 32 to $cfg_chain: $lengths; outside them: $spare_count spare flip-flops, kept out as spares [lrange $chain_problems 0 2]"
 
 set tile_chain_count [llength [lsearch -all $north_names {scan_in*}]]
 set tile_problems {}
@@ -1033,4 +1430,5 @@ for {set t 0} {$t < [llength $tiles]} {incr t} {
 }
 verdict tile_chains [expr {[llength $tile_problems] == 0}] "chains 0 to 31 through the tiles' north pins [lrange $tile_problems 0 3]"
 
+spare_rules $block $in_chain
 finish

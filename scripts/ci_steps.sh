@@ -56,6 +56,7 @@ step function-tile signoff run signoff/lamphun_tile.toml --only lock,design --ou
 # Tile flow through global placement, equivalence and early sign-off
 # ------------------------------------------------------------------------------
 step tile-place   make tile-place-global tile-flow-check tile-floorplan-check
+step tile-spares  make spare-faults SPARE_FAULT_LEVEL=tile
 step tile-equiv   make tile-equiv
 step tile-early   signoff run signoff/lamphun_tile.toml --early build/lamphun_tile/results/asap7/lamphun_tile/base/3_3_place_gp.def --out build/signoff/ci_early_tile
 step gemm-synth   make tile-views-placed gemm-synth

@@ -22,6 +22,7 @@ failed_steps=""
 log_dir=build/signoff_steps
 mkdir -p "$log_dir"
 
+tile_placed=build/lamphun_tile/results/asap7/lamphun_tile/base/3_place
 tile_final=build/lamphun_tile/results/asap7/lamphun_tile/base/6_final
 gemm_final=build/lamphun_gemm/results/asap7/lamphun_gemm/base/6_final
 
@@ -46,16 +47,22 @@ step() {
 # ------------------------------------------------------------------------------
 step tile-layout       make tile-gds tile-views
 step tile-signoff      signoff run signoff/lamphun_tile.toml -j $signoff_jobs $signoff_flags
+step tile-placed       make tile-floorplan-check TILE_FLOORPLAN_DEF=$tile_placed.def
 step tile-floorplan    make tile-floorplan-check TILE_FLOORPLAN_DEF=$tile_final.def
+step tile-spares       make spare-faults SPARE_FAULT_LEVEL=tile SPARE_FAULT_DEF=$PWD/$tile_final.def
 step tile-scan         make tile-scan-sim SCAN_TILE_ODB=$PWD/$tile_final.odb
+step tile-equiv        make tile-equiv-final
 
 # ------------------------------------------------------------------------------
 # Top
 # ------------------------------------------------------------------------------
 step gemm-layout       make gemm-gds
 step gemm-signoff      signoff run signoff/lamphun_gemm.toml -j $signoff_jobs $signoff_flags
+step gemm-placed       make gemm-check
 step gemm-floorplan    make gemm-check-final
+step gemm-spares       make spare-faults SPARE_FAULT_LEVEL=gemm SPARE_FAULT_DEF=$PWD/$gemm_final.def
 step gemm-scan         make gemm-scan-sim SCAN_GEMM_ODB=$PWD/$gemm_final.odb
+step gemm-equiv        make gemm-equiv-final
 
 # ------------------------------------------------------------------------------
 # Across the levels
