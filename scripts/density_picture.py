@@ -9,6 +9,14 @@ import sys
 
 import pya
 
+
+# KLayout ends with status 0 on sys.exit("text") and drops the text, so the
+# message goes to stderr and the status is given as a number.
+def fail(message):
+    sys.stderr.write(f"density_picture: {message}\n")
+    sys.stderr.flush()
+    sys.exit(1)
+
 DEF_FILE = globals()["def"]
 LEF_FILES = lefs.split()
 PNG = png
@@ -29,7 +37,7 @@ for path in LEF_FILES:
         if re.search(r"CLASS\s+BLOCK", body):
             blocks_by_master.add(name)
 if not sizes:
-    sys.exit("density_picture: no cell sizes in the LEFs")
+    fail("no cell sizes in the LEFs")
 
 # ------------------------------------------------------------------------------
 # Components from the DEF
@@ -64,9 +72,9 @@ for name, master, x, y, orient in re.findall(
     row = min(int((y0 + height / 2 - die[1]) / BIN), rows - 1)
     area[row][column] += width * height
 if unknown:
-    sys.exit(f"density_picture: no LEF size for {len(unknown)} masters, e.g. {sorted(unknown)[0]}")
+    fail(f"no LEF size for {len(unknown)} masters, e.g. {sorted(unknown)[0]}")
 if cells == 0:
-    sys.exit("density_picture: no placed standard cells in the DEF")
+    fail("no placed standard cells in the DEF")
 
 # ------------------------------------------------------------------------------
 # Bins by density, and the blocks
