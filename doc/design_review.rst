@@ -11,7 +11,8 @@ alone, by working concrete cases through it.
 A second reading of the plan added DR-10 to DR-12.
 The revision to five columns per tile was reviewed in the same way, from the
 requirements and the revised plan alone, and gave DR-13 to DR-17.
-The interrupt of release 1.2 gave DR-18 to DR-21.
+The interrupt of release 1.2 gave DR-18 to DR-21, and the spare cells of
+release 1.3 gave DR-22 to DR-26.
 Each row below gives the failing case, its severity, the fix that the
 specification now carries, and the testbench run (``+test=NAME``) or flow run
 that covers it.
@@ -141,4 +142,43 @@ DR-21  low       reg_irq was said to be 0 while the register domain   reg_irq fa
                  asynchronous clear, so it stays 1 until the          after cfg_rst_n falls or the first in test mode.
                  synchronized reset reaches it, up to three cfg_clk   Interface specification 4.4 and 5.2.
                  edges after cfg_rst_n falls.
+=====  ========  ===================================================  =====================================================  =====================================
+
+4 Findings on the spare cells
+=============================
+
+Section 13 of the specification, the spare cells and the next base layers
+of release 1.3, was reviewed in the same way, from the requirements and that
+section alone.
+The findings are listed in the table below, and the runs named in the last
+column are in ``runs/runs.csv``.
+
+=====  ========  ===================================================  =====================================================  =====================================
+ID     Severity  Failing case                                         Fix                                                    Covered by
+=====  ========  ===================================================  =====================================================  =====================================
+DR-22  high      The west logic is an inclusive placement region      A spare group inside a placement region joins that     Top detailed placement with the
+                 until the clock tree, and the detailed placer        region's group of instances when it is created.        spares in (p02); the floorplan
+                 refuses any cell outside its group. Groups created   Specification 13.2.                                    check's grid-point rule on the
+                 there after global placement cannot be legalized,                                                           placed and routed top (c01, s10)
+                 or land 10 to 14 um from their grid points.
+DR-23  medium    A grid over the west logic, the feed strip and one   Three groups on the pin channel's centre line, two     The floorplan check's 25 um rule on
+                 point a staging channel leaves the A register        over the memory columns, two in each staging           the placed and routed top (c01,
+                 beside tile 0 38 um, cells over the memory columns   channel; the rule holds for logic cells, taps, end     s10)
+                 up to 41 um and the corners of a staging channel     caps, fill and ties aside. Specification 13.2.
+                 31 um from the nearest group.
+DR-24  medium    The top's design file lists eleven bench runs; the   The top's design file lists all twelve runs.           Sign-off bench and gate simulation
+                 twelfth, ``interrupt``, is only in the ECO's design                                                         on the rolled-in RTL and netlists,
+                 file, which retires, so neither CI nor sign-off                                                             twelve runs (s10, CI)
+                 would run it after the roll-in.
+DR-25  medium    Every tile flop sits behind the array or drain       Each spare flop joins the clock net of the functional  The skew check over every core_clk
+                 clock gate. A spare flop on core_clk ahead of the    flops around it, gated or not. Specification 13.3.     register pin, spares included
+                 gates leads the gated sinks by part of the 198 ps                                                           (f07); the floorplan check's clock
+                 insertion delay and fails the 100 ps skew limit,                                                            rule (c01)
+                 and a fix that uses it as a pipeline stage
+                 inherits the lead as a hold error.
+DR-26  low       Legalized with the design, a group may move a        Each group is put on free legal sites at its grid      The floorplan check's grid-point and
+                 micron from its grid point; the west logic's grid    point and fixed before the design is legalized,        25 um rules on the placed and routed
+                 leaves 0.87 um of margin on the 25 um rule, and      within 0.5 um. The feed strip's 16 groups are evenly   layouts of both levels (c01, t09,
+                 groups at each tile's quarter points leave the       spaced. Specification 13.2.                            s10)
+                 point over each channel 25.9 um away.
 =====  ========  ===================================================  =====================================================  =====================================

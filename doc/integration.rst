@@ -371,8 +371,8 @@ Its connection is given in the table below.
 ==================  ==================================================================
 Item                ``reg_irq``
 ==================  ==================================================================
-Pin                 west edge, M4, 0.240 x 0.024 um at y = 140.448 um, the first free
-                    slot at the register outputs' pitch beside ``reg_rdata[31]``
+Pin                 west edge, M4, 0.240 x 0.024 um at y = 140.460 um, the next
+                    slot at the register outputs' pitch after ``reg_rdata[31]``
 Driver              a flip-flop on cfg_clk through one port buffer, as every other
                     register output
 Budget              the ``reg_`` budget: 1.0 ns outside, minimum 0, on cfg_clk

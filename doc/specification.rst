@@ -764,3 +764,109 @@ Release 1.3 takes those patches into the sources and lays the top out again
 from them; the RTL freeze moved to that change, with the released ECO as its
 reason.
 
+
+13 Spare cells
+==============
+
+13.1 Groups
+-----------
+
+Both levels carry groups of spare cells in their base layers, so that a
+fault found after the base masks are made can be fixed in metal and vias
+alone.
+Each group holds the cells in the table below, all of the LVT flavour that
+most of the logic uses.
+
+=================================  ======  =============================================
+Cell                               Count   Use in a fix
+=================================  ======  =============================================
+``SDFHx1`` scan flip-flop          2       a new or retimed register, a pipeline stage
+``NAND2xp5``, ``NOR2xp33``         2 each  decode and gating
+``INVx2``                          2       polarity, or a buffer in pairs
+``BUFx2``                          1       a repeater or a hold delay
+``AOI22xp5``, ``OAI22xp5``         1 each  a 2:1 select or an AND-OR term
+``XOR2xp5``, ``MAJIxp5``           1 each  a parity, compare or carry term
+``TIEHIx1``                        1       spare constant 1, output open
+``TIELOx1``                        2       ties every input of the group
+=================================  ======  =============================================
+
+A group is 16 cells and 1.697 um2, laid out in four rows of about 1.6 um,
+with the flip-flops and the tie-low cells in the middle rows.
+Every input of its gates and flip-flops (D, SI and SE included) is tied to
+one of the two tie-low cells, 15 pins to each, and every output is open.
+The spare gates and tie cells are dont_touch, so that repair neither uses,
+sizes nor removes them.
+The spare flip-flops are left free, because a dont_touch sink stops the
+clock tree builder.
+Instances are named ``spare_GROUP_KEY`` (``spare_c0r1_ff0``) and the tie
+nets ``spare_GROUP_lo0`` and ``spare_GROUP_lo1``.
+
+13.2 Grid
+---------
+
+The groups stand on a grid over every standard-cell region, so that every
+logic cell of a level (taps, end caps, fill and ties aside) lies within
+25 um (Manhattan) of a group's centre.
+The grid points are found from the layout by ``flow/spare_plan.tcl``, as
+the table below gives them.
+
+======  =============================================  ======  ==========================================
+Level   Region                                         Groups  Points
+======  =============================================  ======  ==========================================
+Tile    core                                           8       2 x 4 at 1/4 and 3/4 of the width and 1/8
+                                                               to 7/8 of the height
+Top     west logic, from the west edge to the memory   12      2 x 6 at 1/4 and 3/4 of the width and
+        columns                                                1/12 to 11/12 of the die's height
+Top     pin channel between the east memory column     3       on its centre line at y = 15, 45, 75 um
+        and tile 0
+Top     rows over the memory columns, below the B      2       on their centre line at 1/4 and 3/4 of
+        band                                                   the columns' width
+Top     feed strip over the tile row                   16      on its centre line, evenly spaced at
+                                                               1/16 of its length
+Top     each of the five B staging channels            2       on the channel's centre line at 1/4 and
+                                                               3/4 of the band's height
+Top     the rest of the B band: west of the first B    15      columns at most 24 um wide across each
+        macro, at the pairs' backs, beside and below           gap, with groups evenly spaced up each
+        the keep-out, east of the last macro                   column, at most 24 um apart
+======  =============================================  ======  ==========================================
+
+Repair places buffers in every gap of the B band that has rows, so the band
+is covered beyond its staging channels.
+The top carries 58 groups (928 spare cells) and each tile 8 (128).
+
+After global placement each group is put on free legal sites at its grid
+point and fixed there before the design is legalized around it, so that the
+centre of its bounding box stays within 0.5 um of the point.
+The groups of the west logic join the group of instances of its placement
+region, which the detailed placer requires of every cell inside the region.
+
+13.3 Clocks and scan
+--------------------
+
+A spare flip-flop joins, before the clock tree is built, the clock net of
+the functional flip-flops around its grid point, so that the tree balances
+it with them.
+That net is the one whose clock gate or port clocks most of the ten
+functional flip-flops nearest to the point.
+In the tile every flip-flop sits behind the array or the drain clock gate,
+so the spares are gated like their neighbours and lead no sink by the
+gate's delay.
+At the top the two groups nearest the register port's pins are on cfg_clk.
+The spare flip-flops are in no scan chain: their SI and SE are tied low and
+their outputs are open.
+The chains keep their counts of section 7.3.
+
+13.4 Counting and the list for a fix
+------------------------------------
+
+The spare cells serve no function until a fix uses them, so the placed-cell
+figure is counted without them and the spare count is given beside it.
+Utilization counts them, since they hold sites.
+Each level's flow writes ``spares.csv`` beside its routed database, one line
+a spare cell with its group, instance, cell, place, orientation, the tie
+nets of its inputs, its clock net, the clock gate or port at the root of
+that net, and its clock port.
+A metal-only fix reconnects spare pins with metal and vias alone; the
+placement and the base layers stay frozen.
+A tile fix is made once in the tile's master, and so in all eight
+placements.
