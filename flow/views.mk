@@ -63,6 +63,10 @@ $(VIEWS_TILE_RESULTS)/6_final.gds:
 	$(call views_missing,make tile-gds)
 $(VIEWS_TILE_INPUTS):
 	$(call views_missing,make tile-views)
+$(VIEWS_TILE_RESULTS)/spares.csv:
+	$(call views_missing,make tile-gds)
+$(VIEWS_TOP_RESULTS)/spares.csv:
+	$(call views_missing,make gemm-gds)
 $(VIEWS_TOP_RESULTS)/6_final.gds $(VIEWS_TOP_RESULTS)/6_final.odb:
 	$(call views_missing,make gemm-gds)
 $(VIEWS_TILE_SIGNOFF)/%:
@@ -94,7 +98,7 @@ VIEWS_FILES := \
 	$(foreach level,$(VIEWS_LEVELS), \
 	  $(level).gds $(level).lef $(level).v \
 	  $(foreach corner,$(VIEWS_CORNERS),$(level)_$(corner).lib) \
-	  $(level).spef \
+	  $(level).spef $(level)_spares.csv \
 	  $(foreach mode,$(VIEWS_MODES),$(foreach grade,$(VIEWS_GRADES),$(level).$(mode).$(grade).sdc)))
 
 # Read-back of each view by a tool that uses it
@@ -106,11 +110,12 @@ VIEWS_FILES := \
 #   boundary_MODE_GRADE    the same in the timer, for the comparison with flat timing
 #   model_GRADE            the top's abstract and Liberty view in a chip shell
 #   gds_LEVEL              the GDS in the layout viewer
+#   spares_LEVEL           the spare list against the level's netlist
 VIEWS_READBACK := \
 	$(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(foreach grade,$(VIEWS_GRADES),sdc_$(level).$(mode).$(grade)))) \
 	$(foreach grade,$(VIEWS_GRADES),timing_$(grade) model_$(grade)) \
 	$(foreach mode,$(VIEWS_MODES),$(foreach grade,SS FF,boundary_$(mode)_$(grade))) \
-	$(foreach level,$(VIEWS_LEVELS),gds_$(level))
+	$(foreach level,$(VIEWS_LEVELS),gds_$(level) spares_$(level))
 VIEWS_STAMPS := $(foreach check,$(VIEWS_READBACK),$(VIEWS_CHECKS)/$(check)/status)
 
 define views_copy
@@ -136,7 +141,7 @@ $(VIEWS_DIR)/SHA256SUMS: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) $(VIEWS_STAMP
 	@failed=0; \
 	for check in $(VIEWS_READBACK); do \
 	  status=$$(cat $(VIEWS_CHECKS)/$$check/status 2>/dev/null); \
-	  line=$$(grep -h '^\(resolve-compare\|views\|model\|gds-view\)' $(VIEWS_CHECKS)/$$check/out.log 2>/dev/null | tail -n 1); \
+	  line=$$(grep -h '^\(resolve-compare\|views\|model\|gds-view\|spare-list\)' $(VIEWS_CHECKS)/$$check/out.log 2>/dev/null | tail -n 1); \
 	  if [ "$$status" = 0 ]; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
 	  printf '%-4s %-28s %s\n' $$verdict $$check "$$line"; \
 	done; \
@@ -156,6 +161,10 @@ $(VIEWS_DIR)/lamphun_tile.v: $(VIEWS_TILE_SIGNOFF)/layout/final.v
 	$(views_copy)
 $(VIEWS_DIR)/lamphun_tile.spef: $(foreach grade,$(VIEWS_GRADES),$(VIEWS_TILE_SIGNOFF)/parasitics/$(grade).spef)
 	$(views_one_spef)
+$(VIEWS_DIR)/lamphun_tile_spares.csv: $(VIEWS_TILE_RESULTS)/spares.csv
+	$(views_copy)
+$(VIEWS_DIR)/lamphun_gemm_spares.csv: $(VIEWS_TOP_RESULTS)/spares.csv
+	$(views_copy)
 $(VIEWS_DIR)/lamphun_gemm.gds: $(VIEWS_TOP_RESULTS)/6_final.gds
 	$(views_copy)
 $(VIEWS_DIR)/lamphun_gemm.v: $(VIEWS_TOP_SIGNOFF)/layout/final.v
@@ -281,6 +290,15 @@ $(VIEWS_CHECKS)/gds_lamphun_gemm/status: $(VIEWS_DIR)/lamphun_gemm.gds $(VIEWS_D
 	@echo "read-back: lamphun_gemm.gds in the layout viewer"
 	@$(VIEWS_VIEWER) -b -r $(PROJECT_ROOT)/scripts/check_gds_view.py -rd gds=$< -rd top=lamphun_gemm \
 	  -rd lef=$(VIEWS_DIR)/lamphun_gemm.lef -rd child=lamphun_tile -rd count=8 > $(@D)/out.log 2>&1; echo $$? > $@
+
+# ------------------------------------------------------------------------------
+# Spare lists against the netlists
+# ------------------------------------------------------------------------------
+$(VIEWS_CHECKS)/spares_%/status: $(VIEWS_DIR)/%_spares.csv $(VIEWS_DIR)/%.v $(PROJECT_ROOT)/scripts/check_spare_list.py
+	@mkdir -p $(@D)
+	@echo "read-back: $*_spares.csv against $*.v"
+	@$(PYTHON) $(PROJECT_ROOT)/scripts/check_spare_list.py --list $< --netlist $(VIEWS_DIR)/$*.v --top $* \
+	  > $(@D)/out.log 2>&1; echo $$? > $@
 
 endif
 
