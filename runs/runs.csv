@@ -84,8 +84,18 @@ r04,2026-12-24,both,make signoff,0.022,,0.005,61,0,7058,41795,fresh clone of rel
 v02,2026-12-24,both,views,,,,,,,,make views and make views-boundary in r04's clone; 26 views; 34 read-backs passed; stand-alone SDC slacks within 0.001 ps; top on the tile's views setup +92.3 ps SS hold +5.2 ps FF; one boundary difference marked (+38.9 ps setup SS from scan_in[12]; port reference arrival); see release_1.1.rst
 v03,2026-12-24,both,views,,,,,,,,make views at accfafe on a copy of r04's build; 34 read-backs passed; files equal to v02 but for the stand-alone SDC header's file name; see release_1.1.rst
 e01,2026-12-24,lamphun_gemm,eco layout,0.092,,0.009,,,7065,41848,fresh clone of 9c43331 then the ECO commits; release 1.1 tile and top DEF equal to r04 byte for byte; make eco-gds in 62 s; 74 cells added 21 gates and 87 fillers removed 0 moved; flow timing func SS setup +92.0 ps FF hold +8.6 ps; see eco_irq.rst
-e02,2026-12-24,lamphun_gemm,eco checks,,,,,,,,e01's layout; eqcheck equivalent; 50 of 50 chains shift (chain 49 236 flops); four-state on patched RTL and synthesis; floorplan check all rules; flat func SS +28.7 FF hold +9.4; register-port timing against release 1.1; see eco_irq.rst
+e02,2026-12-24,lamphun_gemm,eco checks,,,,,,,,e01's layout; equivalence check equivalent; 50 of 50 chains shift (chain 49 236 flops); four-state on patched RTL and synthesis; floorplan check all rules; flat func SS +28.7 FF hold +9.4; register-port timing against release 1.1; see eco_irq.rst
 e03,2026-12-24,lamphun_gemm,eco sign-off trial,0.092,,0.005,,0,7065,41848,ECO layout with the release bench; every layout logic and timing check passed; power and IR failed on DONE unknown to the release bench; see eco_irq.rst
 s09,2026-12-24,lamphun_gemm,sign-off,0.092,,0.005,,0,7065,41848,ECO top --record at 8a373af; 28 passed and levels failed without a tile run; after the tile's sign-off (27 passed) --record --only power ir levels gave 144.6 mW; see release_1.2.rst
 r05,2026-12-24,both,make signoff,0.092,,0.005,,0,7065,41848,fresh clone of release 1.2 (6502f72) beside the locked documents; --release at both levels; 13 of 13 steps in 54 min; tile SIGNOFF PASS 28; ECO top SIGNOFF PASS 31; flat func SS +28.7 FF hold +9.4; skew 76.1/36.2 ps; IR sum 1.72%/1.63%; see release_1.2.rst
 v04,2026-12-24,both,views,,,,,,,,make views and make views-boundary in r05's clone; 26 views; 24 read-backs passed; top views from the ECO with reg_irq; tile views equal v03's in content; boundary mark +38.9 ps setup SS as in v02; see release_1.2.rst
+n01,2026-12-24,lamphun_gemm,final,0.091,0.000,0.014,58,,6991,40983,rolled-in sources without spares for reference; flow extraction; 790 hold buffers; see spares.rst
+p01,2026-12-24,lamphun_tile,final,0.024,0.000,0.018,,,2610,17780,8 spare groups (128 cells) fixed after global placement; 17652 cells without spares; 542 hold buffers; 60.1% utilization; see spares.rst
+p02,2026-12-24,lamphun_gemm,final,0.078,0.000,0.010,82,,7086,42098,43 groups of the plan's grid; 319 logic cells beyond 25 um in the B band gaps; 1051 hold buffers; not kept; see spares.rst
+p03,2026-12-24,lamphun_gemm,final,,,,58,,,,58 groups with the B band gaps; spare flops on the majority clock of the ten nearest flops; 1510 hold buffers; not kept; see spares.rst
+p04,2026-12-24,lamphun_gemm,final,0.090,0.000,0.011,68,,7085,42384,58 groups (928 cells); spare flops on the clock of the flops around them or the ungated root; 41456 cells without spares; 703 hold buffers; see spares.rst
+c01,2026-12-24,both,spare checks,,,,,,,,p01 and p04; floorplan check all rules on placed and routed layouts; spare faults 8 of 8 seen to fail at each level; equivalence of both routed netlists; 4 and 50 chains shift; see spares.rst
+t09,2026-12-24,lamphun_tile,sign-off,0.024,0.000,0.019,,0,2610,17780,layout of p01; --record -j 8; SIGNOFF PASS (27 passed); power 6.93 mW; see release_1.3.rst
+s10,2026-12-24,lamphun_gemm,sign-off,0.097,0.000,0.010,68,0,7100,42384,layout of p04; --record -j 12; SIGNOFF PASS (29 passed); power 144.9 mW; 34275 synthesized cells; see release_1.3.rst
+f07,2026-12-24,both,flat checks,0.039,,0.012,,,,,t09 and s10 extractions; flat setup SS +39.0 ps hold FF +11.5 ps in both modes; skew 61.7 ps SS 33.4 ps FF with tile steps 4.9 and 5.3 ps; IR sum 1.66% VDD 1.39% VSS; see release_1.3.rst
+a13,2026-12-24,both,hold census,,,,,,,,t09 and s10 extractions; top 703 hold buffers (338 from input ports; 29 flop QN to SI alone); tile 542 (354; 88); see release_1.3.rst

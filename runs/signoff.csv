@@ -1,18 +1,18 @@
 name,figure,value
 lamphun_gemm,bench_compute_cycles,1792
-lamphun_gemm,cell_area_um2,7058.29
+lamphun_gemm,cell_area_um2,7099.5
 lamphun_gemm,core_area_um2,88180.8
 lamphun_gemm,die_area_um2,88180.8
-lamphun_gemm,excepted_endpoints,1264
+lamphun_gemm,excepted_endpoints,1280
 lamphun_gemm,exceptions,20
-lamphun_gemm,hold_slack_ns,0.004885
+lamphun_gemm,hold_slack_ns,0.010058
 lamphun_gemm,max_delays_ns,0.937
 lamphun_gemm,period_ns,0.937
-lamphun_gemm,power_mw,144.622
-lamphun_gemm,setup_slack_ns,0.092268
-lamphun_gemm,synth_cells,34261
-lamphun_gemm,timed_endpoints,56168
-lamphun_gemm,wire_length_um,654102
+lamphun_gemm,power_mw,144.885
+lamphun_gemm,setup_slack_ns,0.096618
+lamphun_gemm,synth_cells,34275
+lamphun_gemm,timed_endpoints,56202
+lamphun_gemm,wire_length_um,663327
 lamphun_tile,bench_compute_cycles,1792
 lamphun_tile,cell_area_um2,2609.94
 lamphun_tile,core_area_um2,4390.33

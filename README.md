@@ -13,33 +13,37 @@ enables, a completion flag among them.
 
 ![Routed top: west logic and the two memory columns at the west end, eight tiles on the south edge, nine B macros in the north band with the keep-out between tiles 3 and 4](doc/lamphun_gemm_routed.png)
 
-**Release 1.2.** Release 1.2 adds the completion event `DONE` (`EVENTS`
-bit 5), the register `IRQ_ENABLE` at 0x18 and the output `reg_irq`
-(specification, section 12; interface specification, sections 4 and 7).
-It is made as a functional ECO on release 1.1's routed top: release 1.1's
-RTL, bench, test cases, constraints and flow scripts are unchanged, the
-changes are patches in `eco/`, and a scripted stage adds 74 cells to the
-routed top, removes 21 gates and 87 fillers, and moves no start cell
-(`runs/eco_irq.rst`).
-The tile is release 1.1's: its rebuilt layout has release 1.1's stage
-checksums (run e01).
-Release 1.2 is commit `6502f72`: a fresh clone of it passed
-`make signoff SIGNOFF_FLAGS=--release`, 13 of 13 steps, with SIGNOFF PASS
-for the tile and the ECO top, and `make views`, 24 of 24 read-backs (runs
-r05 and v04, `runs/release_1.2.rst`).
-Release 1.1 is commit `9c43331` and release 1.0 commit `3fb51af`; both stay
-buildable from their commits (`runs/release_1.1.rst`,
-`runs/release_1.0.rst`).
+**Release 1.3.** Release 1.3 is the next base-layer spin of both levels,
+with the function, ports and targets of release 1.2.
+Release 1.2's interrupt ECO is part of the sources, and the top is laid
+out again from them by its own flow.
+Both levels carry groups of spare cells in their base layers (specification,
+section 13): 8 groups of 16 cells in each tile and 58 at the top, 1,952
+spare cells over the block, fixed on a grid so that every logic cell lies
+within 25 um of a group, with their inputs tied low, their outputs open, no
+spare flop in a chain, and each spare flop on the clock of the flops around
+it.
+Each level's flow writes a list of its spare cells for a metal-only fix,
+and the views hand it over (`runs/spares.rst`).
+Both levels were signed off again: the tile with SIGNOFF PASS in t09 and
+the top in s10, with the project's checks in f07 and c01
+(`runs/release_1.3.rst`).
+
+Release 1.2 is commit `6502f72`, release 1.1 commit `9c43331` and release
+1.0 commit `3fb51af`; each stays buildable from its commit
+(`runs/release_1.2.rst`, `runs/release_1.1.rst`, `runs/release_1.0.rst`).
+A rebuild of release 1.2 now fails sign-off's lock comparison on `tb/`
+alone, because the bench that the lock holds is release 1.2's patched bench.
 Chip integration starts from the integration notes, `doc/integration.rst`.
 
-Every figure below comes from the release 1.2 layouts: the tile's (t07,
-t08, unchanged), the ECO top's (s09), the ECO's own runs (e01 to e03), the
-fresh-clone release run (r05) and, where the ECO changed nothing, release
-1.1's global route and hold census (a11, a12).
+Every figure below comes from the release 1.3 layouts: the tile's (p01,
+signed off in t09), the top's (p04, signed off in s10), the flat checks on
+both (f07), the spare checks (c01) and the hold census on the sign-off
+extractions (a13).
 The RTL is frozen at the commit that takes release 1.2's ECO patches into
-the sources ("Roll-in of release 1.2's interrupt ECO"), with the released
-ECO as its reason (`runs/eco_irq.rst`); release 1.1's RTL was frozen at
-commit `4fccdf3`.
+the sources ("Roll-in of release 1.2's interrupt ECO", `52d6282`), with the
+released ECO as its reason (`runs/eco_irq.rst`); release 1.1's RTL was
+frozen at commit `4fccdf3`.
 
 ## Targets and results
 
@@ -48,80 +52,83 @@ measured figure and the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, core_clk | 1.067 GHz (0.937 ns) at SS 0.63 V 100 C | tile: setup +21.9 ps, hold +17.8 ps; top: setup +92.3 ps, hold +4.9 ps; flat across the levels: setup +28.7 ps at SS, hold +9.4 ps at FF, both modes | t07, s09, r05 |
-| Compute cycles, 8 x 40 block at K = 64 | 1,792 | 1,792 | bench `test=workload`, s09 |
-| Bit-exact to the model | every result | 12 of 12 bench runs on the patched RTL and both netlists | sign-off bench and gatesim, s09 |
-| Setup / hold uncertainty | 28 ps / 8 ps | in both levels' SDC, sign-off `sdc` passes | t07, s09 |
-| Skew within core_clk | 100 ps, top and all tiles | tile 6.5 ps; top registers 32.4 ps; top and tiles together 76.1 ps at SS and 36.2 ps at FF; adjacent tiles within 3.1 ps at SS and 8.9 ps at FF (plan: 15 ps) | t07, s09, r05 |
-| Operand stream delay | 470 ps | sign-off `sdc` and `slack` pass | s09 |
-| Result stream delay | 420 ps | sign-off `sdc` and `slack` pass | s09 |
-| Register port | 1.0 ns on cfg_clk, `reg_irq` among the outputs | sign-off `sdc` and `slack` pass; register outputs +1,150.6 ps setup at SS, +77.8 ps hold at FF | s09, e02 |
-| Tile utilization and aspect | 60%, about 1:1.7 | 59.8% after routing (59 to 61%), die 52.890 x 88.513 um, core 1:1.70 | t07, floorplan check |
-| Outline goals | tile at most 4,800 um2, top at most 89,500 um2 | tile 4,681.5 um2, top 88,180.8 um2 (574.992 x 153.36 um) | sign-off `goals`, t07, s09 |
-| Channels between tiles | at most 10 um | 8.022 um, no cells | floorplan check on the ECO layout, e02 |
+| Clock, core_clk | 1.067 GHz (0.937 ns) at SS 0.63 V 100 C | tile: setup +24.0 ps, hold +18.8 ps; top: setup +96.6 ps, hold +10.1 ps; flat across the levels: setup +39.0 ps at SS, hold +11.5 ps at FF, both modes | t09, s10, f07 |
+| Compute cycles, 8 x 40 block at K = 64 | 1,792 | 1,792 | bench `test=workload`, s10 |
+| Bit-exact to the model | every result | 12 of 12 bench runs on the RTL and both netlists | sign-off bench and gatesim, s10 |
+| Setup / hold uncertainty | 28 ps / 8 ps | in both levels' SDC, sign-off `sdc` passes | t09, s10 |
+| Skew within core_clk | 100 ps, top and all tiles, spares included | tile 7.7 ps; top registers 33.4 ps; top and tiles together 61.7 ps at SS and 33.4 ps at FF; adjacent tiles within 4.9 ps at SS and 5.3 ps at FF (plan: 15 ps) | t09, s10, f07 |
+| Operand stream delay | 470 ps | sign-off `sdc` and `slack` pass | s10 |
+| Result stream delay | 420 ps | sign-off `sdc` and `slack` pass | s10 |
+| Register port | 1.0 ns on cfg_clk, `reg_irq` among the outputs | sign-off `sdc` and `slack` pass; `reg_irq` on M4 at y = 140.460 um on the west edge, after `reg_rdata[31]` | s10, floorplan check on p04 |
+| Tile utilization and aspect | 60% (59 to 61%, spares counted), about 1:1.7 | 60.1% after routing with the spares, die 52.890 x 88.513 um, core 1:1.70 | p01, floorplan check |
+| Outline goals | tile at most 4,800 um2, top at most 89,500 um2 | tile 4,681.5 um2, top 88,180.8 um2 (574.992 x 153.36 um) | sign-off `goals`, t09, s10 |
+| Channels between tiles | at most 10 um | 8.022 um, no cells | floorplan check on p04 |
 | Layers | tile M1-M6, top M1-M7, M8-M9 power | flow settings, floorplan check | CI, floorplan check |
-| Static IR drop | 3% per rail: 0.75% tile, 2.25% top | tile 0.18% VDD, 0.20% VSS; top 1.53% VDD, 1.43% VSS; sum 1.72% VDD, 1.63% VSS | t07, r05 |
-| SLVT share | at most 35% at each level | tile 6.9%, top 7.4% of logic cells after routing | floorplan check on t07's layout and the ECO layout, e02 |
-| Paired east/west pins, straight hop nets | same layer and track; one layer, no jog across the channel | 130 of 130 pairs; 910 of 910 hop nets straight on M4 | floorplan check on the ECO layout, e02 |
-| Keep-out | 30 x 30 um, no cells, no signal wires on M1-M7 | none of either, no congestion under it at global route | floorplan check on the ECO layout, a11 |
-| DRC and LVS | no class of error beyond a stock block's | tile: both pass; top: both pass, no marker beyond the stock classes | t07, s09 |
-| Placed cells | about 208,000 (estimate), corrected to about 196,000 | 183,232 (top 41,848 and 8 x 17,673); release 1.1 183,179, release 1.0 195,950 | s09, t07 |
-| Hold buffers | (release 1.1: top under 1,000 on shift paths) | top 1,022 in all, 38 from a flop into the next SI (release 1.0: 6,548 and 4,870), and none added by the ECO; tile 563, 107 (1,450 and 947) | a12, e01 |
-| Top global route | (release 1.1: under 500 over-full edge tracks) | 61 over-full edge tracks, none short of tracks (release 1.0: 3,275) | a11 |
-| Power (workload, TT) | about 165 mW estimated; release 1.1 at most release 1.0's 145.6 mW | 144.6 mW at the top with the tiles and macros | s09, t07 |
-| Hand-over | tile and top GDS, tile abstract, netlists | 26 views built and 24 of 24 read-backs passed by `make views`, the top's from the ECO with `reg_irq`; stand-alone SDC slacks within 0.001 ps of the project SDC's; top on the tile's views setup +92.3 ps at SS, hold +4.9 ps at FF; tile views equal release 1.1's in content (`runs/release_1.2.rst`) | r05, v04 |
-| Coverage | 90% of lines and branches | 100% and 100% on the patched RTL | sign-off coverage, s09 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 on the patched RTL | sign-off mutants, s09 |
-| ECO: cells | at most 300 added, no start cell moved, only listed cells removed | 74 added, 0 moved, 0 resized, 21 gates and 87 fillers removed, each listed | sign-off `frozen` and `goals`, s09 |
-| ECO: frozen layout | every item that sign-off can freeze | 13 of 13 items pass with the listed exceptions; M8, V8 and M9 unchanged | sign-off `frozen`, s09 |
-| ECO: `reg_irq` pin | west edge, M4 | M4 at y = 140.448 um on the west edge, beside the register outputs | floorplan check, e02 |
-| ECO: equivalence | the ECO's netlist equal to the patched RTL | eqcheck on the routed netlist: equivalent; sign-off `equiv` and `rtl` pass | e02, s09 |
-| ECO: scan | chains of at most 700, shift through every chain | chain 49 from 228 to 236 flops; 50 of 50 chains shift on the ECO layout | e02 |
+| Static IR drop | 3% per rail: 0.75% tile, 2.25% top | tile 0.19% VDD, 0.18% VSS; top 1.47% VDD, 1.21% VSS; sum 1.66% VDD, 1.39% VSS | t09, s10, f07 |
+| SLVT share | at most 35% at each level | tile 6.9%, top 7.7% of logic cells after routing | floorplan check on p01 and p04 |
+| Paired east/west pins, straight hop nets | same layer and track; one layer, no jog across the channel | 130 of 130 pairs; 910 of 910 hop nets straight on M4 | floorplan check on p04 |
+| Keep-out | 30 x 30 um, no cells, no signal wires on M1-M7 | none of either | floorplan check on p04 |
+| DRC and LVS | no class of error beyond a stock block's | tile: both pass; top: both pass, no marker beyond the stock classes | t09, s10 |
+| Placed cells | about 196,000; release 1.3 within 2% of release 1.2's 183,232, spares aside | 182,672 without the spares (top 41,456 and 8 x 17,652), -0.3%; 1,952 spare cells beside them (928 and 8 x 128) | p01, p04 |
+| Hold buffers | top at most 1,100 (release 1.2: 1,022) | top 703, tile 542 (release 1.2: 1,022 and 563) | p01, p04, a13 |
+| Top global route | under 100 over-full edge tracks (release 1.2: 61) | 68, none short of tracks | p04 |
+| Power (workload, TT) | within 1 mW of release 1.2's 144.6 mW | 144.9 mW at the top with the tiles and macros; the 244 spare flops draw 0.21 mW | s10, t09 |
+| Spare groups | tile 8, top 12 + 3 + 2 + 16 + 10 by the plan, each of 16 cells within 0.5 um of its grid point | tile 8, top 58 (15 more over the B band's other gaps, `runs/spares.rst`, section 3); worst 0.014 um and 0.321 um | floorplan check on p01 and p04, c01 |
+| Spare reach | every logic cell within 25 um of a group | worst 23.35 um in the tile, 23.98 um at the top | floorplan check, c01 |
+| Spare ties, outputs, scan, clocks | inputs tied low, at most 16 pins a tie, outputs open, no spare flop in a chain, flops on the clock of their neighbours | all pass at both levels, placed and routed; each rule seen to fail on a faulty layout | c01 |
+| Equivalence | each routed netlist, spares in, equal to its RTL | equivalent at both levels; sign-off `equiv` and `rtl` pass | c01, t09, s10 |
+| Scan | 50 chains of at most 700, shift through every chain | tile 614, 614, 614, 612; top 17 core_clk chains of 682 or 683 and chain 49 of 236; 4 and 50 chains shift | c01 |
+| Hand-over | tile and top GDS, tile abstract, netlists, spare lists | `make views` builds each level's views and its spare list and reads each back | v05 |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, s10 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off mutants, s10 |
 
 ## What is open
 
 Nothing is open in sign-off (`signoff/pending` is empty). The project's own
 records list these limits and weaknesses:
 
-- The top's hold slack at FF is +4.9 ps, on the operand port's inputs
-  (`s_axis_op_tdata` into `input_data`), against +11.7 ps in release 1.0.
-- 482 of the top's 1,022 hold buffers and 289 of each tile's 563 sit on
-  paths from input ports, which the port budgets' zero minimum delay asks
-  for (`runs/area_recovery.rst`, section 4).
-- The comparison of the tile's views with flat timing marks one
-  difference beyond the clock uncertainty: +38.9 ps of setup at SS from
+- The top's hold slack at FF is +10.1 ps, on the operand port's inputs
+  (`s_axis_op_tdata` into `input_data`), against +4.9 ps in release 1.2
+  (s10).
+- 338 of the top's 703 hold buffers and 354 of each tile's 542 sit on paths
+  from input ports, which the port budgets' zero minimum delay asks for
+  (a13; release 1.2: 482 of 1,022 and 289 of 563,
+  `runs/area_recovery.rst`, section 4).
+- In release 1.2 the comparison of the tile's views with flat timing marked
+  one difference beyond the clock uncertainty: +38.9 ps of setup at SS from
   the port `scan_in[12]` into tile 3. It is the port budget's reference
   arrival, which a flat session takes over the tiles' registers too; the
-  tile's model is within 0.4 ps of flat on that path
-  (`doc/integration.rst`, section 3).
-- Global route leaves 61 over-full edge tracks (none short of tracks),
-  and detailed routing is clean.
+  tile's model was within 0.4 ps of flat on that path (integration notes,
+  section 3). Release 1.3's comparison is run v05.
+- Global route leaves 68 over-full edge tracks (none short of tracks),
+  and detailed routing is clean (p04).
+- The plan's grid of spare groups left 319 logic cells of the top beyond
+  25 um, in the B band outside the staging channels, so the top carries 15
+  groups more than the plan, 928 spare cells against about 690
+  (`runs/spares.rst`, section 3).
+- No metal-only fix has been made with the spares. The spare flops' share of
+  the clock tree's power is not separated from the rest.
 - Three mutants survive, each shown to change no output in all eleven runs
   of release 1.1 (`runs/bench_coverage.rst`, section 3.1); the same three
-  survive on the patched RTL and its twelve runs. Release 1.1's bench lets a
-  wrong `reg_rdata` value (0x0b for 0x1b) pass in the specials run; the
-  ECO's bench compares every register read in all 32 bits and catches it.
-- The ECO's bench found that the interface specification counted the delay
-  of an operand beat's events from the beat's acceptance. A beat that waits
-  in the input buffer behind a computing block raises its events later,
-  in every release since 1.0 (a malformed header raised its event 1.7 us
-  after acceptance). The design is unchanged, and the specification now
+  survive on the rolled-in RTL and its twelve runs (s10).
+- The bench checks `DONE` against `BLOCKS` only to within one edge,
+  although the interface specification states the edge that a read
+  samples; a planted fault with `DONE` one or two edges late was not
+  caught, and no mutant of the sign-off draw lies in the interrupt's
+  registers (`runs/eco_irq.rst`, section 6).
+- Release 1.2's bench found that the interface specification counted the
+  delay of an operand beat's events from the beat's acceptance. A beat that
+  waits in the input buffer behind a computing block raises its events
+  later, in every release since 1.0 (a malformed header raised its event
+  1.7 us after acceptance). The design is unchanged, and the specification
   counts from the loader's taking of the beat, bounded by the computing
   block's first result beat (interface specification, section 4.2), which
   the bench checks (`runs/eco_irq.rst`, section 6).
-- Release 1.1's bench, as sign-off runs it, checks the event bits more
-  weakly than in the project's simulator, because the simulator that
-  sign-off uses keeps only the newest entry when a function changes one
-  queue of an array of queues through a variable index. The ECO's bench
-  names each queue and checks the same in both.
-- The ECO's bench checks `DONE` against `BLOCKS` only to within one edge,
-  although the interface specification now states the edge that a read
-  samples. The sign-off mutant draw put no mutant into the new register
-  logic; planted faults in it were caught, except `DONE` set one or two
-  edges after `BLOCKS` (`runs/eco_irq.rst`, section 6).
-- The four-state check runs the patched RTL and its synthesized netlist,
-  not the ECO layout's netlist, whose scan outputs stay unknown in
-  functional mode.
+- The four-state check runs the RTL and its synthesized netlist, not the
+  routed netlists, whose scan outputs stay unknown in functional mode; the
+  synthesized netlist holds no spares.
+- The scan shift simulation's rule that fails a spare flop on a chain was
+  not seen to fail.
 - The top's LEF abstract opens the keep-out on M1 to M7, but its footprint
   stays rectangular, since the kit's technology LEF has no OVERLAP layer.
 - The SRAM macros' cells in the GDS are empty, since the kit has no layout
@@ -129,6 +136,7 @@ records list these limits and weaknesses:
   power and IR drop are estimates (integration notes, sections 10 and 11).
 - The stand-alone SDC's port delays hold for the delivered layouts only;
   a new layout gives new numbers (integration notes, section 2).
+- Shift-mode power was not analysed.
 
 ## Building and testing
 
@@ -143,19 +151,17 @@ The test command, which CI runs, is:
 
 It runs the model's own checks, regenerates the test cases and compares
 them, runs sign-off's lock, design, bench, mutant and coverage checks on
-the sources, takes
-the tile through global placement with its flow, floorplan and scan checks
-and an equivalence check, synthesizes the top, and runs early sign-off on
-both levels.
+the sources, takes the tile through global placement and its spare stage
+with its flow, floorplan and scan checks, the spare fault test and an
+equivalence check, synthesizes the top, and runs early sign-off on both
+levels.
 `make signoff` builds both levels to GDS from a clean checkout and runs the
-whole sign-off of each and the project's own checks; `make signoff
+whole sign-off of each and the project's own checks, the spare rules and
+fault tests and both routed netlists' equivalence among them; `make signoff
 SIGNOFF_FLAGS=--release` applies sign-off's release bars.
-Release 1.2's interrupt ECO is part of the sources: its RTL, bench and
-constraint patches are applied in `rtl/`, `tb/` and `constraints/`, and the
-top is laid out from them by its own flow.
-Release 1.2 stays buildable from its commit, `6502f72`, with `make signoff`
-there; the bench that sign-off's lock now holds is release 1.2's patched
-bench, so such a rebuild fails sign-off's lock comparison on `tb/` alone.
+Each level's spare list is `spares.csv` beside its routed database, and
+`make tile-spare-picture` and `make gemm-spare-picture` draw the groups and
+their reach.
 `make views`, after it, collects the hand-off views into `build/views/`,
 reads each back and writes their checksums, and `make views-boundary`
 compares the top timed on the tile's views with flat timing
@@ -169,9 +175,9 @@ compares the top timed on the tile's views with flat timing
 | `doc/` | specification, interface specification, plan review, integration notes |
 | `rtl/`, `sim/` | the RTL, and the project's own simulation models of the SRAM macros and kit cells |
 | `model/`, `tests/cases/` | the bit-exact reference model, and the cases it generates |
-| `tb/` | the top-level testbench and the four-state reset check |
+| `tb/` | the top-level testbench and the four-state reset check (release 1.2's, locked) |
 | `constraints/` | SDC files by level and mode |
-| `flow/` | floorplan, pin, power-grid, scan, clock and placement scripts of each level |
+| `flow/` | floorplan, pin, power-grid, scan, clock, spare-cell and placement scripts of each level |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
 | `scripts/` | CI and sign-off steps, the floorplan check and the scan shift script |
