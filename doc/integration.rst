@@ -8,17 +8,21 @@ Lamphun-GEMM integration notes
 
 ``lamphun_gemm`` is delivered as a hardened block with its tile
 ``lamphun_tile`` placed inside it eight times.
-The chip instantiates only ``lamphun_gemm``; the tile's views are delivered
-so that the top's timing can be repeated on them.
+The chip instantiates only ``lamphun_gemm``.
+The tile's views are delivered so that the top's timing can be repeated on
+them.
 
 Every figure below names the run that made it.
-The runs are recorded in ``runs/`` (``runs.csv`` and a record for each):
-t07 is the tile's whole sign-off and s09 the sign-off of release 1.2's
-top, the interrupt ECO on release 1.1's routed top; r05 is the fresh-clone
-release run, with flat timing, skew and the IR sum on those layouts, and v04
-the hand-off views of those layouts (``runs/release_1.2.rst``).
-Figures of release 1.1's top (s08, f06, v02) are in
-``runs/release_1.1.rst``.
+The runs are recorded in ``runs/`` (``runs.csv`` and a record for each).
+In release 1.3 both levels are laid out by their own flow from sources that
+include release 1.2's interrupt, with spare cells in both.
+t09 is the tile's sign-off and s10 the top's, on those layouts, and f07 is
+the flat timing, skew and IR sum on them (``runs/release_1.3.rst``).
+c01 checked the spare cells on both routed layouts (``runs/spares.rst``).
+The fresh-clone release run r06 and the hand-off views v05 of release 1.3
+have not been made yet.
+Where a figure depends on them, release 1.2's figure is given with its run
+(s09, r05 and v04, ``runs/release_1.2.rst``).
 
 1 Views
 =======
@@ -33,8 +37,7 @@ missing.
 ==========================================  ===============================================
 File                                        View and how it is made
 ==========================================  ===============================================
-lamphun_gemm.gds                            top GDS with the tile merged, from the ECO's
-                                            layout
+lamphun_gemm.gds                            top GDS with the tile merged, from the flow
 lamphun_tile.gds                            tile GDS, from the flow
 lamphun_gemm.lef                            top abstract: every layer obstructed, the
                                             keep-out open on M1 to M7 (section 4)
@@ -47,6 +50,8 @@ lamphun_gemm.spef, lamphun_tile.spef        parasitics of sign-off's extraction
 lamphun_{gemm,tile}.MODE.CORNER.sdc         stand-alone constraints, one file a mode
                                             (func, shift) and corner (SS, TT, FF),
                                             section 2
+lamphun_gemm_spares.csv,                    spare lists, as each level's flow wrote them
+lamphun_tile_spares.csv                     beside its routed database (section 13)
 ==========================================  ===============================================
 
 Each timing model is written in a session of its own, with the cell
@@ -84,17 +89,24 @@ layout tool, SS, TT and FF                    the abstract, the model and the ne
                                               the model times through the shell's ports
 GDS in the layout viewer                      both GDS: one top cell, outline as the LEF,
                                               the tile placed eight times and not empty
+Spare list against the level's netlist        each level's spare list and netlist: every
+                                              listed cell present with its cell type, tie
+                                              nets and clock net, every spare cell of the
+                                              netlist listed, 16 cells a group
 ============================================  ==============================================
 
-The figures of run v04 (on the layouts of t07 and s09) were: all 12
-stand-alone SDC files gave the project SDC's slacks within 0.001 ps at every
-port (628 slacks a file at the tile, 1,400 at the top); the top on the
-tile's views had setup +92.3 ps and hold +32.6 ps at SS, +212.0 and
-+16.0 ps at TT, and +266.4 and +4.9 ps at FF in the layout tool, with no
-net left without parasitics; the top's model in the chip shell timed 353
-inputs with a setup check at each corner.
-The top's views hold the port ``reg_irq`` of release 1.2; the tile's views
-are release 1.1's.
+In release 1.3 the views of both levels come from the flow's layouts that
+t09 and s10 signed off, and the top's views hold the port ``reg_irq``.
+No read-back figures of release 1.3's views exist yet, since v05 has not
+been made.
+On release 1.2's layouts, v04 found the 12 stand-alone SDC files to give the
+project SDC's slacks within 0.001 ps at every port, with 628 slacks a file
+at the tile and 1,400 at the top.
+In the same run the top on the tile's views had setup +92.3 ps and hold
++32.6 ps at SS, +212.0 and +16.0 ps at TT, and +266.4 and +4.9 ps at FF in
+the layout tool, with no net left without parasitics.
+The top's model in the chip shell timed 353 inputs with a setup check at
+each corner (v04).
 
 2 Stand-alone constraints
 =========================
@@ -113,12 +125,17 @@ clock's edge at its port:
   one for ``-min``.
 
 That is how the timer counts a reference pin's arrival, and the read-back of
-section 1 shows it: the slacks are equal at every port, both levels, both
-modes, all three corners (v04).
+section 1 shows it: the slacks were equal at every port, both levels, both
+modes, all three corners, on release 1.2's views (v04).
 The numbers follow the layout: they hold for these layouts only, and a new
 layout gives new numbers.
-The arrivals used are listed in the table below; the specification's
-budgets (section 8) are the outside delays before the arrival is added.
+The specification's budgets (section 8) are the outside delays before the
+arrival is added.
+The arrivals used in release 1.2's files (v04) are listed in the table
+below, as read from the files' headers.
+Release 1.3's layouts have other reference registers, as s10's SDC shows,
+so their arrivals differ too, and each file's header gives those it was
+resolved with.
 
 =================  ======  =====================================  ===================
 Level and clock    Corner  Reference register                     Early / late (ps)
@@ -137,9 +154,9 @@ tile, core_clk     TT      row[2].column[0].mac.accumulator[21]   138.0 / 163.9
 tile, core_clk     FF      a_east[48]                             107.4 / 126.4
 =================  ======  =====================================  ===================
 
-The table is v04's, read from the files' headers.
-For example, the operand stream's 470 ps at SS becomes
-``set_input_delay -clock core_clk -max 984.559`` and ``-min 447.027``, and
+For example, in release 1.2's files the operand stream's 470 ps at SS
+becomes ``set_input_delay -clock core_clk -max 984.559`` and
+``-min 447.027``, and
 the result stream's 420 ps becomes ``set_output_delay -max -94.559`` and
 ``-min -447.027``.
 Each file's header names the layout and corner it was resolved on.
@@ -150,9 +167,18 @@ session, they hold ``scan_en`` and ``test_mode`` at 0.
 3 Boundary timing of the tile's views
 =====================================
 
-The top was timed on the tile's Liberty models (v04) and, on the same
-layouts and extraction, flat with both netlists (the flat timing step of
-r05); ``make views-boundary`` compares the two.
+Sign-off timed the top with setup +96.6 ps at SS and hold +10.1 ps at FF
+on the tile's models (s10), and the tile alone with +24.0 and +18.8 ps
+(t09).
+Flat timing with both netlists on the same layouts and extraction gave
+setup +39.0 ps at SS and hold +11.5 ps at FF, in both modes (f07).
+
+``make views-boundary`` compares the top timed on the tile's Liberty models
+with flat timing.
+The comparison below is release 1.2's, the models of v04 against the flat
+timing step of r05 on release 1.2's layouts.
+It has not been repeated on release 1.3's layouts, since it needs the views
+of v05.
 The table gives the worst slack across the tiles' boundary; a positive
 difference means the models report more slack than flat timing.
 "Top into tile" and "tile into top" include the top's ports; "register" rows
@@ -176,29 +202,31 @@ Tile to tile         setup  478.4     477.1     -1.3      698.5     696.7     -1
 Tile to tile         hold   159.3     149.1     -10.2     57.2      57.7      +0.5
 ===================  =====  ========  ========  ========  ========  ========  ========
 
-Slacks in ps. One difference exceeds the clock uncertainty of its check
+Slacks in ps, release 1.2 (v04 and r05).
+One difference exceeds the clock uncertainty of its check
 (28 ps for setup, 8 ps for hold), and ``make views-boundary`` marks it:
 +38.9 ps of setup at SS in the "top into tile" row, in both modes.
-Its worst path runs from the scan input port ``scan_in[12]`` into tile 3's
+Its worst path ran from the scan input port ``scan_in[12]`` into tile 3's
 scan input in functional mode, under the port's 100 ps budget.
 The input delay starts at the reference register's late clock arrival,
-which is 553.9 ps in the flat session, where the mean is taken over the
+which was 553.9 ps in the flat session, where the mean is taken over the
 tiles' registers too, and 514.6 ps in the top alone (section 2).
-That 39.3 ps is the whole difference: the rest of the path, through the
-top's buffers and the tile's model, is within 0.4 ps of flat timing.
-The models are therefore not optimistic there; the two sessions count the
+That 39.3 ps was the whole difference: the rest of the path, through the
+top's buffers and the tile's model, was within 0.4 ps of flat timing.
+The models were therefore not optimistic there; the two sessions count the
 port's budget from different registers.
-Between registers the models are at most 0.2 ps optimistic for setup and
+Between registers the models were at most 0.2 ps optimistic for setup and
 0.5 ps for hold.
-Tile-to-tile hold reads up to 10.2 ps worse on the models than flat, which
+Tile-to-tile hold read up to 10.2 ps worse on the models than flat, which
 is on the safe side.
 
 4 Outline, pins and keep-out
 ============================
 
 The top is 574.992 x 153.36 um (88,180.8 um2) and the tile 52.890 x
-88.513 um (4,681.5 um2), as the abstracts give them; sign-off's ``goals``
-check read both outlines on the release layouts (t07, s09).
+88.513 um (4,681.5 um2).
+Sign-off's ``goals`` check read both outlines on the routed layouts of
+release 1.3 (t09, s10).
 All signal ports of the top are on its west edge, on M4.
 The block is fed through its M8 and M9 straps; the abstract's power pins
 also list the ends of lower-layer rails and stripes where they meet the
@@ -209,8 +237,9 @@ The 30 x 30 um area at x 312.3 to 342.3 um and y 123.4 to 153.4 um, on the
 north edge above the channel between tiles 3 and 4, is reserved for the
 die's thermal sensor and process monitor.
 It is a hard placement blockage and holds no cell and no shape on M1 to
-M7 (floorplan check on the ECO's routed layout in e02, and again in r05), and
-the block's M8 and M9 power mesh crosses it.
+M7, as the floorplan check found on the routed top of release 1.3 (p04, in
+c01).
+The block's M8 and M9 power mesh crosses it.
 The LEF abstract obstructs every layer over the whole block but leaves the
 keep-out open on M1 to M7, so the chip's router can reach the sensor there;
 ``make views`` checks the opening in the abstract that it writes.
@@ -225,21 +254,21 @@ asynchronous.
 Both clocks enter on the west edge.
 
 =====================================  ===========  ===========  ===========
-Figure (s09, t07, r05)                 SS           TT           FF
+Figure (s10, t09, f07)                 SS           TT           FF
 =====================================  ===========  ===========  ===========
-core_clk insertion delay, mean at      481.0 ps     377.2 ps     316.8 ps
-the top's port registers
-cfg_clk insertion delay, mean at the   67.4 ps      51.0 ps      41.8 ps
-register port's registers
-tile's own insertion delay from its    210.7 ps     151.0 ps     116.9 ps
-clock pin (t07)
-skew over all core_clk registers,      76.1 ps                   36.2 ps
-top and tiles (r05)
-largest step between adjacent tiles'   3.1 ps                    8.9 ps
-clock pins (r05)
+core_clk insertion delay, mean at      487.1 ps     377.2 ps     316.3 ps
+the top's port registers (s10)
+cfg_clk insertion delay, mean at the   80.1 ps      61.9 ps      52.1 ps
+register port's registers (s10)
+tile's own insertion delay from its    207.2 ps     148.4 ps     115.0 ps
+clock pin (t09)
+skew over all core_clk registers,      61.7 ps                   33.4 ps
+top, tiles and spare flip-flops (f07)
+largest step between adjacent tiles'   4.9 ps                    5.3 ps
+clock pins (f07)
 =====================================  ===========  ===========  ===========
 
-The top's own registers have 32.4 ps of skew (s09), the tile's 6.5 ps (t07).
+The top's own registers have 33.4 ps of skew (s10), the tile's 7.7 ps (t09).
 Each tile's clock pin has a tap buffer of its own, chosen after the tree is
 built and again on the global routes, so that the pin leads the mean
 arrival at the top's registers by about the tile's own insertion delay
@@ -273,26 +302,29 @@ Shift mode          every port                          both      1.0 ns for sca
 Resets are asynchronous: each is bounded to one core_clk period into its
 synchronizer and has no hold check.
 The minimum outside delay of every port is 0.
-Sign-off met every budget at every corner (s09); the stand-alone SDC of
-section 2 holds the same budgets as numbers.
+Sign-off met every budget at every corner (s10).
+The stand-alone SDC of section 2 holds the same budgets as numbers.
 
 7 Power
 =======
 
 Power is sign-off's, at the typical corner, in functional mode, with the
-activity of the workload run (8 x 40 block at K = 64, 11.0 us), s09:
+activity of the workload run (8 x 40 block at K = 64, 11.0 us).
+The parts are given in the table below (s10).
 
 =====================================  =========
 Part                                   Power
 =====================================  =========
-Eight tiles, 6.9 mW each (t07)         55.4 mW
+Eight tiles, 6.9 mW each (t09)         55.4 mW
 13 SRAM macros                         74.8 mW
-Top's own logic                        14.4 mW
-Total                                  144.6 mW
+Top's own logic                        14.6 mW
+Total                                  144.9 mW
 =====================================  =========
 
-The top's own logic is 3.9 mW of clock, 7.0 mW of sequential and 3.5 mW of
-combinational power; leakage is 1.7 mW of the total.
+The top's own logic is 3.9 mW of clock, 7.1 mW of sequential and 3.6 mW of
+combinational power, and leakage is 1.7 mW of the total (s10).
+The spare flip-flops draw 14.1 uW in each tile (t09) and 93.6 uW at the top
+(s10) at their clock pins, and the other spare cells draw leakage alone.
 The SRAMs' 74.8 mW is the 39.3 mW of their typical Liberty views and the
 35.5 mW that the specification states for them (3 mW per 64 x 256, 2 mW per
 256 x 64, 4.0 mW for the 256 x 128, 0.5 mW for the 64 x 21), added by
@@ -307,9 +339,9 @@ The static IR drop limit of 3% per rail is split into 0.75% for the tile's
 grid and 2.25% for the top's grid from the bumps to the tiles' pins.
 The analysis assumes each rail's bumps on a 50 um pitch, taken as 16 um pad
 areas on the M9 straps (297 VDD and 264 VSS source points).
-On that assumption the drop is 0.18% VDD and 0.20% VSS in the tile (t07),
-1.53% VDD and 1.43% VSS in the top (r05), and 1.72% VDD and 1.63% VSS
-summed (``make ir-sum`` in r05).
+On that assumption the drop is 0.19% VDD and 0.18% VSS in the tile (t09),
+1.47% VDD and 1.21% VSS in the top (s10), and 1.66% VDD and 1.39% VSS
+summed (``make ir-sum`` in f07).
 A chip that feeds the block less densely must repeat the block's static
 analysis with its own bump map.
 
@@ -343,29 +375,33 @@ after its port falls.
 The streams and the register port are not used in test mode.
 
 The block has 50 scan chains of at most 700 flip-flops each, on ports
-``scan_in[49:0]`` and ``scan_out[49:0]`` (specification, section 7.3):
+``scan_in[49:0]`` and ``scan_out[49:0]`` (specification, section 7.3).
+The chains and their lengths on the routed layouts of release 1.3 (c01) are
+given in the table below.
 
-==============  =======  ===============================================
-Scan ports      Chains   Content
-==============  =======  ===============================================
-0 to 31         32       chain c of tile t at 4t + c, through the tile's
-                         north edge
-32 to 48        17       the top's core_clk flip-flops
-49              1        the top's cfg_clk flip-flops
-==============  =======  ===============================================
+==============  =======  ==================================  ==========================
+Scan ports      Chains   Content                             Flip-flops a chain
+==============  =======  ==================================  ==========================
+0 to 31         32       chain c of tile t at 4t + c,        614, 614, 614 and 612 for
+                         through the tile's north edge       c = 0 to 3
+32 to 48        17       the top's core_clk flip-flops       683 on chains 32 to 37,
+                                                             682 on chains 38 to 48
+49              1        the top's cfg_clk flip-flops        236
+==============  =======  ==================================  ==========================
 
 Chains 0 to 48 shift on ``core_clk``, chain 49 on ``cfg_clk``.
+The spare flip-flops are on no chain (section 13).
 The kit's scan flip-flop has only an inverted output, so a chain inverts
 data: a pattern must be compared against the chain's parity.
 Every chain shifts end to end in the project's scan simulation on the
-routed layout (``make gemm-scan-sim``).
+routed layouts (``make gemm-scan-sim``, c01).
 No test patterns are delivered.
 
 10 Interrupt
 ============
 
-``reg_irq`` (release 1.2) is 1 while a bit of ``EVENTS`` is both set and
-enabled in ``IRQ_ENABLE`` (interface specification, section 4.4).
+``reg_irq``, added in release 1.2, is 1 while a bit of ``EVENTS`` is both
+set and enabled in ``IRQ_ENABLE`` (interface specification, section 4.4).
 Its connection is given in the table below.
 
 ==================  ==================================================================
@@ -373,8 +409,8 @@ Item                ``reg_irq``
 ==================  ==================================================================
 Pin                 west edge, M4, 0.240 x 0.024 um at y = 140.460 um, the next
                     slot at the register outputs' pitch after ``reg_rdata[31]``
-Driver              a flip-flop on cfg_clk through one port buffer, as every other
-                    register output
+Driver              a flip-flop on cfg_clk through an inverter and a port buffer, as
+                    every other register output, and one hold buffer (s10)
 Budget              the ``reg_`` budget: 1.0 ns outside, minimum 0, on cfg_clk
 Reset               0 from the cfg_clk edge at which the register domain enters reset,
                     unknown from power-up until then
@@ -410,3 +446,82 @@ the chip's DRC and LVS.
 - The SDC's numbers hold for the delivered layouts only (section 2).
 - One SPEF a level: the kit has one RC corner (section 1).
 - The macros' GDS cells are empty (section 11).
+- No metal-only fix has been made with the spare cells yet (section 13).
+
+13 Spare cells
+==============
+
+Both levels carry groups of spare cells in their base layers, so that a
+fault found after the base masks are made can be fixed in metal and vias
+alone (specification, section 13).
+A group is 16 cells: two ``SDFHx1`` flip-flops, two each of ``NAND2xp5``,
+``NOR2xp33`` and ``INVx2``, one each of ``BUFx2``, ``AOI22xp5``,
+``OAI22xp5``, ``XOR2xp5`` and ``MAJIxp5``, a ``TIEHIx1`` and two
+``TIELOx1``.
+The two tie-low cells hold every input of the group, and every output is
+open.
+The ``TIEHIx1`` is there as a spare constant 1, with its output open until a
+fix needs it.
+The spare gates and tie cells are dont_touch.
+Instances are named ``spare_GROUP_KEY`` and the tie-low nets
+``spare_GROUP_lo0`` and ``spare_GROUP_lo1``.
+
+The groups by region are given in the table below (c01, on the routed
+layouts p01 and p04).
+
+======  ===============================================  ======  ===========
+Level   Region                                           Groups  Spare cells
+======  ===============================================  ======  ===========
+Tile    core, 2 x 4                                      8       128
+Top     west logic, 2 x 6                                12      192
+Top     pin channel between the east memory column and   3       48
+        tile 0
+Top     rows over the memory columns                     2       32
+Top     feed strip over the tile row                     16      256
+Top     B staging channels, two in each                  10      160
+Top     the rest of the B band                           15      240
+Top     all                                              58      928
+======  ===============================================  ======  ===========
+
+Over the block that makes 1,952 spare cells, 928 at the top and 128 in each
+tile.
+Every logic cell lies within 25 um (Manhattan) of a group's centre, at
+worst 23.35 um in the tile and 23.98 um at the top (c01).
+Each level's flow writes ``spares.csv`` beside its routed database, and the
+views hand the two lists over as ``lamphun_tile_spares.csv`` and
+``lamphun_gemm_spares.csv`` (section 1).
+A list has one line a spare cell, with the columns ``group``, ``instance``,
+``cell``, ``x_um``, ``y_um``, ``orient``, ``tied_inputs``, ``clock_net``,
+``clock_source`` and ``clock_port``.
+
+A metal-only fix is held to the layers and items in the table below.
+
+=============================================  =========================================
+Layers and items                               In a metal-only fix
+=============================================  =========================================
+Metal and vias to the spare cells' pins        may change, to connect spare pins and to
+                                               cut inputs from their tie nets
+Signal routing, M1 to M7 at the top and M1     may change
+to M6 in the tile
+Placement of every cell, the spares included   must not change
+Base layers                                    must not change
+M8 and M9 power mesh                           must not change
+Keep-out, M1 to M7                             must stay clear of every shape
+=============================================  =========================================
+
+A tile fix is made once in the tile's master, and so applies to all eight
+placements.
+
+The spare flip-flops are on no scan chain.
+Each takes the clock of the functional flip-flops around its group, and the
+tree balances it with them.
+In the tile all 16 are on the array clock gate (p01).
+At the top 48 are on the ungated core_clk root, 4 on cfg_clk beside the
+register port and 64 on 28 clock gates whose flip-flops lie around their
+groups (p04).
+A spare flip-flop used as a register is therefore clocked with its
+neighbours.
+One on the ungated root is clocked ahead of any gated register near it by
+the gate's delay, so its paths into such registers must be checked for
+hold.
+The clock net and source of each spare flip-flop are in ``spares.csv``.

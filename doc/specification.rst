@@ -846,12 +846,19 @@ region, which the detailed placer requires of every cell inside the region.
 A spare flip-flop joins, before the clock tree is built, the clock net of
 the functional flip-flops around its grid point, so that the tree balances
 it with them.
-That net is the one whose clock gate or port clocks most of the ten
-functional flip-flops nearest to the point.
+Of the clock sources (gate or port) of the ten functional flip-flops
+nearest to the point, it takes the one whose flip-flops' bounding box lies
+nearest to the point.
+Where no such box comes within 10 um, it takes the ungated root of the
+nearest flip-flop's clock, because a far spare on a gated net stretches
+that gate's whole subtree.
 In the tile every flip-flop sits behind the array or the drain clock gate,
 so the spares are gated like their neighbours and lead no sink by the
 gate's delay.
 At the top the two groups nearest the register port's pins are on cfg_clk.
+Where two gates' flip-flops share a staging channel either fits, so the
+floorplan check accepts any source whose flip-flops come within 10 um of
+the point, and the ungated root only where none does.
 The spare flip-flops are in no scan chain: their SI and SE are tied low and
 their outputs are open.
 The chains keep their counts of section 7.3.
