@@ -177,8 +177,9 @@ CI runs the fault test on the tile after global placement.
 
 The scan shift simulation failed on the first layout with spares (16 of
 2,470 scan flops on no chain), and now allows the spare flops off the
-chains and fails on one that is on a chain; that branch was not seen to
-fail.
+chains and fails on one that is on a chain: given the tile's chain file
+with ``spare_c0r0_ff0`` added to chain 3, it stopped with "spare flop
+spare_c0r0_ff0 is on a chain" and exit status 1.
 The spare list's read-back in ``make views`` failed on a list with one cell
 dropped and one cell renamed (3 differences).
 

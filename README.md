@@ -127,8 +127,6 @@ records list these limits and weaknesses:
 - The four-state check runs the RTL and its synthesized netlist, not the
   routed netlists, whose scan outputs stay unknown in functional mode; the
   synthesized netlist holds no spares.
-- The scan shift simulation's rule that fails a spare flop on a chain was
-  not seen to fail.
 - The top's LEF abstract opens the keep-out on M1 to M7, but its footprint
   stays rectangular, since the kit's technology LEF has no OVERLAP layer.
 - The SRAM macros' cells in the GDS are empty, since the kit has no layout
