@@ -3,10 +3,10 @@
 .. ==========================================================================
 
 =====================================================
-Runs t09, s10, f07 and a13: release 1.3
+Runs t09, s10, f07, a13, r06 and v05: release 1.3
 =====================================================
 
-Release 1.3 is the next base-layer spin of both levels.
+Release 1.3 is commit ``486d4b5``, the next base-layer spin of both levels.
 Its sources are release 1.2's with the interrupt ECO's patches applied
 (commit ``52d6282``, where the RTL is frozen), and both levels carry spare
 cells (``runs/spares.rst``).
@@ -27,6 +27,9 @@ s10    ``44b8e98``, top of p04 on the   ``signoff run signoff/lamphun_gemm.toml 
 f07    t09 and s10                      ``make -j 4 flat-timing``,                              12 min     PASS in both modes at SS and FF
                                         ``make -j 2 skew-check``, ``make ir-sum``
 a13    t09 and s10                      ``make -j 4 hold-census``                               9 min      counts in section 2
+r06    fresh clone of ``486d4b5``       ``make signoff SIGNOFF_FLAGS=--release``                57 min     18 of 18 steps passed
+                                        ``SIGNOFF_JOBS=8 CHECK_JOBS=4``
+v05    ``486d4b5``, in r06's clone      ``make views`` and ``make views-boundary``              7 min      28 views, 26 read-backs passed
 =====  ===============================  ======================================================  =========  ====================================
 
 The tile's flow gave the same layout in the runs before t09 and after the
@@ -80,7 +83,56 @@ flat timing summary of f07 reads:
    shift_SS      326.2     37.1    4555.3     156.2    3245.7      98.9    3344.8     156.3  PASS
    shift_FF      609.2     11.5    4775.4      64.9    3578.4      41.1    3609.5      43.5  PASS
 
-3 Not run
+3 Release run, r06
+==================
+
+The release commit ``486d4b5`` was cloned fresh into an empty build folder
+beside the locked documents, so sign-off's ``lock`` compared the project
+with them, and ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8
+CHECK_JOBS=4`` was run in the clone.
+
+- All 18 steps passed in 57 min: the tile's layout (60 s), sign-off (424 s),
+  placed and routed floorplan checks, spare fault test, scan shift and
+  routed-netlist equivalence; the top's layout (121 s), sign-off (1,663 s),
+  placed and routed floorplan checks, spare fault test (477 s), scan shift
+  and equivalence; the four-state check, flat timing (347 s), skew (176 s)
+  and the IR sum.
+- Both routed DEFs equal p01's and p04's byte for byte, and every figure
+  equals those of t09, s10 and f07.
+- The tile gave SIGNOFF PASS with 28 checks passed and the top SIGNOFF PASS
+  with 30, the top's ``record`` check passing 16 of 16 items against
+  ``runs/signoff.csv``.
+- The spare fault test saw all eight faults fail at each level.
+
+4 Views, run v05
+================
+
+``make views`` ran in r06's clone after its ``make signoff``.
+It built 28 views, the two spare lists among them, and all 26 read-backs
+passed:
+
+- the 12 stand-alone SDC files gave the project SDC's slacks;
+- the top on the tile's abstract and models in the layout tool: setup
+  +96.4, +218.7 and +270.9 ps and hold +27.8, +21.1 and +9.8 ps at SS, TT
+  and FF, every loaded net annotated;
+- the top's abstract and Liberty views in a chip shell: setup +116.5,
+  +220.5 and +270.0 ps and hold +29.3, +22.3 and +10.1 ps, 353 inputs with
+  a setup check;
+- both GDS files in the layout viewer;
+- the spare lists against the delivered netlists: 128 cells in 8 groups
+  and 928 cells in 58 groups, each matching.
+
+The top's LEF carries ``reg_irq``, and the tile's LEF has release 1.1's
+outline, 52.89 x 88.513 um.
+``make views-boundary`` compared the top on the tile's views with r06's
+flat timing and marked 2 differences beyond the clock uncertainty, +33.7 ps
+of setup at SS in the "top into tile" row, in both modes.
+The worst path runs from the scan input port ``scan_in[17]`` into tile 4
+(82.7 ps flat, 116.4 ps on the views); it is the port budget's reference
+arrival that a flat session takes over the tiles' registers too, the cause
+of release 1.2's +38.9 ps mark (integration notes, section 3).
+
+5 Not run
 =========
 
 - Shift-mode power was not analysed.

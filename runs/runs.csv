@@ -99,3 +99,5 @@ t09,2026-12-24,lamphun_tile,sign-off,0.024,0.000,0.019,,0,2610,17780,layout of p
 s10,2026-12-24,lamphun_gemm,sign-off,0.097,0.000,0.010,68,0,7100,42384,layout of p04; --record -j 12; SIGNOFF PASS (29 passed); power 144.9 mW; 34275 synthesized cells; see release_1.3.rst
 f07,2026-12-24,both,flat checks,0.039,,0.012,,,,,t09 and s10 extractions; flat setup SS +39.0 ps hold FF +11.5 ps in both modes; skew 61.7 ps SS 33.4 ps FF with tile steps 4.9 and 5.3 ps; IR sum 1.66% VDD 1.39% VSS; see release_1.3.rst
 a13,2026-12-24,both,hold census,,,,,,,,t09 and s10 extractions; top 703 hold buffers (338 from input ports; 29 flop QN to SI alone); tile 542 (354; 88); see release_1.3.rst
+r06,2026-12-24,both,make signoff,0.097,,0.010,68,0,7100,42384,fresh clone of release 1.3 (486d4b5) beside the locked documents; --release at both levels; 18 of 18 steps in 57 min; tile SIGNOFF PASS 28; top SIGNOFF PASS 30; DEFs equal to p01 and p04; figures equal to t09 s10 f07; see release_1.3.rst
+v05,2026-12-24,both,views,,,,,,,,make views and make views-boundary in r06's clone; 28 views with the spare lists; 26 read-backs passed; top on the tile's views setup +96.4 ps SS hold +9.8 ps FF; boundary marks +33.7 ps setup SS from scan_in[17] (port reference arrival); see release_1.3.rst

@@ -26,8 +26,14 @@ it.
 Each level's flow writes a list of its spare cells for a metal-only fix,
 and the views hand it over (`runs/spares.rst`).
 Both levels were signed off again: the tile with SIGNOFF PASS in t09 and
-the top in s10, with the project's checks in f07 and c01
-(`runs/release_1.3.rst`).
+the top in s10, with the project's checks in f07 and c01.
+Release 1.3 is commit `486d4b5`: a fresh clone of it passed
+`make signoff SIGNOFF_FLAGS=--release`, 18 of 18 steps, with SIGNOFF PASS
+at both levels and layouts equal byte for byte to those signed off, and
+`make views`, 28 views and 26 of 26 read-backs (runs r06 and v05,
+`runs/release_1.3.rst`).
+
+![Spare groups of the top and their 25 um reach, over the placed logic](doc/lamphun_gemm_spares.png)
 
 Release 1.2 is commit `6502f72`, release 1.1 commit `9c43331` and release
 1.0 commit `3fb51af`; each stays buildable from its commit
@@ -38,8 +44,9 @@ Chip integration starts from the integration notes, `doc/integration.rst`.
 
 Every figure below comes from the release 1.3 layouts: the tile's (p01,
 signed off in t09), the top's (p04, signed off in s10), the flat checks on
-both (f07), the spare checks (c01) and the hold census on the sign-off
-extractions (a13).
+both (f07), the spare checks (c01), the hold census on the sign-off
+extractions (a13), and the release run and views of the release commit
+(r06, v05), which gave the same layouts and figures.
 The RTL is frozen at the commit that takes release 1.2's ECO patches into
 the sources ("Roll-in of release 1.2's interrupt ECO", `52d6282`), with the
 released ECO as its reason (`runs/eco_irq.rst`); release 1.1's RTL was
@@ -78,7 +85,7 @@ measured figure and the run that made it.
 | Spare ties, outputs, scan, clocks | inputs tied low, at most 16 pins a tie, outputs open, no spare flop in a chain, flops on the clock of their neighbours | all pass at both levels, placed and routed; each rule seen to fail on a faulty layout | c01 |
 | Equivalence | each routed netlist, spares in, equal to its RTL | equivalent at both levels; sign-off `equiv` and `rtl` pass | c01, t09, s10 |
 | Scan | 50 chains of at most 700, shift through every chain | tile 614, 614, 614, 612; top 17 core_clk chains of 682 or 683 and chain 49 of 236; 4 and 50 chains shift | c01 |
-| Hand-over | tile and top GDS, tile abstract, netlists, spare lists | `make views` builds each level's views and its spare list and reads each back | v05 |
+| Hand-over | tile and top GDS, tile abstract, netlists, spare lists | 28 views built and 26 of 26 read-backs passed by `make views`, the top's LEF with `reg_irq` and the spare lists matching the netlists; top on the tile's views setup +96.4 ps at SS, hold +9.8 ps at FF (`runs/release_1.3.rst`) | r06, v05 |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, s10 |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off mutants, s10 |
 
@@ -94,12 +101,12 @@ records list these limits and weaknesses:
   from input ports, which the port budgets' zero minimum delay asks for
   (a13; release 1.2: 482 of 1,022 and 289 of 563,
   `runs/area_recovery.rst`, section 4).
-- In release 1.2 the comparison of the tile's views with flat timing marked
-  one difference beyond the clock uncertainty: +38.9 ps of setup at SS from
-  the port `scan_in[12]` into tile 3. It is the port budget's reference
-  arrival, which a flat session takes over the tiles' registers too; the
-  tile's model was within 0.4 ps of flat on that path (integration notes,
-  section 3). Release 1.3's comparison is run v05.
+- The comparison of the tile's views with flat timing marks one
+  difference beyond the clock uncertainty, in both modes: +33.7 ps of setup
+  at SS from the port `scan_in[17]` into tile 4 (v05; release 1.2: +38.9 ps
+  from `scan_in[12]`). It is the port budget's reference arrival, which a
+  flat session takes over the tiles' registers too (integration notes,
+  section 3).
 - Global route leaves 68 over-full edge tracks (none short of tracks),
   and detailed routing is clean (p04).
 - The plan's grid of spare groups left 319 logic cells of the top beyond
