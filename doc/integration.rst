@@ -19,10 +19,11 @@ include release 1.2's interrupt, with spare cells in both.
 t09 is the tile's sign-off and s10 the top's, on those layouts, and f07 is
 the flat timing, skew and IR sum on them (``runs/release_1.3.rst``).
 c01 checked the spare cells on both routed layouts (``runs/spares.rst``).
-The fresh-clone release run r06 and the hand-off views v05 of release 1.3
-have not been made yet.
-Where a figure depends on them, release 1.2's figure is given with its run
-(s09, r05 and v04, ``runs/release_1.2.rst``).
+r06 is the fresh-clone release run of release 1.3's commit ``486d4b5``.
+All 18 of its steps passed, its routed layouts equal p01's and p04's byte
+for byte, and its flat timing, skew and IR figures equal f07's.
+v05 made the hand-off views in r06's clone and compared them with r06's
+flat timing (``runs/release_1.3.rst``).
 
 1 Views
 =======
@@ -97,16 +98,19 @@ Spare list against the level's netlist        each level's spare list and netlis
 
 In release 1.3 the views of both levels come from the flow's layouts that
 t09 and s10 signed off, and the top's views hold the port ``reg_irq``.
-No read-back figures of release 1.3's views exist yet, since v05 has not
-been made.
-On release 1.2's layouts, v04 found the 12 stand-alone SDC files to give the
-project SDC's slacks within 0.001 ps at every port, with 628 slacks a file
-at the tile and 1,400 at the top.
-In the same run the top on the tile's views had setup +92.3 ps and hold
-+32.6 ps at SS, +212.0 and +16.0 ps at TT, and +266.4 and +4.9 ps at FF in
+v05 made 28 views from r06's layouts, and all 26 read-backs passed.
+The 12 stand-alone SDC files gave the project SDC's slacks within 0.001 ps
+at every port, with 628 slacks a file at the tile and 1,400 at the top
+(v05).
+In the same run the top on the tile's views had setup +96.4 ps and hold
++27.8 ps at SS, +218.7 and +21.1 ps at TT, and +270.9 and +9.8 ps at FF in
 the layout tool, with no net left without parasitics.
-The top's model in the chip shell timed 353 inputs with a setup check at
-each corner (v04).
+The top's model in the chip shell had setup +116.5 ps and hold +29.3 ps at
+SS, +220.5 and +22.3 ps at TT, and +270.0 and +10.1 ps at FF, and it timed
+353 inputs with a setup check at each corner (v05).
+Both GDS files passed in the layout viewer, and the spare lists matched
+their netlists with 128 cells in 8 groups in the tile and 928 cells in 58
+groups at the top (v05).
 
 2 Stand-alone constraints
 =========================
@@ -126,39 +130,36 @@ clock's edge at its port:
 
 That is how the timer counts a reference pin's arrival, and the read-back of
 section 1 shows it: the slacks were equal at every port, both levels, both
-modes, all three corners, on release 1.2's views (v04).
+modes, all three corners, on release 1.3's views (v05).
 The numbers follow the layout: they hold for these layouts only, and a new
 layout gives new numbers.
 The specification's budgets (section 8) are the outside delays before the
 arrival is added.
-The arrivals used in release 1.2's files (v04) are listed in the table
+The arrivals used in release 1.3's files (v05) are listed in the table
 below, as read from the files' headers.
-Release 1.3's layouts have other reference registers, as s10's SDC shows,
-so their arrivals differ too, and each file's header gives those it was
-resolved with.
+The functional and shift files of a corner use the same reference
+registers.
 
-=================  ======  =====================================  ===================
-Level and clock    Corner  Reference register                     Early / late (ps)
-=================  ======  =====================================  ===================
-top, core_clk      SS      u_loader.b_macro[0].b_chunk[6].        447.0 / 514.6
-                           g_used.stage[8]
-top, core_clk      TT      u_loader.b_macro[0].b_chunk[3].        350.9 / 403.1
-                           g_used.stage[23]
-top, core_clk      FF      u_loader.b_macro[2].b_chunk[7].        295.6 / 337.7
-                           g_used.stage[15]
-top, cfg_clk       SS      u_register_port.acknowledge_previous   62.0 / 72.8
-top, cfg_clk       TT      u_register_port.cycles[5]              47.1 / 54.9
-top, cfg_clk       FF      u_register_port.cycles[30]             38.7 / 44.9
-tile, core_clk     SS      row[6].column[0].mac.product[5]        192.2 / 229.1
-tile, core_clk     TT      row[2].column[0].mac.accumulator[21]   138.0 / 163.9
-tile, core_clk     FF      a_east[48]                             107.4 / 126.4
-=================  ======  =====================================  ===================
+=================  ======  ==========================================  ===================
+Level and clock    Corner  Reference register                          Early / late (ps)
+=================  ======  ==========================================  ===================
+top, core_clk      SS      u_loader.exponent_group[5].field[0][11]     453.4 / 520.4
+top, core_clk      TT      u_b_feed.g_tile[0].g_channel[0].select[1]   352.5 / 401.5
+top, core_clk      FF      u_loader.b_macro[4].b_chunk[2].             295.4 / 336.8
+                           g_used.stage[19]
+top, cfg_clk       SS      u_register_port.blocks[20]                  73.9 / 86.4
+top, cfg_clk       TT      u_register_port.write_data_q[29]            57.2 / 66.6
+top, cfg_clk       FF      u_register_port.scratch[3]                  48.2 / 55.9
+tile, core_clk     SS      row[7].column[4].mac.emit[6]                189.3 / 225.1
+tile, core_clk     TT      row[7].column[3].mac.accumulator[13]        135.6 / 161.1
+tile, core_clk     FF      row[4].column[0].mac.product[15]            105.5 / 124.5
+=================  ======  ==========================================  ===================
 
-For example, in release 1.2's files the operand stream's 470 ps at SS
-becomes ``set_input_delay -clock core_clk -max 984.559`` and
-``-min 447.027``, and
-the result stream's 420 ps becomes ``set_output_delay -max -94.559`` and
-``-min -447.027``.
+For example, in release 1.3's files (v05) the operand stream's 470 ps at SS
+becomes ``set_input_delay -clock core_clk -max 990.357`` and
+``-min 453.391``, and
+the result stream's 420 ps becomes ``set_output_delay -max -100.357`` and
+``-min -453.391``.
 Each file's header names the layout and corner it was resolved on.
 The functional files keep the project's condition on
 ``FLOW_TEST_PORTS_FREE``; with that variable unset, as in a chip's
@@ -175,10 +176,8 @@ setup +39.0 ps at SS and hold +11.5 ps at FF, in both modes (f07).
 
 ``make views-boundary`` compares the top timed on the tile's Liberty models
 with flat timing.
-The comparison below is release 1.2's, the models of v04 against the flat
-timing step of r05 on release 1.2's layouts.
-It has not been repeated on release 1.3's layouts, since it needs the views
-of v05.
+The comparison below is release 1.3's, the models of v05 against the flat
+timing step of r06 on release 1.3's layouts.
 The table gives the worst slack across the tiles' boundary; a positive
 difference means the models report more slack than flat timing.
 "Top into tile" and "tile into top" include the top's ports; "register" rows
@@ -190,34 +189,41 @@ The functional mode is shown; shift mode gave the same differences.
 ===================  =====  ========  ========  ========  ========  ========  ========
 Group                Check  Flat SS   Views SS  Diff SS   Flat FF   Views FF  Diff FF
 ===================  =====  ========  ========  ========  ========  ========  ========
-Top into tile        setup  110.1     149.0     +38.9     399.3     405.7     +6.4
-Top into tile        hold   93.3      71.4      -21.9     32.6      30.4      -2.2
-Tile into top        setup  223.2     180.6     -42.6     454.0     445.8     -8.2
-Tile into top        hold   171.1     149.1     -22.0     58.4      57.7      -0.7
-Register into tile   setup  375.2     375.4     +0.2      630.4     629.1     -1.3
-Register into tile   hold   93.3      89.2      -4.1      32.6      32.4      -0.2
-Tile into register   setup  422.9     418.8     -4.1      683.4     681.9     -1.5
-Tile into register   hold   171.1     149.1     -22.0     58.4      57.7      -0.7
-Tile to tile         setup  478.4     477.1     -1.3      698.5     696.7     -1.8
-Tile to tile         hold   159.3     149.1     -10.2     57.2      57.7      +0.5
+Top into tile        setup  82.7      116.4     +33.7     415.4     417.7     +2.3
+Top into tile        hold   98.9      92.9      -6.0      41.1      41.8      +0.7
+Tile into top        setup  181.8     142.9     -38.9     446.5     442.1     -4.4
+Tile into top        hold   156.3     150.8     -5.5      43.5      44.9      +1.4
+Register into tile   setup  387.6     387.7     +0.1      614.2     613.8     -0.4
+Register into tile   hold   98.9      92.9      -6.0      41.1      41.8      +0.7
+Tile into register   setup  386.9     381.6     -5.3      675.7     674.1     -1.6
+Tile into register   hold   156.3     150.8     -5.5      43.5      44.9      +1.4
+Tile to tile         setup  492.3     489.7     -2.6      712.4     709.5     -2.9
+Tile to tile         hold   156.2     150.8     -5.4      64.9      58.5      -6.4
 ===================  =====  ========  ========  ========  ========  ========  ========
 
-Slacks in ps, release 1.2 (v04 and r05).
+Slacks in ps, release 1.3 (v05 and r06).
 One difference exceeds the clock uncertainty of its check
-(28 ps for setup, 8 ps for hold), and ``make views-boundary`` marks it:
-+38.9 ps of setup at SS in the "top into tile" row, in both modes.
-Its worst path ran from the scan input port ``scan_in[12]`` into tile 3's
-scan input in functional mode, under the port's 100 ps budget.
+(28 ps for setup, 8 ps for hold), once in each mode, and
+``make views-boundary`` marks both.
+It is +33.7 ps of setup at SS in the "top into tile" row.
+Its worst path runs from the scan input port ``scan_in[17]`` into tile 4's
+scan input in functional mode, under the port's 100 ps budget, with 82.7 ps
+of slack in flat timing and 116.4 ps on the views.
 The input delay starts at the reference register's late clock arrival,
-which was 553.9 ps in the flat session, where the mean is taken over the
-tiles' registers too, and 514.6 ps in the top alone (section 2).
-That 39.3 ps was the whole difference: the rest of the path, through the
-top's buffers and the tile's model, was within 0.4 ps of flat timing.
-The models were therefore not optimistic there; the two sessions count the
-port's budget from different registers.
-Between registers the models were at most 0.2 ps optimistic for setup and
-0.5 ps for hold.
-Tile-to-tile hold read up to 10.2 ps worse on the models than flat, which
+which was 555.6 ps in the flat session, where the mean is taken over the
+tiles' registers too, and 520.4 ps in the top alone (section 2).
+That 35.2 ps is more than the whole difference.
+On the rest of the path the top's buffers took 1.5 ps longer on the views
+than in flat timing, at the last buffer before the tile's pin.
+From that buffer's output to the tile's register, the tile's model with its
+clock pin's arrival left the same margin as the tile's netlist in flat
+timing, within 0.1 ps.
+The models were therefore not optimistic there.
+The two sessions count the port's budget from different registers.
+This is the same cause as release 1.2's mark of +38.9 ps (v04).
+Between registers the models were at most 0.1 ps optimistic for setup and
+1.4 ps for hold.
+Tile-to-tile hold read up to 6.4 ps worse on the models than flat, which
 is on the safe side.
 
 4 Outline, pins and keep-out
@@ -226,7 +232,7 @@ is on the safe side.
 The top is 574.992 x 153.36 um (88,180.8 um2) and the tile 52.890 x
 88.513 um (4,681.5 um2).
 Sign-off's ``goals`` check read both outlines on the routed layouts of
-release 1.3 (t09, s10).
+release 1.3 (t09, s10), and the abstracts of v05 give the same sizes.
 All signal ports of the top are on its west edge, on M4.
 The block is fed through its M8 and M9 straps; the abstract's power pins
 also list the ends of lower-layer rails and stripes where they meet the
