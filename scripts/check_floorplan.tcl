@@ -6,6 +6,8 @@
 # later DEF), CHECK_LEFS (technology LEF first) and CHECK_CONFIG (the
 # flow's config.mk). The DEF's design name selects the rules of the tile or
 # of the top. Prints one line a rule and exits 1 if any fails.
+# CHECK_SPARES_USED, if set, names the spare list of a metal-only fix: the
+# spares it marks used are judged by spare_used alone.
 
 foreach lef $::env(CHECK_LEFS) {
     read_lef $lef
@@ -160,11 +162,134 @@ proc tied_in_group {net group} {
         [spare::is_spare $tie] && [spare::group_of $tie] eq $group}]
 }
 
+# Net driven by a spare tie-low cell, or named as a group's tie net
+proc on_tie_net {net} {
+    if {[regexp {^spare_\w+_lo[01]$} [$net getName]]} {
+        return 1
+    }
+    foreach driver [net_drivers $net] {
+        if {![string match *dbBTerm* $driver] && [spare::is_spare $driver] &&
+            [[$driver getMaster] getName] eq [spare::master_name TIELOx1]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A port or an input pin on the net
+proc has_load {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return 1
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] in {OUTPUT INOUT}} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# What shows a spare in use: an input off its group's tie, an output on a
+# net, or a tie-low net that reaches beyond its group
+proc spare_in_use {inst} {
+    set group [spare::group_of $inst]
+    set master [$inst getMaster]
+    set tie [expr {[$master getName] eq [spare::master_name TIELOx1]}]
+    set signs {}
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && !([$master isSequential] && $pin eq "CLK")} {
+            if {![tied_in_group $net $group]} {
+                lappend signs "$pin off its tie"
+            }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+            if {!$tie} {
+                lappend signs "$pin on [$net getName]"
+                continue
+            }
+            foreach sink [$net getITerms] {
+                if {[$sink isInputSignal] && (![spare::is_spare [$sink getInst]] ||
+                    [spare::group_of [$sink getInst]] ne $group)} {
+                    lappend signs "$pin reaches [[$sink getInst] getName]"
+                }
+            }
+            if {[llength [$net getBTerms]] > 0} {
+                lappend signs "$pin reaches a port"
+            }
+        }
+    }
+    return $signs
+}
+
+# Spare list of a metal-only fix: instance -> {state group cell}. Lines
+# starting with # are comments; the first other line names the columns.
+proc read_spare_states {path} {
+    set handle [open $path]
+    set lines [split [read $handle] \n]
+    close $handle
+    set header {}
+    set states [dict create]
+    foreach line $lines {
+        if {[string trim $line] eq "" || [string match #* $line]} {
+            continue
+        }
+        set fields [split $line ,]
+        if {$header eq ""} {
+            set header $fields
+            foreach column {group instance cell state} {
+                set index($column) [lsearch -exact $header $column]
+                if {$index($column) < 0} {
+                    error "$path has no column $column"
+                }
+            }
+            continue
+        }
+        if {[llength $fields] != [llength $header]} {
+            error "$path: [llength $fields] fields where the header has [llength $header]: $line"
+        }
+        set name [lindex $fields $index(instance)]
+        set state [lindex $fields $index(state)]
+        if {$state ni {used free}} {
+            error "$path: $name in state '$state', not used or free"
+        }
+        if {[dict exists $states $name]} {
+            error "$path: $name listed twice"
+        }
+        dict set states $name [list $state [lindex $fields $index(group)] [lindex $fields $index(cell)]]
+    }
+    if {[dict size $states] == 0} {
+        error "$path lists no spare cells"
+    }
+    return $states
+}
+
+# Without CHECK_SPARES_USED every spare is judged as unused. An unreadable
+# list leaves every spare judged as unused and fails spare_used.
+set spare_states [dict create]
+set spare_states_error ""
+if {[info exists ::env(CHECK_SPARES_USED)]} {
+    if {[catch {read_spare_states $::env(CHECK_SPARES_USED)} spare_states]} {
+        set spare_states_error $spare_states
+        set spare_states [dict create]
+    }
+}
+
+proc marked_used {inst} {
+    global spare_states
+    set name [$inst getName]
+    return [expr {[dict exists $spare_states $name] && [lindex [dict get $spare_states $name] 0] eq "used"}]
+}
+
 # Rules of the spare groups on either level. in_chain holds the flops that
 # the chain walk from the scan_in ports has found.
 proc spare_rules {block in_chain} {
-    global dbu
+    global dbu spare_states spare_states_error
     set rules {spare_groups spare_grid_point spare_ties spare_outputs spare_scan spare_clocks spare_reach}
+    set listed [info exists ::env(CHECK_SPARES_USED)]
+    set aside [expr {$listed ? ", used spares aside" : ""}]
 
     # Grid points of the level
     if {[catch {spare::grid $block} grid]} {
@@ -287,6 +412,9 @@ proc spare_rules {block in_chain} {
     set most 0
     dict for {group cells} $groups {
         dict for {key inst} $cells {
+            if {[marked_used $inst]} {
+                continue
+            }
             set sequential [[$inst getMaster] isSequential]
             foreach iterm [$inst getITerms] {
                 set pin [[$iterm getMTerm] getName]
@@ -328,7 +456,7 @@ proc spare_rules {block in_chain} {
         }
     }
     verdict spare_ties [expr {[llength $problems] == 0 && $tied > 0}] \
-        "$tied inputs on $tie_nets tie nets of their own groups, at most $most pins a tie (limit $spare::tie_limit) [lrange $problems 0 3]"
+        "$tied inputs on $tie_nets tie nets of their own groups, at most $most pins a tie (limit $spare::tie_limit)$aside [lrange $problems 0 3]"
 
     # ----------------------------------------------------------------------
     # spare_outputs: open
@@ -338,6 +466,9 @@ proc spare_rules {block in_chain} {
     set driving 0
     dict for {group cells} $groups {
         dict for {key inst} $cells {
+            if {[marked_used $inst]} {
+                continue
+            }
             set tie [expr {[[$inst getMaster] getName] eq [spare::master_name TIELOx1]}]
             foreach iterm [$inst getITerms] {
                 if {![$iterm isOutputSignal] || ($tie && [[$iterm getMTerm] getName] eq "L")} {
@@ -353,7 +484,7 @@ proc spare_rules {block in_chain} {
         }
     }
     verdict spare_outputs [expr {[llength $problems] == 0 && $outputs > 0}] \
-        "$outputs spare outputs, $driving reaching a pin or port [lrange $problems 0 3]"
+        "$outputs spare outputs, $driving reaching a pin or port$aside [lrange $problems 0 3]"
 
     # ----------------------------------------------------------------------
     # spare_scan: no spare flop in a chain
@@ -367,6 +498,9 @@ proc spare_rules {block in_chain} {
                 continue
             }
             set inst [dict get $cells $key]
+            if {[marked_used $inst]} {
+                continue
+            }
             incr flops
             if {[dict exists $in_chain $inst]} {
                 lappend problems "[$inst getName] in chain [dict get $in_chain $inst]"
@@ -383,7 +517,7 @@ proc spare_rules {block in_chain} {
         }
     }
     verdict spare_scan [expr {[llength $problems] == 0 && $flops > 0}] \
-        "$flops spare flip-flops, SI and SE on their tie, QN open, in no chain [lrange $problems 0 3]"
+        "$flops spare flip-flops, SI and SE on their tie, QN open, in no chain$aside [lrange $problems 0 3]"
 
     # ----------------------------------------------------------------------
     # spare_clocks: a source whose flops lie around the grid point
@@ -403,6 +537,9 @@ proc spare_rules {block in_chain} {
                 continue
             }
             set inst [dict get $groups $name $key]
+            if {[marked_used $inst]} {
+                continue
+            }
             set net [[$inst findITerm CLK] getNet]
             if {$net eq "NULL"} {
                 lappend problems "[$inst getName] unclocked"
@@ -417,9 +554,96 @@ proc spare_rules {block in_chain} {
     }
     set clocked [tcl::mathop::+ 0 {*}[dict values $by_source]]
     verdict spare_clocks [expr {[llength $problems] == 0 && $clocked > 0}] \
-        "$clocked spare flip-flops on the clock sources of the flops around their grid points, [dict size $by_source] sources [lrange $problems 0 2]"
+        "$clocked spare flip-flops on the clock sources of the flops around their grid points, [dict size $by_source] sources$aside [lrange $problems 0 2]"
     foreach {source count} [lsort -stride 2 -index 0 $by_source] {
         puts [format "      %-22s %3d %s" "" $count $source]
+    }
+
+    # ----------------------------------------------------------------------
+    # spare_used: the spares that a metal-only fix uses, by its list
+    # ----------------------------------------------------------------------
+    if {$listed} {
+        set problems {}
+        if {$spare_states_error ne ""} {
+            lappend problems "no list: $spare_states_error"
+        }
+
+        # Each used spare in place, off the ties, on nets with loads
+        set by_group [dict create]
+        dict for {name entry} $spare_states {
+            lassign $entry state group cell
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                lappend problems "$name listed but not in the layout"
+                continue
+            }
+            if {$state ne "used"} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            if {$master ne $cell || [spare::group_of $inst] ne $group} {
+                lappend problems "$name listed as $cell in $group, placed as $master"
+                set group [spare::group_of $inst]
+            }
+            regsub {_ASAP7_.*$} $master "" kind
+            set count [expr {[dict exists $by_group $group $kind] ? [dict get $by_group $group $kind] + 1 : 1}]
+            dict set by_group $group $kind $count
+            foreach iterm [$inst getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+                    continue
+                }
+                if {$net eq "NULL"} {
+                    lappend problems "$name/$pin open"
+                } elseif {[$iterm isInputSignal] && [on_tie_net $net]} {
+                    lappend problems "$name/$pin on tie net [$net getName]"
+                } elseif {[$iterm isOutputSignal] && ![has_load $net]} {
+                    lappend problems "$name/$pin drives [$net getName], which has no load"
+                }
+            }
+        }
+
+        # Each spare in use marked used, and every spare listed
+        set free 0
+        set unlisted 0
+        foreach inst [$block getInsts] {
+            if {![spare::is_spare $inst] || [marked_used $inst]} {
+                continue
+            }
+            incr free
+            if {![dict exists $spare_states [$inst getName]]} {
+                incr unlisted
+            }
+            set signs [spare_in_use $inst]
+            if {[llength $signs] > 0} {
+                lappend problems "[$inst getName] in use, not marked used: [lindex $signs 0]"
+            }
+        }
+        if {$unlisted > 0 && $spare_states_error eq ""} {
+            lappend problems "$unlisted spares of the layout not in the list"
+        }
+
+        # A metal-only fix takes at most 16 spare cells
+        set used 0
+        dict for {group kinds} $by_group {
+            incr used [tcl::mathop::+ {*}[dict values $kinds]]
+        }
+        if {$used > 16} {
+            lappend problems "$used spares used, at most 16"
+        }
+
+        set summary {}
+        foreach group [lsort [dict keys $by_group]] {
+            set kinds [dict get $by_group $group]
+            set counts [lmap kind [lsort [dict keys $kinds]] {format "%s %d" $kind [dict get $kinds $kind]}]
+            lappend summary [format "%d used in %s: %s" [tcl::mathop::+ {*}[dict values $kinds]] $group [join $counts ", "]]
+        }
+        if {[llength $summary] == 0} {
+            lappend summary "none used"
+        }
+        verdict spare_used [expr {[llength $problems] == 0}] \
+            "[join $summary {; }]; $free not marked used [lrange $problems 0 3]"
     }
 
     # ----------------------------------------------------------------------
@@ -474,6 +698,7 @@ proc spare_rules {block in_chain} {
     # ----------------------------------------------------------------------
     set placed 0
     set spares 0
+    set used 0
     set spare_area 0.0
     set cell_area 0.0
     foreach inst [$block getInsts] {
@@ -485,13 +710,15 @@ proc spare_rules {block in_chain} {
         set cell_area [expr {$cell_area + $area}]
         if {[spare::is_spare $inst]} {
             incr spares
+            incr used [marked_used $inst]
             set spare_area [expr {$spare_area + $area}]
         } else {
             incr placed
         }
     }
-    verdict spare_cells 1 [format "%d placed cells without the spares (fill and decap left out), %d spare cells in %d groups, %.2f um2 (%.2f%% of the cell area)" \
-        $placed $spares [dict size $groups] $spare_area [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}]]
+    verdict spare_cells 1 [format "%d placed cells without the spares (fill and decap left out), %d spare cells in %d groups, %.2f um2 (%.2f%% of the cell area)%s" \
+        $placed $spares [dict size $groups] $spare_area [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}] \
+        [expr {$listed ? ", $used marked used" : ""}]]
 }
 
 # Flow settings: NAME = VALUE lines of config.mk
