@@ -80,7 +80,7 @@ step eco-signoff       signoff run signoff/lamphun_gemm_eco.toml -j $signoff_job
 step eco-stage-faults  make eco-start-fault eco-flag-fault
 step eco-floorplan     make eco-check-final
 step eco-spares        make eco-spare-fault
-step eco-masks         make eco-masks eco-mask-fault
+step eco-masks         make eco-masks eco-mask-fault eco-lef
 step eco-bench-faults  bash eco/faults/run.sh
 step eco-scan          make eco-scan-sim
 step eco-equiv         make eco-equiv-final eco-equiv-fault

@@ -82,7 +82,7 @@ ECO_ORFS = $(GEMM_ORFS) FLOW_VARIANT=eco
 # Start check: $(call eco_start_check,FOLDER)
 eco_start_check = cd $(1) && sha256sum --check --strict $(ECO_START)
 
-.PHONY: eco-layout eco-timing eco-gds eco-start-fault eco-flag-fault eco-port-timing eco-picture
+.PHONY: eco-layout eco-timing eco-gds eco-start-fault eco-flag-fault eco-port-timing eco-picture eco-lef
 
 $(ECO_STAMPS)/eco.sha: $(GEMM_RESULTS)/6_final.def $(ECO_START) $(ECO_CONNECTIONS) $(ECO_SCRIPTS) FORCE
 	$(eco_stamp)
@@ -259,3 +259,18 @@ eco-flat-timing eco-skew-check:
 
 eco-ir-sum:
 	$(MAKE) --no-print-directory ir-sum IR_TOP_REPORT=$(ECO_SIGNOFF)/report.json
+
+# ------------------------------------------------------------------------------
+# Abstract of the fix against release 1.3's
+# ------------------------------------------------------------------------------
+# The fix must leave the top's LEF as it is, since the pins and the
+# obstructions are release 1.3's. The fix's database is read from DEF, which
+# lists the supply pins first, so the pins are compared by name.
+eco-lef: $(ECO_RESULTS)/6_final.def
+	mkdir -p $(ECO_REPORTS)
+	for layout in release eco; do \
+	  results=$(GEMM_RESULTS); [ $$layout = eco ] && results=$(ECO_RESULTS); \
+	  VIEW_ODB=$$results/6_final.odb VIEW_LEF=$(ECO_REPORTS)/lamphun_gemm_$$layout.lef \
+	  $(LAYOUT_SCRIPT) $(PROJECT_ROOT)/flow/lamphun_gemm/write_top_lef.tcl > $(ECO_REPORTS)/lef_$$layout.log 2>&1 || exit 1; \
+	done
+	$(PYTHON) $(PROJECT_ROOT)/scripts/lef_same.py $(ECO_REPORTS)/lamphun_gemm_release.lef $(ECO_REPORTS)/lamphun_gemm_eco.lef
