@@ -182,3 +182,35 @@ DR-26  low       Legalized with the design, a group may move a        Each group
                  groups at each tile's quarter points leave the       spaced. Specification 13.2.                            s10)
                  point over each channel 25.9 um away.
 =====  ========  ===================================================  =====================================================  =====================================
+
+5 Findings on the register-map revision
+=======================================
+
+Section 14 of the specification, the revision of ``ID`` made as a
+metal-only fix on release 1.3's routed top, was reviewed in the same way.
+The findings are listed in the table below, and the runs named in the last
+column are in ``runs/runs.csv``.
+
+=====  ========  ===================================================  =====================================================  =====================================
+ID     Severity  Failing case                                         Fix                                                    Covered by
+=====  ========  ===================================================  =====================================================  =====================================
+DR-27  high      The spare stage leaves dont_touch on every spare     The connection list clears the flag on each used       The fix's stage on the rebuilt start
+                 gate, tie cell and tie net, and the rebuilt start    spare and on both tie nets of its group, names each    (e04); the stage with one flag left
+                 database keeps the flags. The database refuses to    change, reconnects and sets the flags again. The       set stops at its first pin (e05);
+                 disconnect or connect a pin of such a cell or net,   stage stops with a non-zero status on any refused      sign-off ``frozen`` and ``equiv``
+                 so the fix stops at its first connection.            connection. Specification 14.2.                        (s11)
+DR-28  low       The sketch of eleven cells needs five NOR2, and the  The netlist holds NOT R and the decode of              The floorplan check's ``spare_used``
+                 two groups beside the register port hold four.       ``address_q[7:4]``, so the fix takes five cells of     rule and the list of used spares by
+                                                                      ``spare_w05`` (one NAND2, two NOR2, the AOI22 and an   group and kind (e05)
+                                                                      INV), with the group's TIEHI left free. At most 16
+                                                                      spares may be used. Specification 14.2.
+DR-29  medium    The detailed router moves neighbouring wires and     The touched nets are routed on M2 to M4 in a scratch   Sign-off ``frozen`` with the layers
+                 clock trunks whatever their wire type or             session in which every other net is special, and       and ``nets_rerouted`` (s11);
+                 dont_touch, while sign-off's frozen clock tree       their wiring is spliced into the patched DEF. V4 and   ``slack`` at FF in both modes (s11);
+                 compares cells, places and sinks only, and the top   M5 to M9 are frozen layers, and a goal allows 13       the mask list (e05)
+                 holds +10.1 ps of hold at FF.                        rerouted nets. Specification 14.3.
+DR-30  low       No file of release 1.3 records the top DEF's hash,   ``flow/lamphun_gemm_eco/start.sha256`` holds the       The start check in the fresh-clone
+                 so a hash taken from the fix's own first rebuild     SHA-256 of the DEF of a rebuild of commit 486d4b5 in   release run (r07); the check on a
+                 would only compare that rebuild with itself.         a clone of its own, which r06 showed equal to the      DEF with one changed line (e05)
+                                                                      signed-off layout.
+=====  ========  ===================================================  =====================================================  =====================================

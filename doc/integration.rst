@@ -24,6 +24,14 @@ All 18 of its steps passed, its routed layouts equal p01's and p04's byte
 for byte, and its flat timing, skew and IR figures equal f07's.
 v05 made the hand-off views in r06's clone and compared them with r06's
 flat timing (``runs/release_1.3.rst``).
+In release 1.4 the top is release 1.3's routed top with a metal-only fix
+that makes ``ID`` read 0x4C474D02 (section 14).
+The tile and every figure of the tile are release 1.3's.
+e04 is the fix's layout, e05 its checks, s11 its sign-off and f08 the flat
+timing, skew and IR sum on it (``runs/eco_id.rst``), and r07 and v06 are
+the release run and views of release 1.4 (``runs/release_1.4.rst``).
+Where a section gives a top figure of release 1.3 that the fix does not
+change, section 14 says so.
 
 1 Views
 =======
@@ -531,3 +539,42 @@ One on the ungated root is clocked ahead of any gated register near it by
 the gate's delay, so its paths into such registers must be checked for
 hold.
 The clock net and source of each spare flip-flop are in ``spares.csv``.
+
+14 Register-map revision
+========================
+
+From release 1.4 ``ID`` reads 0x4C474D02, and its bits 7:0 give the
+register map's revision (interface specification, section 4.1).
+Software reads 0x01 on releases 1.0 and 1.1 and 0x02 on the map with
+``DONE``, ``IRQ_ENABLE`` and ``reg_irq``.
+Releases 1.2 and 1.3 have that map but read 0x01, which is an erratum of
+those releases, and a read of 0x18 tells them from releases 1.0 and 1.1.
+
+The change is a metal-only fix on release 1.3's routed top.
+Placement, base layers, the power mesh and the pins are release 1.3's.
+The LEF abstract has release 1.3's pins and obstructions, with the supply
+pins listed first (e05), and the masks that differ are those in the table
+below, all in the top cell (e05).
+
+=====  ==============  ====================================
+Mask   Layer in GDS    Change
+=====  ==============  ====================================
+M2     20/0            new wires and pin access
+V1     21/0            vias to the spare and flop pins
+V2     25/0            vias M2 to M3
+M3     30/0            new wires
+V3     35/0            vias M3 to M4
+M4     40/0            new wires
+=====  ==============  ====================================
+
+M1, V4 to V8, M5 to M9 and every base layer are unchanged.
+The fix uses five spare cells of ``spare_w05`` beside the register port
+(one ``NAND2xp5``, both ``NOR2xp33``, the ``AOI22xp5`` and one
+``INVx2``).
+923 spare cells are left, 57 groups whole and in ``spare_w05`` its two
+flip-flops, a ``NAND2xp5``, an ``INVx2``, the ``BUFx2``, ``OAI22xp5``,
+``XOR2xp5``, ``MAJIxp5`` and ``TIEHIx1``.
+The top's spare list in the views, ``lamphun_gemm_spares.csv``, has a last
+column ``state``, ``used`` or ``free``, so that the next fix starts from the
+free spares; the tile's list is release 1.3's.
+

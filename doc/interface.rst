@@ -196,7 +196,7 @@ Addresses are byte addresses of 32-bit registers.
 =======  ==================  ======  ==============  ===============================================
 Address  Name                Access  Reset value     Content
 =======  ==================  ======  ==============  ===============================================
-0x00     ``ID``              RO      0x4C474D01      block identifier
+0x00     ``ID``              RO      0x4C474D02      block identifier, bits 7:0 the map's revision
 0x04     ``STATUS``          RO      see 4.3         bit 0 ``CORE_READY``, bit 1 ``BUSY``
 0x08     ``EVENTS``          RW1C    0x00000000      sticky event bits, table in 4.2
 0x0C     ``BLOCKS``          RO      0x00000000      result packets completed, modulo 2^32
@@ -211,6 +211,21 @@ read-only register complete with ``reg_err`` = 1, read data 0 and no effect.
 The mapped addresses are the seven in the table, so 0x19 (unaligned) and
 0x1C to 0xFC (unmapped) answer with ``reg_err`` = 1.
 Bits 31:6 of ``IRQ_ENABLE`` read as 0 and ignore writes.
+
+Bits 31:8 of ``ID`` read 0x4C474D in every release, and bits 7:0 give the
+revision of the register map, as listed below.
+
+========  =====================================================  ==================
+Revision  Map                                                    Releases
+========  =====================================================  ==================
+0x01      the registers 0x00 to 0x14, ``EVENTS`` bits 4:0        1.0, 1.1
+0x02      with ``DONE``, ``IRQ_ENABLE`` and ``reg_irq``          1.4 and later
+========  =====================================================  ==================
+
+Erratum of releases 1.2 and 1.3: both have the map of revision 0x02 but
+read ``ID`` as 0x4C474D01.
+A driver that finds 0x01 can tell them from releases 1.0 and 1.1 by a read
+of ``IRQ_ENABLE`` at 0x18, which those answer with ``reg_err`` = 1.
 
 4.2 Event bits
 --------------
@@ -414,3 +429,7 @@ acceptance in release 1.1, which holds only for a beat that the loader
 takes at once.
 Both releases raise the events of a beat that waits in the input buffer
 when the loader takes it, as section 4.2 now states.
+
+Release 1.4 changes only ``ID``, which reads 0x4C474D02 (4.1).
+The ports, the other registers and every timing of the interface are those
+of release 1.2.

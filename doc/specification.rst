@@ -877,3 +877,94 @@ A metal-only fix reconnects spare pins with metal and vias alone; the
 placement and the base layers stay frozen.
 A tile fix is made once in the tile's master, and so in all eight
 placements.
+
+14 Register-map revision by a metal-only fix
+============================================
+
+14.1 Function
+-------------
+
+From release 1.4 the low byte of ``ID`` gives the revision of the register
+map, so that one driver can serve blocks of every release.
+Releases 1.2 and 1.3 have the map with ``DONE``, ``IRQ_ENABLE`` and
+``reg_irq`` but read 0x01, which the interface specification states as an
+erratum of those releases.
+
+=================  ===================  ===============
+``ID`` bits        Releases 1.0 to 1.3  Release 1.4
+=================  ===================  ===============
+31:8               0x4C474D             0x4C474D
+7:0                0x01                 0x02
+=================  ===================  ===============
+
+14.2 The fix
+------------
+
+The change is made on release 1.3's routed top with five of its spare cells,
+so that only metal and vias change.
+Placement, base layers, the power mesh and the tile are release 1.3's.
+In the release's netlist the constant of ``ID`` is folded into the read
+select of ``reg_rdata``.
+With R the D input of ``reg_rdata[0]`` as released, which is 1 exactly when
+an accepted read of ``ID`` or of another register with bit 0 set is
+answered, and S the decode of ``address_q[7:2]`` equal to 0, the new D
+inputs are R AND NOT S for bit 0 and the old D input of bit 1 OR (R AND S)
+for bit 1.
+The netlist already holds NOT R (the input of the inverter that drives the
+D pin) and the decode of ``address_q[7:5]`` equal to 0 with ``address_q[4]``
+clear, so the fix takes the cells in the table below, all from group
+``spare_w05`` beside the register port.
+
+=============  ===================================  ===============================
+Spare          Inputs                               Output
+=============  ===================================  ===============================
+``nand0``      ``address_q[3]``, ``address_q[2]``   ``address_q[3]`` OR ``[2]``
+               (QN of both)
+``nor0``       the upper decode, ``nand0``          S
+``nor1``       NOT R, S                             new D of ``reg_rdata[0]``
+``aoi0``       R, S; the old D of bit 1 on both     NOT (old D OR (R AND S))
+               B inputs
+``inv0``       ``aoi0``                             new D of ``reg_rdata[1]``
+=============  ===================================  ===============================
+
+Both B inputs of the AOI22 take the old D input, which needs no constant, so
+the group's TIEHI stays free for a later fix.
+The connections are listed in ``flow/lamphun_gemm_eco/connections.txt``,
+one line a pin with the tie net that it leaves and the net that it joins,
+and the dont_touch flags that the fix clears and sets again.
+The release's spare stage leaves dont_touch on every spare gate, tie cell
+and tie net, and the database refuses a pin change on any of them, so the
+list clears the flag on each used spare and on the two tie nets first.
+
+14.3 Routing
+------------
+
+The pins that change make 13 nets: the two tie nets of the group, six nets
+of the start design that gain or lose a pin, and five new ones.
+Their wires are removed and they are routed on M2 to M4 in a scratch
+session read from the DEF, in which every other net is made special with
+its shapes as special wires, because the router moves any regular wire in
+its way, clock trunks and dont_touch nets included.
+Their wiring is then spliced into the patched DEF, from which the fix's
+database is read, with the dont_touch flags and fixed places that DEF does
+not carry.
+No cell is added, removed, moved or resized, no filler changes, and no
+repair that inserts cells or diodes is run.
+The routing markers of the whole layout must equal those of the start
+layout (eight markers between the tiles' abstracts and the top's supply,
+which the GDS checks do not show).
+
+14.4 Sign-off and hand-off
+--------------------------
+
+The fix has its own sign-off configuration with the top's limits and a
+``[frozen]`` table from release 1.3's routed top: ports, clock tree,
+placement, base layers, pins, pin order and outline with no exception, and
+V4 and M5 to M9 with their vias as frozen layers.
+Its goals allow no cell added, removed, moved or resized and no net
+rerouted beyond the 13 of the list.
+The spare list is written again with a ``state`` column (``used`` or
+``free``), and the floorplan check holds the spare rules on the free spares
+and checks the used ones against the list, at most 16.
+The top's hand-off views are built from the fix's database, and the tile's
+are release 1.3's.

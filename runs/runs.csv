@@ -101,3 +101,6 @@ f07,2026-12-24,both,flat checks,0.039,,0.012,,,,,t09 and s10 extractions; flat s
 a13,2026-12-24,both,hold census,,,,,,,,t09 and s10 extractions; top 703 hold buffers (338 from input ports; 29 flop QN to SI alone); tile 542 (354; 88); see release_1.3.rst
 r06,2026-12-24,both,make signoff,0.097,,0.010,68,0,7100,42384,fresh clone of release 1.3 (486d4b5) beside the locked documents; --release at both levels; 18 of 18 steps in 57 min; tile SIGNOFF PASS 28; top SIGNOFF PASS 30; DEFs equal to p01 and p04; figures equal to t09 s10 f07; see release_1.3.rst
 v05,2026-12-24,both,views,,,,,,,,make views and make views-boundary in r06's clone; 28 views with the spare lists; 26 read-backs passed; top on the tile's views setup +96.4 ps SS hold +9.8 ps FF; boundary marks +33.7 ps setup SS from scan_in[17] (port reference arrival); see release_1.3.rst
+e04,2026-12-24,lamphun_gemm,eco layout,0.090,0.000,0.011,,,7100,42384,metal-only ID revision on release 1.3's rebuilt top (start DEF 9efd4459); 5 spares of spare_w05; 13 nets rerouted on M2-M4 in a scratch session and spliced; flow extraction SS setup +89.5 FF hold +11.4 ps; see eco_id.rst
+e05,2026-12-24,lamphun_gemm,eco checks,,,,,,,,e04; floorplan check 29 of 29 with spare_used; equivalent to the patched RTL and not to release 1.3's; 50 chains shift; four-state passes; masks M2 V1 V2 M3 V3 M4; LEF pins equal; 8 faults caught; see eco_id.rst
+s11,2026-12-24,lamphun_gemm,sign-off,0.097,0.000,0.010,,0,7100,42384,fix of e04 --record -j 10; SIGNOFF PASS (30 passed); frozen 17 of 17 with no exception; cells added removed moved resized 0; nets rerouted 13; power 144.9 mW; see eco_id.rst
