@@ -172,6 +172,8 @@ dont_touch refusal              the list without ``clear spare_w05_lo1``        
 mask comparison                 a box on M5 in a copy of the fix's GDS          refused: ``M5 (50/0) differs``
                                                                                 (``eco-mask-fault``)
 equivalence                     the fix's netlist against release 1.3's RTL     not equivalent (``eco-equiv-fault``)
+LEF comparison                  the fix's LEF with one VDD pin shape widened    ``PIN VDD differs``; run by hand
+                                by 1 nm
 patched bench, ``ID``           release 1.3's RTL                               ``ID reads 4c474d01, expected 4c474d02``
 patched bench, ``DONE``         ``DONE`` one cfg_clk edge after ``BLOCKS``      ``BLOCKS counts up ... with DONE clear
                                 (``eco/faults/done_late.patch``)                after every edge between``
@@ -193,7 +195,7 @@ An early ``DONE`` fault, not kept in the repository, also failed
 
 ``signoff run signoff/lamphun_gemm_eco.toml --record -j 10`` gave SIGNOFF
 PASS with 30 checks passed (antenna, rebuilt, faults and record not
-applicable), in 38 min, and wrote the fix's figures to
+applicable), in 28 min, and wrote the fix's figures to
 ``runs/signoff.csv``.
 Its ``frozen`` check passed 17 of 17 items with no exception listed.
 
@@ -231,3 +233,36 @@ fix does not touch; it reads 0.15 ps less (+9.907 against +10.058 ps), and
 that difference was not traced further.
 The synthesized netlist is the patched RTL's, which the equivalence checks
 read; the layout keeps release 1.3's cells.
+
+7 Flat checks, run f08
+======================
+
+``make -j 2 eco-flat-timing``, ``make -j 2 eco-skew-check`` and
+``make eco-ir-sum`` ran on s11's extraction with the tile's sign-off run in
+19 min.
+Every figure equals release 1.3's f07: flat setup +39.0 ps at SS and hold
++11.5 ps at FF in both modes, the spread of all core_clk register pins
+61.7 ps at SS and 33.4 ps at FF with tile steps of 4.9 and 5.3 ps, and an
+IR sum of 1.66% on VDD and 1.39% on VSS.
+
+.. code-block:: text
+
+   session       setup     hold     hop s     hop h   top>t s   top>t h   t>top s   t>top h  verdict
+   func_SS        39.0     37.1     492.3     156.2      82.7      98.9     181.8     156.3  PASS
+   func_FF       271.6     11.5     712.4      64.9     415.4      41.1     446.5      43.5  PASS
+   shift_SS      326.2     37.1    4555.3     156.2    3245.7      98.9    3344.8     156.3  PASS
+   shift_FF      609.2     11.5    4775.4      64.9    3578.4      41.1    3609.5      43.5  PASS
+
+8 Not run
+=========
+
+- The four-state check runs the patched RTL and its synthesized netlist,
+  not the fix's routed netlist.
+- The hold census was not run on the fix: its cells are release 1.3's
+  (``cells_added`` and ``cells_removed`` 0, components equal byte for byte),
+  so a13's counts of 703 and 542 hold buffers stand.
+- The 0.15 ps change of the top's worst hold slack was not traced.
+- The sketch's eleven-cell form with the OAI22 as a NOR2 (DR-28) was not
+  built, since the netlist's own terms needed five cells.
+- CI runs the fix's patched bench, its faults, mutants and coverage, but not
+  its layout; ``make signoff`` runs the layout and its checks.

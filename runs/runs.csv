@@ -104,3 +104,4 @@ v05,2026-12-24,both,views,,,,,,,,make views and make views-boundary in r06's clo
 e04,2026-12-24,lamphun_gemm,eco layout,0.090,0.000,0.011,,,7100,42384,metal-only ID revision on release 1.3's rebuilt top (start DEF 9efd4459); 5 spares of spare_w05; 13 nets rerouted on M2-M4 in a scratch session and spliced; flow extraction SS setup +89.5 FF hold +11.4 ps; see eco_id.rst
 e05,2026-12-24,lamphun_gemm,eco checks,,,,,,,,e04; floorplan check 29 of 29 with spare_used; equivalent to the patched RTL and not to release 1.3's; 50 chains shift; four-state passes; masks M2 V1 V2 M3 V3 M4; LEF pins equal; 8 faults caught; see eco_id.rst
 s11,2026-12-24,lamphun_gemm,sign-off,0.097,0.000,0.010,,0,7100,42384,fix of e04 --record -j 10; SIGNOFF PASS (30 passed); frozen 17 of 17 with no exception; cells added removed moved resized 0; nets rerouted 13; power 144.9 mW; see eco_id.rst
+f08,2026-12-24,both,flat checks,0.039,,0.012,,,,,s11 and the tile's sign-off; flat setup SS +39.0 ps hold FF +11.5 ps in both modes; skew 61.7 ps SS 33.4 ps FF with tile steps 4.9 and 5.3 ps; IR sum 1.66% VDD 1.39% VSS; all equal to f07; see eco_id.rst
