@@ -67,9 +67,11 @@ eco-synth: $(ECO_SYNTH)/synth.v
 # Metal-only fix on release 1.3's routed top
 # ------------------------------------------------------------------------------
 # The start is release 1.3's routed top only if its DEF has the checksum in
-# start.sha256. The ORFS variant 'eco' holds the fix: 6_1_fill.odb from the
-# connection, scratch route, splice and final sessions, then the flow's
-# final report and GDS.
+# start.sha256. It was taken from a rebuild of release 1.3's commit 486d4b5
+# in a clone of its own, whose DEF matched the release run's (r06).
+# The ORFS variant 'eco' holds the fix: 6_1_fill.odb from the connection,
+# scratch route, splice and final sessions, then the flow's final report
+# and GDS.
 ECO_RESULTS := $(GEMM_BUILD)/results/asap7/lamphun_gemm/eco
 ECO_REPORTS := $(ECO_BUILD)/reports
 ECO_WORK    := $(ECO_BUILD)/layout
