@@ -262,6 +262,12 @@ IR sum of 1.66% on VDD and 1.39% on VSS.
   (``cells_added`` and ``cells_removed`` 0, components equal byte for byte),
   so a13's counts of 703 and 542 hold buffers stand.
 - The 0.15 ps change of the top's worst hold slack was not traced.
+- The fix's database is read from the spliced DEF. DEF carries no
+  dont_touch flag and no FIRM or LOCKED status, which the stage restores
+  from a list written by the connection session, and the writer leaves out
+  the 42 soft placement blockages around the macros, which the fix's
+  database therefore lacks. They bear on placement only, and none runs
+  after the fix.
 - The sketch's eleven-cell form with the OAI22 as a NOR2 (DR-28) was not
   built, since the netlist's own terms needed five cells.
 - CI runs the fix's patched bench, its faults, mutants and coverage, but not
