@@ -105,3 +105,5 @@ e04,2026-12-24,lamphun_gemm,eco layout,0.090,0.000,0.011,,,7100,42384,metal-only
 e05,2026-12-24,lamphun_gemm,eco checks,,,,,,,,e04; floorplan check 29 of 29 with spare_used; equivalent to the patched RTL and not to release 1.3's; 50 chains shift; four-state passes; masks M2 V1 V2 M3 V3 M4; LEF pins equal; 8 faults caught; see eco_id.rst
 s11,2026-12-24,lamphun_gemm,sign-off,0.097,0.000,0.010,,0,7100,42384,fix of e04 --record -j 10; SIGNOFF PASS (30 passed); frozen 17 of 17 with no exception; cells added removed moved resized 0; nets rerouted 13; power 144.9 mW; see eco_id.rst
 f08,2026-12-24,both,flat checks,0.039,,0.012,,,,,s11 and the tile's sign-off; flat setup SS +39.0 ps hold FF +11.5 ps in both modes; skew 61.7 ps SS 33.4 ps FF with tile steps 4.9 and 5.3 ps; IR sum 1.66% VDD 1.39% VSS; all equal to f07; see eco_id.rst
+r07,2026-12-24,both,make signoff,0.097,,0.010,68,0,7100,42384,fresh clone of release 1.4 (bc1ae39) beside the locked documents; --release; 31 of 31 steps in 105 min; tile SIGNOFF PASS 28; release 1.3 top SIGNOFF PASS 30; fix SIGNOFF PASS 31 with record 16/16; fix DEF eccc5a09 equal to e04's; see release_1.4.rst
+v06,2026-12-24,both,views,,,,,,,,make views and make views-boundary in r07's clone; top from the fix; 28 views; 26 read-backs passed; top on the tile's views setup +96.4 ps SS hold +9.9 ps FF; boundary marks +33.7 ps setup SS as in v05; see release_1.4.rst

@@ -28,6 +28,11 @@ the stage in `flow/lamphun_gemm_eco/` works on the routed top that make
 rebuilds from release 1.3's sources (`runs/eco_id.rst`).
 The fix was signed off with SIGNOFF PASS in s11, with a `[frozen]` table
 that keeps every item of release 1.3's layout but the netlist and logic.
+Release 1.4 is commit `bc1ae39`: a fresh clone of it passed
+`make signoff SIGNOFF_FLAGS=--release`, 31 of 31 steps, with SIGNOFF PASS
+for the tile, release 1.3's top and the fix, and `make views`, 28 views
+with the top's from the fix and 26 of 26 read-backs (runs r07 and v06,
+`runs/release_1.4.rst`).
 
 ![The fix's region: the used spares of spare_w05 and the two read data flops, with the 13 rerouted nets](doc/lamphun_gemm_eco_id_region.png)
 
@@ -64,7 +69,7 @@ Every figure below comes from the release 1.4 layouts: the tile's, which is
 release 1.3's (p01, signed off in t09), and the top's, which is the fix on
 release 1.3's top (e04, signed off in s11), with the fix's checks (e05),
 the flat checks on both (f08) and the release run and views of the release
-commit (r07, v06).
+commit (r07, v06), which gave the same layouts and figures.
 Where the fix leaves a figure of release 1.3 unchanged by construction,
 the row names release 1.3's run and s11's frozen check beside it.
 The RTL is frozen at the commit that takes release 1.2's ECO patches into
@@ -106,7 +111,7 @@ measured figure and the run that made it.
 | Metal-only fix | placement, base layers, clock tree, pins and outline frozen; no cell added, removed, moved or resized; at most 16 spares | frozen 17 of 17 with no exception; 0 cells added, removed, moved or resized; 13 nets rerouted (goal at most 13); 5 spares of `spare_w05` used, 923 free; masks M2, M3, M4, V1, V2, V3 changed, M5 to M9 and base layers not | s11, e05 |
 | Equivalence | each routed netlist, spares in, equal to its RTL | equivalent at both levels, the fix's to the patched RTL and not to release 1.3's; sign-off `equiv` and `rtl` pass | c01, e05, t09, s11 |
 | Scan | 50 chains of at most 700, shift through every chain | tile 614, 614, 614, 612; top 17 core_clk chains of 682 or 683 and chain 49 of 236; 4 and 50 chains shift | c01, e05 |
-| Hand-over | tile and top GDS, tile abstract, netlists, spare lists | 28 views built and 26 of 26 read-backs passed by `make views`, the top's LEF with `reg_irq` and the spare lists matching the netlists; top on the tile's views setup +96.4 ps at SS, hold +9.8 ps at FF (`runs/release_1.3.rst`) | r06, v05 |
+| Hand-over | tile and top GDS, tile abstract, netlists, spare lists | 28 views built and 26 of 26 read-backs passed by `make views`, the top's from the fix, its LEF with release 1.3's pins and obstructions and its spare list marking the 5 used spares; top on the tile's views setup +96.4 ps at SS, hold +9.9 ps at FF (`runs/release_1.4.rst`) | r07, v06, e05 |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, s11 |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off mutants, s11 |
 
@@ -125,7 +130,7 @@ records list these limits and weaknesses:
   `runs/area_recovery.rst`, section 4).
 - The comparison of the tile's views with flat timing marks one
   difference beyond the clock uncertainty, in both modes: +33.7 ps of setup
-  at SS from the port `scan_in[17]` into tile 4 (v05; release 1.2: +38.9 ps
+  at SS from the port `scan_in[17]` into tile 4 (v05 and v06; release 1.2: +38.9 ps
   from `scan_in[12]`). It is the port budget's reference arrival, which a
   flat session takes over the tiles' registers too (integration notes,
   section 3).
