@@ -25,7 +25,7 @@ EQUIV_TILE_BUILD   = $(PROJECT_ROOT)/build/lamphun_tile
 EQUIV_TILE_RESULTS = $(EQUIV_TILE_BUILD)/results/asap7/lamphun_tile/base
 EQUIV_GEMM_BUILD   = $(or $(GEMM_BUILD),$(PROJECT_ROOT)/build/lamphun_gemm)
 
-.PHONY: tile-equiv gemm-equiv tile-equiv-final gemm-equiv-final eco-equiv-final eco-equiv-fault
+.PHONY: tile-equiv gemm-equiv tile-equiv-final gemm-equiv-final
 
 # ------------------------------------------------------------------------------
 # Steps shared by both levels
@@ -146,34 +146,3 @@ gemm-equiv-final: $(EQUIV_GEMM_BUILD)/results/asap7/lamphun_gemm/base/6_final.de
 	EQUIV_LIBS='$(GEMM_EQUIV_LIBS)' EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(GEMM_EQUIV_FINAL_WALL_S) \
 	$(EQUIV_LAYOUT_SCRIPT) $(TOOLS_DIR)/equiv_job.tcl > $(GEMM_EQUIV_FINAL_DIR)/job.log 2>&1
 	$(call equiv_run,$(GEMM_EQUIV_FINAL_DIR))
-
-# ------------------------------------------------------------------------------
-# The ID revision fix's routed netlist against its patched RTL
-# ------------------------------------------------------------------------------
-# As for the release's top, with the patched RTL, its synthesis and the
-# fix's 6_final.odb. The fix's rules are read later, so the prerequisite
-# spells out its path.
-ECO_EQUIV_FINAL_DIR = $(ECO_BUILD)/equiv_final
-
-eco-equiv-final: $(EQUIV_GEMM_BUILD)/results/asap7/lamphun_gemm/eco/6_final.def
-	rm -rf $(ECO_EQUIV_FINAL_DIR)
-	$(call equiv_stages,$(ECO_EQUIV_FINAL_DIR),lamphun_gemm,$(ECO_SDC),$(ECO_RTL),SYNTH_MACRO_LIBS='$(SRAM_LIBS) $(TILE_SLOW_LIB)',$(ECO_SYNTH)/synth.v)
-	$(call equiv_reference,$(ECO_EQUIV_FINAL_DIR),lamphun_gemm,--remove-port scan_out $(addprefix --lib ,$(SRAM_LIBS) $(TILE_SLOW_LIB)),$(ECO_RTL))
-	@echo "equiv: netlist of the fix's 6_final.odb and job file, log in $(ECO_EQUIV_FINAL_DIR)/job.log"
-	@EQUIV_DIR="$$(readlink -f $(ECO_EQUIV_FINAL_DIR))" EQUIV_TOP=lamphun_gemm \
-	EQUIV_ODB=$(ECO_RESULTS)/6_final.odb EQUIV_CUT_PORTS=scan_out EQUIV_CONSTANTS='scan_en 0' \
-	EQUIV_CLOCKS='core_clk cfg_clk' EQUIV_GOLDEN_X=dont_care EQUIV_CONTROL_RULE=off \
-	EQUIV_LIBS='$(GEMM_EQUIV_LIBS)' EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(GEMM_EQUIV_FINAL_WALL_S) \
-	$(EQUIV_LAYOUT_SCRIPT) $(TOOLS_DIR)/equiv_job.tcl > $(ECO_EQUIV_FINAL_DIR)/job.log 2>&1
-	$(call equiv_run,$(ECO_EQUIV_FINAL_DIR))
-
-# The same proof against release 1.3's RTL, which must find the change
-eco-equiv-fault:
-	@if $(MAKE) --no-print-directory eco-equiv-final ECO_EQUIV_FINAL_DIR=$(PROJECT_ROOT)/build/eco_faults/equiv_release_rtl \
-	  'ECO_RTL=$$(GEMM_RTL)' > $(PROJECT_ROOT)/build/eco_faults/equiv_release_rtl.log 2>&1; then \
-	  echo "MISSED: the fix's netlist is proved equal to release 1.3's RTL"; exit 1; \
-	elif grep -q 'Verdict: NOT-EQUIVALENT' $(PROJECT_ROOT)/build/eco_faults/equiv_release_rtl/eqcheck.out; then \
-	  echo "caught: the fix's netlist differs from release 1.3's RTL"; \
-	else \
-	  echo "MISSED: the proof against release 1.3's RTL ends without a difference"; exit 1; \
-	fi

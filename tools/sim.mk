@@ -30,10 +30,6 @@ sim_run = $(POPPY) sim --threads $(TOOL_THREADS) $(2) > $(1) 2>&1; status=$$?; \
 SIMULATE = cd $(PROJECT_ROOT) && sh -c '$(POPPY) sim -f tests/bench_files.f --top lamphun_gemm_tb \
 	--threads $(TOOL_THREADS) --seed "$$1" +test="$$0" +seed="$$1"'
 
-# The ECO's bench, in its patched copy of the sources
-ECO_SIMULATE = cd $(ECO_SRC) && sh -c '$(POPPY) sim -f tests/bench_files.f --top lamphun_gemm_tb \
-	--threads $(TOOL_THREADS) --seed "$$1" +test="$$0" +seed="$$1"'
-
 # ------------------------------------------------------------------------------
 # Scan shift through the layout netlists
 # ------------------------------------------------------------------------------
