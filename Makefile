@@ -10,8 +10,6 @@ include $(PROJECT_ROOT)/flow/lamphun_tile/rules.mk
 include $(PROJECT_ROOT)/flow/lamphun_tile/check.mk
 include $(PROJECT_ROOT)/flow/lamphun_tile/ci.mk
 include $(PROJECT_ROOT)/flow/lamphun_gemm/rules.mk
-include $(PROJECT_ROOT)/flow/lamphun_gemm_eco/rules.mk
-include $(PROJECT_ROOT)/flow/lamphun_gemm_eco/masks.mk
 include $(PROJECT_ROOT)/flow/views.mk
 include $(PROJECT_ROOT)/flow/checks.mk
 

@@ -40,11 +40,8 @@ VIEWS_TILE_VIEWS   ?= $(PROJECT_ROOT)/build/lamphun_tile/views
 VIEWS_TILE_SIGNOFF ?= $(PROJECT_ROOT)/build/signoff/lamphun_tile
 VIEWS_SDC_lamphun_tile ?= $(PROJECT_ROOT)/constraints
 
-# The top is the ID revision fix of release 1.3's routed top. Release 1.3's
-# own top is VIEWS_TOP_RESULTS=.../lamphun_gemm/base with
-# VIEWS_TOP_SIGNOFF=build/signoff/lamphun_gemm.
-VIEWS_TOP_RESULTS  ?= $(or $(GEMM_BUILD),$(PROJECT_ROOT)/build/lamphun_gemm)/results/asap7/lamphun_gemm/eco
-VIEWS_TOP_SIGNOFF  ?= $(PROJECT_ROOT)/build/signoff/lamphun_gemm_eco
+VIEWS_TOP_RESULTS  ?= $(or $(GEMM_BUILD),$(PROJECT_ROOT)/build/lamphun_gemm)/results/asap7/lamphun_gemm/base
+VIEWS_TOP_SIGNOFF  ?= $(PROJECT_ROOT)/build/signoff/lamphun_gemm
 VIEWS_SDC_lamphun_gemm ?= $(PROJECT_ROOT)/constraints
 VIEWS_CORNERS      := slow typ fast
 VIEWS_GRADES       := SS TT FF
@@ -69,13 +66,13 @@ $(VIEWS_TILE_INPUTS):
 $(VIEWS_TILE_RESULTS)/spares.csv:
 	$(call views_missing,make tile-gds)
 $(VIEWS_TOP_RESULTS)/spares.csv:
-	$(call views_missing,make eco-spare-list)
+	$(call views_missing,make gemm-gds)
 $(VIEWS_TOP_RESULTS)/6_final.gds $(VIEWS_TOP_RESULTS)/6_final.odb:
-	$(call views_missing,make eco-gds)
+	$(call views_missing,make gemm-gds)
 $(VIEWS_TILE_SIGNOFF)/%:
 	$(call views_missing,signoff run signoff/lamphun_tile.toml (make signoff))
 $(VIEWS_TOP_SIGNOFF)/%:
-	$(call views_missing,signoff run signoff/lamphun_gemm_eco.toml (make signoff))
+	$(call views_missing,signoff run signoff/lamphun_gemm.toml (make signoff))
 
 # ------------------------------------------------------------------------------
 # Libraries of the timing sessions

@@ -52,11 +52,6 @@ step cases        make cases-check
 step function-gemm signoff run signoff/lamphun_gemm.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_gemm
 step function-tile signoff run signoff/lamphun_tile.toml --only lock,design --out build/signoff/ci_function_tile
 
-# The ID revision fix's RTL and bench: the release's, patched in a copy
-step eco-sources   make eco-sources
-step function-eco  signoff run signoff/lamphun_gemm_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_eco
-step eco-faults    bash eco/faults/run.sh
-
 # ------------------------------------------------------------------------------
 # Tile flow through global placement, equivalence and early sign-off
 # ------------------------------------------------------------------------------

@@ -72,23 +72,6 @@ step flat-timing       make -j $check_jobs flat-timing
 step skew              make -j $check_jobs skew-check
 step ir-sum            make ir-sum
 
-# ------------------------------------------------------------------------------
-# ID revision fix on release 1.3's routed top
-# ------------------------------------------------------------------------------
-step eco-layout        make eco-synth eco-gds eco-spare-list
-step eco-signoff       signoff run signoff/lamphun_gemm_eco.toml -j $signoff_jobs $signoff_flags
-step eco-stage-faults  make eco-start-fault eco-flag-fault
-step eco-floorplan     make eco-check-final
-step eco-spares        make eco-spare-fault
-step eco-masks         make eco-masks eco-mask-fault eco-lef
-step eco-bench-faults  bash eco/faults/run.sh
-step eco-scan          make eco-scan-sim
-step eco-equiv         make eco-equiv-final eco-equiv-fault
-step eco-x-check       make eco-x-check
-step eco-flat-timing   make -j $check_jobs eco-flat-timing
-step eco-skew          make -j $check_jobs eco-skew-check
-step eco-ir-sum        make eco-ir-sum
-
 echo
 echo "failed steps:${failed_steps:- none}"
 echo "$passed passed, $failed failed"
