@@ -4,9 +4,34 @@
 # Times in ps, capacitances in fF.
 
 # ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+# One layout serves two speed grades of core_clk (specification, section 16).
+# LAMPHUN_GRADE names the grade, as a Tcl or an environment variable: the
+# sign-off configurations of each grade set it, and so does make for the
+# layout flow and the project's checks. The core_clk period of each grade is
+# set here, and every figure below that follows from the period is derived
+# from it. A session that names no grade, or an unknown one, stops.
+#   grade   core_clk period
+#   1067    937 ps
+#   1200    833 ps
+set grade_periods {1067 937 1200 833}
+if {[info exists ::LAMPHUN_GRADE]} {
+    set grade $::LAMPHUN_GRADE
+} elseif {[info exists ::env(LAMPHUN_GRADE)]} {
+    set grade $::env(LAMPHUN_GRADE)
+} else {
+    error "LAMPHUN_GRADE is not set: name the speed grade (1067 or 1200)"
+}
+if {![dict exists $grade_periods $grade]} {
+    error "LAMPHUN_GRADE is $grade: the speed grades are [dict keys $grade_periods]"
+}
+set core_period [dict get $grade_periods $grade]
+
+# ------------------------------------------------------------------------------
 # core_clk
 # ------------------------------------------------------------------------------
-create_clock -name core_clk -period 937 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -45,11 +70,11 @@ set_timing_derate -late -cell_delay 1.10 $fakeram_cells
 # port's handshake, whose data are held while the request is synchronized, so
 # a crossing is bounded to one core_clk period and its hold check is dropped.
 # Bound on core to cfg crossings; the handshake holds the data meanwhile.
-set_max_delay -ignore_clock_latency 937 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # No hold check on core to cfg crossings: the clocks have no phase relation.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # Bound on cfg to core crossings; the handshake holds the data meanwhile.
-set_max_delay -ignore_clock_latency 937 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # No hold check on cfg to core crossings: the clocks have no phase relation.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 
@@ -62,11 +87,11 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
 # Bound on the core reset into its synchronizer.
-set_max_delay -ignore_clock_latency 937 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 # No hold check on the core reset: it is asynchronous to both clocks.
 set_false_path -hold -from [get_ports core_rst_n]
 # Bound on the register port reset into its synchronizer.
-set_max_delay -ignore_clock_latency 937 -from [get_ports cfg_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports cfg_rst_n]
 # No hold check on the register port reset: it is asynchronous to both clocks.
 set_false_path -hold -from [get_ports cfg_rst_n]
 

@@ -36,13 +36,15 @@ set_timing_derate -late -cell_delay 1.10 $fakeram_cells
 # ------------------------------------------------------------------------------
 # The clocks are asynchronous. Each crossing is a synchronizer or the register
 # port's handshake, whose data are held while the request is synchronized, so
-# a crossing is bounded to one core_clk period and its hold check is dropped.
+# a crossing is bounded and its hold check is dropped. Shift mode bounds each
+# crossing by 833 ps, the shorter of the two speed grades' core_clk periods
+# (specification, section 16), so that the mode is the same in both grades.
 # Bound on core to cfg crossings; the handshake holds the data meanwhile.
-set_max_delay -ignore_clock_latency 937 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay -ignore_clock_latency 833 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # No hold check on core to cfg crossings: the clocks have no phase relation.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # Bound on cfg to core crossings; the handshake holds the data meanwhile.
-set_max_delay -ignore_clock_latency 937 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 833 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # No hold check on cfg to core crossings: the clocks have no phase relation.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 
@@ -50,16 +52,16 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # Resets
 # ------------------------------------------------------------------------------
 # Both reset ports are asynchronous and enter lamphun_reset_sync in their own
-# domain, so each gets a bound of one core_clk period and no hold check. The
+# domain, so each gets the crossings' bound of 833 ps and no hold check. The
 # input delays of 0 only start their paths; the bounds replace the clocks'.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
 # Bound on the core reset into its synchronizer.
-set_max_delay -ignore_clock_latency 937 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency 833 -from [get_ports core_rst_n]
 # No hold check on the core reset: it is asynchronous to both clocks.
 set_false_path -hold -from [get_ports core_rst_n]
 # Bound on the register port reset into its synchronizer.
-set_max_delay -ignore_clock_latency 937 -from [get_ports cfg_rst_n]
+set_max_delay -ignore_clock_latency 833 -from [get_ports cfg_rst_n]
 # No hold check on the register port reset: it is asynchronous to both clocks.
 set_false_path -hold -from [get_ports cfg_rst_n]
 

@@ -62,10 +62,11 @@ GEMM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeram_256x128.lef fakeram7_64x256.lef fakeram7_64x21.lef) \
 	$(TILE_LEF)
 
-# Stamp: checksums of the prerequisites, kept when they are unchanged
+# Stamp: checksums of the prerequisites and the speed grade whose constraints
+# the flow reads, kept when they are unchanged
 define gemm_stamp
 	@mkdir -p $(GEMM_STAMPS)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo 'grade=$(LAMPHUN_GRADE)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 

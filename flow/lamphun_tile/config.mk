@@ -31,17 +31,16 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# The core is sized from the synthesized cell area for 60% at the end of the
-# flow. Synthesis at five columns: 16,689 cells, 2,289 um2, 2,454 flops.
-# With the scan chains stitched again along the clock tree, the cells grew
-# from synthesis to routing by 58.7 / 50.9 = 1.153 (scan, the clock tree and
-# repair), against 1.178 with the chains stitched by location alone.
-#   utilization given to the floorplan:  60 / 1.153          = 52.0%
-#   core:                                2,289 / 0.520       = 4,402 um2
-# At 1:1.7 that core is about 50.9 x 86.5 um.
-export CORE_UTILIZATION  = 52.0
-export CORE_ASPECT_RATIO = 1.7
-export CORE_MARGIN       = 1.0
+# The outline is release 1.4's, fixed with no exception, so that one layout
+# serves both speed grades in the same slot (specification, section 16). It
+# was first sized from the synthesized cell area for 60% at the end of the
+# flow: 2,289 um2 of cells at five columns, grown by 1.153 from synthesis to
+# routing (scan, the clock tree and repair), gave a floorplan utilization of
+# 60 / 1.153 = 52.0% and a core of 4,402 um2 at 1:1.7. The floorplan then
+# snapped the core to 941 sites by 320 rows, 50.814 x 86.400 um at
+# (1.026, 1.080), in a die of 52.890 x 88.513 um.
+export DIE_AREA  = 0 0 52.890 88.513
+export CORE_AREA = 1.0 1.0 51.890 87.513
 export FOOTPRINT_TCL     = $(TILE_FLOW_DIR)/pins.tcl
 export PDN_TCL           = $(TILE_FLOW_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/scan_swap.tcl

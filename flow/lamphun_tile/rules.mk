@@ -40,11 +40,12 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TILE_WRITE_DEF = LAYOUT_ODB=$(1) LAYOUT_DEF=$(2) \
 	$(LAYOUT_SCRIPT) $(PROJECT_ROOT)/flow/lamphun_tile/write_def.tcl > $(2).log 2>&1
 
-# Stamp: checksums of the prerequisites and the settings given as argument,
-# kept when they are unchanged
+# Stamp: checksums of the prerequisites, the settings given as argument and
+# the speed grade whose constraints the flow reads, kept when they are
+# unchanged
 define tile_stamp
 	@mkdir -p $(TILE_STAMPS)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1) grade=$(LAMPHUN_GRADE)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 

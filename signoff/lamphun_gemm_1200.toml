@@ -1,0 +1,23 @@
+# ==============================================================================
+# lamphun_gemm_1200.toml : sign-off configuration of the top level, 1.2 GHz speed grade
+# ==============================================================================
+# The layout and every setting but the grade are shared with the other grade
+# in lamphun_gemm.layout.toml. The constraints take the core_clk period of
+# the grade from LAMPHUN_GRADE, and the design file gives the bench, the gate
+# simulation and the workload power the same period.
+
+include = ["signoff/lamphun_gemm_1200.limits.toml", "signoff/lamphun_gemm.layout.toml"]
+design = "designs/lamphun_gemm_1200.json"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc = ["constraints/lamphun_gemm.func.sdc"]
+vars = { LAMPHUN_GRADE = "1200" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lamphun_gemm.shift.sdc"]
+vars = { LAMPHUN_GRADE = "1200" }
