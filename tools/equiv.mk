@@ -78,7 +78,7 @@ TILE_EQUIV_WALL_S ?= 300
 
 tile-equiv: $(EQUIV_TILE_RESULTS)/3_3_place_gp.def
 	rm -rf $(TILE_EQUIV_DIR)
-	$(call equiv_stages,$(TILE_EQUIV_DIR),lamphun_tile,$(TILE_SDC),$(TILE_RTL),SYNTH_KEEP_MODULES='$(TILE_KEEP_MODULES)',$(TILE_BUILD)/synth.v)
+	$(call equiv_stages,$(TILE_EQUIV_DIR),lamphun_tile,$(TILE_SDC),$(TILE_RTL),SYNTH_KEEP_MODULES='$(TILE_KEEP_MODULES)' $(TILE_SYNTH_SETTINGS),$(TILE_BUILD)/synth.v)
 	$(call equiv_reference,$(TILE_EQUIV_DIR),lamphun_tile,--remove-port scan_out,$(TILE_RTL))
 	@echo "equiv: netlist of 3_3_place_gp.odb and job file, log in $(TILE_EQUIV_DIR)/job.log"
 	@EQUIV_DIR="$$(readlink -f $(TILE_EQUIV_DIR))" EQUIV_TOP=lamphun_tile \
@@ -125,7 +125,7 @@ GEMM_EQUIV_FINAL_WALL_S ?= 900
 
 tile-equiv-final: $(EQUIV_TILE_RESULTS)/6_final.def
 	rm -rf $(TILE_EQUIV_FINAL_DIR)
-	$(call equiv_stages,$(TILE_EQUIV_FINAL_DIR),lamphun_tile,$(TILE_SDC),$(TILE_RTL),SYNTH_KEEP_MODULES='$(TILE_KEEP_MODULES)',$(TILE_BUILD)/synth.v)
+	$(call equiv_stages,$(TILE_EQUIV_FINAL_DIR),lamphun_tile,$(TILE_SDC),$(TILE_RTL),SYNTH_KEEP_MODULES='$(TILE_KEEP_MODULES)' $(TILE_SYNTH_SETTINGS),$(TILE_BUILD)/synth.v)
 	$(call equiv_reference,$(TILE_EQUIV_FINAL_DIR),lamphun_tile,--remove-port scan_out,$(TILE_RTL))
 	@echo "equiv: netlist of the tile's 6_final.odb and job file, log in $(TILE_EQUIV_FINAL_DIR)/job.log"
 	@EQUIV_DIR="$$(readlink -f $(TILE_EQUIV_FINAL_DIR))" EQUIV_TOP=lamphun_tile \

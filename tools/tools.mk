@@ -26,3 +26,10 @@ GEMM_LAYOUT_TREE_ARGS = -max_skew 20
 # Hook ahead of global route: the layout tool's repair also buffers against
 # crosstalk, which no limit of the top asks for.
 GEMM_LAYOUT_GRT_TCL = $(TOOLS_DIR)/layout_grt.tcl
+
+# Synthesis settings of the tile (tools/synth.tcl reads them). At 1.2 GHz the
+# default effort and leakage price gave a tile that routed at 62.6% of its
+# fixed core; the highest effort, with the fastest threshold voltage priced
+# 1% above its twins, took the routed tile to 60.4% with setup met at both
+# grades. Equivalence synthesizes with the same settings.
+TILE_SYNTH_SETTINGS = SYNTH_EFFORT=max SYNTH_LEAK_PRICE=0.01
