@@ -289,3 +289,37 @@ spare-faults:
 	SPARE_FAULT_DEF=$(SPARE_FAULT_DEF) SPARE_FAULT_OUT=$(SPARE_FAULT_BUILD) \
 	CHECK_LEFS='$(SPARE_FAULT_LEFS)' CHECK_CONFIG=$(PROJECT_ROOT)/flow/lamphun_$(SPARE_FAULT_LEVEL)/config.mk \
 	openroad -no_init -no_splash -threads 1 -exit $(PROJECT_ROOT)/scripts/spare_faults.tcl
+
+# ------------------------------------------------------------------------------
+# Worst setup path of each path group at SS, at each speed grade
+# ------------------------------------------------------------------------------
+# GROUPS_STAGE names the database (3_place, 5_1_grt, 6_final) and
+# GROUPS_GRADES the speed grades; scripts/path_groups.tcl writes one table
+# per level, stage and grade into the level's reports. It stops on a group
+# that finds no pin or path.
+GROUPS_STAGE  ?= 3_place
+GROUPS_GRADES ?= 1200 1067
+GROUPS_NLDM   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+GROUPS_CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO OA SIMPLE,$(GROUPS_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
+	$(GROUPS_NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(GROUPS_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+define path_groups
+	mkdir -p $(3)
+	for grade in $(GROUPS_GRADES); do \
+	  env -u FLOW_TEST_PORTS_FREE LAMPHUN_GRADE=$$grade GROUPS_ODB=$(2)/$(GROUPS_STAGE).odb GROUPS_LEVEL=$(1) \
+	    GROUPS_SDC=$(PROJECT_ROOT)/constraints/$(1).func.sdc GROUPS_LIBS='$(4)' \
+	    GROUPS_SPEF=$(if $(filter 6_final,$(GROUPS_STAGE)),$(2)/6_final.spef) \
+	    GROUPS_REPORT=$(3)/$(GROUPS_STAGE)_groups_$$grade.rpt \
+	    $(LAYOUT_SCRIPT) $(PROJECT_ROOT)/scripts/path_groups.tcl > $(3)/$(GROUPS_STAGE)_groups_$$grade.log 2>&1 \
+	    || { tail -5 $(3)/$(GROUPS_STAGE)_groups_$$grade.log; exit 1; }; \
+	  cat $(3)/$(GROUPS_STAGE)_groups_$$grade.rpt; \
+	done
+endef
+
+.PHONY: tile-path-groups gemm-path-groups
+
+tile-path-groups:
+	$(call path_groups,lamphun_tile,$(TILE_RESULTS),$(TILE_REPORTS),$(GROUPS_CELL_LIBS))
+
+gemm-path-groups:
+	$(call path_groups,lamphun_gemm,$(GEMM_RESULTS),$(GEMM_REPORTS),$(GROUPS_CELL_LIBS) $(SRAM_LIBS) $(TILE_SLOW_LIB))

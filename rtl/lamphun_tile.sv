@@ -44,6 +44,7 @@ module lamphun_tile #(
   logic [63:0]                   a_west;
   logic [1:0]                    op_west;
   logic [1:0]                    op_accumulate;
+  logic [1:0]                    op_accumulate_row [ROWS];
   logic [63:0]                   a_east;
   logic [1:0]                    op_east;
   logic [8*COLUMNS_PER_TILE-1:0] b_low_rows;
@@ -92,16 +93,23 @@ module lamphun_tile #(
   end
 
   // Op pipeline. op_east equals op_accumulate but sits at the east edge for the
-  // hop, so it must not be merged either.
+  // hop, so it must not be merged either. The accumulate stage's code is also
+  // held once for each row, and each copy drives the addend select and enable
+  // of its row's five cells only: one register driving all 40 cells put four
+  // stages of fan-out buffers ahead of the 32-bit add (specification, section
+  // 16). op_accumulate itself still makes the emission load. Synthesis keeps
+  // every register unmerged, so the copies stay.
   always_ff @(posedge array_clock) begin
     if (!rst_n) begin
       op_west <= OP_IDLE;
       op_accumulate <= OP_IDLE;
       op_east <= OP_IDLE;
+      for (int r = 0; r < ROWS; r++) op_accumulate_row[r] <= OP_IDLE;
     end else begin
       op_west <= op_west_in;
       op_accumulate <= op_west;
       op_east <= op_west;
+      for (int r = 0; r < ROWS; r++) op_accumulate_row[r] <= op_west;
     end
   end
 
@@ -119,7 +127,7 @@ module lamphun_tile #(
         .drain_clock   (drain_clock),
         .a_digit       (a_west[8*r +: 8]),
         .b_digit       (r < ROWS / 2 ? b_low_rows[8*c +: 8] : b_high_rows[8*c +: 8]),
-        .op_accumulate (op_accumulate),
+        .op_accumulate (op_accumulate_row[r]),
         .emission_load (emission_load),
         .drain_in      (drain_stage[c+1][8*r +: 8]),
         .emit          (drain_stage[c][8*r +: 8])

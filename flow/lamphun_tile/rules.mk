@@ -57,11 +57,11 @@ endef
 # Synthesis
 # ------------------------------------------------------------------------------
 $(TILE_STAMPS)/synth.sha: $(TILE_RTL) $(TILE_SDC) $(PROJECT_ROOT)/tools/synth.tcl FORCE
-	$(call tile_stamp,$(TILE_KEEP_MODULES))
+	$(call tile_stamp,$(TILE_KEEP_MODULES) $(TILE_SYNTH_SETTINGS))
 
 $(TILE_BUILD)/synth.v: $(TILE_STAMPS)/synth.sha
 	mkdir -p $(TILE_BUILD)
-	SYNTH_KEEP_MODULES='$(TILE_KEEP_MODULES)' \
+	SYNTH_KEEP_MODULES='$(TILE_KEEP_MODULES)' $(TILE_SYNTH_SETTINGS) \
 	$(SYNTHESIZE) lamphun_tile $(TILE_BUILD) $(TILE_SDC) $(TILE_RTL) > $(TILE_BUILD)/synth.log 2>&1
 
 tile-synth: $(TILE_BUILD)/synth.v
