@@ -10,7 +10,13 @@ ifndef LAYOUT_SCRIPT
 include $(PROJECT_ROOT)/tools/tools.mk
 endif
 
-FLAT_BUILD   ?= $(PROJECT_ROOT)/build/flat
+# Speed grade of the checks: flat timing, skew and the IR sum judge the one
+# layout at each grade in turn (CHECK_GRADE=1067 or 1200), each in a folder
+# of its own, against the grade's constraints and sign-off reports.
+CHECK_GRADE  ?= 1200
+grade_suffix  = $(if $(filter 1067,$(1)),,_$(1))
+
+FLAT_BUILD   ?= $(PROJECT_ROOT)/build/flat/$(CHECK_GRADE)
 FLAT_STA     ?= sta
 FLAT_THREADS ?= 3
 
@@ -97,8 +103,8 @@ $(FLAT_BUILD)/%: TOOL_THREADS = $(FLAT_THREADS)
 define flat_session
 	@mkdir -p $(4)
 	@rm -f $(4)/summary.txt
-	@echo "$(notdir $(1)) $(2) $(3): top at $(FLAT_TOP_STAGE)"
-	@env -u FLOW_TEST_PORTS_FREE \
+	@echo "$(notdir $(1)) $(2) $(3), grade $(CHECK_GRADE): top at $(FLAT_TOP_STAGE)"
+	@env -u FLOW_TEST_PORTS_FREE LAMPHUN_GRADE=$(CHECK_GRADE) \
 	  FLAT_LIBS='$(call flat_libs,$(3))' \
 	  FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(call flat_tile_spef,$(3)) \
 	  FLAT_TILE_COUNT=$(FLAT_TILE_COUNT) \
@@ -155,7 +161,7 @@ flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_BUILD)/timing/$(session)/
 	  printf '%-10s %s\n' $$session "$$line"; \
 	  if [ "$$(cat $$dir/status)" != 0 ] || ! echo "$$line" | grep -q 'PASS$$'; then failed=1; fi; \
 	done; \
-	echo "top at $(FLAT_TOP_STAGE) ($(FLAT_STAGE_NOTE)); reports in $(FLAT_BUILD)/timing"; \
+	echo "grade $(CHECK_GRADE), top at $(FLAT_TOP_STAGE) ($(FLAT_STAGE_NOTE)); reports in $(FLAT_BUILD)/timing"; \
 	if [ $$failed -ne 0 ]; then echo "flat-timing: FAIL"; exit 1; fi; \
 	echo "flat-timing: PASS"
 
@@ -187,7 +193,7 @@ skew-check: $(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/skew/$(corner)/status
 	  grep '^FAIL' $$dir/skew.rpt | sed 's/^/    /'; \
 	  if [ "$$(cat $$dir/status)" != 0 ] || ! echo "$$line" | grep -q 'PASS$$'; then failed=1; fi; \
 	done; \
-	echo "top at $(FLAT_TOP_STAGE) ($(FLAT_STAGE_NOTE)); reports in $(FLAT_BUILD)/skew"; \
+	echo "grade $(CHECK_GRADE), top at $(FLAT_TOP_STAGE) ($(FLAT_STAGE_NOTE)); reports in $(FLAT_BUILD)/skew"; \
 	if [ $$failed -ne 0 ]; then echo "skew-check: FAIL"; exit 1; fi; \
 	echo "skew-check: PASS"
 
@@ -195,15 +201,19 @@ skew-check: $(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/skew/$(corner)/status
 # IR-drop sum
 # ------------------------------------------------------------------------------
 # Each level's share is its own limit under [limits]; the sum per rail is
-# the specification's 3%.
-IR_TILE_REPORT ?= $(PROJECT_ROOT)/build/signoff/lamphun_tile/report.json
-IR_TOP_REPORT  ?= $(PROJECT_ROOT)/build/signoff/lamphun_gemm/report.json
+# the specification's 3%. Each grade's sign-off runs its workload at its own
+# clock, so the sum takes the reports of the configurations of CHECK_GRADE.
+IR_TILE_CONFIG ?= lamphun_tile$(call grade_suffix,$(CHECK_GRADE))
+IR_TOP_CONFIG  ?= lamphun_gemm$(call grade_suffix,$(CHECK_GRADE))
+IR_TILE_REPORT ?= $(PROJECT_ROOT)/build/signoff/$(IR_TILE_CONFIG)/report.json
+IR_TOP_REPORT  ?= $(PROJECT_ROOT)/build/signoff/$(IR_TOP_CONFIG)/report.json
 IR_TOTAL_PCT   ?= 3.0
 
 ir-sum:
+	@echo "ir-sum: grade $(CHECK_GRADE), $(IR_TILE_CONFIG) and $(IR_TOP_CONFIG)"
 	$(PYTHON) $(PROJECT_ROOT)/scripts/ir_sum.py \
-	  --tile-report $(IR_TILE_REPORT) --tile-limits $(PROJECT_ROOT)/signoff/lamphun_tile.limits.toml \
-	  --top-report $(IR_TOP_REPORT) --top-limits $(PROJECT_ROOT)/signoff/lamphun_gemm.limits.toml \
+	  --tile-report $(IR_TILE_REPORT) --tile-limits $(PROJECT_ROOT)/signoff/$(IR_TILE_CONFIG).limits.toml \
+	  --top-report $(IR_TOP_REPORT) --top-limits $(PROJECT_ROOT)/signoff/$(IR_TOP_CONFIG).limits.toml \
 	  --total-pct $(IR_TOTAL_PCT)
 
 .PHONY: flat_ready
@@ -323,3 +333,22 @@ tile-path-groups:
 
 gemm-path-groups:
 	$(call path_groups,lamphun_gemm,$(GEMM_RESULTS),$(GEMM_REPORTS),$(GROUPS_CELL_LIBS) $(SRAM_LIBS) $(TILE_SLOW_LIB))
+
+# ------------------------------------------------------------------------------
+# Leakage that the SLVT cells add, at TT
+# ------------------------------------------------------------------------------
+VT_BUILD     ?= $(PROJECT_ROOT)/build/vt_leakage
+VT_CELL_LIBS  = $(foreach vt,LVT RVT SLVT,$(foreach group,AO OA SIMPLE,$(GROUPS_NLDM)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_211120.lib.gz) \
+	$(GROUPS_NLDM)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz $(GROUPS_NLDM)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+
+.PHONY: vt-leakage
+
+vt-leakage:
+	mkdir -p $(VT_BUILD)/tile $(VT_BUILD)/gemm
+	VT_ODB=$(TILE_RESULTS)/6_final.odb VT_LIBS='$(VT_CELL_LIBS)' VT_OUT=$(VT_BUILD)/tile \
+	  $(LAYOUT_SCRIPT) $(PROJECT_ROOT)/scripts/vt_leakage.tcl > $(VT_BUILD)/tile/vt_leakage.log 2>&1 \
+	  || { tail -5 $(VT_BUILD)/tile/vt_leakage.log; exit 1; }
+	VT_ODB=$(GEMM_RESULTS)/6_final.odb VT_LIBS='$(VT_CELL_LIBS) $(SRAM_LIBS) $(TILE_VIEWS)/lamphun_tile_typ.lib' VT_OUT=$(VT_BUILD)/gemm \
+	  $(LAYOUT_SCRIPT) $(PROJECT_ROOT)/scripts/vt_leakage.tcl > $(VT_BUILD)/gemm/vt_leakage.log 2>&1 \
+	  || { tail -5 $(VT_BUILD)/gemm/vt_leakage.log; exit 1; }
+	@grep -h '^vt_leakage:' $(VT_BUILD)/tile/vt_leakage.log $(VT_BUILD)/gemm/vt_leakage.log

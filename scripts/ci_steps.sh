@@ -51,16 +51,21 @@ step cases        make cases-check
 # ------------------------------------------------------------------------------
 step function-gemm signoff run signoff/lamphun_gemm.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_gemm
 step function-tile signoff run signoff/lamphun_tile.toml --only lock,design --out build/signoff/ci_function_tile
+step function-gemm-1200 signoff run signoff/lamphun_gemm_1200.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_gemm_1200
+step function-tile-1200 signoff run signoff/lamphun_tile_1200.toml --only lock,design --out build/signoff/ci_function_tile_1200
 
 # ------------------------------------------------------------------------------
-# Tile flow through global placement, equivalence and early sign-off
+# Tile flow through global placement at the 1.2 GHz grade, equivalence and
+# early sign-off of both grades
 # ------------------------------------------------------------------------------
 step tile-place   make tile-place-global tile-flow-check tile-floorplan-check
 step tile-spares  make spare-faults SPARE_FAULT_LEVEL=tile
 step tile-equiv   make tile-equiv
 step tile-early   signoff run signoff/lamphun_tile.toml --early build/lamphun_tile/results/asap7/lamphun_tile/base/3_3_place_gp.def --out build/signoff/ci_early_tile
+step tile-early-1200 signoff run signoff/lamphun_tile_1200.toml --early build/lamphun_tile/results/asap7/lamphun_tile/base/3_3_place_gp.def --out build/signoff/ci_early_tile_1200
 step gemm-synth   make tile-views-placed gemm-synth
 step gemm-early   signoff run signoff/lamphun_gemm.toml --early build/lamphun_gemm/synth.v -D tile_views=build/lamphun_tile/views_placed --out build/signoff/ci_early_gemm
+step gemm-early-1200 signoff run signoff/lamphun_gemm_1200.toml --early build/lamphun_gemm/synth.v -D tile_views=build/lamphun_tile/views_placed --out build/signoff/ci_early_gemm_1200
 
 echo
 echo "failed steps:${failed_steps:- none}"

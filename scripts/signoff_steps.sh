@@ -10,8 +10,8 @@ cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
 
-# SIGNOFF_FLAGS adds flags to both sign-off runs (--release for a release),
-# SIGNOFF_JOBS sets their cores, CHECK_JOBS the sessions of the flat checks
+# SIGNOFF_FLAGS adds flags to every sign-off run (--release for a release),
+# SIGNOFF_JOBS sets the cores of each, CHECK_JOBS the sessions of the flat checks
 # run side by side.
 signoff_flags=${SIGNOFF_FLAGS:-}
 signoff_jobs=${SIGNOFF_JOBS:-4}
@@ -42,11 +42,32 @@ step() {
     fi
 }
 
+# Both speed grades' configurations of a level judge the same layout, so they
+# run side by side, each with its own log; the step fails if either fails.
+signoff_grades() {
+    local level=$1
+    local pids=()
+    local config
+    for config in $level ${level}_1200; do
+        signoff run signoff/$config.toml -j $signoff_jobs $signoff_flags > "$log_dir/signoff_$config.log" 2>&1 &
+        pids+=($!)
+    done
+    local status=0
+    local pid
+    for pid in "${pids[@]}"; do
+        wait "$pid" || status=1
+    done
+    for config in $level ${level}_1200; do
+        echo "$config: $(tail -n 1 "$log_dir/signoff_$config.log")"
+    done
+    return $status
+}
+
 # ------------------------------------------------------------------------------
 # Tile
 # ------------------------------------------------------------------------------
 step tile-layout       make tile-gds tile-views
-step tile-signoff      signoff run signoff/lamphun_tile.toml -j $signoff_jobs $signoff_flags
+step tile-signoff      signoff_grades lamphun_tile
 step tile-placed       make tile-floorplan-check TILE_FLOORPLAN_DEF=$tile_placed.def
 step tile-floorplan    make tile-floorplan-check TILE_FLOORPLAN_DEF=$tile_final.def
 step tile-spares       make spare-faults SPARE_FAULT_LEVEL=tile SPARE_FAULT_DEF=$PWD/$tile_final.def
@@ -57,7 +78,7 @@ step tile-equiv        make tile-equiv-final
 # Top
 # ------------------------------------------------------------------------------
 step gemm-layout       make gemm-gds
-step gemm-signoff      signoff run signoff/lamphun_gemm.toml -j $signoff_jobs $signoff_flags
+step gemm-signoff      signoff_grades lamphun_gemm
 step gemm-placed       make gemm-check
 step gemm-floorplan    make gemm-check-final
 step gemm-spares       make spare-faults SPARE_FAULT_LEVEL=gemm SPARE_FAULT_DEF=$PWD/$gemm_final.def
@@ -68,9 +89,11 @@ step gemm-equiv        make gemm-equiv-final
 # Across the levels
 # ------------------------------------------------------------------------------
 step x-check           make x-check
-step flat-timing       make -j $check_jobs flat-timing
-step skew              make -j $check_jobs skew-check
-step ir-sum            make ir-sum
+for grade in 1067 1200; do
+    step flat-timing-$grade make -j $check_jobs flat-timing CHECK_GRADE=$grade
+    step skew-$grade        make -j $check_jobs skew-check CHECK_GRADE=$grade
+    step ir-sum-$grade      make ir-sum CHECK_GRADE=$grade
+done
 
 echo
 echo "failed steps:${failed_steps:- none}"
