@@ -38,17 +38,30 @@ set_dont_use {
     DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
     SDF*_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
 }
-set_layout_estimate -figures [list leak_price [env_or SYNTH_LEAK_PRICE 0.04]]
+# SYNTH_AIM is the share of the period that the build aims at.
+set_layout_estimate -figures [list leak_price [env_or SYNTH_LEAK_PRICE 0.04] aim [env_or SYNTH_AIM 1]]
 set_thread_count [env_or SYNTH_THREADS 8]
 
 # ------------------------------------------------------------------------------
 # Design
 # ------------------------------------------------------------------------------
 # Registers keep their names and stored polarity, and none is merged, so that
-# the netlist pairs register by register with the RTL.
+# the netlist pairs register by register with the RTL. SYNTH_REGISTER_POLICY
+# (keep or free) and SYNTH_KEEP_REGISTERS (1 or 0) serve only to see the check
+# of the tile's operation-code copies fail on a netlist whose equal registers
+# are joined (make tile-opcode-fault); every netlist of the flow is built with
+# keep and 1.
 set_design_rules -same_polarity
-set_register_policy keep
-set_keep_registers
+set register_policy [env_or SYNTH_REGISTER_POLICY keep]
+set keep_registers [env_or SYNTH_KEEP_REGISTERS 1]
+if {$register_policy ni {keep free} || $keep_registers ni {0 1}} {
+    error "SYNTH_REGISTER_POLICY is keep or free and SYNTH_KEEP_REGISTERS 1 or 0,\
+        not '$register_policy' and '$keep_registers'"
+}
+set_register_policy $register_policy
+if {$keep_registers} {
+    set_keep_registers
+}
 # Modules built in place, so that the cells can be counted by module
 set keep_modules [env_or SYNTH_KEEP_MODULES ""]
 if {$keep_modules ne ""} {
