@@ -18,6 +18,7 @@ include $(PROJECT_ROOT)/flow/lamphun_tile/ci.mk
 include $(PROJECT_ROOT)/flow/lamphun_gemm/rules.mk
 include $(PROJECT_ROOT)/flow/views.mk
 include $(PROJECT_ROOT)/flow/checks.mk
+include $(PROJECT_ROOT)/flow/pins.mk
 
 .PHONY: help ci signoff model cases-check sim function early-all gemm-check-final
 

@@ -19,6 +19,11 @@ ifndef VIEWS_COLLECT
 views:
 	@$(MAKE) --no-print-directory -j $(VIEWS_JOBS) -f $(VIEWS_MAKEFILE) VIEWS_COLLECT=1 TOOL_THREADS=$(VIEWS_THREADS) views
 
+# The top's abstract alone, for the pin comparison ahead of the hand-off set
+.PHONY: views-top-lef
+views-top-lef:
+	@$(MAKE) --no-print-directory -f $(VIEWS_MAKEFILE) VIEWS_COLLECT=1 TOOL_THREADS=$(VIEWS_THREADS) $(VIEWS_DIR)/lamphun_gemm.lef
+
 else
 
 include $(PROJECT_ROOT)/tools/tools.mk
@@ -44,11 +49,13 @@ VIEWS_TOP_RESULTS  ?= $(or $(GEMM_BUILD),$(PROJECT_ROOT)/build/lamphun_gemm)/res
 VIEWS_TOP_SIGNOFF  ?= $(PROJECT_ROOT)/build/signoff/lamphun_gemm
 VIEWS_SDC_lamphun_gemm ?= $(PROJECT_ROOT)/constraints
 VIEWS_CORNERS      := slow typ fast
+VIEWS_SPEEDS       := 1067 1200
 VIEWS_GRADES       := SS TT FF
 VIEWS_MODES        := func shift
 VIEWS_LEVELS       := lamphun_tile lamphun_gemm
 
 views_grade  = $(if $(filter slow,$(1)),SS,$(if $(filter typ,$(1)),TT,FF))
+views_speed  = $(if $(filter 1067,$(1)),,_$(1))
 views_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typ,fast))
 
 VIEWS_TILE_INPUTS := $(VIEWS_TILE_VIEWS)/lamphun_tile.lef \
@@ -99,8 +106,12 @@ VIEWS_FILES := \
 	  $(level).gds $(level).lef $(level).v \
 	  $(foreach corner,$(VIEWS_CORNERS),$(level)_$(corner).lib) \
 	  $(level).spef $(level)_spares.csv \
-	  $(foreach mode,$(VIEWS_MODES),$(foreach grade,$(VIEWS_GRADES),$(level).$(mode).$(grade).sdc)))
+	  $(foreach speed,$(VIEWS_SPEEDS),$(foreach mode,$(VIEWS_MODES),$(foreach grade,$(VIEWS_GRADES),$(level)$(call views_speed,$(speed)).$(mode).$(grade).sdc))))
 
+# Each speed grade has its own stand-alone SDC (LEVEL.MODE.GRADE.sdc at
+# 1.067 GHz, LEVEL_1200.MODE.GRADE.sdc at 1.2 GHz) beside the one set of
+# layouts, netlists, parasitics and Liberty views. The read-backs that take
+# an SDC run once for each speed grade, those at 1.2 GHz named with _1200.
 # Read-back of each view by a tool that uses it
 #   sdc_LEVEL.MODE.GRADE   the stand-alone SDC against the project's, same slacks
 #                          (reads the level's netlist, SPEF and SDC)
@@ -112,9 +123,10 @@ VIEWS_FILES := \
 #   gds_LEVEL              the GDS in the layout viewer
 #   spares_LEVEL           the spare list against the level's netlist
 VIEWS_READBACK := \
-	$(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(foreach grade,$(VIEWS_GRADES),sdc_$(level).$(mode).$(grade)))) \
-	$(foreach grade,$(VIEWS_GRADES),timing_$(grade) model_$(grade)) \
-	$(foreach mode,$(VIEWS_MODES),$(foreach grade,SS FF,boundary_$(mode)_$(grade))) \
+	$(foreach speed,$(VIEWS_SPEEDS), \
+	  $(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(foreach grade,$(VIEWS_GRADES),sdc_$(level)$(call views_speed,$(speed)).$(mode).$(grade)))) \
+	  $(foreach grade,$(VIEWS_GRADES),timing$(call views_speed,$(speed))_$(grade) model$(call views_speed,$(speed))_$(grade)) \
+	  $(foreach mode,$(VIEWS_MODES),$(foreach grade,SS FF,boundary$(call views_speed,$(speed))_$(mode)_$(grade)))) \
 	$(foreach level,$(VIEWS_LEVELS),gds_$(level) spares_$(level))
 VIEWS_STAMPS := $(foreach check,$(VIEWS_READBACK),$(VIEWS_CHECKS)/$(check)/status)
 
@@ -209,38 +221,40 @@ $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_top_lib,$(corner),$(call v
 # Stand-alone SDC: each budget resolved on the level's layout, a mode and a
 # corner a file, then read back against the project's SDC
 # ------------------------------------------------------------------------------
-# $(call views_sdc,LEVEL,MODE,GRADE,BLOCK_LIBS)
+# $(call views_sdc,LEVEL,MODE,GRADE,BLOCK_LIBS,SPEED,NAME), NAME being LEVEL with
+# the speed grade's suffix
 define views_sdc
-$(VIEWS_DIR)/$(1).$(2).$(3).sdc: $(VIEWS_SDC_$(1))/$(1).$(2).sdc $(VIEWS_DIR)/$(1).v $(VIEWS_DIR)/$(1).spef \
+$(VIEWS_DIR)/$(6).$(2).$(3).sdc: $(VIEWS_SDC_$(1))/$(1).$(2).sdc $(VIEWS_DIR)/$(1).v $(VIEWS_DIR)/$(1).spef \
 		$(4) $(call views_seq,$(3)) $(PROJECT_ROOT)/scripts/resolve_sdc.tcl
-	@mkdir -p $(VIEWS_CHECKS)/sdc_$(1).$(2).$(3)
-	env -u FLOW_TEST_PORTS_FREE RESOLVE_STEP=write RESOLVE_LIBS='$(call views_libs,$(3))' RESOLVE_BLOCK_LIBS='$(4)' \
+	@mkdir -p $(VIEWS_CHECKS)/sdc_$(6).$(2).$(3)
+	env -u FLOW_TEST_PORTS_FREE LAMPHUN_GRADE=$(5) RESOLVE_STEP=write RESOLVE_LIBS='$(call views_libs,$(3))' RESOLVE_BLOCK_LIBS='$(4)' \
 	  RESOLVE_NETLIST=$(VIEWS_DIR)/$(1).v RESOLVE_TOP=$(1) RESOLVE_SPEF=$(VIEWS_DIR)/$(1).spef \
-	  RESOLVE_SDC=$$< RESOLVE_OUT=$$@.new RESOLVE_SLACKS=$(VIEWS_CHECKS)/sdc_$(1).$(2).$(3)/source.slacks \
+	  RESOLVE_SDC=$$< RESOLVE_OUT=$$@.new RESOLVE_SLACKS=$(VIEWS_CHECKS)/sdc_$(6).$(2).$(3)/source.slacks \
 	  RESOLVE_CORNER=$(3) RESOLVE_LAYOUT='$(1) as delivered ($(1).v, $(1).spef)' \
 	  $(VIEWS_STA) -no_splash -exit $(PROJECT_ROOT)/scripts/resolve_sdc.tcl \
-	  > $(VIEWS_CHECKS)/sdc_$(1).$(2).$(3)/write.log 2>&1 \
-	  || { tail -5 $(VIEWS_CHECKS)/sdc_$(1).$(2).$(3)/write.log; exit 1; }
+	  > $(VIEWS_CHECKS)/sdc_$(6).$(2).$(3)/write.log 2>&1 \
+	  || { tail -5 $(VIEWS_CHECKS)/sdc_$(6).$(2).$(3)/write.log; exit 1; }
 	mv $$@.new $$@
 
-$(VIEWS_CHECKS)/sdc_$(1).$(2).$(3)/status: $(VIEWS_DIR)/$(1).$(2).$(3).sdc
-	@echo "read-back: $(1).$(2).$(3).sdc against $(VIEWS_SDC_$(1))/$(1).$(2).sdc"
-	@env -u FLOW_TEST_PORTS_FREE RESOLVE_STEP=compare RESOLVE_LIBS='$(call views_libs,$(3))' RESOLVE_BLOCK_LIBS='$(4)' \
+$(VIEWS_CHECKS)/sdc_$(6).$(2).$(3)/status: $(VIEWS_DIR)/$(6).$(2).$(3).sdc
+	@echo "read-back: $(6).$(2).$(3).sdc against $(VIEWS_SDC_$(1))/$(1).$(2).sdc at grade $(5)"
+	@env -u FLOW_TEST_PORTS_FREE LAMPHUN_GRADE=$(5) RESOLVE_STEP=compare RESOLVE_LIBS='$(call views_libs,$(3))' RESOLVE_BLOCK_LIBS='$(4)' \
 	  RESOLVE_NETLIST=$(VIEWS_DIR)/$(1).v RESOLVE_TOP=$(1) RESOLVE_SPEF=$(VIEWS_DIR)/$(1).spef \
 	  RESOLVE_SDC=$$< RESOLVE_SLACKS=$$(@D)/standalone.slacks RESOLVE_REFERENCE=$$(@D)/source.slacks \
 	  $(VIEWS_STA) -no_splash -exit $(PROJECT_ROOT)/scripts/resolve_sdc.tcl > $$(@D)/out.log 2>&1; echo $$$$? > $$@
 endef
-$(foreach mode,$(VIEWS_MODES),$(foreach grade,$(VIEWS_GRADES), \
-  $(eval $(call views_sdc,lamphun_tile,$(mode),$(grade),)) \
-  $(eval $(call views_sdc,lamphun_gemm,$(mode),$(grade),$(VIEWS_SRAM_LIBS) $(VIEWS_DIR)/lamphun_tile_$(call views_corner,$(grade)).lib))))
+$(foreach speed,$(VIEWS_SPEEDS),$(foreach mode,$(VIEWS_MODES),$(foreach grade,$(VIEWS_GRADES), \
+  $(eval $(call views_sdc,lamphun_tile,$(mode),$(grade),,$(speed),lamphun_tile$(call views_speed,$(speed)))) \
+  $(eval $(call views_sdc,lamphun_gemm,$(mode),$(grade),$(VIEWS_SRAM_LIBS) $(VIEWS_DIR)/lamphun_tile_$(call views_corner,$(grade)).lib,$(speed),lamphun_gemm$(call views_speed,$(speed)))))))
 
 # ------------------------------------------------------------------------------
 # The top on its tile's views
 # ------------------------------------------------------------------------------
-# $(call views_timing,CHECK,TOOL,MODE,GRADE)
+# $(call views_timing,CHECK,TOOL,MODE,GRADE,TOP), TOP naming the top's SDC of a
+# speed grade
 define views_timing
 $(VIEWS_CHECKS)/$(1)/status: $(VIEWS_DIR)/lamphun_tile.lef $(VIEWS_DIR)/lamphun_tile_$(call views_corner,$(4)).lib \
-		$(VIEWS_DIR)/lamphun_gemm.v $(VIEWS_DIR)/lamphun_gemm.spef $(VIEWS_DIR)/lamphun_gemm.$(3).$(4).sdc \
+		$(VIEWS_DIR)/lamphun_gemm.v $(VIEWS_DIR)/lamphun_gemm.spef $(VIEWS_DIR)/$(5).$(3).$(4).sdc \
 		$(call views_seq,$(4)) $(PROJECT_ROOT)/scripts/views_timing.tcl
 	@mkdir -p $$(@D)
 	@echo "read-back: $(1), the top on the tile's views, $(3) $(4)"
@@ -248,29 +262,30 @@ $(VIEWS_CHECKS)/$(1)/status: $(VIEWS_DIR)/lamphun_tile.lef $(VIEWS_DIR)/lamphun_
 	  VT_TILE_LEF=$(VIEWS_DIR)/lamphun_tile.lef VT_LIBS='$(call views_libs,$(4))' \
 	  VT_TILE_LIB=$(VIEWS_DIR)/lamphun_tile_$(call views_corner,$(4)).lib \
 	  VT_NETLIST=$(VIEWS_DIR)/lamphun_gemm.v VT_SPEF=$(VIEWS_DIR)/lamphun_gemm.spef \
-	  VT_SDC=$(VIEWS_DIR)/lamphun_gemm.$(3).$(4).sdc VT_OUT=$$(@D) VT_LABEL='$(3) $(4)' VT_TILE_COUNT=8 \
+	  VT_SDC=$(VIEWS_DIR)/$(5).$(3).$(4).sdc VT_OUT=$$(@D) VT_LABEL='$(5) $(3) $(4)' VT_TILE_COUNT=8 \
 	  $(2) $(PROJECT_ROOT)/scripts/views_timing.tcl > $$(@D)/out.log 2>&1; echo $$$$? > $$@
 endef
-$(foreach grade,$(VIEWS_GRADES),$(eval $(call views_timing,timing_$(grade),$(LAYOUT_SCRIPT),func,$(grade))))
-$(foreach mode,$(VIEWS_MODES),$(foreach grade,SS FF, \
-  $(eval $(call views_timing,boundary_$(mode)_$(grade),$(VIEWS_STA) -no_splash -exit,$(mode),$(grade)))))
+$(foreach speed,$(VIEWS_SPEEDS), \
+  $(foreach grade,$(VIEWS_GRADES),$(eval $(call views_timing,timing$(call views_speed,$(speed))_$(grade),$(LAYOUT_SCRIPT),func,$(grade),lamphun_gemm$(call views_speed,$(speed))))) \
+  $(foreach mode,$(VIEWS_MODES),$(foreach grade,SS FF, \
+    $(eval $(call views_timing,boundary$(call views_speed,$(speed))_$(mode)_$(grade),$(VIEWS_STA) -no_splash -exit,$(mode),$(grade),lamphun_gemm$(call views_speed,$(speed)))))))
 
 # ------------------------------------------------------------------------------
 # The top's abstract and Liberty view in a chip shell
 # ------------------------------------------------------------------------------
 define views_model
-$(VIEWS_CHECKS)/model_$(2)/status: $(VIEWS_DIR)/lamphun_gemm.lef $(VIEWS_DIR)/lamphun_gemm_$(1).lib \
-		$(VIEWS_DIR)/lamphun_gemm.v $(VIEWS_DIR)/lamphun_gemm.func.$(2).sdc $(call views_seq,$(2)) \
+$(VIEWS_CHECKS)/model$(3)_$(2)/status: $(VIEWS_DIR)/lamphun_gemm.lef $(VIEWS_DIR)/lamphun_gemm_$(1).lib \
+		$(VIEWS_DIR)/lamphun_gemm.v $(VIEWS_DIR)/lamphun_gemm$(3).func.$(2).sdc $(call views_seq,$(2)) \
 		$(PROJECT_ROOT)/scripts/views_top_model.tcl
 	@mkdir -p $$(@D)
 	@echo "read-back: the top's abstract and lamphun_gemm_$(1).lib in a chip shell"
 	@env -u FLOW_TEST_PORTS_FREE TM_TECH_LEF=$(VIEWS_TECH_LEF) TM_TOP_LEF=$(VIEWS_DIR)/lamphun_gemm.lef \
 	  TM_LIBS='$(call views_libs,$(2))' TM_TOP_LIB=$(VIEWS_DIR)/lamphun_gemm_$(1).lib \
-	  TM_NETLIST=$(VIEWS_DIR)/lamphun_gemm.v TM_SDC=$(VIEWS_DIR)/lamphun_gemm.func.$(2).sdc \
-	  TM_OUT=$$(@D) TM_LABEL='func $(2)' \
+	  TM_NETLIST=$(VIEWS_DIR)/lamphun_gemm.v TM_SDC=$(VIEWS_DIR)/lamphun_gemm$(3).func.$(2).sdc \
+	  TM_OUT=$$(@D) TM_LABEL='lamphun_gemm$(3) func $(2)' \
 	  $(LAYOUT_SCRIPT) $(PROJECT_ROOT)/scripts/views_top_model.tcl > $$(@D)/out.log 2>&1; echo $$$$? > $$@
 endef
-$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(corner),$(call views_grade,$(corner)))))
+$(foreach speed,$(VIEWS_SPEEDS),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(corner),$(call views_grade,$(corner)),$(call views_speed,$(speed))))))
 
 # ------------------------------------------------------------------------------
 # GDS in the layout viewer
@@ -306,12 +321,13 @@ ifndef VIEWS_COLLECT
 # ------------------------------------------------------------------------------
 # The tile's views against flat timing at the tiles' ports
 # ------------------------------------------------------------------------------
-# Needs make flat-timing and make views on the same layouts. The limits are
-# the specification's clock uncertainty for setup and hold.
-VIEWS_FLAT_TIMING ?= $(or $(FLAT_BUILD),$(PROJECT_ROOT)/build/flat)/timing
+# Needs make flat-timing and make views on the same layouts, at the speed
+# grade CHECK_GRADE. The limits are the specification's clock uncertainty for
+# setup and hold.
+VIEWS_FLAT_TIMING ?= $(or $(FLAT_BUILD),$(PROJECT_ROOT)/build/flat/$(CHECK_GRADE))/timing
 
 .PHONY: views-boundary
 views-boundary:
 	python3 $(PROJECT_ROOT)/scripts/views_boundary.py $(VIEWS_FLAT_TIMING) \
-		$(VIEWS_DIR)/checks 28 8
+		$(VIEWS_DIR)/checks 28 8 boundary$(call views_speed,$(CHECK_GRADE))
 endif

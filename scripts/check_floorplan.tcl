@@ -112,7 +112,7 @@ proc net_sinks {net} {
             continue
         }
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
             set out [[$inst findITerm Y] getNet]
             if {$out ne "NULL"} {
                 lappend sinks {*}[net_sinks $out]
@@ -801,15 +801,23 @@ if {[$block getName] eq "lamphun_tile"} {
             }
         }
     }
-    set target [dict get $settings CORE_UTILIZATION]
     set placed [expr {100.0 * $cell_area / $core_area}]
     set sized [expr {100.0 * ($cell_area - $tap_area - $swap_area) / $core_area}]
     # After routing the tree and repair have added their cells, and the
-    # specification's 60% must be met within a point.
+    # specification's 60% must be met within a point. Before routing the
+    # placed cells must leave the tree and repair room under 60%; where the
+    # flow sizes the core (CORE_UTILIZATION), they must also fit that setting.
+    # A fixed outline (DIE_AREA) has no such setting.
     if {$routed} {
         verdict utilization [expr {$placed >= 59.0 && $placed <= 61.0}] \
             [format "%.1f%% of %.0f um2 after routing, fill left out (59 to 61%%)" $placed [expr {$core_area / $dbu / $dbu}]]
+    } elseif {![dict exists $settings CORE_UTILIZATION]} {
+        verdict utilization [expr {[dict exists $settings DIE_AREA] && $placed <= 60.0}] \
+            [format "%.1f%% of %.0f um2 placed (at most 60%%), %.1f%% without scan swap and taps, outline fixed by DIE_AREA%s" \
+                $placed [expr {$core_area / $dbu / $dbu}] $sized \
+                [expr {[dict exists $settings DIE_AREA] ? "" : ", which config.mk does not set"}]]
     } else {
+        set target [dict get $settings CORE_UTILIZATION]
         verdict utilization [expr {$sized >= $target - 1.0 && $sized <= $target + 3.0 && $placed <= 60.0}] \
             [format "%.1f%% of %.0f um2 placed (at most 60%%), %.1f%% without scan swap and taps (CORE_UTILIZATION %s, -1 to +3)" \
                 $placed [expr {$core_area / $dbu / $dbu}] $sized $target]
@@ -928,6 +936,66 @@ if {[$block getName] eq "lamphun_tile"} {
         "MAX_ROUTING_LAYER $max_layer, pin shapes above M6: $high_pins, wires above M6: $high_wires"
 
     slvt_verdict $block
+
+    # ----------------------------------------------------------------------
+    # Operation code of the accumulate stage: one copy a row
+    # ----------------------------------------------------------------------
+    # op_accumulate_row[r] (rows 0 to 7, 2 bits each) drives the addend
+    # select and enable of row r's five cells, and op_accumulate (2 bits) the
+    # emission load. The copies equal op_accumulate from reset on, so a
+    # synthesis that may join equal registers folds them into one, which then
+    # drives all 40 cells. Each copy's flip-flop must be there once, and
+    # op_accumulate's two. Names are read without the DEF's escapes and with
+    # the synthesis tag ($_SDFF_PP0_ and the like) dropped.
+    set opcode_copies [dict create]
+    set opcode_kept [dict create]
+    set opcode_strays {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![string match op_accumulate* $name] || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        if {[regexp {^op_accumulate_row\[(\d+)\]\[(\d+)\](?:\$.*)?$} $name -> row bit]} {
+            if {$row < 8 && $bit < 2} {
+                dict incr opcode_copies "$row $bit"
+            } else {
+                lappend opcode_strays $name
+            }
+        } elseif {[regexp {^op_accumulate\[(\d+)\](?:\$.*)?$} $name -> bit]} {
+            if {$bit < 2} {
+                dict incr opcode_kept $bit
+            } else {
+                lappend opcode_strays $name
+            }
+        }
+    }
+    set opcode_problems {}
+    set opcode_once 0
+    for {set row 0} {$row < 8} {incr row} {
+        for {set bit 0} {$bit < 2} {incr bit} {
+            set count [expr {[dict exists $opcode_copies "$row $bit"] ? [dict get $opcode_copies "$row $bit"] : 0}]
+            if {$count == 1} {
+                incr opcode_once
+            } else {
+                lappend opcode_problems "op_accumulate_row\[$row\]\[$bit\] $count times"
+            }
+        }
+    }
+    set kept_once 0
+    for {set bit 0} {$bit < 2} {incr bit} {
+        set count [expr {[dict exists $opcode_kept $bit] ? [dict get $opcode_kept $bit] : 0}]
+        if {$count == 1} {
+            incr kept_once
+        } else {
+            lappend opcode_problems "op_accumulate\[$bit\] $count times"
+        }
+    }
+    foreach name $opcode_strays {
+        lappend opcode_problems "$name beyond the rows or bits"
+    }
+    verdict opcode_copies [expr {[llength $opcode_problems] == 0}] \
+        "$opcode_once of 16 row copies, op_accumulate [expr {$kept_once == 2 ? {kept} : "$kept_once of 2 bits"}]\
+        [lrange $opcode_problems 0 3]"
 
     # ----------------------------------------------------------------------
     # Scan: chains of at most 700 flip-flops, every flip-flop on one

@@ -73,6 +73,7 @@ step tile-floorplan    make tile-floorplan-check TILE_FLOORPLAN_DEF=$tile_final.
 step tile-spares       make spare-faults SPARE_FAULT_LEVEL=tile SPARE_FAULT_DEF=$PWD/$tile_final.def
 step tile-scan         make tile-scan-sim SCAN_TILE_ODB=$PWD/$tile_final.odb
 step tile-equiv        make tile-equiv-final
+step tile-opcode       make tile-opcode-check tile-opcode-fault tile-opcode-def-fault
 
 # ------------------------------------------------------------------------------
 # Top
@@ -94,6 +95,8 @@ for grade in 1067 1200; do
     step skew-$grade        make -j $check_jobs skew-check CHECK_GRADE=$grade
     step ir-sum-$grade      make ir-sum CHECK_GRADE=$grade
 done
+step pins              make views-top-lef pins-check pins-fault
+step vt-leakage        make vt-leakage
 
 echo
 echo "failed steps:${failed_steps:- none}"

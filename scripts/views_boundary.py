@@ -2,11 +2,11 @@
 # ==============================================================================
 # views_boundary.py : the tile's views against flat timing at its ports
 # ==============================================================================
-"""Usage: views_boundary.py FLAT_DIR VIEWS_DIR SETUP_UNCERTAINTY_PS HOLD_UNCERTAINTY_PS
+"""Usage: views_boundary.py FLAT_DIR VIEWS_DIR SETUP_UNCERTAINTY_PS HOLD_UNCERTAINTY_PS [PREFIX]
 
 Reads the summaries of flat timing (FLAT_DIR/MODE_GRADE/summary.txt) and of
-the top timed on its tile's Liberty views (VIEWS_DIR/boundary_MODE_GRADE/
-summary.txt), and prints, for each mode and corner, the worst slack across
+the top timed on its tile's Liberty views (VIEWS_DIR/PREFIX_MODE_GRADE/
+summary.txt, PREFIX boundary unless given), and prints, for each mode and corner, the worst slack across
 the tiles' boundary both ways: paths from the top into a tile, from a tile
 into the top, and the hops between tiles. A positive difference means the
 views report more slack than flat timing, that is, the model is optimistic.
@@ -48,8 +48,9 @@ def worst(values, group, check):
 
 
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) not in (5, 6):
         raise SystemExit(__doc__)
+    prefix = sys.argv[5] if len(sys.argv) == 6 else "boundary"
     flat_dir, views_dir = sys.argv[1], sys.argv[2]
     margin = {"setup": float(sys.argv[3]), "hold": float(sys.argv[4])}
     print(f"{'session':<10} {'group':<14} {'check':<6} {'flat ps':>8} {'views ps':>9} {'views-flat':>11}")
@@ -57,7 +58,7 @@ def main():
     beyond = 0
     for mode, grade in SESSIONS:
         flat = read_summary(os.path.join(flat_dir, f"{mode}_{grade}", "summary.txt"))
-        views = read_summary(os.path.join(views_dir, f"boundary_{mode}_{grade}", "summary.txt"))
+        views = read_summary(os.path.join(views_dir, f"{prefix}_{mode}_{grade}", "summary.txt"))
         for group, label in GROUPS:
             for check in ("setup", "hold"):
                 a = worst(flat, group, check)
