@@ -28,9 +28,9 @@ GEMM_LAYOUT_TREE_ARGS = -max_skew 20
 GEMM_LAYOUT_GRT_TCL = $(TOOLS_DIR)/layout_grt.tcl
 
 # Synthesis settings of the tile (tools/synth.tcl reads them). At 1.2 GHz the
-# default effort and leakage price gave a tile that routed at 62.6% of its
-# fixed core; the highest effort, with the fastest threshold voltage priced
-# 1% above its twins, routed at 61.1% by the floorplan check. The synthesis
+# default effort and leakage price gave a tile that routed at 63.2% of its
+# fixed core by the floorplan check; the highest effort, with the fastest
+# threshold voltage priced 1% above its twins, routed at 61.1%. The synthesis
 # timer reads the multiply stage 66 ps short where placement reads it met,
 # so it spends area that the layout does not need: aimed at 1.04 times the
 # period, the tile routed at 60.7% with sign-off setup +17.5 ps at 0.833 ns
