@@ -6,7 +6,7 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PYTHON       ?= python3
 
 # Speed grade whose constraints synthesis and the layout flow read
-# (specification, section 16). One layout serves both grades; the checks
+# (specification, section 15). One layout serves both grades; the checks
 # that judge it at each grade name theirs in their own commands.
 LAYOUT_GRADE := 1200
 export LAMPHUN_GRADE := $(LAYOUT_GRADE)

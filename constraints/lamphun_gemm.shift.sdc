@@ -38,7 +38,7 @@ set_timing_derate -late -cell_delay 1.10 $fakeram_cells
 # port's handshake, whose data are held while the request is synchronized, so
 # a crossing is bounded and its hold check is dropped. Shift mode bounds each
 # crossing by 833 ps, the shorter of the two speed grades' core_clk periods
-# (specification, section 16), so that the mode is the same in both grades.
+# (specification, section 15), so that the mode is the same in both grades.
 # Bound on core to cfg crossings; the handshake holds the data meanwhile.
 set_max_delay -ignore_clock_latency 833 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # No hold check on core to cfg crossings: the clocks have no phase relation.

@@ -6,7 +6,7 @@
 # ------------------------------------------------------------------------------
 # Speed grade
 # ------------------------------------------------------------------------------
-# One layout serves two speed grades of core_clk (specification, section 16).
+# One layout serves two speed grades of core_clk (specification, section 15).
 # LAMPHUN_GRADE names the grade, as a Tcl or an environment variable: the
 # sign-off configurations of each grade set it, and so does make for the
 # layout flow and the project's checks. The core_clk period of each grade is

@@ -97,7 +97,7 @@ module lamphun_tile #(
   // held once for each row, and each copy drives the addend select and enable
   // of its row's five cells only: one register driving all 40 cells put four
   // stages of fan-out buffers ahead of the 32-bit add (specification, section
-  // 16). op_accumulate itself still makes the emission load. Synthesis keeps
+  // 15). op_accumulate itself still makes the emission load. Synthesis keeps
   // every register unmerged, so the copies stay.
   always_ff @(posedge array_clock) begin
     if (!rst_n) begin

@@ -3,7 +3,7 @@
 # grades share
 # ==============================================================================
 # One layout serves the 1.067 GHz and the 1.2 GHz speed grades (specification,
-# section 16). lamphun_gemm.toml and lamphun_gemm_1200.toml each include this
+# section 15). lamphun_gemm.toml and lamphun_gemm_1200.toml each include this
 # file beside their grade's limits, and differ only in the limits, the design
 # file (core_clk's period) and the grade that their modes give the
 # constraints.

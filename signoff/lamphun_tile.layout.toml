@@ -3,7 +3,7 @@
 # grades share
 # ==============================================================================
 # One layout serves the 1.067 GHz and the 1.2 GHz speed grades (specification,
-# section 16). lamphun_tile.toml and lamphun_tile_1200.toml each include this
+# section 15). lamphun_tile.toml and lamphun_tile_1200.toml each include this
 # file beside their grade's limits, and differ only in the limits, the design
 # file (core_clk's period), the grade that their modes give the constraints
 # and the functional port budget that follows from the period.

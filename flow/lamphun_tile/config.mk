@@ -32,7 +32,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # Floorplan
 # ------------------------------------------------------------------------------
 # The outline is release 1.4's, fixed with no exception, so that one layout
-# serves both speed grades in the same slot (specification, section 16). It
+# serves both speed grades in the same slot (specification, section 15). It
 # was first sized from the synthesized cell area for 60% at the end of the
 # flow: 2,289 um2 of cells at five columns, grown by 1.153 from synthesis to
 # routing (scan, the clock tree and repair), gave a floorplan utilization of
