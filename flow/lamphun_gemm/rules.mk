@@ -111,9 +111,12 @@ $(GEMM_STAMPS)/place_global.sha: $(GEMM_RESULTS)/2_floorplan.def $(GEMM_CONFIG) 
 		$(addprefix $(PROJECT_ROOT)/flow/lamphun_gemm/,scan_stitch.tcl scan_chains.tcl place_report.tcl) FORCE
 	$(gemm_stamp)
 
+# The spare stage writes 3_3_place_gp.odb again from this placement, so its
+# stamp goes and it runs again even where its inputs come out the same.
 $(GEMM_RESULTS)/3_3_place_gp_logic.def: $(GEMM_STAMPS)/place_global.sha
 	$(GEMM_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	mv $(GEMM_RESULTS)/3_3_place_gp.odb $(GEMM_RESULTS)/3_3_place_gp_logic.odb
+	rm -f $(GEMM_STAMPS)/spares.sha
 	mv $(GEMM_RESULTS)/3_3_place_gp.def $@
 
 # ------------------------------------------------------------------------------

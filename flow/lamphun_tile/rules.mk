@@ -91,9 +91,12 @@ $(TILE_STAMPS)/place_global.sha: $(TILE_RESULTS)/2_floorplan.def $(TILE_CONFIG) 
 		$(PROJECT_ROOT)/flow/lamphun_tile/scan_stitch.tcl FORCE
 	$(call tile_stamp,$(TILE_DONT_USE))
 
+# The spare stage writes 3_3_place_gp.odb again from this placement, so its
+# stamp goes and it runs again even where its inputs come out the same.
 $(TILE_RESULTS)/3_3_place_gp_logic.def: $(TILE_STAMPS)/place_global.sha
 	$(TILE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	mv $(TILE_RESULTS)/3_3_place_gp.odb $(TILE_RESULTS)/3_3_place_gp_logic.odb
+	rm -f $(TILE_STAMPS)/spares.sha
 	$(call TILE_WRITE_DEF,$(TILE_RESULTS)/3_3_place_gp_logic.odb,$@)
 
 # ------------------------------------------------------------------------------
