@@ -1,42 +1,55 @@
 name,figure,value
 lamphun_gemm,bench_compute_cycles,1792
-lamphun_gemm,cell_area_um2,7099.5
+lamphun_gemm,cell_area_um2,7046.41
 lamphun_gemm,core_area_um2,88180.8
 lamphun_gemm,die_area_um2,88180.8
 lamphun_gemm,excepted_endpoints,1280
 lamphun_gemm,exceptions,20
-lamphun_gemm,hold_slack_ns,0.010058
-lamphun_gemm,max_delays_ns,0.937
+lamphun_gemm,hold_slack_ns,0.004291
+lamphun_gemm,max_delays_ns,1.77
 lamphun_gemm,period_ns,0.937
-lamphun_gemm,power_mw,144.885
-lamphun_gemm,setup_slack_ns,0.096618
-lamphun_gemm,synth_cells,34275
+lamphun_gemm,power_mw,89.3657
+lamphun_gemm,setup_slack_ns,0.137208
+lamphun_gemm,synth_cells,34417
 lamphun_gemm,timed_endpoints,56202
-lamphun_gemm,wire_length_um,663327
-lamphun_gemm_eco,bench_compute_cycles,1792
-lamphun_gemm_eco,cell_area_um2,7099.5
-lamphun_gemm_eco,core_area_um2,88180.8
-lamphun_gemm_eco,die_area_um2,88180.8
-lamphun_gemm_eco,excepted_endpoints,1280
-lamphun_gemm_eco,exceptions,20
-lamphun_gemm_eco,hold_slack_ns,0.009907
-lamphun_gemm_eco,max_delays_ns,0.937
-lamphun_gemm_eco,period_ns,0.937
-lamphun_gemm_eco,power_mw,144.886
-lamphun_gemm_eco,setup_slack_ns,0.096618
-lamphun_gemm_eco,synth_cells,34282
-lamphun_gemm_eco,timed_endpoints,56202
-lamphun_gemm_eco,wire_length_um,663468
+lamphun_gemm,wire_length_um,647930
+lamphun_gemm_1200,bench_compute_cycles,1792
+lamphun_gemm_1200,cell_area_um2,7046.41
+lamphun_gemm_1200,core_area_um2,88180.8
+lamphun_gemm_1200,die_area_um2,88180.8
+lamphun_gemm_1200,excepted_endpoints,1280
+lamphun_gemm_1200,exceptions,20
+lamphun_gemm_1200,hold_slack_ns,0.004291
+lamphun_gemm_1200,max_delays_ns,0.833
+lamphun_gemm_1200,period_ns,0.833
+lamphun_gemm_1200,power_mw,100.204
+lamphun_gemm_1200,setup_slack_ns,0.033208
+lamphun_gemm_1200,synth_cells,34417
+lamphun_gemm_1200,timed_endpoints,56202
+lamphun_gemm_1200,wire_length_um,647930
 lamphun_tile,bench_compute_cycles,1792
-lamphun_tile,cell_area_um2,2609.94
+lamphun_tile,cell_area_um2,2634.88
 lamphun_tile,core_area_um2,4390.33
 lamphun_tile,die_area_um2,4681.45
 lamphun_tile,excepted_endpoints,0
 lamphun_tile,exceptions,4
-lamphun_tile,hold_slack_ns,0.018755
+lamphun_tile,hold_slack_ns,0.01745
 lamphun_tile,period_ns,0.937
-lamphun_tile,power_mw,6.92664
-lamphun_tile,setup_slack_ns,0.023964
-lamphun_tile,synth_cells,16689
-lamphun_tile,timed_endpoints,10088
-lamphun_tile,wire_length_um,63841.6
+lamphun_tile,power_mw,6.95924
+lamphun_tile,setup_slack_ns,0.017465
+lamphun_tile,synth_cells,16601
+lamphun_tile,timed_endpoints,10152
+lamphun_tile,wire_length_um,62049
+lamphun_tile_1200,bench_compute_cycles,1792
+lamphun_tile_1200,cell_area_um2,2634.88
+lamphun_tile_1200,core_area_um2,4390.33
+lamphun_tile_1200,die_area_um2,4681.45
+lamphun_tile_1200,excepted_endpoints,0
+lamphun_tile_1200,exceptions,4
+lamphun_tile_1200,hold_slack_ns,0.01745
+lamphun_tile_1200,period_ns,0.833
+lamphun_tile_1200,power_mw,7.79788
+lamphun_tile_1200,setup_slack_ns,0.017465
+lamphun_tile_1200,synth_cells,16601
+lamphun_tile_1200,timed_endpoints,10152
+lamphun_tile_1200,wire_length_um,62049

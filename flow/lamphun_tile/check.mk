@@ -116,3 +116,17 @@ tile-opcode-def-fault:
 		echo "MISSED: the floorplan check did not fail opcode_copies for missing row copies (exit $$status), log in $$log"; \
 		exit 1; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Picture of the routed tile
+# ------------------------------------------------------------------------------
+TILE_PICTURE_DEF ?= $(TILE_RESULTS)/6_final.def
+
+.PHONY: tile-picture
+
+tile-picture:
+	@test -f $(TILE_PICTURE_DEF) || { echo "tile-picture: no layout $(TILE_PICTURE_DEF)"; exit 1; }
+	mkdir -p $(TILE_REPORTS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_PICTURE_DEF) PICTURE_LEFS='$(TILE_FLOORPLAN_LEFS)' \
+	PICTURE_PNG=$(TILE_REPORTS)/lamphun_tile.png PICTURE_GRID_PNG=$(TILE_REPORTS)/lamphun_tile_grid.png \
+	openroad -no_init -no_splash -gui $(PROJECT_ROOT)/flow/lamphun_gemm/picture.tcl > $(TILE_REPORTS)/picture.log 2>&1
