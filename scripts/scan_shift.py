@@ -209,7 +209,8 @@ def is_buffer(master):
 
 
 def is_inverter(master):
-    return master.startswith("INV")
+    # Repair also puts the kit's clock inverters (CKINVDC) on scan nets.
+    return master.startswith(("INV", "CKINV"))
 
 
 def port_bits(module, name):
