@@ -366,14 +366,30 @@ def differences(table, lef):
                 found.append(f"pin {want.name}: {len(theirs)} shapes in the LEF, {len(mine)} in the table")
             break
 
-    table_order = [pin.name for pin in table.pins if pin.name in lef_pins]
-    lef_order = [pin.name for pin in lef.pins if pin.name in table_pins]
+    # The order of the supply pins carries no place and is only noted:
+    # release 1.4's top was read back from DEF, which lists them first.
+    supply = {pin.name for pin in table.pins if is_supply(pin)} | {pin.name for pin in lef.pins if is_supply(pin)}
+    table_supply = [pin.name for pin in table.pins if pin.name in supply and pin.name in lef_pins]
+    lef_supply = [pin.name for pin in lef.pins if pin.name in supply and pin.name in table_pins]
+    table_places = [index for index, pin in enumerate(table.pins) if pin.name in supply]
+    lef_places = [index for index, pin in enumerate(lef.pins) if pin.name in supply]
+    if table_supply != lef_supply or table_places != lef_places:
+        print(f"lef_pins: note: supply pins {', '.join(lef_supply)} at places "
+              f"{', '.join(str(place + 1) for place in lef_places)} in the LEF, "
+              f"{', '.join(str(place + 1) for place in table_places)} in the table; not compared")
+    table_order = [pin.name for pin in table.pins if pin.name in lef_pins and pin.name not in supply]
+    lef_order = [pin.name for pin in lef.pins if pin.name in table_pins and pin.name not in supply]
     if table_order != lef_order:
         places = [index for index, (one, other) in enumerate(zip(table_order, lef_order)) if one != other]
         first = places[0]
         found.append(f"other order: {len(places)} pins out of place, the first at place {first + 1} "
                      f"({lef_order[first]} in the LEF, {table_order[first]} in the table)")
     return found
+
+
+def is_supply(pin):
+    return any(statement[0] == "USE" and statement[1:2] in (["POWER"], ["GROUND"], ("POWER",), ("GROUND",))
+               for statement in pin.statements)
 
 
 def show(statements):
