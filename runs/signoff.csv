@@ -8,7 +8,7 @@ lamphun_gemm,exceptions,20
 lamphun_gemm,hold_slack_ns,0.004291
 lamphun_gemm,max_delays_ns,1.77
 lamphun_gemm,period_ns,0.937
-lamphun_gemm,power_mw,89.3657
+lamphun_gemm,power_mw,145.04
 lamphun_gemm,setup_slack_ns,0.137208
 lamphun_gemm,synth_cells,34417
 lamphun_gemm,timed_endpoints,56202
@@ -22,7 +22,7 @@ lamphun_gemm_1200,exceptions,20
 lamphun_gemm_1200,hold_slack_ns,0.004291
 lamphun_gemm_1200,max_delays_ns,0.833
 lamphun_gemm_1200,period_ns,0.833
-lamphun_gemm_1200,power_mw,100.204
+lamphun_gemm_1200,power_mw,155.878
 lamphun_gemm_1200,setup_slack_ns,0.033208
 lamphun_gemm_1200,synth_cells,34417
 lamphun_gemm_1200,timed_endpoints,56202
