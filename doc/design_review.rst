@@ -11,8 +11,9 @@ alone, by working concrete cases through it.
 A second reading of the plan added DR-10 to DR-12.
 The revision to five columns per tile was reviewed in the same way, from the
 requirements and the revised plan alone, and gave DR-13 to DR-17.
-The interrupt of release 1.2 gave DR-18 to DR-21, and the spare cells of
-release 1.3 gave DR-22 to DR-26.
+The interrupt of release 1.2 gave DR-18 to DR-21, the spare cells of
+release 1.3 DR-22 to DR-26, the register-map revision of release 1.4 DR-27
+to DR-30, and the speed grade of release 1.5 DR-31 to DR-34.
 Each row below gives the failing case, its severity, the fix that the
 specification now carries, and the testbench run (``+test=NAME``) or flow run
 that covers it.
@@ -213,4 +214,43 @@ DR-30  low       No file of release 1.3 records the top DEF's hash,   ``flow/lam
                  so a hash taken from the fix's own first rebuild     SHA-256 of the DEF of a rebuild of commit 486d4b5 in   release run (r07); the check on a
                  would only compare that rebuild with itself.         a clone of its own, which r06 showed equal to the      DEF with one changed line (e05)
                                                                       signed-off layout.
+=====  ========  ===================================================  =====================================================  =====================================
+
+6 Findings on the speed grades
+==============================
+
+The findings on the 1.2 GHz speed grade of release 1.5 (specification,
+section 15) are listed in the table below, and the runs named in the last
+column are in ``runs/runs.csv``.
+
+=====  ========  ===================================================  =====================================================  =====================================
+ID     Severity  Failing case                                         Fix                                                    Covered by
+=====  ========  ===================================================  =====================================================  =====================================
+DR-31  high      The plan's fallback for the multiply stage, a        The carry-save product is not used in this release.    Utilization and chain lengths in the
+                 carry-save product register, adds about 16 flops a   Every change to the tile must fit in about 39 um2 and  floorplan and scan check on the
+                 cell, some 640 a tile (about 250 um2 of scan         about 340 flops. The multiply stage is closed with     placed and routed tile; the LEF pin
+                 flops). The routed tile already uses 60.1% of its    SLVT, sizing and the synthesis settings, or the        comparison with release 1.4
+                 4,389 um2 core, so the 61% ceiling leaves about      grade's miss is listed. Specification 15.5.            (c02, s12)
+                 39 um2 and the tile would reach about 66%. Its 4
+                 chains of at most 700 hold 2,454 flops, so 640 more
+                 need a fifth chain, which widens the tile's and the
+                 top's scan ports and breaks the drop-in pins.
+DR-32  medium    The plan let the outline grow within the goals if    The outline, the pin places and the tile places stay   Sign-off ``goals`` on die_area_um2 in
+                 closure needed area. Any growth moves the tile's     release 1.4's, with no exception. A closure that       all four configurations; the LEF pin
+                 east and north pins and shifts tiles 1 to 7 at the   needs more than 61% is listed as a miss with its       comparison of both levels with
+                 top, so the pin comparison with release 1.4 fails,   figures. Specification 15.4.                           release 1.4's (c02, s13)
+                 and the 1.067 GHz parts, which share the layout,
+                 leave their slot as well.
+DR-33  low       The eight per-row copies of the operation-code       Synthesis keeps every register unmerged, and the       The count of operation-code registers
+                 register have the same D input, clock and enable. A  copies are counted in the synthesized and the routed   in each tile, which fails on a
+                 synthesis that folds equivalent registers turns      netlists. dont_touch is not used, because a            netlist with the copies merged
+                 them back into one register driving all 40 cells,    dont_touch sink stops the clock tree builder.          (c02)
+                 and equivalence checking passes either way.          Specification 15.5.
+DR-34  low       Sign-off's bench runs at the design file's clock,    The grade's design files                               Sign-off ``power`` and ``ir`` in the
+                 and the workload's toggles per second set the        (``designs/lamphun_tile_1200.json`` and                1.2 GHz configurations, with the
+                 power. Judged with the 1.067 GHz design file, the    ``designs/lamphun_gemm_1200.json``) give core_clk at   bench's printed period of 0.833 ns in
+                 data nets of the 1.2 GHz grade switch at 89% of      0.833 ns, so sign-off's bench, gate simulation and     the workload run's log; the project's
+                 their real rate, and the IR checks and the IR sum    power run at the grade's clock. The bench takes its    IR sum from those reports
+                 are judged on power that is too low. The tile's      period from that setting, and its checks do not        (s12, s13, f09)
+                 0.75% share is the likeliest to hide a miss.         change. Specification 15.6.
 =====  ========  ===================================================  =====================================================  =====================================

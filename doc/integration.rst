@@ -33,6 +33,35 @@ the release run and views of release 1.4 (``runs/release_1.4.rst``).
 Where a section gives a top figure of release 1.3 that the fix does not
 change, section 14 says so.
 
+Release 1.5 adds a 1.2 GHz speed grade beside the 1.067 GHz grade
+(specification, section 15).
+Both levels are laid out again from the sources, which now hold release
+1.4's ``ID`` fix, at the 1.2 GHz constraints and in release 1.4's outline,
+pins and floorplan, so a part of either grade is a drop-in for release 1.4's
+slot.
+One layout of each level serves both grades, and sign-off judges it once
+at each.
+The runs of release 1.5 are listed in the table below.
+
+==========================================  ===========================
+Step                                        Run
+==========================================  ===========================
+Tile layout, built at 1.2 GHz               p05
+Top layout, built at 1.2 GHz                p06
+Tile sign-off at 1.067 GHz                  s12
+Tile sign-off at 1.2 GHz                    s12
+Top sign-off at 1.067 GHz                   s13
+Top sign-off at 1.2 GHz                     s13
+Flat timing, skew and IR sum at 1.067 GHz   f09
+Flat timing, skew and IR sum at 1.2 GHz     f09
+Fresh-clone release run                     r08
+Hand-off views                              v07
+==========================================  ===========================
+
+Sections 2, 5, 6 and 7 give what depends on the grade, for both grades.
+The other figures in these notes are still those of releases 1.3 and 1.4,
+each with its run named, until release 1.5's runs replace them.
+
 1 Views
 =======
 
@@ -56,12 +85,17 @@ lamphun_tile_{slow,typ,fast}.lib            tile timing model at SS, TT and FF; 
                                             layout and sign-off use these
 lamphun_gemm.v, lamphun_tile.v              final netlists, as sign-off exported them
 lamphun_gemm.spef, lamphun_tile.spef        parasitics of sign-off's extraction
-lamphun_{gemm,tile}.MODE.CORNER.sdc         stand-alone constraints, one file a mode
-                                            (func, shift) and corner (SS, TT, FF),
-                                            section 2
+lamphun_{gemm,tile}.MODE.CORNER.sdc         stand-alone constraints at 1.067 GHz, one
+                                            file a mode (func, shift) and corner (SS,
+                                            TT, FF), section 2
+lamphun_{gemm,tile}_1200.MODE.CORNER.sdc    the same at 1.2 GHz
 lamphun_gemm_spares.csv,                    spare lists, as each level's flow wrote them
 lamphun_tile_spares.csv                     beside its routed database (section 13)
 ==========================================  ===============================================
+
+The stand-alone SDC is the one view written for each speed grade.
+The GDS, LEF, Liberty models, netlists, SPEF and spare lists are one set
+that serves both grades, since one layout of each level serves both.
 
 Each timing model is written in a session of its own, with the cell
 libraries of that corner only, so that no arc of another corner reaches it.
@@ -81,13 +115,14 @@ three differ.
 
 Each view is read back as follows; a view that is missing, fails to link or
 gives no number fails ``make views``.
+Every read-back that takes an SDC runs once for each grade.
 
 ============================================  ==============================================
 Read-back                                     Views read
 ============================================  ==============================================
-Stand-alone SDC against the project's SDC,    each level's netlist, SPEF and the 12 SDC
-same netlist and SPEF, the timer              files; every port's worst setup and hold
-                                              slack equal within 0.01 ps
+Stand-alone SDC against the project's SDC,    each level's netlist, SPEF and the 24 SDC
+same netlist and SPEF, the timer              files, 12 a grade; every port's worst setup
+                                              and hold slack equal within 0.01 ps
 Top on the tile's abstract and models, the    tile LEF and Liberty (pins must agree),
 layout tool, SS, TT and FF                    top netlist, SPEF and functional SDC; no
                                               loaded net without parasitics
@@ -122,6 +157,27 @@ groups at the top (v05).
 
 2 Stand-alone constraints
 =========================
+
+Each speed grade has its own set of stand-alone SDC files, and the chip
+uses the set of its grade, as listed in the table below.
+
+=========  ========  ==========================================  ==========================================
+Grade      core_clk  Tile                                        Top
+=========  ========  ==========================================  ==========================================
+1.067 GHz  0.937 ns  ``lamphun_tile.MODE.CORNER.sdc``            ``lamphun_gemm.MODE.CORNER.sdc``
+1.2 GHz    0.833 ns  ``lamphun_tile_1200.MODE.CORNER.sdc``       ``lamphun_gemm_1200.MODE.CORNER.sdc``
+=========  ========  ==========================================  ==========================================
+
+MODE is ``func`` or ``shift`` and CORNER is ``SS``, ``TT`` or ``FF``, so the
+top's functional constraints at SS for the 1.2 GHz grade are
+``lamphun_gemm_1200.func.SS.sdc``.
+In functional mode the sets differ in core_clk's period and in what follows
+from it: the tile's outside delay (560 or 456 ps) and the top's bounds on
+the clock crossings and the reset inputs (0.937 or 0.833 ns).
+The shift-mode files bound the top's crossings by 833 ps in both sets, so
+they hold the same constraints.
+The netlists, SPEF and Liberty models that the files are read with are the
+same for both grades (section 1).
 
 The project's SDC counts each port budget from the clock's mean arrival at
 the level's registers: the sign-off command's SDC helper picks the register
@@ -261,8 +317,10 @@ keep-out open on M1 to M7, so the chip's router can reach the sensor there;
 5 Clocks
 ========
 
-``core_clk`` must come from the chip's 1.067 GHz memory command clock, with
-no crossing to the memory interface.
+``core_clk`` must come from the chip's memory command clock, with no
+crossing to the memory interface.
+That clock is 1.067 GHz (LPDDR5X-8533) for a part of the 1.067 GHz grade
+and 1.2 GHz (LPDDR5X-9600) for a part of the 1.2 GHz grade.
 ``cfg_clk`` runs at 400 MHz and may have any phase; the two are
 asynchronous.
 Both clocks enter on the west edge.
@@ -319,6 +377,22 @@ The minimum outside delay of every port is 0.
 Sign-off met every budget at every corner (s10).
 The stand-alone SDC of section 2 holds the same budgets as numbers.
 
+The budgets are the same in both speed grades, and the time left inside the
+block follows the period, as the table below gives (interface
+specification, section 1.2).
+
+=====================================  ========================  ========================
+Item                                   1.067 GHz                 1.2 GHz
+=====================================  ========================  ========================
+core_clk period                        0.937 ns                  0.833 ns
+Operand stream, pin to first register  439 ps                    335 ps
+``m_axis_res_tready`` to load enable   489 ps                    385 ps
+Reset bound, functional mode           0.937 ns                  0.833 ns
+Reset bound, shift mode                0.833 ns                  0.833 ns
+Worst port setup slack at SS           +137.2 ps (s13)           +33.2 ps (s13)
+Worst port hold slack at FF            +4.3 ps (s13)             +4.3 ps (s13)
+=====================================  ========================  ========================
+
 7 Power
 =======
 
@@ -358,6 +432,35 @@ On that assumption the drop is 0.19% VDD and 0.18% VSS in the tile (t09),
 summed (``make ir-sum`` in f07).
 A chip that feeds the block less densely must repeat the block's static
 analysis with its own bump map.
+
+In release 1.5 power and IR drop are judged at each grade's own clock.
+Sign-off's testbench, gate simulation and power analysis run at the period
+of the grade's design file, so that the workload's toggles per second are
+those of the grade (specification, section 15.6).
+A block takes the same cycles at both grades, so dynamic power grows with
+the clock, and sign-off adds the specification's macro figures scaled to
+the grade's clock.
+The figures of both grades are given in the table below, from the tile's
+and the top's sign-off at each grade and the IR sum of the flat checks,
+with VDD and VSS given for each IR drop.
+
+======================================  ========================  ========================
+Figure                                  1.067 GHz                 1.2 GHz
+======================================  ========================  ========================
+Workload run length                     11.05 us                  9.85 us
+One tile                                6.96 mW (s12)             7.80 mW (s12)
+Eight tiles                             55.7 mW                   62.4 mW
+13 SRAM macros                          74.8 mW                   77.2 mW
+of which the specification's figures    35.5 mW                   39.9 mW
+Top's own logic                         14.6 mW                   16.3 mW
+Total                                   145.0 mW (s13)            155.9 mW (s13)
+IR drop in the tile, limit 0.75%        0.165% / 0.175%           0.185% / 0.196%
+IR drop in the top, limit 2.25%         1.603% / 1.609%           1.802% / 1.808%
+IR drop summed, limit 3%                1.768% / 1.784%           1.987% / 2.004%
+======================================  ========================  ========================
+
+The IR limits are the same at both grades, so the 1.2 GHz grade, with
+about 12% more current, is the harder case.
 
 8 Resets
 ========
@@ -403,6 +506,9 @@ Scan ports      Chains   Content                             Flip-flops a chain
 49              1        the top's cfg_clk flip-flops        236
 ==============  =======  ==================================  ==========================
 
+In release 1.5 each tile holds 16 more flip-flops, the per-row copies of
+its operation code (specification, section 15.5), and its chains hold 618,
+618, 618 and 616.
 Chains 0 to 48 shift on ``core_clk``, chain 49 on ``cfg_clk``.
 The spare flip-flops are on no chain (section 13).
 The kit's scan flip-flop has only an inverted output, so a chain inverts
@@ -577,4 +683,7 @@ flip-flops, a ``NAND2xp5``, an ``INVx2``, the ``BUFx2``, ``OAI22xp5``,
 The top's spare list in the views, ``lamphun_gemm_spares.csv``, has a last
 column ``state``, ``used`` or ``free``, so that the next fix starts from the
 free spares; the tile's list is release 1.3's.
+
+Release 1.5 takes the fix into the sources and lays the top out again from
+them, so ``ID`` reads 0x4C474D02 from the RTL and no spare cell is used.
 

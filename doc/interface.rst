@@ -26,7 +26,7 @@ All ports are on the west edge of the block.
 ==========================  =====  =====  ========  ==========================================
 Port                        Dir    Width  Clock     Function
 ==========================  =====  =====  ========  ==========================================
-``core_clk``                in     1      --        core clock, 1.067 GHz
+``core_clk``                in     1      --        core clock, 1.067 or 1.2 GHz (1.2)
 ``core_rst_n``              in     1      async     core domain reset, active low
 ``s_axis_op_tdata``         in     256    core_clk  operand beat
 ``s_axis_op_tvalid``        in     1      core_clk  operand beat valid
@@ -66,6 +66,28 @@ cycle (2.3).
 A 256-bit beat carries four 64-bit lanes.
 Lane ``l`` occupies bits ``64*l+63`` to ``64*l`` of ``tdata``.
 An FP64 value in a lane uses the IEEE 754 binary64 layout.
+
+1.2 Speed grades and port timing
+--------------------------------
+
+The block is offered in two speed grades, which differ only in the period
+of ``core_clk``, 0.937 ns at 1.067 GHz and 0.833 ns at 1.2 GHz
+(specification, section 15).
+The ports, packets and registers, and every rule of this document that is
+given in cycles, are the same in both.
+The delays allowed outside the block are also the same, and the time left
+inside is the period less the outside delay and 28 ps of clock uncertainty,
+as the table below gives for the stream ports.
+
+=====================  =======  =========  =========  ==============================================
+Port                   Outside  1.067 GHz  1.2 GHz    Time left inside the block
+=====================  =======  =========  =========  ==============================================
+``s_axis_op_*``        470 ps   439 ps     335 ps     pin to the first register
+``m_axis_res_tready``  420 ps   489 ps     385 ps     pin to the load enable of the output registers
+=====================  =======  =========  =========  ==============================================
+
+The other result stream ports keep 420 ps outside, and the register port
+keeps 1.0 ns outside on ``cfg_clk``, whose period is 2.5 ns in both grades.
 
 2 Streams
 =========
@@ -273,7 +295,8 @@ a synchronizer, so it follows ``core_rst_n`` within 40 ``cfg_clk`` cycles.
 ``COMPUTE_CYCLES`` is loaded at the same time with the number of
 ``core_clk`` cycles from the block's first product to its last product,
 both included.
-It reads 1,792 for every block with K = 64.
+It reads 1,792 for every block with K = 64, which is 1.68 us at 1.067 GHz
+and 1.49 us at 1.2 GHz.
 
 4.4 Interrupt
 -------------
@@ -433,3 +456,6 @@ when the loader takes it, as section 4.2 now states.
 Release 1.4 changes only ``ID``, which reads 0x4C474D02 (4.1).
 The ports, the other registers and every timing of the interface are those
 of release 1.2.
+
+Release 1.5 adds the 1.2 GHz speed grade (1.2).
+At either grade the block answers as release 1.4 does, cycle for cycle.

@@ -7,7 +7,7 @@ Lamphun-GEMM specification
 ==============================
 
 Lamphun-GEMM computes one 8 x 40 block of C = A x B in FP64, with K from 1
-to 64, on ASAP7 at 1.067 GHz.
+to 64, on ASAP7 at 1.067 GHz or, in the speed grade of section 15, 1.2 GHz.
 Each FP64 operand is scaled by a power of two given for its row of A or its
 column of B, rounded to a 56-bit fixed-point integer and split into seven
 balanced signed 8-bit digits.
@@ -40,7 +40,8 @@ columns per block           40        8 tiles x ``COLUMNS_PER_TILE``
 K                           1 to 64   depth of the B memories
 digits per operand          7         balanced, signed 8-bit
 kept digit pairs            28        weights 6 to 12
-core_clk period             0.937 ns  1.067 GHz
+core_clk period             0.937 ns  1.067 GHz grade
+core_clk period             0.833 ns  1.2 GHz grade, section 15
 cfg_clk period              2.5 ns    400 MHz
 ==========================  ========  ==============================================
 
@@ -427,6 +428,23 @@ every two cycles.
 The B digits of each column are registered at the north edge, once for rows
 0 to 3 and once for rows 4 to 7, so that each register drives 4 cells.
 
+The operation code follows A.
+It is registered at the west edge (``op_west``) and then loaded, in the
+cycle of the product register, into the registers listed in the table
+below, all with the same synchronous reset to IDLE.
+
+===========================  ===========  ==================================================
+Register                     Flip-flops   Drives
+===========================  ===========  ==================================================
+``op_accumulate_row[r]``     8 x 2        addend select and enable of the five cells of row r
+``op_accumulate``            2            the emission load of the drain clock gate
+``op_east``                  2            ``op_east_out``, toward the next tile
+===========================  ===========  ==================================================
+
+Each row holds its own copy of the accumulate stage's code, so that no
+fan-out tree lies ahead of the 32-bit add (section 15.5).
+The copies are equal by design and must not be merged.
+
 6.4 Ports
 ---------
 
@@ -460,15 +478,18 @@ above each tile, so every tile sees them in the same cycle.
 
 The two clocks are asynchronous to each other, as listed below.
 
-=========  ============  ===============  ============  =====================================
-Clock      Port          Function period  Shift period  Domain
-=========  ============  ===============  ============  =====================================
-core_clk   ``core_clk``  0.937 ns         5.0 ns        everything except the register port
-cfg_clk    ``cfg_clk``   2.5 ns           5.0 ns        the register port and its registers
-=========  ============  ===============  ============  =====================================
+=========  ============  =================  ============  =====================================
+Clock      Port          Function period    Shift period  Domain
+=========  ============  =================  ============  =====================================
+core_clk   ``core_clk``  0.937 or 0.833 ns  5.0 ns        everything except the register port
+cfg_clk    ``cfg_clk``   2.5 ns             5.0 ns        the register port and its registers
+=========  ============  =================  ============  =====================================
 
-core_clk is the LPDDR5X-8533 command clock, so the memory system feeds the
-block without a crossing.
+core_clk runs at 0.937 ns in the 1.067 GHz grade and at 0.833 ns in the
+1.2 GHz grade (section 15).
+It is the memory system's command clock, of LPDDR5X-8533 at 1.067 GHz and
+of LPDDR5X-9600 at 1.2 GHz, so the memory system feeds the block without a
+crossing.
 
 7.2 Resets
 ----------
@@ -509,7 +530,7 @@ enables, and the converter and normalizer lanes are gated when idle.
 
 Full scan uses the kit's scan flip-flops, with at most 700 flip-flops a
 chain, and the number of chains at each level follows its flip-flop count.
-A tile holds about 2,450 flip-flops and has 4 chains.
+A tile holds 2,470 flip-flops and has 4 chains of 618, 618, 618 and 616.
 The top's scan ports ``scan_in[N-1:0]`` and ``scan_out[N-1:0]`` carry the
 32 tile chains and then the top's own chains, so N is 32 plus the number of
 the top's own chains.
@@ -559,8 +580,9 @@ from one, except for the path of 8.2.
 ``m_axis_res_tready`` drives the load enable of the 258 result output
 registers in the same cycle, because AXI4-Stream needs the transfer and the
 register update on one edge.
-That path has 937 - 420 - 28 = 489 ps, less OCV, for the pin, a buffer tree
-and the enable multiplexer, so the output registers sit at the west edge.
+That path has 937 - 420 - 28 = 489 ps at 0.937 ns and 833 - 420 - 28 =
+385 ps at 0.833 ns, less OCV, for the pin, a buffer tree and the enable
+multiplexer, so the output registers sit at the west edge.
 
 9 Floorplan
 ===========
@@ -576,6 +598,8 @@ tree and repair grow the 2,289 um2 that synthesis gives by 1.153 to
 routing, so the core is sized for 60 / 1.153 = 52.0% of it.
 The die is 52.890 x 88.513 um and the core 50.81 x 86.40 um (1:1.70), at
 59.8% after routing.
+From release 1.5 this outline is fixed and no longer follows the
+synthesized area (section 15.4).
 The tile routes on M1 to M6.
 Its west and east pins are on M4, its north pins on M5, and its power pins
 are M6 straps.
@@ -629,6 +653,8 @@ The estimate at the typical corner is about 165 mW: eight tiles of 12 to
 15 mW, 15 to 20 mW of top logic and 35.5 mW of macros (3 mW per 64 x 256,
 2 mW per 256 x 64, 4.0 mW for the 256 x 128 and 0.5 mW for the 64 x 21).
 Over about 0.09 mm2 that is 1.8 W/mm2, and about 3 W/mm2 inside a tile.
+These figures hold at 1.067 GHz, and section 15.6 gives the macros' share
+at 1.2 GHz.
 The static IR-drop limit of 3% per rail is split into 0.75% for the tile's
 own grid, fed over its M6 pins, and 2.25% for the top, which carries every
 tile's current from the bumps.
@@ -676,32 +702,54 @@ The kit's delay cells are allowed for the rest.
 10 Timing budget
 ================
 
-The period is 937 ps, with 28 ps of setup uncertainty, 8 ps of hold
-uncertainty and 5% OCV, at SS 0.63 V 100 C for setup and FF for hold.
+The period is 937 ps in the 1.067 GHz grade and 833 ps in the 1.2 GHz
+grade, with 28 ps of setup uncertainty, 8 ps of hold uncertainty and 5%
+OCV at both, at SS 0.63 V 100 C for setup and FF for hold.
 The paths that set the clock are listed in the table below.
 
-======================================================  =============
+======================================================  ==============
 Path                                                    Estimate at SS
-======================================================  =============
+======================================================  ==============
 Accumulate: product register, 3:1 select, 32-bit add    350 ps
 Multiply: A register with fanout 5, 8 x 8 signed        850 ps
 B feed: macro access 218 ps + 10%, wire, split AND-OR   700 ps
 Hop: east-edge register, channel, west-edge register    80 ps
-Operand input: pin to first register                    439 ps left
-======================================================  =============
+Operand input: pin to first register, at 937 ps         439 ps left
+Operand input: pin to first register, at 833 ps         335 ps left
+======================================================  ==============
 
 The synthesis mapping and the threshold-voltage mix are chosen from trial
 runs, with SLVT held under 35% of the cells at each level.
 At five columns each A west-edge register drives five cells, and the tile
-met the period after routing without the duplicated A register or the
+met 937 ps after routing without the duplicated A register or the
 carry-save product that the plan holds in reserve.
+At 833 ps the multiply estimate exceeds the cycle, so the stage is closed
+with SLVT, sizing and the tile's synthesis settings of section 15.4, and
+the carry-save product is still not used (section 15.5).
 The trial and layout figures are in ``runs/``.
 
 11 Names for sign-off
 =====================
 
-The levels are ``lamphun_tile`` and ``lamphun_gemm``, with limits in
-``signoff/lamphun_tile.limits.toml`` and ``signoff/lamphun_gemm.limits.toml``.
+The levels are ``lamphun_tile`` and ``lamphun_gemm``.
+Each level has one sign-off configuration for each speed grade, all four
+judging the same layout, as listed in the table below.
+The configurations and limits are in ``signoff/`` and the design files in
+``designs/``.
+
+=========  ======  ======================================  ==============================
+Grade      Level   Configuration and limits                Design file
+=========  ======  ======================================  ==============================
+1.067 GHz  tile    ``lamphun_tile.toml``,                  ``lamphun_tile.json``
+                   ``lamphun_tile.limits.toml``
+1.067 GHz  top     ``lamphun_gemm.toml``,                  ``lamphun_gemm.json``
+                   ``lamphun_gemm.limits.toml``
+1.2 GHz    tile    ``lamphun_tile_1200.toml``,             ``lamphun_tile_1200.json``
+                   ``lamphun_tile_1200.limits.toml``
+1.2 GHz    top     ``lamphun_gemm_1200.toml``,             ``lamphun_gemm_1200.json``
+                   ``lamphun_gemm_1200.limits.toml``
+=========  ======  ======================================  ==============================
+
 The modes are ``func`` and ``shift``, and the clocks ``core_clk`` and
 ``cfg_clk``.
 The workload run prints ``FIGURE compute_cycles N``, the product cycles of
@@ -968,3 +1016,205 @@ The spare list is written again with a ``state`` column (``used`` or
 and checks the used ones against the list, at most 16.
 The top's hand-off views are built from the fix's database, and the tile's
 are release 1.3's.
+
+Release 1.5 takes the fix into the sources, so ``ID`` reads 0x4C474D02 from
+the RTL and the fix's stage, design file and sign-off configuration retire,
+while release 1.4 stays buildable from its commit ``bc1ae39``.
+
+15 Speed grades
+===============
+
+15.1 Grades
+-----------
+
+From release 1.5 the block is offered in two speed grades, which differ only
+in the period of core_clk, as listed in the table below.
+
+=========  ===============  ====================  ===============================
+Grade      core_clk period  Memory command clock  Block of 8 x 40 at K = 64
+=========  ===============  ====================  ===============================
+1.067 GHz  0.937 ns         LPDDR5X-8533          1,792 cycles, 1.68 us
+1.2 GHz    0.833 ns         LPDDR5X-9600          1,792 cycles, 1.49 us
+=========  ===============  ====================  ===============================
+
+The accelerator's next memory parts are LPDDR5X-9600, whose command clock is
+1.2 GHz.
+The block must run at that clock so that the memory system feeds it without
+a clock crossing.
+
+Every other target is stated in absolute units and is the same in both
+grades, as the table below lists.
+
+=======================================  ==========================================  ==========
+Target                                   Value                                       Section
+=======================================  ==========================================  ==========
+core_clk uncertainty                     28 ps setup, 8 ps hold                      10
+on-chip variation                        5%                                          10
+port budgets outside the block           470 ps operand stream, 420 ps result        8.1
+                                         stream, 1.0 ns register port on cfg_clk
+hold                                     met at FF                                   10
+skew within core_clk                     100 ps, adjacent tiles' clock pins within   9.4
+                                         15 ps
+static IR drop                           0.75% tile, 2.25% top, 3% summed            9.3
+SLVT                                     at most 35% of the cells of each level      10
+tile utilization after routing           60%, from 59 to 61%                         9.1
+outline goals                            4,800 um2 tile, 89,500 um2 top              15.4
+routing layers                           M1 to M6 tile, M1 to M7 top                 9.1, 9.2
+channels and hop nets                    8.022 um channels, hop nets straight        6.4, 9.2
+keep-out                                 30 x 30 um, clear on M1 to M7               9.2
+compute cycles                           1,792 for a block at K = 64                 4.3
+results                                  bit-exact with the reference model          2
+cfg_clk and scan shift                   2.5 ns and 5 ns                             7.1
+=======================================  ==========================================  ==========
+
+15.2 Budgets at both periods
+----------------------------
+
+The figures that follow from the period are listed in the table below.
+
+=========================  ==========  ==========  ==================================================
+Item                       0.937 ns    0.833 ns    Derivation
+=========================  ==========  ==========  ==================================================
+Operand port               439 ps      335 ps      pin to first register, after 470 ps outside and
+                                                   28 ps uncertainty
+Result ready path          489 ps      385 ps      ``m_axis_res_tready`` to the output registers'
+                                                   load enable, after 420 ps outside and 28 ps
+                                                   uncertainty (8.2)
+Hop reserve                191 ps      87 ps       after 349 ps inside each tile, 28 ps uncertainty,
+                                                   5 ps of channel and 15 ps between adjacent tiles'
+                                                   clock pins
+Tile edge ports            560 ps      456 ps      delay outside the tile, the period less 28 ps
+                                                   and 349 ps
+Top crossings, func        0.937 ns    0.833 ns    bound on the crossings and the reset inputs, one
+                                                   period
+Top crossings, shift       0.833 ns    0.833 ns    the shorter period in both grades
+=========================  ==========  ==========  ==================================================
+
+Each tile keeps 349 ps on each side of the hop in both grades, so the 104 ps
+that the 1.2 GHz grade takes from the cycle come out of the hop's reserve
+and the tile's outside delay.
+The top's shift mode bounds its crossings by 833 ps in both grades, the
+shorter period, so the shift mode is the same in both.
+
+15.3 Constraints and the grade
+------------------------------
+
+Each level's functional SDC sets core_clk's period for each grade in one
+table, and derives from it the tile's outside delay and the top's crossing
+and reset bounds.
+The grade is named by ``LAMPHUN_GRADE``, read as a Tcl variable or from the
+environment, with the values in the table below.
+
+=================  ===============
+``LAMPHUN_GRADE``  core_clk period
+=================  ===============
+1067               937 ps
+1200               833 ps
+=================  ===============
+
+A session that names no grade, or a grade not in the table, stops with an
+error, so that no run falls back on a default period.
+The sign-off configurations set the grade for each mode (section 11).
+Synthesis and the layout flow read grade 1200, so the layout is built at
+the 1.2 GHz constraints and judged at both.
+
+15.4 One layout
+---------------
+
+One layout of each level serves both grades.
+It keeps release 1.4's outline, pins and floorplan, so a part of either
+grade is a drop-in for release 1.4's slot.
+The tile's outline is fixed at release 1.4's, a die of 52.890 x 88.513 um
+and a core of 50.814 x 86.400 um at (1.026, 1.080), rather than following
+the synthesized area as in section 9.1.
+The top's die, regions and tile places are those of section 9.2.
+The outline, the pins and the tile places have no exception: a closure that
+needs more than 61% of the tile's core is listed as a miss with its
+figures, and the outline does not grow.
+Sign-off holds the outline goals of section 15.1 in all four
+configurations, and the abstracts of both levels are compared pin by pin
+with release 1.4's.
+
+The hand-off views are one set for both grades (GDS, LEF, Liberty at the
+slow, typical and fast corners, netlists, SPEF and spare lists).
+Only the stand-alone SDC is written for each grade.
+
+At the default settings of synthesis the routed tile took 63.2% of its
+fixed core.
+The tile's synthesis settings are therefore those in the table below.
+
+=================================  ===============  ================================
+Setting                            Default          Tile
+=================================  ===============  ================================
+effort                             default          highest
+SLVT price over its LVT and RVT    4%               1%
+timing target                      the period       1.04 times the period
+=================================  ===============  ================================
+
+The target is relaxed because the synthesis timer reads the multiply stage
+about 66 ps short where placement reads it met, and would spend area on it.
+
+15.5 Operation-code copies
+--------------------------
+
+The one change to the RTL is in the tile's accumulate stage.
+Its operation code ``op_accumulate`` (2 bits) was one register driving the
+addend select and enable of all 40 cells.
+A trial placement at 0.833 ns read that path's arrival at 709 ps, of which
+195 ps and 4 stages were the fan-out buffer tree ahead of the 32-bit add.
+Each row r now has its own copy ``op_accumulate_row[r]``, loaded from
+``op_west`` with the same reset, which drives only its row's five cells
+(section 6.3).
+``op_accumulate`` still makes the emission load.
+The copies add 16 flip-flops a tile, for 2,470 in 4 chains of 618, 618, 618
+and 616, within the 700 a chain of section 7.3.
+
+The copies have the same D input, clock and enable, so a synthesis that
+folds equivalent registers would turn them back into one register, and
+equivalence checking would pass either way.
+Synthesis therefore keeps every register unmerged.
+dont_touch is not used on them, because a dont_touch sink stops the clock
+tree builder.
+A netlist check counts the copies in the synthesized netlist and the
+floorplan check counts them in the layout (rule ``opcode_copies``), and
+both fail on a netlist with the copies merged or a layout without them.
+
+The carry-save product that the plan's timing budget holds in reserve is
+not used.
+It needs about 640 flip-flops a tile (about 250 um2), and the fixed outline
+cannot take them, since the 61% ceiling leaves about 39 um2.
+The four chains also hold at most 2,800 flip-flops, 330 more than the tile
+has, so the product would need a fifth chain, which changes the scan ports
+of the tile and the top.
+
+15.6 Power and IR drop at each clock
+------------------------------------
+
+A block takes the same cycles in both grades, so the dynamic power of the
+logic and the macros grows with the clock, by about 12% at 1.2 GHz.
+The macro figures of section 5, scaled with the clock, are listed in the
+table below.
+
+===================  =====  =========  =========
+Macro                Count  1.067 GHz  1.2 GHz
+===================  =====  =========  =========
+fakeram7_64x256      9      3 mW       3.37 mW
+fakeram_256x64       2      2 mW       2.25 mW
+fakeram_256x128      1      4.0 mW     4.5 mW
+fakeram7_64x21       1      0.5 mW     0.56 mW
+All                  13     35.5 mW    39.9 mW
+===================  =====  =========  =========
+
+The IR-drop limits stay 0.75% for the tile, 2.25% for the top and 3%
+summed, so the 1.2 GHz grade is the harder case.
+Each grade's power and IR drop are therefore judged at its own clock.
+The 1.2 GHz design files (``designs/lamphun_tile_1200.json`` and
+``designs/lamphun_gemm_1200.json``) give core_clk at 0.833 ns, and the
+sign-off testbench, gate simulation and power analysis run at that period.
+The testbench takes its period from that setting, and its checks do not
+change.
+Judged with the 1.067 GHz design file, the data nets of the 1.2 GHz grade
+would switch at 89% of their real rate, and the tile's 0.75% share would be
+the likeliest to hide a miss.
+The measured figures of both grades are in the integration notes,
+section 7.

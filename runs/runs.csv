@@ -107,3 +107,14 @@ s11,2026-12-24,lamphun_gemm,sign-off,0.097,0.000,0.010,,0,7100,42384,fix of e04 
 f08,2026-12-24,both,flat checks,0.039,,0.012,,,,,s11 and the tile's sign-off; flat setup SS +39.0 ps hold FF +11.5 ps in both modes; skew 61.7 ps SS 33.4 ps FF with tile steps 4.9 and 5.3 ps; IR sum 1.66% VDD 1.39% VSS; all equal to f07; see eco_id.rst
 r07,2026-12-24,both,make signoff,0.097,,0.010,68,0,7100,42384,fresh clone of release 1.4 (bc1ae39) beside the locked documents; --release; 31 of 31 steps in 105 min; tile SIGNOFF PASS 28; release 1.3 top SIGNOFF PASS 30; fix SIGNOFF PASS 31 with record 16/16; fix DEF eccc5a09 equal to e04's; see release_1.4.rst
 v06,2026-12-24,both,views,,,,,,,,make views and make views-boundary in r07's clone; top from the fix; 28 views; 26 read-backs passed; top on the tile's views setup +96.4 ps SS hold +9.9 ps FF; boundary marks +33.7 ps setup SS as in v05; see release_1.4.rst
+t10,2026-12-24,lamphun_tile,trial placement,0.017,0.000,,,,,18240,rolled-in RTL before the per-row operation code; synthesized at 0.833 ns with release 1.4's settings; placed in release 1.4's outline; ideal clocks; routed in the flow at 63.2% by the floorplan check; see speed_grade.rst
+g20,2026-12-24,lamphun_gemm,trial placement,0.002,0.000,,,,,,rolled-in top RTL at 0.833 ns on release 1.4's tile views; ideal clocks; every group met; see speed_grade.rst
+t11,2026-12-24,lamphun_tile,layout trials,0.016,,0.017,,,,,per-row operation code; three synthesis settings through routing; 61.0% 61.1% 61.6% by the floorplan check; sign-off setup at 0.833 ns +16.4 and +17.8 ps; see speed_grade.rst
+t12,2026-12-24,lamphun_tile,layout trials,0.016,,0.012,,,,,aim 1 or 1.04 or 1.02 and hold margin 15 or 20 ps; 60.5% to 61.0%; t12b (aim 1.04 hold margin 20) taken at 60.7% setup +17.5 ps hold +17.5 ps; see speed_grade.rst
+p05,2026-12-24,lamphun_tile,layout,,,,,0,2635,17846,release 1.5 tile (t12b's settings); DEF fff885db equal to t12b's; 60.7% by the floorplan check; SLVT 14.3%; 16 of 16 operation-code copies; pins equal release 1.4's
+s12,2026-12-24,lamphun_tile,sign-off,0.017,0.000,0.017,,0,2635,17846,p05 --record -j 6 in both configurations; SIGNOFF PASS 27 at 0.937 ns and at 0.833 ns; power 6.96 and 7.80 mW; IR 0.17/0.18% and 0.18/0.20%; mutants 29/30 and 17/20 in both; see speed_grade.rst
+a14,2026-12-24,both,hold census,,,,,,,,p05 and p06 sign-off extractions; tile 532 hold buffers (386 from input ports); top 674 (449 from input ports); release 1.3 (a13) 542 and 703
+p06,2026-12-24,lamphun_gemm,layout,,,,67,0,7046,42029,release 1.5 top on p05's views at 0.833 ns; 67 over-full edge tracks none short; SLVT 8.9%; 58 spare groups all free; 703 pins equal release 1.4's with the supply pins' order noted
+s13,2026-12-25,lamphun_gemm,sign-off,0.033,0.000,0.004,,0,7046,42029,p06 --record -j 4 in both configurations after s12's tile runs; SIGNOFF PASS 29 at 0.937 ns (setup +137.2 ps) and at 0.833 ns (+33.2 ps); hold +4.3 ps; power 145.0 and 155.9 mW; IR 1.60/1.61% and 1.80/1.81%; mutants 28/30 18/20; see speed_grade.rst
+c02,2026-12-24,both,project checks,,,,,,,,p05 and p06: floorplan and scan with spare rules; spare faults 8 and 8; scan shift 4 and 50 chains; equivalence of both routed netlists; four-state; 16 operation-code copies and both merge faults; pins equal release 1.4's; SLVT adds 20.7 uW a tile and 53.3 uW at the top at TT
+f09,2026-12-24,both,flat checks,-0.004,,0.010,,,,,s12 and s13 extractions at both grades; flat setup SS +100.5 ps at 0.937 ns and -3.5 ps at 0.833 ns on the operand port (sign-off +33.2 ps; listed miss); hold FF +9.9 ps; skew 66.0 ps SS 32.6 ps FF with tile steps 3.2 and 3.8 ps; IR sum 1.77/1.78% and 1.99/2.00%; see speed_grade.rst
