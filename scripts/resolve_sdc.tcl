@@ -82,10 +82,15 @@ if {$step eq "write"} {
         set ::reference($name) $words
         return $words
     }
+    # Top-level values that query nothing of the design (the speed grade,
+    # the period and the budgets derived from it) are kept as well, so that
+    # the copy can give them as numbers.
     set traced {}
     foreach line $source_lines {
         if {[regexp {^(\s*)set (\w+) \[at_mean_arrival (\w+)\]\s*$} $line -> indent name clock]} {
             lappend traced "${indent}set $name \[kept_arrival $name $clock\]"
+        } elseif {[regexp {^set (\w+) } $line -> name] && ![string match "*get_*" $line]} {
+            lappend traced $line "set ::kept_value($name) \$$name"
         } else {
             lappend traced $line
         }
@@ -191,7 +196,35 @@ if {$step eq "write"} {
         ""]
     set out_lines $header
     set arrivals {}
+    set numbers {}
+    foreach {name value} [array get ::kept_value] {
+        if {[string is double -strict $value]} {
+            lappend numbers $name $value
+        }
+    }
+    set in_grade 0
     foreach line $source_lines {
+        # The speed grade's table and choice become one comment; the period
+        # and the values derived from it are written as numbers.
+        if {[regexp {^set grade_periods } $line]} {
+            set in_grade 1
+            continue
+        }
+        if {$in_grade} {
+            if {[regexp {^set core_period } $line]} {
+                set in_grade 0
+                set grade [expr {[info exists ::LAMPHUN_GRADE] ? $::LAMPHUN_GRADE : $::env(LAMPHUN_GRADE)}]
+                lappend out_lines "# Speed grade $grade: core_clk period $::kept_value(core_period) ps"
+            }
+            continue
+        }
+        if {[regexp {^set (\w+) } $line -> name] && [dict exists $numbers $name]} {
+            lappend out_lines "# $name = [dict get $numbers $name]"
+            continue
+        }
+        foreach {name value} $numbers {
+            regsub -all "\\\$${name}(?!\\w)" $line $value line
+        }
         set trimmed [string trim $line]
         if {[regexp {^source\s} $trimmed]} {
             lappend out_lines "# (the source's helper for clock arrivals is not needed here)"
@@ -225,6 +258,9 @@ if {$step eq "write"} {
             error "line not understood: $line"
         }
         lappend out_lines $line
+    }
+    if {$in_grade} {
+        error "the speed grade's table in $source_sdc has no 'set core_period' after it"
     }
     set handle [open $::env(RESOLVE_OUT) w]
     puts $handle [join $out_lines "\n"]
