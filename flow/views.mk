@@ -11,6 +11,9 @@ VIEWS_JOBS     ?= 6
 
 .PHONY: views
 
+# Suffix of a speed grade's files and read-backs: none at 1.067 GHz
+views_speed = $(if $(filter 1067,$(1)),,_$(1))
+
 ifndef VIEWS_COLLECT
 
 # The views are collected by a make of their own that reads none of the
@@ -55,7 +58,6 @@ VIEWS_MODES        := func shift
 VIEWS_LEVELS       := lamphun_tile lamphun_gemm
 
 views_grade  = $(if $(filter slow,$(1)),SS,$(if $(filter typ,$(1)),TT,FF))
-views_speed  = $(if $(filter 1067,$(1)),,_$(1))
 views_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typ,fast))
 
 VIEWS_TILE_INPUTS := $(VIEWS_TILE_VIEWS)/lamphun_tile.lef \
