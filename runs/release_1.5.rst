@@ -23,7 +23,12 @@ with 28 checks passed in each, the top with 30, the record of s12 and s13
 among them. The steps of the tile (floorplan and scan, placed and routed,
 spare faults, scan shift, equivalence, the operation-code copies and their
 faults) and of the top (floorplan, spare faults, scan shift through 50
-chains) passed as in c02.
+chains) passed as in c02. Of the 24 steps, 23 passed: four-state, flat
+timing, skew and the IR sum at 0.937 ns, skew and the IR sum at 0.833 ns
+(1.99% VDD, 2.00% VSS summed), the pin comparison with its faults and the
+SLVT leakage. ``flat-timing-1200`` failed with f09's figures: setup -3.5 ps
+at SS in functional mode on ``s_axis_op_tdata[113]``, the listed miss of
+``runs/speed_grade.rst``, section 4; the other three sessions passed.
 
 The tile's and top's DEFs equal p05's and p06's byte for byte
 (``fff885db`` and ``9fdccab6``).
@@ -54,7 +59,7 @@ known outside the views' own make; ``38d831e`` fixed that.
 ===========================
 
 - The release run's flat timing at 1.2 GHz repeats f09's miss of 3.5 ps
-  on the operand port.
+  on the operand port, so ``make signoff`` ended with 23 of 24 steps.
 - The views were not written again in r08's clone.
 - Earlier tries of the release run were stopped: the sign-off records had
   not yet been committed (the record check needs them), the top's scan

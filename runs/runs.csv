@@ -118,5 +118,5 @@ p06,2026-12-24,lamphun_gemm,layout,,,,67,0,7046,42029,release 1.5 top on p05's v
 s13,2026-12-25,lamphun_gemm,sign-off,0.033,0.000,0.004,,0,7046,42029,p06 --record -j 4 in both configurations after s12's tile runs; SIGNOFF PASS 29 at 0.937 ns (setup +137.2 ps) and at 0.833 ns (+33.2 ps); hold +4.3 ps; power 145.0 and 155.9 mW; IR 1.60/1.61% and 1.80/1.81%; mutants 28/30 18/20; see speed_grade.rst
 c02,2026-12-24,both,project checks,,,,,,,,p05 and p06: floorplan and scan with spare rules; spare faults 8 and 8; scan shift 4 and 50 chains; equivalence of both routed netlists; four-state; 16 operation-code copies and both merge faults; pins equal release 1.4's; SLVT adds 20.7 uW a tile and 53.3 uW at the top at TT
 f09,2026-12-24,both,flat checks,-0.004,,0.010,,,,,s12 and s13 extractions at both grades; flat setup SS +100.5 ps at 0.937 ns and -3.5 ps at 0.833 ns on the operand port (sign-off +33.2 ps; listed miss); hold FF +9.9 ps; skew 66.0 ps SS 32.6 ps FF with tile steps 3.2 and 3.8 ps; IR sum 1.77/1.78% and 1.99/2.00%; see speed_grade.rst
-r08,2026-12-25,both,make signoff,0.033,,0.004,67,0,7046,42029,fresh clone of ef124c6 beside the locked documents; --release -j 6; SIGNOFF PASS in all four configurations (tile 28 top 30); DEFs equal p05 and p06; see release_1.5.rst
+r08,2026-12-25,both,make signoff,0.033,,0.004,67,0,7046,42029,fresh clone of ef124c6 beside the locked documents; --release -j 6; 23 of 24 steps; SIGNOFF PASS in all four configurations (tile 28 top 30); flat-timing-1200 failed as f09 (-3.5 ps operand port); DEFs equal p05 and p06; see release_1.5.rst
 v07,2026-12-25,both,views,,,,,,,,make views and views-boundary on the s12 and s13 layouts (equal to r08's); 40 views with both grades' SDC; 48 of 48 read-backs; top on the tile's views setup +137.3 and +33.3 ps SS hold +4.2 ps FF; boundary marks +36.8 ps at both grades; see release_1.5.rst
