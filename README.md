@@ -41,9 +41,9 @@ below).
 Release 1.5 is commit `38d831e`: r08 ran `make signoff
 SIGNOFF_FLAGS=--release` on a fresh clone of `ef124c6`, from which
 `38d831e` differs only in documents and in two scripts of `make views`
-(23 of 24 steps passed; the one that failed is the flat miss)
-(the stand-alone SDC writer and the views' grade suffix), and `make views`
-wrote 40 views with 48 of 48 read-backs on the same layouts (v07;
+(the stand-alone SDC writer and the views' grade suffix). 23 of its 24
+steps passed, and the one that failed is the flat miss. `make views` wrote
+40 views with 48 of 48 read-backs on the same layouts (v07;
 `runs/release_1.5.rst`).
 
 ![Routed tile of release 1.5](doc/lamphun_tile_routed.png)
