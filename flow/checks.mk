@@ -20,7 +20,7 @@ FLAT_BUILD   ?= $(PROJECT_ROOT)/build/flat/$(CHECK_GRADE)
 FLAT_STA     ?= sta
 FLAT_THREADS ?= 3
 
-.PHONY: flat-timing skew-check ir-sum hold-census
+.PHONY: flat-timing skew-check clock-alignment ir-sum hold-census
 
 # ------------------------------------------------------------------------------
 # Libraries
@@ -98,7 +98,7 @@ $(FLAT_BUILD)/%: TOOL_THREADS = $(FLAT_THREADS)
 # ------------------------------------------------------------------------------
 # One timer session
 # ------------------------------------------------------------------------------
-# $(call flat_session,SCRIPT,MODE,CORNER,OUT): the exit status goes to
+# $(call flat_session,SCRIPT,MODE,CORNER,OUT[,SETTINGS]): the exit status goes to
 # OUT/status, so that every session runs and the verdict reads them all.
 define flat_session
 	@mkdir -p $(4)
@@ -111,7 +111,7 @@ define flat_session
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(3)) \
 	  FLAT_SDC=$(FLAT_SDC_$(2)) FLAT_TREE_BUILT=$(FLAT_TREE_BUILT) \
 	  FLAT_LABEL='$(2) $(3), top at $(FLAT_TOP_STAGE) ($(FLAT_STAGE_NOTE))' FLAT_OUT=$(4) \
-	  SKEW_SPREAD_PS=$(SKEW_SPREAD_PS) SKEW_TILE_STEP_PS=$(SKEW_TILE_STEP_PS) \
+	  SKEW_SPREAD_PS=$(SKEW_SPREAD_PS) SKEW_TILE_STEP_PS=$(SKEW_TILE_STEP_PS) $(5) \
 	  $(FLAT_STA) -no_splash -threads 1 -exit $(1) > $(4)/sta.log 2>&1; echo $$? > $(4)/status
 endef
 
@@ -196,6 +196,42 @@ skew-check: $(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/skew/$(corner)/status
 	echo "grade $(CHECK_GRADE), top at $(FLAT_TOP_STAGE) ($(FLAT_STAGE_NOTE)); reports in $(FLAT_BUILD)/skew"; \
 	if [ $$failed -ne 0 ]; then echo "skew-check: FAIL"; exit 1; fi; \
 	echo "skew-check: PASS"
+
+# ------------------------------------------------------------------------------
+# Tiles clocked with the top
+# ------------------------------------------------------------------------------
+# Specification, section 9.4: each tile's registers are clocked with the
+# top's. At SS the mean late arrival over each tile's registers, and the flat
+# reference of the port budgets, stay within ALIGN_LIMIT_PS of the top's own;
+# the FF figures are reported beside them.
+ALIGN_LIMIT_PS   ?= 5
+ALIGN_BINDING_SS := 1
+ALIGN_BINDING_FF := 0
+
+$(FLAT_BUILD)/alignment/%/status: flat_ready $(FLAT_SEQ) $(FLAT_TOP_NETLIST) FORCE
+	$(call flat_session,$(PROJECT_ROOT)/scripts/clock_alignment.tcl,func,$*,$(@D),ALIGN_LIMIT_PS=$(ALIGN_LIMIT_PS) ALIGN_BINDING=$(ALIGN_BINDING_$*))
+
+clock-alignment: $(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/alignment/$(corner)/status)
+	@failed=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  dir=$(FLAT_BUILD)/alignment/$$corner; \
+	  line=$$(awk '{ value[$$1] = $$2 } \
+	    END { if (!("tile_less_top" in value) || !("flat_less_top" in value) || !("verdict" in value)) exit 1; \
+	      printf "tiles less top %s ps (largest %s), flat reference less top-only %s ps, lead as built %s ps, %s", \
+	        value["tile_less_top"], value["tile_less_top_largest"], value["flat_less_top"], value["lead_built"], value["verdict"] }' \
+	    $$dir/summary.txt 2>/dev/null); \
+	  if [ $$? -ne 0 ] || [ -z "$$line" ]; then \
+	    echo "$$corner: no result, see $$dir/sta.log"; \
+	    grep -m3 -i '^error' $$dir/sta.log | sed 's/^/    /'; \
+	    failed=1; continue; \
+	  fi; \
+	  echo "$$corner: $$line"; \
+	  grep '^over' $$dir/alignment.rpt | sed 's/^/    /'; \
+	  if [ "$$(cat $$dir/status)" != 0 ] || echo "$$line" | grep -q 'FAIL$$'; then failed=1; fi; \
+	done; \
+	echo "top at $(FLAT_TOP_STAGE) ($(FLAT_STAGE_NOTE)); reports in $(FLAT_BUILD)/alignment"; \
+	if [ $$failed -ne 0 ]; then echo "clock-alignment: FAIL"; exit 1; fi; \
+	echo "clock-alignment: PASS"
 
 # ------------------------------------------------------------------------------
 # IR-drop sum

@@ -120,3 +120,4 @@ c02,2026-12-24,both,project checks,,,,,,,,p05 and p06: floorplan and scan with s
 f09,2026-12-24,both,flat checks,-0.004,,0.010,,,,,s12 and s13 extractions at both grades; flat setup SS +100.5 ps at 0.937 ns and -3.5 ps at 0.833 ns on the operand port (sign-off +33.2 ps; listed miss); hold FF +9.9 ps; skew 66.0 ps SS 32.6 ps FF with tile steps 3.2 and 3.8 ps; IR sum 1.77/1.78% and 1.99/2.00%; see speed_grade.rst
 r08,2026-12-25,both,make signoff,0.033,,0.004,67,0,7046,42029,fresh clone of ef124c6 beside the locked documents; --release -j 6; 23 of 24 steps; SIGNOFF PASS in all four configurations (tile 28 top 30); flat-timing-1200 failed as f09 (-3.5 ps operand port); DEFs equal p05 and p06; see release_1.5.rst
 v07,2026-12-25,both,views,,,,,,,,make views and views-boundary on the s12 and s13 layouts (equal to r08's); 40 views with both grades' SDC; 48 of 48 read-backs; top on the tile's views setup +137.3 and +33.3 ps SS hold +4.2 ps FF; boundary marks +36.8 ps at both grades; see release_1.5.rst
+k01,2026-12-25,both,clock alignment,,,,,,,,make clock-alignment on s12 and s13 extractions (release 1.5 layouts); tiles less top +47.2 ps SS (largest +52.0) +10.9 ps FF; flat reference less top-only +25.6 ps SS +5.5 ps FF; tile insertion 231.2 ps SS 127.4 ps FF from its own extraction; check FAIL as expected; see clock_alignment.rst

@@ -223,7 +223,20 @@ $(TILE_VIEWS)/lamphun_tile_%.lib: $(TILE_RESULTS)/6_final.def $(TILE_SDC) \
 	VIEW_SDC=$(TILE_SDC) VIEW_DIR=$(TILE_VIEWS) \
 	$(LAYOUT_SCRIPT) $(PROJECT_ROOT)/flow/lamphun_tile/write_view.tcl > $(TILE_VIEWS)/lamphun_tile_$*.log 2>&1
 
-tile-views: $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_TYP_LIB) $(TILE_FAST_LIB)
+# The tile's insertion delay at SS and FF, which the top's clock taps take
+# as their lead (flow/lamphun_gemm/tile_clock.tcl)
+TILE_LEAD_SLOW := $(TILE_VIEWS)/lamphun_tile_lead_slow.txt
+TILE_LEAD_FAST := $(TILE_VIEWS)/lamphun_tile_lead_fast.txt
+
+$(TILE_VIEWS)/lamphun_tile_lead_%.txt: $(TILE_RESULTS)/6_final.def $(TILE_SDC) \
+		$(PROJECT_ROOT)/flow/lamphun_tile/clock_lead.tcl
+	mkdir -p $(TILE_VIEWS)
+	LEAD_CORNER=$* LEAD_ODB=$(TILE_RESULTS)/6_final.odb LEAD_SPEF=$(TILE_RESULTS)/6_final.spef \
+	LEAD_SDC=$(TILE_SDC) LEAD_FILE=$@ \
+	$(LAYOUT_SCRIPT) $(PROJECT_ROOT)/flow/lamphun_tile/clock_lead.tcl > $(@:.txt=.log) 2>&1 \
+		|| { tail -5 $(@:.txt=.log); exit 1; }
+
+tile-views: $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_TYP_LIB) $(TILE_FAST_LIB) $(TILE_LEAD_SLOW) $(TILE_LEAD_FAST)
 
 # ------------------------------------------------------------------------------
 # Reports
