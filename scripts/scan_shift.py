@@ -379,17 +379,27 @@ def hex_of(bits):
     return f"{len(bits)}'h{value:x}"
 
 
-def write_testbench(path, module, chains, clocks, seed, period):
+def write_testbench(path, module, chains, clocks, seed, period, loads=1, held=None):
     generator = random.Random(seed)
+    held = held or {}
     count = len(chains)
     lengths = [chains[chain][0] for chain in range(count)]
     inverted = [chains[chain][1] % 2 for chain in range(count)]
-    pattern_bits = max(lengths) + PATTERN_EXTRA
+
+    # Each load beyond the first adds the longest chain's length of random
+    # bits to every chain, so that all chains keep shifting to the end.
+    # With more than one load the bits run on, random, through the last
+    # unload, so that the toggle density holds over the whole run.
+    longest = max(lengths)
+    checked = [lengths[chain] + (loads - 1) * longest + PATTERN_EXTRA for chain in range(count)]
+    cycles = longest + max(checked) + 1
+    pattern_bits = cycles if loads > 1 else max(checked)
     patterns = []
     for chain in range(count):
-        bits = PATTERN_HEAD + [generator.randint(0, 1) for _ in range(lengths[chain] + PATTERN_EXTRA - len(PATTERN_HEAD))]
+        bits = PATTERN_HEAD + [generator.randint(0, 1) for _ in range(checked[chain] - len(PATTERN_HEAD))]
+        if loads > 1:
+            bits += [generator.randint(0, 1) for _ in range(pattern_bits - len(bits))]
         patterns.append(bits + [0] * (pattern_bits - len(bits)))
-    cycles = max(lengths) + pattern_bits + 1
 
     inputs = [name for name in module.port_order if module.ports.get(name) == "input"]
     outputs = [name for name in module.port_order if module.ports.get(name) == "output"]
@@ -413,6 +423,7 @@ def write_testbench(path, module, chains, clocks, seed, period):
         f"  localparam real PERIOD  = {period};",
         "",
         "  localparam int LENGTH [CHAINS] = '{" + ", ".join(map(str, lengths)) + "};",
+        "  localparam int CHECKED [CHAINS] = '{" + ", ".join(map(str, checked)) + "};",
         "  localparam bit INVERTED [CHAINS] = '{" + ", ".join(map(str, inverted)) + "};",
         "  localparam bit [BITS-1:0] PATTERN [CHAINS] = '{",
         ",\n".join(f"    {hex_of(bits)}" for bits in patterns),
@@ -434,11 +445,12 @@ def write_testbench(path, module, chains, clocks, seed, period):
     lines += ["  );", ""]
 
     lines += ["  always #(PERIOD / 2) clock = !clock;", ""]
-    lines += ["  // Shift mode, other inputs held low", "  initial begin"]
+    lines += ["  // Shift mode, other inputs held low unless named", "  initial begin"]
     for name in inputs:
         if name in clocks:
             continue
         value = "'1" if name in ("scan_en", "test_mode") else "'0"
+        value = held.get(name, value)
         lines.append(f"    {name} = {value};")
     lines += ["  end", ""]
 
@@ -473,7 +485,7 @@ def write_testbench(path, module, chains, clocks, seed, period):
         "    end",
         "",
         "    for (int chain = 0; chain < CHAINS; chain++) begin",
-        "      automatic int bits = LENGTH[chain] + " + str(PATTERN_EXTRA) + ";",
+        "      automatic int bits = CHECKED[chain];",
         "      automatic int wrong = 0;",
         "      automatic int first_wrong = -1;",
         "      for (int cycle = LENGTH[chain]; cycle < LENGTH[chain] + bits; cycle++) begin",
@@ -523,6 +535,10 @@ def main():
     parser.add_argument("--clock", action="append", default=[], help="clock port, driven at the shift period")
     parser.add_argument("--period", type=float, default=5.0, help="shift period (ns)")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--loads", type=int, default=1,
+                        help="full loads of the longest chain, each with random bits on every chain")
+    parser.add_argument("--hold", action="append", default=[], metavar="PORT=VALUE",
+                        help="input held at a value other than 0 (scan_en and test_mode are 1)")
     parser.add_argument("--models", nargs="*", default=[], help="cell models for the file list")
     parser.add_argument("--out", required=True, help="folder of the testbench and file list")
     arguments = parser.parse_args()
@@ -561,7 +577,15 @@ def main():
         write_simulation_netlist(netlist, copy)
         netlists.append(copy)
     clocks = set(arguments.clock) or {"core_clk"}
-    write_testbench(out / "scan_shift_tb.sv", module, chains, clocks, arguments.seed, arguments.period)
+    held = {}
+    for entry in arguments.hold:
+        name, _, value = entry.partition("=")
+        if module.ports.get(name) != "input" or value not in ("0", "1"):
+            print(f"scan_shift.py: --hold {entry}: not an input of {arguments.top} held at 0 or 1", file=sys.stderr)
+            return 1
+        held[name] = f"'{value}"
+    write_testbench(out / "scan_shift_tb.sv", module, chains, clocks, arguments.seed, arguments.period,
+                    arguments.loads, held)
     files = [str(Path(model).resolve()) for model in arguments.models]
     files += [str(path.resolve()) for path in netlists] + [str((out / "scan_shift_tb.sv").resolve())]
     (out / "files.f").write_text("\n".join(files) + "\n")
