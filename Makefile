@@ -19,6 +19,7 @@ include $(PROJECT_ROOT)/flow/lamphun_gemm/rules.mk
 include $(PROJECT_ROOT)/flow/views.mk
 include $(PROJECT_ROOT)/flow/checks.mk
 include $(PROJECT_ROOT)/flow/pins.mk
+include $(PROJECT_ROOT)/flow/shift.mk
 
 .PHONY: help ci signoff model cases-check sim function early-all gemm-check-final
 
@@ -34,6 +35,9 @@ help:
 	@echo "make signoff          every level to GDS, its whole sign-off and the project's own checks"
 	@echo "make views            the hand-off views, each read back, with checksums (after make signoff)"
 	@echo "make views-boundary   the top on the tile's views against flat timing"
+	@echo "make shift-power      scan shift power of both levels beside sign-off's functional power"
+	@echo "make shift-ir         static IR drop in scan shift on sign-off's scale, both levels"
+	@echo "make shift-faults     each shift check seen to fail on a bad input"
 
 # ------------------------------------------------------------------------------
 # Model and cases
