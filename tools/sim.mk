@@ -99,3 +99,63 @@ x-check-netlist: $(X_CHECK_NETLIST) $(X_CHECK_BLOCK)
 	$(SIM_RVT_NAMES) $(X_CHECK_BLOCK) > $(X_CHECK_WORK)/lamphun_tile.v
 	$(call sim_run,$(X_CHECK_WORK)/netlist.log,$(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) \
 		$(X_CHECK_WORK)/lamphun_gemm.v $(X_CHECK_WORK)/lamphun_tile.v $(X_CHECK_TB) --top x_check_tb -nospecify)
+
+# ------------------------------------------------------------------------------
+# Scan shift activity on the routed netlists
+# ------------------------------------------------------------------------------
+# Every chain carries random bits through SHIFT_LOADS loads of the longest
+# chain, and activity is written from the first change of the scan inputs
+# (one period in) to the end of the unload. The flops start from a random
+# state rather than X, so that the first load toggles as later ones do.
+# Resets are held inactive, so that the functional cones behind the flops
+# switch as they would in a tester's shift.
+SHIFT_TILE_NETLIST  ?= $(PROJECT_ROOT)/build/lamphun_tile/results/asap7/lamphun_tile/base/6_final.v
+SHIFT_TILE_CHAINS   ?= $(dir $(SHIFT_TILE_NETLIST))scan_chains.txt
+SHIFT_GEMM_NETLIST  ?= $(PROJECT_ROOT)/build/lamphun_gemm/results/asap7/lamphun_gemm/base/6_final.v
+SHIFT_GEMM_CHAINS   ?= $(wildcard $(dir $(SHIFT_GEMM_NETLIST))scan_chains.txt)
+SHIFT_BLOCK_NETLIST ?= $(SHIFT_TILE_NETLIST)
+SHIFT_BLOCK_CHAINS  ?= $(dir $(SHIFT_BLOCK_NETLIST))scan_chains.txt
+SHIFT_LOADS         ?= 2
+SHIFT_SEED          ?= 1
+SHIFT_PERIOD        ?= 5.0
+SHIFT_SIM_WORK      ?= $(SIM_WORK)/shift
+SHIFT_TILE_SAIF     ?= $(SHIFT_SIM_WORK)/tile/shift.saif
+SHIFT_GEMM_SAIF     ?= $(SHIFT_SIM_WORK)/gemm/shift.saif
+
+shift_from_ps = $(shell awk 'BEGIN { printf "%d", $(SHIFT_PERIOD) * 1000 }')
+
+# $(call shift_sim,LEVEL,TOP,NETLIST,OPTIONS,SAIF)
+define shift_sim
+	mkdir -p $(SHIFT_SIM_WORK)/$(1)
+	$(PYTHON) $(PROJECT_ROOT)/scripts/scan_shift.py --netlist $(3) --top $(2) $(4) \
+		--loads $(SHIFT_LOADS) --seed $(SHIFT_SEED) --period $(SHIFT_PERIOD) \
+		--out $(SHIFT_SIM_WORK)/$(1) > $(SHIFT_SIM_WORK)/$(1)/chains.log
+	rm -f $(5)
+	$(call sim_run,$(SHIFT_SIM_WORK)/$(1)/sim.log,-f $(SHIFT_SIM_WORK)/$(1)/files.f --top scan_shift_tb -nospecify \
+		-initreg random:$(SHIFT_SEED) --activity $(5) --activity-scope scan_shift_tb.dut --activity-from $(shift_from_ps))
+	@test -s $(5) || { echo "no activity written to $(5)"; exit 1; }
+endef
+
+.PHONY: tile-shift-activity gemm-shift-activity
+
+# The netlists are no prerequisites, so that no layout run starts here; the
+# input records (flow/shift.mk) redo the simulation when one changes.
+$(SHIFT_SIM_WORK)/tile/sim.inputs: FORCE
+	$(call shift_inputs,$@,$(SHIFT_TILE_NETLIST) $(SHIFT_TILE_CHAINS) $(PROJECT_ROOT)/scripts/scan_shift.py)
+
+$(SHIFT_SIM_WORK)/gemm/sim.inputs: FORCE
+	$(call shift_inputs,$@,$(SHIFT_GEMM_NETLIST) $(SHIFT_GEMM_CHAINS) $(SHIFT_BLOCK_NETLIST) $(SHIFT_BLOCK_CHAINS) \
+	  $(SIM_MACRO_MODELS) $(PROJECT_ROOT)/scripts/scan_shift.py)
+
+$(SHIFT_TILE_SAIF): $(SHIFT_SIM_WORK)/tile/sim.inputs
+	$(call shift_sim,tile,lamphun_tile,$(SHIFT_TILE_NETLIST),--chains $(SHIFT_TILE_CHAINS) \
+		--clock core_clk --hold rst_n=1 --models $(SIM_CELL_MODELS),$@)
+
+$(SHIFT_GEMM_SAIF): $(SHIFT_SIM_WORK)/gemm/sim.inputs
+	$(call shift_sim,gemm,lamphun_gemm,$(SHIFT_GEMM_NETLIST),$(if $(SHIFT_GEMM_CHAINS),--chains $(SHIFT_GEMM_CHAINS)) \
+		--block $(SHIFT_BLOCK_NETLIST):$(SHIFT_BLOCK_CHAINS) --clock core_clk --clock cfg_clk \
+		--hold core_rst_n=1 --hold cfg_rst_n=1 --models $(SIM_CELL_MODELS) $(SIM_MACRO_MODELS),$@)
+
+tile-shift-activity: $(SHIFT_TILE_SAIF)
+
+gemm-shift-activity: $(SHIFT_GEMM_SAIF)
