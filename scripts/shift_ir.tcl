@@ -33,11 +33,12 @@ set dbu [$block getDbUnitsPerMicron]
 
 # The kit's resistances are the platform's wire settings. They give M8 and
 # M9 none, which stops the solver (PSM-0021), so those two take the
-# extraction rules' values. The settings are per micron of a wire of the
-# layer's minimum width, and the solver would apply them per micron whatever
-# the width, which reads a 2 um strap as a minimum-width wire. So each is
-# also set on the layer as a sheet resistance (times the minimum width) and
-# each via's as its own per cut, which the solver scales by shape.
+# extraction rules' values. The settings are per micron of a minimum-width
+# wire in the libraries' units, so each is set on its layer as a sheet
+# resistance (times the minimum width) and each via's per cut; this read the
+# same drop as set_layer_rc did on the tile.
+# No Liberty is read. With one read for its units, the tile read 6.6% at
+# 2.7 mW and at 7.0 mW alike, so the powers set below were not the ones used.
 set kilohms [dict create]
 set handle [open $::env(IR_RC_SCRIPT)]
 foreach line [split [read $handle] \n] {
