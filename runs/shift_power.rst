@@ -101,6 +101,8 @@ Top    5.0 to 10,570.0 ns      2,113   683            50.2%     49.8%        98.
 
 The data toggle on about half the edges, that is 100 MHz at the 5.0 ns
 clock.
+The flip-flop density counts the spare flip-flops too (16 of the tile's
+2,486 and 244 of the top's 31,840), which hold still.
 In the top, 8,394 SAIF names are the macro models' own ports and internal
 signals, which the timer does not find by those names, and the macros'
 pins take their activity from the top's nets.
