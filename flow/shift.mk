@@ -6,7 +6,7 @@ PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME    ?= /opt/orfs/flow
 PYTHON       ?= python3
 
-ifndef SHIFT_TILE_NETLIST
+ifndef LAYOUT_SCRIPT
 include $(PROJECT_ROOT)/tools/tools.mk
 endif
 
