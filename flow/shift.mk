@@ -67,15 +67,15 @@ SHIFT_UPPER_RC     ?= M8 8.4e-3 M9 8.9e-3
 SHIFT_VOLTS        ?= 0.7
 SHIFT_SOURCE_UM    ?= 2.0
 
-# Inputs recorded with their sizes and times; the record is rewritten only
-# when one changes, so a new layout or run redoes what reads it.
+# Inputs recorded with their checksums; the record is rewritten only when
+# one's content changes, so a new layout or run redoes what reads it.
 # $(call shift_inputs,RECORD,FILES)
 define shift_inputs
 	@mkdir -p $(dir $(1))
 	@for file in $(2); do \
 	  test -f $$file || { echo "$(notdir $(patsubst %/,%,$(dir $(1)))): no input $$file"; exit 1; }; \
 	done
-	@ls -lL --time-style=+%s $(2) | awk '{ print $$5, $$6, $$7 }' > $(1).new
+	@sha256sum $(2) > $(1).new
 	@cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1)
 endef
 
