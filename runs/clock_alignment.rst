@@ -85,3 +85,81 @@ of the offset is the constant, not the estimates. At FF the offset is
 10.9 ps: the top's tree is mostly SLVT buffers and shrinks from SS to FF
 to 0.62, while the tile's RVT tree shrinks to 0.55, so a lead that is
 right at SS leaves the tiles early at FF.
+
+2 Tiles clocked with the top
+============================
+
+The lead now comes from the built tile. The tile's flow writes its
+insertion delay at SS and at FF, the mean late arrival over its registers
+from its clock pin with the constraints' derates, read from the tile's
+extraction (``lamphun_tile_lead_slow.txt`` and ``_fast.txt`` beside its
+views). The top's clock-tree stage reads the SS figure, so that it follows
+every tile rebuild, and the hand constant of 190 ps is gone. The stages at
+each tile's pin are RVT buffers, the cells of the tile's own root path, and
+a stage that only adds delay is the smallest of them (BUFx2). Each tile's
+pin then aims at the top registers' mean less the lead, on placement
+estimates after the tree and again on the global routes.
+
+The tree builder hangs the tiles on leaves that arrive about 210 ps ahead
+of the top's mean, so a first stage on them lands some 35 to 40 ps short of
+a 231 ps lead, where section 17.1 of the plan asks for 35 ps to spare. The
+runs below tried the ways to an earlier branch. Figures are from the flat
+session on each run's own routed top with the flow's extraction and the
+tile's sign-off extraction (s12); k06 is the layout kept.
+
+=====  ==================================================  ===========  ===========  ============  ============  ========
+Run    Top clock                                           Tiles less   Tiles less   Flat ref.     Flat ref.     Hold
+                                                           top, SS      top, FF      less top, SS  less top, FF  buffers
+=====  ==================================================  ===========  ===========  ============  ============  ========
+k01    Release 1.5: leaves, 190 ps constant                +47.2        +10.9        +25.6         +5.5          718
+k02    Pins 60 ps early in the tree, early branches        -2.3         -34.8        -2.8          -21.2         2,150
+k03    As k02, tree of LVT buffers                         +2.5         -16.5        +0.6          -10.1         1,325
+k04    As k02, residual per tile, 22 ps input hold guard   +2.8         -32.7        +0.8          -19.7         2,832
+k05    As k04, repair without the clock's derates          +4.7         -32.1        +1.8          -19.5         680
+k06    Leaves, lead from the tile, RVT stages              +17.1        -2.5         +9.4          -1.9          877
+=====  ==================================================  ===========  ===========  ============  ============  ========
+
+Hold buffers are those that the layout flow inserted, summed over its
+stages; the same count gives 718 for release 1.5's layout.
+
+Asking the tree for the tiles' pins 60 ps early (k02) lands every pin at
+least 35 ps ahead of its aim, by a leaf or by a branch from the trunk, and
+the stages then hold each tile within 8 ps of the top at SS. The price is
+the top's own tree: its mean late arrival went from 472 to 554 ps on
+placement estimates, since the far tiles cannot be reached earlier and the
+tree waits for them. Three things follow from that.
+
+- The top's tree is mostly SLVT buffers and long wires, and the wires do not
+  shrink from SS to FF. Below the tiles' branch points it shrank to 0.70,
+  against 0.55 for the tile's own RVT tree, so the tiles were 33 to 35 ps
+  early at FF and the flat reference 20 ps early. Of LVT buffers (k03) it
+  shrank to 0.63 and halved the FF offset, for 70 ps more latency. A tree
+  of RVT buffers reached 744 ps on placement estimates and was not routed.
+- A port's budget counts from a reference register, and no common clock
+  path is credited between that register and the port's own registers, so
+  every picosecond of latency costs the operand port 5% at each end. The
+  top's own sign-off at 1.2 GHz read hold -11.3 ps on ``s_axis_op_tdata``
+  in k04, where the flow had held the inputs to 22 ps more hold, and setup
+  there limited the repair; release 1.5 had +33.2 ps setup and +4.3 ps hold
+  on that path.
+- The layout tool's timer credits no common clock path either, so the
+  deeper tree read most hold checks between two branches of it short, and
+  repair put in up to four times release 1.5's hold buffers (k02, k04),
+  over the limit of 1,100. Repair without the clock's derates (k05) kept
+  680 of them, but no longer saw the operand port's hold: sign-off read
+  -19.8 ps there.
+
+k06 keeps release 1.5's tree and takes the rest of the fix: the lead from
+the tile, and RVT stages on the leaves. The leaves do not reach the aim, so
+the last stage is the fastest buffer and the tiles stay 17.1 ps late at SS.
+That splits the difference between the corners: the flat reference moves
+by +9.4 ps at SS and -1.9 ps at FF, against +25.6 and +5.5 ps in release
+1.5. The top's sign-off slack on k06's layout (slack and electrical groups)
+reads +130.8 and +26.8 ps setup at 1.067 and 1.2 GHz and +6.6 ps hold, and
+the global route has 40 over-full tracks (release 1.5: 67).
+
+The 5 ps target at SS is not met, and the branches do not land 35 ps ahead
+of the aim. Both stand as pending items with these figures. Meeting them
+needs a top tree whose part below the tiles' branch points shrinks from SS
+to FF as the tile does, and a reach to the east tiles that does not deepen
+the top's tree; neither was found in this release.

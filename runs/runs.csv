@@ -121,3 +121,8 @@ f09,2026-12-24,both,flat checks,-0.004,,0.010,,,,,s12 and s13 extractions at bot
 r08,2026-12-25,both,make signoff,0.033,,0.004,67,0,7046,42029,fresh clone of ef124c6 beside the locked documents; --release -j 6; 23 of 24 steps; SIGNOFF PASS in all four configurations (tile 28 top 30); flat-timing-1200 failed as f09 (-3.5 ps operand port); DEFs equal p05 and p06; see release_1.5.rst
 v07,2026-12-25,both,views,,,,,,,,make views and views-boundary on the s12 and s13 layouts (equal to r08's); 40 views with both grades' SDC; 48 of 48 read-backs; top on the tile's views setup +137.3 and +33.3 ps SS hold +4.2 ps FF; boundary marks +36.8 ps at both grades; see release_1.5.rst
 k01,2026-12-25,both,clock alignment,,,,,,,,make clock-alignment on s12 and s13 extractions (release 1.5 layouts); tiles less top +47.2 ps SS (largest +52.0) +10.9 ps FF; flat reference less top-only +25.6 ps SS +5.5 ps FF; tile insertion 231.2 ps SS 127.4 ps FF from its own extraction; check FAIL as expected; see clock_alignment.rst
+k02,2026-12-25,lamphun_gemm,clock alignment,,,,,,,,tile pins asked 60 ps early in the tree with early branches and RVT stages; lead 231.2 ps from the tile; flow extraction; tiles less top -2.3 ps SS (largest -7.5) -34.8 ps FF; flat reference less top -2.8 ps SS -21.2 ps FF; 2150 hold buffers in the flow; not kept; see clock_alignment.rst
+k03,2026-12-25,lamphun_gemm,clock alignment,,,,,,,,as k02 with a tree of LVT buffers; tiles less top +2.5 ps SS -16.5 ps FF; flat reference +0.6 / -10.1 ps; top mean 617 ps at SS; 1325 hold buffers; not kept; see clock_alignment.rst
+k04,2026-12-25,lamphun_gemm,clock alignment,,,,,,,,as k02 with residuals per tile and a 22 ps input hold guard; tiles less top +2.8 ps SS (largest +10.6) -32.7 ps FF; 2832 hold buffers; top sign-off slack at 0.833 ns setup +59.5 ps hold -11.3 ps on the operand port; not kept; see clock_alignment.rst
+k05,2026-12-25,lamphun_gemm,clock alignment,,,,,,,,as k04 with repair without the clock's derates; tiles less top +4.7 ps SS -32.1 ps FF; 680 hold buffers; top sign-off slack at 0.833 ns setup +38.6 ps hold -19.8 ps on the operand port; not kept; see clock_alignment.rst
+k06,2026-12-25,lamphun_gemm,clock alignment,0.027,,0.007,40,,,,release 1.5's tree with the lead from the tile and RVT stages on the leaves; tiles less top +17.1 ps SS (largest +21.6) -2.5 ps FF; flat reference +9.4 / -1.9 ps; 877 hold buffers; top sign-off slack +130.8 / +26.8 ps setup and +6.6 ps hold; flat timing at 1.2 GHz on the flow extraction setup +19.2 ps SS hold +5.4 ps FF; kept; see clock_alignment.rst

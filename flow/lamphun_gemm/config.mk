@@ -97,16 +97,23 @@ export PLACE_SETUP_MARGIN = 10
 # the constraints read again against the built tree. Skew is bounded at
 # 20 ps, since the builder otherwise spends it on timing, and neighbouring
 # tiles' clock pins have 15 ps between them for the hop. Each tile then
-# gets a tap of its own, whose pin lands ahead of the mean arrival at the
-# top's registers by the tile's insertion delay (198 ps at SS in the tile's
-# sign-off), so that the tiles' registers are clocked with the top's
-# (tile_clock.tcl).
+# gets stages of its own at its pin, aimed to lead the mean arrival at the
+# top's registers by the tile's insertion delay, read from the tile's
+# extraction at SS, so that the tiles' registers are clocked with the top's
+# (tile_clock.tcl). Early branches from the trunk would land the pins on
+# the aim, but the tree that reaches the east tiles early enough cost the
+# operand port its hold (runs/clock_alignment.rst), so they are off.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(LAYOUT_TREE_ARGS)
 export PRE_CTS_TCL            = $(GEMM_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(GEMM_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MACRO_CLOCK_ADVANCE_PS = 60
-export TILE_CLOCK_LEAD_PS     = 190
+export TILE_CLOCK_MARGIN_PS   = 35
+export TILE_CLOCK_BRANCHES    = 0
+# What the estimates at global route still miss against extraction, per
+# tile or for all: the tiles' mean late arrival less the top's in the flat
+# session at SS.
+export TILE_CLOCK_RESIDUAL_PS = 0
 export HOLD_SLACK_MARGIN      = 15
 # Hold repair may spend setup down to this margin. At 0 it strung six hold
 # buffers onto m_axis_res_tready's path to the result port's registers, and

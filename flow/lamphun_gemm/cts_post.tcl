@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] macro_clock.tcl]
 source [file join [file dirname [info script]] scan_order.tcl]
 
 # --------------------------------------------------------------------------
-# Early branch for the macros, late taps for the tiles
+# Early branches for the macros, stages for the tiles
 # --------------------------------------------------------------------------
 # The tiles come last, so that no macro branch taps a tile's own clock net
 # after the tile has been evened out.

@@ -26,6 +26,7 @@ TILE_VIEWS    ?= $(PROJECT_ROOT)/build/lamphun_tile/views
 TILE_LEF      ?= $(TILE_VIEWS)/lamphun_tile.lef
 TILE_SLOW_LIB ?= $(TILE_VIEWS)/lamphun_tile_slow.lib
 TILE_FAST_LIB ?= $(TILE_VIEWS)/lamphun_tile_fast.lib
+TILE_LEAD     ?= $(TILE_VIEWS)/lamphun_tile_lead_slow.txt
 
 # The tile is a hard block here: its RTL stays out of the top's synthesis.
 GEMM_RTL := $(filter-out %/lamphun_tile.sv %/lamphun_tile_cell.sv,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
@@ -47,6 +48,7 @@ GEMM_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(LAYOUT_EXE) \
 	NUM_CORES=$(GEMM_THREADS) \
 	TILE_LEF=$(TILE_LEF) TILE_SLOW_LIB=$(TILE_SLOW_LIB) TILE_FAST_LIB=$(TILE_FAST_LIB) \
+	TILE_CLOCK_LEAD_FILE=$(TILE_LEAD) \
 	DONT_USE_CELLS='$(GEMM_DONT_USE)' \
 	LAYOUT_TREE_ARGS='$(GEMM_LAYOUT_TREE_ARGS)' \
 	PRE_GLOBAL_ROUTE_TCL='$(GEMM_LAYOUT_GRT_TCL)'
@@ -154,7 +156,7 @@ gemm-place: $(GEMM_RESULTS)/3_place.def
 # ------------------------------------------------------------------------------
 # Clock tree, with the macros on their early branch
 # ------------------------------------------------------------------------------
-$(GEMM_STAMPS)/cts.sha: $(GEMM_RESULTS)/3_place.def $(GEMM_CONFIG) \
+$(GEMM_STAMPS)/cts.sha: $(GEMM_RESULTS)/3_place.def $(GEMM_CONFIG) $(TILE_LEAD) \
 		$(addprefix $(PROJECT_ROOT)/flow/lamphun_gemm/,cts_pre.tcl cts_post.tcl tile_clock.tcl macro_clock.tcl \
 		scan_order.tcl scan_chains.tcl) $(PROJECT_ROOT)/flow/scan_tree.tcl $(PROJECT_ROOT)/flow/spare_plan.tcl FORCE
 	$(gemm_stamp)
@@ -167,7 +169,7 @@ gemm-cts: $(GEMM_RESULTS)/4_1_cts.def
 # ------------------------------------------------------------------------------
 # Global route, with repair on the routes
 # ------------------------------------------------------------------------------
-$(GEMM_STAMPS)/grt.sha: $(GEMM_RESULTS)/4_1_cts.def $(GEMM_CONFIG) \
+$(GEMM_STAMPS)/grt.sha: $(GEMM_RESULTS)/4_1_cts.def $(GEMM_CONFIG) $(TILE_LEAD) \
 		$(addprefix $(PROJECT_ROOT)/flow/lamphun_gemm/,grt_post.tcl tile_clock.tcl) $(GEMM_LAYOUT_GRT_TCL) FORCE
 	$(gemm_stamp)
 
