@@ -95,6 +95,11 @@ for grade in 1067 1200; do
     step skew-$grade        make -j $check_jobs skew-check CHECK_GRADE=$grade
     step ir-sum-$grade      make ir-sum CHECK_GRADE=$grade
 done
+step clock-alignment   make -j 2 clock-alignment
+for grade in 1067 1200; do
+    step shift-$grade   make shift-power shift-ir SHIFT_GRADE=$grade SHIFT_BUILD=$PWD/build/shift/$grade
+done
+step shift-faults      make shift-faults SHIFT_BUILD=$PWD/build/shift/1067
 step pins              make views-top-lef pins-check pins-fault
 step vt-leakage        make vt-leakage
 
