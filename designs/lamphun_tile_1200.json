@@ -54,7 +54,8 @@
     ],
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -70,6 +70,7 @@ module lamphun_gemm_tb;
   localparam int LOAD_RESET_POSITIONS [0:2] = '{5, 60, 400};
   localparam int WAVE_RESET_DELAY     = 46;
   localparam int WAVE_RESET_STEPS     = 8;
+  localparam int RANDOM_RESET_ROUNDS  = 8;
   localparam int REGISTER_K_VALUES    [0:4] = '{1, 64, 8, 33, 17};
 
   // Inputs change this long after their own clock edge, and test steps act
@@ -2482,6 +2483,35 @@ module lamphun_gemm_tb;
       wait_results_loaded(2000);
       wait_core(WAVE_RESET_DELAY + step);
       core_reset_with_restart(CORE_RESET_CYCLES, case_packet(short_case, (step + 1) % 3), 1'b0);
+    end
+
+    // Mid-compute at random points: a block of random K is reset at a
+    // random cycle of its products or drain passes, for the minimum length
+    // or up to 8 cycles more, and the next block, of another random K, must
+    // come out bit for bit. Every register of the operation-code pipeline
+    // and every clock gate of the array is then in some state of a block
+    // when the reset falls.
+    for (int round = 0; round < RANDOM_RESET_ROUNDS; round++) begin
+      int k;
+      int next_k;
+      int packet;
+      int next_packet;
+      int delay;
+      int length;
+      k = random_range(1, 40);
+      next_k = random_range(1, 12);
+      delay = random_range(0, compute_cycles_for(k) + DRAIN_PASS_CYCLES);
+      length = CORE_RESET_CYCLES + random_range(0, 8);
+      new_defaults(20);
+      new_block(k, packet);
+      new_defaults(20);
+      new_block(next_k, next_packet);
+      $display("random reset %0d: K = %0d, reset %0d cycles after the packet, %0d cycles long, then K = %0d",
+               round, k, delay, length, next_k);
+      send_packet(packet);
+      wait_results_loaded(4000);
+      wait_core(delay);
+      core_reset_with_restart(length, next_packet, round % 2);
     end
 
     // Mid-readout, with the next block loaded behind it
