@@ -94,10 +94,13 @@ module x_check_tb;
   // Checks, half a period after each rising edge
   // --------------------------------------------------------------------------
   int unknown_samples = 0;
+  int unknown_by_output [string];
 
   function automatic void check(string domain, int cycle, string name, logic [255:0] value);
     if ($isunknown(value)) begin
       unknown_samples++;
+      if (unknown_by_output.exists(name)) unknown_by_output[name]++;
+      else unknown_by_output[name] = 1;
       if (unknown_samples <= REPORT_LIMIT) begin
         $display("%s cycle %0d after reset: %s is %0h", domain, cycle, name, value);
       end
@@ -130,6 +133,9 @@ module x_check_tb;
   // --------------------------------------------------------------------------
   initial begin
     wait (core_cycle == CORE_CHECK_CYCLES && cfg_cycle == CFG_CHECK_CYCLES);
+    foreach (unknown_by_output[name]) begin
+      $display("x check: %s unknown in %0d samples", name, unknown_by_output[name]);
+    end
     if (unknown_samples > 0) begin
       $error("x check: %0d unknown output samples in %0d core_clk and %0d cfg_clk cycles after reset",
              unknown_samples, CORE_CHECK_CYCLES, CFG_CHECK_CYCLES);
