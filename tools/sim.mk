@@ -20,7 +20,8 @@ sim_run = $(POPPY) sim --threads $(TOOL_THREADS) $(2) > $(1) 2>&1; status=$$?; \
 	grep -Ei '^(chain|scan shift|x check|core_clk|cfg_clk)|error' $(1); \
 	echo "$(notdir $(1)): exit $$status"; exit $$status
 
-.PHONY: tile-scan-sim gemm-scan-sim x-check x-check-rtl x-check-netlist
+.PHONY: tile-scan-sim gemm-scan-sim x-check x-check-rtl x-check-netlist x-check-routed \
+	x-check-routed-tile x-check-routed-gemm x-check-routed-fault
 
 # ------------------------------------------------------------------------------
 # Project testbench
@@ -99,3 +100,43 @@ x-check-netlist: $(X_CHECK_NETLIST) $(X_CHECK_BLOCK)
 	$(SIM_RVT_NAMES) $(X_CHECK_BLOCK) > $(X_CHECK_WORK)/lamphun_tile.v
 	$(call sim_run,$(X_CHECK_WORK)/netlist.log,$(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) \
 		$(X_CHECK_WORK)/lamphun_gemm.v $(X_CHECK_WORK)/lamphun_tile.v $(X_CHECK_TB) --top x_check_tb -nospecify)
+
+# ------------------------------------------------------------------------------
+# Four-state check of the routed netlists
+# ------------------------------------------------------------------------------
+# Netlists are written from the final layouts with their taps, fill, decap and
+# tie cells. The tile's routed netlist runs first in the RTL top, then in the
+# top's routed netlist.
+X_ROUTED_TILE_ODB ?= $(PROJECT_ROOT)/build/lamphun_tile/results/asap7/lamphun_tile/base/6_final.odb
+X_ROUTED_GEMM_ODB ?= $(PROJECT_ROOT)/build/lamphun_gemm/results/asap7/lamphun_gemm/base/6_final.odb
+X_ROUTED_WORK      = $(SIM_WORK)/x_routed
+
+# The kit's models stand in for the project's own models of the same cells.
+X_ROUTED_TOP_RTL = $(filter-out %/lamphun_tile.sv %/lamphun_tile_cell.sv,$(wildcard $(X_CHECK_RTL)/*.sv))
+
+$(X_ROUTED_WORK)/lamphun_tile.v: $(X_ROUTED_TILE_ODB) $(PROJECT_ROOT)/scripts/scan_shift.tcl
+	$(call scan_netlist,$<,$@)
+
+$(X_ROUTED_WORK)/lamphun_gemm.v: $(X_ROUTED_GEMM_ODB) $(PROJECT_ROOT)/scripts/scan_shift.tcl
+	$(call scan_netlist,$<,$@)
+
+$(X_ROUTED_WORK)/%.rvt.v: $(X_ROUTED_WORK)/%.v
+	$(SIM_RVT_NAMES) $< > $@
+
+x-check-routed: x-check-routed-tile x-check-routed-gemm
+
+x-check-routed-tile: $(X_ROUTED_WORK)/lamphun_tile.rvt.v
+	$(call sim_run,$(X_ROUTED_WORK)/tile.log,$(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) $(X_ROUTED_TOP_RTL) \
+		$< $(X_CHECK_TB) --top x_check_tb -nospecify)
+
+x-check-routed-gemm: $(X_ROUTED_WORK)/lamphun_gemm.rvt.v $(X_ROUTED_WORK)/lamphun_tile.rvt.v
+	$(call sim_run,$(X_ROUTED_WORK)/gemm.log,$(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) $^ \
+		$(X_CHECK_TB) --top x_check_tb -nospecify)
+
+# Fault for the check: the top's core reset input cut, so that the core
+# domain leaves reset unknown. The check must fail on more than scan_out.
+x-check-routed-fault: $(X_ROUTED_WORK)/lamphun_gemm.rvt.v $(X_ROUTED_WORK)/lamphun_tile.rvt.v
+	sed -E "s/\.A\(core_rst_n\)/.A(1'bx)/" $< > $(X_ROUTED_WORK)/lamphun_gemm.fault.v
+	grep -q "\.A(1'bx)" $(X_ROUTED_WORK)/lamphun_gemm.fault.v
+	$(call sim_run,$(X_ROUTED_WORK)/fault.log,$(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) \
+		$(X_ROUTED_WORK)/lamphun_gemm.fault.v $(X_ROUTED_WORK)/lamphun_tile.rvt.v $(X_CHECK_TB) --top x_check_tb -nospecify)
