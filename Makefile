@@ -20,13 +20,14 @@ include $(PROJECT_ROOT)/flow/views.mk
 include $(PROJECT_ROOT)/flow/checks.mk
 include $(PROJECT_ROOT)/flow/pins.mk
 
-.PHONY: help ci signoff model cases-check sim function early-all gemm-check-final
+.PHONY: help ci signoff model cases-check sim function early-all gemm-check-final mutant-bench
 
 help:
 	@echo "make ci               the checks that run on every landing"
 	@echo "make model            the reference model's own checks"
 	@echo "make cases-check      regenerate the test cases and compare"
 	@echo "make sim TEST=NAME    one testbench run in the simulator"
+	@echo "make mutant-bench     the listed mutants in a copy of the RTL, each against the bench"
 	@echo "make function         sign-off lock, design, bench and mutants at both levels"
 	@echo "make tile-place       the tile through detailed placement"
 	@echo "make gemm-place       the top through detailed placement"
@@ -54,6 +55,21 @@ SEED ?= 1
 
 sim:
 	$(SIMULATE) $(TEST) $(SEED)
+
+# Each listed mutant must fail some run, and the unchanged RTL must pass all.
+# Runs start from all ones and from random states, in Verilator as sign-off
+# runs them.
+MUTANTS      ?= tile-8 tile-90 tile-103 tile-93 gemm-10 gemm-29 gemm-99 gemm-108 tile-19
+MUTANT_RUNS  ?= workload,kvals,traffic,stall,clearbits,specials,malformed,core_reset,cfg_reset,resets,registers,interrupt
+MUTANT_JOBS  ?= 4
+
+mutant-bench:
+	$(PYTHON) scripts/mutant_bench.py --mutant none --out build/mutants/none --runs $(MUTANT_RUNS) --jobs $(MUTANT_JOBS)
+	status=0; for mutant in $(MUTANTS); do \
+		$(PYTHON) scripts/mutant_bench.py --mutant $$mutant --out build/mutants/$$mutant \
+			--runs $(MUTANT_RUNS) --jobs $(MUTANT_JOBS) > build/mutants/$$mutant.log 2>&1 || status=1; \
+		tail -n 1 build/mutants/$$mutant.log; \
+	done; exit $$status
 
 # ------------------------------------------------------------------------------
 # Sign-off groups that need only the sources
