@@ -20,7 +20,8 @@ include $(PROJECT_ROOT)/flow/views.mk
 include $(PROJECT_ROOT)/flow/checks.mk
 include $(PROJECT_ROOT)/flow/pins.mk
 
-.PHONY: help ci signoff model cases-check sim function early-all gemm-check-final mutant-bench
+.PHONY: help ci signoff model cases-check sim function early-all gemm-check-final mutant-bench \
+	reset-proofs reset-proof-fault
 
 help:
 	@echo "make ci               the checks that run on every landing"
@@ -28,6 +29,7 @@ help:
 	@echo "make cases-check      regenerate the test cases and compare"
 	@echo "make sim TEST=NAME    one testbench run in the simulator"
 	@echo "make mutant-bench     the listed mutants in a copy of the RTL, each against the bench"
+	@echo "make reset-proofs     bounded proofs of the tile's reset mutants under the top's drive"
 	@echo "make function         sign-off lock, design, bench and mutants at both levels"
 	@echo "make tile-place       the tile through detailed placement"
 	@echo "make gemm-place       the top through detailed placement"
@@ -70,6 +72,25 @@ mutant-bench:
 			--runs $(MUTANT_RUNS) --jobs $(MUTANT_JOBS) > build/mutants/$$mutant.log 2>&1 || status=1; \
 		tail -n 1 build/mutants/$$mutant.log; \
 	done; exit $$status
+
+# A proof that does not finish within RESET_PROOF_LIMIT seconds fails. The
+# fault drops the rule that START comes first after a reset, and must fail.
+RESET_PROOF_MUTANTS ?= tile-8 tile-90 tile-103 tile-93 gemm-10 gemm-29 gemm-99 gemm-108
+RESET_PROOF_DEPTH   ?= 48
+RESET_PROOF_LIMIT   ?= 2700
+
+reset-proofs:
+	status=0; for mutant in $(RESET_PROOF_MUTANTS); do \
+		$(PYTHON) scripts/reset_proof.py --mutant $$mutant --out build/formal/$$mutant \
+			--depth $(RESET_PROOF_DEPTH) --limit $(RESET_PROOF_LIMIT) || status=1; \
+	done; exit $$status
+
+reset-proof-fault:
+	mkdir -p build/formal
+	$(PYTHON) scripts/reset_proof.py --mutant tile-8 --out build/formal/tile-8_without_start \
+		--depth $(RESET_PROOF_DEPTH) --limit $(RESET_PROOF_LIMIT) --without-start-rule \
+		| tee build/formal/tile-8_without_start.log
+	grep -q ': FAIL ' build/formal/tile-8_without_start.log
 
 # ------------------------------------------------------------------------------
 # Sign-off groups that need only the sources
