@@ -188,11 +188,14 @@ module reset_miter (
   // has loaded them.
 `ifdef CLOCK_MUTANT
   logic [1:0] enabled_edges = 2'd0;
+  logic [1:0] edges_since_reset = 2'd2;
   logic [7:0] rows_started = 8'hFF;
 
   always @(posedge core_clk) begin
     if (!rst_n || !array_en) enabled_edges <= 2'd0;
     else if (enabled_edges != 2'd2) enabled_edges <= enabled_edges + 2'd1;
+    if (!rst_n) edges_since_reset <= 2'd0;
+    else if (array_en && edges_since_reset != 2'd2) edges_since_reset <= edges_since_reset + 2'd1;
     for (int row = 0; row < 8; row++) begin
       if (!rst_n) rows_started[row] <= 1'b0;
       else if (array_en && original.op_accumulate_row[row] == OP_START) rows_started[row] <= 1'b1;
@@ -208,6 +211,25 @@ module reset_miter (
     if (enabled_edges == 2'd2) begin
       assert (mutant.op_accumulate == original.op_accumulate && mutant.op_east == original.op_east);
       assert (mutant.a_east == original.a_east);
+      for (int row = 0; row < 8; row++) assert (mutant.op_accumulate_row[row] == original.op_accumulate_row[row]);
+    end
+  end
+
+  // Codes that the original holds, which the induction needs
+  always @* begin
+    if ((enabled_edges == 2'd0 && since_reset == 2'd2) || idle_edges == 2'd2) begin
+      assert (original.op_west == OP_IDLE && original.op_accumulate == OP_IDLE && original.op_east == OP_IDLE);
+      for (int row = 0; row < 8; row++) assert (original.op_accumulate_row[row] == OP_IDLE);
+    end
+    if (next_age == 2'd2) assert (rows_started == 8'hFF);
+    assert (next_age != 2'd3);
+    if (!drain_held) assert (next_age == 2'd2);
+    if (next_age != 2'd0) assert (!awaiting_start);
+    if (rows_started != 8'h00) assert (edges_since_reset == 2'd2);
+    if (edges_since_reset != 2'd0) assert (mutant.op_west == original.op_west);
+    if (edges_since_reset == 2'd2) begin
+      assert (mutant.op_west == original.op_west && mutant.op_accumulate == original.op_accumulate);
+      assert (mutant.op_east == original.op_east);
       for (int row = 0; row < 8; row++) assert (mutant.op_accumulate_row[row] == original.op_accumulate_row[row]);
     end
   end

@@ -65,6 +65,7 @@ def main():
     parser.add_argument("--engine", default="smtbmc yices")
     parser.add_argument("--limit", type=int, default=3600, help="seconds before the proof counts as undecided")
     parser.add_argument("--keep-multipliers", action="store_true", help="no cut of the multipliers")
+    parser.add_argument("--induction", action="store_true", help="k-induction to --depth, unbounded if it passes")
     parser.add_argument("--without-start-rule", action="store_true",
                         help="drop the rule that START comes first after a reset, which must fail")
     args = parser.parse_args()
@@ -95,7 +96,7 @@ def main():
     # after the merge is then cut to a free value, which only widens what the
     # proof must hold for: the miter ties the two sides' values together only
     # where both cells multiply the same digits in the same cycle.
-    mode = "prove" if "pdr" in args.engine else "bmc"
+    mode = "prove" if "pdr" in args.engine or args.induction else "bmc"
     sby = f"""[options]
 mode {mode}
 depth {args.depth}
