@@ -128,11 +128,13 @@ misses, limits and weaknesses:
   (`s_axis_op_tdata[51]`), against +9.9 ps in release 1.4.
   449 of the top's 674 hold buffers and 386 of each tile's 532 sit on
   paths from input ports, which the ports' zero minimum delay asks for (a14).
-- New mutants survive in the row copies' reset and write
-  (`runs/speed_grade.rst`, section 5); they were read as changing no
-  output, not proved, and the locked bench got no new test. The earlier
-  survivors (strip 7's `tile_reset_n` stuck at 1, the array clock enable's
-  reset term) stand.
+- Eight mutants of sign-off's draw survive, in the row copies' reset and
+  write, the array clock enable's reset term and strip 7's `tile_reset_n`.
+  None changes an output of the top, so no test can kill them; the bench
+  now also resets the core at random points of random blocks (m05). The
+  five row mutants are proved for 48 cycles under the top's drive of a
+  tile; the proofs of the three array clock mutants did not finish
+  (m07, `runs/tests_1.6.rst`, section 2).
 - The tile's synthesis is aimed at 1.04 times the period to fit the 61%
   ceiling; the routed tile is at 60.7%, 0.3 points under it.
 - The supply pins of the top's abstract are listed last, as in release
@@ -144,8 +146,10 @@ misses, limits and weaknesses:
 - The plan's grid of spare groups left cells of the top beyond 25 um, so
   the top carries 15 groups more than the plan (`runs/spares.rst`,
   section 3).
-- The four-state check runs the RTL and its synthesized netlist, not the
-  routed netlists.
+- The four-state check fails on the routed netlists of release 1.5, on
+  `scan_out` alone: the chain ends are flip-flops without a reset, where
+  the RTL and the synthesized netlists tie the scan outputs to 0 (m06,
+  `runs/tests_1.6.rst`, section 3).
 - The SRAM macros' cells in the GDS are empty, and their timing views are
   typical only, so their timing, power and IR drop are estimates
   (integration notes, sections 10 and 11).
@@ -190,10 +194,10 @@ sections 1 to 3).
 | `doc/` | specification, interface specification, plan review, integration notes |
 | `rtl/`, `sim/` | the RTL, and the project's own simulation models of the SRAM macros and kit cells |
 | `model/`, `tests/cases/` | the bit-exact reference model, and the cases it generates |
-| `tb/` | the top-level testbench and the four-state reset check (release 1.4's, locked) |
+| `tb/`, `formal/` | the top-level testbench, the four-state reset check, and the miter of the tile's reset proofs |
 | `constraints/` | SDC files by level and mode, with both speed grades' periods |
 | `flow/` | floorplan, pin, power-grid, scan, clock, spare-cell and placement scripts of each level |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
-| `scripts/` | CI and sign-off steps, the floorplan check and the scan shift script |
+| `scripts/` | CI and sign-off steps, the floorplan check, the scan shift script, the mutant bench and the reset proofs |
 | `runs/` | the table of runs and a record of each run that decided something |
