@@ -57,6 +57,22 @@ def gate_as_enable(path):
     open(path, "w").write(text)
 
 
+def stop_tree(pid):
+    children = []
+    for entry in os.listdir("/proc"):
+        try:
+            if entry.isdigit() and open(f"/proc/{entry}/stat").read().rsplit(")", 1)[1].split()[1] == str(pid):
+                children.append(int(entry))
+        except OSError:
+            continue
+    for child in children:
+        stop_tree(child)
+    try:
+        os.kill(pid, 9)
+    except OSError:
+        pass
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--mutant", required=True)
@@ -122,10 +138,13 @@ opt_clean
 """
     open(os.path.join(work, "reset.sby"), "w").write(sby)
 
+    sby = subprocess.Popen(["sby", "-f", "reset.sby"], cwd=work, stdout=open(os.path.join(work, "sby.log"), "w"),
+                           stderr=subprocess.STDOUT)
     try:
-        status = subprocess.run(["sby", "-f", "reset.sby"], cwd=work, stdout=open(os.path.join(work, "sby.log"), "w"),
-                                stderr=subprocess.STDOUT, timeout=args.limit).returncode
+        status = sby.wait(timeout=args.limit)
     except subprocess.TimeoutExpired:
+        # The solvers run in sessions of their own, so the whole tree is ended.
+        stop_tree(sby.pid)
         print(f"{args.mutant}: undecided after {args.limit} s")
         return 1
     status_file = os.path.join(work, "reset", "status")
