@@ -678,12 +678,21 @@ The clock enters on the west edge, runs along the feed strip as a balanced
 trunk, and drops to each tile's clock pin on the north edge and to each
 macro.
 Skew within core_clk is at most 100 ps across the top and all tiles.
-Each tile's clock pin therefore leads the mean arrival at the top's
-registers by 190 ps, about the tile's own insertion delay (210 ps at SS),
-so that the tiles' registers are clocked with the top's.
-Each tile has a tap buffer of its own at its clock pin, chosen after the
-tree is built and chosen again on the global routes, because the branches
-to the western tiles run longer through the crowded west half.
+Each tile's clock pin leads the mean arrival at the top's registers by the
+tile's own insertion delay, so that the tiles' registers are clocked with
+the top's.
+The insertion delay is the mean late arrival at the tile's registers from
+its clock pin at SS with the constraints' derates, read from the tile's
+extraction by its own flow (231.2 ps in release 1.6, 127.4 ps at FF), and
+the top's clock-tree stage aims each pin at the top's mean less that lead.
+Each tile has stages of its own at its clock pin, RVT buffers as in the
+tile's root path, chosen after the tree is built and again on the global
+routes.
+In release 1.6 the tree's leaves let the pins lead by 202.8 ps at SS and
+124.8 ps at FF (run k07), so the tiles' registers come 17.9 ps after the
+top's at SS and 2.5 ps before them at FF, where 5 ps is the aim at SS.
+The block's mean arrival over all its registers is then 9.9 ps after the
+top's own at SS and 1.9 ps before it at FF.
 Adjacent tiles' clock pins match within 15 ps for the hop, and each tile
 keeps hold margin at its own edge registers, so the hop holds with no cells
 in the channel.
