@@ -254,3 +254,50 @@ DR-34  low       Sign-off's bench runs at the design file's clock,    The grade'
                  are judged on power that is too low. The tile's      period from that setting, and its checks do not        (s12, s13, f09)
                  0.75% share is the likeliest to hide a miss.         change. Specification 15.6.
 =====  ========  ===================================================  =====================================================  =====================================
+
+7 Findings on the full sign-off of the 1.2 GHz grade
+====================================================
+
+The findings on release 1.6 (specification, section 9.4, and the release
+record) are listed in the table below, and the runs named in the last
+column are in ``runs/runs.csv``.
+
+=====  ========  ===================================================  =====================================================  =====================================
+ID     Severity  Failing case                                         Fix                                                    Covered by
+=====  ========  ===================================================  =====================================================  =====================================
+DR-35  high      The tiles' registers were about 58 ps late at SS by  The lead is read from the tile's extraction by its     The flat mean arrivals at SS and FF
+                 the plan's reckoning. A lead read from the tile's    own flow (231.2 ps at SS, 127.4 ps at FF) and the      before and after (k01, k07); flat
+                 extraction removes the constant and the derate, but  top's clock stage reads it; the 190 ps constant is     setup at SS at both grades (f10)
+                 the taps were tuned on estimates, so the flat        gone. The estimates' share was 6.3 ps, the constant's
+                 reference would still miss the 5 ps target.          30.2 ps and the derate's 11.0 ps. Closing the aim on
+                                                                      extraction needs early branches (DR-36), which were
+                                                                      not kept, so the tiles stay 17.9 ps late at SS;
+                                                                      listed as clock_alignment. Specification 9.4.
+DR-36  medium    A tap buffer only makes a tile pin later, while the  Early branches from the trunk are written into the     The tile clock stage's log of each
+                 fix needs the pins earlier; doing it with buffers    tile clock stage and were run (k02 to k05): every pin  pin's untrimmed arrival against its
+                 alone delays all of the top's sinks.                 landed 35 ps ahead of its aim, but only with the tree  aim (k02 to k06); skew over the top
+                                                                      asked for the tiles 60 ps early, which made the top's  and tiles (f10); the macro paths'
+                                                                      tree 82 ps deeper and cost the operand port its hold   setup in sign-off (s15)
+                                                                      at the top. They are off in the release layout, whose
+                                                                      leaves land 33 to 42 ps after the aim; listed as
+                                                                      tile_clock_margin.
+DR-37  medium    One lead taken at SS holds at FF only if the tile's  The stages are RVT buffers, as in the tile's root      Flat hold at FF in both modes at both
+                 pin-to-register path and the top's lead segment      path. The top's own tree below the tiles' branch       grades (f10); the FF rows of the
+                 scale alike from SS to FF.                           points shrank to 0.70 (SLVT) or 0.63 (LVT) against     mean-arrival tables (k01, k07)
+                                                                      the tile's 0.55, since its long wires do not shrink
+                                                                      (k02, k03). The release layout is 2.5 ps early at FF
+                                                                      and its flat reference 1.9 ps early (k07); flat hold
+                                                                      at FF is judged on that.
+DR-38  low       Accepting the IR script when it reads below sign-    The shift drop is put on sign-off's scale by the       Shift IR on sign-off's scale at both
+                 off and then holding its shift figure to the full    ratio of sign-off's functional drop to the script's    levels and the sum, with the ratios
+                 share lets a miss pass.                              for the same layout, per rail, and a ratio outside     (sp01 to sp03; the release run's
+                                                                      0.8 to 1.25 fails unless explained; data toggle on     shift steps)
+                                                                      half the edges (100 MHz at 5 ns).
+DR-39  low       A combinational equivalence run with matched         The bench resets the core at random points of random   Sign-off mutants at both levels with
+                 registers reports a difference for reset mutants     blocks and checks the next block bit for bit, in the   the new tests (m01 to m04); the
+                 whether or not an output changes.                    top's and the tile's runs. The eight survivors still   listed survivors in a copy of the RTL
+                                                                      pass every run, as none changes an output of the top.  (m05); bounded proofs (m07)
+                                                                      Five are proved for 48 cycles under the top's drive
+                                                                      of a tile; three proofs did not finish. Listed as
+                                                                      mutant_bench and reset_proofs.
+=====  ========  ===================================================  =====================================================  =====================================

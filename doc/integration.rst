@@ -325,27 +325,38 @@ and 1.2 GHz (LPDDR5X-9600) for a part of the 1.2 GHz grade.
 asynchronous.
 Both clocks enter on the west edge.
 
-=====================================  ===========  ===========  ===========
-Figure (s10, t09, f07)                 SS           TT           FF
-=====================================  ===========  ===========  ===========
-core_clk insertion delay, mean at      487.1 ps     377.2 ps     316.3 ps
-the top's port registers (s10)
-cfg_clk insertion delay, mean at the   80.1 ps      61.9 ps      52.1 ps
-register port's registers (s10)
-tile's own insertion delay from its    207.2 ps     148.4 ps     115.0 ps
-clock pin (t09)
-skew over all core_clk registers,      61.7 ps                   33.4 ps
-top, tiles and spare flip-flops (f07)
-largest step between adjacent tiles'   4.9 ps                    5.3 ps
-clock pins (f07)
-=====================================  ===========  ===========  ===========
+The figures below are release 1.6's, from the flat session on both
+levels' sign-off extractions (run k07 for the arrivals, f10 for the
+skew). Arrivals are late arrivals of the rising edge with the constraints'
+5% derate; the port budgets count from the midpoint of early and late.
 
-The top's own registers have 33.4 ps of skew (s10), the tile's 7.7 ps (t09).
-Each tile's clock pin has a tap buffer of its own, chosen after the tree is
-built and again on the global routes, so that the pin leads the mean
-arrival at the top's registers by about the tile's own insertion delay
-(190 ps aimed, specification section 9.4); the tiles' registers are then
-clocked with the top's.
+=====================================  ===========  ===========
+Figure                                 SS           FF
+=====================================  ===========  ===========
+core_clk insertion delay, mean late    461.8 ps     308.0 ps
+at the top's registers
+the same, midpoint (the top's port     431.0 ps     288.3 ps
+budgets' reference)
+mean late arrival at the tiles'        479.8 ps     305.5 ps
+registers
+the block's mean over all registers,   440.9 ps     286.4 ps
+midpoint
+tile's own insertion delay from its    220.8 ps     122.2 ps
+clock pin, in place
+the same, read from the tile alone     231.2 ps     127.4 ps
+with a BUFx4 driving its clock pin
+=====================================  ===========  ===========
+
+The chip's clock tree should take the block's ``core_clk`` pin as a sink
+with the top's insertion delay above. The block's own mean over all its
+registers is 9.9 ps later at SS and 1.9 ps earlier at FF, since the tiles'
+registers come 17.9 ps after the top's at SS (specification, section 9.4).
+The cfg_clk tree was not measured again in release 1.6; release 1.3's top
+had 80.1 ps at SS and 52.1 ps at FF at the register port's registers (s10).
+Each tile's clock pin has RVT stages of its own, chosen after the tree is
+built and again on the global routes, aimed to lead the mean arrival at
+the top's registers by the tile's own insertion delay as its flow reads it
+from the tile's extraction.
 The macros' clock pins hang on a branch about 60 ps earlier than the
 registers that drive them, which gives their inputs hold margin
 (specification, section 9.4).

@@ -163,3 +163,30 @@ of the aim. Both stand as pending items with these figures. Meeting them
 needs a top tree whose part below the tiles' branch points shrinks from SS
 to FF as the tile does, and a reach to the east tiles that does not deepen
 the top's tree; neither was found in this release.
+
+3 Release 1.6 layout (k07)
+==========================
+
+Run k07 read the top's sign-off extraction of k06's layout (the 1.2 GHz
+configuration's, slack groups onward) with the tile's s12 extraction.
+The tile's layout is release 1.5's.
+
+==================================  ==========  ==========  ==========  ==========
+Item                                k01 SS      k07 SS      k01 FF      k07 FF
+==================================  ==========  ==========  ==========  ==========
+Top's registers, mean late          460.8       461.8       306.8       308.0
+Tiles' registers, mean late         508.0       479.8       317.7       305.5
+Tiles less top, mean of the tiles   +47.2       +17.9       +10.9       -2.5
+Tiles less top, largest             +52.0       +24.8       +13.6       -5.6
+Tile clock pins, mean late          277.1       259.0       192.0       183.2
+Top mean less tile pins (lead)      183.7       202.8       114.8       124.8
+Tile insertion, mean late           230.8       220.8       125.7       122.2
+Flat reference less top-only        +25.6       +9.9        +5.5        -1.9
+==================================  ==========  ==========  ==========  ==========
+
+The tile's insertion reads 10 ps less than in k01, since the RVT stages
+drive its clock pin with a sharper edge than release 1.5's taps did. The
+tile's own figure of 231.2 ps is taken with the constraints' driving cell
+on its clock port, so the aim is 10 ps early for the stages as built.
+Tiles 2 and 3 come 24 ps after the top, the others 15 to 17 ps. The
+largest step between adjacent tiles' pins is 8.2 ps (tiles 1 and 2).

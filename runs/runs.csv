@@ -126,3 +126,14 @@ k03,2026-12-25,lamphun_gemm,clock alignment,,,,,,,,as k02 with a tree of LVT buf
 k04,2026-12-25,lamphun_gemm,clock alignment,,,,,,,,as k02 with residuals per tile and a 22 ps input hold guard; tiles less top +2.8 ps SS (largest +10.6) -32.7 ps FF; 2832 hold buffers; top sign-off slack at 0.833 ns setup +59.5 ps hold -11.3 ps on the operand port; not kept; see clock_alignment.rst
 k05,2026-12-25,lamphun_gemm,clock alignment,,,,,,,,as k04 with repair without the clock's derates; tiles less top +4.7 ps SS -32.1 ps FF; 680 hold buffers; top sign-off slack at 0.833 ns setup +38.6 ps hold -19.8 ps on the operand port; not kept; see clock_alignment.rst
 k06,2026-12-25,lamphun_gemm,clock alignment,0.027,,0.007,40,,,,release 1.5's tree with the lead from the tile and RVT stages on the leaves; tiles less top +17.1 ps SS (largest +21.6) -2.5 ps FF; flat reference +9.4 / -1.9 ps; 877 hold buffers; top sign-off slack +130.8 / +26.8 ps setup and +6.6 ps hold; flat timing at 1.2 GHz on the flow extraction setup +19.2 ps SS hold +5.4 ps FF; kept; see clock_alignment.rst
+sp01,2026-12-25,both,scan shift power and IR,,,,,,,,release 1.5 routed netlists (p05 p06) with s12 and s13 extractions at 1.067 GHz; two loads of the longest chain at 5.0 ns with half the data edges toggling; shift power TT tile 2.70 mW top 45.66 mW; IR ratios 0.99 tile 1.05 top; shift IR on sign-off's scale tile 0.056/0.059% top 0.639/0.670% sum 0.695/0.729%; see shift_power.rst
+sp02,2026-12-25,both,scan shift power and IR,,,,,,,,as sp01 against the 1.2 GHz sign-off runs; the same ratios and sums; see shift_power.rst
+sp03,2026-12-25,both,shift faults,,,,,,,,missing activity file; tile layout without its supply wires; sign-off report with doubled drops; each caught; see shift_power.rst
+m01,2026-12-25,lamphun_gemm,sign-off bench and mutants,,,,,,,,bench with random mid-compute core resets at 1.067 GHz; mutants 28/30 18/20; survivors 10 29 99 108 as before; bench 14.6 s; see tests_1.6.rst
+m02,2026-12-25,lamphun_gemm,sign-off bench and mutants,,,,,,,,as m01 at 1.2 GHz; the same verdicts; bench 14.8 s; see tests_1.6.rst
+m03,2026-12-25,lamphun_tile,sign-off bench and mutants,,,,,,,,tile design file now also runs core_reset; mutants 29/30 17/20; survivors 8 90 93 103; bench 1.4 s; see tests_1.6.rst
+m04,2026-12-25,lamphun_tile,sign-off bench and mutants,,,,,,,,as m03 at 1.2 GHz; the same verdicts; see tests_1.6.rst
+m05,2026-12-25,both,mutant bench,,,,,,,,make mutant-bench: unchanged RTL 24/24 runs pass; control mutant fails 24/24; the 8 listed survivors pass 24/24 each (listed miss); see tests_1.6.rst
+m06,2026-12-25,both,four-state on routed netlists,,,,,,,,make x-check-routed on release 1.5 layouts: scan_out unknown in 600 of 600 samples at both levels (listed miss); every other output known; fault with the core reset cut caught; see tests_1.6.rst
+m07,2026-12-25,lamphun_tile,bounded reset proofs,,,,,,,,48 cycles under the top's drive: tile 8 90 103 and top 29 108 proved; tile 93 and top 99 and 10 undecided after 2400 s (listed); fault without the START rule fails at cycle 39; see tests_1.6.rst
+k07,2026-12-25,both,clock alignment,,,,,,,,make clock-alignment on k06's sign-off extraction with s12's tile; tiles less top +17.9 ps SS (largest +24.8) -2.5 ps FF; flat reference +9.9 / -1.9 ps; lead as built 202.8 ps SS; tile insertion in place 220.8 ps; listed as pending; see clock_alignment.rst
