@@ -90,6 +90,7 @@ step gemm-equiv        make gemm-equiv-final
 # Across the levels
 # ------------------------------------------------------------------------------
 step x-check           make x-check
+step x-check-routed    make x-check-routed
 for grade in 1067 1200; do
     step flat-timing-$grade make -j $check_jobs flat-timing CHECK_GRADE=$grade
     step skew-$grade        make -j $check_jobs skew-check CHECK_GRADE=$grade
