@@ -137,3 +137,6 @@ m05,2026-12-25,both,mutant bench,,,,,,,,make mutant-bench: unchanged RTL 24/24 r
 m06,2026-12-25,both,four-state on routed netlists,,,,,,,,make x-check-routed on release 1.5 layouts: scan_out unknown in 600 of 600 samples at both levels (listed miss); every other output known; fault with the core reset cut caught; see tests_1.6.rst
 m07,2026-12-25,lamphun_tile,bounded reset proofs,,,,,,,,48 cycles under the top's drive: tile 8 90 103 and top 29 108 proved; tile 93 and top 99 and 10 undecided after 2400 s (listed); fault without the START rule fails at cycle 39; see tests_1.6.rst
 k07,2026-12-25,both,clock alignment,,,,,,,,make clock-alignment on k06's sign-off extraction with s12's tile; tiles less top +17.9 ps SS (largest +24.8) -2.5 ps FF; flat reference +9.9 / -1.9 ps; lead as built 202.8 ps SS; tile insertion in place 220.8 ps; listed as pending; see clock_alignment.rst
+s14,2026-12-25,lamphun_tile,sign-off,0.017,0.000,0.017,,0,,,p05 --record -j 3 in both configurations with the bench of release 1.6; SIGNOFF PASS 27 in each; setup +17.5 ps hold +17.5 ps; power 6.96 and 7.80 mW; IR 0.165/0.175% and 0.185/0.196%; mutants 29/30 17/20; see release_1.6.rst
+s15,2026-12-25,lamphun_gemm,sign-off,0.027,0.000,0.007,,0,7085,42271,k06 --record -j 4 in both configurations after s14's tile runs; SIGNOFF PASS 29 in each; setup +130.8 ps at 0.937 ns and +26.8 ps at 0.833 ns; hold +6.6 ps; power 145.1 and 156.0 mW; IR 1.67/1.75% and 1.88/1.97%; mutants 28/30 18/20; see release_1.6.rst
+f10,2026-12-25,both,flat checks,0.015,,0.004,,,,,s15 and s12 extractions; flat setup SS +118.6 ps at 0.937 ns and +14.6 ps at 0.833 ns; hold FF +4.2 ps; shift setup +226.9 ps hold +4.2 ps; skew 43.7 ps SS 32.2 ps FF with tile steps 8.0 and 6.1 ps; see release_1.6.rst
