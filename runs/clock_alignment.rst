@@ -190,3 +190,22 @@ tile's own figure of 231.2 ps is taken with the constraints' driving cell
 on its clock port, so the aim is 10 ps early for the stages as built.
 Tiles 2 and 3 come 24 ps after the top, the others 15 to 17 ps. The
 largest step between adjacent tiles' pins is 8.2 ps (tiles 1 and 2).
+
+The paths that the late tiles had been given now close in the top's own
+layout. Hold buffers by the census of the sign-off extractions, and the
+top's global route, beside release 1.5:
+
+========================================  ===========  ===========
+Figure                                    Release 1.5  Release 1.6
+========================================  ===========  ===========
+Top hold buffers (census, limit 1,100)    674 (a14)    850 (a15)
+Of them on paths from input ports         449          563
+Tile hold buffers (census)                532          532 (a15)
+Top global route, over-full edge tracks   67 (p06)     40 (k06)
+Flat setup at SS, top into the tiles      n/a          +56.0 ps (f10, 1.2 GHz)
+Flat hold at FF, tiles into the top       n/a          +47.2 ps (f10)
+========================================  ===========  ===========
+
+The top grew by 242 placed cells to 42,271 (s15), most of them hold
+buffers on the operand port's inputs, whose window the earlier reference
+narrows at SS.

@@ -140,3 +140,4 @@ k07,2026-12-25,both,clock alignment,,,,,,,,make clock-alignment on k06's sign-of
 s14,2026-12-25,lamphun_tile,sign-off,0.017,0.000,0.017,,0,,,p05 --record -j 3 in both configurations with the bench of release 1.6; SIGNOFF PASS 27 in each; setup +17.5 ps hold +17.5 ps; power 6.96 and 7.80 mW; IR 0.165/0.175% and 0.185/0.196%; mutants 29/30 17/20; see release_1.6.rst
 s15,2026-12-25,lamphun_gemm,sign-off,0.027,0.000,0.007,,0,7085,42271,k06 --record -j 4 in both configurations after s14's tile runs; SIGNOFF PASS 29 in each; setup +130.8 ps at 0.937 ns and +26.8 ps at 0.833 ns; hold +6.6 ps; power 145.1 and 156.0 mW; IR 1.67/1.75% and 1.88/1.97%; mutants 28/30 18/20; see release_1.6.rst
 f10,2026-12-25,both,flat checks,0.015,,0.004,,,,,s15 and s12 extractions; flat setup SS +118.6 ps at 0.937 ns and +14.6 ps at 0.833 ns; hold FF +4.2 ps; shift setup +226.9 ps hold +4.2 ps; skew 43.7 ps SS 32.2 ps FF with tile steps 8.0 and 6.1 ps; see release_1.6.rst
+a15,2026-12-25,both,hold census,,,,,,,,make hold-census on s15 and s14 extractions; top 850 hold buffers (release 1.5: 674; limit 1100) of which 563 on paths from input ports and 150 at SRAM inputs; tile 532 as before; see clock_alignment.rst
