@@ -206,6 +206,5 @@ Flat setup at SS, top into the tiles      n/a          +56.0 ps (f10, 1.2 GHz)
 Flat hold at FF, tiles into the top       n/a          +47.2 ps (f10)
 ========================================  ===========  ===========
 
-The top grew by 242 placed cells to 42,271 (s15), most of them hold
-buffers on the operand port's inputs, whose window the earlier reference
-narrows at SS.
+The top grew by 242 placed cells to 42,271 (s15); the census counts 176
+more hold buffers, 114 of them on paths from input ports.

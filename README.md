@@ -14,41 +14,37 @@ enables, a completion flag among them.
 
 ![Routed top: west logic and the two memory columns at the west end, eight tiles on the south edge, nine B macros in the north band with the keep-out between tiles 3 and 4](doc/lamphun_gemm_routed.png)
 
-**Release 1.5.** Release 1.5 adds a 1.2 GHz speed grade (core_clk
-0.833 ns) for the LPDDR5X-9600 memory parts, whose command clock is 1.2 GHz,
-beside the 1.067 GHz grade (specification, section 15).
-One layout of each level serves both grades, in release 1.4's outline, pins
-and floorplan, so a part of either grade drops into the same slot: the
-sign-off configurations `signoff/lamphun_tile.toml` and
-`signoff/lamphun_gemm.toml` judge it at 1.067 GHz and
-`signoff/lamphun_tile_1200.toml` and `signoff/lamphun_gemm_1200.toml` at
-1.2 GHz, each with its locked limits.
-The constraints set core_clk's period for each grade in one table and take
-the grade from `LAMPHUN_GRADE`; synthesis and the layout run at 1.2 GHz.
-The one RTL change holds the tile's accumulate-stage operation code once
-per row, because one register had driven all 40 cells through four stages
-of fan-out buffers (`runs/speed_grade.rst`, section 2).
-The tile's synthesis runs at the highest effort, with SLVT priced 1% above
-its twins and aimed at 1.04 times the period, which took the routed tile
-from 63.2% to 60.7% of its fixed core (section 3 there).
-Release 1.4's ID revision fix is part of the sources: `ID` reads 0x4C474D02
-from the RTL, and the fix's stage and configuration retire.
-All four configurations gave SIGNOFF PASS with `--record` (s12, s13) and
-again with `--release` in a fresh clone (r08), and the project's checks
-passed at both periods but one: flat timing at 1.2 GHz misses setup by
-3.5 ps on the operand port, where sign-off reads +33.2 ps (f09, listed
-below).
-Release 1.5 is commit `38d831e`: r08 ran `make signoff
-SIGNOFF_FLAGS=--release` on a fresh clone of `ef124c6`, from which
-`38d831e` differs only in documents and in two scripts of `make views`
-(the stand-alone SDC writer and the views' grade suffix). 23 of its 24
-steps passed, and the one that failed is the flat miss. `make views` wrote
-40 views with 48 of 48 read-backs on the same layouts (v07;
-`runs/release_1.5.rst`).
+**Release 1.6.** The 1.067 GHz grade is signed off in full. The 1.2 GHz
+grade gives SIGNOFF PASS in both of its configurations and passes flat
+timing across the levels, in both modes at SS and FF, which release 1.5
+missed by 3.5 ps; it is not signed off in full, because the tiles' clock
+alignment and three checks of the tests stand as listed misses (below, and
+`signoff/pending`).
+The tile's layout and the RTL are release 1.5's.
+The top's clock-tree stage now takes each tile's lead from the tile's own
+extraction (231.2 ps at SS) instead of a 190 ps constant, and hangs RVT
+stages, the cells of the tile's root path, at each tile's clock pin.
+The tiles' registers now come 17.9 ps after the top's at SS and 2.5 ps
+before them at FF (release 1.5: 47.2 and 10.9 ps), so the flat session's
+port budgets count from a reference 9.9 ps later at SS than the top's own,
+against 25.6 ps (k01, k07; `runs/clock_alignment.rst`).
+Closing the last 18 ps needs the tiles' pins earlier than the top's tree
+reaches them; the runs that did it (k02 to k05) deepened the top's tree,
+left the tiles 16 to 35 ps early at FF and cost the operand port its hold
+in the top's own sign-off, so they were not kept.
+Scan shift power and its static IR drop are now analysed at both levels
+(`make shift-power shift-ir`, `runs/shift_power.rst`), the bench resets the
+core at random points of random blocks, and the four-state check also runs
+both routed netlists (`runs/tests_1.6.rst`).
+All four configurations gave SIGNOFF PASS with `--record` (s14, s15) and
+RELEASE_SENTENCE
 
-![Routed tile of release 1.5](doc/lamphun_tile_routed.png)
+![Routed tile of releases 1.5 and 1.6](doc/lamphun_tile_routed.png)
 
-**Earlier releases.** Release 1.4 (commit `bc1ae39`) made the low byte of
+**Earlier releases.** Release 1.5 (commit `38d831e`) added the 1.2 GHz
+grade on one layout of each level, with the tile's operation code held
+once per row (`runs/speed_grade.rst`, `runs/release_1.5.rst`).
+Release 1.4 (commit `bc1ae39`) made the low byte of
 `ID` the register map's revision as a metal-only fix on release 1.3's
 routed top, with five spare cells (`runs/eco_id.rst`, `runs/release_1.4.rst`).
 Release 1.3 (commit `486d4b5`) placed spare cells in the base layers of both
@@ -59,20 +55,20 @@ Release 1.2 is commit `6502f72`, release 1.1 commit `9c43331` and release
 `runs/release_1.0.rst`).
 Each builds from its commit with `make signoff`.
 Sign-off's lock comparison in such a rebuild compares the commit with the
-lock of release 1.5, so it fails on the files that release 1.5 changed: a
-clone of `bc1ae39` fails it on `tb/lamphun_gemm_tb.sv`, which is release
-1.4's bench with its own `eco/bench.patch` applied, and on the two 1.2 GHz
-limits, which it does not have (seen by `signoff lock` in a clone of
-`bc1ae39`); its other checks passed in r07 and were not run again.
+current lock, which holds the four limits files alone: releases before 1.5
+lack the two 1.2 GHz limits and fail it, as `signoff lock` showed in a
+clone of `bc1ae39` during release 1.5's work; that clone's other checks
+passed in r07 and were not run again.
 Chip integration starts from the integration notes, `doc/integration.rst`.
 
 ![Spare groups of the top and their 25 um reach, over the routed logic](doc/lamphun_gemm_spares.png)
 
-Every figure below comes from the release 1.5 layouts: the tile's (p05,
-signed off in s12) and the top's (p06, signed off in s13), with the
-project's checks (c02), the flat checks at both grades (f09), the hold
-census (a14), the release run (r08), whose layouts equal p05's and p06's
-byte for byte, and the views (v07).
+Every figure below comes from the release 1.6 layouts: the tile's (p05,
+release 1.5's, signed off again in s14) and the top's (k06, signed off in
+s15), with the flat checks at both grades (f10), the clock alignment
+(k07), the hold census (a15), the release run (r09) and the views (v08).
+Figures that the top's rebuild did not change are release 1.5's runs (c02,
+s12).
 The RTL is frozen at commit `2028534`, whose only RTL change after the
 per-row operation code (`e9536c0`, `runs/speed_grade.rst`, section 2) is a
 comment; both synthesized netlists were checked unchanged by it.
@@ -113,48 +109,52 @@ for hold.
 
 ## What is open
 
-Nothing is open in sign-off (`signoff/pending` is empty): all four
-configurations give SIGNOFF PASS. The project's own records list these
-misses, limits and weaknesses:
+All four configurations give SIGNOFF PASS. `signoff/pending` lists five
+misses of the project's own checks, none of them a sign-off item:
 
-- Flat timing at 1.2 GHz misses setup by 3.5 ps in functional mode at SS,
-  on the operand port (`s_axis_op_tdata[113]` into `input_data[113]`, and
-  nine more bits within 2.2 ps), where the top's sign-off reads +33.2 ps on
-  the same path. The flat session counts the port budget from a mean clock
-  arrival taken over the tiles' registers too (integration notes,
-  section 3); the check is unchanged and the miss stands (f09,
-  `runs/speed_grade.rst`, section 4).
-- The top's hold slack at FF is +4.3 ps, on the operand port's inputs
-  (`s_axis_op_tdata[51]`), against +9.9 ps in release 1.4.
-  449 of the top's 674 hold buffers and 386 of each tile's 532 sit on
-  paths from input ports, which the ports' zero minimum delay asks for (a14).
-- Eight mutants of sign-off's draw survive, in the row copies' reset and
-  write, the array clock enable's reset term and strip 7's `tile_reset_n`.
-  None changes an output of the top, so no test can kill them; the bench
-  now also resets the core at random points of random blocks (m05). The
-  five row mutants are proved for 48 cycles under the top's drive of a
-  tile; the proofs of the three array clock mutants did not finish
-  (m07, `runs/tests_1.6.rst`, section 2).
+- `clock_alignment`: the tiles' registers are clocked 17.9 ps after the
+  top's at SS (tiles 2 and 3: 24 ps) and 2.5 ps before them at FF, against
+  5 ps; the flat reference comes 9.9 ps after the top's own at SS. The
+  top's tree reaches the tiles' pins only 202.8 ps ahead of its mean, and
+  the earlier branches that closed the gap (k02 to k05) deepened the top's
+  tree and cost the operand port its hold (`runs/clock_alignment.rst`).
+- `tile_clock_margin`: the tiles' stages sit on leaves that land 33 to
+  42 ps after their aim, where the plan asked for 35 ps ahead of it, so the
+  aim cannot be trimmed on the routed top.
+- `x_check_routed`: the four-state check fails on both routed netlists on
+  `scan_out` alone, whose chain-end flip-flops have no reset, where the RTL
+  and the synthesized netlists tie the scan outputs to 0 (m06).
+- `mutant_bench` and `reset_proofs`: eight mutants of sign-off's draw
+  survive, in the row copies' reset and write, the array clock enable's
+  reset term and strip 7's `tile_reset_n`. None changes an output of the
+  top, so no test kills them, though the bench now resets the core at
+  random points of random blocks (m05). Five are proved for 48 cycles under
+  the top's drive of a tile; the proofs of the three array clock mutants
+  did not finish (m07, `runs/tests_1.6.rst`).
+
+The records also list these limits and weaknesses:
+
+- The top's hold slack at FF is +6.6 ps, on the operand port's inputs, and
+  flat hold +4.2 ps (s15, f10). The operand port's setup at SS and hold at
+  FF share a window that the top's clock latency narrows, since no common
+  clock path is credited between the budget's reference register and the
+  port's registers (`runs/clock_alignment.rst`, section 2).
 - The tile's synthesis is aimed at 1.04 times the period to fit the 61%
   ceiling; the routed tile is at 60.7%, 0.3 points under it.
 - The supply pins of the top's abstract are listed last, as in release
   1.3, and first in release 1.4's; the pin comparison notes their order
   and judges their geometry.
-- The comparison of the tile's views with flat timing marks +36.8 ps of
-  setup at SS from the top into the tiles at both grades, in both modes:
-  the port budget's reference arrival, as in releases 1.2 to 1.4 (v07).
 - The plan's grid of spare groups left cells of the top beyond 25 um, so
   the top carries 15 groups more than the plan (`runs/spares.rst`,
   section 3).
-- The four-state check fails on the routed netlists of release 1.5, on
-  `scan_out` alone: the chain ends are flip-flops without a reset, where
-  the RTL and the synthesized netlists tie the scan outputs to 0 (m06,
-  `runs/tests_1.6.rst`, section 3).
+- Shift power and its IR drop are estimates: the simulation has no cell
+  delays, so glitch power and the dynamic drop at each shift edge are left
+  out, and the macros' shift power scales sign-off's macro figures by their
+  enables' duty, an assumption (`runs/shift_power.rst`).
 - The SRAM macros' cells in the GDS are empty, and their timing views are
   typical only, so their timing, power and IR drop are estimates
   (integration notes, sections 10 and 11).
 - The stand-alone SDC's port delays hold for the delivered layouts only.
-- Shift-mode power was not analysed.
 
 ## Building and testing
 
@@ -177,14 +177,19 @@ top, and runs early sign-off in all four configurations.
 1.2 GHz constraints, runs each level's two configurations on the one
 layout, and runs the project's own checks: floorplan and scan with the
 spare rules and faults, scan shift, equivalence, the operation-code copies
-and their faults, four-state, flat timing, skew and the IR sum at both
-grades, the pin comparison with release 1.4 and the leakage that SLVT adds;
+and their faults, four-state on the RTL, the synthesized and the routed
+netlists, flat timing, skew and the IR sum at both grades, the tiles' clock
+alignment, scan shift power and IR drop at both grades with their faults,
+the pin comparison with release 1.4 and the leakage that SLVT adds;
 `make signoff SIGNOFF_FLAGS=--release` applies sign-off's release bars.
 `make views`, after it, collects the hand-off views into `build/views/`,
 with the stand-alone SDC of each grade, reads each back and writes their
 checksums, and `make views-boundary CHECK_GRADE=1067` or `1200` compares
 the top timed on the tile's views with flat timing (integration notes,
 sections 1 to 3).
+`make mutant-bench` runs the bench on the listed surviving mutants, and
+`make reset-proofs` runs their bounded proofs, which take some 7 minutes
+each and up to 40 for the undecided ones (`runs/tests_1.6.rst`).
 `make help` lists the other targets.
 
 ## Layout of the repository
