@@ -430,7 +430,30 @@ The SRAMs' 74.8 mW is the 39.3 mW of their typical Liberty views and the
 sign-off.
 The activity comes from a simulation without cell delays, so glitch power is
 left out.
-Shift-mode power was not analysed.
+
+Shift-mode power and static IR drop are estimated at the typical corner
+from a scan shift simulation of the routed netlists. Every chain is loaded
+with random data through two loads of the longest chain, with the data
+toggling on about half the edges at 5.0 ns, and the drop is put on
+sign-off's scale by the ratio of sign-off's functional drop to the
+analysis's own for the same layout (``runs/shift_power.rst``, runs sp04
+and sp05). The figures are given in the table below.
+
+=============================================  ================  ================
+Figure                                         Tile              Top
+=============================================  ================  ================
+Shift power, TT, 200 MHz                       2.70 mW           45.71 mW
+of which the eight tiles                                         22.06 mW
+of which the 13 SRAM macros                                      13.62 mW
+Shift power over functional, 1.067 GHz         0.39              0.31
+Ratio of sign-off's drop to the analysis's     0.99 / 0.99       1.05 / 1.06
+Shift IR drop on sign-off's scale, VDD / VSS   0.056% / 0.059%   0.637% / 0.689%
+Shift IR drop summed, limit 3%                 0.693% / 0.748%
+=============================================  ================  ================
+
+Glitch power and the dynamic drop at each shift edge are not included, and
+the macros' shift power rests on their typical-only views and on sign-off's
+macro figures scaled by their enables' duty in shift.
 
 The top's grid is an M8 and M9 mesh of 2 um straps on a 6 um pitch for
 each rail, carried down to the tiles' M6 pins and the macros' straps.
@@ -444,7 +467,7 @@ summed (``make ir-sum`` in f07).
 A chip that feeds the block less densely must repeat the block's static
 analysis with its own bump map.
 
-In release 1.5 power and IR drop are judged at each grade's own clock.
+Since release 1.5 power and IR drop are judged at each grade's own clock.
 Sign-off's testbench, gate simulation and power analysis run at the period
 of the grade's design file, so that the workload's toggles per second are
 those of the grade (specification, section 15.6).
@@ -459,15 +482,15 @@ with VDD and VSS given for each IR drop.
 Figure                                  1.067 GHz                 1.2 GHz
 ======================================  ========================  ========================
 Workload run length                     11.05 us                  9.85 us
-One tile                                6.96 mW (s12)             7.80 mW (s12)
+One tile                                6.96 mW (s14)             7.80 mW (s14)
 Eight tiles                             55.7 mW                   62.4 mW
 13 SRAM macros                          74.8 mW                   77.2 mW
 of which the specification's figures    35.5 mW                   39.9 mW
-Top's own logic                         14.6 mW                   16.3 mW
-Total                                   145.0 mW (s13)            155.9 mW (s13)
-IR drop in the tile, limit 0.75%        0.165% / 0.175%           0.185% / 0.196%
-IR drop in the top, limit 2.25%         1.603% / 1.609%           1.802% / 1.808%
-IR drop summed, limit 3%                1.768% / 1.784%           1.987% / 2.004%
+Top's own logic                         14.7 mW                   16.4 mW
+Total                                   145.1 mW (s15)            156.0 mW (s15)
+IR drop in the tile, limit 0.75%        0.165% / 0.175% (s14)     0.185% / 0.196% (s14)
+IR drop in the top, limit 2.25%         1.671% / 1.749% (s15)     1.878% / 1.966% (s15)
+IR drop summed, limit 3%                1.836% / 1.924%           2.063% / 2.162%
 ======================================  ========================  ========================
 
 The IR limits are the same at both grades, so the 1.2 GHz grade, with

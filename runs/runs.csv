@@ -141,3 +141,5 @@ s14,2026-12-25,lamphun_tile,sign-off,0.017,0.000,0.017,,0,,,p05 --record -j 3 in
 s15,2026-12-25,lamphun_gemm,sign-off,0.027,0.000,0.007,,0,7085,42271,k06 --record -j 4 in both configurations after s14's tile runs; SIGNOFF PASS 29 in each; setup +130.8 ps at 0.937 ns and +26.8 ps at 0.833 ns; hold +6.6 ps; power 145.1 and 156.0 mW; IR 1.67/1.75% and 1.88/1.97%; mutants 28/30 18/20; see release_1.6.rst
 f10,2026-12-25,both,flat checks,0.015,,0.004,,,,,s15 and s12 extractions; flat setup SS +118.6 ps at 0.937 ns and +14.6 ps at 0.833 ns; hold FF +4.2 ps; shift setup +226.9 ps hold +4.2 ps; skew 43.7 ps SS 32.2 ps FF with tile steps 8.0 and 6.1 ps; see release_1.6.rst
 a15,2026-12-25,both,hold census,,,,,,,,make hold-census on s15 and s14 extractions; top 850 hold buffers (release 1.5: 674; limit 1100) of which 563 on paths from input ports and 150 at SRAM inputs; tile 532 as before; see clock_alignment.rst
+sp04,2026-12-25,both,scan shift power and IR,,,,,,,,release 1.6 layouts (p05 k06) with s14 and s15 at 1.067 GHz; 4 and 50 chains shift; shift power TT tile 2.70 mW top 45.71 mW; ratios 0.991/0.988 tile 1.054/1.063 top; shift IR on sign-off's scale tile 0.056/0.059% top 0.637/0.689% sum 0.693/0.748%; PASS; see shift_power.rst
+sp05,2026-12-25,both,scan shift power and IR,,,,,,,,as sp04 against the 1.2 GHz records; the same shift figures and ratios; PASS; see shift_power.rst

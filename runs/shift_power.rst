@@ -252,6 +252,30 @@ sp03   ``make shift-faults VARS``                                        2 s
 When the top is rebuilt, the same targets run on the new layout, whose
 netlist, DEF and sign-off record are the defaults under ``build/``.
 
+6.1 Release 1.6 layout (sp04, sp05)
+-----------------------------------
+
+sp04 and sp05 ran ``make shift-power shift-ir`` with the defaults on
+release 1.6's top (k06, signed off in s15) and the tile of s14, at
+``SHIFT_GRADE=1067`` and ``1200``. Every chain shifted (4 and 50). The
+tile's figures equal sp01's; the top's shift power is 45.71 mW, of which
+22.06 mW in the eight tiles and 13.62 mW in the macros.
+
+=====  ====  ==========  =========  =====  =========  =============  =====
+Level  Rail  Sign-off    Script,    Ratio  Script,    Shift on       Share
+             (s14, s15)  func                shift    sign-off's
+                                                      scale
+=====  ====  ==========  =========  =====  =========  =============  =====
+tile   VDD   0.1650%     0.1666%    0.991  0.0561%    0.0556%        0.75%
+tile   VSS   0.1750%     0.1771%    0.988  0.0593%    0.0586%        0.75%
+top    VDD   1.6707%     1.5847%    1.054  0.6041%    0.6369%        2.25%
+top    VSS   1.7493%     1.6453%    1.063  0.6480%    0.6890%        2.25%
+=====  ====  ==========  =========  =====  =========  =============  =====
+
+The sums are 0.693% VDD and 0.748% VSS against 3%, and sp05 gives the
+same shift figures with the 1.2 GHz records' ratios (0.990, 0.988, 1.054,
+1.063). Both verdicts pass; every ratio lies within 0.8 to 1.25.
+
 7 Not done
 ==========
 
