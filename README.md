@@ -14,12 +14,14 @@ enables, a completion flag among them.
 
 ![Routed top: west logic and the two memory columns at the west end, eight tiles on the south edge, nine B macros in the north band with the keep-out between tiles 3 and 4](doc/lamphun_gemm_routed.png)
 
-**Release 1.6.** The 1.067 GHz grade is signed off in full. The 1.2 GHz
-grade gives SIGNOFF PASS in both of its configurations and passes flat
-timing across the levels, in both modes at SS and FF, which release 1.5
-missed by 3.5 ps; it is not signed off in full, because the tiles' clock
-alignment and three checks of the tests stand as listed misses (below, and
-`signoff/pending`).
+**Release 1.6.** Neither speed grade is signed off in full by the
+specification's definition. Both give SIGNOFF PASS in their two
+configurations, and both now pass flat timing across the levels in both
+modes at SS and FF, which release 1.5 missed at 1.2 GHz by 3.5 ps. But at
+both periods the four-state check fails on the routed netlists (on
+`scan_out` alone), the tiles' clock alignment misses its 5 ps target, and
+eight mutants survive with three of their proofs undecided; these stand as
+listed misses (below, and `signoff/pending`).
 The tile's layout and the RTL are release 1.5's.
 The top's clock-tree stage now takes each tile's lead from the tile's own
 extraction (231.2 ps at SS) instead of a 190 ps constant, and hangs RVT
@@ -76,36 +78,39 @@ comment; both synthesized netlists were checked unchanged by it.
 ## Targets and results
 
 The table gives each target of the specification against the figures of
-the release 1.5 layouts, at each speed grade where the figure depends on
+the release 1.6 layouts, at each speed grade where the figure depends on
 the grade, and the run that made them. Slacks are at SS for setup and FF
 for hold.
 
 | Target | Specification | 1.067 GHz grade | 1.2 GHz grade | Run |
 |---|---|---|---|---|
-| Clock, core_clk | 0.937 ns or 0.833 ns at SS 0.63 V 100 C | tile setup +17.5 ps, hold +17.5 ps; top setup +137.2 ps, hold +4.3 ps | tile setup +17.5 ps, hold +17.5 ps; top setup +33.2 ps, hold +4.3 ps | s12, s13 |
-| Flat timing across the levels | setup and hold met in both modes | setup +100.5 ps, hold +9.9 ps | setup -3.5 ps on the operand port in functional mode (sign-off: +33.2 ps), hold +9.9 ps; a listed miss | f09 |
-| Compute cycles, 8 x 40 block at K = 64 | 1,792 | 1,792 (1.68 us) | 1,792 (1.49 us) | bench `test=workload`, s13 |
-| Bit-exact to the model | every result | 12 of 12 bench runs on the RTL and both netlists | the same at 0.833 ns | sign-off bench and gatesim, s13 |
-| Setup / hold uncertainty, OCV | 28 ps / 8 ps, 5% | in both levels' SDC, sign-off `sdc` passes | the same | s12, s13 |
-| Skew within core_clk | 100 ps over the top and all tiles; adjacent tiles within 15 ps | tile 9.5 ps; top registers 29.6 ps; top and tiles 66.0 ps at SS, 32.6 ps at FF; adjacent tiles within 3.2 and 3.8 ps | the same layout, the same figures | s12, s13, f09 |
-| Operand, result and register ports | 470 ps, 420 ps, 1.0 ns on cfg_clk outside | 439 ps and 489 ps inside; sign-off `sdc` and `slack` pass | 335 ps and 385 ps inside; sign-off `sdc` and `slack` pass | s13 |
-| Tile edge ports | 349 ps inside each side of the hop | 560 ps outside, hop reserve 191 ps | 456 ps outside, hop reserve 87 ps; flat hops at least +394.2 ps | s12, f09 |
-| Tile utilization and outline | 60% (59 to 61%), release 1.4's outline and pins | 60.7% after routing with the spares; die 52.890 x 88.513 um; 316 pins equal release 1.4's | one layout | c02, s12 |
-| Top outline and pins | release 1.4's, at most 89,500 um2 | 88,180.8 um2 (574.992 x 153.36 um); 703 pins equal release 1.4's | one layout | s13, c02 |
-| Static IR drop | 3% per rail: 0.75% tile, 2.25% top | tile 0.165% / 0.175%, top 1.60% / 1.61%, sum 1.77% / 1.78% (VDD / VSS) | tile 0.185% / 0.196%, top 1.80% / 1.81%, sum 1.99% / 2.00% | s12, s13, f09 |
-| Power (workload, TT) | judged at each grade's own clock | tile 6.96 mW; top 145.0 mW with the tiles and macros | tile 7.80 mW; top 155.9 mW | s12, s13 |
-| SLVT share | at most 35% at each level | tile 14.3%, top 8.9%; SLVT adds 20.7 uW of leakage a tile and 53.3 uW at the top at TT | one layout | c02 |
-| Operation-code copies | one per row, kept by synthesis | 16 of 16 in the synthesized and routed tile; both merge faults caught | one layout | c02 |
-| Channels, layers, keep-out, hop nets | at most 10 um; tile M1-M6, top M1-M7; 30 x 30 um clear; straight | 8.022 um, no cells; no shape above the layers; keep-out clear; 910 of 910 hop nets straight on M4 | one layout | c02 |
-| DRC and LVS | no class of error beyond a stock block's | both pass at both levels | the same | s12, s13 |
-| Hold buffers | top at most 1,100 | top 674, tile 532 (release 1.3: 703 and 542) | one layout | a14 |
-| Top global route | under 100 over-full edge tracks | 67, none short of tracks (release 1.3: 68) | one layout | p06 |
-| Spare groups | tile 8, top 58 by the plan, each within 0.5 um of its point; every logic cell within 25 um | tile 8, top 58, all free; worst 0.014 and 0.321 um; reach 23.25 and 23.92 um | one layout | c02 |
-| Equivalence | each routed netlist equal to its RTL | both levels equivalent; sign-off `equiv` and `rtl` pass | the same | c02, s13 |
-| Scan | 50 chains of at most 700, shift through every chain | tile 618, 618, 618, 616; top 17 core_clk chains of 682 or 683 and chain 49 of 236; 4 and 50 chains shift | one layout | c02 |
-| Hand-over | one set of views, SDC of each grade | 40 views, 48 of 48 read-backs; the top on the tile's views setup +137.3 ps at SS, hold +4.2 ps at FF | the same views with `*_1200.*.sdc`; setup +33.3 ps, hold +4.2 ps | v07 |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | s12, s13 |
-| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 18 of 20; tile 29 of 30, 17 of 20 | the same | s12, s13 |
+| Clock, core_clk | 0.937 ns or 0.833 ns at SS 0.63 V 100 C | tile setup +17.5 ps, hold +17.5 ps; top setup +130.8 ps, hold +6.6 ps | tile setup +17.5 ps, hold +17.5 ps; top setup +26.8 ps, hold +6.6 ps | s14, s15 |
+| Flat timing across the levels | setup and hold met in both modes | setup +118.6 ps, hold +4.2 ps | setup +14.6 ps, hold +4.2 ps (release 1.5: -3.5 ps, a miss) | f10 |
+| Tiles clocked with the top | each tile's registers and the flat reference within 5 ps of the top's at SS | tiles +17.9 ps (largest +24.8 ps), flat reference +9.9 ps at SS; -2.5 ps and -1.9 ps at FF; a listed miss | the same layout | k07 |
+| Compute cycles, 8 x 40 block at K = 64 | 1,792 | 1,792 (1.68 us) | 1,792 (1.49 us) | bench `test=workload`, s15 |
+| Bit-exact to the model | every result | 12 of 12 bench runs on the RTL and both netlists | the same at 0.833 ns | sign-off bench and gatesim, s15 |
+| Setup / hold uncertainty, OCV | 28 ps / 8 ps, 5% | in both levels' SDC, sign-off `sdc` passes | the same | s14, s15 |
+| Skew within core_clk | 100 ps over the top and all tiles; adjacent tiles within 15 ps | top and tiles 43.7 ps at SS, 32.2 ps at FF; adjacent tiles within 8.0 and 6.1 ps | the same layout, the same figures | f10 |
+| Operand, result and register ports | 470 ps, 420 ps, 1.0 ns on cfg_clk outside | 439 ps and 489 ps inside; sign-off `sdc` and `slack` pass | 335 ps and 385 ps inside; sign-off `sdc` and `slack` pass | s15 |
+| Tile edge ports | 349 ps inside each side of the hop | 560 ps outside, hop reserve 191 ps | 456 ps outside, hop reserve 87 ps; flat hops at least +406.0 ps | s14, f10 |
+| Tile utilization and outline | 60% (59 to 61%), release 1.4's outline and pins | 60.7% after routing with the spares; die 52.890 x 88.513 um; PINS_TILE | one layout | c02, s14, r09 |
+| Top outline and pins | release 1.4's, at most 89,500 um2 | 88,180.8 um2 (574.992 x 153.36 um); PINS_TOP | one layout | s15, r09 |
+| Static IR drop | 3% per rail: 0.75% tile, 2.25% top | tile 0.165% / 0.175%, top 1.67% / 1.75%, sum 1.836% / 1.924% (VDD / VSS) | tile 0.185% / 0.196%, top 1.88% / 1.97%, sum 2.063% / 2.162% | s14, s15, r09 |
+| Power (workload, TT) | judged at each grade's own clock | tile 6.96 mW; top 145.1 mW with the tiles and macros | tile 7.80 mW; top 156.0 mW | s14, s15 |
+| Scan shift power and IR (TT, 5.0 ns) | each level within its IR share, sum within 3% per rail, on sign-off's scale | tile 2.70 mW, top 45.71 mW; tile 0.056% / 0.059%, top 0.637% / 0.689%, sum 0.693% / 0.748%; estimates | the same, with the 1.2 GHz records' ratios | sp04, sp05 |
+| SLVT share | at most 35% at each level | tile 14.3%, top SLVT_TOP | one layout | c02, r09 |
+| Operation-code copies | one per row, kept by synthesis | 16 of 16 in the synthesized and routed tile; both merge faults caught | one layout | c02, r09 |
+| Channels, layers, keep-out, hop nets | at most 10 um; tile M1-M6, top M1-M7; 30 x 30 um clear; straight | 8.022 um, no cells; no shape above the layers; keep-out clear; hop nets straight on M4 | one layout | c02, r09 |
+| DRC and LVS | no class of error beyond a stock block's | both pass at both levels | the same | s14, s15 |
+| Hold buffers | top at most 1,100 | top 850, tile 532 (release 1.5: 674 and 532) | one layout | a15 |
+| Top global route | under 100 over-full edge tracks | 40, none short of tracks (release 1.5: 67) | one layout | k06 |
+| Spare groups | tile 8, top 58 by the plan, each within 0.5 um of its point; every logic cell within 25 um | tile 8, top 58, all free; floorplan and scan check with the spare rules pass | one layout | r09 |
+| Equivalence | each routed netlist equal to its RTL | both levels equivalent; sign-off `equiv` and `rtl` pass | the same | s15, r09 |
+| Four-state | outputs known after reset | RTL and synthesized netlists pass; both routed netlists fail on `scan_out` alone, a listed miss | the same | r09, m06 |
+| Scan | 50 chains of at most 700, shift through every chain | tile 618, 618, 618, 616; top 17 core_clk chains of 682 or 683 and chain 49 of 236; 4 and 50 chains shift | one layout | r09 |
+| Hand-over | one set of views, SDC of each grade | VIEWS_1067 | VIEWS_1200 | v08 |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | s14, s15 |
+| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 18 of 20; tile 29 of 30, 17 of 20; eight survivors listed | the same | s14, s15 |
 
 ## What is open
 
