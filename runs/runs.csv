@@ -143,3 +143,5 @@ f10,2026-12-25,both,flat checks,0.015,,0.004,,,,,s15 and s12 extractions; flat s
 a15,2026-12-25,both,hold census,,,,,,,,make hold-census on s15 and s14 extractions; top 850 hold buffers (release 1.5: 674; limit 1100) of which 563 on paths from input ports and 150 at SRAM inputs; tile 532 as before; see clock_alignment.rst
 sp04,2026-12-25,both,scan shift power and IR,,,,,,,,release 1.6 layouts (p05 k06) with s14 and s15 at 1.067 GHz; 4 and 50 chains shift; shift power TT tile 2.70 mW top 45.71 mW; ratios 0.991/0.988 tile 1.054/1.063 top; shift IR on sign-off's scale tile 0.056/0.059% top 0.637/0.689% sum 0.693/0.748%; PASS; see shift_power.rst
 sp05,2026-12-25,both,scan shift power and IR,,,,,,,,as sp04 against the 1.2 GHz records; the same shift figures and ratios; PASS; see shift_power.rst
+r09,2026-12-25,both,make signoff,0.027,,0.007,40,0,7085,42271,fresh clone of 4738c25 beside the locked documents; --release -j 6; SIGNOFF PASS in all four configurations (tile 28 top 30); 27 of 29 steps; failed x-check-routed (scan_out) and clock-alignment (+17.9 ps SS) as listed; tile DEF fff885db equal p05; top DEF 1e5f95e7 equal k06; see release_1.6.rst
+v08,2026-12-25,both,views,,,,,,,,make views in r09's clone; 40 views with both grades' SDC; 48 of 48 read-backs; top on the tile's views setup +131.0 and +27.0 ps SS hold +6.6 ps FF; see release_1.6.rst

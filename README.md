@@ -39,7 +39,13 @@ Scan shift power and its static IR drop are now analysed at both levels
 core at random points of random blocks, and the four-state check also runs
 both routed netlists (`runs/tests_1.6.rst`).
 All four configurations gave SIGNOFF PASS with `--record` (s14, s15) and
-RELEASE_SENTENCE
+again with `--release` in a fresh clone (r09), where 27 of the 29 steps of
+`make signoff` passed; the two that failed are the listed misses of the
+routed four-state check and the clock alignment.
+Release 1.6 is the commit whose subject begins "Release 1.6:", after
+`4738c25`; r09 ran on a fresh clone of `4738c25`, from which the release
+commit differs only in documents and records. `make views` in the same clone wrote 40 views with 48 of 48
+read-backs (v08; `runs/release_1.6.rst`).
 
 ![Routed tile of releases 1.5 and 1.6](doc/lamphun_tile_routed.png)
 
@@ -93,12 +99,12 @@ for hold.
 | Skew within core_clk | 100 ps over the top and all tiles; adjacent tiles within 15 ps | top and tiles 43.7 ps at SS, 32.2 ps at FF; adjacent tiles within 8.0 and 6.1 ps | the same layout, the same figures | f10 |
 | Operand, result and register ports | 470 ps, 420 ps, 1.0 ns on cfg_clk outside | 439 ps and 489 ps inside; sign-off `sdc` and `slack` pass | 335 ps and 385 ps inside; sign-off `sdc` and `slack` pass | s15 |
 | Tile edge ports | 349 ps inside each side of the hop | 560 ps outside, hop reserve 191 ps | 456 ps outside, hop reserve 87 ps; flat hops at least +406.0 ps | s14, f10 |
-| Tile utilization and outline | 60% (59 to 61%), release 1.4's outline and pins | 60.7% after routing with the spares; die 52.890 x 88.513 um; PINS_TILE | one layout | c02, s14, r09 |
-| Top outline and pins | release 1.4's, at most 89,500 um2 | 88,180.8 um2 (574.992 x 153.36 um); PINS_TOP | one layout | s15, r09 |
+| Tile utilization and outline | 60% (59 to 61%), release 1.4's outline and pins | 60.7% after routing with the spares; die 52.890 x 88.513 um; 316 pins equal release 1.4's | one layout | c02, s14, r09 |
+| Top outline and pins | release 1.4's, at most 89,500 um2 | 88,180.8 um2 (574.992 x 153.36 um); 703 pins equal release 1.4's | one layout | s15, r09 |
 | Static IR drop | 3% per rail: 0.75% tile, 2.25% top | tile 0.165% / 0.175%, top 1.67% / 1.75%, sum 1.836% / 1.924% (VDD / VSS) | tile 0.185% / 0.196%, top 1.88% / 1.97%, sum 2.063% / 2.162% | s14, s15, r09 |
 | Power (workload, TT) | judged at each grade's own clock | tile 6.96 mW; top 145.1 mW with the tiles and macros | tile 7.80 mW; top 156.0 mW | s14, s15 |
 | Scan shift power and IR (TT, 5.0 ns) | each level within its IR share, sum within 3% per rail, on sign-off's scale | tile 2.70 mW, top 45.71 mW; tile 0.056% / 0.059%, top 0.637% / 0.689%, sum 0.693% / 0.748%; estimates | the same, with the 1.2 GHz records' ratios | sp04, sp05 |
-| SLVT share | at most 35% at each level | tile 14.3%, top SLVT_TOP | one layout | c02, r09 |
+| SLVT share | at most 35% at each level | tile 14.3%, top 10.4%; SLVT adds 20.7 uW of leakage a tile and 63.6 uW at the top at TT | one layout | c02, r09 |
 | Operation-code copies | one per row, kept by synthesis | 16 of 16 in the synthesized and routed tile; both merge faults caught | one layout | c02, r09 |
 | Channels, layers, keep-out, hop nets | at most 10 um; tile M1-M6, top M1-M7; 30 x 30 um clear; straight | 8.022 um, no cells; no shape above the layers; keep-out clear; hop nets straight on M4 | one layout | c02, r09 |
 | DRC and LVS | no class of error beyond a stock block's | both pass at both levels | the same | s14, s15 |
@@ -108,7 +114,7 @@ for hold.
 | Equivalence | each routed netlist equal to its RTL | both levels equivalent; sign-off `equiv` and `rtl` pass | the same | s15, r09 |
 | Four-state | outputs known after reset | RTL and synthesized netlists pass; both routed netlists fail on `scan_out` alone, a listed miss | the same | r09, m06 |
 | Scan | 50 chains of at most 700, shift through every chain | tile 618, 618, 618, 616; top 17 core_clk chains of 682 or 683 and chain 49 of 236; 4 and 50 chains shift | one layout | r09 |
-| Hand-over | one set of views, SDC of each grade | VIEWS_1067 | VIEWS_1200 | v08 |
+| Hand-over | one set of views, SDC of each grade | 40 views, 48 of 48 read-backs; the top on the tile's views setup +131.0 ps at SS, hold +6.6 ps at FF | the same views with `*_1200.*.sdc`; setup +27.0 ps, hold +6.6 ps | v08 |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | s14, s15 |
 | Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 18 of 20; tile 29 of 30, 17 of 20; eight survivors listed | the same | s14, s15 |
 
