@@ -6,7 +6,7 @@
 Runs s14 to v08: release 1.6
 =====================================
 
-Release 1.6 keeps release 1.5's tile (p05) and RTL (frozen at
+Release 1.6 is commit ``f728f89``. It keeps release 1.5's tile (p05) and RTL (frozen at
 ``2028534``) and rebuilds the top with the tiles' clock lead read from the
 tile's extraction (k06, ``runs/clock_alignment.rst``). The bench gained
 random core resets in mid-compute (``runs/tests_1.6.rst``), so both levels

@@ -42,9 +42,8 @@ All four configurations gave SIGNOFF PASS with `--record` (s14, s15) and
 again with `--release` in a fresh clone (r09), where 27 of the 29 steps of
 `make signoff` passed; the two that failed are the listed misses of the
 routed four-state check and the clock alignment.
-Release 1.6 is the commit whose subject begins "Release 1.6:", after
-`4738c25`; r09 ran on a fresh clone of `4738c25`, from which the release
-commit differs only in documents and records. `make views` in the same clone wrote 40 views with 48 of 48
+Release 1.6 is commit `f728f89`: r09 ran on a fresh clone of `4738c25`,
+from which `f728f89` differs only in documents and records. `make views` in the same clone wrote 40 views with 48 of 48
 read-backs (v08; `runs/release_1.6.rst`).
 
 ![Routed tile of releases 1.5 and 1.6](doc/lamphun_tile_routed.png)
