@@ -1,6 +1,6 @@
 # ==============================================================================
-# check.mk : checks of the tile layout after global placement and of its
-#            operation-code copies
+# check.mk : checks of the tile layout after global placement, of its
+#            operation-code copies and of its clock tree
 # ==============================================================================
 
 ifndef TILE_RESULTS
@@ -130,3 +130,71 @@ tile-picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_PICTURE_DEF) PICTURE_LEFS='$(TILE_FLOORPLAN_LEFS)' \
 	PICTURE_PNG=$(TILE_REPORTS)/lamphun_tile.png PICTURE_GRID_PNG=$(TILE_REPORTS)/lamphun_tile_grid.png \
 	openroad -no_init -no_splash -gui $(PROJECT_ROOT)/flow/lamphun_gemm/picture.tcl > $(TILE_REPORTS)/picture.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Clock tree report
+# ------------------------------------------------------------------------------
+# One session a corner: the tree and arrivals at SS, FF and TT, and power at
+# TT at both grades. TILE_CLOCK_RESULTS and TILE_CLOCK_VIEWS point the report
+# at another build, which it only reads. The layout is no prerequisite, so
+# that the target never starts a layout run. The workload power reads
+# sign-off's activity of each grade, on 6_final alone, since the activity
+# names the routed netlist; an empty TILE_CLOCK_ACTIVITY_1067 leaves it out.
+STAGE                ?= 6_final
+TILE_CLOCK_RESULTS   ?= $(TILE_RESULTS)
+TILE_CLOCK_VIEWS     ?= $(TILE_VIEWS)
+TILE_CLOCK_DIR       ?= $(TILE_REPORTS)/clock
+TILE_CLOCK_SIGNOFF   ?= $(PROJECT_ROOT)/build/signoff
+TILE_CLOCK_ACTIVITY_1067 ?= $(TILE_CLOCK_SIGNOFF)/lamphun_tile/activity/activity.tcl
+TILE_CLOCK_ACTIVITY_1200 ?= $(TILE_CLOCK_SIGNOFF)/lamphun_tile_1200/activity/activity.tcl
+
+TILE_CLOCK_PARASITICS_4_cts   = placement
+TILE_CLOCK_PARASITICS_5_1_grt = global_routing
+TILE_CLOCK_PARASITICS_6_final = $(TILE_CLOCK_RESULTS)/6_final.spef
+TILE_CLOCK_WORKLOAD = $(if $(and $(filter 6_final,$(STAGE)),$(TILE_CLOCK_ACTIVITY_1067)),1)
+
+# $(call tile_clock_session,NAME,CORNER,GRADE,ACTIVITY)
+tile_clock_session = LAMPHUN_GRADE=$(3) CLOCK_CORNER=$(2) CLOCK_ACTIVITY=$(4) \
+	LAYOUT_ODB=$(TILE_CLOCK_RESULTS)/$(STAGE).odb LAYOUT_SDC=$(TILE_SDC) \
+	LAYOUT_PARASITICS=$(TILE_CLOCK_PARASITICS_$(STAGE)) REPORT_FILE=$(TILE_CLOCK_DIR)/$(STAGE)_$(1).rpt \
+	$(LAYOUT_SCRIPT) $(PROJECT_ROOT)/flow/lamphun_tile/clock_report.tcl > $(TILE_CLOCK_DIR)/$(STAGE)_$(1).log 2>&1 \
+		|| { tail -5 $(TILE_CLOCK_DIR)/$(STAGE)_$(1).log; exit 1; }
+
+.PHONY: tile-clock-report tile-clock-reports tile-clock-lead-fault
+
+tile-clock-report:
+	@test -n "$(TILE_CLOCK_PARASITICS_$(STAGE))" || { echo "tile-clock-report: no parasitics for stage $(STAGE)"; exit 1; }
+	@test -f $(TILE_CLOCK_RESULTS)/$(STAGE).odb || { echo "tile-clock-report: no layout $(TILE_CLOCK_RESULTS)/$(STAGE).odb"; exit 1; }
+	mkdir -p $(TILE_CLOCK_DIR)
+	$(call tile_clock_session,slow,slow,1200,)
+	$(call tile_clock_session,fast,fast,1200,)
+	$(call tile_clock_session,typ_1067,typ,1067,)
+	$(call tile_clock_session,typ_1200,typ,1200,)
+	$(if $(TILE_CLOCK_WORKLOAD),$(call tile_clock_session,work_1067,typ,1067,$(TILE_CLOCK_ACTIVITY_1067)))
+	$(if $(TILE_CLOCK_WORKLOAD),$(call tile_clock_session,work_1200,typ,1200,$(TILE_CLOCK_ACTIVITY_1200)))
+	$(PYTHON) $(PROJECT_ROOT)/scripts/clock_table.py --dir $(TILE_CLOCK_DIR) --stage $(STAGE) \
+		$(if $(TILE_CLOCK_WORKLOAD),--workload) \
+		$(if $(filter 6_final,$(STAGE)),--lead-slow $(TILE_CLOCK_VIEWS)/lamphun_tile_lead_slow.txt \
+			--lead-fast $(TILE_CLOCK_VIEWS)/lamphun_tile_lead_fast.txt) \
+		> $(TILE_CLOCK_DIR)/$(STAGE)_clock.rpt; \
+		status=$$?; cat $(TILE_CLOCK_DIR)/$(STAGE)_clock.rpt; exit $$status
+
+tile-clock-reports:
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/Makefile tile-clock-report STAGE=4_cts
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/Makefile tile-clock-report STAGE=6_final
+
+# Seen to fail: the placed tree's SS and FF reports against the lead of the
+# extracted layout must fail the comparison with the lead.
+tile-clock-lead-fault:
+	@test -f $(TILE_CLOCK_DIR)/4_cts_slow.rpt || { echo "MISSED: no 4_cts reports, run make tile-clock-report STAGE=4_cts"; exit 1; }
+	@log=$(TILE_CLOCK_DIR)/lead_fault.log; \
+	$(PYTHON) $(PROJECT_ROOT)/scripts/clock_table.py --dir $(TILE_CLOCK_DIR) --stage 4_cts \
+		--lead-slow $(TILE_CLOCK_VIEWS)/lamphun_tile_lead_slow.txt \
+		--lead-fast $(TILE_CLOCK_VIEWS)/lamphun_tile_lead_fast.txt > $$log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL) insertion' $$log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL insertion at SS' $$log; then \
+		echo "caught: 4_cts insertion against the extracted lead"; \
+	else \
+		echo "MISSED: the lead comparison did not fail (exit $$status), log in $$log"; exit 1; \
+	fi
