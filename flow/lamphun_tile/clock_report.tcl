@@ -295,8 +295,9 @@ puts $report [format "%-34s %d" registers [lindex $arrivals 0]]
 put_arrivals $report with_derate $arrivals
 puts $report [format "%-34s %.1f" timer_setup_skew_with_derate [timer_skew setup]]
 puts $report [format "%-34s %.1f" timer_hold_skew_with_derate [timer_skew hold]]
-tee -quiet -file [file rootname $::env(REPORT_FILE)]_latency.rpt \
-    {report_clock_latency -clock core_clk -digits 1}
+set paths [file rootname $::env(REPORT_FILE)]_clock.rpt
+tee -quiet -file $paths {report_clock_skew -setup -clock core_clk -digits 1}
+tee -quiet -append -file $paths {report_clock_latency -clock core_clk -digits 1}
 
 # ------------------------------------------------------------------------------
 # Power at the session's grade
