@@ -145,3 +145,4 @@ sp04,2026-12-25,both,scan shift power and IR,,,,,,,,release 1.6 layouts (p05 k06
 sp05,2026-12-25,both,scan shift power and IR,,,,,,,,as sp04 against the 1.2 GHz records; the same shift figures and ratios; PASS; see shift_power.rst
 r09,2026-12-25,both,make signoff,0.027,,0.007,40,0,7085,42271,fresh clone of 4738c25 beside the locked documents; --release -j 6; SIGNOFF PASS in all four configurations (tile 28 top 30); 27 of 29 steps; failed x-check-routed (scan_out) and clock-alignment (+17.9 ps SS) as listed; tile DEF fff885db equal p05; top DEF 1e5f95e7 equal k06; see release_1.6.rst
 v08,2026-12-25,both,views,,,,,,,,make views in r09's clone; 40 views with both grades' SDC; 48 of 48 read-backs; top on the tile's views setup +131.0 and +27.0 ps SS hold +6.6 ps FF; see release_1.6.rst
+tc01,2026-12-25,lamphun_tile,clock tree report,,,,,,27.2,114,make tile-clock-reports on p05 rebuilt (DEF fff885db); 6_final insertion with derate SS 231.2 FF 127.4 TT 165.0 ps (FF/SS 0.551) equal to the lead files; 4_cts 244.8/134.4 ps; register skew 6.9 ps SS 10.6 ps FF; levels 5 to 6; 112 RVT buffers and 2 ICGx1 (area and cells of the tree); clock power TT 0.891/0.999 mW with s14 workload activity; see tile_clock.rst
