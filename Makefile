@@ -22,7 +22,7 @@ include $(PROJECT_ROOT)/flow/pins.mk
 include $(PROJECT_ROOT)/flow/shift.mk
 
 .PHONY: help ci signoff model cases-check sim function early-all gemm-check-final mutant-bench \
-	reset-proofs reset-proof-fault
+	reset-proofs reset-proof-fault reset-proofs-induction reset-proofs-induction-fault
 
 help:
 	@echo "make ci               the checks that run on every landing"
@@ -31,6 +31,7 @@ help:
 	@echo "make sim TEST=NAME    one testbench run in the simulator"
 	@echo "make mutant-bench     the listed mutants in a copy of the RTL, each against the bench"
 	@echo "make reset-proofs     bounded proofs of the tile's reset mutants under the top's drive"
+	@echo "make reset-proofs-induction  the array clock mutants step by step, unbounded"
 	@echo "make function         sign-off lock, design, bench and mutants at both levels"
 	@echo "make tile-place       the tile through detailed placement"
 	@echo "make gemm-place       the top through detailed placement"
@@ -95,6 +96,31 @@ reset-proof-fault:
 		--depth $(RESET_PROOF_DEPTH) --limit $(RESET_PROOF_LIMIT) --without-start-rule \
 		| tee build/formal/tile-8_without_start.log
 	grep -q ': FAIL ' build/formal/tile-8_without_start.log
+
+# The array clock mutants by the steps of their argument, each step proved by
+# k-induction with the ones before it assumed, and a tile east of a mutant
+# fed the codes it may send. A step that does not finish within
+# RESET_STEP_LIMIT seconds fails.
+RESET_STEP_PROOFS ?= tile-93 gemm-99 gemm-10 downstream
+RESET_STEP_LIMIT  ?= 2400
+
+reset-proofs-induction:
+	status=0; for proof in $(RESET_STEP_PROOFS); do \
+		$(PYTHON) scripts/reset_steps.py --proof $$proof --out build/formal_steps/$$proof \
+			--limit $(RESET_STEP_LIMIT) || status=1; \
+	done; exit $$status
+
+# Mutant 19, which the bench kills, must fail its codes, and mutant 93 must
+# fail the bounded proofs' rule for its east code, with steps 1 to 4 assumed.
+reset-proofs-induction-fault:
+	mkdir -p build/formal_steps
+	$(PYTHON) scripts/reset_steps.py --proof tile-19 --out build/formal_steps/tile-19 \
+		--limit $(RESET_STEP_LIMIT) | tee build/formal_steps/tile-19.log
+	grep -q 'step 2 codes: FAIL' build/formal_steps/tile-19.log
+	$(PYTHON) scripts/reset_steps.py --proof tile-93 --out build/formal_steps/tile-93_east_equal --steps 5-5 \
+		--mode bmc --depth 40 --define=-DEAST_EQUAL --limit $(RESET_STEP_LIMIT) \
+		| tee build/formal_steps/tile-93_east_equal.log
+	grep -q 'step 5 outputs: FAIL outputs_east_code' build/formal_steps/tile-93_east_equal.log
 
 # ------------------------------------------------------------------------------
 # Sign-off groups that need only the sources
