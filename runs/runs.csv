@@ -145,3 +145,4 @@ sp04,2026-12-25,both,scan shift power and IR,,,,,,,,release 1.6 layouts (p05 k06
 sp05,2026-12-25,both,scan shift power and IR,,,,,,,,as sp04 against the 1.2 GHz records; the same shift figures and ratios; PASS; see shift_power.rst
 r09,2026-12-25,both,make signoff,0.027,,0.007,40,0,7085,42271,fresh clone of 4738c25 beside the locked documents; --release -j 6; SIGNOFF PASS in all four configurations (tile 28 top 30); 27 of 29 steps; failed x-check-routed (scan_out) and clock-alignment (+17.9 ps SS) as listed; tile DEF fff885db equal p05; top DEF 1e5f95e7 equal k06; see release_1.6.rst
 v08,2026-12-25,both,views,,,,,,,,make views in r09's clone; 40 views with both grades' SDC; 48 of 48 read-backs; top on the tile's views setup +131.0 and +27.0 ps SS hold +6.6 ps FF; see release_1.6.rst
+m08,2026-12-25,lamphun_tile,reset proofs by steps,,,,,,,,make reset-proofs-induction on c949f75: tile 93 gemm 99 gemm 10 and the tile east of a mutant pass all five steps by k-induction of length 3 unbounded; 66 120 57 and 107 s with the reach check; reach at cycle 39 in each; m07's east code rule for tile 93 fails at cycle 36; mutant 19 fails step 2 at cycle 1 (make reset-proofs-induction-fault); see proofs_1.7.rst

@@ -139,8 +139,11 @@ misses of the project's own checks, none of them a sign-off item:
   reset term and strip 7's `tile_reset_n`. None changes an output of the
   top, so no test kills them, though the bench now resets the core at
   random points of random blocks (m05). Five are proved for 48 cycles under
-  the top's drive of a tile; the proofs of the three array clock mutants
-  did not finish (m07, `runs/tests_1.6.rst`).
+  the top's drive of a tile (m07, `runs/tests_1.6.rst`). The three array
+  clock mutants, whose bounded proofs did not finish, are proved by the
+  steps of their argument, each by k-induction and so without a bound, and
+  the tiles east of mutant 93 with them, since its east code does differ
+  for two enabled cycles after a reset (m08, `runs/proofs_1.7.rst`).
 
 The records also list these limits and weaknesses:
 
@@ -200,6 +203,8 @@ sections 1 to 3).
 `make mutant-bench` runs the bench on the listed surviving mutants, and
 `make reset-proofs` runs their bounded proofs, which take some 7 minutes
 each and up to 40 for the undecided ones (`runs/tests_1.6.rst`).
+`make reset-proofs-induction` proves the three array clock mutants step by
+step in about 6 minutes in all (`runs/proofs_1.7.rst`).
 `make help` lists the other targets.
 
 ## Layout of the repository
@@ -209,7 +214,7 @@ each and up to 40 for the undecided ones (`runs/tests_1.6.rst`).
 | `doc/` | specification, interface specification, plan review, integration notes |
 | `rtl/`, `sim/` | the RTL, and the project's own simulation models of the SRAM macros and kit cells |
 | `model/`, `tests/cases/` | the bit-exact reference model, and the cases it generates |
-| `tb/`, `formal/` | the top-level testbench, the four-state reset check, and the miter of the tile's reset proofs |
+| `tb/`, `formal/` | the top-level testbench, the four-state reset check, and the harnesses of the tile's reset proofs |
 | `constraints/` | SDC files by level and mode, with both speed grades' periods |
 | `flow/` | floorplan, pin, power-grid, scan, clock, spare-cell and placement scripts of each level |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
