@@ -51,6 +51,10 @@ if {![info exists ::env(FLOW_TEST_PORTS_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
     # Functional mode: test_enable of the clock gates is off.
     set_case_analysis 0 [get_ports test_mode]
+} else {
+    # test_mode is static in both modes. Its path through the scan output
+    # gates would otherwise take both port budgets in one cycle.
+    set_false_path -from [get_ports test_mode] -to [get_ports {scan_out[*]}]
 }
 
 # ------------------------------------------------------------------------------

@@ -109,17 +109,25 @@ gemm-floorplan: $(GEMM_RESULTS)/2_floorplan.def
 # ------------------------------------------------------------------------------
 # Global placement, with the scan chains stitched after a first pass
 # ------------------------------------------------------------------------------
+# Placement buffers the ports. The buffer of each scan output of the top's
+# own chains (32 on) then gives way to a gate that holds the port at 0 while
+# test_mode is 0; the tiles' chains come gated from the tiles.
 $(GEMM_STAMPS)/place_global.sha: $(GEMM_RESULTS)/2_floorplan.def $(GEMM_CONFIG) \
-		$(addprefix $(PROJECT_ROOT)/flow/lamphun_gemm/,scan_stitch.tcl scan_chains.tcl place_report.tcl) FORCE
+		$(addprefix $(PROJECT_ROOT)/flow/lamphun_gemm/,scan_stitch.tcl scan_chains.tcl place_report.tcl) \
+		$(addprefix $(PROJECT_ROOT)/flow/,scan_out_gates.tcl scan_gate.tcl) FORCE
 	$(gemm_stamp)
 
 # The spare stage writes 3_3_place_gp.odb again from this placement, so its
 # stamp goes and it runs again even where its inputs come out the same.
 $(GEMM_RESULTS)/3_3_place_gp_logic.def: $(GEMM_STAMPS)/place_global.sha
 	$(GEMM_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	mv $(GEMM_RESULTS)/3_3_place_gp.odb $(GEMM_RESULTS)/3_3_place_gp_logic.odb
+	mkdir -p $(GEMM_REPORTS)
+	GATE_ODB_IN=$(GEMM_RESULTS)/3_3_place_gp.odb GATE_ODB_OUT=$(GEMM_RESULTS)/3_3_place_gp_logic.odb \
+	GATE_DEF_OUT=$@ GATE_FIRST_CHAIN=32 \
+	$(LAYOUT_SCRIPT) $(PROJECT_ROOT)/flow/scan_out_gates.tcl > $(GEMM_REPORTS)/scan_out_gates.log 2>&1 \
+		|| { tail -5 $(GEMM_REPORTS)/scan_out_gates.log; exit 1; }
+	rm -f $(GEMM_RESULTS)/3_3_place_gp.odb $(GEMM_RESULTS)/3_3_place_gp.def
 	rm -f $(GEMM_STAMPS)/spares.sha
-	mv $(GEMM_RESULTS)/3_3_place_gp.def $@
 
 # ------------------------------------------------------------------------------
 # Spare cells: groups on their grid points, fixed before legalization
@@ -158,7 +166,7 @@ gemm-place: $(GEMM_RESULTS)/3_place.def
 # ------------------------------------------------------------------------------
 $(GEMM_STAMPS)/cts.sha: $(GEMM_RESULTS)/3_place.def $(GEMM_CONFIG) $(TILE_LEAD) \
 		$(addprefix $(PROJECT_ROOT)/flow/lamphun_gemm/,cts_pre.tcl cts_post.tcl tile_clock.tcl macro_clock.tcl \
-		scan_order.tcl scan_chains.tcl) $(PROJECT_ROOT)/flow/scan_tree.tcl $(PROJECT_ROOT)/flow/spare_plan.tcl FORCE
+		scan_order.tcl scan_chains.tcl) $(addprefix $(PROJECT_ROOT)/flow/,scan_tree.tcl spare_plan.tcl scan_gate.tcl) FORCE
 	$(gemm_stamp)
 
 $(GEMM_RESULTS)/4_1_cts.def: $(GEMM_STAMPS)/cts.sha

@@ -53,6 +53,7 @@ proc clock_root {net} {
 
 # Spare flops are in no chain.
 source [file join [file dirname [info script]] .. spare_plan.tcl]
+source [file join [file dirname [info script]] .. scan_gate.tcl]
 
 proc is_scan_flop {inst} {
     return [expr {[string match SDF* [[$inst getMaster] getName]] && ![spare::is_spare $inst]}]
@@ -237,8 +238,14 @@ proc stitch {block chain index} {
         set previous [$output getNet]
     }
 
-    # Once the ports are buffered, a chain stitched again feeds the port's
-    # own buffer.
+    # Once the port buffer has given way to the test_mode gate, a chain
+    # stitched again feeds the gate. Before that, a buffer that drives the
+    # port alone is fed by the chain.
+    set gate [scan_gate::port_gate $block "scan_out\[$index\]"]
+    if {$gate ne ""} {
+        [scan_gate::chain_input $gate] connect $previous
+        return
+    }
     set bterm [$block findBTerm "scan_out\[$index\]"]
     set old [$bterm getNet]
     if {$old ne "NULL"} {

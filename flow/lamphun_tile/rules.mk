@@ -87,17 +87,24 @@ tile-floorplan: $(TILE_RESULTS)/2_floorplan.def
 # ------------------------------------------------------------------------------
 # Global placement, with the scan chains stitched after a first pass
 # ------------------------------------------------------------------------------
+# Placement buffers the ports. The buffer of each scan output then gives way
+# to a gate that holds the port at 0 while test_mode is 0.
 $(TILE_STAMPS)/place_global.sha: $(TILE_RESULTS)/2_floorplan.def $(TILE_CONFIG) \
-		$(PROJECT_ROOT)/flow/lamphun_tile/scan_stitch.tcl FORCE
+		$(PROJECT_ROOT)/flow/lamphun_tile/scan_stitch.tcl \
+		$(addprefix $(PROJECT_ROOT)/flow/,scan_out_gates.tcl scan_gate.tcl) FORCE
 	$(call tile_stamp,$(TILE_DONT_USE))
 
 # The spare stage writes 3_3_place_gp.odb again from this placement, so its
 # stamp goes and it runs again even where its inputs come out the same.
 $(TILE_RESULTS)/3_3_place_gp_logic.def: $(TILE_STAMPS)/place_global.sha
 	$(TILE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	mv $(TILE_RESULTS)/3_3_place_gp.odb $(TILE_RESULTS)/3_3_place_gp_logic.odb
+	mkdir -p $(TILE_REPORTS)
+	GATE_ODB_IN=$(TILE_RESULTS)/3_3_place_gp.odb GATE_ODB_OUT=$(TILE_RESULTS)/3_3_place_gp_logic.odb \
+	GATE_DEF_OUT=$@ GATE_FIRST_CHAIN=0 \
+	$(LAYOUT_SCRIPT) $(PROJECT_ROOT)/flow/scan_out_gates.tcl > $(TILE_REPORTS)/scan_out_gates.log 2>&1 \
+		|| { tail -5 $(TILE_REPORTS)/scan_out_gates.log; exit 1; }
+	rm $(TILE_RESULTS)/3_3_place_gp.odb
 	rm -f $(TILE_STAMPS)/spares.sha
-	$(call TILE_WRITE_DEF,$(TILE_RESULTS)/3_3_place_gp_logic.odb,$@)
 
 # ------------------------------------------------------------------------------
 # Spare cells: groups on their grid points, fixed before legalization
@@ -135,7 +142,7 @@ tile-place: $(TILE_RESULTS)/3_place.def
 # ------------------------------------------------------------------------------
 $(TILE_STAMPS)/cts.sha: $(TILE_RESULTS)/3_place.def $(TILE_CONFIG) $(TILE_SDC) \
 		$(addprefix $(PROJECT_ROOT)/flow/lamphun_tile/,cts_pre.tcl cts_post.tcl scan_order.tcl) \
-		$(PROJECT_ROOT)/flow/scan_tree.tcl $(PROJECT_ROOT)/flow/spare_plan.tcl FORCE
+		$(addprefix $(PROJECT_ROOT)/flow/,scan_tree.tcl spare_plan.tcl scan_gate.tcl) FORCE
 	$(call tile_stamp,$(TILE_DONT_USE))
 
 $(TILE_RESULTS)/4_cts.def: $(TILE_STAMPS)/cts.sha
@@ -242,7 +249,7 @@ tile-views: $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_TYP_LIB) $(TILE_FAST_LIB) $(TILE
 # Reports
 # ------------------------------------------------------------------------------
 $(TILE_REPORTS)/place_summary.rpt: $(TILE_RESULTS)/3_place.def \
-		$(PROJECT_ROOT)/flow/lamphun_tile/report_place.tcl
+		$(PROJECT_ROOT)/flow/lamphun_tile/report_place.tcl $(addprefix $(PROJECT_ROOT)/flow/,scan_gate.tcl spare_plan.tcl)
 	mkdir -p $(TILE_REPORTS)
 	LAYOUT_ODB=$(TILE_RESULTS)/3_place.odb LAYOUT_SDC=$(TILE_SDC) \
 	LAYOUT_CHAINS=$(TILE_RESULTS)/scan_chains.txt REPORT_DIR=$(TILE_REPORTS) \

@@ -10,6 +10,7 @@
 # shift simulation.
 
 source [file join [file dirname [info script]] .. scan_tree.tcl]
+source [file join [file dirname [info script]] .. scan_gate.tcl]
 
 proc scan_restitch {} {
     set block [ord::get_db_block]
@@ -35,7 +36,7 @@ proc scan_restitch {} {
         error "scan_order.tcl: [llength $ordered] flops need more than $chain_limit a chain"
     }
 
-    # Chains from scan_in to the port buffer of each scan_out
+    # Chains from scan_in to the test_mode gate of each scan_out
     set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
     set links 0
     set shared 0
@@ -62,17 +63,11 @@ proc scan_restitch {} {
             puts $chain_file "$chain $position [$flop getName]"
             incr position
         }
-        set port_net [[$block findBTerm scan_out\[$chain\]] getNet]
-        set driver {}
-        foreach iterm [$port_net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
+        set gate [scan_gate::port_gate $block scan_out\[$chain\]]
+        if {$gate eq ""} {
+            error "scan_order.tcl: scan_out\[$chain\] has no test_mode gate"
         }
-        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-            error "scan_order.tcl: scan_out\[$chain\] has no output buffer"
-        }
-        [$driver findITerm A] connect $previous
+        [scan_gate::chain_input $gate] connect $previous
         puts "scan_order.tcl: chain $chain has $position flops"
     }
     close $chain_file

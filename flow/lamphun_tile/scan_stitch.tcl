@@ -113,7 +113,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 
     # The RTL ties scan_out low: its driver goes, and a buffer from the last
-    # flop takes its place.
+    # flop takes its place. Once placement has buffered the port, a test_mode
+    # gate takes the port buffer's place (flow/scan_out_gates.tcl).
     set out_net [port_net scan_out\[$chain\]]
     set old_drivers {}
     foreach iterm [$out_net getITerms] {
