@@ -337,6 +337,32 @@ spare-faults:
 	openroad -no_init -no_splash -threads 1 -exit $(PROJECT_ROOT)/scripts/spare_faults.tcl
 
 # ------------------------------------------------------------------------------
+# Chain rules of the floorplan check, each seen to fail on a faulty layout
+# ------------------------------------------------------------------------------
+# SCAN_FAULT_LEVEL is tile or gemm, SCAN_FAULT_DEF a layout of that level from
+# global placement on. The faults take the test_mode gate of one chain that
+# the level stitches itself out of the chain's path: the port driven around
+# it, its test_mode input on scan_en, and its chain input cut.
+SCAN_FAULT_LEVEL ?= tile
+SCAN_FAULT_DEF   ?= $(PROJECT_ROOT)/build/lamphun_$(SCAN_FAULT_LEVEL)/results/asap7/lamphun_$(SCAN_FAULT_LEVEL)/base/3_3_place_gp.def
+SCAN_FAULT_BUILD ?= $(PROJECT_ROOT)/build/scan_gate_faults/$(SCAN_FAULT_LEVEL)
+SCAN_FAULT_RULE   = $(if $(filter gemm,$(SCAN_FAULT_LEVEL)),top_chains,scan_chains)
+SCAN_FAULT_CHAIN  = $(if $(filter gemm,$(SCAN_FAULT_LEVEL)),32,0)
+SCAN_FAULT_LEFS   = $(if $(filter gemm,$(SCAN_FAULT_LEVEL)),$(GEMM_LEFS),$(TILE_FLOORPLAN_LEFS))
+
+.PHONY: scan-gate-faults
+
+# The DEF is no prerequisite, so that the target never starts a layout run.
+scan-gate-faults:
+	@test -n "$(filter tile gemm,$(SCAN_FAULT_LEVEL))" || { echo "SCAN_FAULT_LEVEL is tile or gemm"; exit 1; }
+	@test -f $(SCAN_FAULT_DEF) || { echo "no layout $(SCAN_FAULT_DEF)"; exit 1; }
+	mkdir -p $(SCAN_FAULT_BUILD)
+	SCAN_FAULT_DEF=$(SCAN_FAULT_DEF) SCAN_FAULT_OUT=$(SCAN_FAULT_BUILD) \
+	SCAN_FAULT_RULE=$(SCAN_FAULT_RULE) SCAN_FAULT_CHAIN=$(SCAN_FAULT_CHAIN) \
+	CHECK_LEFS='$(SCAN_FAULT_LEFS)' CHECK_CONFIG=$(PROJECT_ROOT)/flow/lamphun_$(SCAN_FAULT_LEVEL)/config.mk \
+	openroad -no_init -no_splash -threads 1 -exit $(PROJECT_ROOT)/scripts/scan_gate_faults.tcl
+
+# ------------------------------------------------------------------------------
 # Worst setup path of each path group at SS, at each speed grade
 # ------------------------------------------------------------------------------
 # GROUPS_STAGE names the database (3_place, 5_1_grt, 6_final) and

@@ -127,6 +127,27 @@ proc net_sinks {net} {
     return $sinks
 }
 
+# Ports reached through the test_mode gate at a chain's end, where the sink
+# is that gate's chain input
+source [file join [file dirname [info script]] .. flow scan_gate.tcl]
+
+proc gated_ports {sink} {
+    set inst [$sink getInst]
+    if {[scan_gate::chain_input $inst] ne $sink} {
+        return {}
+    }
+    set ports {}
+    set out [[$inst findITerm Y] getNet]
+    if {$out ne "NULL"} {
+        foreach end [net_sinks $out] {
+            if {[string match *dbBTerm* $end]} {
+                lappend ports [$end getName]
+            }
+        }
+    }
+    return $ports
+}
+
 # ==========================================================================
 # Spare cells
 # ==========================================================================
@@ -998,7 +1019,8 @@ if {[$block getName] eq "lamphun_tile"} {
         [lrange $opcode_problems 0 3]"
 
     # ----------------------------------------------------------------------
-    # Scan: chains of at most 700 flip-flops, every flip-flop on one
+    # Scan: chains of at most 700 flip-flops, every flip-flop on one, each
+    # ending in the test_mode gate of its port
     # ----------------------------------------------------------------------
     set chain_ports 0
     foreach bterm [$block getBTerms] {
@@ -1014,18 +1036,21 @@ if {[$block getName] eq "lamphun_tile"} {
         set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
         set length 0
         set ended 0
+        set ungated 0
         while {$net ne "NULL" && $length <= 2000} {
             set next {}
             foreach sink [net_sinks $net] {
                 if {[string match *dbBTerm* $sink]} {
                     if {[$sink getName] eq "scan_out\[$c\]"} {
-                        set ended 1
+                        set ungated 1
                     }
+                } elseif {"scan_out\[$c\]" in [gated_ports $sink]} {
+                    set ended 1
                 } elseif {[[$sink getMTerm] getName] eq "SI" && [is_scan [$sink getInst]]} {
                     set next [$sink getInst]
                 }
             }
-            if {$ended || $next eq "" || [dict exists $in_chain $next]} {
+            if {$ended || $ungated || $next eq "" || [dict exists $in_chain $next]} {
                 break
             }
             incr length
@@ -1033,8 +1058,10 @@ if {[$block getName] eq "lamphun_tile"} {
             set net [[$next findITerm QN] getNet]
         }
         lappend lengths $length
-        if {!$ended} {
-            lappend chain_problems "chain $c does not reach scan_out\[$c\]"
+        if {$ungated} {
+            lappend chain_problems "chain $c reaches scan_out\[$c\] without a test_mode gate"
+        } elseif {!$ended} {
+            lappend chain_problems "chain $c does not reach scan_out\[$c\] through a test_mode gate"
         }
         if {$length == 0 || $length > 700} {
             lappend chain_problems "chain $c holds $length flip-flops"
@@ -1090,7 +1117,7 @@ if {[$block getName] eq "lamphun_tile"} {
         lappend chain_problems "$unenabled scan flip-flops with SE off scan_en"
     }
     verdict scan_chains [expr {[llength $chain_problems] == 0}] \
-        "chains 0 to [expr {$chain_ports - 1}]: $lengths, at most 700; outside them: [llength $spare_flops] spare flip-flops, kept out as spares [lrange $chain_problems 0 2]"
+        "chains 0 to [expr {$chain_ports - 1}]: $lengths, at most 700, each ending in a test_mode gate; outside them: [llength $spare_flops] spare flip-flops, kept out as spares [lrange $chain_problems 0 2]"
     verdict scan_flops [expr {[llength $plain_flops] == 0 && [llength $scan_flops] > 0}] \
         "[llength $scan_flops] scan flip-flops and [llength $spare_flops] spare ones, [llength $plain_flops] others [lrange $plain_flops 0 2]"
 
@@ -1633,24 +1660,28 @@ set domain_flops [dict create core_clk 0 cfg_clk 0]
 set in_chain [dict create]
 set chain_problems {}
 set lengths {}
+set gated 0
 for {set k 32} {$k < $chain_ports} {incr k} {
     set domain [expr {$k == $cfg_chain ? "cfg_clk" : "core_clk"}]
     set bterm [$block findBTerm "scan_in\[$k\]"]
     set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
     set length 0
     set ended 0
+    set ungated 0
     while {$net ne "NULL" && $length <= 2000} {
         set next {}
         foreach sink [net_sinks $net] {
             if {[string match *dbBTerm* $sink]} {
                 if {[$sink getName] eq "scan_out\[$k\]"} {
-                    set ended 1
+                    set ungated 1
                 }
+            } elseif {"scan_out\[$k\]" in [gated_ports $sink]} {
+                set ended 1
             } elseif {[[$sink getMTerm] getName] eq "SI" && [is_scan [$sink getInst]]} {
                 set next [$sink getInst]
             }
         }
-        if {$ended || $next eq ""} {
+        if {$ended || $ungated || $next eq ""} {
             break
         }
         incr length
@@ -1661,8 +1692,12 @@ for {set k 32} {$k < $chain_ports} {incr k} {
         set net [[$next findITerm QN] getNet]
     }
     lappend lengths $length
-    if {!$ended} {
-        lappend chain_problems "chain $k does not reach scan_out\[$k\]"
+    if {$ungated} {
+        lappend chain_problems "chain $k reaches scan_out\[$k\] without a test_mode gate"
+    } elseif {!$ended} {
+        lappend chain_problems "chain $k does not reach scan_out\[$k\] through a test_mode gate"
+    } else {
+        incr gated
     }
     if {$length > 700} {
         lappend chain_problems "chain $k holds $length flip-flops"
@@ -1694,7 +1729,7 @@ if {$cfg_chain - 32 < $core_needed || $cfg_chain - 32 > $core_needed + 1} {
     lappend chain_problems "[expr {$cfg_chain - 32}] core_clk chains for [dict get $domain_flops core_clk] flip-flops, which need $core_needed or one more"
 }
 verdict top_chains [expr {[llength $chain_problems] == 0}] \
-    "chains 32 to $cfg_chain: $lengths; outside them: $spare_count spare flip-flops, kept out as spares [lrange $chain_problems 0 2]"
+    "chains 32 to $cfg_chain: $lengths, $gated ending in a test_mode gate; outside them: $spare_count spare flip-flops, kept out as spares [lrange $chain_problems 0 2]"
 
 set tile_chain_count [llength [lsearch -all $north_names {scan_in*}]]
 set tile_problems {}

@@ -463,6 +463,10 @@ def classify(d, net):
             group += " (to tile clock pins)"
         elif any(".clk" in s for s in snk) or net.startswith("macro_clock"):
             group += " (to macros)"
+    elif src and set(src) <= {"port:scan_en", "port:test_mode"}:
+        # test_mode reaches scan_out through the gates at the chains' ends,
+        # so its nets are told by their source.
+        group = "scan_en / test_mode"
     elif sink_pins and sink_pins <= {"SI", "scan_in"} or any(s.startswith(("port:scan_in", "port:scan_out")) for s in src + snk) \
             or any(s.endswith((".scan_in", ".scan_out")) for s in src + snk):
         group = "scan chain"

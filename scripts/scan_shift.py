@@ -213,6 +213,19 @@ def is_inverter(master):
     return master.startswith(("INV", "CKINV"))
 
 
+def is_mode_net(module, net):
+    """Whether test_mode drives a net through buffers alone."""
+    for _ in range(32):
+        if net == "test_mode":
+            return True
+        driver = next((instance for instance, pin in module.loads.get(net, [])
+                       if pin == "Y" and is_buffer(module.masters[instance])), None)
+        if driver is None:
+            return False
+        net = module.instances[driver].get("A")
+    return False
+
+
 def port_bits(module, name):
     bus = module.widths.get(name)
     if bus is None:
@@ -223,7 +236,7 @@ def port_bits(module, name):
 
 
 def stages_from(module, net, blocks):
-    """Scan stages reached from a net through buffers and inverters.
+    """Scan stages reached from a net through buffers, inverters and a test_mode gate.
 
     Each stage is (kind, name, inversions), where kind is 'flop', 'block'
     (a block's scan input bit) or 'port' (a scan output bit)."""
@@ -242,6 +255,11 @@ def stages_from(module, net, blocks):
             pins = module.instances[instance]
             if pin == "A" and "Y" in pins and (is_buffer(master) or is_inverter(master)):
                 queue.append((pins["Y"], inversions + is_inverter(master)))
+            elif pin in ("A", "B") and master.startswith("AND2") and "Y" in pins \
+                    and is_mode_net(module, pins.get("B" if pin == "A" else "A", "")):
+                # The gate at a chain's end passes the chain while test_mode
+                # is 1, as it is in shift.
+                queue.append((pins["Y"], inversions))
             elif pin == "SI":
                 found.append(("flop", instance, inversions))
             elif master in blocks and pin.startswith("scan_in["):
@@ -499,10 +517,13 @@ def write_testbench(path, module, chains, clocks, seed, period, loads=1, held=No
         "                 chain, LENGTH[chain], INVERTED[chain] ? \"inverted\" : \"same polarity\", bits, LENGTH[chain]);",
         "      end else begin",
         "        automatic int seen = seen_after(chain);",
+        "        automatic int not_low = 0;",
+        "        for (int cycle = 0; cycle < CYCLES; cycle++) not_low += (samples[chain][cycle] !== 1'b0);",
         "        failed_chains++;",
-        "        $error(\"chain %0d: %0d flops, %0d of %0d bits wrong from cycle %0d, %s\",",
+        "        $error(\"chain %0d: %0d flops, %0d of %0d bits wrong from cycle %0d, %s, %0d of %0d samples not 0\",",
         "               chain, LENGTH[chain], wrong, bits, first_wrong,",
-        "               seen < 0 ? \"pattern not seen\" : $sformatf(\"pattern out after %0d cycles\", seen));",
+        "               seen < 0 ? \"pattern not seen\" : $sformatf(\"pattern out after %0d cycles\", seen),",
+        "               not_low, CYCLES);",
         "      end",
         "    end",
         "",

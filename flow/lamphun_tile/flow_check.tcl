@@ -1,5 +1,5 @@
 # ==============================================================================
-# flow_check.tcl : constraint, placement and supply checks of the tile
+# flow_check.tcl : constraint, placement, scan and supply checks of the tile
 # ==============================================================================
 
 set findings {}
@@ -108,10 +108,28 @@ foreach first $macros {
 }
 
 # ------------------------------------------------------------------------------
+# Scan outputs in functional mode
+# ------------------------------------------------------------------------------
+# With test_mode held at 0 by case analysis, the gate at each chain's end must
+# hold its scan output at 0.
+set scan_outputs 0
+foreach port [get_ports {scan_out[*]}] {
+    incr scan_outputs
+    set name [get_full_name $port]
+    set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+    if {$value ne "0"} {
+        finding scan "$name is $value in functional mode, not 0"
+    }
+}
+if {$scan_outputs == 0} {
+    finding scan "no scan_out port"
+}
+
+# ------------------------------------------------------------------------------
 # Supply pins
 # ------------------------------------------------------------------------------
 # Every power pin must be on a power net and every ground pin on a ground
-# net. Cells made after global_connect, such as the scan-out buffers, are
+# net. Cells made after global_connect, such as the scan output gates, are
 # left open unless it runs again.
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
@@ -132,7 +150,7 @@ foreach inst [$block getInsts] {
 # Verdict
 # ------------------------------------------------------------------------------
 set counts {}
-foreach kind {sdc timing placement supply} {
+foreach kind {sdc timing placement scan supply} {
     lappend counts "$kind [llength [lsearch -all -exact $findings $kind]]"
 }
 puts "flow_check.tcl: [llength $findings] findings ([join $counts {, }])"

@@ -34,7 +34,11 @@ set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 set cell_area 0.0
 set flavours [dict create L 0 R 0 SL 0]
 set cells 0
+# Spare flops are scan cells on no chain.
+source [file join [file dirname [info script]] .. spare_plan.tcl]
+
 set scan_flops 0
+set spare_flops 0
 set plain_flops 0
 set clock_gates 0
 foreach inst [$block getInsts] {
@@ -48,7 +52,9 @@ foreach inst [$block getInsts] {
     if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavour]} {
         dict incr flavours $flavour
     }
-    if {[string match SDF* $name]} {
+    if {[string match SDF* $name] && [spare::is_spare $inst]} {
+        incr spare_flops
+    } elseif {[string match SDF* $name]} {
         incr scan_flops
     } elseif {[string match DFF* $name]} {
         incr plain_flops
@@ -66,6 +72,7 @@ foreach flavour {L R SL} {
     puts $summary "vt_${flavour}_pct [format %8.1f [expr {100.0 * $count / $cells}]]"
 }
 puts $summary "scan_flops      $scan_flops"
+puts $summary "spare_flops     $spare_flops"
 puts $summary "plain_flops     $plain_flops"
 puts $summary "clock_gates     $clock_gates"
 
@@ -73,9 +80,12 @@ puts $summary "clock_gates     $clock_gates"
 # Scan chains
 # ------------------------------------------------------------------------------
 # Each chain must run from scan_in[c] through SI and QN of its flops, in the
-# order that the stitch wrote, to scan_out[c], with every SE on scan_en.
-# Repair buffers these nets and may move a load behind a pair of inverters, so
-# each net is traced back through buffers and inverters with its polarity.
+# order that the stitch wrote, to the test_mode gate of scan_out[c], with
+# every SE on scan_en. Repair buffers these nets and may move a load behind a
+# pair of inverters, so each net is traced back through buffers and inverters
+# with its polarity.
+source [file join [file dirname [info script]] .. scan_gate.tcl]
+
 proc port_net {name} {
     return [[[ord::get_db_block] findBTerm $name] getNet]
 }
@@ -128,7 +138,10 @@ while {[gets $chain_file line] >= 0} {
 close $chain_file
 
 dict for {chain last_net} $previous {
-    if {[source_net [port_net scan_out\[$chain\]]] ne [list $last_net 0]} {
+    set gate [scan_gate::port_gate $block scan_out\[$chain\]]
+    if {$gate eq ""} {
+        lappend faults "chain $chain: scan_out\[$chain\] has no test_mode gate"
+    } elseif {[source_net [[scan_gate::chain_input $gate] getNet]] ne [list $last_net 0]} {
         lappend faults "chain $chain: the last flop does not reach scan_out\[$chain\]"
     }
     if {[dict get $chain_lengths $chain] > 700} {
