@@ -25,7 +25,8 @@ EQUIV_TILE_BUILD   = $(PROJECT_ROOT)/build/lamphun_tile
 EQUIV_TILE_RESULTS = $(EQUIV_TILE_BUILD)/results/asap7/lamphun_tile/base
 EQUIV_GEMM_BUILD   = $(or $(GEMM_BUILD),$(PROJECT_ROOT)/build/lamphun_gemm)
 
-.PHONY: tile-equiv gemm-equiv tile-equiv-final gemm-equiv-final
+.PHONY: tile-equiv gemm-equiv tile-equiv-final gemm-equiv-final \
+	tile-equiv-scan-out tile-equiv-final-scan-out gemm-equiv-final-scan-out
 
 # ------------------------------------------------------------------------------
 # Steps shared by both levels
@@ -88,6 +89,27 @@ tile-equiv: $(EQUIV_TILE_RESULTS)/3_3_place_gp.def
 	$(EQUIV_LAYOUT_SCRIPT) $(TOOLS_DIR)/equiv_job.tcl > $(TILE_EQUIV_DIR)/job.log 2>&1
 	$(call equiv_run,$(TILE_EQUIV_DIR))
 
+# The same netlist in functional mode: scan_en and test_mode are held at 0,
+# and scan_out stays on both sides, where the gates at the chains' ends hold
+# it at 0 as the RTL does. The run above leaves test_mode free. The control
+# rule is off here, because it takes each chain's last flop, which reaches
+# scan_out only through its gate, for a pulse on a port that the reference
+# ties (control-hazard, exit 2); the run above keeps the rule on every
+# other port.
+TILE_EQUIV_SCAN_DIR = $(EQUIV_TILE_BUILD)/equiv_scan_out
+
+tile-equiv-scan-out: $(EQUIV_TILE_RESULTS)/3_3_place_gp.def
+	rm -rf $(TILE_EQUIV_SCAN_DIR)
+	$(call equiv_stages,$(TILE_EQUIV_SCAN_DIR),lamphun_tile,$(TILE_SDC),$(TILE_RTL),SYNTH_KEEP_MODULES='$(TILE_KEEP_MODULES)' $(TILE_SYNTH_SETTINGS),$(TILE_BUILD)/synth.v)
+	$(call equiv_reference,$(TILE_EQUIV_SCAN_DIR),lamphun_tile,,$(TILE_RTL))
+	@echo "equiv: netlist of 3_3_place_gp.odb and job file, log in $(TILE_EQUIV_SCAN_DIR)/job.log"
+	@EQUIV_DIR="$$(readlink -f $(TILE_EQUIV_SCAN_DIR))" EQUIV_TOP=lamphun_tile \
+	EQUIV_ODB=$(EQUIV_TILE_RESULTS)/3_3_place_gp.odb \
+	EQUIV_CLOCKS=core_clk EQUIV_CONSTANTS='scan_en 0 test_mode 0' EQUIV_CONTROL_RULE=off \
+	EQUIV_LIBS='$(EQUIV_CELL_LIBS)' EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(TILE_EQUIV_WALL_S) \
+	$(EQUIV_LAYOUT_SCRIPT) $(TOOLS_DIR)/equiv_job.tcl > $(TILE_EQUIV_SCAN_DIR)/job.log 2>&1
+	$(call equiv_run,$(TILE_EQUIV_SCAN_DIR))
+
 # ------------------------------------------------------------------------------
 # lamphun_gemm: RTL against the synthesized netlist
 # ------------------------------------------------------------------------------
@@ -117,11 +139,18 @@ gemm-equiv: $(EQUIV_GEMM_BUILD)/synth.v
 # ------------------------------------------------------------------------------
 # The netlist of each level's 6_final.odb, with its scan chains and spare
 # cells: scan_en is held at 0 and scan_out comes off both sides, because the
-# RTL ties the chains low. The spare cells drive nothing.
-TILE_EQUIV_FINAL_DIR     = $(EQUIV_TILE_BUILD)/equiv_final
-TILE_EQUIV_FINAL_WALL_S ?= 600
-GEMM_EQUIV_FINAL_DIR     = $(EQUIV_GEMM_BUILD)/equiv_final
-GEMM_EQUIV_FINAL_WALL_S ?= 900
+# RTL ties the chains low. The spare cells drive nothing. Each level's second
+# run holds test_mode at 0 as well and keeps scan_out, which the gates at the
+# chains' ends hold at 0, with the control rule off as in tile-equiv-scan-out
+# (the top's runs have it off already for their two clocks). GEMM_EQUIV_STAGE
+# names another stage of the top (3_place), for a check before routing.
+TILE_EQUIV_FINAL_DIR      = $(EQUIV_TILE_BUILD)/equiv_final
+TILE_EQUIV_FINAL_SCAN_DIR = $(EQUIV_TILE_BUILD)/equiv_final_scan_out
+TILE_EQUIV_FINAL_WALL_S  ?= 600
+GEMM_EQUIV_STAGE         ?= 6_final
+GEMM_EQUIV_FINAL_DIR      = $(EQUIV_GEMM_BUILD)/equiv_$(subst 6_,,$(GEMM_EQUIV_STAGE))
+GEMM_EQUIV_FINAL_SCAN_DIR = $(GEMM_EQUIV_FINAL_DIR)_scan_out
+GEMM_EQUIV_FINAL_WALL_S  ?= 900
 
 tile-equiv-final: $(EQUIV_TILE_RESULTS)/6_final.def
 	rm -rf $(TILE_EQUIV_FINAL_DIR)
@@ -135,14 +164,38 @@ tile-equiv-final: $(EQUIV_TILE_RESULTS)/6_final.def
 	$(EQUIV_LAYOUT_SCRIPT) $(TOOLS_DIR)/equiv_job.tcl > $(TILE_EQUIV_FINAL_DIR)/job.log 2>&1
 	$(call equiv_run,$(TILE_EQUIV_FINAL_DIR))
 
-gemm-equiv-final: $(EQUIV_GEMM_BUILD)/results/asap7/lamphun_gemm/base/6_final.def
+tile-equiv-final-scan-out: $(EQUIV_TILE_RESULTS)/6_final.def
+	rm -rf $(TILE_EQUIV_FINAL_SCAN_DIR)
+	$(call equiv_stages,$(TILE_EQUIV_FINAL_SCAN_DIR),lamphun_tile,$(TILE_SDC),$(TILE_RTL),SYNTH_KEEP_MODULES='$(TILE_KEEP_MODULES)' $(TILE_SYNTH_SETTINGS),$(TILE_BUILD)/synth.v)
+	$(call equiv_reference,$(TILE_EQUIV_FINAL_SCAN_DIR),lamphun_tile,,$(TILE_RTL))
+	@echo "equiv: netlist of the tile's 6_final.odb and job file, log in $(TILE_EQUIV_FINAL_SCAN_DIR)/job.log"
+	@EQUIV_DIR="$$(readlink -f $(TILE_EQUIV_FINAL_SCAN_DIR))" EQUIV_TOP=lamphun_tile \
+	EQUIV_ODB=$(EQUIV_TILE_RESULTS)/6_final.odb \
+	EQUIV_CLOCKS=core_clk EQUIV_CONSTANTS='scan_en 0 test_mode 0' EQUIV_CONTROL_RULE=off \
+	EQUIV_LIBS='$(EQUIV_CELL_LIBS)' EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(TILE_EQUIV_FINAL_WALL_S) \
+	$(EQUIV_LAYOUT_SCRIPT) $(TOOLS_DIR)/equiv_job.tcl > $(TILE_EQUIV_FINAL_SCAN_DIR)/job.log 2>&1
+	$(call equiv_run,$(TILE_EQUIV_FINAL_SCAN_DIR))
+
+gemm-equiv-final: $(EQUIV_GEMM_BUILD)/results/asap7/lamphun_gemm/base/$(GEMM_EQUIV_STAGE).def
 	rm -rf $(GEMM_EQUIV_FINAL_DIR)
 	$(call equiv_stages,$(GEMM_EQUIV_FINAL_DIR),lamphun_gemm,$(GEMM_SDC),$(GEMM_RTL),SYNTH_MACRO_LIBS='$(SRAM_LIBS) $(TILE_SLOW_LIB)',$(GEMM_BUILD)/synth.v)
 	$(call equiv_reference,$(GEMM_EQUIV_FINAL_DIR),lamphun_gemm,--remove-port scan_out $(addprefix --lib ,$(SRAM_LIBS) $(TILE_SLOW_LIB)),$(GEMM_RTL))
-	@echo "equiv: netlist of the top's 6_final.odb and job file, log in $(GEMM_EQUIV_FINAL_DIR)/job.log"
+	@echo "equiv: netlist of the top's $(GEMM_EQUIV_STAGE).odb and job file, log in $(GEMM_EQUIV_FINAL_DIR)/job.log"
 	@EQUIV_DIR="$$(readlink -f $(GEMM_EQUIV_FINAL_DIR))" EQUIV_TOP=lamphun_gemm \
-	EQUIV_ODB=$(GEMM_RESULTS)/6_final.odb EQUIV_CUT_PORTS=scan_out EQUIV_CONSTANTS='scan_en 0' \
+	EQUIV_ODB=$(GEMM_RESULTS)/$(GEMM_EQUIV_STAGE).odb EQUIV_CUT_PORTS=scan_out EQUIV_CONSTANTS='scan_en 0' \
 	EQUIV_CLOCKS='core_clk cfg_clk' EQUIV_GOLDEN_X=dont_care EQUIV_CONTROL_RULE=off \
 	EQUIV_LIBS='$(GEMM_EQUIV_LIBS)' EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(GEMM_EQUIV_FINAL_WALL_S) \
 	$(EQUIV_LAYOUT_SCRIPT) $(TOOLS_DIR)/equiv_job.tcl > $(GEMM_EQUIV_FINAL_DIR)/job.log 2>&1
 	$(call equiv_run,$(GEMM_EQUIV_FINAL_DIR))
+
+gemm-equiv-final-scan-out: $(EQUIV_GEMM_BUILD)/results/asap7/lamphun_gemm/base/$(GEMM_EQUIV_STAGE).def
+	rm -rf $(GEMM_EQUIV_FINAL_SCAN_DIR)
+	$(call equiv_stages,$(GEMM_EQUIV_FINAL_SCAN_DIR),lamphun_gemm,$(GEMM_SDC),$(GEMM_RTL),SYNTH_MACRO_LIBS='$(SRAM_LIBS) $(TILE_SLOW_LIB)',$(GEMM_BUILD)/synth.v)
+	$(call equiv_reference,$(GEMM_EQUIV_FINAL_SCAN_DIR),lamphun_gemm,$(addprefix --lib ,$(SRAM_LIBS) $(TILE_SLOW_LIB)),$(GEMM_RTL))
+	@echo "equiv: netlist of the top's $(GEMM_EQUIV_STAGE).odb and job file, log in $(GEMM_EQUIV_FINAL_SCAN_DIR)/job.log"
+	@EQUIV_DIR="$$(readlink -f $(GEMM_EQUIV_FINAL_SCAN_DIR))" EQUIV_TOP=lamphun_gemm \
+	EQUIV_ODB=$(GEMM_RESULTS)/$(GEMM_EQUIV_STAGE).odb EQUIV_CONSTANTS='scan_en 0 test_mode 0' \
+	EQUIV_CLOCKS='core_clk cfg_clk' EQUIV_GOLDEN_X=dont_care EQUIV_CONTROL_RULE=off \
+	EQUIV_LIBS='$(GEMM_EQUIV_LIBS)' EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(GEMM_EQUIV_FINAL_WALL_S) \
+	$(EQUIV_LAYOUT_SCRIPT) $(TOOLS_DIR)/equiv_job.tcl > $(GEMM_EQUIV_FINAL_SCAN_DIR)/job.log 2>&1
+	$(call equiv_run,$(GEMM_EQUIV_FINAL_SCAN_DIR))

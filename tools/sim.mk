@@ -20,7 +20,7 @@ sim_run = $(POPPY) sim --threads $(TOOL_THREADS) $(2) > $(1) 2>&1; status=$$?; \
 	grep -Ei '^(chain|scan shift|x check|core_clk|cfg_clk)|error' $(1); \
 	echo "$(notdir $(1)): exit $$status"; exit $$status
 
-.PHONY: tile-scan-sim gemm-scan-sim x-check x-check-rtl x-check-netlist x-check-routed \
+.PHONY: tile-scan-sim gemm-scan-sim tile-scan-sim-fault gemm-scan-sim-fault x-check x-check-rtl x-check-netlist x-check-routed \
 	x-check-routed-tile x-check-routed-gemm x-check-routed-fault
 
 # ------------------------------------------------------------------------------
@@ -76,6 +76,53 @@ gemm-scan-sim: $(SCAN_GEMM_NETLIST) $(SCAN_GEMM_WORK)/lamphun_tile.v
 		--block $(SCAN_GEMM_WORK)/lamphun_tile.v:$(SCAN_BLOCK_CHAINS) --clock core_clk --clock cfg_clk \
 		--models $(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) --out $(SCAN_GEMM_WORK) > $(SCAN_GEMM_WORK)/chains.log
 	$(call sim_run,$(SCAN_GEMM_WORK)/sim.log,-f $(SCAN_GEMM_WORK)/files.f --top scan_shift_tb -nospecify)
+
+# Fault for the shift: test_mode held at 0, so that the gate at the end of
+# every chain holds its scan output at 0. Every chain must fail with its
+# output at 0 in every sample, each chain counted by its own error line, and
+# the run must end with all of them failed.
+SCAN_TILE_FAULT_WORK = $(SIM_WORK)/tile_scan_fault
+SCAN_GEMM_FAULT_WORK = $(SIM_WORK)/gemm_scan_fault
+
+# $(call scan_fault_run,WORK,TOP)
+define scan_fault_run
+	$(POPPY) sim --threads $(TOOL_THREADS) -f $(1)/files.f --top scan_shift_tb -nospecify > $(1)/sim.log 2>&1; \
+	status=$$?; \
+	chains=$$(grep -c '^$(2) chain [0-9]*:' $(1)/chains.log); \
+	caught=0; missed=""; \
+	for chain in $$(seq 0 $$((chains - 1))); do \
+		if grep -Eq "chain $$chain: [0-9]+ flops, [0-9]+ of [0-9]+ bits wrong .*, 0 of [0-9]+ samples not 0" $(1)/sim.log; then \
+			caught=$$((caught + 1)); \
+		else \
+			missed="$$missed $$chain"; \
+		fi; \
+	done; \
+	grep '^scan shift:' $(1)/sim.log; \
+	echo "sim.log: exit $$status, $$caught of $$chains chains failed at 0 with test_mode at 0"; \
+	if [ $$status -ne 0 ] && [ $$chains -gt 0 ] && [ -z "$$missed" ] && \
+		grep -q "^scan shift: $$chains of $$chains chains failed" $(1)/sim.log; then \
+		echo "caught: every chain fails, its output at 0, with test_mode at 0"; \
+	else \
+		echo "MISSED: chains not failing at 0 with test_mode at 0:$${missed:- none}, exit $$status, log in $(1)/sim.log"; \
+		exit 1; \
+	fi
+endef
+
+tile-scan-sim-fault: $(SCAN_TILE_NETLIST)
+	mkdir -p $(SCAN_TILE_FAULT_WORK)
+	$(PYTHON) $(PROJECT_ROOT)/scripts/scan_shift.py --netlist $< --top lamphun_tile \
+		--chains $(SCAN_TILE_CHAINS) --clock core_clk --hold test_mode=0 \
+		--models $(SIM_CELL_MODELS) --out $(SCAN_TILE_FAULT_WORK) > $(SCAN_TILE_FAULT_WORK)/chains.log
+	$(call scan_fault_run,$(SCAN_TILE_FAULT_WORK),lamphun_tile)
+
+gemm-scan-sim-fault: $(SCAN_GEMM_NETLIST) $(SCAN_GEMM_WORK)/lamphun_tile.v
+	mkdir -p $(SCAN_GEMM_FAULT_WORK)
+	$(PYTHON) $(PROJECT_ROOT)/scripts/scan_shift.py --netlist $< --top lamphun_gemm \
+		$(if $(SCAN_GEMM_CHAINS),--chains $(SCAN_GEMM_CHAINS)) \
+		--block $(SCAN_GEMM_WORK)/lamphun_tile.v:$(SCAN_BLOCK_CHAINS) --clock core_clk --clock cfg_clk \
+		--hold test_mode=0 --models $(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) --out $(SCAN_GEMM_FAULT_WORK) \
+		> $(SCAN_GEMM_FAULT_WORK)/chains.log
+	$(call scan_fault_run,$(SCAN_GEMM_FAULT_WORK),lamphun_gemm)
 
 # ------------------------------------------------------------------------------
 # Four-state check of the outputs after reset
