@@ -60,7 +60,8 @@ step function-tile-1200 signoff run signoff/lamphun_tile_1200.toml --only lock,d
 # ------------------------------------------------------------------------------
 step tile-place   make tile-place-global tile-flow-check tile-floorplan-check
 step tile-spares  make spare-faults SPARE_FAULT_LEVEL=tile
-step tile-equiv   make tile-equiv
+step tile-scan-gates make scan-gate-faults SCAN_FAULT_LEVEL=tile
+step tile-equiv   make tile-equiv tile-equiv-scan-out
 step tile-early   signoff run signoff/lamphun_tile.toml --early build/lamphun_tile/results/asap7/lamphun_tile/base/3_3_place_gp.def --out build/signoff/ci_early_tile
 step tile-early-1200 signoff run signoff/lamphun_tile_1200.toml --early build/lamphun_tile/results/asap7/lamphun_tile/base/3_3_place_gp.def --out build/signoff/ci_early_tile_1200
 step gemm-synth   make tile-views-placed gemm-synth

@@ -71,8 +71,9 @@ step tile-signoff      signoff_grades lamphun_tile
 step tile-placed       make tile-floorplan-check TILE_FLOORPLAN_DEF=$tile_placed.def
 step tile-floorplan    make tile-floorplan-check TILE_FLOORPLAN_DEF=$tile_final.def
 step tile-spares       make spare-faults SPARE_FAULT_LEVEL=tile SPARE_FAULT_DEF=$PWD/$tile_final.def
-step tile-scan         make tile-scan-sim SCAN_TILE_ODB=$PWD/$tile_final.odb
-step tile-equiv        make tile-equiv-final
+step tile-scan-gates   make scan-gate-faults SCAN_FAULT_LEVEL=tile SCAN_FAULT_DEF=$PWD/$tile_final.def
+step tile-scan         make tile-scan-sim tile-scan-sim-fault SCAN_TILE_ODB=$PWD/$tile_final.odb
+step tile-equiv        make tile-equiv-final tile-equiv-final-scan-out
 step tile-opcode       make tile-opcode-check tile-opcode-fault tile-opcode-def-fault
 
 # ------------------------------------------------------------------------------
@@ -83,8 +84,9 @@ step gemm-signoff      signoff_grades lamphun_gemm
 step gemm-placed       make gemm-check
 step gemm-floorplan    make gemm-check-final
 step gemm-spares       make spare-faults SPARE_FAULT_LEVEL=gemm SPARE_FAULT_DEF=$PWD/$gemm_final.def
-step gemm-scan         make gemm-scan-sim SCAN_GEMM_ODB=$PWD/$gemm_final.odb
-step gemm-equiv        make gemm-equiv-final
+step gemm-scan-gates   make scan-gate-faults SCAN_FAULT_LEVEL=gemm SCAN_FAULT_DEF=$PWD/$gemm_final.def
+step gemm-scan         make gemm-scan-sim gemm-scan-sim-fault SCAN_GEMM_ODB=$PWD/$gemm_final.odb
+step gemm-equiv        make gemm-equiv-final gemm-equiv-final-scan-out
 
 # ------------------------------------------------------------------------------
 # Across the levels
