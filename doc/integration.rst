@@ -551,6 +551,23 @@ Every chain shifts end to end in the project's scan simulation on the
 routed layouts (``make gemm-scan-sim``, c01).
 No test patterns are delivered.
 
+Each chain ends in a two-input AND gate with ``test_mode`` at its scan
+output, so every bit of ``scan_out`` is 0 while ``test_mode`` is 0, as the
+RTL ties it.
+The gates stand at the tile's four outputs and at the top's outputs 32 to
+49; ports 0 to 31 carry the tiles' gated outputs.
+In shift the gate is one more cell between a chain's last flip-flop and its
+port, within the 5.0 ns period.
+The tile's timing model therefore has an arc from ``test_mode`` to each
+``scan_out`` bit, which a chip that holds ``test_mode`` at 0 turns off with
+the other test arcs (section 1).
+With ``test_mode`` held at 0 in the scan simulation, every chain fails and
+its output stays 0 in every cycle (``make tile-scan-sim-fault`` and
+``make gemm-scan-sim-fault``, c03 and c05).
+Release 1.6's layouts were built before the gates and drive ``scan_out``
+from each chain's last flip-flop, so there it is unknown after reset until
+the chains are loaded.
+
 10 Interrupt
 ============
 

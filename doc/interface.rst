@@ -49,13 +49,14 @@ Port                        Dir    Width  Clock     Function
 ``scan_en``                 in     1      both      scan shift enable
 ``test_mode``               in     1      both      test mode: clock gates open, resets from ports
 ``scan_in``                 in     50     both      scan chain inputs
-``scan_out``                out    50     both      scan chain outputs
+``scan_out``                out    50     both      scan chain outputs, 0 while ``test_mode`` is 0
 ==========================  =====  =====  ========  ==========================================
 
 The scan chains are listed in the specification, section 7.3.
-In functional operation ``scan_en`` and ``test_mode`` must be 0.
+In functional operation ``scan_en`` and ``test_mode`` must be 0, and every
+bit of ``scan_out`` is then 0.
 Every input except the clocks and resets is sampled by a flip-flop, and every
-output comes from a flip-flop.
+output except ``scan_out`` comes from a flip-flop.
 The one path from an input to an output register is ``m_axis_res_tready``,
 which drives the load enable of the result output register in the same
 cycle (2.3).

@@ -549,6 +549,15 @@ Scan ports      Chains   Content
 49              1        the top's cfg_clk flip-flops
 ==============  =======  ===============================================
 
+While ``test_mode`` is 0 every scan output is 0.
+Each chain that a level stitches itself therefore ends in a two-input AND
+gate whose other input is ``test_mode``, in place of the port buffer of its
+scan output: the tile's four chains and the top's chains 32 to 49.
+The top's ports 0 to 31 carry the tiles' gated outputs and have no gate of
+their own.
+In shift the gate is one more cell on the path from a chain's last
+flip-flop to its port, timed at 5.0 ns.
+
 8 Ports and budgets
 ===================
 
@@ -572,7 +581,8 @@ The scan inputs and outputs carry no data in functional mode, so there they
 only have to settle within the cycle and get 100 ps outside.
 In shift mode, at 5 ns, every port gets 420 ps.
 Every input goes straight to a flip-flop and every output comes straight
-from one, except for the path of 8.2.
+from one, except for the path of 8.2 and the scan outputs, which pass the
+gates of section 7.3.
 
 8.2 Result ready path
 ---------------------

@@ -145,3 +145,7 @@ sp04,2026-12-25,both,scan shift power and IR,,,,,,,,release 1.6 layouts (p05 k06
 sp05,2026-12-25,both,scan shift power and IR,,,,,,,,as sp04 against the 1.2 GHz records; the same shift figures and ratios; PASS; see shift_power.rst
 r09,2026-12-25,both,make signoff,0.027,,0.007,40,0,7085,42271,fresh clone of 4738c25 beside the locked documents; --release -j 6; SIGNOFF PASS in all four configurations (tile 28 top 30); 27 of 29 steps; failed x-check-routed (scan_out) and clock-alignment (+17.9 ps SS) as listed; tile DEF fff885db equal p05; top DEF 1e5f95e7 equal k06; see release_1.6.rst
 v08,2026-12-25,both,views,,,,,,,,make views in r09's clone; 40 views with both grades' SDC; 48 of 48 read-backs; top on the tile's views setup +131.0 and +27.0 ps SS hold +6.6 ps FF; see release_1.6.rst
+c03,2026-12-25,lamphun_tile,scan outputs,,,,,,,,tile built from these sources to 6_final at the 1.2 GHz grade with release 1.6's clock tree; 4 scan_out gates; chains 618 618 618 616; floorplan check 0 failed on 3_3 and 6_final (60.3% routed); flow check 0 findings; scan gate faults 3 of 3 on both; shift 4 chains pass and 4 of 4 fail at 0 with test_mode at 0 (release tile p05 misses all 4); x-check-routed-tile pass (p05 fails on scan_out); equivalence with and without scan_out at 3_3 and 6_final (p05 not equivalent at scan_out[0]); pins equal release 1.4's; the flow's tree estimate +4.5 ps SS and +20.0 ps hold FF; see scan_outputs.rst
+c04,2026-12-25,lamphun_gemm,scan outputs,,,,,,,,top placed on c03's placed views as CI builds it; 18 scan_out gates on chains 32 to 49; floorplan check 0 failed; scan gate faults 3 of 3; equivalence at 3_place with and without scan_out (k06 not equivalent at scan_out[32]); see scan_outputs.rst
+c05,2026-12-25,both,scan outputs,,,,,,,,top routed on c03's routed views; 18 gates in 6_final; floorplan check 0 failed; scan gate faults 3 of 3; shift 50 chains pass and 50 of 50 fail at 0 with test_mode at 0; x-check-routed pass at both levels and its fault fails; equivalence with and without scan_out; pins equal release 1.4's; gate 56.5 ps at SS in shift; see scan_outputs.rst
+c06,2026-12-25,both,make ci,,,,,,,,fresh build folder with the scan gate faults and tile-equiv-scan-out added; 15 of 15 steps passed in 1023 s at TOOL_THREADS=4 beside other sessions' runs; the two new runs took 28 s and about 40 s; see scan_outputs.rst
