@@ -147,3 +147,7 @@ r09,2026-12-25,both,make signoff,0.027,,0.007,40,0,7085,42271,fresh clone of 473
 v08,2026-12-25,both,views,,,,,,,,make views in r09's clone; 40 views with both grades' SDC; 48 of 48 read-backs; top on the tile's views setup +131.0 and +27.0 ps SS hold +6.6 ps FF; see release_1.6.rst
 tc01,2026-12-25,lamphun_tile,clock tree report,,,,,,27.2,114,make tile-clock-reports on p05 rebuilt (DEF fff885db); 6_final insertion with derate SS 231.2 FF 127.4 TT 165.0 ps (FF/SS 0.551) equal to the lead files; 4_cts 244.8/134.4 ps; register skew 6.9 ps SS 10.6 ps FF; levels 5 to 6; 112 RVT buffers and 2 ICGx1 (area and cells of the tree); clock power TT 0.891/0.999 mW with s14 workload activity; see tile_clock.rst
 m08,2026-12-25,lamphun_tile,reset proofs by steps,,,,,,,,make reset-proofs-induction on c949f75: tile 93 gemm 99 gemm 10 and the tile east of a mutant pass all five steps by k-induction of length 3 unbounded; 66 120 57 and 107 s with the reach check; reach at cycle 39 in each; m07's east code rule for tile 93 fails at cycle 36; mutant 19 fails step 2 at cycle 1 (make reset-proofs-induction-fault); see proofs_1.7.rst
+c03,2026-12-25,lamphun_tile,scan outputs,,,,,,,,tile built from these sources to 6_final at the 1.2 GHz grade with release 1.6's clock tree; 4 scan_out gates; chains 618 618 618 616; floorplan check 0 failed on 3_3 and 6_final (60.3% routed); flow check 0 findings; scan gate faults 3 of 3 on both; shift 4 chains pass and 4 of 4 fail at 0 with test_mode at 0 (release tile p05 misses all 4); x-check-routed-tile pass (p05 fails on scan_out); equivalence with and without scan_out at 3_3 and 6_final (p05 not equivalent at scan_out[0]); pins equal release 1.4's; the flow's tree estimate +4.5 ps SS and +20.0 ps hold FF; see scan_outputs.rst
+c04,2026-12-25,lamphun_gemm,scan outputs,,,,,,,,top placed on c03's placed views as CI builds it; 18 scan_out gates on chains 32 to 49; floorplan check 0 failed; scan gate faults 3 of 3; equivalence at 3_place with and without scan_out (k06 not equivalent at scan_out[32]); see scan_outputs.rst
+c05,2026-12-25,both,scan outputs,,,,,,,,top routed on c03's routed views; 18 gates in 6_final; floorplan check 0 failed; scan gate faults 3 of 3; shift 50 chains pass and 50 of 50 fail at 0 with test_mode at 0; x-check-routed pass at both levels and its fault fails; equivalence with and without scan_out; pins equal release 1.4's; gate 56.5 ps at SS in shift; see scan_outputs.rst
+c06,2026-12-25,both,make ci,,,,,,,,fresh build folder with the scan gate faults and tile-equiv-scan-out added; 15 of 15 steps passed in 1023 s at TOOL_THREADS=4 beside other sessions' runs; the two new runs took 28 s and about 40 s; see scan_outputs.rst
