@@ -51,10 +51,6 @@ if {![info exists ::env(FLOW_TEST_PORTS_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
     # Functional mode: test_enable of the clock gates is off.
     set_case_analysis 0 [get_ports test_mode]
-} else {
-    # test_mode is static in both modes. Its path through the scan output
-    # gates would otherwise take both port budgets in one cycle.
-    set_false_path -from [get_ports test_mode] -to [get_ports {scan_out[*]}]
 }
 
 # ------------------------------------------------------------------------------
@@ -100,5 +96,12 @@ set_output_delay {*}$outside -min 0 $edge_outputs
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -max $outside_delay $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
+
+# test_mode is static in every mode. Where the layout flow leaves it free, it
+# arrives with the clock edge, since its path through the scan output gates
+# would otherwise take both port budgets in one cycle.
+if {[info exists ::env(FLOW_TEST_PORTS_FREE)]} {
+    set_input_delay {*}$outside -max 0 [get_ports test_mode]
+}
 set_output_delay {*}$outside -max $outside_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
