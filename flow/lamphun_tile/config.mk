@@ -71,10 +71,9 @@ export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
-# The tree starts at the north clock pin. Skew is bounded at 20 ps, because
-# the builder otherwise spends skew on timing and the hop between tiles
-# allows 15 ps between the clock pins of neighbours.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(LAYOUT_TREE_ARGS)
+# The tree is the tile's own (clock_tree.tcl, ahead of the tree step). The
+# builder keeps it and only gives its upper nets a wider rule.
+export CTS_ARGS = $(LAYOUT_TREE_ARGS)
 export PRE_CTS_TCL  = $(TILE_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(TILE_FLOW_DIR)/cts_post.tcl
 

@@ -134,7 +134,7 @@ tile-place: $(TILE_RESULTS)/3_place.def
 # Clock tree, with repair against the tree's port budgets
 # ------------------------------------------------------------------------------
 $(TILE_STAMPS)/cts.sha: $(TILE_RESULTS)/3_place.def $(TILE_CONFIG) $(TILE_SDC) \
-		$(addprefix $(PROJECT_ROOT)/flow/lamphun_tile/,cts_pre.tcl cts_post.tcl scan_order.tcl) \
+		$(addprefix $(PROJECT_ROOT)/flow/lamphun_tile/,cts_pre.tcl clock_tree.tcl cts_post.tcl scan_order.tcl) \
 		$(PROJECT_ROOT)/flow/scan_tree.tcl $(PROJECT_ROOT)/flow/spare_plan.tcl FORCE
 	$(call tile_stamp,$(TILE_DONT_USE))
 
