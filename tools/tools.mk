@@ -18,9 +18,11 @@ LAYOUT_SCRIPT  = $(LAYPNR) -no_init -no_splash -threads $(TOOL_THREADS) -exit
 include $(TOOLS_DIR)/equiv.mk
 include $(TOOLS_DIR)/sim.mk
 
-# Clock-tree options of the layout tool that OpenROAD lacks: its tree builder
-# spends skew on timing unless the skew is bounded.
-TILE_LAYOUT_TREE_ARGS = -max_skew 20
+# Clock-tree options of the layout tool that OpenROAD lacks. The tile's tree
+# is built by its own script, so the builder keeps it and only rules its
+# upper nets; at the top the builder spends skew on timing unless the skew
+# is bounded.
+TILE_LAYOUT_TREE_ARGS = -keep_tree -apply_ndr half
 GEMM_LAYOUT_TREE_ARGS = -max_skew 20
 
 # Hook ahead of global route: the layout tool's repair also buffers against
