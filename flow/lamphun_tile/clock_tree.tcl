@@ -8,19 +8,22 @@ set db [ord::get_db]
 # ------------------------------------------------------------------------------
 # Cells and sizes
 # ------------------------------------------------------------------------------
-# The gate drives one root cell beside it, the root up to eight branch
-# cells, each branch eight leaves, and each leaf about 34 register clock
-# pins. A gate with few registers gets a smaller root, sized below so that
-# both gates' registers are clocked together.
+# A buffer under the north clock pin drives the trunk down the tile's long
+# axis to the gates at the centre of their registers, so that the port
+# meets a buffer and the trunk is no load on the top's stage. The array's
+# gate drives eight branch cells, each branch eight leaves, and each leaf
+# about 34 register clock pins. A gate with one branch drives it through a
+# root cell, sized below so that both gates' registers are clocked together.
 #
 # The thresholds set how the delay scales from SS to FF, which the top's
-# tree to the tile pin has to follow (about 0.62). At placement, SLVT
-# throughout gave 148.7 ps at SS and a ratio of 0.650, LVT throughout
-# 167.0 ps and 0.614, and an SLVT gate and root over LVT branches and
-# leaves 161.4 ps and 0.627.
-set gate_master       ICGx5_ASAP7_75t_SL
+# path to the tile pin has to follow (about 0.62). With a root under each
+# gate, SLVT throughout gave 148.7 ps at SS on placement estimates and a
+# ratio of 0.650, LVT throughout 167.0 ps and 0.614. The tree below, an LVT
+# pin buffer, SLVT gates and root, LVT branches and leaves, gave 165.5 ps
+# and 0.626, with 10.9 ps between the earliest and latest register.
+set pin_master        BUFx16f_ASAP7_75t_L
+set gate_master       ICGx8DC_ASAP7_75t_SL
 set root_flavour      SL
-set root_master       BUFx24_ASAP7_75t_$root_flavour
 set light_root_master BUFx10_ASAP7_75t_$root_flavour
 set branch_master     BUFx16f_ASAP7_75t_L
 set leaf_master       BUFx12f_ASAP7_75t_L
@@ -106,16 +109,29 @@ if {[llength [register_sinks $clock_net]] > 0} {
     error "clock_tree.tcl: registers on core_clk ahead of the clock gates"
 }
 
-set cell_count 0
-set tree_cells {}
+# Trunk from the clock pin
+set pin_box [lindex [[lindex [[$block findBTerm core_clk] getBPins] 0] getBoxes] 0]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set pin_y [expr {[[$block getCoreArea] yMax] - 2 * $row_height}]
+set trunk_net [tree_cell $pin_master clk_pin_buffer $clock_net $pin_x $pin_y]
+# The netlist keeps the gates from synthesis, so they are freed for the
+# move, the swap and the new trunk.
+foreach gate $gates {
+    $gate setDoNotTouch 0
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $trunk_net
+}
+
+set cell_count 1
+set tree_cells {clk_pin_buffer}
 set gate_pins {}
+set gate_names {}
 foreach gate $gates {
     set gate_net [[$gate findITerm GCLK] getNet]
     set sinks [register_sinks $gate_net]
 
-    # Gate at the centre of its registers, in the kit's fastest flavour. The
-    # netlist keeps the gate from synthesis, so it is freed for the swap.
-    $gate setDoNotTouch 0
+    # Gate at the centre of its registers, in the kit's fastest flavour
     $gate swapMaster [$db findMaster $gate_master]
     lassign [mean_place $sinks] gate_x gate_y
     $gate setLocation [expr {$gate_x - [[$gate getMaster] getWidth] / 2}] $gate_y
@@ -127,13 +143,17 @@ foreach gate $gates {
     set leaf_depth [expr {max(1, round(log(double([llength $sinks]) / $leaf_sinks) / log(2)))}]
     set branch_depth [expr {max(0, $leaf_depth - round(log($leaves_per_branch) / log(2)))}]
     set prefix "clk_[string map {. _} [$gate getName]]"
+    dict set gate_names $prefix [$gate getName]
     foreach sink $sinks {
         [lindex $sink 0] disconnect
     }
 
-    set master [expr {$branch_depth >= 2 ? $root_master : $light_root_master}]
-    set root_net [tree_cell $master "${prefix}_root" $gate_net $gate_x [expr {$gate_y + [[$gate getMaster] getHeight]}]]
-    lappend tree_cells "${prefix}_root"
+    if {$branch_depth >= 2} {
+        set root_net $gate_net
+    } else {
+        set root_net [tree_cell $light_root_master "${prefix}_root" $gate_net $gate_x [expr {$gate_y + [[$gate getMaster] getHeight]}]]
+        lappend tree_cells "${prefix}_root"
+    }
 
     set branch_index 0
     set leaf_index 0
@@ -184,17 +204,25 @@ dict for {prefix pins} $gate_pins {
         continue
     }
     set root [$block findInst "${prefix}_root"]
+    if {$root eq "NULL"} {
+        set root [$block findInst [dict get $gate_names $prefix]]
+        set sizes {ICGx2 ICGx3 ICGx4 ICGx5 ICGx4DC ICGx5p33DC ICGx6p67DC ICGx8DC}
+        set flavour SL
+    } else {
+        set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+        set flavour $root_flavour
+    }
     set best {}
-    foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24} {
-        $root swapMaster [$db findMaster ${size}_ASAP7_75t_$root_flavour]
+    foreach size $sizes {
+        $root swapMaster [$db findMaster ${size}_ASAP7_75t_$flavour]
         set error [expr {abs([mean_arrival $pins] - $aim)}]
         if {$best eq "" || $error < [lindex $best 1]} {
             set best [list $size $error]
         }
     }
-    $root swapMaster [$db findMaster [lindex $best 0]_ASAP7_75t_$root_flavour]
-    puts [format "clock_tree.tcl: %s_root is %s, %.1f ps from the mean of %s at SS" \
-        $prefix [lindex $best 0] [lindex $best 1] $largest]
+    $root swapMaster [$db findMaster [lindex $best 0]_ASAP7_75t_$flavour]
+    puts [format "clock_tree.tcl: %s is %s, %.1f ps from the mean of %s at SS" \
+        [$root getName] [lindex $best 0] [lindex $best 1] $largest]
 }
 
 # Repair and the tree step keep the cells placed here.
