@@ -109,11 +109,12 @@ export POST_CTS_TCL           = $(GEMM_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MACRO_CLOCK_ADVANCE_PS = 60
 export TILE_CLOCK_MARGIN_PS   = 35
+export TILE_CLOCK_ADVANCE_PS  = 75
 export TILE_CLOCK_BRANCHES    = 0
 # What the estimates at global route still miss against extraction, per
 # tile or for all: the tiles' mean late arrival less the top's in the flat
 # session at SS.
-export TILE_CLOCK_RESIDUAL_PS = 0
+export TILE_CLOCK_RESIDUAL_PS = -4.5 -6.4 -8.4 -7.7 -9.4 -10.5 -9.6 -8.9
 export HOLD_SLACK_MARGIN      = 15
 # Hold repair may spend setup down to this margin. At 0 it strung six hold
 # buffers onto m_axis_res_tready's path to the result port's registers, and

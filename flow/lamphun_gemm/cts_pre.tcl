@@ -29,3 +29,18 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
+
+# --------------------------------------------------------------------------
+# Tile pins ahead of the balance
+# --------------------------------------------------------------------------
+# The builder balances each tile's clock pin by the insertion delay of the
+# tile's view, which is taken without the derates that the aim counts, and
+# a first stage at the pin then lands 25 to 33 ps after the aim. A negative
+# latency on each tile's pin has the tree reach it TILE_CLOCK_ADVANCE_PS
+# earlier, so that the stages start at least TILE_CLOCK_MARGIN_PS ahead of
+# the aim and the trim only adds delay (tile_clock.tcl).
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "lamphun_tile"} {
+        set_clock_latency -clock core_clk [expr {-$::env(TILE_CLOCK_ADVANCE_PS)}] [get_pins "[$inst getName]/core_clk"]
+    }
+}

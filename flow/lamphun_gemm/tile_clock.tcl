@@ -14,10 +14,16 @@
 # whose leaf cannot land TILE_CLOCK_MARGIN_PS ahead of its aim leaves it
 # for a branch of its own from an earlier tap point of the tree, and stages
 # at the pin then only add delay up to the aim. Without it every tile keeps
-# its leaf, and a tile that its fastest stage leaves late stays so. Branch
-# and stages are RVT buffers, the cells of the tile's own root path, so that
-# the lead scales from SS to FF as the tile's own tree does.
-
+# its leaf, and a tile that its fastest stage leaves late stays so.
+#
+# The tiles are aligned at SS, so each tile's FF offset is the sum over its
+# path of the SS delay times the difference of that part's FF-to-SS ratio
+# from the ratio of the mean path to the top's registers (0.643 in k08).
+# The top's tree reaches the stages at a ratio of 0.70 to 0.71, since its
+# branch to the tiles runs on long wires, and leaves the tiles 13 to 15 ps
+# late at FF. The stages take that out at a low ratio, so they are RVT
+# buffers (0.50 to 0.56 from the Liberty tables); of SLVT and LVT ones
+# (0.63) the tiles stayed 6 to 10 ps late at FF.
 set ::tile_clock_cells {
     BUFx24_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12_ASAP7_75t_R
     BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx5_ASAP7_75t_R
