@@ -201,12 +201,13 @@ skew-check: $(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/skew/$(corner)/status
 # Tiles clocked with the top
 # ------------------------------------------------------------------------------
 # Specification, section 9.4: each tile's registers are clocked with the
-# top's. At SS the mean late arrival over each tile's registers, and the flat
-# reference of the port budgets, stay within ALIGN_LIMIT_PS of the top's own;
-# the FF figures are reported beside them.
+# top's. At SS and at FF the mean late arrival over each tile's registers,
+# and the flat reference of the port budgets, stay within ALIGN_LIMIT_PS of
+# the top's own. The FF-to-SS ratios of each tile's path (the top's tree, its
+# stages and the tile's own tree) are printed after both corners.
 ALIGN_LIMIT_PS   ?= 5
 ALIGN_BINDING_SS := 1
-ALIGN_BINDING_FF := 0
+ALIGN_BINDING_FF := 1
 
 $(FLAT_BUILD)/alignment/%/status: flat_ready $(FLAT_SEQ) $(FLAT_TOP_NETLIST) FORCE
 	$(call flat_session,$(PROJECT_ROOT)/scripts/clock_alignment.tcl,func,$*,$(@D),ALIGN_LIMIT_PS=$(ALIGN_LIMIT_PS) ALIGN_BINDING=$(ALIGN_BINDING_$*))
@@ -229,6 +230,18 @@ clock-alignment: $(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/alignment/$(corn
 	  grep '^over' $$dir/alignment.rpt | sed 's/^/    /'; \
 	  if [ "$$(cat $$dir/status)" != 0 ] || echo "$$line" | grep -q 'FAIL$$'; then failed=1; fi; \
 	done; \
+	if [ -f $(FLAT_BUILD)/alignment/SS/summary.txt ] && [ -f $(FLAT_BUILD)/alignment/FF/summary.txt ]; then \
+	  awk 'FNR == 1 { corner++ } { value[corner, $$1] = $$2 } \
+	    $$1 ~ /_tree_late$$/ && corner == 1 { tile = $$1; sub(/_tree_late$$/, "", tile); tiles[++count] = tile } \
+	    END { printf "%-18s %-24s %-24s %-24s\n", "late arrival, ps", "top tree SS FF ratio", "stages SS FF ratio", "tile SS FF ratio"; \
+	      for (i = 1; i <= count; i++) { t = tiles[i]; line = sprintf("%-18s", t); \
+	        split("tree_late stage_late insertion_late", keys, " "); \
+	        for (k = 1; k <= 3; k++) { ss = value[1, t "_" keys[k]]; ff = value[2, t "_" keys[k]]; \
+	          line = line sprintf(" %7.1f %7.1f %6.3f  ", ss, ff, (ss > 0 ? ff / ss : 0)) } \
+	        print line; print "  stage cells " value[1, t "_stage_cells"] } }' \
+	    $(FLAT_BUILD)/alignment/SS/summary.txt $(FLAT_BUILD)/alignment/FF/summary.txt \
+	    | tee $(FLAT_BUILD)/alignment/ratios.txt; \
+	fi; \
 	echo "top at $(FLAT_TOP_STAGE) ($(FLAT_STAGE_NOTE)); reports in $(FLAT_BUILD)/alignment"; \
 	if [ $$failed -ne 0 ]; then echo "clock-alignment: FAIL"; exit 1; fi; \
 	echo "clock-alignment: PASS"

@@ -83,6 +83,26 @@ foreach tile $tiles {
 }
 
 # ------------------------------------------------------------------------------
+# Stages at the tile pins
+# ------------------------------------------------------------------------------
+# The top's stages in front of each tile's pin (tile_clock_N_a, _b, ...,
+# where N is the tile's index): their cells, their late delay, and the
+# arrival at the first one's input, which is the top's own tree.
+set stages [dict create]
+foreach tile $tiles {
+    regexp {\[([0-9]+)\]} $tile -> index
+    set cells [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} \
+        [get_cells -quiet "tile_clock_${index}_*"]]
+    if {![llength $cells]} {
+        error "no stage of the top in front of $tile"
+    }
+    set tree_late [lindex [arrival [get_pins [get_full_name [lindex $cells 0]]/A]] 1]
+    set last_late [lindex [arrival [get_pins [get_full_name [lindex $cells end]]/Y]] 1]
+    dict set stages $tile [list $tree_late [expr {$last_late - $tree_late}] \
+        [join [lmap cell $cells {get_property [$cell liberty_cell] name}] ,]]
+}
+
+# ------------------------------------------------------------------------------
 # References
 # ------------------------------------------------------------------------------
 # The flat reference is the mean over every register of the block, as the
@@ -125,6 +145,10 @@ foreach name [concat top $tiles] {
     puts $summary [format "%s_late_less_top %.1f" $name $offset]
     puts $summary [format "%s_pin_late %.1f" $name $pin_late]
     puts $summary [format "%s_insertion_late %.1f" $name $insertion]
+    lassign [dict get $stages $name] tree_late stage_late stage_cells
+    puts $summary [format "%s_tree_late %.1f" $name $tree_late]
+    puts $summary [format "%s_stage_late %.1f" $name $stage_late]
+    puts $summary [format "%s_stage_cells %s" $name $stage_cells]
 }
 set tile_offsets [lmap tile $tiles { expr {[domain_mean $tile late] - $top_late} }]
 set worst_offset [lindex [lsort -real -command {apply {{a b} {expr {abs($a) < abs($b) ? -1 : abs($a) > abs($b)}}}} $tile_offsets] end]
@@ -137,6 +161,12 @@ puts $handle [format "tile less top, mean of the tiles  %8.1f ps (largest %.1f)"
 puts $handle [format "tile pins, mean late              %8.1f ps" $pin_late]
 puts $handle [format "top mean less tile pins           %8.1f ps (the lead as built)" [expr {$top_late - $pin_late}]]
 puts $handle [format "tile insertion, mean late         %8.1f ps" [expr {$tile_late - $pin_late}]]
+puts $handle ""
+puts $handle [format "%-18s %9s %9s  %s" domain "tree late" "stages" "stage cells"]
+foreach name $tiles {
+    lassign [dict get $stages $name] tree_late stage_late stage_cells
+    puts $handle [format "%-18s %9.1f %9.1f  %s" $name $tree_late $stage_late $stage_cells]
+}
 puts $handle ""
 puts $handle [format "flat reference, midpoint mean     %8.1f ps over %d registers (budget helper %.1f)" $flat_mid $all_count $budget_mean]
 puts $handle [format "top-only reference, midpoint mean %8.1f ps over %d registers" $top_mid [dict get $sums top count]]
