@@ -20,10 +20,11 @@ include $(TOOLS_DIR)/sim.mk
 
 # Clock-tree options of the layout tool that OpenROAD lacks. The tile's tree
 # is built by its own script, so the builder keeps it and only rules its
-# upper nets; at the top the builder spends skew on timing unless the skew
-# is bounded.
+# upper nets. At the top the builder spends skew on timing unless the skew
+# is bounded, and builds the latency set on a tile's clock pin as a lead of
+# that pin only with -latency_as_skew.
 TILE_LAYOUT_TREE_ARGS = -keep_tree -apply_ndr half
-GEMM_LAYOUT_TREE_ARGS = -max_skew 20
+GEMM_LAYOUT_TREE_ARGS = -max_skew 20 -latency_as_skew
 
 # Hook ahead of global route: the layout tool's repair also buffers against
 # crosstalk, which no limit of the top asks for.
