@@ -1,5 +1,5 @@
 # ==============================================================================
-# scan_out_gates.tcl : scan output port buffers replaced by test_mode gates
+# scan_out_gates.tcl : test_mode gates ahead of the scan output buffers
 # ==============================================================================
 
 source [file join [file dirname [info script]] scan_gate.tcl]
@@ -23,11 +23,12 @@ if {[llength $mode_loads] == 1 && [scan_gate::is_buffer [lindex $mode_loads 0]]}
 }
 
 # ------------------------------------------------------------------------------
-# Gates in place of the port buffers
+# Gates ahead of the port buffers
 # ------------------------------------------------------------------------------
 # Chains below GATE_FIRST_CHAIN pass through blocks that gate their own.
-# Each gate takes the port buffer's place, and legalization moves it to a
-# site with the rest.
+# Each gate goes where the port buffer is, and legalization moves it to a
+# site beside it. The buffer stays, since sign-off wants a buffer between
+# every output port and the logic.
 set chain $::env(GATE_FIRST_CHAIN)
 set gates 0
 while {[set bterm [$block findBTerm scan_out\[$chain\]]] ne "NULL"} {
@@ -40,15 +41,18 @@ while {[set bterm [$block findBTerm scan_out\[$chain\]]] ne "NULL"} {
         error "scan_out_gates.tcl: scan_out\[$chain\] has loads inside the block"
     }
     set buffer [$output getInst]
-    set chain_net [[$buffer findITerm A] getNet]
+    set buffer_input [$buffer findITerm A]
+    set chain_net [$buffer_input getNet]
     lassign [$buffer getLocation] x y
     set orient [$buffer getOrient]
-    odb::dbInst_destroy $buffer
+    set gate_net [odb::dbNet_create $block $scan_gate::prefix${chain}_net]
+    $buffer_input disconnect
+    $buffer_input connect $gate_net
 
     set gate [odb::dbInst_create $block $gate_master $scan_gate::prefix$chain]
     [$gate findITerm A] connect $chain_net
     [$gate findITerm B] connect $mode_net
-    [$gate findITerm Y] connect $port_net
+    [$gate findITerm Y] connect $gate_net
     $gate setOrient $orient
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
