@@ -551,8 +551,10 @@ Scan ports      Chains   Content
 
 While ``test_mode`` is 0 every scan output is 0.
 Each chain that a level stitches itself therefore ends in a two-input AND
-gate whose other input is ``test_mode``, in place of the port buffer of its
-scan output: the tile's four chains and the top's chains 32 to 49.
+gate whose other input is ``test_mode``, placed beside the port buffer of
+its scan output: the tile's four chains and the top's chains 32 to 49.
+The port buffer stays, because sign-off requires a buffer between every
+output port and the logic.
 The top's ports 0 to 31 carry the tiles' gated outputs and have no gate of
 their own.
 In shift the gate is one more cell on the path from a chain's last

@@ -23,10 +23,13 @@ both sides.
 Each chain that a level stitches itself now ends in a two-input AND gate,
 ``scan_out_gate_CHAIN`` (AND2x2_ASAP7_75t_L), whose other input is
 ``test_mode``.
-After global placement the port buffer that placement puts on each scan
-output gives way to the gate, at the buffer's place, and legalization
-moves it onto a site: 4 gates in the tile and 18 on the top's chains 32 to
-49.
+After global placement the gate goes in ahead of the port buffer that
+placement puts on each scan output, at the buffer's place, and
+legalization moves it onto a site beside the buffer: 4 gates in the tile
+and 18 on the top's chains 32 to 49.
+The gate first took the buffer's place, as the plan had it, and sign-off's
+electrical check then failed the tile on ``scan_out[0]`` to ``[2]``, which
+met logic with no buffer between, so the buffer stays.
 The top's ports 0 to 31 carry the tiles' gated outputs and have no gate of
 their own.
 At the top ``test_mode`` is taken after its port buffer, and repair takes
@@ -35,9 +38,10 @@ The chains stitched again along the clock tree end on the gate, and the
 chain lengths are unchanged (tile 618, 618, 618 and 616; top 683 on chains
 32 to 37, 682 on 38 to 48, 236 on 49).
 No flip-flop and no pin is added.
-While the layout flow leaves the test ports free, the tile's SDC takes the
-path from ``test_mode`` through the gates to ``scan_out`` off the timing,
-because its 456 ps in and 456 ps out would not fit the 833 ps cycle.
+While the layout flow leaves the test ports free, the tile's SDC has
+``test_mode`` arrive with the clock edge, because its path through the
+gates to ``scan_out`` with 456 ps in and 456 ps out would not fit the
+833 ps cycle.
 Sign-off reads the SDC with the test ports held, where the path is
 constant, so its modes do not change.
 
