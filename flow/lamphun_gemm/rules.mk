@@ -204,7 +204,8 @@ gemm-route: $(GEMM_RESULTS)/5_2_route.def
 # ------------------------------------------------------------------------------
 # The final report writes 6_final.odb, .def, .v and the extracted .spef;
 # the stream merges the tile's GDS.
-$(GEMM_STAMPS)/final.sha: $(GEMM_RESULTS)/5_2_route.def $(GEMM_CONFIG) FORCE
+$(GEMM_STAMPS)/final.sha: $(GEMM_RESULTS)/5_2_route.def $(GEMM_CONFIG) \
+		$(PROJECT_ROOT)/flow/lamphun_gemm/tile_clock_final.tcl FORCE
 	$(gemm_stamp)
 
 $(GEMM_RESULTS)/6_final.def: $(GEMM_STAMPS)/final.sha

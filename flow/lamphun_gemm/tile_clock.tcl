@@ -18,23 +18,34 @@
 #
 # The tiles are aligned at SS, so each tile's FF offset is the sum over its
 # path of the SS delay times the difference of that part's FF-to-SS ratio
-# from the ratio of the mean path to the top's registers (0.643 in k08).
-# The top's tree reaches the stages at a ratio of 0.70 to 0.71, since its
-# branch to the tiles runs on long wires, and leaves the tiles 13 to 15 ps
-# late at FF. The stages take that out at a low ratio, so they are RVT
-# buffers (0.50 to 0.56 from the Liberty tables); of SLVT and LVT ones
-# (0.63) the tiles stayed 6 to 10 ps late at FF.
-set ::tile_clock_cells {
-    BUFx24_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12_ASAP7_75t_R
-    BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx5_ASAP7_75t_R
-    BUFx4f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R
+# from the ratio of the mean path to the top's registers. Both the top's
+# tree to the stages (0.65 to 0.74) and its registers' mean (0.615 to 0.661)
+# moved from one build of the tree to the next, and differ from tile to
+# tile, so the stages make up the difference with their threshold, chosen
+# for each tile (TILE_CLOCK_FLAVOURS): R (about 0.52 in place), L (0.58) or
+# SL (0.63). The kit's RVT delay cells (0.49) are not used, since one that
+# drove a tile's pin slowed the tile's own first buffer by 10 ps (k14).
+set ::tile_clock_sizes {
+    BUFx24 BUFx16f BUFx12f BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2
 }
-set ::tile_clock_driver    BUFx12f_ASAP7_75t_R
-set ::tile_clock_filler    BUFx2_ASAP7_75t_R
-set ::tile_clock_fillers {
-    BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R
-    BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+set ::tile_clock_filler_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx12f}
+set ::tile_clock_driver    BUFx12f_ASAP7_75t_L
+set ::tile_clock_filler    BUFx2_ASAP7_75t_L
+
+# Stage cells of one tile's threshold
+proc tile_clock_use {index} {
+    set flavours $::env(TILE_CLOCK_FLAVOURS)
+    if {[llength $flavours] == 1} {
+        set flavour $flavours
+    } elseif {$index < [llength $flavours]} {
+        set flavour [lindex $flavours $index]
+    } else {
+        error "tile_clock: TILE_CLOCK_FLAVOURS has no threshold for tile $index"
+    }
+    set ::tile_clock_cells [lmap size $::tile_clock_sizes {string cat $size _ASAP7_75t_ $flavour}]
+    set ::tile_clock_fillers [lmap size $::tile_clock_filler_sizes {string cat $size _ASAP7_75t_ $flavour}]
 }
+
 set ::tile_clock_offset    1.0
 set ::tile_clock_tolerance 2.0
 set ::tile_clock_stages    6
@@ -173,6 +184,7 @@ proc tile_clock_pin_place {tile} {
 # The branch cell beside the tap, a repeater every tile_clock_segment um,
 # and the first stage at the pin, which drives the tile's clock pin alone.
 proc tile_clock_branch_build {tile index net tap_x tap_y} {
+    tile_clock_use $index
     set block [ord::get_db_block]
     set db [ord::get_db]
     set dbu [$block getDbUnitsPerMicron]
@@ -348,6 +360,7 @@ proc tile_clock_unstage {tile last} {
 # and the last two are chosen together. A stage that leaves the pin later
 # than the one before left it early goes again.
 proc tile_clock_trim {tile index aim} {
+    tile_clock_use $index
     set db [ord::get_db]
     set pin [get_pins "[$tile getName]/core_clk"]
     set last [tile_clock_last $tile]
@@ -411,6 +424,7 @@ proc tile_clock_attach {} {
         set name [$tile getName]
         set pin [get_pins "$name/core_clk"]
         set latest [expr {[tile_clock_aim $mean $index] - $margin}]
+        tile_clock_use $index
         set stage [tile_clock_stage $tile $index a [lindex $::tile_clock_cells 0]]
         estimate_parasitics -placement
         set untrimmed [tile_clock_arrival $pin]
