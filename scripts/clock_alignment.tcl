@@ -35,6 +35,7 @@ proc domain {pin} {
 # The sinks are those of the port budgets' mean: macros and the clock gates
 # that drive the tree are left out.
 set sums [dict create]
+set tile_pins [dict create]
 foreach pin [all_registers -clock core_clk -rise_clock core_clk -edge_triggered -clock_pins] {
     set instance [$pin instance]
     if {[get_property [$instance liberty_cell] is_memory]} {
@@ -51,6 +52,9 @@ foreach pin [all_registers -clock core_clk -rise_clock core_clk -edge_triggered 
     }
     lassign [arrival $pin] early late
     set name [domain $pin]
+    if {$name ne "top"} {
+        dict lappend tile_pins $name $pin
+    }
     foreach {key value} [list count 1 early $early late $late] {
         dict set sums $name $key [expr {[dict exists $sums $name $key] ? [dict get $sums $name $key] + $value : $value}]
     }
@@ -89,6 +93,7 @@ foreach tile $tiles {
 # where N is the tile's index): their cells, their late delay, and the
 # arrival at the first one's input, which is the top's own tree.
 set stages [dict create]
+set stage_instances [dict create]
 foreach tile $tiles {
     regexp {\[([0-9]+)\]} $tile -> index
     set cells [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} \
@@ -100,6 +105,7 @@ foreach tile $tiles {
     set last_late [lindex [arrival [get_pins [get_full_name [lindex $cells end]]/Y]] 1]
     dict set stages $tile [list $tree_late [expr {$last_late - $tree_late}] \
         [join [lmap cell $cells {get_property [$cell liberty_cell] name}] ,]]
+    dict set stage_instances $tile $cells
 }
 
 # ------------------------------------------------------------------------------
@@ -184,6 +190,44 @@ puts $summary [format "flat_reference %.1f" $flat_mid]
 puts $summary [format "budget_reference %.1f" $budget_mean]
 puts $summary [format "top_reference %.1f" $top_mid]
 puts $summary [format "flat_less_top %.1f" [expr {$flat_mid - $top_mid}]]
+
+# ------------------------------------------------------------------------------
+# Stage thresholds
+# ------------------------------------------------------------------------------
+# What a change of one stage's threshold does to its tile's mean late
+# arrival, for the trim of the routed top (scripts/tile_clock_trim.py). The
+# cells of one size share their layout in every threshold, so a change
+# leaves the routes as they are.
+proc pins_late {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [lindex [arrival $pin] 1]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+set handle [open $out_dir/stage_deltas.txt w]
+puts $handle "# tile stage threshold change_of_the_tiles_mean_late_ps"
+foreach tile $tiles {
+    set pins [dict get $tile_pins $tile]
+    set base [pins_late $pins]
+    foreach cell [dict get $stage_instances $tile] {
+        set lib_cell [get_property [$cell liberty_cell] name]
+        if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $lib_cell -> stem flavour]} {
+            error "stage [get_full_name $cell] is $lib_cell, of no known threshold"
+        }
+        puts $handle [format "%s %s %s 0.00" $tile [get_full_name $cell] $flavour]
+        foreach other {R L SL} {
+            if {$other eq $flavour} {
+                continue
+            }
+            replace_cell $cell [lindex [get_lib_cells */$stem$other] 0]
+            puts $handle [format "%s %s %s %.2f" $tile [get_full_name $cell] $other [expr {[pins_late $pins] - $base}]]
+        }
+        replace_cell $cell [lindex [get_lib_cells */$lib_cell] 0]
+    }
+}
+close $handle
 
 # ------------------------------------------------------------------------------
 # Verdict
