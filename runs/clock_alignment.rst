@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. clock_alignment.rst : tiles clocked with the top, release 1.6
+.. clock_alignment.rst : tiles clocked with the top, releases 1.6 and 1.7
 .. ==========================================================================
 
 =====================================================
@@ -208,3 +208,116 @@ Flat hold at FF, tiles into the top       n/a          +47.2 ps (f10)
 
 The top grew by 242 placed cells to 42,271 (s15); the census counts 176
 more hold buffers, 114 of them on paths from input ports.
+
+4 Release 1.7: stages on the tile's own tree (k08 to k19)
+=========================================================
+
+Release 1.7 rebuilds the tile's tree (``runs/tile_clock.rst``), whose
+insertion delay is 155.1 ps at SS and 97.8 ps at FF on its extraction, a
+ratio of 0.631, against 231.2 and 127.4 ps. The runs below built the top
+on that tile, with the tile's extraction from its sign-off; k08 to k12 ran
+on a tile of the same tree with release 1.6's scan outputs, k13 onwards on
+the release tile.
+
+4.1 Where the leaves land
+-------------------------
+
+The tree builder balances each tile's clock pin by the insertion delay of
+the tile's view, and with the shorter tile it built a shallower top: the
+top registers' mean came to 395 ps on placement estimates against 472 ps
+in release 1.6, and a first stage on each leaf landed 25 to 33 ps after
+the aim (k08). The lead that the builder works to is the view's, taken
+without the derates that the aim counts, so the leaves always land short
+of it. A latency on each tile's pin, built as skew by the tree builder,
+moves the pins. A positive one moved them 111 to 118 ps late (k09); a
+negative one of 75 ps (``TILE_CLOCK_ADVANCE_PS``) moved them 41 to 48 ps
+ahead of the aim (k10), and 44 to 61 ps in the later runs, with the top's
+mean at 463 to 495 ps on placement estimates.
+
+4.2 The FF offset
+-----------------
+
+The plan took the top's tree to shrink from SS to FF at about 0.62 and
+built the stages of cells of that ratio, so that only the tile's own delay
+would carry an error. The flat session measures each part of a tile's
+path, and the top's branch to the stages does not follow the top's own
+registers. The ratios are given in the table below, from k11.
+
+==========================================  ========  ========  =========
+Part of the path (tile 0)                   SS, ps    FF, ps    FF/SS
+==========================================  ========  ========  =========
+Top's tree to the first stage               233.9     165.9     0.709
+Stages (SLVT and LVT)                       89.3      55.9      0.626
+Tile's own tree                             151.2     96.1      0.636
+Top's registers, mean                       479.5     307.6     0.642
+==========================================  ========  ========  =========
+
+With the tiles aligned at SS, each tile's FF offset is the sum over its
+path of each part's SS delay times the difference of its ratio from the
+top registers' (0.642 here). The top's branch alone puts the tiles 13 to
+15 ps late at FF, so the stages have to make that up at a ratio below the
+top's. The runs below tried the cells for that; each row gives the mean
+over the tiles and, in parentheses, the largest tile, in ps, from the flat
+session on the flow's extraction of each run's routed top.
+
+=====  ===============================================  ==============  ==============  ========  ========
+Run    Stages                                           Tiles less      Tiles less      Flat      Flat
+                                                        top, SS         top, FF         ref., SS  ref., FF
+=====  ===============================================  ==============  ==============  ========  ========
+k11    SLVT and LVT buffers, no residual                -8.2 (-10.5)    +7.6 (+10.4)    -6.3      +3.0
+k12    RVT buffers, residuals of k11                    -1.0 (-2.2)     +0.8 (+2.5)     -2.5      -1.3
+k13    RVT buffers, release tile                        +3.0 (+5.0)     +5.7 (+8.8)     +0.1      +1.8
+k14    RVT delay cells (HB), residuals of k13           +7.7 (+15.8)    -7.0 (-11.5)    +1.6      -6.0
+k15    LVT buffers, residuals of k14                    +0.1 (-3.8)     -0.8 (-7.4)     -1.1      -1.7
+k16    LVT, SLVT for tile 2, RVT for tiles 6 and 7      -0.3 (-2.9)     -2.4 (-5.0)     -1.3      -2.5
+k17    As k16, residuals that split SS and FF           +2.2 (+5.3)     -0.7 (-1.8)     +0.1      -1.5
+k18    As k17, residuals of tiles 1 and 4               +3.0 (+9.1)     -0.6 (-4.8)     +0.5      -1.5
+k19    As k18, each stage's threshold from k18          +0.4 (+2.3)     -1.0 (-2.9)     -1.0      -1.8
+=====  ===============================================  ==============  ==============  ========  ========
+
+k12 met both corners on the first tile, but the release tile changed the
+top's tree: its registers' ratio went from 0.642 to 0.615 (k13) and then
+to 0.660 (k14), with its mean at SS from 479.5 to 481.6 and 445.4 ps. The
+builder gives a different tree for a small change of the tile's view, so
+no one threshold of stage serves. In k14 a delay cell that drove a tile's
+pin also slowed the tile's own first buffer by 10 ps through its slow
+edge, so the delay cells were dropped.
+
+From k13 on, the top's tree stays the same from run to run, since only
+the stages change after it is built, but the trim on global-route
+estimates does not: k16 to k18 moved tiles that kept their settings by up
+to 7 ps at SS, as the stages' routes and the estimate of the top's mean
+(473.6 to 482.8 ps) changed with every trim.
+
+4.3 Trim on the extraction
+--------------------------
+
+The last step is taken on the routed top, where the routes no longer
+move. The sizes of a buffer share their layout in all three thresholds,
+so a stage can change its threshold with no change to placement or
+routes, and its effect on the tile is measured exactly. In each corner's
+flat session ``make clock-alignment`` now also changes each stage in turn
+to the other two thresholds and records the change in its tile's mean
+late arrival (``stage_deltas.txt``). ``scripts/tile_clock_trim.py`` reads
+both corners and picks, for each tile, the thresholds whose changes bring
+both its offsets nearest zero. On k18 it foretold at most 2.8 ps. The
+choice stands in ``TILE_CLOCK_STAGE_FLAVOURS``, which the top's final step
+applies (``flow/lamphun_gemm/tile_clock_final.tcl``): 13 of 29 stages
+changed their threshold. k19 measured what the script foretold within
+0.1 ps at each tile.
+
+The release layout's figures, from k19, are given in the table below.
+
+==================================  ==========  ==========  ==========  ==========
+Item                                k07 SS      k19 SS      k07 FF      k19 FF
+==================================  ==========  ==========  ==========  ==========
+Top's registers, mean late          461.8       444.3       308.0       293.4
+Tiles less top, mean of the tiles   +17.9       +0.4        -2.5        -1.0
+Tiles less top, largest             +24.8       +2.3        -5.6        -2.9
+Top mean less tile pins (lead)      202.8       148.5       124.8       95.6
+Tile insertion, mean late           220.8       148.9       122.2       94.5
+Flat reference less top-only        +9.9        -1.0        -1.9        -1.8
+==================================  ==========  ==========  ==========  ==========
+
+The alignment passes at both corners on the flow's extraction.
+The release run repeats it on sign-off's extraction (``runs/release_1.7.rst``).

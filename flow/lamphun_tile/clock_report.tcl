@@ -21,12 +21,12 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 
 # Parasitics: an estimate, or an extracted SPEF
-# Estimates price clock wires as the tree builder did (cts_pre.tcl), so that
+# Estimates price clock wires at M5, as the tile's tree step does, so that
 # the placed tree reads as the flow saw it.
 set parasitics $::env(LAYOUT_PARASITICS)
 if {$parasitics eq "placement" || $parasitics eq "global_routing"} {
     source /opt/orfs/flow/platforms/asap7/setRC.tcl
-    source [file join [file dirname [info script]] cts_pre.tcl]
+    set_wire_rc -clock -layer M5
     estimate_parasitics -$parasitics
 } else {
     read_spef $parasitics
