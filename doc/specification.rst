@@ -692,19 +692,35 @@ macro.
 Skew within core_clk is at most 100 ps across the top and all tiles.
 Each tile's clock pin leads the mean arrival at the top's registers by the
 tile's own insertion delay, so that the tiles' registers are clocked with
-the top's.
+the top's, within 5 ps at SS and at FF.
 The insertion delay is the mean late arrival at the tile's registers from
-its clock pin at SS with the constraints' derates, read from the tile's
-extraction by its own flow (231.2 ps in release 1.6, 127.4 ps at FF), and
-the top's clock-tree stage aims each pin at the top's mean less that lead.
-Each tile has stages of its own at its clock pin, RVT buffers as in the
-tile's root path, chosen after the tree is built and again on the global
-routes.
-In release 1.6 the tree's leaves let the pins lead by 202.8 ps at SS and
-124.8 ps at FF (run k07), so the tiles' registers come 17.9 ps after the
-top's at SS and 2.5 ps before them at FF, where 5 ps is the aim at SS.
-The block's mean arrival over all its registers is then 9.9 ps after the
-top's own at SS and 1.9 ps before it at FF.
+its clock pin with the constraints' derates, read from the tile's
+extraction by its own flow, and the top's clock-tree stage aims each pin at
+the top's mean less that lead.
+
+The tile's tree is its own, built from its floorplan.
+A buffer under the north clock pin drives a trunk down the tile's long
+axis to the two clock gates, each at the centre of its registers.
+The array's gate drives eight branch buffers and the drain's gate one
+through a root buffer sized to match, each branch drives eight leaves, and
+each leaf about 34 registers, so that every register sits three or four
+cells below the pin.
+The gates and the drain's root are SLVT, the pin buffer, branches and
+leaves LVT.
+The insertion delay is at most 165 ps at SS, and its FF-to-SS ratio lies
+between 0.60 and 0.64, near the ratio at which the top's registers are
+clocked (0.615 to 0.660), so that the tile's own delay adds little to its
+offset from the top at FF.
+The skew within the tile is at most 20 ps.
+
+The top's tree reaches each tile's pin ahead of its aim, and each tile has
+stages of its own at its clock pin, which add the rest of the delay.
+They are chosen after the tree is built and again on the global routes,
+and each stage's threshold is set again on the routed top from the flat
+timing of the extracted layout, so that each tile lands on the top at both
+corners.
+The figures of the release layout are given in the integration notes.
+
 Adjacent tiles' clock pins match within 15 ps for the hop, and each tile
 keeps hold margin at its own edge registers, so the hop holds with no cells
 in the channel.
