@@ -328,5 +328,5 @@ DR-41  medium    Stages at the tile's ratio make the whole lead       Measured, 
                                                                       set on estimates, and on the routed top each stage's   mean-arrival table (k19)
                                                                       threshold is chosen from the flat session's
                                                                       measured effect of each change (k18), which moves no
-                                                                      route. The stages then measure 0.55 to 0.63.
+                                                                      route. The stages then measure 0.54 to 0.63.
 =====  ========  ===================================================  =====================================================  =====================================
