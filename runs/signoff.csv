@@ -28,28 +28,28 @@ lamphun_gemm_1200,synth_cells,34417
 lamphun_gemm_1200,timed_endpoints,56202
 lamphun_gemm_1200,wire_length_um,648819
 lamphun_tile,bench_compute_cycles,1792
-lamphun_tile,cell_area_um2,2634.88
+lamphun_tile,cell_area_um2,2621.86
 lamphun_tile,core_area_um2,4390.33
 lamphun_tile,die_area_um2,4681.45
 lamphun_tile,excepted_endpoints,0
 lamphun_tile,exceptions,4
-lamphun_tile,hold_slack_ns,0.01745
+lamphun_tile,hold_slack_ns,0.018076
 lamphun_tile,period_ns,0.937
-lamphun_tile,power_mw,6.95924
-lamphun_tile,setup_slack_ns,0.017465
+lamphun_tile,power_mw,6.94127
+lamphun_tile,setup_slack_ns,0.017987
 lamphun_tile,synth_cells,16601
-lamphun_tile,timed_endpoints,10152
-lamphun_tile,wire_length_um,62049
+lamphun_tile,timed_endpoints,10148
+lamphun_tile,wire_length_um,62265.2
 lamphun_tile_1200,bench_compute_cycles,1792
-lamphun_tile_1200,cell_area_um2,2634.88
+lamphun_tile_1200,cell_area_um2,2621.86
 lamphun_tile_1200,core_area_um2,4390.33
 lamphun_tile_1200,die_area_um2,4681.45
 lamphun_tile_1200,excepted_endpoints,0
 lamphun_tile_1200,exceptions,4
-lamphun_tile_1200,hold_slack_ns,0.01745
+lamphun_tile_1200,hold_slack_ns,0.018076
 lamphun_tile_1200,period_ns,0.833
-lamphun_tile_1200,power_mw,7.79788
-lamphun_tile_1200,setup_slack_ns,0.017465
+lamphun_tile_1200,power_mw,7.77795
+lamphun_tile_1200,setup_slack_ns,0.017987
 lamphun_tile_1200,synth_cells,16601
-lamphun_tile_1200,timed_endpoints,10152
-lamphun_tile_1200,wire_length_um,62049
+lamphun_tile_1200,timed_endpoints,10148
+lamphun_tile_1200,wire_length_um,62265.2
