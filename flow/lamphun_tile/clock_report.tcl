@@ -174,7 +174,9 @@ foreach kind {buffer inverter gate} {
 }
 puts $report [format "%-34s %.3f" tree_cell_area_um2 $cell_area]
 foreach master [lsort [dict keys $by_master]] {
-    regexp {^([A-Za-z]+)(x[0-9a-z]+)_ASAP7_75t_([A-Z]+)$} $master -> family size flavour
+    if {![regexp {^([A-Z]+)(x[0-9A-Za-z]+)_ASAP7_75t_([A-Z]+)$} $master -> family size flavour]} {
+        error "clock_report.tcl: no family, size and threshold in $master"
+    }
     puts $report [format "%-34s %4d  %-8s %-6s %s" cell_$master [dict get $by_master $master] $family $size $flavour]
 }
 foreach key [lsort -dictionary [dict keys $by_level]] {
