@@ -1,10 +1,10 @@
 .. ==========================================================================
-.. tile_clock.rst : the tile's clock tree of release 1.5 as built
+.. tile_clock.rst : the tile's clock tree, releases 1.5 and 1.7
 .. ==========================================================================
 
-==================================================
-Run tc01: the tile's clock tree of release 1.5
-==================================================
+=============================================================
+Runs tc01 to tc05: the tile's clock tree, stock and designed
+=============================================================
 
 The tile's clock enters at ``core_clk`` on the north edge and reaches its
 2,486 registers through a tree that the layout flow's stock builder made
@@ -246,3 +246,105 @@ path to every register.
   report.
 - The arrivals and power of ``5_1_grt`` are in its report but not
   tabulated here.
+
+7 Release 1.7: the tile's own tree (tc02 to tc05)
+=================================================
+
+The tree is now built by the tile's flow from its floorplan
+(``flow/lamphun_tile/clock_tree.tcl``, ahead of the tree step, which keeps
+it and only gives its upper nets a wider rule).
+A buffer under the north clock pin drives the trunk down the tile's long
+axis to the two clock gates, each placed at the centre of its registers.
+The registers of each gate are halved at the median of the longer side
+until a leaf holds about 34, and eight leaves make a branch.
+The array's gate drives its eight branches directly, and the drain's gate,
+with one branch, drives it through a root buffer that the script sizes so
+that the drain's registers are clocked with the array's at SS.
+The gates and that root are SLVT and the rest LVT, for the reasons below.
+
+7.1 Choosing the cells (tc02 to tc04)
+-------------------------------------
+
+The cells were chosen on placement estimates of one placement (tc02); the
+table below gives the mean late insertion with the derates.
+Each try took about a minute, from the placed tile to the built tree.
+
+========================================================  ========  ========  =====  ======
+Tree                                                      SS, ps    FF, ps    Ratio  Spread
+========================================================  ========  ========  =====  ======
+Gate drives eight branches, SLVT throughout (ICGx5)       155.5     94.4      0.607  44.8
+Root under each gate, SLVT throughout                     148.7     96.7      0.650  13.8
+Root under each gate, LVT throughout                      167.0     102.6     0.614  15.4
+Root under each gate, SLVT gate and root, LVT below       161.4     101.2     0.627  12.9
+As above with an SLVT pin buffer                          166.2     108.1     0.650  14.2
+As above with an LVT pin buffer                           170.0     109.1     0.642  12.9
+As above with an RVT pin buffer                           176.9     111.3     0.629  14.0
+Array's gate (ICGx8DC) drives eight branches, LVT pin     165.5     103.6     0.626  10.9
+Same, the gates LVT                                       179.4     112.8     0.629  n/a
+Same, the gates LVT and the leaves RVT                    191.6     118.0     0.616  n/a
+========================================================  ========  ========  =====  ======
+
+Spread is the largest less the smallest late arrival.
+The first try left the drain's registers 40 ps early, since its gate drove
+one light branch where the array's drove eight heavy ones; a root under
+each gate, and later the drain's root alone, sized by the script, evens
+them out.
+A gate in place of the plan's root under the array's gate saves a cell,
+and the ICGx8DC drives the eight branches at about 35 ps.
+Slower cells lower the ratio only a little: LVT gates added 14 ps for
+0.003, and RVT leaves 26 ps for 0.010, so the ratio is set by the SLVT
+gates over LVT branches and leaves.
+
+The first tree with the full flow (tc03) had no pin buffer and read
+152.2 ps at SS and 96.1 ps at FF on its extraction (0.631), with 11.9 ps
+of skew, and sign-off's electrical check failed it:
+``fail port_buffers: 1 ports meet logic with no buffer or pad between:
+core_clk``.
+The pin buffer came in with tc04 (155.8 ps and 98.7 ps, 0.634), which
+passed sign-off at 1.067 GHz with 27 checks.
+
+7.2 The release tile (tc05)
+---------------------------
+
+Run tc05 is ``make tile-clock-reports`` on the release tile (layout p07),
+with the workload activity of its sign-off (s16).
+The tile's figures before and after are given in the table below.
+
+=============================================  ==================  ==================
+Figure                                         p05 (tc01, s14)     p07 (tc05, s16)
+=============================================  ==================  ==================
+Insertion at SS, extraction (ps)               231.2               155.1
+Insertion at FF, extraction (ps)               127.4               97.8
+FF-to-SS ratio, extraction                     0.551               0.631
+FF-to-SS ratio, placed tree                    0.549               0.625
+Insertion at SS, placed tree (ps)              244.8               165.0
+Skew of late arrivals, SS / FF (ps)            6.9 / 10.6          8.7 / 9.3
+Cells from the pin to a register               5 to 6              4 to 5
+Clock buffers and gates                        112 and 2           83 and 2
+Their cell area (um2)                          27.2                23.6
+Clock wire, routed (um)                        3,930               3,759
+Clock power at TT, workload (mW)               0.891 / 0.999       0.907 / 1.017
+Total power at TT, workload (mW)               7.024 / 7.870       7.003 / 7.847
+Sign-off setup slack (ps)                      +17.5               +18.0
+Sign-off hold slack (ps)                       +17.5               +18.1
+Sign-off power (mW)                            6.96 / 7.80         6.94 / 7.78
+Hold buffers (flow)                            532                 542
+Utilization (flow)                             60.0%               59.7%
+=============================================  ==================  ==================
+
+Pairs are at 1.067 and 1.2 GHz.
+The clock wire on M2 to M6 is 12.5%, 25.8%, 23.1%, 25.1% and 13.6%.
+The script's trunk is the first net, and the tree step gives the upper
+half of the nets a wider rule; as in p05, the leaf nets reach their
+registers on M2 and M3.
+The extracted insertion equals the tile's lead files:
+
+::
+
+    PASS insertion at SS 155.1 ps, clock_lead.tcl 155.1 ps (lamphun_tile_lead_slow.txt)
+    PASS insertion at FF 97.8 ps, clock_lead.tcl 97.8 ps (lamphun_tile_lead_fast.txt)
+
+Every target of the tile's tree is met: at most 165 ps at SS, a ratio of
+0.60 to 0.64 on the placed tree and on the extraction, at most 20 ps of
+skew, and at most 61% utilization.
+The tile's sign-off passes at both grades with its 15 ps of hold in hand.
