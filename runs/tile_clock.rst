@@ -265,8 +265,9 @@ The gates and that root are SLVT and the rest LVT, for the reasons below.
 7.1 Choosing the cells (tc02 to tc04)
 -------------------------------------
 
-The cells were chosen on placement estimates of one placement (tc02); the
-table below gives the mean late insertion with the derates.
+The cells were chosen on placement estimates (tc02), the first seven rows
+on p05's placement and the last three on the release tile's; the table
+below gives the mean late insertion with the derates.
 Each try took about a minute, from the placed tile to the built tree.
 
 ========================================================  ========  ========  =====  ======
@@ -280,8 +281,8 @@ As above with an SLVT pin buffer                          166.2     108.1     0.
 As above with an LVT pin buffer                           170.0     109.1     0.642  12.9
 As above with an RVT pin buffer                           176.9     111.3     0.629  14.0
 Array's gate (ICGx8DC) drives eight branches, LVT pin     165.5     103.6     0.626  10.9
-Same, the gates LVT                                       179.4     112.8     0.629  n/a
-Same, the gates LVT and the leaves RVT                    191.6     118.0     0.616  n/a
+Same, the gates LVT                                       179.4     112.8     0.629  not read
+Same, the gates LVT and the leaves RVT                    191.6     118.0     0.616  not read
 ========================================================  ========  ========  =====  ======
 
 Spread is the largest less the smallest late arrival.
@@ -289,8 +290,8 @@ The first try left the drain's registers 40 ps early, since its gate drove
 one light branch where the array's drove eight heavy ones; a root under
 each gate, and later the drain's root alone, sized by the script, evens
 them out.
-A gate in place of the plan's root under the array's gate saves a cell,
-and the ICGx8DC drives the eight branches at about 35 ps.
+The array's gate, an ICGx8DC, drives its eight branches itself, which
+saves a cell on the path of 87% of the registers.
 Slower cells lower the ratio only a little: LVT gates added 14 ps for
 0.003, and RVT leaves 26 ps for 0.010, so the ratio is set by the SLVT
 gates over LVT branches and leaves.
