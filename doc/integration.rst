@@ -325,38 +325,42 @@ and 1.2 GHz (LPDDR5X-9600) for a part of the 1.2 GHz grade.
 asynchronous.
 Both clocks enter on the west edge.
 
-The figures below are release 1.6's, from the flat session on both
-levels' sign-off extractions (run k07 for the arrivals, f10 for the
-skew). Arrivals are late arrivals of the rising edge with the constraints'
-5% derate; the port budgets count from the midpoint of early and late.
+The figures below are release 1.7's, from the flat session on the
+routed top with the flow's extraction and the tile's sign-off extraction
+(run k19). Arrivals are late arrivals of the rising edge with the
+constraints' 5% derate; the port budgets count from the midpoint of early
+and late.
 
 =====================================  ===========  ===========
 Figure                                 SS           FF
 =====================================  ===========  ===========
-core_clk insertion delay, mean late    461.8 ps     308.0 ps
+core_clk insertion delay, mean late    444.3 ps     293.4 ps
 at the top's registers
-the same, midpoint (the top's port     431.0 ps     288.3 ps
+the same, midpoint (the top's port     414.5 ps     274.6 ps
 budgets' reference)
-mean late arrival at the tiles'        479.8 ps     305.5 ps
+mean late arrival at the tiles'        444.7 ps     292.3 ps
 registers
-the block's mean over all registers,   440.9 ps     286.4 ps
+the block's mean over all registers,   413.5 ps     272.8 ps
 midpoint
-tile's own insertion delay from its    220.8 ps     122.2 ps
+tile's own insertion delay from its    148.9 ps     94.5 ps
 clock pin, in place
-the same, read from the tile alone     231.2 ps     127.4 ps
+the same, read from the tile alone     155.1 ps     97.8 ps
 with a BUFx4 driving its clock pin
 =====================================  ===========  ===========
 
 The chip's clock tree should take the block's ``core_clk`` pin as a sink
 with the top's insertion delay above. The block's own mean over all its
-registers is 9.9 ps later at SS and 1.9 ps earlier at FF, since the tiles'
-registers come 17.9 ps after the top's at SS (specification, section 9.4).
-The cfg_clk tree was not measured again in release 1.6; release 1.3's top
+registers is within 2 ps of the top's, since each tile's registers are
+clocked within 2.3 ps of the top's at SS and 2.9 ps at FF (specification,
+section 9.4).
+The cfg_clk tree was not measured again in release 1.7; release 1.3's top
 had 80.1 ps at SS and 52.1 ps at FF at the register port's registers (s10).
-Each tile's clock pin has RVT stages of its own, chosen after the tree is
-built and again on the global routes, aimed to lead the mean arrival at
-the top's registers by the tile's own insertion delay as its flow reads it
-from the tile's extraction.
+Each tile has a clock tree of its own, led by a buffer under its clock
+pin, and each tile's clock pin has stages of its own in the top, chosen
+after the tree is built and again on the global routes, aimed to lead the
+mean arrival at the top's registers by the tile's own insertion delay as
+its flow reads it from the tile's extraction; each stage's threshold is
+then set on the routed top from the flat timing of the extraction.
 The macros' clock pins hang on a branch about 60 ps earlier than the
 registers that drive them, which gives their inputs hold margin
 (specification, section 9.4).
@@ -567,6 +571,8 @@ its output stays 0 in every cycle (``make tile-scan-sim-fault`` and
 Release 1.6's layouts were built before the gates and drive ``scan_out``
 from each chain's last flip-flop, so there it is unknown after reset until
 the chains are loaded.
+Each gate stands beside the port buffer of its scan output, which stays,
+since sign-off requires a buffer between every output port and the logic.
 
 10 Interrupt
 ============
