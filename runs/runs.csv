@@ -151,3 +151,21 @@ c03,2026-12-25,lamphun_tile,scan outputs,,,,,,,,tile built from these sources to
 c04,2026-12-25,lamphun_gemm,scan outputs,,,,,,,,top placed on c03's placed views as CI builds it; 18 scan_out gates on chains 32 to 49; floorplan check 0 failed; scan gate faults 3 of 3; equivalence at 3_place with and without scan_out (k06 not equivalent at scan_out[32]); see scan_outputs.rst
 c05,2026-12-25,both,scan outputs,,,,,,,,top routed on c03's routed views; 18 gates in 6_final; floorplan check 0 failed; scan gate faults 3 of 3; shift 50 chains pass and 50 of 50 fail at 0 with test_mode at 0; x-check-routed pass at both levels and its fault fails; equivalence with and without scan_out; pins equal release 1.4's; gate 56.5 ps at SS in shift; see scan_outputs.rst
 c06,2026-12-25,both,make ci,,,,,,,,fresh build folder with the scan gate faults and tile-equiv-scan-out added; 15 of 15 steps passed in 1023 s at TOOL_THREADS=4 beside other sessions' runs; the two new runs took 28 s and about 40 s; see scan_outputs.rst
+tc02,2026-12-25,lamphun_tile,clock tree trials,,,,,,,,own tree built ahead of the tree step on placement estimates; p05's and the release tile's placements; SLVT throughout 148.7/96.7 ps ratio 0.650; LVT throughout 167.0/102.6 ps 0.614; SLVT gates over LVT with an LVT pin buffer and the array's gate driving its branches 165.5/103.6 ps 0.626 spread 10.9 ps; slower gates or leaves lower the ratio by 0.003 to 0.010 for 14 to 26 ps; see tile_clock.rst
+tc03,2026-12-25,lamphun_tile,layout,0.009,,0.018,,,,,first own tree through the flow on release 1.6's scan outputs; insertion 152.2/96.1 ps ratio 0.631 skew 11.9 ps; sign-off electrical failed: core_clk meets logic with no buffer; see tile_clock.rst
+tc04,2026-12-25,lamphun_tile,layout and sign-off,0.018,,0.015,,0,,,tc03 with a buffer under the clock pin; insertion 155.8/98.7 ps ratio 0.634; SIGNOFF PASS 27 at 1.067 GHz; top runs k11 and k12 on its views; see tile_clock.rst
+p07,2026-12-25,lamphun_tile,layout,0.012,,0.018,,0,2622,17779,release 1.7 tile: own clock tree and the scan outputs gated by test_mode beside their port buffers; synthesized netlist equal to release 1.5's (c5e64014); insertion 155.1/97.8 ps ratio 0.631; 542 hold buffers; 59.7% in the flow's report
+tc05,2026-12-25,lamphun_tile,clock tree report,,,,,,23.6,85,make tile-clock-reports on p07; insertion SS 155.1 FF 97.8 ps ratio 0.631 (placed 165.0/103.2 ps 0.625) equal to the lead files; skew 8.7 ps SS 9.3 ps FF; 83 buffers and 2 ICGx8DC; clock power TT 0.907/1.017 mW of 7.003/7.847 mW with s16's activity; see tile_clock.rst
+s16,2026-12-25,lamphun_tile,sign-off,0.018,0.000,0.018,,0,2622,,p07 --record -j 4 in both configurations; SIGNOFF PASS 27 in each; setup +18.0 ps hold +18.1 ps; power 6.94 and 7.78 mW; an earlier run with the scan gates in the port buffers' place failed electrical on scan_out[0] to [2]; see release_1.7.rst
+k08,2026-12-25,lamphun_gemm,clock alignment,,,,,,,,top on tc03's tile; tree builder's leaves with one stage land 25 to 33 ps after the aim; top registers' mean 395 ps on placement estimates; see clock_alignment.rst
+k09,2026-12-25,lamphun_gemm,clock alignment,,,,,,,,as k08 with +75 ps clock latency on each tile pin built as skew; leaves 111 to 118 ps after the aim; see clock_alignment.rst
+k10,2026-12-25,lamphun_gemm,clock alignment,,,,,,,,as k08 with -75 ps on each tile pin; leaves 41 to 48 ps ahead of the aim; see clock_alignment.rst
+k11,2026-12-25,both,clock alignment,,,,,,,,top on tc04's tile with SLVT and LVT stages; tiles less top -8.2 ps SS (largest -10.5) +7.6 ps FF (+10.4); flat reference -6.3/+3.0 ps; top branch ratio 0.70 to 0.71 against 0.642 for the top's registers; see clock_alignment.rst
+k12,2026-12-25,both,clock alignment,,,,,,,,k11 with RVT stages and per-tile residuals; -1.0 ps SS (-2.2) +0.8 ps FF (+2.5); flat reference -2.5/-1.3 ps; PASS on tc04's tile; see clock_alignment.rst
+k13,2026-12-25,both,clock alignment,,,,,,,,release tile with the scan gates in the port buffers' place; RVT stages; +3.0 ps SS (+5.0) +5.7 ps FF (+8.8); top registers' ratio 0.615; see clock_alignment.rst
+k14,2026-12-25,both,clock alignment,,,,,,,,p07 with RVT delay-cell stages; +7.7 ps SS (+15.8) -7.0 ps FF (-11.5); top registers' ratio 0.660; a delay cell at a tile pin slowed the tile's first buffer by 10 ps; see clock_alignment.rst
+k15,2026-12-25,both,clock alignment,,,,,,,,p07 with LVT stages and residuals of k14; +0.1 ps SS (-3.8) -0.8 ps FF (-7.4); tiles 2 6 7 beyond 5 ps at FF; see clock_alignment.rst
+k16,2026-12-25,both,clock alignment,,,,,,,,k15 with SLVT stages for tile 2 and RVT for tiles 6 and 7; -0.3 ps SS (-2.9) -2.4 ps FF (-5.0); see clock_alignment.rst
+k17,2026-12-25,both,clock alignment,,,,,,,,k16 with residuals that split each tile's SS and FF offsets; +2.2 ps SS (+5.3) -0.7 ps FF (-1.8); see clock_alignment.rst
+k18,2026-12-25,both,clock alignment,,,,,,,,k17 with tiles 1 and 4 moved; +3.0 ps SS (+9.1) -0.6 ps FF (-4.8); each stage's threshold change measured at both corners; tile_clock_trim.py foretold 2.8 ps at most; see clock_alignment.rst
+k19,2026-12-25,both,clock alignment,,,,,,,,k18 with 13 of 29 stages given the threshold from k18 on the routed top; +0.4 ps SS (+2.3) -1.0 ps FF (-2.9); flat reference -1.0/-1.8 ps; PASS at both corners on the flow's extraction; see clock_alignment.rst
