@@ -122,20 +122,24 @@ export TILE_CLOCK_RESIDUAL_PS = 0.1 0.9 -0.7 -5.2 -5.2 -2.4 -5.6 -4.4
 # 0.708 for the others.
 export TILE_CLOCK_FLAVOURS    = L L SL L L L R R
 # Each stage's threshold on the routed top, from the flat session on the
-# extracted layout of run k18 (scripts/tile_clock_trim.py), where the tiles
-# were up to 9.1 ps late at SS and 4.8 ps early at FF. Empty leaves them as
+# extracted layout of run k20 (scripts/tile_clock_trim.py), where the tiles
+# were up to 5.8 ps late at SS and 3.9 ps early at FF. Empty leaves them as
 # the trim on estimates chose them.
 export TILE_CLOCK_STAGE_FLAVOURS = \
-	tile_clock_0_a14350=R tile_clock_0_b14358=SL tile_clock_0_c14359=SL tile_clock_0_d14360=L \
-	tile_clock_1_a14351=R tile_clock_1_b14361=SL tile_clock_1_c14362=L tile_clock_1_d14363=L \
-	tile_clock_2_a14352=SL tile_clock_2_b14364=SL tile_clock_2_c14365=SL tile_clock_2_d14366=SL tile_clock_2_e18269=SL \
-	tile_clock_3_a14353=L tile_clock_3_b14367=SL tile_clock_3_c14368=L tile_clock_3_d14369=L \
-	tile_clock_4_a14354=L tile_clock_4_b14370=L tile_clock_4_c14371=L tile_clock_4_d14372=SL \
-	tile_clock_5_a14355=SL tile_clock_5_b14373=SL tile_clock_5_c14374=R tile_clock_5_d14375=SL \
+	tile_clock_0_a14350=L tile_clock_0_b14358=SL tile_clock_0_c14359=R tile_clock_0_d14360=L \
+	tile_clock_1_a14351=SL tile_clock_1_b14361=SL tile_clock_1_c14362=R tile_clock_1_d14363=R \
+	tile_clock_2_a14352=SL tile_clock_2_b14364=SL tile_clock_2_c14365=SL tile_clock_2_d14366=SL tile_clock_2_e18507=SL \
+	tile_clock_3_a14353=L tile_clock_3_b14367=L tile_clock_3_c14368=SL tile_clock_3_d14369=L \
+	tile_clock_4_a14354=R tile_clock_4_b14370=SL tile_clock_4_c14371=SL tile_clock_4_d14372=SL \
+	tile_clock_5_a14355=SL tile_clock_5_b14373=R tile_clock_5_c14374=SL tile_clock_5_d14375=SL \
 	tile_clock_6_a14356=R tile_clock_6_b14376=R tile_clock_6_c14377=L \
 	tile_clock_7_a14357=R tile_clock_7_b14378=R tile_clock_7_c14379=L
 export PRE_FINAL_REPORT_TCL   = $(GEMM_FLOW_DIR)/tile_clock_final.tcl
-export HOLD_SLACK_MARGIN      = 15
+# At 15 the flat session on sign-off's extraction read the operand port's
+# hold 2.0 ps short at FF (k19), where the top's own sign-off read +1.8 ps;
+# at 20 the flow puts in 943 hold buffers against 717, and at 30 some
+# 11,400.
+export HOLD_SLACK_MARGIN      = 20
 # Hold repair may spend setup down to this margin. At 0 it strung six hold
 # buffers onto m_axis_res_tready's path to the result port's registers, and
 # sign-off's extraction then read that path 7.6 ps short of the clock.
