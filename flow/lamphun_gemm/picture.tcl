@@ -34,27 +34,31 @@ set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 24
 # Spare-cell groups
 # The highlight lies under the routing of a routed layout, so each group
 # also gets its name as a label, which is drawn on top.
-source [file join [file dirname [file normalize [info script]]] .. spare_plan.tcl]
-set spares [select -type Inst -name ${spare::prefix}* -highlight 1]
-set groups [dict create]
-foreach inst [$block getInsts] {
-    if {[spare::is_spare $inst]} {
-        set box [$inst getBBox]
-        set group [spare::group_of $inst]
-        if {[dict exists $groups $group]} {
-            lassign [dict get $groups $group] x0 y0 x1 y1
-            dict set groups $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-                                         [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-        } else {
-            dict set groups $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+# PICTURE_SPARE_LABELS=0 leaves them out, for the plain picture of the layout.
+set spares 0
+if {![info exists ::env(PICTURE_SPARE_LABELS)] || $::env(PICTURE_SPARE_LABELS)} {
+    source [file join [file dirname [file normalize [info script]]] .. spare_plan.tcl]
+    set spares [select -type Inst -name ${spare::prefix}* -highlight 1]
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+        if {[spare::is_spare $inst]} {
+            set box [$inst getBBox]
+            set group [spare::group_of $inst]
+            if {[dict exists $groups $group]} {
+                lassign [dict get $groups $group] x0 y0 x1 y1
+                dict set groups $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                                             [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+            } else {
+                dict set groups $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
         }
     }
+    dict for {group box} $groups {
+        lassign $box x0 y0 x1 y1
+        gui::add_label [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {$y1 / double($dbu) + 0.5}] $group "bottom center" yellow 12
+    }
+    gui::set_display_controls "Misc/Labels" visible true
 }
-dict for {group box} $groups {
-    lassign $box x0 y0 x1 y1
-    gui::add_label [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {$y1 / double($dbu) + 0.5}] $group "bottom center" yellow 12
-}
-gui::set_display_controls "Misc/Labels" visible true
 puts "picture.tcl: $spares spare instances in [dict size $groups] groups highlighted"
 save_image -area $area -width $width $::env(PICTURE_PNG)
 

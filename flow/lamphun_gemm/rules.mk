@@ -230,10 +230,11 @@ gemm-gds: $(GEMM_RESULTS)/6_final.gds $(GEMM_RESULTS)/spares.csv
 # Picture, floorplan check and early sign-off
 # ------------------------------------------------------------------------------
 GEMM_PICTURE_DEF ?= $(GEMM_RESULTS)/3_place.def
+GEMM_PICTURE_SPARE_LABELS ?= 1
 
 gemm-picture: $(GEMM_PICTURE_DEF)
 	mkdir -p $(GEMM_REPORTS)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_LEFS='$(GEMM_LEFS)' \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_LEFS='$(GEMM_LEFS)' PICTURE_SPARE_LABELS=$(GEMM_PICTURE_SPARE_LABELS) \
 	PICTURE_PNG=$(GEMM_REPORTS)/lamphun_gemm.png PICTURE_GRID_PNG=$(GEMM_REPORTS)/lamphun_gemm_grid.png \
 	openroad -no_init -no_splash -gui $(PROJECT_ROOT)/flow/lamphun_gemm/picture.tcl > $(GEMM_REPORTS)/picture.log 2>&1
 
