@@ -36,10 +36,10 @@ set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 24
 # also gets its name as a label, which is drawn on top.
 # PICTURE_SPARE_LABELS=0 leaves them out, for the plain picture of the layout.
 set spares 0
+set groups [dict create]
 if {![info exists ::env(PICTURE_SPARE_LABELS)] || $::env(PICTURE_SPARE_LABELS)} {
     source [file join [file dirname [file normalize [info script]]] .. spare_plan.tcl]
     set spares [select -type Inst -name ${spare::prefix}* -highlight 1]
-    set groups [dict create]
     foreach inst [$block getInsts] {
         if {[spare::is_spare $inst]} {
             set box [$inst getBBox]
