@@ -169,3 +169,9 @@ k16,2026-12-25,both,clock alignment,,,,,,,,k15 with SLVT stages for tile 2 and R
 k17,2026-12-25,both,clock alignment,,,,,,,,k16 with residuals that split each tile's SS and FF offsets; +2.2 ps SS (+5.3) -0.7 ps FF (-1.8); see clock_alignment.rst
 k18,2026-12-25,both,clock alignment,,,,,,,,k17 with tiles 1 and 4 moved; +3.0 ps SS (+9.1) -0.6 ps FF (-4.8); each stage's threshold change measured at both corners; tile_clock_trim.py foretold 2.8 ps at most; see clock_alignment.rst
 k19,2026-12-25,both,clock alignment,,,,,,,,k18 with 13 of 29 stages given the threshold from k18 on the routed top; +0.4 ps SS (+2.3) -1.0 ps FF (-2.9); flat reference -1.0/-1.8 ps; PASS at both corners on the flow's extraction; see clock_alignment.rst
+s17,2026-12-25,lamphun_gemm,sign-off,0.059,0.000,0.002,,0,7121,,k19's layout (hold repair at 15 ps) --record -j 4 in both configurations; SIGNOFF PASS 29 in each; setup +163.2 ps at 0.937 ns and +59.2 ps at 0.833 ns; hold +1.8 ps; power 152.7 and 163.7 mW; its record was not kept since the layout changed; see release_1.7.rst
+f11,2026-12-25,both,flat checks,0.019,,-0.002,,,,,s17's extraction with s16's tile; flat hold at FF -2.0 ps on s_axis_op_tdata[41] into input_data[41] (flow extraction +0.2 ps); setup +19.1 ps at 0.833 ns; skew 24.3 ps SS 32.5 ps FF with tile steps 5.0 and 4.5 ps; see clock_alignment.rst
+k20,2026-12-25,both,clock alignment,,,,,,,,top with hold repair at 20 ps on p07; +2.3 ps SS (+5.8) -0.6 ps FF (-3.9); stage threshold changes measured; flat hold at FF +2.6 ps on the flow's extraction; see clock_alignment.rst
+k21,2026-12-25,both,clock alignment,,,,,,,,k20 with each stage's threshold from k20 (17 changed); -0.1 ps SS (-1.9) -1.0 ps FF (-2.5); flat reference -1.2/-1.7 ps; flat hold at FF +2.7 ps on the flow's extraction; 943 hold buffers in the flow; PASS; the release layout; see clock_alignment.rst
+k22,2026-12-25,lamphun_gemm,hold margin trial,,,,,,,,hold repair at 30 ps: flat hold at FF +11.9 ps on the flow's extraction but 11404 hold buffers in the flow; not kept; see clock_alignment.rst
+c07,2026-12-25,both,make ci,,,,,,,,fresh clone of 610acca with an empty HOME; 15 of 15 steps in 16.2 min at TOOL_THREADS=4 beside two sign-off runs
