@@ -320,4 +320,41 @@ Flat reference less top-only        +9.9        -1.0        -1.9        -1.8
 ==================================  ==========  ==========  ==========  ==========
 
 The alignment passes at both corners on the flow's extraction.
-The release run repeats it on sign-off's extraction (``runs/release_1.7.rst``).
+
+4.4 The operand port's hold
+---------------------------
+
+On k19's layout the top's own sign-off read +1.8 ps of hold (s17), on the
+operand port's inputs, and the flat session on sign-off's extraction read
+-2.0 ps there (f11), where the flow's extraction had read +0.2 ps. The
+path is the port, its RVT input buffer and the register:
+
+::
+
+    Startpoint: s_axis_op_tdata[41] (input port clocked by core_clk)
+    Endpoint: u_loader.operand_port.input_data[41]$_DFF_P_
+                            258.6  258.6   clock network delay (propagated)
+         1   12.0   37.8   31.1  304.9 v input409/Y (BUFx2_ASAP7_75t_R)
+                                 304.9   clock network delay (propagated)
+                                  -2.0   slack (VIOLATED)
+
+The budget counts from the flat reference, 1.7 ps ahead of the top's own
+at FF, and the register's clock comes 46 ps after it, so the window is
+that of release 1.6 less the top's tree. The top's setup at 1.2 GHz had
+grown to +59.2 ps, so hold repair aims higher. At 20 ps (k20, k21) the
+flow put in 943 hold buffers against 717, and the flat hold on the flow's
+extraction rose to +2.7 ps; at 30 ps (k22) it rose to +11.9 ps for some
+11,400 hold buffers, ten times the limit, and was not kept. The stages'
+thresholds were chosen again on k20's layout (17 of 29 changed), and k21
+aligns the tiles within 1.9 ps at SS and 2.5 ps at FF.
+
+=====  ==================================  ==============  ==============  ========  ========
+Run    Top                                 Tiles less      Tiles less      Flat      Flat
+                                           top, SS         top, FF         ref., SS  ref., FF
+=====  ==================================  ==============  ==============  ========  ========
+k20    Hold repair at 20 ps                +2.3 (+5.8)     -0.6 (-3.9)     +0.2      -1.5
+k21    As k20, thresholds from k20         -0.1 (-1.9)     -1.0 (-2.5)     -1.2      -1.7
+=====  ==================================  ==============  ==============  ========  ========
+
+The release run repeats the alignment and the flat timing on sign-off's
+extraction of k21's layout (``runs/release_1.7.rst``).
