@@ -1,32 +1,32 @@
 name,figure,value
 lamphun_gemm,bench_compute_cycles,1792
-lamphun_gemm,cell_area_um2,7085.43
+lamphun_gemm,cell_area_um2,7138
 lamphun_gemm,core_area_um2,88180.8
 lamphun_gemm,die_area_um2,88180.8
 lamphun_gemm,excepted_endpoints,1280
 lamphun_gemm,exceptions,20
-lamphun_gemm,hold_slack_ns,0.006626
+lamphun_gemm,hold_slack_ns,0.004388
 lamphun_gemm,max_delays_ns,1.77
 lamphun_gemm,period_ns,0.937
-lamphun_gemm,power_mw,145.144
-lamphun_gemm,setup_slack_ns,0.130787
-lamphun_gemm,synth_cells,34417
-lamphun_gemm,timed_endpoints,56202
-lamphun_gemm,wire_length_um,648819
+lamphun_gemm,power_mw,146.061
+lamphun_gemm,setup_slack_ns,0.159631
+lamphun_gemm,synth_cells,34371
+lamphun_gemm,timed_endpoints,56184
+lamphun_gemm,wire_length_um,633537
 lamphun_gemm_1200,bench_compute_cycles,1792
-lamphun_gemm_1200,cell_area_um2,7085.43
+lamphun_gemm_1200,cell_area_um2,7138
 lamphun_gemm_1200,core_area_um2,88180.8
 lamphun_gemm_1200,die_area_um2,88180.8
 lamphun_gemm_1200,excepted_endpoints,1280
 lamphun_gemm_1200,exceptions,20
-lamphun_gemm_1200,hold_slack_ns,0.006626
+lamphun_gemm_1200,hold_slack_ns,0.004388
 lamphun_gemm_1200,max_delays_ns,0.833
 lamphun_gemm_1200,period_ns,0.833
-lamphun_gemm_1200,power_mw,155.993
-lamphun_gemm_1200,setup_slack_ns,0.026787
-lamphun_gemm_1200,synth_cells,34417
-lamphun_gemm_1200,timed_endpoints,56202
-lamphun_gemm_1200,wire_length_um,648819
+lamphun_gemm_1200,power_mw,157.045
+lamphun_gemm_1200,setup_slack_ns,0.055631
+lamphun_gemm_1200,synth_cells,34371
+lamphun_gemm_1200,timed_endpoints,56184
+lamphun_gemm_1200,wire_length_um,633537
 lamphun_tile,bench_compute_cycles,1792
 lamphun_tile,cell_area_um2,2621.86
 lamphun_tile,core_area_um2,4390.33
