@@ -175,3 +175,6 @@ k20,2026-12-25,both,clock alignment,,,,,,,,top with hold repair at 20 ps on p07;
 k21,2026-12-25,both,clock alignment,,,,,,,,k20 with each stage's threshold from k20 (17 changed); -0.1 ps SS (-1.9) -1.0 ps FF (-2.5); flat reference -1.2/-1.7 ps; flat hold at FF +2.7 ps on the flow's extraction; 943 hold buffers in the flow; PASS; the release layout; see clock_alignment.rst
 k22,2026-12-25,lamphun_gemm,hold margin trial,,,,,,,,hold repair at 30 ps: flat hold at FF +11.9 ps on the flow's extraction but 11404 hold buffers in the flow; not kept; see clock_alignment.rst
 c07,2026-12-25,both,make ci,,,,,,,,fresh clone of 610acca with an empty HOME; 15 of 15 steps in 16.2 min at TOOL_THREADS=4 beside two sign-off runs
+s18,2026-12-25,lamphun_gemm,sign-off,0.056,0.000,0.004,72,0,7138,42637,k21's layout --record -j 7 in both configurations (lock not compared in the working copy); SIGNOFF PASS 28 in each; setup +159.6 ps at 0.937 ns and +55.6 ps at 0.833 ns; hold +4.4 ps; power 146.1 and 157.1 mW; IR 1.477/1.293% and 1.654/1.452%; mutants 28/30 18/20; see release_1.7.rst
+a16,2026-12-25,both,hold census,,,,,,,,make -j 4 hold-census on s18's and s16's extractions; top 1078 hold buffers (release 1.6: 850; limit 1100); tile 542 (532); see release_1.7.rst
+p08,2026-12-25,lamphun_gemm,layout,0.056,,0.004,72,0,7138,42637,release 1.7 top (k21): the tiles' stages with thresholds from k20 and hold repair at 20 ps; 18 scan output gates; 72 over-full edge tracks none short
