@@ -315,18 +315,19 @@ ID     Severity  Failing case                                         Fix       
 DR-40  high      The trim aligns each tile at SS only, so each        The tile's tree is the tile's own: SLVT gates over     The tile's ratio at placement and on
                  tile's FF offset is the lead times the difference    LVT branches and leaves, 155.1 ps at SS and 97.8 ps    its extraction (tc05); the flat
                  of the two trees' FF-to-SS ratios. With the stock    at FF, a ratio of 0.631 on the extraction and 0.626    mean-arrival tables at SS and FF
-                 tile ratio of 0.551 against the top's 0.62, the      at placement. The top's registers were measured at     (k11 to k19, and the release run);
-                 tiles are about 14 ps early at FF, the flat          0.615 to 0.660, and the rest of the offset comes       flat hold at FF in both modes at
-                 reference 7.5 ps early and the operand port's flat   from the top's own branch to the stages (DR-41).       both grades (release run)
+                 tile ratio of 0.551 against the top's 0.62, the      at placement. The top's registers were measured at     (k11 to k21, release run r10); flat
+                 tiles are about 14 ps early at FF, the flat          0.615 to 0.660, and the rest of the offset comes       hold at FF in both modes at both
+                 reference 7.5 ps early and the operand port's flat   from the top's own branch to the stages (DR-41).       grades (r10)
                  hold at FF below zero.                               Each tile and the flat reference land within 5 ps of
                                                                       the top at SS and at FF; the 5 ps target binds at FF
                                                                       in the check too.
 DR-41  medium    Stages at the tile's ratio make the whole lead       Measured, the top's branch to the stages shrinks to    The alignment check's table of each
                  carry the ratio error; at 0.551 that is -14.2 ps     0.70 to 0.74, not 0.62, so stages at the top's ratio   tile's path at both corners, with
                  against -11.4 ps with stages at 0.62.                left the tiles 6 to 10 ps late at FF (k11). The        the stages' cells and ratios (k11,
-                                                                      stages take the difference: each tile's threshold is   k19); the FF row of the
-                                                                      set on estimates, and on the routed top each stage's   mean-arrival table (k19)
+                                                                      stages take the difference: each tile's threshold is   k21); the FF row of the
+                                                                      set on estimates, and on the routed top each stage's   mean-arrival table (r10)
                                                                       threshold is chosen from the flat session's
-                                                                      measured effect of each change (k18), which moves no
-                                                                      route. The stages then measure 0.54 to 0.63.
+                                                                      measured effect of each change (k18, k20), which
+                                                                      moves no route. The stages then measure 0.54 to
+                                                                      0.63.
 =====  ========  ===================================================  =====================================================  =====================================
