@@ -78,12 +78,10 @@ model = ["sim/fakeram7_64x256.sv"]
 name = "fakeram7_64x21"
 model = ["sim/fakeram7_64x21.sv"]
 
-# The tile is hardened on its own and placed eight times.
-[[macro]]
-name = "lamphun_tile"
-lef = "$tile_views/lamphun_tile.lef"
-gds = "build/lamphun_tile/results/asap7/lamphun_tile/base/6_final.gds"
-lib = { slow = "$tile_views/lamphun_tile_slow.lib", typical = "$tile_views/lamphun_tile_typ.lib", fast = "$tile_views/lamphun_tile_fast.lib" }
+# The tile is hardened on its own and placed eight times. Its macro entry
+# stands in each grade's configuration, which names the tile's run of the
+# same grade: both runs judge one layout, and the top counts the tile's
+# power from the named one.
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -21,3 +21,13 @@ vars = { LAMPHUN_GRADE = "1067" }
 name = "shift"
 sdc = ["constraints/lamphun_gemm.shift.sdc"]
 vars = { LAMPHUN_GRADE = "1067" }
+
+# ------------------------------------------------------------------------------
+# The tile, with its run of this grade
+# ------------------------------------------------------------------------------
+[[macro]]
+name = "lamphun_tile"
+lef = "$tile_views/lamphun_tile.lef"
+gds = "build/lamphun_tile/results/asap7/lamphun_tile/base/6_final.gds"
+lib = { slow = "$tile_views/lamphun_tile_slow.lib", typical = "$tile_views/lamphun_tile_typ.lib", fast = "$tile_views/lamphun_tile_fast.lib" }
+report = "build/signoff/lamphun_tile/report.json"
