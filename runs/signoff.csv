@@ -22,7 +22,7 @@ lamphun_gemm_1200,exceptions,20
 lamphun_gemm_1200,hold_slack_ns,0.004388
 lamphun_gemm_1200,max_delays_ns,0.833
 lamphun_gemm_1200,period_ns,0.833
-lamphun_gemm_1200,power_mw,157.045
+lamphun_gemm_1200,power_mw,163.739
 lamphun_gemm_1200,setup_slack_ns,0.055631
 lamphun_gemm_1200,synth_cells,34371
 lamphun_gemm_1200,timed_endpoints,56184
