@@ -178,3 +178,5 @@ c07,2026-12-25,both,make ci,,,,,,,,fresh clone of 610acca with an empty HOME; 15
 s18,2026-12-25,lamphun_gemm,sign-off,0.056,0.000,0.004,72,0,7138,42637,k21's layout --record -j 7 in both configurations (lock not compared in the working copy); SIGNOFF PASS 28 in each; setup +159.6 ps at 0.937 ns and +55.6 ps at 0.833 ns; hold +4.4 ps; power 146.1 and 157.1 mW; IR 1.477/1.293% and 1.654/1.452%; mutants 28/30 18/20; see release_1.7.rst
 a16,2026-12-25,both,hold census,,,,,,,,make -j 4 hold-census on s18's and s16's extractions; top 1078 hold buffers (release 1.6: 850; limit 1100); tile 542 (532); see release_1.7.rst
 p08,2026-12-25,lamphun_gemm,layout,0.056,,0.004,72,0,7138,42637,release 1.7 top (k21): the tiles' stages with thresholds from k20 and hold repair at 20 ps; 18 scan output gates; 72 over-full edge tracks none short
+r10,2026-12-25,both,make signoff,0.019,,-0.0002,72,0,7138,42637,fresh clone of 3bcb15a (brought to a622c88 for the top's steps) beside the locked documents; --release SIGNOFF_JOBS=6 CHECK_JOBS=4; tile SIGNOFF PASS in both configurations; top failed only its record on power (the 1.2 GHz tile's run counted at both grades); flat hold at FF -0.2 ps on the operand port (a listed miss); skew 25.5/31.1 ps; IR sums 1.682/1.510% and 1.884/1.695%; clock alignment PASS at SS (-0.8 ps largest -3.5) and FF (-2.0 ps largest -3.5); tile DEF 55afcf03 top DEF 62dda0ba; see release_1.7.rst
+v09,2026-12-25,both,views,,,,,,,,make views in r10's clone; 40 views; 57 checks and read-backs passed none failed; top on the tile's views setup +159.8 and +55.8 ps hold +4.3 ps; views-boundary at both grades no difference beyond the clock uncertainty; see release_1.7.rst
