@@ -325,24 +325,23 @@ and 1.2 GHz (LPDDR5X-9600) for a part of the 1.2 GHz grade.
 asynchronous.
 Both clocks enter on the west edge.
 
-The figures below are release 1.7's, from the flat session on the
-routed top with the flow's extraction and the tile's sign-off extraction
-(run k19). Arrivals are late arrivals of the rising edge with the
+The figures below are release 1.7's, from the flat session on both
+levels' sign-off extractions in the release run (r10). Arrivals are late arrivals of the rising edge with the
 constraints' 5% derate; the port budgets count from the midpoint of early
 and late.
 
 =====================================  ===========  ===========
 Figure                                 SS           FF
 =====================================  ===========  ===========
-core_clk insertion delay, mean late    444.3 ps     293.4 ps
+core_clk insertion delay, mean late    451.3 ps     300.1 ps
 at the top's registers
-the same, midpoint (the top's port     414.5 ps     274.6 ps
+the same, midpoint (the top's port     421.3 ps     281.1 ps
 budgets' reference)
-mean late arrival at the tiles'        444.7 ps     292.3 ps
+mean late arrival at the tiles'        450.5 ps     298.1 ps
 registers
-the block's mean over all registers,   413.5 ps     272.8 ps
+the block's mean over all registers,   419.6 ps     278.7 ps
 midpoint
-tile's own insertion delay from its    148.9 ps     94.5 ps
+tile's own insertion delay from its    148.6 ps     94.4 ps
 clock pin, in place
 the same, read from the tile alone     155.1 ps     97.8 ps
 with a BUFx4 driving its clock pin
@@ -350,9 +349,9 @@ with a BUFx4 driving its clock pin
 
 The chip's clock tree should take the block's ``core_clk`` pin as a sink
 with the top's insertion delay above. The block's own mean over all its
-registers is within 2 ps of the top's, since each tile's registers are
-clocked within 2.3 ps of the top's at SS and 2.9 ps at FF (specification,
-section 9.4).
+registers is 1.7 ps ahead of the top's at SS and 2.4 ps at FF, since each
+tile's registers are clocked within 3.5 ps of the top's at SS and at FF
+(specification, section 9.4).
 The cfg_clk tree was not measured again in release 1.7; release 1.3's top
 had 80.1 ps at SS and 52.1 ps at FF at the register port's registers (s10).
 Each tile has a clock tree of its own, led by a buffer under its clock
@@ -440,19 +439,20 @@ from a scan shift simulation of the routed netlists. Every chain is loaded
 with random data through two loads of the longest chain, with the data
 toggling on about half the edges at 5.0 ns, and the drop is put on
 sign-off's scale by the ratio of sign-off's functional drop to the
-analysis's own for the same layout (``runs/shift_power.rst``, runs sp04
-and sp05). The figures are given in the table below.
+analysis's own for the same layout (``runs/shift_power.rst``, and the
+release run r10 for release 1.7's layouts). The figures are given in the
+table below.
 
 =============================================  ================  ================
 Figure                                         Tile              Top
 =============================================  ================  ================
-Shift power, TT, 200 MHz                       2.70 mW           45.71 mW
-of which the eight tiles                                         22.06 mW
-of which the 13 SRAM macros                                      13.62 mW
-Shift power over functional, 1.067 GHz         0.39              0.31
-Ratio of sign-off's drop to the analysis's     0.99 / 0.99       1.05 / 1.06
-Shift IR drop on sign-off's scale, VDD / VSS   0.056% / 0.059%   0.637% / 0.689%
-Shift IR drop summed, limit 3%                 0.693% / 0.748%
+Shift power, TT, 200 MHz                       2.66 mW           45.67 mW
+of which the eight tiles                                         21.80 mW
+of which the 13 SRAM macros                                      13.67 mW
+Shift power over functional, 1.067 GHz         0.38              0.30
+Ratio of sign-off's drop to the analysis's     0.99 / 0.99       1.03 / 1.02
+Shift IR drop on sign-off's scale, VDD / VSS   0.059% / 0.063%   0.642% / 0.627%
+Shift IR drop summed, limit 3%                 0.701% / 0.690%
 =============================================  ================  ================
 
 Glitch power and the dynamic drop at each shift edge are not included, and
@@ -486,15 +486,15 @@ with VDD and VSS given for each IR drop.
 Figure                                  1.067 GHz                 1.2 GHz
 ======================================  ========================  ========================
 Workload run length                     11.05 us                  9.85 us
-One tile                                6.96 mW (s14)             7.80 mW (s14)
-Eight tiles                             55.7 mW                   62.4 mW
-13 SRAM macros                          74.8 mW                   77.2 mW
+One tile                                6.94 mW (s16)             7.78 mW (s16)
+Eight tiles                             55.5 mW                   62.2 mW
+13 SRAM macros                          74.9 mW                   77.3 mW
 of which the specification's figures    35.5 mW                   39.9 mW
-Top's own logic                         14.7 mW                   16.4 mW
-Total                                   145.1 mW (s15)            156.0 mW (s15)
-IR drop in the tile, limit 0.75%        0.165% / 0.175% (s14)     0.185% / 0.196% (s14)
-IR drop in the top, limit 2.25%         1.671% / 1.749% (s15)     1.878% / 1.966% (s15)
-IR drop summed, limit 3%                1.836% / 1.924%           2.063% / 2.162%
+Top's own logic                         15.7 mW                   17.6 mW
+Total                                   146.1 mW (s18)            157.1 mW (s18)
+IR drop in the tile, limit 0.75%        0.205% / 0.216% (s16)     0.230% / 0.243% (s16)
+IR drop in the top, limit 2.25%         1.477% / 1.293% (s18)     1.654% / 1.452% (s18)
+IR drop summed, limit 3%                1.682% / 1.510% (r10)     1.884% / 1.695% (r10)
 ======================================  ========================  ========================
 
 The IR limits are the same at both grades, so the 1.2 GHz grade, with

@@ -356,5 +356,21 @@ k20    Hold repair at 20 ps                +2.3 (+5.8)     -0.6 (-3.9)     +0.2 
 k21    As k20, thresholds from k20         -0.1 (-1.9)     -1.0 (-2.5)     -1.2      -1.7
 =====  ==================================  ==============  ==============  ========  ========
 
-The release run repeats the alignment and the flat timing on sign-off's
-extraction of k21's layout (``runs/release_1.7.rst``).
+The release run (r10) repeated the alignment on sign-off's extraction of
+k21's layout, given in the table below beside k07.
+
+==================================  ==========  ==========  ==========  ==========
+Item                                k07 SS      r10 SS      k07 FF      r10 FF
+==================================  ==========  ==========  ==========  ==========
+Top's registers, mean late          461.8       451.3       308.0       300.1
+Tiles less top, mean of the tiles   +17.9       -0.8        -2.5        -2.0
+Tiles less top, largest             +24.8       -3.5        -5.6        -3.5
+Top mean less tile pins (lead)      202.8       149.5       124.8       96.4
+Tile insertion, mean late           220.8       148.6       122.2       94.4
+Flat reference less top-only        +9.9        -1.7        -1.9        -2.4
+==================================  ==========  ==========  ==========  ==========
+
+The top's tree reaches the stages at 0.70 to 0.74 of its SS delay at FF,
+the stages at 0.54 to 0.63 and the tiles' own trees at 0.633 to 0.638.
+The flat hold at FF on the operand port read -0.2 ps in r10, a listed
+miss (``runs/release_1.7.rst``).

@@ -6,7 +6,7 @@
 Runs s16 to v09: release 1.7
 =====================================
 
-Release 1.7 is commit {{COMMIT}}. It rebuilds the tile from placement on
+Release 1.7 is commit ``{{COMMIT}}``. It rebuilds the tile from placement on
 release 1.5's synthesized netlist (``c5e64014``, RTL frozen at
 ``2028534``), with the scan outputs gated by ``test_mode``
 (``runs/scan_outputs.rst``) and a clock tree of the tile's own
@@ -49,14 +49,76 @@ tracks (release 1.6: 40).
 2 Release run (r10)
 ===================
 
-{{R10}}
+A fresh clone of ``3bcb15a``, with the locked documents beside it, ran
+``make signoff SIGNOFF_FLAGS=--release`` with ``SIGNOFF_JOBS=6`` and
+``CHECK_JOBS=4``. Before its top steps began, the clone was brought
+forward to ``a622c88``, which adds s18's record alone, since a release run
+compares with the record and cannot write it. The tile's DEF equals p07's
+(``55afcf03``) and the top's equals k21's (``62dda0ba``).
+
+Both tile configurations gave SIGNOFF PASS with ``--release``. Both top
+configurations passed every check but the record, on power: the top
+counted the tile's 1.2 GHz run (7.78 mW a tile) at both grades, 152.75 mW
+at 1.067 GHz against s18's 146.06 mW, which had counted the 1.067 GHz run
+at both grades, since only that run stood where s18 ran. The top's
+configuration of each grade now names the tile's run of its own grade
+(``[[macro]] report``); ``signoff run --only power --record`` then gave
+146.06 mW at 1.067 GHz and 163.74 mW at 1.2 GHz, and the record holds
+both. Both top configurations were run again with ``--release`` in the
+same clone at ``759cbe2`` (r10b): both gave SIGNOFF PASS with 30 checks passed, the record among them.
+
+Of the steps of ``make signoff``, these passed: the tile's floorplan and
+scan checks placed and routed, spare and scan-gate faults, scan shift with
+its fault, equivalence with and without the scan outputs, the
+operation-code copies and their faults; the top's floorplan and scan
+checks, spare and scan-gate faults, scan shift through 50 chains with its
+fault, equivalence with and without the scan outputs; the four-state
+check on the RTL, the synthesized and both routed netlists; skew and the
+IR sum at both grades; the clock alignment at SS and FF;
+{{MORESTEPS}}. The figures are given in the table below.
+
+=============================  ==============================  ==============================
+Check                          1.067 GHz                       1.2 GHz
+=============================  ==============================  ==============================
+Flat setup, func SS            +123.1 ps                       +19.1 ps
+Flat hold, func FF             -0.2 ps (a listed miss)         -0.2 ps (a listed miss)
+Flat setup, shift SS           +192.5 ps                       +192.5 ps
+Flat hold, shift FF            -0.2 ps                         -0.2 ps
+Skew, SS / FF                  25.5 / 31.1 ps                  the same layout
+Adjacent tile pins, SS / FF    6.4 / 5.4 ps                    the same layout
+IR sum, VDD / VSS              1.682% / 1.510%                 1.884% / 1.695%
+Tiles less top, SS / FF        -0.8 / -2.0 ps (largest -3.5)   the same layout
+Flat reference less top        -1.7 / -2.4 ps                  the same layout
+=============================  ==============================  ==============================
+
+The two flat timing steps failed, on one path: the operand port's input
+``s_axis_op_tdata[140]`` into ``input_data[140]`` at FF, -0.2 ps in both
+modes, where the top's own sign-off reads +4.4 ps. The flat reference lies
+2.4 ps ahead of the top's own at FF, and the window of the operand port is
+the narrowest of the block (``runs/clock_alignment.rst``, section 4.4).
 
 3 Views (v09)
 =============
 
-{{V09}}
+``make views`` ran in r10's clone beside the last steps of ``make
+signoff``, once the layouts and their sign-off extractions were written.
+It wrote 40 views, among them the stand-alone SDC of both grades, and
+passed 57 checks and read-backs with none failed. The top on the tile's
+views read setup +159.8 ps at SS and hold +4.3 ps at FF at 1.067 GHz, and
++55.8 ps and +4.3 ps at 1.2 GHz. ``make views-boundary`` at both grades
+found no difference beyond the clock uncertainty between the top on the
+tile's views and flat timing; the first run at 1.2 GHz started before
+that grade's flat timing was written and failed on the missing file, and
+the second passed.
 
 4 What failed or went unrun
 ===========================
 
-{{OPEN}}
+- Flat hold at FF misses by 0.2 ps on the operand port, in both modes at
+  both grades (r10), listed as ``flat_timing``. Hold repair at 30 ps closed
+  it on the flow's extraction but took 11,400 hold buffers (k22).
+- Eight mutants survive; their proofs stand as in ``runs/proofs_1.7.rst``.
+  ``make reset-proofs``, ``make reset-proofs-induction`` and ``make
+  mutant-bench`` are not among the release steps, for their run time.
+- The first top runs of r10 failed their record on power, as described
+  above; the fix came after them, and r10b ran the top again.

@@ -180,3 +180,5 @@ a16,2026-12-25,both,hold census,,,,,,,,make -j 4 hold-census on s18's and s16's 
 p08,2026-12-25,lamphun_gemm,layout,0.056,,0.004,72,0,7138,42637,release 1.7 top (k21): the tiles' stages with thresholds from k20 and hold repair at 20 ps; 18 scan output gates; 72 over-full edge tracks none short
 r10,2026-12-25,both,make signoff,0.019,,-0.0002,72,0,7138,42637,fresh clone of 3bcb15a (brought to a622c88 for the top's steps) beside the locked documents; --release SIGNOFF_JOBS=6 CHECK_JOBS=4; tile SIGNOFF PASS in both configurations; top failed only its record on power (the 1.2 GHz tile's run counted at both grades); flat hold at FF -0.2 ps on the operand port (a listed miss); skew 25.5/31.1 ps; IR sums 1.682/1.510% and 1.884/1.695%; clock alignment PASS at SS (-0.8 ps largest -3.5) and FF (-2.0 ps largest -3.5); tile DEF 55afcf03 top DEF 62dda0ba; see release_1.7.rst
 v09,2026-12-25,both,views,,,,,,,,make views in r10's clone; 40 views; 57 checks and read-backs passed none failed; top on the tile's views setup +159.8 and +55.8 ps hold +4.3 ps; views-boundary at both grades no difference beyond the clock uncertainty; see release_1.7.rst
+r10b,2026-12-25,lamphun_gemm,sign-off,0.056,0.000,0.004,,0,7138,42637,r10's clone at 759cbe2 (each grade names its tile run); signoff run --release --out build/signoff/release_gemm and release_gemm_1200 -j 5; SIGNOFF PASS 30 in both configurations with the record; see release_1.7.rst
+sp06,2026-12-25,both,scan shift power and IR,,,,,,,,r10's shift steps at 1.067 GHz on the release layouts; tile 2.66 mW top 45.67 mW; ratios 0.99/0.99 and 1.03/1.02; shift IR on sign-off's scale tile 0.059/0.063% top 0.642/0.627% sum 0.701/0.690%; PASS; estimates

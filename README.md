@@ -14,41 +14,42 @@ enables, a completion flag among them.
 
 ![Routed top: west logic and the two memory columns at the west end, eight tiles on the south edge, nine B macros in the north band with the keep-out between tiles 3 and 4](doc/lamphun_gemm_routed.png)
 
-**Release 1.6.** Neither speed grade is signed off in full by the
-specification's definition. Both give SIGNOFF PASS in their two
-configurations, and both now pass flat timing across the levels in both
-modes at SS and FF, which release 1.5 missed at 1.2 GHz by 3.5 ps. But at
-both periods the four-state check fails on the routed netlists (on
-`scan_out` alone), the tiles' clock alignment misses its 5 ps target, and
-eight mutants survive with three of their proofs undecided; these stand as
-listed misses (below, and `signoff/pending`).
-The tile's layout and the RTL are release 1.5's.
-The top's clock-tree stage now takes each tile's lead from the tile's own
-extraction (231.2 ps at SS) instead of a 190 ps constant, and hangs RVT
-stages, the cells of the tile's root path, at each tile's clock pin.
-The tiles' registers now come 17.9 ps after the top's at SS and 2.5 ps
-before them at FF (release 1.5: 47.2 and 10.9 ps), so the flat session's
-port budgets count from a reference 9.9 ps later at SS than the top's own,
-against 25.6 ps (k01, k07; `runs/clock_alignment.rst`).
-Closing the last 18 ps needs the tiles' pins earlier than the top's tree
-reaches them; the runs that did it (k02 to k05) deepened the top's tree,
-left the tiles 16 to 35 ps early at FF and cost the operand port its hold
-in the top's own sign-off, so they were not kept.
-Scan shift power and its static IR drop are now analysed at both levels
-(`make shift-power shift-ir`, `runs/shift_power.rst`), the bench resets the
-core at random points of random blocks, and the four-state check also runs
-both routed netlists (`runs/tests_1.6.rst`).
-All four configurations gave SIGNOFF PASS with `--record` (s14, s15) and
-again with `--release` in a fresh clone (r09), where 27 of the 29 steps of
-`make signoff` passed; the two that failed are the listed misses of the
-routed four-state check and the clock alignment.
-Release 1.6 is commit `f728f89`: r09 ran on a fresh clone of `4738c25`,
-from which `f728f89` differs only in documents and records. `make views` in the same clone wrote 40 views with 48 of 48
-read-backs (v08; `runs/release_1.6.rst`).
+**Release 1.7.** Neither speed grade is signed off in full by the
+specification's definition, by 0.2 ps: flat timing across the levels reads
+the operand port's hold at FF at -0.2 ps on sign-off's extraction, in both
+modes at both grades (r10), where the top's own sign-off reads +4.4 ps.
+Every other check passes. That miss is listed (`signoff/pending`,
+`runs/clock_alignment.rst`, section 4.4).
+The tile's layout is rebuilt from placement on release 1.5's synthesized
+netlist, with the RTL frozen at commit `2028534`, and the top on it.
+Each scan chain now ends in an AND gate with `test_mode` beside its port
+buffer, so the scan outputs are 0 in functional operation as the RTL ties
+them, and the four-state check passes on both routed netlists
+(`runs/scan_outputs.rst`).
+The tile has a clock tree of its own, built by a script from its
+floorplan: 155.1 ps of insertion delay at SS and 97.8 ps at FF, a ratio of
+0.631, against 231.2 ps and 0.551 (tc05, `runs/tile_clock.rst`).
+The top's tree reaches each tile's clock pin 51 to 65 ps ahead of its aim,
+stages of each tile's own add the rest, and each stage's threshold is set
+on the routed top from the flat session's measurement, so that every
+tile's registers are clocked within 3.5 ps of the top's at SS and at FF
+(`runs/clock_alignment.rst`).
+The three array clock mutants that release 1.6 could not prove are now
+proved by k-induction (m08, `runs/proofs_1.7.rst`).
+All four configurations gave SIGNOFF PASS with `--record` (s16, s18) and
+with `--release` in a fresh clone (r10 and r10b); `make views` in the same
+clone wrote 40 views with every read-back passing (v09;
+`runs/release_1.7.rst`).
+Release 1.7 is commit `{{COMMIT}}`; r10 ran on a fresh clone of `3bcb15a`,
+brought forward to `759cbe2` for the top's runs, and the commits after it
+change documents and records alone.
 
-![Routed tile of releases 1.5 and 1.6](doc/lamphun_tile_routed.png)
+![Routed tile of release 1.7, with its eight spare groups](doc/lamphun_tile_routed.png)
 
-**Earlier releases.** Release 1.5 (commit `38d831e`) added the 1.2 GHz
+**Earlier releases.** Release 1.6 (commit `f728f89`) took each tile's
+clock lead from the tile's extraction and added the shift power analysis
+and the tests of the surviving mutants (`runs/release_1.6.rst`).
+Release 1.5 (commit `38d831e`) added the 1.2 GHz
 grade on one layout of each level, with the tile's operation code held
 once per row (`runs/speed_grade.rst`, `runs/release_1.5.rst`).
 Release 1.4 (commit `bc1ae39`) made the low byte of
@@ -70,90 +71,96 @@ Chip integration starts from the integration notes, `doc/integration.rst`.
 
 ![Spare groups of the top and their 25 um reach, over the routed logic](doc/lamphun_gemm_spares.png)
 
-Every figure below comes from the release 1.6 layouts: the tile's (p05,
-release 1.5's, signed off again in s14) and the top's (k06, signed off in
-s15), with the flat checks at both grades (f10), the clock alignment
-(k07), the hold census (a15), the release run (r09) and the views (v08).
-Figures that the top's rebuild did not change are release 1.5's runs (c02,
-s12).
-The RTL is frozen at commit `2028534`, whose only RTL change after the
-per-row operation code (`e9536c0`, `runs/speed_grade.rst`, section 2) is a
-comment; both synthesized netlists were checked unchanged by it.
+Every figure below comes from the release 1.7 layouts: the tile's (p07,
+signed off in s16, its clock tree in tc05) and the top's (k21, signed off
+in s18), with the release run (r10), the hold census (a16) and the views
+(v09).
+The RTL is frozen at commit `2028534`, and the tile's synthesized netlist
+is release 1.5's.
 
 ## Targets and results
 
 The table gives each target of the specification against the figures of
-the release 1.6 layouts, at each speed grade where the figure depends on
+the release 1.7 layouts, at each speed grade where the figure depends on
 the grade, and the run that made them. Slacks are at SS for setup and FF
 for hold.
 
 | Target | Specification | 1.067 GHz grade | 1.2 GHz grade | Run |
 |---|---|---|---|---|
-| Clock, core_clk | 0.937 ns or 0.833 ns at SS 0.63 V 100 C | tile setup +17.5 ps, hold +17.5 ps; top setup +130.8 ps, hold +6.6 ps | tile setup +17.5 ps, hold +17.5 ps; top setup +26.8 ps, hold +6.6 ps | s14, s15 |
-| Flat timing across the levels | setup and hold met in both modes | setup +118.6 ps, hold +4.2 ps | setup +14.6 ps, hold +4.2 ps (release 1.5: -3.5 ps, a miss) | f10 |
-| Tiles clocked with the top | each tile's registers and the flat reference within 5 ps of the top's at SS | tiles +17.9 ps (largest +24.8 ps), flat reference +9.9 ps at SS; -2.5 ps and -1.9 ps at FF; a listed miss | the same layout | k07 |
-| Compute cycles, 8 x 40 block at K = 64 | 1,792 | 1,792 (1.68 us) | 1,792 (1.49 us) | bench `test=workload`, s15 |
-| Bit-exact to the model | every result | 12 of 12 bench runs on the RTL and both netlists | the same at 0.833 ns | sign-off bench and gatesim, s15 |
-| Setup / hold uncertainty, OCV | 28 ps / 8 ps, 5% | in both levels' SDC, sign-off `sdc` passes | the same | s14, s15 |
-| Skew within core_clk | 100 ps over the top and all tiles; adjacent tiles within 15 ps | top and tiles 43.7 ps at SS, 32.2 ps at FF; adjacent tiles within 8.0 and 6.1 ps | the same layout, the same figures | f10 |
-| Operand, result and register ports | 470 ps, 420 ps, 1.0 ns on cfg_clk outside | 439 ps and 489 ps inside; sign-off `sdc` and `slack` pass | 335 ps and 385 ps inside; sign-off `sdc` and `slack` pass | s15 |
-| Tile edge ports | 349 ps inside each side of the hop | 560 ps outside, hop reserve 191 ps | 456 ps outside, hop reserve 87 ps; flat hops at least +406.0 ps | s14, f10 |
-| Tile utilization and outline | 60% (59 to 61%), release 1.4's outline and pins | 60.7% after routing with the spares; die 52.890 x 88.513 um; 316 pins equal release 1.4's | one layout | c02, s14, r09 |
-| Top outline and pins | release 1.4's, at most 89,500 um2 | 88,180.8 um2 (574.992 x 153.36 um); 703 pins equal release 1.4's | one layout | s15, r09 |
-| Static IR drop | 3% per rail: 0.75% tile, 2.25% top | tile 0.165% / 0.175%, top 1.67% / 1.75%, sum 1.836% / 1.924% (VDD / VSS) | tile 0.185% / 0.196%, top 1.88% / 1.97%, sum 2.063% / 2.162% | s14, s15, r09 |
-| Power (workload, TT) | judged at each grade's own clock | tile 6.96 mW; top 145.1 mW with the tiles and macros | tile 7.80 mW; top 156.0 mW | s14, s15 |
-| Scan shift power and IR (TT, 5.0 ns) | each level within its IR share, sum within 3% per rail, on sign-off's scale | tile 2.70 mW, top 45.71 mW; tile 0.056% / 0.059%, top 0.637% / 0.689%, sum 0.693% / 0.748%; estimates | the same, with the 1.2 GHz records' ratios | sp04, sp05 |
-| SLVT share | at most 35% at each level | tile 14.3%, top 10.4%; SLVT adds 20.7 uW of leakage a tile and 63.6 uW at the top at TT | one layout | c02, r09 |
-| Operation-code copies | one per row, kept by synthesis | 16 of 16 in the synthesized and routed tile; both merge faults caught | one layout | c02, r09 |
-| Channels, layers, keep-out, hop nets | at most 10 um; tile M1-M6, top M1-M7; 30 x 30 um clear; straight | 8.022 um, no cells; no shape above the layers; keep-out clear; hop nets straight on M4 | one layout | c02, r09 |
-| DRC and LVS | no class of error beyond a stock block's | both pass at both levels | the same | s14, s15 |
-| Hold buffers | top at most 1,100 | top 850, tile 532 (release 1.5: 674 and 532) | one layout | a15 |
-| Top global route | under 100 over-full edge tracks | 40, none short of tracks (release 1.5: 67) | one layout | k06 |
-| Spare groups | tile 8, top 58 by the plan, each within 0.5 um of its point; every logic cell within 25 um | tile 8, top 58, all free; floorplan and scan check with the spare rules pass | one layout | r09 |
-| Equivalence | each routed netlist equal to its RTL | both levels equivalent; sign-off `equiv` and `rtl` pass | the same | s15, r09 |
-| Four-state | outputs known after reset | RTL and synthesized netlists pass; both routed netlists fail on `scan_out` alone, a listed miss | the same | r09, m06 |
-| Scan | 50 chains of at most 700, shift through every chain | tile 618, 618, 618, 616; top 17 core_clk chains of 682 or 683 and chain 49 of 236; 4 and 50 chains shift | one layout | r09 |
-| Hand-over | one set of views, SDC of each grade | 40 views, 48 of 48 read-backs; the top on the tile's views setup +131.0 ps at SS, hold +6.6 ps at FF | the same views with `*_1200.*.sdc`; setup +27.0 ps, hold +6.6 ps | v08 |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | s14, s15 |
-| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 18 of 20; tile 29 of 30, 17 of 20; eight survivors listed | the same | s14, s15 |
+| Clock, core_clk | 0.937 ns or 0.833 ns at SS 0.63 V 100 C | tile setup +18.0 ps, hold +18.1 ps; top setup +159.6 ps, hold +4.4 ps | tile setup +18.0 ps, hold +18.1 ps; top setup +55.6 ps, hold +4.4 ps | s16, s18 |
+| Flat timing across the levels | setup and hold met in both modes | setup +123.1 ps; hold -0.2 ps at FF on the operand port, a listed miss (f11: -2.0 ps) | setup +19.1 ps; hold -0.2 ps, a listed miss | r10 |
+| Tiles clocked with the top | each tile's registers and the flat reference within 5 ps of the top's at SS and at FF | tiles -0.8 ps at SS (largest -3.5 ps) and -2.0 ps at FF (largest -3.5 ps); flat reference -1.7 and -2.4 ps (release 1.6: +17.9 ps at SS, a miss) | the same layout | r10 |
+| The tile's clock tree | at most 165 ps at SS, FF-to-SS ratio 0.60 to 0.64, skew at most 20 ps | 155.1 ps at SS and 97.8 ps at FF, ratio 0.631 (0.625 placed), skew 8.7 ps (release 1.6: 231.2 ps, 0.551) | one layout | tc05 |
+| Compute cycles, 8 x 40 block at K = 64 | 1,792 | 1,792 (1.68 us) | 1,792 (1.49 us) | bench `test=workload`, s18 |
+| Bit-exact to the model | every result | 12 of 12 bench runs on the RTL and both netlists | the same at 0.833 ns | sign-off bench and gatesim, s18 |
+| Setup / hold uncertainty, OCV | 28 ps / 8 ps, 5% | in both levels' SDC, sign-off `sdc` passes | the same | s16, s18 |
+| Skew within core_clk | 100 ps over the top and all tiles; adjacent tiles within 15 ps | top and tiles 25.5 ps at SS, 31.1 ps at FF; adjacent tiles within 6.4 and 5.4 ps (release 1.6: 43.7 and 32.2 ps) | the same layout, the same figures | r10 |
+| Operand, result and register ports | 470 ps, 420 ps, 1.0 ns on cfg_clk outside | 439 ps and 489 ps inside; sign-off `sdc` and `slack` pass | 335 ps and 385 ps inside; sign-off `sdc` and `slack` pass | s18 |
+| Tile edge ports | 349 ps inside each side of the hop | 560 ps outside, hop reserve 191 ps | 456 ps outside, hop reserve 87 ps | s16 |
+| Tile utilization and outline | 60% (59 to 61%), release 1.4's outline and pins | 60.4% after routing with the spares (release 1.6: 60.7%); die 52.890 x 88.513 um; 316 pins equal release 1.4's | one layout | r10 |
+| Top outline and pins | release 1.4's, at most 89,500 um2 | 88,180.8 um2 (574.992 x 153.36 um); 703 pins equal release 1.4's | one layout | s18, r10 |
+| Static IR drop | 3% per rail: 0.75% tile, 2.25% top | tile 0.205% / 0.216%, top 1.477% / 1.294%, sum 1.682% / 1.510% (VDD / VSS) | tile 0.230% / 0.243%, top 1.654% / 1.452%, sum 1.884% / 1.695% | s16, s18, r10 |
+| Power (workload, TT) | judged at each grade's own clock | tile 6.94 mW; top 146.1 mW with the tiles and macros | tile 7.78 mW; top 157.1 mW | s16, s18 |
+| Scan shift power and IR (TT, 5.0 ns) | each level within its IR share, sum within 3% per rail, on sign-off's scale | tile 2.66 mW, top 45.67 mW; tile 0.059% / 0.063%, top 0.642% / 0.627%, sum 0.701% / 0.690%; estimates | the same, with the 1.2 GHz records' ratios | r10 |
+| SLVT share | at most 35% at each level | {{SLVT}} | one layout | r10 |
+| Operation-code copies | one per row, kept by synthesis | 16 of 16 in the synthesized and routed tile; both merge faults caught | one layout | r10 |
+| Channels, layers, keep-out, hop nets | at most 10 um; tile M1-M6, top M1-M7; 30 x 30 um clear; straight | 8.022 um, no cells; no shape above the layers; keep-out clear; hop nets straight on M4 | one layout | r10 |
+| DRC and LVS | no class of error beyond a stock block's | both pass at both levels | the same | s16, s18 |
+| Hold buffers | top at most 1,100 | top 1,078, tile 542 (release 1.6: 850 and 532) | one layout | a16 |
+| Top global route | under 100 over-full edge tracks | 72, none short of tracks (release 1.6: 40) | one layout | k21 |
+| Spare groups | tile 8, top 58 by the plan, each within 0.5 um of its point; every logic cell within 25 um | tile 8, top 58, all free; floorplan and scan check with the spare rules pass | one layout | r10 |
+| Equivalence | each routed netlist equal to its RTL, scan outputs included with `test_mode` at 0 | both levels equivalent, with and without the scan outputs; sign-off `equiv` and `rtl` pass | the same | s18, r10 |
+| Four-state | outputs known after reset | RTL, synthesized and routed netlists of both levels pass | the same | r10 |
+| Scan | 50 chains of at most 700, shift through every chain; scan outputs 0 while `test_mode` is 0 | tile 618, 618, 618, 616; top 17 core_clk chains of 682 or 683 and chain 49 of 236; 4 and 50 chains shift, and every chain fails with `test_mode` at 0 | one layout | r10 |
+| Hand-over | one set of views, SDC of each grade | 40 views, 57 of 57 checks and read-backs; the top on the tile's views setup +159.8 ps at SS, hold +4.3 ps at FF; views-boundary 0 differences beyond the clock uncertainty | the same views with `*_1200.*.sdc`; setup +55.8 ps, hold +4.3 ps; views-boundary 0 differences | v09 |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | s16, s18 |
+| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 18 of 20; tile 29 of 30, 17 of 20; eight survivors listed | the same | s16, s18 |
 
 ## What is open
 
-All four configurations give SIGNOFF PASS. `signoff/pending` lists five
-misses of the project's own checks, none of them a sign-off item:
+All four configurations give SIGNOFF PASS, and every project check of
+`make signoff` passes but flat timing, whose hold at FF misses by 0.2 ps on
+the operand port.
+`signoff/pending` lists three misses of the project's own checks, none of
+them a sign-off item:
 
-- `clock_alignment`: the tiles' registers are clocked 17.9 ps after the
-  top's at SS (tiles 2 and 3: 24 ps) and 2.5 ps before them at FF, against
-  5 ps; the flat reference comes 9.9 ps after the top's own at SS. The
-  top's tree reaches the tiles' pins only 202.8 ps ahead of its mean, and
-  the earlier branches that closed the gap (k02 to k05) deepened the top's
-  tree and cost the operand port its hold (`runs/clock_alignment.rst`).
-- `tile_clock_margin`: the tiles' stages sit on leaves that land 33 to
-  42 ps after their aim, where the plan asked for 35 ps ahead of it, so the
-  aim cannot be trimmed on the routed top.
-- `x_check_routed`: the four-state check fails on both routed netlists on
-  `scan_out` alone, whose chain-end flip-flops have no reset, where the RTL
-  and the synthesized netlists tie the scan outputs to 0 (m06).
+- `flat_timing`: hold at FF -0.2 ps on the operand port
+  (`s_axis_op_tdata[140]` into `input_data[140]`) in both modes at both
+  grades on sign-off's extraction (r10). The flat reference lies 2.4 ps
+  ahead of the top's own at FF, which the top's own sign-off does not see.
+  Hold repair at 15, 20 and 30 ps gave -2.0 ps, -0.2 ps and a closed hold
+  for 11,400 hold buffers, ten times the limit (f11, r10, k22).
 - `mutant_bench` and `reset_proofs`: eight mutants of sign-off's draw
   survive, in the row copies' reset and write, the array clock enable's
   reset term and strip 7's `tile_reset_n`. None changes an output of the
-  top, so no test kills them, though the bench now resets the core at
-  random points of random blocks (m05). Five are proved for 48 cycles under
-  the top's drive of a tile (m07, `runs/tests_1.6.rst`). The three array
-  clock mutants, whose bounded proofs did not finish, are proved by the
-  steps of their argument, each by k-induction and so without a bound, and
-  the tiles east of mutant 93 with them, since its east code does differ
-  for two enabled cycles after a reset (m08, `runs/proofs_1.7.rst`).
+  top, so no test kills them, though the bench resets the core at random
+  points of random blocks (m05). Five are proved for 48 cycles under the
+  top's drive of a tile (m07, `runs/tests_1.6.rst`). The three array clock
+  mutants are proved by the steps of their argument, each by k-induction
+  and so without a bound, and the tiles east of mutant 93 with them, since
+  its east code does differ for two enabled cycles after a reset (m08,
+  `runs/proofs_1.7.rst`); `make reset-proofs` still fails on their bounded
+  proofs, whose rule for tile 93's east code is false.
 
 The records also list these limits and weaknesses:
 
-- The top's hold slack at FF is +6.6 ps, on the operand port's inputs, and
-  flat hold +4.2 ps (s15, f10). The operand port's setup at SS and hold at
-  FF share a window that the top's clock latency narrows, since no common
-  clock path is credited between the budget's reference register and the
-  port's registers (`runs/clock_alignment.rst`, section 2).
+- The operand port's hold at FF is the narrowest margin: +4.4 ps in the
+  top's own sign-off (s18) and -0.2 ps in the flat session (r10). Its
+  window is set by the top's clock latency, since no common clock path is
+  credited between the budget's reference register and the port's
+  registers, and hold repair aims at 20 ps to keep it open
+  (`runs/clock_alignment.rst`, section 4.4).
+- The tiles are aligned with the top by each stage's threshold, chosen
+  from the flat session on the extracted layout (`TILE_CLOCK_STAGE_FLAVOURS`
+  in the top's settings). A change to the top ahead of its routing moves
+  the stages, and the setting must then be measured again
+  (`scripts/tile_clock_trim.py`); the flow stops on a stage that the
+  setting names and the layout lacks.
+- The top's tree reaches the tiles' pins 75 ps ahead of its own balance by
+  a negative latency on each pin, which makes it some 50 ps deeper than it
+  would be on the tile's view alone.
 - The tile's synthesis is aimed at 1.04 times the period to fit the 61%
-  ceiling; the routed tile is at 60.7%, 0.3 points under it.
+  ceiling.
 - The supply pins of the top's abstract are listed last, as in release
   1.3, and first in release 1.4's; the pin comparison notes their order
   and judges their geometry.
@@ -205,6 +212,9 @@ sections 1 to 3).
 each and up to 40 for the undecided ones (`runs/tests_1.6.rst`).
 `make reset-proofs-induction` proves the three array clock mutants step by
 step in about 6 minutes in all (`runs/proofs_1.7.rst`).
+`make tile-clock-reports` reports the tile's clock tree, and
+`python3 scripts/tile_clock_trim.py --ss DIR --ff DIR` picks the top's stage
+thresholds from the two corners' folders of `make clock-alignment`.
 `make help` lists the other targets.
 
 ## Layout of the repository
