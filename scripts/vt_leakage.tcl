@@ -52,9 +52,11 @@ foreach inst [$block getInsts] {
 }
 set as_built [leakage_uw]
 
-# SLVT cells as LVT
+# SLVT cells as LVT. The clock tree's cells are kept from the flow's steps,
+# so each is freed for the swap in this session alone.
 set missing 0
 foreach inst $slvt {
+    $inst setDoNotTouch 0
     set twin [$db findMaster [regsub {_SL$} [[$inst getMaster] getName] _L]]
     if {$twin eq "NULL"} {
         incr missing
