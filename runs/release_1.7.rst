@@ -75,7 +75,12 @@ checks, spare and scan-gate faults, scan shift through 50 chains with its
 fault, equivalence with and without the scan outputs; the four-state
 check on the RTL, the synthesized and both routed netlists; skew and the
 IR sum at both grades; the clock alignment at SS and FF;
-{{MORESTEPS}}. The figures are given in the table below.
+scan shift power and IR at both grades with their faults (tile 2.66 mW,
+top 45.67 mW, shift IR summed 0.701/0.690%, sp06), the pin comparison
+with release 1.4 (316 and 703 pins equal); the SLVT leakage stopped on
+the tile's clock-tree cells, which the flow keeps, and passed once its
+script freed them for the swap in its own session (tile 14.0% SLVT,
+19.9 uW added; top 9.1%, 55.1 uW). The figures are given in the table below.
 
 =============================  ==============================  ==============================
 Check                          1.067 GHz                       1.2 GHz
@@ -122,3 +127,5 @@ the second passed.
   mutant-bench`` are not among the release steps, for their run time.
 - The first top runs of r10 failed their record on power, as described
   above; the fix came after them, and r10b ran the top again.
+- The SLVT leakage step was run again in r10's clone after its script's
+  fix, not as part of a whole ``make signoff``.

@@ -41,8 +41,8 @@ with `--release` in a fresh clone (r10 and r10b); `make views` in the same
 clone wrote 40 views with every read-back passing (v09;
 `runs/release_1.7.rst`).
 Release 1.7 is commit `{{COMMIT}}`; r10 ran on a fresh clone of `3bcb15a`,
-brought forward to `759cbe2` for the top's runs, and the commits after it
-change documents and records alone.
+brought forward to `759cbe2` for the top's runs and to `12e9583` for the
+SLVT leakage step, and the later commits change documents alone.
 
 ![Routed tile of release 1.7, with its eight spare groups](doc/lamphun_tile_routed.png)
 
@@ -102,7 +102,7 @@ for hold.
 | Static IR drop | 3% per rail: 0.75% tile, 2.25% top | tile 0.205% / 0.216%, top 1.477% / 1.294%, sum 1.682% / 1.510% (VDD / VSS) | tile 0.230% / 0.243%, top 1.654% / 1.452%, sum 1.884% / 1.695% | s16, s18, r10 |
 | Power (workload, TT) | judged at each grade's own clock | tile 6.94 mW; top 146.1 mW with the tiles and macros | tile 7.78 mW; top 157.1 mW | s16, s18 |
 | Scan shift power and IR (TT, 5.0 ns) | each level within its IR share, sum within 3% per rail, on sign-off's scale | tile 2.66 mW, top 45.67 mW; tile 0.059% / 0.063%, top 0.642% / 0.627%, sum 0.701% / 0.690%; estimates | the same, with the 1.2 GHz records' ratios | r10 |
-| SLVT share | at most 35% at each level | {{SLVT}} | one layout | r10 |
+| SLVT share | at most 35% at each level | tile 14.0%, top 9.1%; SLVT adds 19.9 uW of leakage a tile and 55.1 uW at the top at TT | one layout | r10 |
 | Operation-code copies | one per row, kept by synthesis | 16 of 16 in the synthesized and routed tile; both merge faults caught | one layout | r10 |
 | Channels, layers, keep-out, hop nets | at most 10 um; tile M1-M6, top M1-M7; 30 x 30 um clear; straight | 8.022 um, no cells; no shape above the layers; keep-out clear; hop nets straight on M4 | one layout | r10 |
 | DRC and LVS | no class of error beyond a stock block's | both pass at both levels | the same | s16, s18 |
