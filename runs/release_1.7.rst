@@ -6,7 +6,7 @@
 Runs s16 to v09: release 1.7
 =====================================
 
-Release 1.7 is commit ``{{COMMIT}}``. It rebuilds the tile from placement on
+Release 1.7 is commit ``cd5d5a0``. It rebuilds the tile from placement on
 release 1.5's synthesized netlist (``c5e64014``, RTL frozen at
 ``2028534``), with the scan outputs gated by ``test_mode``
 (``runs/scan_outputs.rst``) and a clock tree of the tile's own

@@ -40,7 +40,7 @@ All four configurations gave SIGNOFF PASS with `--record` (s16, s18) and
 with `--release` in a fresh clone (r10 and r10b); `make views` in the same
 clone wrote 40 views with every read-back passing (v09;
 `runs/release_1.7.rst`).
-Release 1.7 is commit `{{COMMIT}}`; r10 ran on a fresh clone of `3bcb15a`,
+Release 1.7 is commit `cd5d5a0`; r10 ran on a fresh clone of `3bcb15a`,
 brought forward to `759cbe2` for the top's runs and to `12e9583` for the
 SLVT leakage step, and the later commits change documents alone.
 
