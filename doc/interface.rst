@@ -158,8 +158,8 @@ beat is never lost or repeated, whatever the pattern of ``tready``.
 ``s_axis_op_tready`` may be 0 at any time, and the source must wait.
 The engine starts on a packet's header once the previous block has issued
 its last product, so a packet's load overlaps the previous block's readout.
-From then on the port takes the exponent and B beats at full rate and the A
-beats at about half rate.
+From then on the port takes the exponent and B beats at full rate and the
+2 K A beats within 4 K cycles.
 The first two B beats may wait for up to two cycles in all, while the
 port's two-entry input buffer refills after the A beats.
 Between a packet's last beat and the start on the next header, the input
@@ -273,15 +273,15 @@ If the core sets a bit in the same cycle as a write clears it, the bit is set
 afterwards, so no event is lost.
 Events of a block's results are counted when the result beat is presented,
 and events of operands when the loader takes the beat.
-The loader takes a beat in the cycle in which it is accepted, except while a
-block computes: the up to two beats that are accepted then wait in the input
-buffer (section 6) and are taken after the block's last product, which comes
-before its first result beat.
+The loader takes a beat in the cycle in which it is accepted, except between
+a packet's last beat and its block's last product: the up to two beats
+accepted then wait in the input buffer (section 6) and are taken after that
+product, which comes before the block's first result beat.
 An event is visible in ``EVENTS`` at most 40 ``core_clk`` cycles plus 8
 ``cfg_clk`` cycles after the result beat that caused it, or after its
 operand beat was taken.
-For an operand beat accepted while a block computes, the bound therefore
-counts from that block's first result beat.
+For a beat that waited in the input buffer, the bound therefore counts from
+that block's first result beat.
 ``DONE`` is set at every completion, whether or not it is already 1.
 If a write clears ``DONE`` at the edge at which ``BLOCKS`` counts up,
 ``DONE`` is 1 afterwards, as for the other bits.
@@ -291,7 +291,9 @@ If a write clears ``DONE`` at the edge at which ``BLOCKS`` counts up,
 
 ``STATUS.CORE_READY`` is 1 when the core domain is out of reset, seen through
 a synchronizer, so it follows ``core_rst_n`` within 40 ``cfg_clk`` cycles.
-``STATUS.BUSY`` is 1 while a block is loading, computing or being read out.
+``STATUS.BUSY`` is 1 while a packet is loaded or discarded, and until the
+last beat of each result packet transfers.
+It follows the core within 40 ``core_clk`` plus 8 ``cfg_clk`` cycles.
 ``BLOCKS`` counts up by one when the last beat of a result packet transfers.
 ``COMPUTE_CYCLES`` is loaded at the same time with the number of
 ``core_clk`` cycles from the block's first product to its last product,
@@ -335,7 +337,8 @@ toggles with the shift and carries nothing.
 
 Each domain has its own active-low reset, sampled by a synchronizer in its
 own domain.
-Both clocks must run while either reset is asserted.
+Both clocks must run while either reset is asserted, and ``cfg_clk`` must
+run while ``core_clk`` runs.
 
 ==============  =========================  ==========================================
 Reset           Minimum length             What it clears
@@ -398,7 +401,8 @@ The streams and the register port are not used in test mode.
 
 With both resets asserted together, in any order and overlap, the block
 behaves as if each had been asserted alone, and after both end it is in the
-state it has after power-up and reset.
+state it has after power-up and reset, and no event or completion from
+before the core reset is recorded.
 
 6 Meeting rules
 ===============
@@ -410,9 +414,10 @@ Case                                                        Outcome
 ==========================================================  ====================================================
 a write clears an ``EVENTS`` bit as the core sets it        the bit is 1 afterwards
 a register is read while the core is in reset               the register port answers; values as in 5.1
-a packet arrives while a block is computing                 two beats may enter the input buffer, and the rest
-                                                            wait until the last product is issued
-a packet arrives while a block is being read out            it is loaded; its compute waits for the readout
+a packet arrives before the previous block's last product   two beats may enter the input buffer, and the rest
+                                                            wait until that product is issued
+a packet arrives after the previous block's last product    it is loaded; its compute waits for the previous
+                                                            block's readout
 ``cfg_rst_n`` asserts while a block is in flight            the block completes and its result is sent
 ``core_rst_n`` asserts while a block is in flight           the block is abandoned (5.1)
 ``core_rst_n`` asserts during a register request            the request completes as in 5.1
@@ -448,11 +453,12 @@ address 0x18                 unmapped: ``reg_err`` = 1, read data 0     ``IRQ_EN
 ``reg_irq``                  no port                                    interrupt output (4.4)
 ===========================  =========================================  ==============================
 
-Section 4.2 states the delay of an operand beat's events from the beat's
-acceptance in release 1.1, which holds only for a beat that the loader
-takes at once.
-Both releases raise the events of a beat that waits in the input buffer
-when the loader takes it, as section 4.2 now states.
+Release 1.1's interface specification counts the delay of an operand
+beat's events from the beat's acceptance, which holds only for a beat that
+the loader takes at once.
+Both releases raise the events of a beat that waits in the input buffer,
+between a packet's last beat and its block's last product, when the loader
+takes it (4.2).
 
 Release 1.4 changes only ``ID``, which reads 0x4C474D02 (4.1).
 The ports, the other registers and every timing of the interface are those
