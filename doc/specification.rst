@@ -220,7 +220,8 @@ interface specification gives.
 The converter turns each beat's four lanes into digits in three cycles.
 The A staging register gathers the seven plane words of one k, and macro 0
 writes planes 0 to 3 while macro 1 writes planes 4 to 6.
-That needs four write cycles per k, so the port takes A at half rate.
+That needs four write cycles per k, so the port takes the 2 K A beats
+within 4 K cycles.
 A 224-bit holding register takes the rows 0 to 3 beat of k + 1 while the
 last words of k are still being written from the staging register, because
 otherwise that beat would overwrite them.
@@ -228,7 +229,9 @@ B staging keeps one 256-bit word beside each of the nine B macros.
 Each B beat adds 32 bits to each of the seven plane words of row k, and
 every such group lies inside one macro's word (section 5.1).
 All nine words are written at address k after the tenth beat of row k.
-At K = 64 the load takes about 910 cycles.
+With the source always ready, the port takes the 781 beats of a K = 64
+packet in 907 cycles from its header to its last beat, both included: the
+A beats wait 124 cycles in all and the first two B beats 2 (b01).
 
 4.2 Compute
 -----------
@@ -309,6 +312,14 @@ readout of block n has made its last result-memory read, its last drain
 shift and its last exponent-memory read.
 The exponent memory takes block n + 1's exponents after that point, and
 block n + 1's first drain pass can then overwrite the result memory safely.
+
+Load and compute therefore never overlap, and a sustained workload is paced
+by load plus compute.
+With the source always ready and ``m_axis_res_tready`` always 1, blocks of
+K = 64 follow one another every 2,706 ``core_clk`` cycles, 2.54 us at
+1.067 GHz and 2.25 us at 1.2 GHz (b01): each packet's 781 beats are accepted
+in 2,706 cycles, of which its third beat waits 1,799 for the previous
+block's last product, and the result packets start 2,706 cycles apart.
 
 5 Memories
 ==========
