@@ -411,28 +411,51 @@ Worst port hold slack at FF            +4.3 ps (s13)             +4.3 ps (s13)
 =======
 
 Power is sign-off's, at the typical corner, in functional mode, with the
-activity of the workload run (8 x 40 block at K = 64, 11.0 us).
-The parts are given in the table below (s10).
+activity of the workload run (four 8 x 40 blocks at K = 64, back to back),
+at each grade's own clock: sign-off's testbench, gate simulation and power
+analysis run at the period of the grade's design file, so that the
+workload's toggles per second are those of the grade (specification,
+section 15.6).
+A block takes the same cycles at both grades, so dynamic power grows with
+the clock.
+The figures of the delivered layouts are given in the table below, from
+the tile's and the top's sign-off at each grade and the IR sum of the flat
+checks, with VDD and VSS given for each IR drop.
 
-=====================================  =========
-Part                                   Power
-=====================================  =========
-Eight tiles, 6.9 mW each (t09)         55.4 mW
-13 SRAM macros                         74.8 mW
-Top's own logic                        14.6 mW
-Total                                  144.9 mW
-=====================================  =========
+==========================================  ========================  ========================
+Figure                                      1.067 GHz                 1.2 GHz
+==========================================  ========================  ========================
+Workload run length                         11.05 us                  9.85 us
+One tile                                    6.94 mW                   7.78 mW
+Eight tiles                                 55.5 mW                   62.2 mW
+13 SRAM macros                              74.9 mW                   84.0 mW
+of which their Liberty views                39.4 mW                   44.1 mW
+of which the specification's figures        35.5 mW                   39.9 mW
+Top's own logic                             15.7 mW                   17.6 mW
+of which clock, sequential, combinational   5.2, 7.1 and 3.4 mW       5.8, 7.9 and 3.8 mW
+Total                                       146.1 mW                  163.7 mW
+IR drop in the tile, limit 0.75%            0.205% / 0.216%           0.230% / 0.243%
+IR drop in the top, limit 2.25%             1.477% / 1.293%           1.654% / 1.452%
+IR drop summed, limit 3%                    1.682% / 1.510% (r10)     1.884% / 1.695% (r10)
+==========================================  ========================  ========================
 
-The top's own logic is 3.9 mW of clock, 7.1 mW of sequential and 3.6 mW of
-combinational power, and leakage is 1.7 mW of the total (s10).
-The spare flip-flops draw 14.1 uW in each tile (t09) and 93.6 uW at the top
-(s10) at their clock pins, and the other spare cells draw leakage alone.
-The SRAMs' 74.8 mW is the 39.3 mW of their typical Liberty views and the
-35.5 mW that the specification states for them (3 mW per 64 x 256, 2 mW per
-256 x 64, 4.0 mW for the 256 x 128, 0.5 mW for the 64 x 21), added by
-sign-off.
-The activity comes from a simulation without cell delays, so glitch power is
-left out.
+Every figure of the table but the IR sums is from s19, the sign-off of
+the delivered layouts of the tile and the top at both grades.
+Each tile counts with the tile's own sign-off at the same grade.
+The SRAM macros count with their typical Liberty views and with the
+specification's figures (3 mW per 64 x 256, 2 mW per 256 x 64, 4.0 mW for
+the 256 x 128 and 0.5 mW for the 64 x 21 at 1.067 GHz), which sign-off
+scales to the grade's clock and adds.
+The top's own logic is the rest of the total.
+Leakage is 1.75 mW of the top's total at both grades, 1.68 mW of it the
+SRAMs', and 0.03 mW in each tile.
+The spare flip-flops draw 11.2 uW in each tile and 95.5 uW at the top at
+1.067 GHz, and 12.6 and 107.0 uW at 1.2 GHz, almost all at their clock
+pins, and the other spare cells draw leakage alone.
+The activity comes from a simulation without cell delays, so glitch power
+is left out.
+The IR limits are the same at both grades, so the 1.2 GHz grade, with
+about 12% more current, is the harder case.
 
 Shift-mode power and static IR drop are estimated at the typical corner
 from a scan shift simulation of the routed netlists. Every chain is loaded
@@ -449,7 +472,7 @@ Figure                                         Tile              Top
 Shift power, TT, 200 MHz                       2.66 mW           45.67 mW
 of which the eight tiles                                         21.80 mW
 of which the 13 SRAM macros                                      13.67 mW
-Shift power over functional, 1.067 GHz         0.38              0.30
+Shift power over functional, 1.067 GHz         0.38              0.31
 Ratio of sign-off's drop to the analysis's     0.99 / 0.99       1.03 / 1.02
 Shift IR drop on sign-off's scale, VDD / VSS   0.059% / 0.063%   0.642% / 0.627%
 Shift IR drop summed, limit 3%                 0.701% / 0.690%
@@ -464,48 +487,18 @@ each rail, carried down to the tiles' M6 pins and the macros' straps.
 The static IR drop limit of 3% per rail is split into 0.75% for the tile's
 grid and 2.25% for the top's grid from the bumps to the tiles' pins.
 The analysis assumes each rail's bumps on a 50 um pitch, taken as 16 um pad
-areas on the M9 straps (297 VDD and 264 VSS source points).
-On that assumption the drop is 0.19% VDD and 0.18% VSS in the tile (t09),
-1.47% VDD and 1.21% VSS in the top (s10), and 1.66% VDD and 1.39% VSS
-summed (``make ir-sum`` in f07).
+areas on the M9 straps (297 VDD and 264 VSS source points), and the drops
+of the first table of this section rest on that assumption.
 A chip that feeds the block less densely must repeat the block's static
 analysis with its own bump map.
-
-Since release 1.5 power and IR drop are judged at each grade's own clock.
-Sign-off's testbench, gate simulation and power analysis run at the period
-of the grade's design file, so that the workload's toggles per second are
-those of the grade (specification, section 15.6).
-A block takes the same cycles at both grades, so dynamic power grows with
-the clock, and sign-off adds the specification's macro figures scaled to
-the grade's clock.
-The figures of both grades are given in the table below, from the tile's
-and the top's sign-off at each grade and the IR sum of the flat checks,
-with VDD and VSS given for each IR drop.
-
-======================================  ========================  ========================
-Figure                                  1.067 GHz                 1.2 GHz
-======================================  ========================  ========================
-Workload run length                     11.05 us                  9.85 us
-One tile                                6.94 mW (s16)             7.78 mW (s16)
-Eight tiles                             55.5 mW                   62.2 mW
-13 SRAM macros                          74.9 mW                   77.3 mW
-of which the specification's figures    35.5 mW                   39.9 mW
-Top's own logic                         15.7 mW                   17.6 mW
-Total                                   146.1 mW (s18)            157.1 mW (s18)
-IR drop in the tile, limit 0.75%        0.205% / 0.216% (s16)     0.230% / 0.243% (s16)
-IR drop in the top, limit 2.25%         1.477% / 1.293% (s18)     1.654% / 1.452% (s18)
-IR drop summed, limit 3%                1.682% / 1.510% (r10)     1.884% / 1.695% (r10)
-======================================  ========================  ========================
-
-The IR limits are the same at both grades, so the 1.2 GHz grade, with
-about 12% more current, is the harder case.
 
 8 Resets
 ========
 
 Each domain has its own active-low reset port, sampled by a two-stage
 synchronizer in its own domain; all registers reset synchronously.
-Both clocks must run while either reset is asserted.
+Both clocks must run while either reset is asserted, and ``cfg_clk`` must
+run while ``core_clk`` runs.
 
 ==============  ======================  ==========================================
 Reset           Minimum length          Effect

@@ -116,7 +116,54 @@ tile's views and flat timing; the first run at 1.2 GHz started before
 that grade's flat timing was written and failed on the missing file, and
 the second passed.
 
-4 What failed or went unrun
+4 Sign-off on a rebuild (s19)
+=============================
+
+On a new build machine, a checkout of ``5794c3b`` with an empty build
+folder rebuilt both levels with ``make tile-gds tile-views`` and ``make
+gemm-gds``. The tile's DEF (``55afcf03``) and the top's (``62dda0ba``)
+equal r10's. ``signoff run`` of the two tile configurations (``-j 4``,
+side by side) and then of the two top configurations (``-j 6``, side by
+side), without ``--record`` or ``--release``, gave SIGNOFF PASS in all
+four: 28 checks passed in each tile configuration and 30 in each top
+configuration, the lock and the record among them. Its figures equal
+s16's and s18's but for the top's power at 1.2 GHz, which s18 took with
+the 1.067 GHz tile's run.
+
+The parts of the workload power are given in the table below, from each
+run's power figures and the power analysis's table of instances. Each
+tile counts with its own run of the same grade, and the SRAM macros with
+their typical Liberty views and the specification's figures scaled to the
+grade's clock. The top's own logic is its clock, sequential and
+combinational power.
+
+=====================================  ============  ============
+Part                                   1.067 GHz     1.2 GHz
+=====================================  ============  ============
+One tile                               6.941 mW      7.778 mW
+Eight tiles                            55.53 mW      62.22 mW
+13 SRAM macros, Liberty                39.37 mW      44.07 mW
+13 SRAM macros, specification          35.50 mW      39.89 mW
+Top's own clock                        5.20 mW       5.83 mW
+Top's own sequential                   7.06 mW       7.91 mW
+Top's own combinational                3.41 mW       3.81 mW
+Total                                  146.06 mW     163.74 mW
+Leakage of the top, tiles excepted     1.75 mW       1.75 mW
+Spare flip-flops, tile / top, uW       11.2 / 95.5   12.6 / 107.0
+=====================================  ============  ============
+
+The integration notes' table of s18 had given the 1.2 GHz total as
+157.1 mW, and its 77.3 mW for the macros was what remained of that total
+after the tiles and the top's own logic. The macros draw 84.0 mW at
+1.2 GHz, as their Liberty views' power grows with the clock, and the top's
+own logic is the 17.6 mW that the table gave.
+
+The shift step of r10 printed the top's shift power over its functional
+power at 1.067 GHz as 0.30, against the 152.75 mW of r10's first top run,
+which counted the 1.2 GHz tile at both grades; against s19's 146.06 mW it
+is 0.31.
+
+5 What failed or went unrun
 ===========================
 
 - Flat hold at FF misses by 0.2 ps on the operand port, in both modes at

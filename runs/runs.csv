@@ -182,3 +182,6 @@ r10,2026-12-25,both,make signoff,0.019,,-0.0002,72,0,7138,42637,fresh clone of 3
 v09,2026-12-25,both,views,,,,,,,,make views in r10's clone; 40 views; 57 checks and read-backs passed none failed; top on the tile's views setup +159.8 and +55.8 ps hold +4.3 ps; views-boundary at both grades no difference beyond the clock uncertainty; see release_1.7.rst
 r10b,2026-12-25,lamphun_gemm,sign-off,0.056,0.000,0.004,,0,7138,42637,r10's clone at 759cbe2 (each grade names its tile run); signoff run --release --out build/signoff/release_gemm and release_gemm_1200 -j 5; SIGNOFF PASS 30 in both configurations with the record; see release_1.7.rst
 sp06,2026-12-25,both,scan shift power and IR,,,,,,,,r10's shift steps at 1.067 GHz on the release layouts; tile 2.66 mW top 45.67 mW; ratios 0.99/0.99 and 1.03/1.02; shift IR on sign-off's scale tile 0.059/0.063% top 0.642/0.627% sum 0.701/0.690%; PASS; estimates
+b01,2026-12-26,lamphun_gemm,RTL simulation,,,,,,,,make sim TEST=workload at 5794c3b seed 1; BENCH PASS; four K = 64 packets at full rate with tready at 1; A beats wait 124 and the first two B beats 2 a packet; packet 0 781 beats in 907 cycles; one packet and one result packet every 2706 cycles (cycles of the result packets from a monitor beside the bench not in the repository); see stream_rate.rst
+b02,2026-12-26,lamphun_gemm,RTL simulation,,,,,,,,make sim TEST=kvals at 5794c3b seed 1; BENCH PASS; A beats wait 2 K - 4 cycles for K >= 8 and none at K = 1; see stream_rate.rst
+s19,2026-12-26,both,sign-off,0.056,,0.004,,0,7138,42637,checkout of 5794c3b on a new build machine rebuilt with make tile-gds tile-views and make gemm-gds (tile DEF 55afcf03 top DEF 62dda0ba equal r10's); all four configurations SIGNOFF PASS (tile 28 top 30) without --record; power 6.94/7.78 mW tile and 146.06/163.74 mW top; at 1.2 GHz tiles 62.22 macros 83.96 (Liberty 44.07) own logic 17.56 mW; wns is the top's at 1.2 GHz; see release_1.7.rst

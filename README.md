@@ -74,7 +74,8 @@ Chip integration starts from the integration notes, `doc/integration.rst`.
 Every figure below comes from the release 1.7 layouts: the tile's (p07,
 signed off in s16, its clock tree in tc05) and the top's (k21, signed off
 in s18), with the release run (r10), the hold census (a16) and the views
-(v09).
+(v09); s19 signed both levels off again at both grades on layouts rebuilt
+equal to them, and gives the top's power at 1.2 GHz.
 The RTL is frozen at commit `2028534`, and the tile's synthesized netlist
 is release 1.5's.
 
@@ -100,7 +101,7 @@ for hold.
 | Tile utilization and outline | 60% (59 to 61%), release 1.4's outline and pins | 60.4% after routing with the spares (release 1.6: 60.7%); die 52.890 x 88.513 um; 316 pins equal release 1.4's | one layout | r10 |
 | Top outline and pins | release 1.4's, at most 89,500 um2 | 88,180.8 um2 (574.992 x 153.36 um); 703 pins equal release 1.4's | one layout | s18, r10 |
 | Static IR drop | 3% per rail: 0.75% tile, 2.25% top | tile 0.205% / 0.216%, top 1.477% / 1.294%, sum 1.682% / 1.510% (VDD / VSS) | tile 0.230% / 0.243%, top 1.654% / 1.452%, sum 1.884% / 1.695% | s16, s18, r10 |
-| Power (workload, TT) | judged at each grade's own clock | tile 6.94 mW; top 146.1 mW with the tiles and macros | tile 7.78 mW; top 157.1 mW | s16, s18 |
+| Power (workload, TT) | judged at each grade's own clock | tile 6.94 mW; top 146.1 mW with the tiles and macros | tile 7.78 mW; top 163.7 mW with the tiles and macros | s16, s18, s19 |
 | Scan shift power and IR (TT, 5.0 ns) | each level within its IR share, sum within 3% per rail, on sign-off's scale | tile 2.66 mW, top 45.67 mW; tile 0.059% / 0.063%, top 0.642% / 0.627%, sum 0.701% / 0.690%; estimates | the same, with the 1.2 GHz records' ratios | r10 |
 | SLVT share | at most 35% at each level | tile 14.0%, top 9.1%; SLVT adds 19.9 uW of leakage a tile and 55.1 uW at the top at TT | one layout | r10 |
 | Operation-code copies | one per row, kept by synthesis | 16 of 16 in the synthesized and routed tile; both merge faults caught | one layout | r10 |
